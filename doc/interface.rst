@@ -89,20 +89,28 @@ The core clock is taken from ``ref_fast_clk`` in gigabit operation and from
 After ``core_clk_sel`` changes, the core clock stops for at most 4 cycles of
 the old reference plus 4 cycles of the new one and then runs from the new
 reference. It never has a high or low phase shorter than the shorter phase of
-the two references. Nothing else changes at a switch: queued frames, records
+the two references. Both references must run while ``core_clk_sel`` changes,
+because the mux completes a switch only on edges of both. Nothing else changes at a switch: queued frames, records
 and registers are kept, and the time count goes on counting core cycles.
 
 ``m_axis_aclk`` is the core clock as it reaches the readout registers. The
 stream ports change after its rising edge and are sampled on its rising edge.
+It pauses with the core clock at a switch, and carries ``scan_clk`` when
+``test_mode`` is 1.
 
 3.2 Resets
 ----------
 
 Each clock domain has its own reset input. A reset asserts asynchronously and
 is released synchronously to its own clock. Every crossing between two
-domains (the descriptor queue, the buffer pointers, the event counters and
-the APB handshake) is reset as one unit: both halves are held in reset while
-either domain's reset is asserted.
+domains (the descriptor queue, the buffer pointers, the event counters, the
+port enable and flush handshake, and the APB handshake) is reset as one unit:
+both halves are held in reset while either domain's reset is asserted. The
+one exception is a receive reset during a granted record, whose core half
+first finishes streaming that record, as the table below states.
+
+In scan (``test_mode`` = 1) the reset pins act directly, without their
+synchronizers, and must be held high during shift.
 
 Each reset must be held low for at least 1 us. This covers the two-stage
 reset synchronizers and the reset handshake across every crossing at the
@@ -272,7 +280,8 @@ nothing.
 
 The margin covers the time bus lag into a port (at most 6 core cycles) and
 the delay from byte 0 to the entry's arrival at the merge (at most 6 core
-cycles), with 4 cycles to spare. Section 4 of the specification derives it.
+cycles), with 4 cycles to spare. The specification derives it (Capture
+buffer: specification, section 4.4).
 
 5.2 Stale entries
 -----------------
@@ -293,6 +302,9 @@ are waiting. Two performance counters measure this while a capture runs:
 ``PERF_BUSY`` counts cycles in which a record was releasable or being
 written, delayed by the fixed latency from the release to the write of its
 first word. A merge without bubbles gives ``PERF_WORDS`` = ``PERF_BUSY``.
+A discard marker takes a pick of its own, so a marker removed while records
+wait costs two cycles, and the workload that measures the figure keeps every
+frame.
 
 6 Capture
 =========
@@ -480,11 +492,30 @@ a record of one port and a discard marker of another       released in stamp ord
 ``TIME_HI`` write while frames arrive                      stamps of frames in progress are undefined
 =========================================================  ===============================================================
 
-9 Partition boundary
-====================
+9 Timing at the ports
+=====================
 
-9.1 Ports of ``capbuf_port``
-----------------------------
+The budgets below are shares of the clock period, counted from the clock as
+it reaches the registers at the port. Hold budgets are 0 ns.
+
+=======================================================  ==================  ===========  ===========
+Ports                                                    Clock               Input delay  Output delay
+=======================================================  ==================  ===========  ===========
+``gmii{n}_rxd``, ``gmii{n}_rx_dv``, ``gmii{n}_rx_er``    ``gmii{n}_rx_clk``  45%
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``    ``m_axis_aclk``                  65%
+``m_axis_tready``                                        ``m_axis_aclk``     65%
+APB inputs                                               ``apb_pclk``        40%
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``          ``apb_pclk``                     40%
+=======================================================  ==================  ===========  ===========
+
+``ref_fast_clk``, ``ref_slow_clk``, ``core_clk_sel`` and the reset pins are
+asynchronous inputs. ``irq`` is a level for the host's interrupt controller.
+
+10 Partition boundary
+=====================
+
+10.1 Ports of ``capbuf_port``
+-----------------------------
 
 The partition ``capbuf_port`` is hardened once and placed four times. Its
 receive pins are on its south edge and every other pin on its north edge.
@@ -528,8 +559,8 @@ Pin                    Direction  Width         Description
 ``scan_out``           out        4             chain outputs
 =====================  =========  ============  ==========================================================
 
-9.2 Timing of the head and record signals
------------------------------------------
+10.2 Timing of the head and record signals
+------------------------------------------
 
 Edges below are rising edges of ``core_clk``, and cycle k is the cycle that
 follows edge k.

@@ -1,0 +1,129 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and covering tests
+.. ----------------------------------------------------------------------------
+
+==============================
+Capture buffer: design review
+==============================
+
+1 Findings
+==========
+
+The design was reviewed before its RTL by working concrete cases through it
+and recomputing its budgets, and the architecture changes that followed were
+reviewed again in the same way. The table below holds each fault that the two
+reviews showed, with its failing case, severity, fix and the test or run that
+covers it. Rows R1 to R9 come from the first review and rows S1 to S6 from the
+second.
+
+====  ================================================  ========  ================================================  ========================================
+Row   Failing case                                      Severity  Fix, or reason for none                           Covered by
+====  ================================================  ========  ================================================  ========================================
+R1    A head waited until each empty port had been      high      Fixed. An entry is allocated at the SFD with its  The Murphi release model with drops and
+      idle since its stamp. Port 0 holds a 64-byte                stamp and completed at the frame end as a         its deadlock check. ``+test=release``,
+      frame stamped 1,000, and port 1 starts a frame              descriptor or a discard marker. The merge picks   with each head released within the
+      at 1,010 that a rule drops, so port 1 is empty              among complete and incomplete heads and pops      longest wait and no overflow drop.
+      again only from about 1,080. Stamp 1,000 is then            discard markers, and an empty port blocks a
+      held until port 1 keeps a frame, and the queue              stamp only while the stamp is newer than the
+      of port 0 fills in 21.5 us. Staggered 1,522-byte            time count less the margin M.
+      frames on three ports hold a head for 36.6 us
+      with no drop at all, and an idle time compared
+      modulo 2^32 turns round after 18.7 s.
+
+R2    With frames of up to 2,047 bytes kept and a       high      Fixed. After R1 a head waits for at most one      ``+test=queue``, with a 9,018-byte frame
+      frame that ends only when ``rx_dv`` falls, a                frame of each other port. A frame is closed at    and ``rx_dv`` held high for 1 ms on port
+      head waits 72 us behind a 9,018-byte frame,                 2,047 bytes, and the rest is ignored with the     0 while port 1 carries minimum frames.
+      which is 107 minimum frames against 32 entries.             port counted as empty. The sizing still left out  No overflow drop, and the truncated
+      A stuck ``rx_dv`` blocks all ports.                         the drain of the waiting records, which S4        record in stamp order.
+                                                                  corrects.
+
+R3    Port 0 has 20 descriptors written and 15 read. A  high      Fixed. Each crossing is reset as one unit, with   ``+test=reset_rx``, ``+test=reset_core``
+      receive reset alone clears the write pointer                each half held while either domain's reset is     and ``+test=reset_apb``, each reset
+      while the read pointer stays at 15, so the core             asserted. A port accepts nothing until both       alone and together at 1 us, in
+      side sees 49 entries and streams stale ones. A              halves are out of reset, and the 1 us minimum     mid-traffic with at least 5 queued
+      core reset alone repeats 15 released records,               length covers the round trip at the slowest       descriptors and an APB write in flight,
+      and an APB or core reset alone repeats the last             clocks.                                           and in each cycle of a pointer transfer.
+      register write through the handshake.
+
+R4    The frame of port 1 stamped 1,000 ends at 1,090   high      Fixed. A disable takes effect at a frame          ``+test=disable``, with port 2 disabled
+      and its descriptor reaches the head at 1,097. A             boundary, and ``live`` falls only when the        in each cycle from 8 before to 8 after a
+      register write disables port 1 at 1,093,                    acknowledge has crossed behind the last queue     frame end and once mid-frame, and its
+      ``live`` falls at 1,094, and stamp 1,050 of port            entry. After clock loss the port rejoins only     receive clock stopped for 100 us
+      0 is written first. A receive clock that stops              after a flush acknowledged at a frame boundary.   mid-frame. ``+test=stale``.
+      mid-frame for 100 us queues a stale stamp, which            A head older than the last released stamp is
+      compares as the newest after 18.7 s.                        popped and counted in ``STALE``.
+
+R5    The period at 115 MHz is 8.6957 ns, so an ideal   high      Fixed by reading the limit at 8.70 ns. The        The mode-switch netlist simulation (20
+      50% reference has phases of 4.348 ns before any             mode-switch netlist simulation uses zero-delay    switches, shortest phase at the core
+      switch, below the 4.35 ns limit. With delays,               cells and drives ``ref_fast`` at 8.70 ns with     root, record order and count). The
+      the root path (test mux, gate, OR gate, test                50% duty, and the limit stays at 4.35 ns. The     duty-cycle distortion from the routed
+      mux) rises 50 to 140 ps faster than it falls,               routed root path is built from matched stages,    layout at each corner. Sign-off
+      which leaves a low phase of 4.20 ns at the slow             and its duty-cycle distortion is measured and     pulse-width checks.
+      corner.                                                     reported at each corner.
+
+R6    Counting the cycles in which a record is          medium    Fixed. The busy flag is delayed by the fixed      ``+test=workload``, which prints
+      releasable or streaming puts the cycles from the            pick-to-write latency of 6 core cycles before     ``merge_words_per_cycle``. A directed
+      pick to the bank write into the denominator. A              ``PERF_BUSY`` counts it, so a merge without       backlog of two-word records that must
+      backlog of 1,000 two-word records scores                    bubbles scores 1.0.                               print 1.0. A bubble planted in the merge
+      2,000/2,006, and a 9-word record after an idle                                                                as a sign-off fault, which must fail the
+      gap scores 9/13.                                                                                              goal.
+
+R7    An 8-bit stream at 25 MHz carries 200 Mb/s, so a  high      Fixed. ``rx_dv`` qualifies each byte in both      ``+test=fe``, with ``rx_dv`` on
+      100 Mb/s frame arrives with ``rx_dv`` low in                modes, the receive path advances on valid bytes   alternate cycles, frames of 64, 512 and
+      every second cycle. Ending a frame when                     only, and a burst ends after two consecutive low  1,518 bytes on all four ports and rules
+      ``rx_dv`` falls splits each fast-Ethernet frame             cycles.                                           at offsets 12 and 1,500.
+      after the SFD, and the offsets, CRC and length
+      limit would count cycles.
+
+R8    The LEF of the two-port 512x32 SRAM has Metal2    medium    Fixed. The two SRAMs keep a gap of at least 10    The kit's DRC on the partition GDS at
+      obstructions 0.03 um inside its top edge.                   um under a placement blockage, counted in the     sign-off. The floorplan check in CI, for
+      Abutting the R0 and MX copies puts them 0.06 um             partition height.                                 macro spacing and orientation.
+      apart against a minimum of 0.21 um, and the kit
+      allows no waiver.
+
+R9    In shift mode the receive and core trees of a     medium    Fixed in the flow. Hold is repaired in shift      Sign-off timing in shift mode at the
+      partition both carry ``scan_clk``, with about 1             mode as in the functional modes. An endpoint may  slow and fast corners after the clock
+      ns between their insertion delays, and the D-pin            instead be listed by instance as a shift-mode     tree is built, read on the first
+      hold arc of the scan flop has no scan-enable                false path, with the reason that ``scan_en`` at   synchronizer stages.
+      condition. The first synchronizer stage of the              1 selects the scan input.
+      queue pointer shows about -1.0 ns of hold slack
+      at the slow corner, on about 100 endpoints per
+      partition and on the APB handshake.
+
+S1    After 18.7 s without a released record, each new  high      Fixed. The last released stamp is forgotten 2^30  ``+test=stale``, with the time count
+      frame looked older than the last released stamp             core cycles after its release, measured on the    preloaded short of 2^30 cycles after a
+      and was discarded as stale.                                 48-bit time count.                                release.
+
+S2    Nothing checked that the clock mux enables        high      Open until the clock tree is built. Timing runs   Those timing runs, not yet run.
+      change only while their clock is low. The case              at both corners without that case analysis, with
+      analysis of the functional modes removes the                clock-gating checks at both mux gates, and the
+      clock-gating checks at the mux gates, and the               enable flops kept out of the core tree's
+      mode-switch simulation uses zero-delay cells.               balancing, are planned for the clock-tree stage.
+
+S3    The receive reset both cleared and kept           high      Fixed. The core half first finishes a record      ``+test=reset_rx``, with the reset
+      completed records, and it could cut a record                that the merge has granted. Then both halves of   asserted while a granted record streams.
+      while it was streamed.                                      each crossing of the port reset, each queued      ``+test=disable`` for clock loss.
+                                                                  entry is discarded and counted in ``LOST``, and
+                                                                  the receive half stays in reset until the core
+                                                                  half acknowledges. Clock loss keeps completed
+                                                                  entries and ends the entry in progress at a
+                                                                  flush.
+
+S4    The 32-entry queue overflowed, because its        high      Fixed. The queue has 40 entries. A wait of 23.24  ``+test=queue``, with three ports on
+      sizing left out the time to write the three                 us at gigabit rate admits 35 minimum frames, and  2,047-byte frames while the fourth
+      waiting records of 257 words each.                          36 entries are needed with the head.              receives minimum frames, and no overflow
+                                                                                                                    drop.
+
+S5    The readout had no clock at the block boundary,   medium    Fixed. ``m_axis_aclk`` forwards the core clock    Sign-off port budgets and clock checks
+      so its 65% budget had no reference that the DMA             to the east edge beside the readout pins, and     on the readout ports in both functional
+      engine could sample against.                                the readout ports are timed against it.           modes.
+
+S6    The capture had no defined end when a             medium    Fixed. The capture freezes at the record          ``+test=window``.
+      post-trigger record did not fit beside the                  boundary and sets ``POST_SHORT``, and
+      pre-trigger depth.                                          ``POST_KEPT`` gives the post-trigger records
+                                                                  written. A reserve of 1,024 words and the bank
+                                                                  start rule keep the pre-trigger depth.
+====  ================================================  ========  ================================================  ========================================
+
+The testbench runs are described in Capture buffer: specification,
+section 12.1. S2 is the only open finding.

@@ -1,0 +1,789 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Capture buffer design, clocking and floorplan
+.. ----------------------------------------------------------------------------
+
+=============================
+Capture buffer: specification
+=============================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+The capture buffer is the capture path of a four-port Ethernet tap analyzer,
+placed between the four receive MACs and the host DMA engine. Each port
+stamps its frames with a core time count, checks the FCS and applies its
+match rules. The kept frames are written as records into a 32 KB capture
+memory in timestamp order across the four ports. A four-stage trigger and a
+window controller decide which records are kept, and the kept records are
+read out over a 64-bit AXI4-Stream. The design is built in IHP SG13G2 with a
+115 MHz core clock.
+
+The ports, registers, record format and partition boundary are defined in
+Capture buffer: interface description. This document gives the design behind
+them and derives its sizes, margins and budgets. No synthesis or layout run
+has produced figures yet, so the cell counts and areas of the design are
+estimates.
+
+1.2 Levels
+----------
+
+The design is hardened at two levels, listed below. The partition is hardened
+once and placed four times in R0, so its port number is an input
+(``port_index``, tied at the top).
+
+===============  ============================  ==========================================================
+Module           Instances                     Contents
+===============  ============================  ==========================================================
+``capbuf_port``  ``u_port0`` to ``u_port3``    receive path, match rules, port buffer of two 512x32
+                                               two-port SRAMs, descriptor queue, head registers, port
+                                               registers and counters
+``capbuf``       top                           clock mux, time counter, merge, trigger, window
+                                               controller, eight 512x64 banks, readout, APB
+===============  ============================  ==========================================================
+
+1.3 Size
+--------
+
+The planned sizes are given in the following table.
+
+=======================  ===============  ==================================================
+Item                     Size             Note
+=======================  ===============  ==================================================
+port partition           17,000 cells     estimate, placed four times
+top, own logic           14,000 cells     estimate
+whole design             82,000 cells     estimate, placed standard cells
+SRAM macros              16               two in each partition, eight in the top
+match rules (RULES)      16               planned, 12 to 20 accepted after trial synthesis
+=======================  ===============  ==================================================
+
+Each rule holds 86 register bits (enable, action, ``SLICE``, ``OFFSET``,
+``VALUE`` and ``MASK``) and a four-byte comparator, so ``RULES`` sets most of
+the partition size. It is chosen after the first synthesis to bring the
+partition nearest 17,000 cells, with the 40-entry descriptor queue of
+section 4.3 included.
+
+2 Clocks and modes
+==================
+
+2.1 SDC clocks
+--------------
+
+The design has three modes on one layout and one set of clock trees: gigabit
+(``gbe``), fast Ethernet (``fe``) and scan shift (``shift``). The SDC clocks
+of each mode are listed below, with periods in ns.
+
+===========================  ==========================================  ==============  ==============  ============
+SDC clock                    Source                                      ``gbe``         ``fe``          ``shift``
+===========================  ==========================================  ==============  ==============  ============
+``rx_clk0`` to ``rx_clk3``   pin ``gmii{n}_rx_clk``, in the partition    8.0             40.0            scan_clk
+                             ``rx_clk`` at ``gmii_rx_clk``
+``ref_fast``                 pin ``ref_fast_clk``                        8.695           8.695           scan_clk
+``ref_slow``                 pin ``ref_slow_clk``                        40.0            40.0            scan_clk
+``core_clk``                 generated at the clock mux output, in the   8.695 from      40.0 from       scan_clk
+                             partition the pin ``core_clk``              ``ref_fast``    ``ref_slow``
+``m_axis_aclk``              generated at pin ``m_axis_aclk`` from       8.695           40.0            scan_clk
+                             ``core_clk``, divide by 1
+``pclk``                     pin ``apb_pclk``                            20.0            20.0            scan_clk
+``scan_clk``                 pin ``scan_clk``                            not used        not used        50.0
+===========================  ==========================================  ==============  ==============  ============
+
+In shift mode only ``scan_clk`` is defined, and the test muxes carry it to
+all roots. All clocks are asynchronous to each other, except ``core_clk`` to
+its master and ``m_axis_aclk`` to ``core_clk``. Both references run in both
+functional modes.
+
+Setup uncertainty is 3% of each period (0.24 ns at 8.0 ns, 0.261 ns at
+8.695 ns, 0.6 ns at 20 ns, 1.2 ns at 40 ns and 1.5 ns at 50 ns). Hold
+uncertainty is 0.05 ns. Setup is timed at the slow corner
+(``slow_1p08V_125C``, maximum RC) and hold at the slow and the fast corner
+(``fast_1p32V_m40C``, minimum RC), with 5% OCV.
+
+2.2 Core clock mux
+------------------
+
+The core clock is selected from the two references by a glitch-free mux in
+the top. ``core_clk_sel`` is synchronized separately into each reference
+domain by two flops on the falling edge, and each side enables its
+reference only after the other side's enable has fallen. Each enable gates its
+reference in an AND gate, and an OR gate joins the two. An enable changes only
+while its clock is low, so the core clock never has a phase shorter than the
+shorter phase of the two references.
+
+A switch stops the core clock for at most 4 cycles of the old reference and 4
+of the new one, 4 x 8.695 + 4 x 40 = 195 ns. Both references must run during
+a switch. Queued frames, records and registers are kept, and the time count
+goes on counting core cycles.
+
+In each functional mode, timing holds the mux enables by case analysis. This
+also removes the clock-gating checks at the two mux gates, so a timing run at
+both corners without the case analysis, with clock-gating checks at both
+gates, is added at the clock-tree stage. The enable flops are clocked ahead of
+the mux and are kept out of the core tree's balancing.
+
+At 115 MHz the reference period is 8.6957 ns, so an ideal 50% reference
+already has phases of 4.348 ns, short of the 4.35 ns that the mode-switch
+check asks for at the core root. The mode-switch netlist simulation therefore
+uses zero-delay cells and drives ``ref_fast`` at 8.70 ns with 50% duty, and the
+limit stays at 4.35 ns. The routed root path (reference test mux, mux AND
+gate, OR gate, core test mux) is built from matched stages. Its duty-cycle
+distortion is measured from timing at each corner and reported beside the
+simulation, and the sign-off pulse-width check covers the sinks.
+
+2.3 Test muxes
+--------------
+
+A ``capbuf_clock_test_mux`` (``sg13g2_mux2_2``) at each clock root selects
+``scan_clk`` when ``test_mode`` is 1. The roots are listed below.
+
+============================  ===============================================  =======
+Root                          Place                                            Count
+============================  ===============================================  =======
+receive clock                 in each partition, next to ``gmii_rx_clk``       4
+``ref_fast``, ``ref_slow``    top, where they enter the clock mux              2
+core clock                    top, after the clock mux                         1
+``pclk``                      top, at the APB logic                            1
+============================  ===============================================  =======
+
+2.4 Forwarded readout clock
+---------------------------
+
+``m_axis_aclk`` is taken from the core tree at the readout registers by the
+east edge and driven to its pin beside the readout pins. The SDC creates it as
+a generated clock of ``core_clk`` on that pin, and the readout budgets are set
+against it. The budget therefore follows the tree latency to the readout
+registers and not the delay to the clock mux. The clock pauses and changes
+period with the core clock at a mode switch, and it carries ``scan_clk`` in
+test mode.
+
+3 Resets
+========
+
+3.1 Structure
+-------------
+
+Each clock domain has an active-low reset pin (``gmii{n}_rx_rst_n``,
+``core_rst_n``, ``apb_presetn``). It asserts asynchronously and is released
+through a ``capbuf_reset_sync`` of two flops in its own clock. In test mode the
+synchronizers pass the pin straight through.
+
+Every crossing (descriptor queue, buffer pointers, event counters, the port
+enable handshake and the APB handshake) is reset as one unit. Each half is held
+in reset while either domain's reset is asserted, with the other domain's
+reset brought in through a reset synchronizer of the half's clock. Assertion
+reaches both halves at once, and each half leaves reset two of its clock
+cycles after the later of the two releases, so both halves are in their reset
+state before either leaves it.
+The receive reset alone follows the sequence of section 3.2.
+
+Resets may be asserted in any order and may overlap. A core reset alone empties
+the queues and buffers of all four ports, because it holds both halves of
+their crossings. An APB reset alone returns the APB side of the handshake to
+idle and keeps the core registers. What each reset does at the ports is given
+in Capture buffer: interface description, section 3.2.
+
+3.2 Receive reset
+-----------------
+
+A receive reset alone must not cut a record that the merge has already
+granted, and it must empty the port completely. It runs as follows.
+
+#. ``gmii{n}_rx_rst_n`` resets the receive pipeline of port n at once. The
+   frame in progress is ended and no new frame starts.
+#. The core half sees the reset through its synchronizer. A record of the port
+   that the merge has already granted is streamed to its end. This takes at
+   most 2 + 257 = 259 core cycles (2.3 us in gigabit operation, 10.4 us in
+   fast Ethernet).
+#. The core half discards each queued entry of the port, complete or not,
+   counts each one in ``LOST``, empties the port buffer and resets both halves
+   of all crossings of the port.
+#. The receive half is held in reset until the core half acknowledges, even
+   when the pin has risen meanwhile. It then leaves reset through its
+   synchronizer, and the port is live again once its receive clock runs and
+   ``PORT_CTRL.ENABLE`` is 1.
+
+The port registers and counters are in the core domain and are kept.
+
+3.3 Minimum length
+------------------
+
+Each reset must be held low for at least 1 us. The length is set by the
+slowest clocks, 40 ns for the fast-Ethernet receive clock and for the core
+clock taken from ``ref_slow``. A crossing takes at most three cycles of the
+receiving clock (two synchronizer flops and up to one cycle of phase). The
+steps that the low time must cover are summed below.
+
+=======================================================  ============================  ========
+Step                                                     Cycles                        Time
+=======================================================  ============================  ========
+reset seen by the other half's synchronizer              3 x 40 ns                     120 ns
+acknowledge seen back by the first half                  3 x 40 ns                     120 ns
+core clock pause if ``core_clk_sel`` changes meanwhile   4 x 8.695 ns + 4 x 40 ns      195 ns
+total                                                                                  435 ns
+=======================================================  ============================  ========
+
+The APB handshake round trip is shorter, 3 x 20 + 3 x 40 = 180 ns. The 1 us
+minimum is more than twice the total. The record drain of section 3.2 is not
+part of the pin length, because the receive half holds itself in reset until
+the core half acknowledges.
+
+4 Port partition
+================
+
+4.1 Receive path
+----------------
+
+The GMII inputs are registered at the south edge on ``rx_clk``.
+``gmii_rx_dv`` qualifies each byte in both modes, because at 25 MHz the 8-bit
+stream carries twice the fast-Ethernet rate and the MAC leaves every second
+cycle empty. The byte count, CRC, rule offsets and packer advance on valid
+bytes only, and a burst ends after two consecutive cycles with
+``gmii_rx_dv`` low.
+
+``time_gray`` is synchronized by two flops and converted to binary into a
+register by a log-depth prefix XOR, because a 32-bit XOR chain does not fit
+the 8 ns receive cycle. The frame's stamp is the converted value in the cycle
+that registers byte 0. The CRC-32 advances on each byte and is checked against
+the residue at the end of the frame. A frame is closed at 2,047 bytes, and the
+rest of the burst (or a stuck ``gmii_rx_dv``) is ignored with the port counted
+as empty.
+
+The matcher compares, for each rule, the four bytes from ``OFFSET`` with
+``VALUE`` under ``MASK`` as they arrive, and builds the hit vector. The action
+is decided at the end of the frame. The packer writes each word as it
+arrives, so a dropped frame is removed by moving the buffer write pointer back
+to the frame start, and a sliced frame by moving it back to the end of its
+last kept word. Note that a frame that is later dropped or sliced still needs
+buffer room for all its words while it arrives.
+
+The rule registers are core-domain flops placed beside the matcher, and the
+matcher reads them without synchronizers. This is safe because writes to them
+are rejected while the port is enabled or still active, so they are static
+whenever the matcher uses them. ``PORT_CTRL`` crosses through a request and
+acknowledge handshake, and the receive side takes the new setting at the next
+frame start, so a frame completes under the setting it started with.
+
+4.2 Units
+---------
+
+The units of the partition are listed below.
+
+=====================  ===================  ================================================================
+Unit                   Clock                Function
+=====================  ===================  ================================================================
+input registers        ``rx_clk``           GMII inputs at the south edge
+framer                 ``rx_clk``           bursts, SFD, valid-byte count, truncation at 2,047 bytes
+time capture           ``rx_clk``           ``time_gray`` synchronizer, Gray to binary, stamp at byte 0
+CRC checker            ``rx_clk``           CRC-32 per valid byte, residue check at the frame end
+matcher                ``rx_clk``           ``RULES`` four-byte compares, hit vector, action at the frame end
+packer                 ``rx_clk``           64-bit words into the two SRAMs, write pointer rewind on drop
+                                            and slice
+descriptor queue       ``rx_clk`` write,    40 entries, allocate and complete pointers in Gray code
+                       ``core_clk`` read
+head registers         ``core_clk``         head and next entry, ``head_*`` outputs
+record reader          ``core_clk``         on ``rec_grant``, reads SRAM port B and streams the record on
+                                            ``rec_*``
+port registers         ``core_clk``         ``PORT_CTRL``, rules, counters fed by toggle synchronizers,
+                                            ``cfg_*`` bus
+port state             ``core_clk``         ``live``, clock-loss detector, enable and flush handshake,
+                                            receive reset sequence
+=====================  ===================  ================================================================
+
+The port is live while it is enabled, both halves of its crossings are out of
+reset and its receive clock runs. The clock is taken as lost when no edge of a
+receive-domain toggle has been seen for 16 core cycles. ``live`` then falls,
+the completed entries stay, and the core side requests a flush. The receive
+side ends the entry in progress at a frame boundary as a discard marker and
+acknowledges, and the port is live again after that acknowledge. A disable
+takes effect at a frame boundary in the same way, and ``live`` falls only when
+the acknowledge has crossed behind the last queue entry of the port.
+
+4.3 Descriptor queue
+--------------------
+
+An entry is allocated at the SFD and holds the stamp from then on. It is
+completed at the end of the frame as a descriptor or as a discard marker. Two
+Gray pointers cross to the core side, one for allocated and one for completed
+entries, so the merge sees a frame in progress as an incomplete head with a
+valid stamp. The entry flops are written on ``rx_clk`` and read on
+``core_clk``.
+
+A head waits longest when each of the other three ports started a 2,047-byte
+frame just before its stamp. The head must wait for those frames to end and
+for their three records of 257 words to be written, while its own port goes on
+receiving minimum-size frames (64 bytes and 20 bytes of preamble and gap, 84
+byte times). The frame time is taken with preamble and gap, 2,067 byte times.
+The depth is derived below for both modes.
+
+=============================================  ==================================  ==================================
+Quantity                                       Gigabit                             Fast Ethernet
+=============================================  ==================================  ==================================
+byte time                                      8 ns                                80 ns
+longest frame of another port                  2,067 x 8 ns = 16.54 us             2,067 x 80 ns = 165.36 us
+drain of three 257-word records                771 x 8.695 ns = 6.70 us            771 x 40 ns = 30.84 us
+longest wait                                   23.24 us                            196.20 us
+minimum frame interval                         84 x 8 ns = 672 ns                  84 x 80 ns = 6.72 us
+frames received during the wait                23.24 / 0.672 = 34.6, so 35         196.20 / 6.72 = 29.2, so 30
+entries needed, with the head                  36                                  31
+entries provided                               40                                  40
+=============================================  ==================================  ==================================
+
+Gigabit operation sets the depth, and 40 entries leave 4 to spare. The port
+buffer of 512 words holds the data of those frames (36 x 8 = 288 words).
+
+The pointers run over 80 states, twice the depth, so that a full queue and an
+empty one differ. They use the 7-bit reflected Gray code of the indices 24 to
+103. The codes of 103 and 24 (1010100 and 0010100) differ in one bit, so the
+wrap is a one-bit step like the others. The entry slot is
+(index - 24) mod 40.
+
+4.4 Release margin
+------------------
+
+The release rule is defined in Capture buffer: interface description,
+section 5.1. A complete head at the front of the stamp order is released when
+every live port with an empty queue has been empty since before its stamp,
+which is taken to hold when (time - stamp) mod 2^32 exceeds M. M must cover the
+largest delay between a frame's byte 0 at one port and the appearance of its
+entry at the merge, measured in stamp units. The two parts of that delay are
+derived below in core cycles.
+
+======================  ==========================================================  ===========
+Part                    Stages                                                      Core cycles
+======================  ==========================================================  ===========
+time bus lag            Gray register in the top (1 core cycle), first              at most 4
+                        synchronizer flop (up to 1 receive cycle), second flop
+                        and conversion register (2 receive cycles)
+entry latency           allocate pointer register (1 receive cycle), first          at most 4
+                        synchronizer flop (up to 1), second flop (1), head
+                        register (1)
+======================  ==========================================================  ===========
+
+Both parts are longest in fast Ethernet, where the receive and core cycles are
+both 40 ns. In gigabit operation the time bus lag is 8.695 + 3 x 8 = 32.7 ns,
+or 3.8 core cycles. The interface description allows 6 core cycles for each
+part (sections 4.2 and 10.2), and the margin is set against the allowed values.
+
+Consider a port whose queue is empty at the merge while a head with stamp s
+waits. If that port receives byte 0 of a frame with a stamp s' not newer than
+s, byte 0 arrives no later than s' + 6 and the entry is shown at the merge no
+later than s' + 12, which is at most s + 12. The merge compares against the
+time count without lag and releases s only when time - s is above M, so
+M = 16 leaves 4 cycles to spare. The merge reads the head registers directly,
+with no input register of its own, to keep the entry latency within 6.
+
+5 Merge
+=======
+
+5.1 Pick
+--------
+
+The merge reads the four partitions' head registers directly and decides in
+one core cycle. In parallel it compares the six pairs of stamps as serial
+numbers modulo 2^32 (ties to the lower port), and checks the release condition
+of section 4.4 for each of the four heads. The four-way minimum then selects
+the winner and its releasability, and the result is registered as
+``rec_grant`` (a complete record) or ``rec_pop`` (a discard marker) for the
+winning port. An incomplete winner is waited for. An incomplete entry of a port
+that is not live is no candidate and blocks nothing.
+
+The heads arrive from partitions spread across the full width of the top, so
+the merge is placed at the centre of the logic band and the pick path holds no
+logic but the compare and the select.
+
+5.2 Grant spacing
+-----------------
+
+At most one ``rec_grant`` or ``rec_pop`` is issued in any two consecutive
+cycles, because a grant at edge g changes the head at edge g and the next pick
+can use the new head only in cycle g. A record of w data words streamed after a
+grant sampled at edge g occupies cycles g+2 to g+2+w at the partition outputs.
+The next grant may be sampled at edge g + w + 1 at the earliest, and not before
+g + 2, so records of two words or more follow each other without a gap.
+
+5.3 Throughput and performance counters
+---------------------------------------
+
+The merge writes one 64-bit word per core cycle, 64 x 115 MHz = 7.36 Gb/s,
+against 4 Gb/s of line traffic on the four ports. With the descriptor word, a
+port at line rate needs at most 257 words per 2,061 byte times (2,041-byte
+frames), so the four ports fill at most 0.55 of the write cycles.
+
+The latency from the pick to the write of a record's first word is fixed at
+6 core cycles, as shown below for a record picked in cycle p.
+
+=======  ==================================================================
+Cycle    Event
+=======  ==================================================================
+p        pick, the head is releasable
+p+1      ``rec_grant`` is 1
+p+2      the head advances and the buffer read starts
+p+4      descriptor word on ``rec_data``
+p+5      write data register in the logic band
+p+6      write data register beside the banks, the bank writes at edge p+7
+=======  ==================================================================
+
+A cycle is busy when a complete record (not a discard marker) is releasable in
+it, or when it lies within the w + 1 cycles that start at the pick of a
+granted record of w data words. ``PERF_BUSY`` counts busy cycles after a delay
+of 6 cycles, so each counted cycle lines up with the bank write that it allows.
+``PERF_WORDS`` counts words written. Both count in ``ARMED`` and
+``TRIGGERED`` and are cleared by ``ARM``. A merge without bubbles gives
+``PERF_WORDS`` = ``PERF_BUSY``, and one bubble gives less.
+
+The ratio reaches 1.0 only for records of two words or more, and only when no
+discard marker is popped while a record waits. A one-word record takes a
+two-cycle pick slot, and so does a pop that delays a grant. The workload run
+keeps to such traffic and prints the ratio as ``merge_words_per_cycle``, which
+must be 1.0 or more.
+
+5.4 Last released stamp
+-----------------------
+
+The merge keeps the stamp of the last released record and the 48-bit time of
+its release. A complete head whose stamp is older than that stamp is popped
+without a record and counted in ``STALE`` of its port. The last released stamp
+is forgotten when now - release time, over the 48-bit count, is 2^30 or more
+(9.3 s at 115 MHz, 42.9 s at 25 MHz). This is well within the 2^31 cycles
+(18.7 s at 115 MHz) after which serial comparison turns a stamp round, so a
+long quiet time cannot make new frames look old. A ``TIME_HI`` write that moves
+the count backwards makes the 48-bit difference large, and the stamp is then
+forgotten at once.
+
+6 Trigger, window and readout
+=============================
+
+6.1 Trigger
+-----------
+
+The four trigger stages (Capture buffer: interface description, section 6.2)
+are evaluated on each released record from its port and ``head_hits``. The
+evaluation has the six cycles of section 5.3 before the descriptor reaches the
+bank, so it is registered and kept off the pick path. The trigger record is
+the one whose descriptor is written at address T.
+
+6.2 Window
+----------
+
+The window controller keeps the write address W, the trigger address T, the
+freeze address F and the readout start S. D is ``PRE_DEPTH`` clamped to 2,560.
+A post-trigger record of n words is written only if (W + n - T) mod 4,096 is at
+most 4,096 - D - 1,024. Otherwise the capture freezes at the record boundary
+and sets ``POST_SHORT``.
+
+For the start rule, each of the eight banks has a 12-bit checkpoint and a valid
+bit. The valid bit is cleared when a write enters the bank at address 512b, and
+the checkpoint takes the start address of the first record that then begins in
+the bank. ``ARM`` clears the wrap flag. After the freeze, S is 0 if the write
+address never wrapped, and otherwise the checkpoint of bank (F/512 + 1) mod 8.
+
+The rule keeps at least D words before the trigger record, as derived below.
+F lies in bank b, and S in bank b + 1. A record has at most 257 words, so the
+first record that begins in a bank starts at most 256 words into it.
+
+==============================  ==========================================  ===============
+Span                            Bound                                       Words
+==============================  ==========================================  ===============
+S to F, after a wrap            at least 7 x 512 - 256                      3,328
+T to F                          at most 4,096 - D - 1,024                   3,072 - D
+S to T                          at least 3,328 - (3,072 - D)                D + 256
+==============================  ==========================================  ===============
+
+The start rule gives up at most the words of the bank that holds F and the part
+of a record at the start of bank b + 1, 512 + 256 = 768 words. The reserve of
+1,024 words covers them with 256 to spare. Without a wrap, S is 0 and the
+trigger record has D words before it whenever D words were written since
+``ARM``.
+
+6.3 Readout
+-----------
+
+The banks are addressed by address bits [11:9], so a capture writes one bank
+at a time. Write data is registered once in the logic band and once beside the
+banks. For the readout, the read engine issues reads from S to F - 1 against
+credits counted from registered state. Each bank's read data is registered at
+its pins, and an 8-to-1 mux in two registered stages along the bank channel
+feeds an 8-entry output FIFO at the east edge. The credit count starts at 8, so
+reads in flight cannot overrun the FIFO, and the read pipeline is shallower
+than 8, so the stream can carry a word in every cycle. A counter at the FIFO
+input loads the ``words`` field of each descriptor and marks the last word of
+each record for ``m_axis_tlast``.
+
+``m_axis_tready`` drives only the read side of the FIFO and the output
+registers, which are placed within 100 um of the pins.
+
+7 Memories
+==========
+
+The design holds the sixteen macros listed below. Access times are clock to
+data in the slow-corner Liberty of the kit, at the sharpest clock edge and the
+lightest load.
+
+===================  =====================================  =======  ==================  =========================  ==========
+Use                  Macro                                  Count    Size (um)           Clocks                     Access
+===================  =====================================  =======  ==================  =========================  ==========
+port buffer          ``RM_IHPSG13_2P_512x32_c2_bm_bist``    8        685.5 x 219.8       A (write) ``rx_clk``,      6.56 ns
+                                                                                         B (read) ``core_clk``
+capture bank         ``RM_IHPSG13_1P_512x64_c2_bm_bist``    8        784.5 x 191.3       ``core_clk``               6.42 ns
+===================  =====================================  =======  ==================  =========================  ==========
+
+Each partition holds two port-buffer macros, written at one address as the two
+halves of a 64-bit word, for 512 words (4 KB). The eight banks hold
+4,096 words (32 KB). The core side reads a buffer word only after the
+descriptor queue has shown its frame complete, so no address is read on port B
+while port A writes it.
+
+Each macro sits behind a wrapper (``capbuf_sram_2p``, ``capbuf_sram_1p``) that
+ties the BIST pins inactive and ``A_DLY`` and ``B_DLY`` to 1, as the macro
+datasheet asks. The simulation model gives read data one cycle after the
+access edge, updates ``DOUT`` on a write and holds it until the next access.
+The pins are on the bottom edge of the macro on Metal2, and Metal1 to Metal4
+are blocked over it. Note that the kit gives the fast view of these macros at
+-55 C, which is timed with the -40 C view of the standard cells.
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+The partition is twice as tall as wide, with the receive pins on its south edge
+and all other pins on its north edge. Its outline is derived below from 52%
+utilization, counted as standard cells and macros over the core area.
+
+==================================================  ======================
+Item                                                Value
+==================================================  ======================
+placed cells, 4,500 scan flops and 12,500 others    430,000 um2 (estimate)
+two port-buffer SRAMs                               301,300 um2
+core area at 52%                                    1.41 mm2
+outline, height twice the width                     about 840 x 1,680 um
+==================================================  ======================
+
+The cell estimate predates the 40-entry queue, whose eight added entries of
+about 80 bits add about 640 flops. The outline is fixed at RTL freeze from the
+measured area.
+
+Only Metal5, which runs horizontally, crosses an SRAM in the partition, so
+north-south signals must pass beside the macros. Both SRAMs therefore sit at
+the south end, stacked, unrotated and centred. The lower one (R0) faces its
+pins south into a south channel, which also holds the GMII pins, the input
+registers and the receive test mux. The upper one (MX) faces its pins north
+into the main logic region. Their pinless edges face each other across a gap of
+at least 10 um under a placement blockage, because the array edge carries
+Metal2 shapes 0.03 um inside the macro boundary. The stack is then
+2 x 219.8 + 10 = 450 um tall.
+
+The south channel carries about 100 signals (GMII and the lower SRAM's
+interface) north through two side channels beside the stack. Each is about
+75 um wide, (840 - 685.5) / 2 = 77 um at the estimated width. The receive logic
+sits just north of the upper SRAM's pins and the core-side logic towards the
+north edge.
+
+8.2 Top
+-------
+
+The top is a rectangle with the four partitions along its south edge in port
+order from west to east. The plain channels between them are at most 40 um
+wide and hold no logic. A logic band above the partitions holds the clock mux,
+time counter, merge, trigger, window controller and APB logic, with the time
+count's Gray register and the merge at the centre and the APB logic at the east
+end. Above the band, bank row 1 (four banks, MX, pins up) and bank row 2 (four
+banks, R0, pins down) face one bank channel. It holds the bank registers, the
+read mux and the output FIFO. The readout pins and ``m_axis_aclk`` sit on the
+east edge at the height of that channel, and the APB pins on the east edge by
+the APB logic. The clocking and test pins are on the west edge.
+
+The estimated outline is about 3,540 x 2,480 um. Its width is four partitions
+and three channels, 4 x 840 + 3 x 40 = 3,480 um, with about 30 um at each side
+for the power ring and pins. The bank rows need 4 x 784.5 = 3,138 um of it.
+The height holds the partitions (1,680 um), the two bank rows (383 um), about
+30 um at the north and south edges, and about 360 um for the logic band and the
+bank channel.
+
+8.3 Layers
+----------
+
+The routing layers are assigned as follows.
+
+===============  ============================  ==========================================  ==================
+Level            Signals                       Power grid                                  Supply pins
+===============  ============================  ==========================================  ==================
+``capbuf_port``  Metal1 to Metal5              Metal5 and TopMetal1, with Metal5 straps    TopMetal1 straps
+                                               across the SRAMs' Metal4 supply pins
+``capbuf``       Metal1 to TopMetal1           TopMetal2, joined to the partitions'        TopMetal2 straps
+                                               TopMetal1 pins
+===============  ============================  ==========================================  ==================
+
+TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
+side for more than 50 um (the kit's rule TM2.bR). This holds for straps and
+rings as well as for signals.
+
+9 Power and IR drop
+===================
+
+The static IR drop is limited to 3% per rail. Because the drops of the two
+levels add, the limit is split into 1.5% for the top, from its TopMetal2
+supply pins to the partition pins and its own cells, and 1.5% for the
+partition, from its TopMetal1 pins to its cells. The drop is analysed at the
+power of the workload run. No power figure exists yet.
+
+10 Timing budgets
+=================
+
+The budgets below set the pipeline. Periods and uncertainties are those of
+section 2.1, and the SRAM access is derated by the 5% OCV.
+
+==========================  ======================================  ==========  ===================================================
+Path                        Derivation                              Available   Design
+==========================  ======================================  ==========  ===================================================
+SRAM read data to register  8.695 - 0.261 - 6.56 x 1.05             1.5 ns      register at the macro pins, no logic
+readout output              8.695 - 5.652 - 0.261                   2.8 ns      output registers within 100 um of the pins
+``m_axis_tready`` input     8.695 - 5.652 - 0.261                   2.8 ns      FIFO read side and output registers only
+GMII input                  8.0 - 3.6 - 0.24                        4.2 ns      input register at the pin
+APB input and output        20 - 8 - 0.6                            11.4 ns
+merge pick                  8.695 - 0.261                           8.4 ns      heads straight from partition registers, compare,
+                                                                                select, register
+idle report                 section 4.4                             6 cycles    allocate register, synchronizer, head register
+time bus                    arrival spread at the synchronizers     4 ns        Gray register at the centre, routed as a bundle,
+                                                                                bounded by set_max_delay
+core insertion              any sink, from either mux input         5.1 ns      top tree about 2 ns to the partition pins,
+                                                                                partition tree about 2 ns (estimate)
+core skew                   across both levels                      0.8 ns
+receive and APB insertion   any sink                                2.7 ns
+receive and APB skew        within a domain at one level            0.6 ns
+==========================  ======================================  ==========  ===================================================
+
+The readout budget is 65% of the core period (5.652 ns) outside the block, the
+GMII budget 45% of the receive period (3.6 ns) and the APB budget 40% of the
+APB period (8 ns). The time bus spread must stay well below one core period
+so that a sample of the Gray count sees at most one changing bit.
+
+Both functional modes share each tree through the clock mux, so hold must close
+for both references on the same routing, including at the two-clock macros.
+
+11 Test
+=======
+
+Scan is full, and all flops are scan flops. The 20 chains are assigned in
+Capture buffer: interface description, sections 2.2 and 10.1. In each
+partition, chains 4n and 4n+1 run on the receive tree and chains 4n+2 and 4n+3
+on the core tree. In the top, chains 16 to 18 hold the core-tree flops and
+chain 19 holds the APB flops and the clock mux enable flops. A chain stays
+inside one clock tree or crosses trees only through a lockup latch, and no
+chain ends on the first stage of a synchronizer. The chains are stitched by
+placement after the first global placement.
+
+Clock gates are used on each register group that has an enable (queue
+entries, rule registers, head and next entries, counters, configuration),
+through ``capbuf_clock_gate`` around ``sg13g2_slgcp_1``. Its test enable is
+``scan_en``, so gated registers shift. ``scan_en`` gets a buffer tree.
+
+In shift mode ``test_mode`` is 1, ``scan_clk`` runs at 20 MHz on every root and
+the reset pins act directly. Each crossing then becomes a path between two
+trees, and the kit's scan flops have no scan-enable condition on their D-pin
+hold arc. The first synchronizer stages would show about -1.0 ns of hold
+slack at the slow corner (estimate). The flow repairs hold in shift mode as in
+the functional modes. An endpoint may instead be listed by instance as a
+shift-mode false path, with the reason that ``scan_en`` at 1 selects the scan
+input.
+
+12 Verification
+===============
+
+12.1 Testbench
+--------------
+
+A reference model of the interface description takes the frames driven on the
+four ports and the register accesses, and predicts the records, their order,
+the readout stream and the counters. The top-level testbench is self-checking
+against it and is written from this specification and the interface
+description, independently of the RTL. The runs are listed below.
+
+=======================  ==========================================================================================
+Run                      Content
+=======================  ==========================================================================================
+``+test=traffic``        random frames, rules and actions on four gigabit ports, records and counters against the
+                         model
+``+test=workload``       sustained line-rate traffic of frames of 64 bytes or more on four ports, prints
+                         ``merge_words_per_cycle``, gives the activity for power
+``+test=fe``             fast Ethernet with ``gmii_rx_dv`` on alternate cycles, frames of 64, 512 and 1,518 bytes
+                         on four ports, rules at offsets 12 and 1,500
+``+test=release``        a drop-all rule on port 1 against traffic on port 0, staggered 1,522-byte frames on three
+                         ports, each head released within the longest wait of section 4.3
+``+test=queue``          three ports with 2,047-byte frames while the fourth receives minimum frames, a 9,018-byte
+                         frame, ``gmii_rx_dv`` held high for 1 ms, no ``DROP_FULL``
+``+test=reset_rx``       receive reset alone and with the others at 1 us, in mid-traffic with a granted record and
+                         at least 5 queued entries, in each cycle of a pointer transfer
+``+test=reset_core``     core reset alone and with the others at 1 us, from a random start state, with an APB
+                         access in the first cycle after it ends
+``+test=reset_apb``      APB reset alone and with the others at 1 us, with a write in flight and an access in the
+                         first cycle after it ends
+``+test=disable``        port 2 disabled in each cycle from 8 before to 8 after a frame end and once mid-frame,
+                         its receive clock stopped for 100 us mid-frame
+``+test=window``         trigger stages, ``FORCE``, ``STOP``, ``PRE_DEPTH`` at and above 2,560, ``POST_SHORT``,
+                         ``POST_KEPT``, the start rule after several wraps, readout with ``m_axis_tready`` stalls
+``+test=registers``      each register, its reset value, the ``apb_pslverr`` cases and counter clearing
+``+test=stale``          stale entries after a ``TIME_HI`` write, and the last released stamp forgotten with the count
+                         preloaded just short of 2^30 cycles after a release
+``+test=mode_switch``    ``core_clk_sel`` switched during traffic and readout, 10 times each way, on the RTL and on
+                         the netlist with zero-delay cells and ``ref_fast`` at 8.70 ns
+=======================  ==========================================================================================
+
+Each run compares the stream with the model, so a lost, duplicated, reordered
+or stale record fails it. ``STALE`` must stay 0 except in runs with clock loss,
+a ``TIME_HI`` write or a mode switch.
+
+12.2 Protocol models
+--------------------
+
+Two Murphi models run before the merge RTL (``make model``, outside CI). The
+first models the release rule across ports as messages: frame start, frame end
+as a descriptor or a discard marker, disable, clock loss, receive reset and
+release, at two ports with short queues and a small stamp range, where
+requests first collide. A message that a state does not expect is an error.
+The second models the merge and grant pipeline cycle by cycle, with the head
+and next registers, the grant and pop registers, the two-cycle spacing and the
+stream overlap rule of section 5.2. Both check that each entry is released
+once, that stamps are released in order, and that the design cannot deadlock.
+Each counterexample becomes a testbench case. What the models leave out, and
+what they find, is added to this section when they have run.
+
+12.3 Sign-off and project checks
+--------------------------------
+
+Both levels are signed off by the installed ``signoff`` command with the
+configurations in signoff/, in all three modes at both corners. The
+configuration plants a bubble in the merge as a fault, which the throughput
+goal must catch. In CI, the lock, design and bench checks run on each change,
+together with the flow through global placement, an equivalence proof of its
+netlist against the RTL, the early sign-off check on each level and a floorplan
+check of utilization, keep-outs, pin sides, macro orientation, scan chains and
+routing layers.
+
+The project's own scripts cover what the command does not measure. They are
+listed below with their limits.
+
+================================  ===============================================================================
+Check                             Limit
+================================  ===============================================================================
+scan shift simulation             a pattern shifted through each of the 20 chains arrives intact
+four-state reset simulation       no control output is unknown after reset
+flat timing                       setup and hold met across both levels in each mode and corner
+insertion and skew                the limits of section 10, core clock from either mux input
+time-bus spread                   4 ns at the synchronizers of each partition
+utilization and channels          52% in the partition, channels between partitions at most 40 um
+clock-pin slew                    each clock-tree pin within the SDC clock-path limit, at each corner and mode
+TopMetal2 spacing                 the rule of section 8.3
+mode-switch netlist simulation    20 switches, no core-root phase under 4.35 ns, no lost or reordered record
+duty-cycle distortion             reported per corner beside the mode-switch result
+================================  ===============================================================================
+
+12.4 Status
+-----------
+
+None of these runs, models or checks has been run yet, and no figure in this
+document is measured. The timing runs without the clock mux case analysis
+(section 2.2) are planned for the clock-tree stage and are open until then.
