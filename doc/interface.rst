@@ -286,8 +286,9 @@ buffer: specification, section 4.4).
 5.2 Stale entries
 -----------------
 
-A complete entry whose stamp is older than the stamp of the last released
-record is removed without a record and counted in ``STALE`` of its port. This
+A complete entry (a record or a discard marker) whose stamp is older than
+the stamp of the last released record is removed without a record and
+counted in ``STALE`` of its port. This
 happens only after clock loss, a time count write or a mode switch with a
 port out of step, and the counter stays 0 in normal operation. The last
 released stamp is forgotten 2^30 core cycles after its release, so that a
@@ -425,7 +426,7 @@ Offset   Name                Type  Fields
 0x044    ``TRIG_RULES[k]``   RW    [RULES-1:0] rules
 0x048    ``TRIG_COUNT[k]``   RW    [15:0] matching records to pass the stage
 0x04C    ``TRIG_SEEN[k]``    RO    [15:0] matching records counted so far
-0x080    ``STALE[n]``        RO    stale entries removed, at 0x080 + 4n for port n
+0x080    ``STALE[n]``        RO    [15:0] stale entries removed, at 0x080 + 4n for port n
 =======  ==================  ====  ====================================================================
 
 ``irq`` is 1 while any bit of ``IRQ_STATUS`` is set together with its bit in

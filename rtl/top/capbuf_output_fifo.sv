@@ -1,0 +1,117 @@
+// ----------------------------------------------------------------------------
+// capbuf_output_fifo.sv  Readout FIFO and stream output registers
+// ----------------------------------------------------------------------------
+
+module capbuf_output_fifo (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        restart,
+    input  logic        read_valid,
+    input  logic [63:0] read_data,
+    input  logic        m_axis_tready,
+    output logic [63:0] m_axis_tdata,
+    output logic        m_axis_tvalid,
+    output logic        m_axis_tlast,
+    output logic        word_popped,
+    output logic        stream_idle
+);
+
+    // ------------------------------------------------------------------------
+    // Record boundaries
+    // ------------------------------------------------------------------------
+
+    logic       expect_descriptor;
+    logic [8:0] words_left;
+    logic       word_last;
+
+    assign word_last = expect_descriptor ? (read_data[53:45] == '0) : (words_left == 9'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expect_descriptor <= 1'b1;
+            words_left        <= '0;
+        end else if (restart) begin
+            expect_descriptor <= 1'b1;
+            words_left        <= '0;
+        end else if (read_valid) begin
+            expect_descriptor <= word_last;
+            words_left        <= expect_descriptor ? read_data[53:45] : words_left - 9'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Entries
+    // ------------------------------------------------------------------------
+
+    logic [7:0][64:0] entry;
+    logic [3:0]       write_pointer;
+    logic [3:0]       read_pointer;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+        end else if (read_valid) begin
+            write_pointer <= write_pointer + 4'd1;
+        end
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : g_entry
+        logic        entry_clock;
+        logic [64:0] entry_register;
+
+        capbuf_clock_gate u_entry_gate (
+            .clk     (clk),
+            .enable  (read_valid && (write_pointer[2:0] == 3'(i))),
+            .scan_en (scan_en),
+            .gclk    (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_register <= '0;
+            end else begin
+                entry_register <= {word_last, read_data};
+            end
+        end
+
+        assign entry[i] = entry_register;
+    end
+
+    // ------------------------------------------------------------------------
+    // Read side and output registers
+    // ------------------------------------------------------------------------
+
+    // m_axis_tready arrives late in the cycle. It reaches only the load below
+    // and the read pointer, and the output registers use a plain enable.
+    logic fifo_empty;
+    logic load;
+    logic take;
+
+    assign fifo_empty = write_pointer == read_pointer;
+    assign load       = !m_axis_tvalid || m_axis_tready;
+    assign take       = load && !fifo_empty;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer  <= '0;
+            m_axis_tvalid <= 1'b0;
+            m_axis_tdata  <= '0;
+            m_axis_tlast  <= 1'b0;
+            word_popped   <= 1'b0;
+        end else begin
+            word_popped <= take;
+            if (load) begin
+                m_axis_tvalid <= !fifo_empty;
+            end
+            if (take) begin
+                read_pointer <= read_pointer + 4'd1;
+                m_axis_tdata <= entry[read_pointer[2:0]][63:0];
+                m_axis_tlast <= entry[read_pointer[2:0]][64];
+            end
+        end
+    end
+
+    assign stream_idle = !m_axis_tvalid;
+
+endmodule
