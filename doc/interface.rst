@@ -189,7 +189,7 @@ frame was received with ``gmii{n}_rx_er`` = 1.
 4.3 Match rules
 ---------------
 
-Each port has ``RULES`` rules (16 in this release). A rule hits a frame when
+Each port has ``RULES`` rules (12 in this release). A rule hits a frame when
 it is enabled, bytes ``OFFSET`` to ``OFFSET``\+3 were all received within the
 first 2,047 bytes, and
 

@@ -56,7 +56,7 @@ port partition           17,000 cells     estimate, placed four times
 top, own logic           14,000 cells     estimate
 whole design             82,000 cells     estimate, placed standard cells
 SRAM macros              16               two in each partition, eight in the top
-match rules (RULES)      16               planned, 12 to 20 accepted after trial synthesis
+match rules (RULES)      12               set after the first synthesis, 12 to 20 accepted
 =======================  ===============  ==================================================
 
 Each rule holds 86 register bits (enable, action, ``SLICE``, ``OFFSET``,
@@ -64,6 +64,11 @@ Each rule holds 86 register bits (enable, action, ``SLICE``, ``OFFSET``,
 the partition size. It is chosen after the first synthesis to bring the
 partition nearest 17,000 cells, with the 40-entry descriptor queue of
 section 4.3 included.
+
+The first synthesis gave 16,311 mapped cells at 12 rules, 17,792 at 16 and
+19,530 at 20, and placement adds about 26% in buffers and resized cells
+(run record "Partition size and the number of rules"). Even 12 rules place
+about 20,500 cells, so 12 is the setting nearest 17,000.
 
 2 Clocks and modes
 ==================

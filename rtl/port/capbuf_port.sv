@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module capbuf_port #(
-    parameter int RULES = 16
+    parameter int RULES = 12
 ) (
     input  logic             gmii_rx_clk,
     input  logic             gmii_rx_rst_n,

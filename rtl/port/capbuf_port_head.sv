@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module capbuf_port_head #(
-    parameter  int RULES      = 16,
+    parameter  int RULES      = 12,
     localparam int RULE_BITS  = (RULES > 1) ? $clog2(RULES) : 1,
     localparam int ENTRY_BITS = 58 + RULE_BITS + RULES
 ) (

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module capbuf_port_match #(
-    parameter  int RULES     = 16,
+    parameter  int RULES     = 12,
     localparam int RULE_BITS = (RULES > 1) ? $clog2(RULES) : 1
 ) (
     input  logic                        clk,

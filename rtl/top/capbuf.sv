@@ -50,7 +50,7 @@ module capbuf (
     output logic [19:0] scan_out
 );
 
-    localparam int RULES = 16;
+    localparam int RULES = 12;
 
     // ------------------------------------------------------------------------
     // Clocks

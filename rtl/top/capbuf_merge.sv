@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module capbuf_merge #(
-    parameter int RULES  = 16,
+    parameter int RULES  = 12,
     parameter int MARGIN = 16
 ) (
     input  logic                  clk,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module capbuf_trigger #(
-    parameter int RULES = 16
+    parameter int RULES = 12
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
