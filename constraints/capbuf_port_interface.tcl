@@ -1,0 +1,97 @@
+# -----------------------------------------------------------------------------
+# capbuf_port_interface.tcl  Port partition drivers, derates and port budgets
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# =============================================================================
+# On-chip variation
+# =============================================================================
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# Port budgets count from the mean clock arrival at the port registers,
+# which this helper measures once the clock tree is built.
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Receive interface
+# =============================================================================
+
+set outside [at_mean_arrival $rx_clock]
+set gmii    [get_ports {gmii_rxd* gmii_rx_dv gmii_rx_er}]
+
+set_input_delay {*}$outside -max [expr {0.45 * $rx_period}] $gmii
+set_input_delay {*}$outside -min 0.0                         $gmii
+
+# =============================================================================
+# Core-side interface
+# =============================================================================
+
+set outside [at_mean_arrival $core_clock]
+
+# Every output leaves a register near the north edge. The top spends up to
+# 1.8 mm of wire and the merge's four-way compare before its grant register,
+# so the partition keeps 30% of the period for clock to output.
+set core_outputs [get_ports {head_valid head_done head_discard head_desc* head_hits*
+                             rec_valid rec_data* rec_last cfg_done cfg_rdata* cfg_error live}]
+
+set_output_delay {*}$outside -max [expr {0.70 * $core_period}] $core_outputs
+set_output_delay {*}$outside -min 0.0                          $core_outputs
+
+# The top registers these. The longest source is the register block at the
+# east end driving port 0 across about 3.4 mm, roughly 3 ns with the 0.8 ns
+# skew between levels, so the top takes half the period. The other half
+# reaches the rule registers beside the matcher, about 1.1 mm south.
+set core_inputs [get_ports {rec_grant rec_pop cfg_valid cfg_write cfg_addr* cfg_wdata* port_index*}]
+
+set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $core_inputs
+set_input_delay {*}$outside -min 0.0                          $core_inputs
+
+# =============================================================================
+# Time bus
+# =============================================================================
+
+# time_gray is sampled by the receive synchronizers with no clock relation,
+# and its bits must reach them within 4 ns of each other. The top bounds the
+# whole path from its Gray register at 3.5 ns, of which 1.5 ns is spent
+# here, and 0.5 ns remains for skew between the Gray registers.
+set_max_delay 1.5 -ignore_clock_latency -from [get_ports time_gray*]
+# Synchronizers absorb any hold violation on the asynchronous time bus.
+set_false_path -hold -from [get_ports time_gray*]
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# Raw resets assert asynchronously and reach only the reset synchronizers in
+# operation (every flop in shift), so their paths are bounded, not clocked.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports {gmii_rx_rst_n core_rst_n}]
+# Release is synchronized, so the raw reset has no hold requirement.
+set_false_path -hold -from [get_ports {gmii_rx_rst_n core_rst_n}]
+
+# =============================================================================
+# Test pins
+# =============================================================================
+
+if {$mode eq "shift"} {
+    set outside [at_mean_arrival scan_clk]
+    set_input_delay  {*}$outside -max [expr {0.40 * $scan_period}] [get_ports scan_in*]
+    set_input_delay  {*}$outside -min 0.0                          [get_ports scan_in*]
+    set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0.0                          [get_ports scan_out*]
+} else {
+    # Outside shift the tester reads nothing from the chains, so the scan
+    # pins are bounded instead of timed.
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_in*]
+    # The scan input is ignored while scan_en is low, so it needs no hold.
+    set_false_path -hold -from [get_ports scan_in*]
+    # The last flop of each chain drives its scan output in every mode.
+    set_max_delay 20.0 -ignore_clock_latency -to [get_ports scan_out*]
+}

@@ -1,0 +1,85 @@
+{
+  "top": "capbuf_port",
+  "files": [
+    "rtl/lib/capbuf_clock_gate.sv",
+    "rtl/lib/capbuf_clock_test_mux.sv",
+    "rtl/lib/capbuf_reset_sync.sv",
+    "rtl/lib/capbuf_sram_2p.sv",
+    "rtl/lib/capbuf_sync.sv",
+    "rtl/port/capbuf_port.sv",
+    "rtl/port/capbuf_port_crc.sv",
+    "rtl/port/capbuf_port_frame.sv",
+    "rtl/port/capbuf_port_gmii_input.sv",
+    "rtl/port/capbuf_port_gray_to_binary.sv",
+    "rtl/port/capbuf_port_head.sv",
+    "rtl/port/capbuf_port_match.sv",
+    "rtl/port/capbuf_port_pack.sv",
+    "rtl/port/capbuf_port_queue.sv",
+    "rtl/port/capbuf_port_regs.sv",
+    "rtl/port/capbuf_port_setting_cross.sv",
+    "rtl/port/capbuf_port_stamp.sv",
+    "rtl/port/capbuf_port_state.sv",
+    "rtl/port/capbuf_port_stream.sv",
+    "rtl/port/capbuf_port_toggle_cross.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk",    "period_ns": 8.695,  "target_ns": 8.695},
+    {"port": "gmii_rx_clk", "period_ns": 8.0,    "target_ns": 8.0},
+    {"port": "scan_clk",    "period_ns": null,   "target_ns": 50.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "gmii_rx_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "capbuf_tb",
+    "instance": "dut.u_port0",
+    "files": [
+      "rtl/lib/capbuf_sram_1p.sv",
+      "rtl/top/capbuf.sv",
+      "rtl/top/capbuf_apb.sv",
+      "rtl/top/capbuf_clock_mux.sv",
+      "rtl/top/capbuf_memory.sv",
+      "rtl/top/capbuf_merge.sv",
+      "rtl/top/capbuf_output_fifo.sv",
+      "rtl/top/capbuf_perf.sv",
+      "rtl/top/capbuf_read_engine.sv",
+      "rtl/top/capbuf_record.sv",
+      "rtl/top/capbuf_registers.sv",
+      "rtl/top/capbuf_time.sv",
+      "rtl/top/capbuf_trigger.sv",
+      "rtl/top/capbuf_window.sv",
+      "tb/capbuf_tb_pkg.sv",
+      "tb/capbuf_tb_if.sv",
+      "tb/capbuf_gmii_driver.sv",
+      "tb/capbuf_apb_driver.sv",
+      "tb/capbuf_stream_monitor.sv",
+      "tb/capbuf_model.sv",
+      "tb/capbuf_scoreboard.sv",
+      "tb/capbuf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic",
+      "+test=fast",
+      "+test=release",
+      "+test=depth",
+      "+test=resets",
+      "+test=enable",
+      "+test=trigger",
+      "+test=apb"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/capbuf_model.sv",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/capbuf_port/config.mk", "sdc": ["constraints/capbuf_port_gbe.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,176 @@
+# -----------------------------------------------------------------------------
+# capbuf.toml  Sign-off configuration of the capture buffer top
+# -----------------------------------------------------------------------------
+
+include  = "signoff/capbuf.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/capbuf/synth/capbuf.v"
+def   = "build/capbuf/final/capbuf.def"
+gds   = "build/capbuf/final/capbuf.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "gbe"
+sdc  = ["constraints/capbuf_gbe.sdc"]
+
+[[mode]]
+name = "fe"
+sdc  = ["constraints/capbuf_fe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/capbuf_shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "capbuf_port"
+lef  = "build/capbuf_port/abstract/capbuf_port.lef"
+gds  = "build/capbuf_port/final/capbuf_port.gds"
+
+[macro.lib]
+slow    = "build/capbuf_port/abstract/capbuf_port_slow.lib"
+typical = "build/capbuf_port/abstract/capbuf_port_typ.lib"
+fast    = "build/capbuf_port/abstract/capbuf_port_fast.lib"
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+# The forwarded readout clock follows core_clk
+[[timing.clock]]
+name           = "m_axis_aclk"
+modes          = ["gbe"]
+period_ns      = 8.695
+uncertainty_ns = [0.05, 0.261]
+
+[[timing.clock]]
+name           = "m_axis_aclk"
+modes          = ["fe"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+[[timing.port]]
+name       = ["irq"]
+modes      = ["gbe", "fe"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["m_axis_tdata", "m_axis_tvalid", "m_axis_tlast"]
+modes      = ["shift"]
+output_pct = [0, 65]
+
+[[timing.port]]
+name      = ["m_axis_tready"]
+modes     = ["shift"]
+input_pct = [0, 65]
+
+[[timing.port]]
+name      = ["apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata", "scan_in"]
+modes     = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = ["apb_prdata", "apb_pready", "apb_pslverr", "irq", "scan_out"]
+modes      = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_clk_sel"]
+reason = "clock select pin into the enable synchronizer of each reference"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_registers.acknowledge", "u_registers.irq_level"]
+reason = "APB request and acknowledge toggles and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_address", "u_apb.request_wdata", "u_apb.request_write"]
+reason = "the access is held in the APB clock until the synchronized request takes it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.response_rdata", "u_registers.response_error"]
+reason = "the response is held in the core clock until the synchronized acknowledge takes it"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_time.time_gray"]
+to     = ["u_port*.time_gray"]
+reason = "Gray-coded time count, synchronized inside each partition"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "gmii*_rx_rst_n"]
+to     = ["u_port*.core_rst_n", "u_port*.gmii_rx_rst_n"]
+modes  = ["gbe", "fe"]
+reason = "raw resets, synchronized inside each partition"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_port*.scan_in"]
+modes  = ["gbe", "fe"]
+reason = "scan chain inputs, ignored while scan_en is low"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["gbe", "fe"]
+reason = "raw pin resets, released through two-stage reset synchronizers"
+
+# =============================================================================
+# Structure and scan
+# =============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock trees"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "byte address bits are ignored, and the bridge tracks the access phase from apb_psel"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# =============================================================================
+# Power
+# =============================================================================
+
+[power]
+workload = "test=workload"
