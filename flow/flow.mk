@@ -156,7 +156,7 @@ $$($(3)_DIR)/abstract/$(1)_slow.lib: $$($(1)_RESULTS)/3_place.odb
 	mkdir -p $$(dir $$@)
 	cp $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place_abstract.odb
 	grep -v '^set_driving_cell' $$($(1)_RESULTS)/3_place.sdc > $$($(1)_RESULTS)/3_place_abstract.sdc
-	for corner in fast slow; do \
+	for corner in fast typ slow; do \
 	    $$($(1)_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place_abstract CORNERS=$$$$corner \
 	        > $$($(1)_LOG)/abstract_$$$$corner.log 2>&1 || { tail -20 $$($(1)_LOG)/abstract_$$$$corner.log; exit 1; }; \
 	    cp $$($(1)_RESULTS)/$(1)_$$$$corner.lib $$(dir $$@); \
@@ -180,3 +180,15 @@ $(eval $(call level_rules,capbuf,top,TOP))
 # fragment of the top level provides
 PORT_EXTRA_LEFS  =
 TOP_EXTRA_LEFS   = $(wildcard $(PORT_VIEWS)/capbuf_port.lef)
+
+# ============================================================================
+# Early sign-off of the partition
+# ============================================================================
+
+# Judged on the placed DEF, which holds the stitched scan ports
+early-port: $(capbuf_port_DEF)
+	signoff run signoff/capbuf_port.toml --early $(capbuf_port_DEF) --out $(PORT_DIR)/early \
+	    > $(PORT_DIR)/early.log 2>&1 || (tail -30 $(PORT_DIR)/early.log; exit 1)
+	tail -3 $(PORT_DIR)/early.log
+
+.PHONY: early-port

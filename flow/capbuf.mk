@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# capbuf.mk  Top-level synthesis, floorplan, placement and early sign-off
+# ----------------------------------------------------------------------------
+
+# The stage rules of both levels come from flow.mk. This fragment adds the
+# partition views that the top reads, and the top's own targets.
+ifndef capbuf_NETLIST
+$(error flow/capbuf.mk must be included after flow/flow.mk)
+endif
+
+TOP_THREADS  := 4
+TOP_ABSTRACT := $(TOP_DIR)/abstract
+
+# ============================================================================
+# Partition views
+# ============================================================================
+
+# The top reads the partition's own abstract once its flow has written one.
+# Until then it reads interim views in build/capbuf/abstract: the outline and
+# pins of the placed partition, or the estimated outline before that, with
+# the port budgets as timing arcs.
+PORT_VIEWS = $(if $(wildcard $(PORT_DIR)/abstract/capbuf_port_slow.lib),$(PORT_DIR)/abstract,$(TOP_ABSTRACT))
+export PORT_VIEWS
+
+# Without a placed partition the rule count is taken from the top RTL
+PORT_RULES = $(shell sed -n 's/.*localparam int RULES *= *\([0-9]*\).*/\1/p' $(PROJECT_DIR)/rtl/top/capbuf.sv)
+
+$(TOP_ABSTRACT)/capbuf_port_slow.lib: $(FLOW_DIR)/capbuf/port_views.py $(wildcard $(capbuf_port_DEF))
+	python3 $(FLOW_DIR)/capbuf/port_views.py --out $(TOP_ABSTRACT) \
+	    $(if $(wildcard $(capbuf_port_DEF)),--def $(capbuf_port_DEF),--rules $(PORT_RULES))
+
+abstract-interim: $(TOP_ABSTRACT)/capbuf_port_slow.lib
+
+$(capbuf_NETLIST): $(PORT_VIEWS)/capbuf_port_slow.lib
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+floorplan-top: $(capbuf_RESULTS)/2_floorplan.odb
+	@grep -h "FLW" $(capbuf_LOG)/2_floorplan.log | grep -v "^\[WARNING"
+
+# ============================================================================
+# Early sign-off
+# ============================================================================
+
+# Judged on the placed DEF once it exists, since that holds the stitched scan
+# ports, and on the synthesized netlist before
+EARLY_INPUT = $(if $(wildcard $(capbuf_DEF)),$(capbuf_DEF),$(capbuf_NETLIST))
+
+early-top: $(capbuf_NETLIST)
+	signoff run signoff/capbuf.toml --early $(EARLY_INPUT) --out $(TOP_DIR)/early \
+	    > $(TOP_DIR)/early.log 2>&1 || (tail -30 $(TOP_DIR)/early.log; exit 1)
+	tail -3 $(TOP_DIR)/early.log
+
+synth-top floorplan-top place-top early-top image-top abstract-interim: THREADS = $(TOP_THREADS)
+$(capbuf_NETLIST) $(capbuf_RESULTS)/%.odb $(capbuf_DEF): THREADS = $(TOP_THREADS)
+
+.PHONY: floorplan-top early-top abstract-interim

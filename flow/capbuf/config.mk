@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# config.mk  Layout settings of the capture buffer top
+# ----------------------------------------------------------------------------
+
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DIR     = $(PROJECT_DIR)/flow
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK         = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Partition views: its own abstract once written, else the interim views
+PORT_VIEWS  ?= $(PROJECT_DIR)/build/capbuf/abstract
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = capbuf
+export DESIGN_NICKNAME = capbuf
+export WORK_HOME      ?= $(PROJECT_DIR)/build/capbuf/orfs
+export NUM_CORES      ?= 4
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/capbuf/synth/capbuf.v
+export SDC_FILE            ?= $(FLOW_DIR)/capbuf/capbuf.sdc
+export CONSTRAINTS_DIR     ?= $(PROJECT_DIR)/constraints
+export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# The partition has no GDS before it is routed, so only the banks' is named.
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(BANK).lef $(PORT_VIEWS)/capbuf_port.lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(BANK).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib \
+                              $(PORT_VIEWS)/capbuf_port_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib \
+                              $(PORT_VIEWS)/capbuf_port_fast.lib
+export CORNERS             ?= slow fast
+
+# Wire RC of the platform plus 5% on-chip variation, read at every stage
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline follows the partition view and the banks (784.48 x 191.34 um),
+# on sites of 0.48 um and rows of 3.78 um, with a margin of 30.24 um (8 rows,
+# 63 sites) on every side for the power ring and pins:
+#   width   4 partitions and 3 plain channels. Each channel is the least
+#           over 36 um that puts the partition pitch on a 3.36 um grid, which
+#           holds both the sites and the Metal4 tracks (0.42 um) of their pins.
+#           The bank rows (4 banks and 3 gaps of 60 um, 3,317.92 um) must fit.
+#   height  the partition rows, the logic band of 40 rows (151.20 um), bank
+#           row 1 with the bank channel (120.96 um) to the next whole row, and
+#           bank row 2 to the next whole row (192.78 um).
+# For the partition of 808.32 x 1,606.50 um this gives channels of 38.40 um,
+# a core of 3,348.48 x 2,264.22 um and a die of 3,408.96 x 2,324.70 um. The
+# band (506,000 um2) and the bank channel (410,000 um2) then hold about
+# 284,000 um2 of placed cells, 196,500 um2 from synthesis and the rest from
+# scan and repair, so they are about 31% full. The channel leaves 122 um
+# between the two facing rows of bank pins.
+export BAND_HEIGHT  = 151.20
+export BANK_CHANNEL = 120.96
+export BANK_GAP     = 60.00
+
+PORT_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PORT_VIEWS)/capbuf_port.lef 2>/dev/null)
+ifeq ($(words $(PORT_SIZE)),2)
+OUTLINE := $(shell echo $(PORT_SIZE) | awk -v band=$(BAND_HEIGHT) -v channel=$(BANK_CHANNEL) \
+    -v gap=$(BANK_GAP) 'function up(v, p) { return int(v / p - 1e-6) + 1 } { \
+    margin = 30.24; pitch = up($$1 + 36.0, 3.36) * 3.36; \
+    width = 3 * pitch + $$1; banks = 4 * 784.48 + 3 * gap; \
+    if (width < banks) width = up(banks, 0.48) * 0.48; \
+    rows = up($$2, 3.78) + up(band, 3.78) + up(191.34 + channel, 3.78) + up(191.34, 3.78); \
+    printf "%.2f %.2f %.2f", width + 2 * margin, rows * 3.78 + 2 * margin, pitch - $$1 }')
+else
+$(error No partition view at $(PORT_VIEWS)/capbuf_port.lef)
+endif
+
+export DIE_AREA     = 0 0 $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE))
+export CORE_AREA    = 30.24 30.24 $(shell echo $(OUTLINE) | awk '{printf "%.2f %.2f", $$1 - 30.24, $$2 - 30.24}')
+export PORT_CHANNEL = $(word 3,$(OUTLINE))
+
+# Partitions, banks, keep-outs and fixed regions, then the pins beside them
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/capbuf/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/capbuf/pins.tcl
+export MACRO_PLACE_HALO     = 3.84 3.78
+export MACRO_ROWS_HALO_X    = 3.84
+export MACRO_ROWS_HALO_Y    = 3.78
+export TAPCELL_TCL          = $(FLOW_DIR)/common/tapcell.tcl
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/capbuf/scan_replace.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# The receive pins lie under their partitions, where no cell can stand, so a
+# port buffer would sit in the band and double back 1.6 mm. Ports stay
+# unbuffered, and repair buffers the nets that need it.
+export DONT_BUFFER_PORTS = 1
+
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+
+export PDN_TCL      = $(FLOW_DIR)/capbuf/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/common/check_supply.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Timing-driven placement stays off, as in the partition, because it resizes
+# through the scan flops on this kit.
+export PLACE_DENSITY     = 0.55
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capbuf/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/capbuf/place_repair.tcl
+
+# Chains 16 to 18 on the core tree. Chain 19 takes the APB tree and the clock
+# mux enables on the reference trees, joined through lockup latches.
+export SCAN_CORE_ROOT   = u_clock_mux.u_core_test_mux.u_cell
+export SCAN_CORE_CHAINS = 16 17 18
+export SCAN_OTHER_CHAIN = 19
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1

@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------------
+# macro_place.tcl  Partitions, banks and fixed regions of the top
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set site_width 0.48
+set row_height 3.78
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value pitch} {
+    return [expr {round($value / $pitch) * $pitch}]
+}
+
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+
+# ------------------------------------------------------------------ Partitions
+# Along the south edge in port order, u_port0 at the west end
+set ports {}
+foreach n {0 1 2 3} {
+    set inst [$block findInst u_port$n]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "capbuf_port"} {
+        utl::error FLW 961 "Partition instance u_port$n is missing."
+    }
+    lappend ports $inst
+}
+set port_width  [microns [[[lindex $ports 0] getMaster] getWidth]]
+set port_height [microns [[[lindex $ports 0] getMaster] getHeight]]
+set port_pitch  [expr {$port_width + $::env(PORT_CHANNEL)}]
+
+foreach inst $ports n {0 1 2 3} {
+    set x [expr {$core_x0 + $n * $port_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0
+    $inst setPlacementStatus FIRM
+}
+set ports_top [expr {$core_y0 + $port_height}]
+
+# The channels between partitions hold no logic
+for {set n 0} {$n < 3} {incr n} {
+    set x0 [expr {$core_x0 + $n * $port_pitch + $port_width}]
+    set x1 [expr {$x0 + $::env(PORT_CHANNEL)}]
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [$core yMin] \
+        [expr {round($x1 * $dbu)}] [expr {round($ports_top * $dbu)}]
+}
+
+# ------------------------------------------------------------------ Banks
+# Row 1 is mirrored so that its pins face up into the bank channel, and
+# row 2 faces its pins down into the same channel. Bank b of the capture
+# memory goes to row b / 4, in address order from west to east.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        lappend banks $inst
+    }
+}
+if {[llength $banks] != 8} {
+    utl::error FLW 962 "Expected eight capture banks, found [llength $banks]."
+}
+set bank_width  [microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+set bank_pitch  [expr {$bank_width + $::env(BANK_GAP)}]
+set row_span    [expr {4 * $bank_width + 3 * $::env(BANK_GAP)}]
+set bank_x0     [expr {$core_x0 + [snap [expr {($core_x1 - $core_x0 - $row_span) / 2.0}] $site_width]}]
+
+set row1_y [expr {$core_y0 + ceil(($port_height + $::env(BAND_HEIGHT)) / $row_height - 1e-6) * $row_height}]
+set row2_y [expr {$core_y0 + ceil(($row1_y + $bank_height + $::env(BANK_CHANNEL) - $core_y0) / $row_height) * $row_height}]
+
+foreach inst $banks {
+    if {![regexp {g_bank\\?\[(\d)\\?\]} [$inst getName] -> b]} {
+        utl::error FLW 963 "Bank [$inst getName] has no bank index in its name."
+    }
+    set x [expr {$bank_x0 + [snap [expr {($b % 4) * $bank_pitch}] $site_width]}]
+    if {$b < 4} {
+        place_macro -macro_name [$inst getName] -location [list $x $row1_y] -orientation MX
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $row2_y] -orientation R0
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# Nothing is placed beside the banks in their rows, so that their pins and
+# the band below are reached through open gaps.
+foreach y [list $row1_y $row2_y] {
+    set y0 [expr {round($y * $dbu)}]
+    set y1 [expr {round(($y + $bank_height) * $dbu)}]
+    set edge [$core xMin]
+    foreach b {0 1 2 3} {
+        set x [expr {round(($bank_x0 + [snap [expr {$b * $bank_pitch}] $site_width]) * $dbu)}]
+        odb::dbBlockage_create $block $edge $y0 $x $y1
+        set edge [expr {$x + round($bank_width * $dbu)}]
+    }
+    odb::dbBlockage_create $block $edge $y0 [$core xMax] $y1
+}
+
+# ------------------------------------------------------------------ Regions
+# The time count with its Gray register and the clock mux sit at the centre
+# of the band, where the bus and the core root reach all four partitions
+# alike. The APB logic sits at the east end of the band, and the stream
+# output registers at the east end of the bank channel, beside their pins.
+proc fence {name x0 y0 x1 y1 pattern} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 964 "Region $name matches no instance ($pattern)."
+    }
+    utl::info FLW 965 [format "Region %s holds %d cells in %.0f x %.0f um." $name $count \
+        [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+set band_y0 [expr {$ports_top + $::env(MACRO_ROWS_HALO_Y)}]
+set band_y1 [expr {$row1_y - $::env(MACRO_ROWS_HALO_Y)}]
+set centre  [expr {[snap [expr {($core_x0 + $core_x1) / 2.0}] $site_width]}]
+fence time      [expr {$centre - 75.36}] $band_y0 [expr {$centre + 75.36}] $band_y1 {u_time.*}
+fence clock_mux [expr {$centre - 165.6}] $band_y0 [expr {$centre - 75.36}] $band_y1 {u_clock_mux.*}
+fence apb       [expr {$core_x1 - 300.0}] $band_y0 $core_x1 $band_y1 {u_apb.*}
+
+set channel_y0 [expr {$row1_y + $bank_height + $::env(MACRO_ROWS_HALO_Y)}]
+set channel_y1 [expr {$row2_y - $::env(MACRO_ROWS_HALO_Y)}]
+fence stream    [expr {$core_x1 - 90.0}] $channel_y0 $core_x1 $channel_y1 {u_output_fifo.m_axis_t*}
+
+utl::info FLW 966 [format "Partitions to y %.2f um, bank rows at y %.2f and %.2f um." \
+    $ports_top $row1_y $row2_y]
