@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, check and sign-off targets
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD       := build
+LEVELS      := capbuf_port capbuf
+
+.PHONY: help ci lock bench early check-floorplan model signoff clean
+
+help:
+	@echo "ci               CI checks: lock, design, bench, partition flow to placement, equivalence, early sign-off"
+	@echo "bench            testbench runs through the sign-off command"
+	@echo "model            Murphi models of the release protocol and the merge"
+	@echo "signoff          every level from a clean checkout to GDS, then the sign-off command"
+
+# ============================================================================
+# Tool and flow fragments
+# ============================================================================
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/capbuf.mk
+include model/model.mk
+
+# ============================================================================
+# Function
+# ============================================================================
+
+lock:
+	signoff lock
+
+bench:
+	signoff run signoff/capbuf.toml --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+
+# ============================================================================
+# CI
+# ============================================================================
+
+ci:
+	scripts/ci_steps.sh
