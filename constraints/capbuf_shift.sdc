@@ -35,7 +35,10 @@ set_case_analysis 1 [get_ports scan_en]
 # times what lies behind it.
 set_case_analysis 0 [get_ports {gmii0_rx_clk gmii1_rx_clk gmii2_rx_clk gmii3_rx_clk}]
 
-set rx_clocks   {}
+# The receive inputs still reach the partitions' input registers, whose
+# receive trees carry scan_clk in shift.
+set rx_clocks   {0 scan_clk 1 scan_clk 2 scan_clk 3 scan_clk}
+set rx_period   $scan_period
 set core_clock  scan_clk
 set core_period $scan_period
 set apb_clock   scan_clk

@@ -35,6 +35,7 @@ step flow-port       make place-port
 step check-floorplan make check-floorplan-port
 step equiv-port      make equiv-port
 step early-port      make early-port
+step abstract-port   make abstract-port
 step early-top       make early-top
 
 echo "$passed passed, $failed failed"

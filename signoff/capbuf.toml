@@ -88,6 +88,13 @@ name      = ["apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata",
 modes     = ["shift"]
 input_pct = [0, 40]
 
+# The receive inputs reach the partitions' input registers, which shift on
+# scan_clk
+[[timing.port]]
+name      = ["gmii*_rxd", "gmii*_rx_dv", "gmii*_rx_er"]
+modes     = ["shift"]
+input_pct = [0, 45]
+
 [[timing.port]]
 name       = ["apb_prdata", "apb_pready", "apb_pslverr", "irq", "scan_out"]
 modes      = ["shift"]
