@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------------
+# sim.mk  Netlist simulations: scan shift, reset, mode switch
+# ----------------------------------------------------------------------------
+
+SIM_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIM_DIR     := $(SIM_PROJECT)/build/sim
+SIM_THREADS ?= 2
+SIM_SEED    ?= 1
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+# The routed netlists replace the placed ones once they exist
+PORT_SIM_NETLIST ?= $(SIM_PROJECT)/build/capbuf_port/place/capbuf_port.v
+TOP_SIM_NETLIST  ?= $(SIM_PROJECT)/build/capbuf/place/capbuf.v
+PORT_STITCH_LOG  ?= $(SIM_PROJECT)/build/capbuf_port/logs/3_global_place.log
+TOP_STITCH_LOG   ?= $(SIM_PROJECT)/build/capbuf/logs/3_global_place.log
+
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_CELLS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# The netlists are copied first, since the layout runs rewrite them in place
+SIM_PORT := $(SIM_DIR)/netlist/capbuf_port.v
+SIM_TOP  := $(SIM_DIR)/netlist/capbuf.v
+
+# ============================================================================
+# Simulator
+# ============================================================================
+
+# Zero-delay cells from an unknown start, SRAMs as behavioural models.
+# $(call simulate,TOP,LOG,ARGUMENTS) runs one bench and keeps its log.
+SIMULATE = poppy sim -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) \
+           --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
+# A run passes with exit code 0 and its closing line, so that a bench that
+# stops early never counts.
+simulate = cd $(SIM_PROJECT) && status=0; \
+           $(SIMULATE) --top $(1) $(SIM_CELLS) $(3) > $(2) 2>&1 || status=$$?; \
+           grep -iE '^(result|figure)|error' $(2) | head -60 || true; \
+           if [ $$status -ne 0 ]; then echo "FAIL $(1), see $(2)"; exit 1; fi; \
+           if ! grep -q '^RESULT end of run' $(2); then echo "FAIL $(1) ended early, see $(2)"; exit 1; fi; \
+           echo "PASS $(1)"
+
+# $(call expect_failure,TOP,LOG,ARGUMENTS,MESSAGE) passes only when the bench
+# fails with MESSAGE, which shows that the check sees the bad input
+expect_failure = cd $(SIM_PROJECT) && status=0; \
+                 $(SIMULATE) --top $(1) $(SIM_CELLS) $(3) > $(2) 2>&1 || status=$$?; \
+                 grep -iE '^(result|figure)|error' $(2) | head -20 || true; \
+                 if [ $$status -eq 0 ]; then echo "FAIL $(1) passed on a bad input, see $(2)"; exit 1; fi; \
+                 if ! grep -qE '$(4)' $(2); then echo "FAIL $(1) failed without '$(4)', see $(2)"; exit 1; fi; \
+                 echo "PASS $(1) failed as expected on the bad input"
+
+.PHONY: FORCE sim-scan sim-reset sim-mode-switch sim-cases sim-scan-case sim-reset-case \
+        sim-mode-switch-case
+
+# Copied again whenever the source differs, also after a change of variable
+$(SIM_PORT): $(PORT_SIM_NETLIST) FORCE
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+$(SIM_TOP): $(TOP_SIM_NETLIST) FORCE
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+FORCE:
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_PORT_FILES = $(SIM_PORT) -f tests/scan/scan_port.f -f $(SIM_DIR)/scan/port_lengths.f
+SCAN_TOP_FILES  = $(SIM_PORT) $(SIM_TOP) -f tests/scan/scan_top.f -f $(SIM_DIR)/scan/top_lengths.f
+
+$(SIM_DIR)/scan/port_lengths.f $(SIM_DIR)/scan/top_lengths.f &: $(SIM_PORT) $(SIM_TOP) \
+        $(PORT_STITCH_LOG) $(TOP_STITCH_LOG) tests/scan/chain_lengths.py
+	mkdir -p $(@D)
+	python3 tests/scan/chain_lengths.py --port-log $(PORT_STITCH_LOG) --port-netlist $(SIM_PORT) \
+	    --output $(SIM_DIR)/scan/port_lengths.f
+	python3 tests/scan/chain_lengths.py --port-log $(PORT_STITCH_LOG) --port-netlist $(SIM_PORT) \
+	    --top-log $(TOP_STITCH_LOG) --top-netlist $(SIM_TOP) --output $(SIM_DIR)/scan/top_lengths.f
+
+sim-scan: $(SIM_DIR)/scan/port_lengths.f $(SIM_DIR)/scan/top_lengths.f
+	$(call simulate,scan_port_tb,$(SIM_DIR)/scan/port.log,$(SCAN_PORT_FILES))
+	$(call simulate,scan_top_tb,$(SIM_DIR)/scan/top.log,$(SCAN_TOP_FILES))
+
+# One scan connection cut in the middle of partition chain 2
+SCAN_CUT_FILES = $(SIM_DIR)/cases/capbuf_port_scan_cut.v -f tests/scan/scan_port.f \
+                 -f $(SIM_DIR)/scan/port_lengths.f
+
+sim-scan-case: $(SIM_DIR)/scan/port_lengths.f
+	mkdir -p $(SIM_DIR)/cases
+	python3 tests/cases/cut_pin.py --netlist $(SIM_PORT) --port 'scan_out[2]' --back 400 \
+	    --pin SCD --output $(SIM_DIR)/cases/capbuf_port_scan_cut.v
+	$(call expect_failure,scan_port_tb,$(SIM_DIR)/cases/scan_cut.log,$(SCAN_CUT_FILES),capbuf_port chain 2 length [0-9]+: [0-9]+ wrong bits)
+
+# ============================================================================
+# Reset
+# ============================================================================
+
+RESET_PORT_FILES = $(SIM_PORT) -f tests/reset/reset_port.f
+RESET_FILES      = $(SIM_PORT) $(SIM_TOP) -f tests/reset/reset.f
+
+sim-reset: $(SIM_PORT) $(SIM_TOP)
+	mkdir -p $(SIM_DIR)/reset
+	$(call simulate,reset_port_tb,$(SIM_DIR)/reset/port.log,$(RESET_PORT_FILES))
+	$(call simulate,reset_tb,$(SIM_DIR)/reset/top.log,$(RESET_FILES))
+
+RESET_PORT_CUT_FILES = $(SIM_DIR)/cases/capbuf_port_reset_cut.v -f tests/reset/reset_port.f
+RESET_CUT_FILES      = $(SIM_PORT) $(SIM_DIR)/cases/capbuf_reset_cut.v -f tests/reset/reset.f
+
+# The flops behind cfg_done of the partition and m_axis_tvalid of the top lose
+# their resets. A flop whose input stays 0 through the reset comes out known
+# all the same, which is why these two are cut and not head_valid or live.
+sim-reset-case: $(SIM_PORT) $(SIM_TOP)
+	mkdir -p $(SIM_DIR)/cases
+	python3 tests/cases/cut_pin.py --netlist $(SIM_PORT) --port cfg_done --pin RESET_B \
+	    --output $(SIM_DIR)/cases/capbuf_port_reset_cut.v
+	$(call expect_failure,reset_port_tb,$(SIM_DIR)/cases/reset_port_cut.log,$(RESET_PORT_CUT_FILES),cfg_done unknown)
+	python3 tests/cases/cut_pin.py --netlist $(SIM_TOP) --port m_axis_tvalid --pin RESET_B \
+	    --output $(SIM_DIR)/cases/capbuf_reset_cut.v
+	$(call expect_failure,reset_tb,$(SIM_DIR)/cases/reset_cut.log,$(RESET_CUT_FILES),m_axis_tvalid unknown)
+
+# ============================================================================
+# Mode switch
+# ============================================================================
+
+MODE_SWITCH_FILES = $(SIM_PORT) $(SIM_TOP) -f tests/mode_switch/mode_switch.f
+
+sim-mode-switch: $(SIM_PORT) $(SIM_TOP)
+	mkdir -p $(SIM_DIR)/mode_switch
+	$(call simulate,mode_switch_tb,$(SIM_DIR)/mode_switch/mode_switch.log,$(MODE_SWITCH_FILES))
+
+MODE_SWITCH_SHORT = $(MODE_SWITCH_FILES) -f tests/cases/mode_switch_short_phase.f
+
+# ref_fast at 8.6 ns has phases of 4.30 ns
+sim-mode-switch-case: $(SIM_PORT) $(SIM_TOP)
+	mkdir -p $(SIM_DIR)/cases
+	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_short.log,$(MODE_SWITCH_SHORT),phase of 4.30 ns)
+
+sim-cases: sim-scan-case sim-reset-case sim-mode-switch-case
