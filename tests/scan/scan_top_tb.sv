@@ -1,0 +1,70 @@
+// ----------------------------------------------------------------------------
+// scan_top_tb.sv  Scan shift of the full netlist, 20 chains
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module scan_top_tb;
+
+    logic        scan_clk;
+    logic [19:0] scan_in;
+    wire  [19:0] scan_out;
+
+    // Shift mode with every reset held high and the functional clocks at 0
+    capbuf dut (
+        .gmii0_rx_clk   (1'b0),
+        .gmii0_rx_rst_n (1'b1),
+        .gmii0_rxd      (8'd0),
+        .gmii0_rx_dv    (1'b0),
+        .gmii0_rx_er    (1'b0),
+        .gmii1_rx_clk   (1'b0),
+        .gmii1_rx_rst_n (1'b1),
+        .gmii1_rxd      (8'd0),
+        .gmii1_rx_dv    (1'b0),
+        .gmii1_rx_er    (1'b0),
+        .gmii2_rx_clk   (1'b0),
+        .gmii2_rx_rst_n (1'b1),
+        .gmii2_rxd      (8'd0),
+        .gmii2_rx_dv    (1'b0),
+        .gmii2_rx_er    (1'b0),
+        .gmii3_rx_clk   (1'b0),
+        .gmii3_rx_rst_n (1'b1),
+        .gmii3_rxd      (8'd0),
+        .gmii3_rx_dv    (1'b0),
+        .gmii3_rx_er    (1'b0),
+        .m_axis_aclk    (),
+        .m_axis_tdata   (),
+        .m_axis_tvalid  (),
+        .m_axis_tlast   (),
+        .m_axis_tready  (1'b0),
+        .apb_pclk       (1'b0),
+        .apb_presetn    (1'b1),
+        .apb_paddr      (12'd0),
+        .apb_psel       (1'b0),
+        .apb_penable    (1'b0),
+        .apb_pwrite     (1'b0),
+        .apb_pwdata     (32'd0),
+        .apb_prdata     (),
+        .apb_pready     (),
+        .apb_pslverr    (),
+        .irq            (),
+        .ref_fast_clk   (1'b0),
+        .ref_slow_clk   (1'b0),
+        .core_clk_sel   (1'b0),
+        .core_rst_n     (1'b1),
+        .scan_clk       (scan_clk),
+        .scan_en        (1'b1),
+        .test_mode      (1'b1),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    scan_chain_check #(
+        .CHAINS (20),
+        .LEVEL  ("capbuf")
+    ) u_check (
+        .scan_clk (scan_clk),
+        .scan_in  (scan_in),
+        .scan_out (scan_out)
+    );
+
+endmodule
