@@ -79,3 +79,12 @@ PROVE = eqcheck --config
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ============================================================================
+# Project checks
+# ============================================================================
+
+# The layout and timing checks of scripts/checks.mk run in the router, which
+# times the flat design far faster than the open timer
+CHECK_THREADS := 2
+CHECK_TOOL     = $(ROUTER_EXE) -no_init -threads $(CHECK_THREADS) -exit
