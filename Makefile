@@ -24,6 +24,7 @@ include flow/flow.mk
 include flow/capbuf.mk
 include model/model.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 # ============================================================================
 # Function

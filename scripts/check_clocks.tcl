@@ -1,0 +1,264 @@
+# ----------------------------------------------------------------------------
+# check_clocks.tcl  Clock insertion, skew, slew and core duty cycle
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] check_hierarchy.tcl]
+
+# ============================================================================
+# Limits
+# ============================================================================
+
+set port_insertion 2.7
+set port_skew      0.6
+set core_insertion 5.1
+set core_skew      0.8
+set core_root      u_clock_mux.u_core_test_mux.u_cell/X
+
+# The trees are measured with propagated clocks even before both levels have
+# them, so that a missing tree shows as a failure
+set tree_built 1
+if {$::env(CHECK_TREE) ne "1"} {
+    puts "NOTE  not every level has a clock tree yet"
+}
+
+# ============================================================================
+# Sinks and their domains
+# ============================================================================
+
+# Every mode shares the trees, so each sink keeps the domain that it has in
+# gigabit mode, where every functional clock runs. In shift mode scan_clk
+# reaches all of them.
+load_mode gbe
+
+proc drives_clock {cell} {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if {[get_property $pin is_clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A macro has a clock pin for each of its clocks, so each pin is placed by
+# the clocks that reach that pin itself
+set domain_clocks {core_clk core rx_clk0 rx0 rx_clk1 rx1 rx_clk2 rx2 rx_clk3 rx3 pclk pclk
+                   ref_fast ref ref_slow ref}
+set domains {}
+set strays {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    # Clock gates and dividers are part of the tree, not its sinks
+    if {[drives_clock [get_cells -of_objects $pin]]} continue
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    foreach {clock domain} $domain_clocks {
+        if {$clock in $clocks} {
+            dict set domains [get_full_name $pin] $domain
+            break
+        }
+    }
+    if {![dict exists $domains [get_full_name $pin]]} {
+        lappend strays [get_full_name $pin]
+    }
+}
+result [expr {[llength $strays] == 0}] \
+    "every register clock pin has a functional clock ([llength $strays] without[expr {[llength $strays] ? ", such as [lindex $strays 0]" : ""}])"
+foreach domain {core rx0 rx1 rx2 rx3 pclk} {
+    set count [llength [lsearch -all [dict values $domains] $domain]]
+    result [expr {$count > 0}] "domain $domain has sinks ($count)"
+}
+
+# ============================================================================
+# Clock-path slew limit of the constraints
+# ============================================================================
+
+# Searches the mode's SDC and the files that it sources for a clock-path
+# set_max_transition
+proc sdc_clock_slew {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set limit ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*set_max_transition\s+(\S+)\s+.*-clock_path} $line -> value]} {
+            set limit $value
+        }
+        if {[regexp {^\s*source\s+\$constraints/(\S+)} $line -> sourced]} {
+            set found [sdc_clock_slew [file join [file dirname $file] $sourced]]
+            if {$found ne ""} {
+                set limit $found
+            }
+        }
+    }
+    return $limit
+}
+
+# Rows of the limit report: pin, limit, slew, slack
+proc slew_rows {net} {
+    with_output_to_variable text {
+        report_check_types -max_slew -net $net -max_count 100000 -digits 4
+    }
+    set rows {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [string match Pin* $line] || [string match ---* $line]} continue
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((MET|VIOLATED)\)$} $line -> pin limit slew slack]} {
+            error "unparsed slew row on [get_full_name $net]: $line"
+        }
+        lappend rows [list $pin $limit $slew $slack]
+    }
+    return $rows
+}
+
+# Latest sink and the two ends of the skew in a list of {name late middle}
+proc extremes {sinks} {
+    set latest [lindex [lsort -real -index 1 $sinks] end]
+    set order  [lsort -real -index 2 $sinks]
+    return [list $latest [lindex $order 0] [lindex $order end]]
+}
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+foreach mode $::env(CHECK_MODES) {
+    load_mode $mode
+
+    # ------------------------------------------------------------ Latencies
+    set groups {}
+    set unclocked {}
+    dict for {name domain} $domains {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "sink $name is gone after linking again"
+        }
+        set arrivals [clock_latency $pin]
+        if {[llength $arrivals] == 0} {
+            lappend unclocked $name
+            continue
+        }
+        set early Inf
+        set late -Inf
+        foreach arrival $arrivals {
+            lassign $arrival clock pin_early pin_late
+            set early [expr {min($early, $pin_early)}]
+            set late  [expr {max($late, $pin_late)}]
+        }
+        set middle [expr {($early + $late) / 2.0}]
+        dict lappend groups [list $domain [level_of $name]] [list $name $late $middle]
+    }
+    result [expr {[llength $unclocked] == 0}] \
+        "$mode: every sink clocked ([llength $unclocked] without a clock[expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}])"
+
+    set core_sinks {}
+    foreach key [lsort [dict keys $groups]] {
+        lassign $key domain level
+        set sinks [dict get $groups $key]
+        lassign [extremes $sinks] latest first last
+        set insertion [lindex $latest 1]
+        set skew [expr {[lindex $last 2] - [lindex $first 2]}]
+        set where "[llength $sinks] sinks, latest [lindex $latest 0]"
+        switch -glob $domain {
+            rx* - pclk {
+                result [expr {$insertion <= $port_insertion}] \
+                    [format "%-5s %-4s at %-7s insertion %6.3f ns, limit %.1f (%s)" \
+                        $mode $domain $level $insertion $port_insertion $where]
+                result [expr {$skew <= $port_skew}] \
+                    [format "%-5s %-4s at %-7s skew      %6.3f ns, limit %.1f" \
+                        $mode $domain $level $skew $port_skew]
+            }
+            core {
+                lappend core_sinks {*}$sinks
+                puts [format "INFO  %-5s core at %-7s insertion %6.3f ns, skew %6.3f ns (%s)" \
+                    $mode $level $insertion $skew $where]
+            }
+            default {
+                puts [format "INFO  %-5s %-4s at %-7s insertion %6.3f ns, skew %6.3f ns (%s)" \
+                    $mode $domain $level $insertion $skew $where]
+            }
+        }
+    }
+
+    # The core clock counts from the mux input that the mode selects, so
+    # gigabit and fast-Ethernet modes cover both references
+    if {[llength $core_sinks] == 0} {
+        result 0 "$mode: core clock reaches no sink"
+    } else {
+        lassign [extremes $core_sinks] latest first last
+        result [expr {[lindex $latest 1] <= $core_insertion}] \
+            [format "%-5s core across both levels insertion %6.3f ns, limit %.1f (latest %s)" \
+                $mode [lindex $latest 1] $core_insertion [lindex $latest 0]]
+        result [expr {[lindex $last 2] - [lindex $first 2] <= $core_skew}] \
+            [format "%-5s core across both levels skew      %6.3f ns, limit %.1f (%s to %s)" \
+                $mode [expr {[lindex $last 2] - [lindex $first 2]}] $core_skew \
+                [lindex $first 0] [lindex $last 0]]
+    }
+
+    # ------------------------------------------------------------ Slew
+    set sdc_limit [sdc_clock_slew [file join $::env(CHECK_SDC_DIR) capbuf_$mode.sdc]]
+    if {$sdc_limit eq ""} {
+        puts "NOTE  $mode: the constraints set no clock-path max transition, so the limit is Liberty's max_transition"
+    }
+    set nets {}
+    foreach net [get_nets -of_objects [get_pins -hierarchical * -filter "is_clock == 1"]] {
+        dict set nets [get_full_name $net] $net
+    }
+    set pins 0
+    set worst {}
+    set over {}
+    foreach net [dict values $nets] {
+        foreach row [slew_rows $net] {
+            lassign $row pin limit slew slack
+            if {$sdc_limit ne "" && $sdc_limit - $slew < $slack} {
+                set limit $sdc_limit
+                set slack [expr {$sdc_limit - $slew}]
+            }
+            incr pins
+            if {$worst eq "" || $slack < [lindex $worst 3]} {
+                set worst [list $pin $limit $slew $slack]
+            }
+            if {$slack < 0} {
+                lappend over $pin
+            }
+        }
+    }
+    if {$pins == 0} {
+        result 0 "$mode: no clock-tree pin found for the slew check"
+    } else {
+        lassign $worst pin limit slew slack
+        result [expr {[llength $over] == 0}] \
+            [format "%-5s clock-tree slew on %d pins of %d nets, worst %.3f ns against %.3f at %s (%d over)" \
+                $mode $pins [dict size $nets] $slew $limit $pin [llength $over]]
+    }
+
+    # ------------------------------------------------------------ Duty cycle
+    set root [get_pins -quiet $core_root]
+    if {[llength $root] != 1} {
+        result 0 "$mode: core root $core_root not found"
+        continue
+    }
+    with_output_to_variable text {report_arrival -digits 6 $root}
+    set rise ""
+    set fall ""
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {![regexp {^\((\S+) ([v^])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_early rise_late fall_early fall_late]} {
+            error "unparsed arrival at the core root: $line"
+        }
+        set waveform [[get_clocks $clock] waveform]
+        if {$edge eq "^" && $rise_late ne "---"} {
+            set rise [expr {$rise_late - [sta::time_sta_ui [lindex $waveform 0]]}]
+            set high [expr {[sta::time_sta_ui [lindex $waveform 1]] - [sta::time_sta_ui [lindex $waveform 0]]}]
+        }
+        if {$edge eq "v" && $fall_late ne "---"} {
+            set fall [expr {$fall_late - [sta::time_sta_ui [lindex $waveform 1]]}]
+        }
+    }
+    if {$rise eq "" || $fall eq ""} {
+        result 0 "$mode: no rise and fall arrival at the core root"
+    } else {
+        puts [format "FIGURE %-5s core root duty-cycle distortion %+.3f ns (rise %.3f, fall %.3f), high phase %.3f ns" \
+            $mode [expr {$fall - $rise}] $rise $fall [expr {$high + $fall - $rise}]]
+    }
+}
+
+verdict check_clocks
