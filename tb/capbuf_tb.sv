@@ -1,0 +1,2001 @@
+// ----------------------------------------------------------------------------
+// capbuf_tb.sv  Self-checking top-level testbench of capbuf
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module capbuf_tb;
+  import capbuf_tb_pkg::*;
+  import capbuf_gmii_driver_pkg::*;
+  import capbuf_apb_driver_pkg::*;
+  import capbuf_stream_monitor_pkg::*;
+  import capbuf_model_pkg::*;
+  import capbuf_scoreboard_pkg::*;
+
+  // ----------------------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------------------
+  real  fast_period = 8.695;
+  real  slow_period = 40.0;
+  real  pclk_period = 20.0;
+  real  rx_period [PORTS] = '{8.0, 8.0, 8.0, 8.0};
+  bit   rx_running[PORTS] = '{1, 1, 1, 1};
+
+  logic ref_fast_clk = 1'b0;
+  logic ref_slow_clk = 1'b0;
+  logic apb_pclk     = 1'b0;
+  logic rx_clk [PORTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic core_clk_sel = 1'b0;
+  logic core_rst_n   = 1'b1;
+  wire         m_axis_aclk;
+  wire  [19:0] scan_out;
+
+  // The fast reference may be stopped low while the slow one drives the core.
+  // Its phases are rounded to whole picoseconds so that they add up to the
+  // period (4.347 ns and 4.348 ns for 8.695 ns).
+  bit   fast_running = 1;
+
+  initial begin
+    real low_phase;
+    #0.7;
+    low_phase = $floor(fast_period * 500.0) / 1000.0;
+    forever begin
+      #(ref_fast_clk ? fast_period - low_phase : low_phase);
+      if (fast_running || ref_fast_clk)
+        ref_fast_clk = ~ref_fast_clk;
+    end
+  end
+
+  // The slow reference and the APB clock start in phase with the receive
+  // clocks to share their edges, which saves simulation time.
+  initial begin
+    #1.1;
+    forever #(slow_period / 2.0) ref_slow_clk = ~ref_slow_clk;
+  end
+
+  initial begin
+    #1.1;
+    forever #(pclk_period / 2.0) apb_pclk = ~apb_pclk;
+  end
+
+  // A stopped receive clock halts low. The receive clocks share one phase,
+  // so their edges cost the simulator a single evaluation.
+  for (genvar n = 0; n < PORTS; n++) begin : g_rx_clock
+    initial begin
+      #1.1;
+      forever begin
+        #(rx_period[n] / 2.0);
+        if (rx_running[n] || rx_clk[n])
+          rx_clk[n] = ~rx_clk[n];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Interfaces and design
+  // ----------------------------------------------------------------------------
+  capbuf_gmii_if gmii0 (.clk(rx_clk[0]));
+  capbuf_gmii_if gmii1 (.clk(rx_clk[1]));
+  capbuf_gmii_if gmii2 (.clk(rx_clk[2]));
+  capbuf_gmii_if gmii3 (.clk(rx_clk[3]));
+  capbuf_apb_if       apb       (.pclk(apb_pclk));
+  capbuf_apb_reply_if apb_reply (.pclk(apb_pclk));
+  capbuf_axis_if      axis      (.aclk(m_axis_aclk));
+  capbuf_ready_if     ready     (.aclk(m_axis_aclk));
+
+  capbuf dut (
+    .gmii0_rx_clk   (rx_clk[0]),
+    .gmii0_rx_rst_n (gmii0.rst_n),
+    .gmii0_rxd      (gmii0.rxd),
+    .gmii0_rx_dv    (gmii0.rx_dv),
+    .gmii0_rx_er    (gmii0.rx_er),
+    .gmii1_rx_clk   (rx_clk[1]),
+    .gmii1_rx_rst_n (gmii1.rst_n),
+    .gmii1_rxd      (gmii1.rxd),
+    .gmii1_rx_dv    (gmii1.rx_dv),
+    .gmii1_rx_er    (gmii1.rx_er),
+    .gmii2_rx_clk   (rx_clk[2]),
+    .gmii2_rx_rst_n (gmii2.rst_n),
+    .gmii2_rxd      (gmii2.rxd),
+    .gmii2_rx_dv    (gmii2.rx_dv),
+    .gmii2_rx_er    (gmii2.rx_er),
+    .gmii3_rx_clk   (rx_clk[3]),
+    .gmii3_rx_rst_n (gmii3.rst_n),
+    .gmii3_rxd      (gmii3.rxd),
+    .gmii3_rx_dv    (gmii3.rx_dv),
+    .gmii3_rx_er    (gmii3.rx_er),
+    .m_axis_aclk    (m_axis_aclk),
+    .m_axis_tdata   (axis.tdata),
+    .m_axis_tvalid  (axis.tvalid),
+    .m_axis_tlast   (axis.tlast),
+    .m_axis_tready  (ready.tready),
+    .apb_pclk       (apb_pclk),
+    .apb_presetn    (apb.presetn),
+    .apb_paddr      (apb.paddr),
+    .apb_psel       (apb.psel),
+    .apb_penable    (apb.penable),
+    .apb_pwrite     (apb.pwrite),
+    .apb_pwdata     (apb.pwdata),
+    .apb_prdata     (apb_reply.prdata),
+    .apb_pready     (apb_reply.pready),
+    .apb_pslverr    (apb_reply.pslverr),
+    .irq            (apb_reply.irq),
+    .ref_fast_clk   (ref_fast_clk),
+    .ref_slow_clk   (ref_slow_clk),
+    .core_clk_sel   (core_clk_sel),
+    .core_rst_n     (core_rst_n),
+    .scan_clk       (1'b0),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (20'd0),
+    .scan_out       (scan_out)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+  bit stream_checks = 0;
+  bit apb_checks    = 0;
+
+  property stream_holds;
+    @(posedge m_axis_aclk) disable iff (!core_rst_n || !stream_checks)
+      axis.tvalid && !ready.tready |=> axis.tvalid && $stable(axis.tdata) && $stable(axis.tlast);
+  endproperty
+
+  property apb_known;
+    @(posedge apb_pclk) disable iff (!apb.presetn || !apb_checks)
+      !$isunknown({apb_reply.pready, apb_reply.irq});
+  endproperty
+
+  assert property (stream_holds)
+    else capbuf_log::error("stream word changed while m_axis_tready was 0");
+
+  assert property (apb_known)
+    else capbuf_log::error("apb_pready or irq unknown after reset");
+
+  // ----------------------------------------------------------------------------
+  // Bench objects
+  // ----------------------------------------------------------------------------
+  capbuf_timebase        timebase;
+  capbuf_gmii_driver     gmii_driver[PORTS];
+  capbuf_apb_driver      apb_driver;
+  capbuf_stream_monitor  monitor;
+  capbuf_model           model;
+  capbuf_scoreboard      scoreboard;
+  virtual capbuf_gmii_if gmii_vif[PORTS];
+
+  capbuf_frame           session[$];
+  capbuf_frame           uncounted[$];
+  int                    next_seq[PORTS] = '{0, 0, 0, 0};
+  int                    stale_allowed[PORTS] = '{0, 0, 0, 0};
+  int                    tag = 0;
+  string                 test_name = "traffic";
+  int                    seed = 1;
+
+  // Progress of PERF_WORDS during a capture
+  bit                    polling = 0;
+  longint                poll_cycles[$];
+  int                    poll_words[$];
+
+  // Core period in ns, for converting times into core cycles
+  function automatic real core_period();
+    return core_clk_sel ? slow_period : fast_period;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Register access
+  // ----------------------------------------------------------------------------
+  realtime last_switch = -1.0e9;
+  int      longest_wait = 0;
+
+  // An access waits at most 16 core cycles and 4 APB cycles, one more for
+  // the sampling edge; the core clock may pause around a switch.
+  task automatic check_wait(int address);
+    int limit;
+    if (apb_driver.abandoned || $realtime - last_switch < 3000) return;
+    limit = int'($ceil(16.0 * core_period() / pclk_period)) + 4 + 1;
+    if (apb_driver.wait_cycles > longest_wait)
+      longest_wait = apb_driver.wait_cycles;
+    if (apb_driver.wait_cycles > limit)
+      capbuf_log::error($sformatf("access to 0x%03h waited %0d APB cycles, limit %0d",
+                                  address, apb_driver.wait_cycles, limit));
+  endtask
+
+  task automatic switch_core_clock(bit slow);
+    core_clk_sel = slow;
+    last_switch  = $realtime;
+  endtask
+
+  task automatic reg_write(int address, bit [31:0] value, bit expect_error = 0);
+    apb_driver.write(address, value);
+    check_wait(address);
+    if (apb_driver.abandoned)
+      capbuf_log::error($sformatf("write 0x%03h abandoned", address));
+    else if (apb_driver.error !== expect_error)
+      capbuf_log::error($sformatf("write 0x%03h = 0x%08h: pslverr %0b, expected %0b",
+                                  address, value, apb_driver.error, expect_error));
+    if (!apb_driver.abandoned && !apb_driver.error)
+      model.write(address, value);
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] value, input bit expect_error = 0);
+    apb_driver.read(address, value);
+    check_wait(address);
+    if (apb_driver.abandoned)
+      capbuf_log::error($sformatf("read 0x%03h abandoned", address));
+    else if (apb_driver.error !== expect_error)
+      capbuf_log::error($sformatf("read 0x%03h: pslverr %0b, expected %0b",
+                                  address, apb_driver.error, expect_error));
+  endtask
+
+  task automatic reg_expect(int address, bit [31:0] expected, string label,
+                            bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      capbuf_log::error($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                                  label, address, value, expected, mask));
+  endtask
+
+  task automatic read_state(output int state);
+    bit [31:0] value;
+    reg_read(REG_STATUS, value);
+    state = int'(value[2:0]);
+  endtask
+
+  task automatic wait_state(int state, real timeout_ns, string label);
+    int     current;
+    realtime finish;
+    finish = $realtime + timeout_ns;
+    read_state(current);
+    while (current != state && $realtime < finish) begin
+      #300;
+      read_state(current);
+    end
+    if (current != state)
+      capbuf_log::error($sformatf("%s: state %0d, expected %0d", label, current, state));
+  endtask
+
+  task automatic calibrate();
+    bit [31:0] value;
+    apb_driver.read(REG_TIME_LO, value);
+    if (apb_driver.error || apb_driver.abandoned)
+      capbuf_log::error("TIME_LO read failed during calibration");
+    timebase.calibrate(value, apb_driver.first_cycle, apb_driver.last_cycle);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Port configuration
+  // ----------------------------------------------------------------------------
+  task automatic wait_port_stopped(int port);
+    bit [31:0] value;
+    repeat (200) begin
+      reg_read(port_reg(port, REG_PORT_STATUS), value);
+      if (!value[1]) return;
+      #500;
+    end
+    capbuf_log::error($sformatf("port %0d stays ACTIVE after disable", port));
+  endtask
+
+  task automatic set_port(int port, bit enable, int action = ACTION_KEEP, int slice = 0);
+    reg_write(port_reg(port, REG_PORT_CTRL), {16'd0, 8'(slice), 5'd0, 2'(action), enable});
+  endtask
+
+  task automatic set_rule(int port, int rule, bit enable, int action, int slice, int offset,
+                          bit [31:0] value, bit [31:0] mask);
+    reg_write(rule_reg(port, rule, REG_RULE_CTRL),
+              {5'd0, 11'(offset), 8'(slice), 5'd0, 2'(action), enable});
+    reg_write(rule_reg(port, rule, REG_RULE_VALUE), value);
+    reg_write(rule_reg(port, rule, REG_RULE_MASK), mask);
+  endtask
+
+  task automatic clear_rules(int port);
+    for (int r = 0; r < RULES; r++)
+      if (model.rule_ctrl[port][r] != 0)
+        reg_write(rule_reg(port, r, REG_RULE_CTRL), 0);
+  endtask
+
+  task automatic clear_counters();
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < COUNTERS; c++)
+        reg_write(counter_reg(p, c), $urandom);
+    uncounted.delete();
+  endtask
+
+  task automatic check_counters(string label);
+    bit [31:0] value;
+    foreach (uncounted[i])
+      model.tally(uncounted[i]);
+    uncounted.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        reg_read(counter_reg(p, c), value);
+        if (longint'(value) < model.count_min[p][c] || longint'(value) > model.count_max[p][c])
+          capbuf_log::error($sformatf("%s: port %0d %s is %0d, expected %0d to %0d", label, p,
+                                      counter_name(c), value, model.count_min[p][c],
+                                      model.count_max[p][c]));
+      end
+      reg_read(REG_STALE + 4 * p, value);
+      if (value > stale_allowed[p])
+        capbuf_log::error($sformatf("%s: STALE[%0d] is %0d", label, p, value));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Frames
+  // ----------------------------------------------------------------------------
+  function automatic capbuf_frame new_frame(int port, int length);
+    capbuf_frame frame;
+    frame = new(port, next_seq[port]);
+    next_seq[port]++;
+    frame.build(length, tag);
+    return frame;
+  endfunction
+
+  function automatic void launch(capbuf_frame frame);
+    model.predict(frame);
+    session.push_back(frame);
+    uncounted.push_back(frame);
+    gmii_driver[frame.port].pending.push_back(frame);
+  endfunction
+
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  // Polls wait on receive edges, which the simulator evaluates anyway
+  task automatic tick();
+    @(negedge rx_clk[0]);
+  endtask
+
+  task automatic wait_started(capbuf_frame frame);
+    while (frame.start_time == 0)
+      tick();
+  endtask
+
+  task automatic wait_sent(capbuf_frame frame);
+    while (!frame.sent)
+      tick();
+  endtask
+
+  task automatic wait_idle();
+    bit busy;
+    do begin
+      busy = 0;
+      foreach (gmii_driver[p])
+        if (!gmii_driver[p].idle()) busy = 1;
+      if (busy) tick();
+    end while (busy);
+  endtask
+
+  // Patterns for the rules at offset 12
+  localparam bit [31:0] PATTERN_KEEP  = 32'h1234_0008;
+  localparam bit [31:0] PATTERN_DROP  = 32'h0000_DD86;
+  localparam bit [31:0] PATTERN_SLICE = 32'hBEEF_0000;
+  localparam bit [31:0] PATTERN_MARK  = 32'h7E57_A11E;
+
+  function automatic capbuf_frame random_frame(int port, bit errors);
+    capbuf_frame frame;
+    int          pick;
+    int          length;
+    pick = $urandom_range(0, 99);
+    if (errors && pick < 3)       length = $urandom_range(0, 7);
+    else if (errors && pick < 6)  length = $urandom_range(2048, 2300);
+    else if (pick < 70)           length = $urandom_range(60, 200);
+    else if (pick < 90)           length = $urandom_range(8, 59);
+    else                          length = $urandom_range(201, 1518);
+    frame = new_frame(port, length);
+    case ($urandom_range(0, 4))
+      0: frame.put_word(12, PATTERN_KEEP);
+      1: frame.put_word(12, PATTERN_DROP);
+      2: frame.put_word(12, PATTERN_SLICE);
+      default: ;
+    endcase
+    frame.seal(!(errors && $urandom_range(0, 99) < 10));
+    if (errors && $urandom_range(0, 99) < 6 && length > 0)
+      frame.error_index = $urandom_range(0, length - 1);
+    frame.gap_bytes = $urandom_range(0, 3) == 0 ? $urandom_range(13, 60) : 12;
+    return frame;
+  endfunction
+
+  // Back-to-back frames on one port until the time or word budget runs out
+  task automatic random_traffic(int port, real duration_ns, int word_budget, bit errors);
+    realtime     finish;
+    int          words;
+    capbuf_frame frame;
+    finish = $realtime + duration_ns;
+    words  = 0;
+    while ($realtime < finish && words < word_budget) begin
+      frame = random_frame(port, errors);
+      launch(frame);
+      if (frame.has_record) words += frame.words + 1;
+      while (gmii_driver[port].pending.size() > 0)
+        tick();
+    end
+  endtask
+
+  // Spaced frames give a known release order: byte 0 of each frame comes
+  // well over the stamp tolerance after the one before.
+  task automatic launch_spaced(capbuf_frame frame, real spacing_ns);
+    while (!gmii_driver[frame.port].idle())
+      tick();
+    launch(frame);
+    wait_started(frame);
+    #(spacing_ns);
+  endtask
+
+  function automatic void sort_by_stamp(ref capbuf_frame list[$]);
+    for (int i = 1; i < list.size(); i++) begin
+      capbuf_frame item;
+      int          j;
+      item = list[i];
+      j    = i - 1;
+      while (j >= 0 && (list[j].start_cycle > item.start_cycle ||
+                        (list[j].start_cycle == item.start_cycle && list[j].port > item.port))) begin
+        list[j + 1] = list[j];
+        j--;
+      end
+      list[j + 1] = item;
+    end
+  endfunction
+
+  function automatic void released_records(output capbuf_frame list[$]);
+    list.delete();
+    foreach (session[i])
+      if (session[i].has_record && !session[i].expect_lost)
+        list.push_back(session[i]);
+    sort_by_stamp(list);
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Resets and bring-up
+  // ----------------------------------------------------------------------------
+  task automatic set_rx_resets(bit value);
+    foreach (gmii_vif[p])
+      gmii_vif[p].rst_n = value;
+  endtask
+
+  task automatic after_core_reset();
+    model.reset_core();
+    uncounted.delete();
+    monitor.readout_allowed = 0;
+  endtask
+
+  // Every reset is held for the minimum of 1 us
+  task automatic bring_up(bit slow_core, real rx_ns, bit alternate);
+    core_clk_sel = slow_core;
+    foreach (rx_period[p]) begin
+      rx_period[p]  = rx_ns;
+      rx_running[p] = 1;
+      gmii_driver[p].alternate = alternate;
+    end
+    stream_checks   = 0;
+    apb_checks      = 0;
+    monitor.checking = 0;
+    core_rst_n  = 1'b0;
+    apb.presetn = 1'b0;
+    set_rx_resets(0);
+    #1000;
+    core_rst_n = 1'b1;
+    #($urandom_range(0, 30));
+    apb.presetn = 1'b1;
+    #($urandom_range(0, 30));
+    set_rx_resets(1);
+    after_core_reset();
+    #1000;
+    stream_checks    = 1;
+    apb_checks       = 1;
+    monitor.checking = 1;
+    monitor.forget_hold();
+    calibrate();
+    reg_expect(REG_ID, ID_VALUE, "ID after reset");
+  endtask
+
+  task automatic open_ports(int action = ACTION_KEEP, int slice = 0);
+    for (int p = 0; p < PORTS; p++)
+      set_port(p, 1, action, slice);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Capture control
+  // ----------------------------------------------------------------------------
+  task automatic arm();
+    reg_write(REG_CTRL, CMD_ARM);
+    session.delete();
+    tag++;
+  endtask
+
+  // Wait until PERF_WORDS settles: records behind a long head leave at one
+  // word per cycle once it is released.
+  task automatic drain();
+    bit [31:0] previous;
+    bit [31:0] current;
+    wait_idle();
+    #1500;
+    reg_read(REG_PERF_WORDS, previous);
+    repeat (100) begin
+      #1000;
+      reg_read(REG_PERF_WORDS, current);
+      if (current == previous) break;
+      previous = current;
+    end
+  endtask
+
+  task automatic stop_capture();
+    reg_write(REG_CTRL, CMD_STOP);
+    wait_state(STATE_FROZEN, 20000, "after STOP");
+  endtask
+
+  task automatic readout(output int freeze_addr, output int start_addr);
+    bit [31:0] value;
+    int        expected_words;
+    realtime   finish;
+    reg_read(REG_FREEZE_ADDR, value);
+    freeze_addr = int'(value[11:0]);
+    reg_read(REG_START_ADDR, value);
+    start_addr  = int'(value[11:0]);
+    expected_words = (freeze_addr - start_addr) & (MEMORY_WORDS - 1);
+    monitor.clear();
+    monitor.readout_allowed = 1;
+    reg_write(REG_CTRL, CMD_START);
+    finish = $realtime + 2000 + expected_words * core_period() * (monitor.stall_percent > 0 ? 4 : 2);
+    while (monitor.words.size() < expected_words && $realtime < finish)
+      #200;
+    wait_state(STATE_DONE, 4000, "after readout");
+    #100;
+    monitor.readout_allowed = 0;
+    if (monitor.words.size() != expected_words)
+      capbuf_log::error($sformatf("readout gave %0d words, expected F - S = %0d",
+                                  monitor.words.size(), expected_words));
+  endtask
+
+  // Records checked per port, order from the stamps
+  task automatic check_traffic(string label, bit overwritten = 0);
+    int freeze_addr;
+    int start_addr;
+    readout(freeze_addr, start_addr);
+    if (!overwritten && start_addr != 0)
+      capbuf_log::error($sformatf("%s: START_ADDR %0d without a wrap", label, start_addr));
+    scoreboard.parse(monitor.words, monitor.lasts);
+    scoreboard.check_matched(session, overwritten, label);
+    capbuf_log::info($sformatf("%s: %0d records, %0d words read", label,
+                               scoreboard.records.size(), scoreboard.words_read));
+  endtask
+
+  // Records checked one by one against the window model
+  task automatic check_window(capbuf_capture expected, string label);
+    bit [31:0] value;
+    int        freeze_addr;
+    int        start_addr;
+    reg_read(REG_STATUS, value);
+    if (int'(value[2:0]) != STATE_FROZEN)
+      capbuf_log::error($sformatf("%s: state %0d before readout", label, value[2:0]));
+    if (value[8] != expected.post_short)
+      capbuf_log::error($sformatf("%s: POST_SHORT %0b, expected %0b", label, value[8],
+                                  expected.post_short));
+    if (expected.triggered)
+      reg_expect(REG_TRIG_ADDR, expected.trig_addr, {label, " TRIG_ADDR"}, 32'hFFF);
+    reg_expect(REG_POST_KEPT, expected.post_kept, {label, " POST_KEPT"}, 32'hFFFF);
+    readout(freeze_addr, start_addr);
+    if (freeze_addr != expected.freeze_addr)
+      capbuf_log::error($sformatf("%s: FREEZE_ADDR %0d, expected %0d", label, freeze_addr,
+                                  expected.freeze_addr));
+    if (start_addr != expected.start_addr)
+      capbuf_log::error($sformatf("%s: START_ADDR %0d, expected %0d", label, start_addr,
+                                  expected.start_addr));
+    scoreboard.parse(monitor.words, monitor.lasts);
+    scoreboard.check_ordered(expected.records, label);
+    capbuf_log::info($sformatf("%s: T %0d, F %0d, S %0d, %0d records, post %0d%s", label,
+                               expected.trig_addr, freeze_addr, start_addr,
+                               scoreboard.records.size(), expected.post_kept,
+                               expected.post_short ? ", short" : ""));
+  endtask
+
+  task automatic poll_progress();
+    bit [31:0] value;
+    poll_cycles.delete();
+    poll_words.delete();
+    while (polling) begin
+      apb_driver.read(REG_PERF_WORDS, value);
+      poll_cycles.push_back(apb_driver.last_cycle);
+      poll_words.push_back(int'(value));
+      #200;
+    end
+  endtask
+
+  // A record must start within the limit after its frame ended, not
+  // counting the cycles spent writing other records meanwhile
+  task automatic check_release_times(string label, real limit_ns);
+    int     total;
+    int     poll;
+    int     ended;
+    longint limit_cycles;
+    longint waited;
+    limit_cycles = longint'(limit_ns / core_period()) + 80;
+    total = 0;
+    poll  = 0;
+    foreach (scoreboard.records[i]) begin
+      capbuf_frame frame;
+      frame = scoreboard.records[i].frame;
+      while (poll < poll_words.size() && poll_words[poll] < total + 1)
+        poll++;
+      if (frame != null) begin
+        ended = 0;
+        for (int k = 0; k < poll_words.size() && poll_cycles[k] <= frame.end_cycle; k++)
+          ended = poll_words[k];
+        if (poll >= poll_words.size())
+          capbuf_log::error($sformatf("%s: %s not written while polled", label, frame.name()));
+        else begin
+          waited = poll_cycles[poll] - frame.end_cycle - (longint'(total) - longint'(ended));
+          if (waited > limit_cycles)
+            capbuf_log::error($sformatf("%s: %s started %0d cycles after its end, besides other writes",
+                                        label, frame.name(), waited));
+        end
+      end
+      total += scoreboard.records[i].data.size() + 1;
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Watchdog
+  // ----------------------------------------------------------------------------
+  // About twice each test's own length, so a hung design fails quickly
+  real watchdog_ns = 300.0e3;
+
+  task automatic watchdog();
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog expired in test %s", test_name);
+    $finish;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Gigabit traffic with rules and errors
+  // ----------------------------------------------------------------------------
+  task automatic traffic_rules(int port);
+    int default_action;
+    set_port(port, 0);
+    wait_port_stopped(port);
+    clear_rules(port);
+    set_rule(port, 0, 1, $urandom_range(0, 1) != 0 ? ACTION_KEEP : ACTION_KEEP_ALT, 0, 12,
+             PATTERN_KEEP, 32'hFFFF_FFFF);
+    set_rule(port, 1, 1, ACTION_DROP, 0, 12, PATTERN_DROP, 32'h0000_FFFF);
+    set_rule(port, 2, 1, ACTION_SLICE, $urandom_range(0, 4), 12, PATTERN_SLICE, 32'hFFFF_0000);
+    set_rule(port, 3, 0, ACTION_DROP, 0, 12, 0, 0);
+    set_rule(port, 6, 1, ACTION_SLICE, 3, 30, $urandom, 32'h0000_0003);
+    set_rule(port, 9, 1, ACTION_KEEP, 0, 2000, 0, 0);
+    set_rule(port, RULES - 1, 1, $urandom_range(0, 3), $urandom_range(1, 6), 20, 0, 32'h0000_0001);
+    default_action = $urandom_range(0, 3);
+    set_port(port, 1, default_action, $urandom_range(0, 8));
+  endtask
+
+  task automatic check_perf_words(string label);
+    bit [31:0] value;
+    reg_read(REG_PERF_WORDS, value);
+    if (value != scoreboard.words_read)
+      capbuf_log::error($sformatf("%s: PERF_WORDS %0d, %0d words read", label, value,
+                                  scoreboard.words_read));
+  endtask
+
+  task automatic test_traffic();
+    bring_up(0, 8.0, 0);
+    for (int round = 0; round < 2; round++) begin
+      string label;
+      label = $sformatf("traffic round %0d", round);
+      for (int p = 0; p < PORTS; p++)
+        traffic_rules(p);
+      clear_counters();
+      arm();
+      fork
+        random_traffic(0, 20000, 850, 1);
+        random_traffic(1, 20000, 850, 1);
+        random_traffic(2, 20000, 850, 1);
+        random_traffic(3, 20000, 850, 1);
+      join
+      drain();
+      stop_capture();
+      check_traffic(label);
+      check_perf_words(label);
+      check_counters(label);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Sustained workload and merge throughput
+  // ----------------------------------------------------------------------------
+  task automatic line_rate_traffic(int port, real duration_ns, int word_budget);
+    realtime     finish;
+    int          words;
+    capbuf_frame frame;
+    finish = $realtime + duration_ns;
+    words  = 0;
+    while ($realtime < finish && words < word_budget) begin
+      frame = new_frame(port, $urandom_range(0, 3) == 0 ? $urandom_range(200, 600)
+                                                       : $urandom_range(64, 160));
+      launch(frame);
+      words += frame.words + 1;
+      while (gmii_driver[port].pending.size() > 0)
+        tick();
+    end
+  endtask
+
+  task automatic minimum_frames_while(int port, capbuf_frame other);
+    while (!other.sent) begin
+      launch(new_frame(port, 64));
+      while (gmii_driver[port].pending.size() > 0)
+        tick();
+    end
+  endtask
+
+  task automatic test_workload();
+    bit [31:0]   words;
+    bit [31:0]   busy;
+    capbuf_frame head;
+    bring_up(0, 8.0, 0);
+    open_ports();
+    clear_counters();
+    arm();
+    fork
+      line_rate_traffic(0, 40000, 950);
+      line_rate_traffic(1, 40000, 950);
+      line_rate_traffic(2, 40000, 950);
+      line_rate_traffic(3, 40000, 950);
+    join
+    drain();
+    reg_read(REG_PERF_WORDS, words);
+    reg_read(REG_PERF_BUSY, busy);
+    if (busy == 0)
+      capbuf_log::error("workload: PERF_BUSY is 0");
+    else begin
+      $display("FIGURE merge_words_per_cycle %0.4f", real'(words) / real'(busy));
+      if (words < busy)
+        capbuf_log::error($sformatf("workload: %0d words in %0d busy cycles", words, busy));
+    end
+    stop_capture();
+    check_traffic("workload");
+    check_perf_words("workload");
+    check_counters("workload");
+
+    // Two-word records queue behind a long head on port 0
+    open_ports(ACTION_SLICE, 1);
+    clear_counters();
+    arm();
+    head = new_frame(0, 1600);
+    launch(head);
+    wait_started(head);
+    #200;
+    fork
+      minimum_frames_while(1, head);
+      minimum_frames_while(2, head);
+      minimum_frames_while(3, head);
+    join
+    drain();
+    reg_read(REG_PERF_WORDS, words);
+    reg_read(REG_PERF_BUSY, busy);
+    capbuf_log::info($sformatf("backlog: %0d words in %0d busy cycles", words, busy));
+    if (words != busy || words == 0)
+      capbuf_log::error($sformatf("backlog of two-word records: PERF_WORDS %0d, PERF_BUSY %0d",
+                                  words, busy));
+    stop_capture();
+    check_traffic("backlog");
+    check_perf_words("backlog");
+    check_counters("backlog");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Fast Ethernet and core clock switches
+  // ----------------------------------------------------------------------------
+  task automatic fast_rules();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port(p, 0);
+      wait_port_stopped(p);
+      set_rule(p, 0, 1, ACTION_SLICE, 4, 12, PATTERN_SLICE, 32'hFFFF_0000);
+      set_rule(p, 1, 1, ACTION_DROP, 0, 1500, PATTERN_MARK, 32'hFFFF_FFFF);
+      set_rule(p, 2, 1, ACTION_KEEP_ALT, 0, 12, PATTERN_KEEP, 32'hFFFF_FFFF);
+      set_rule(p, 3, 1, ACTION_SLICE, 2, 1500, PATTERN_SLICE, 32'hFFFF_0000);
+      set_port(p, 1);
+    end
+  endtask
+
+  task automatic fast_frames(int port);
+    int sizes[3] = '{64, 1518, 512};
+    #(port * 3000);
+    foreach (sizes[i]) begin
+      capbuf_frame frame;
+      frame = new_frame(port, sizes[i]);
+      case ($urandom_range(0, 2))
+        0: frame.put_word(12, PATTERN_SLICE);
+        1: frame.put_word(12, PATTERN_KEEP);
+        default: ;
+      endcase
+      if (sizes[i] == 1518)
+        frame.put_word(1500, port[0] ? PATTERN_SLICE : PATTERN_MARK);
+      frame.seal(1);
+      launch(frame);
+      while (gmii_driver[port].pending.size() > 0)
+        #100;
+    end
+  endtask
+
+  task automatic short_frames(int port, real duration_ns);
+    realtime finish;
+    finish = $realtime + duration_ns;
+    while ($realtime < finish) begin
+      launch(new_frame(port, $urandom_range(0, 1) != 0 ? 64 : $urandom_range(65, 200)));
+      while (gmii_driver[port].pending.size() > 0)
+        #100;
+    end
+  endtask
+
+  task automatic test_fast();
+    int freeze_addr;
+    int start_addr;
+    bring_up(1, 40.0, 1);
+
+    // The fast reference is stopped while it is not selected, to save run
+    // time, and runs again well before the first switch
+    fast_running = 0;
+    fast_rules();
+    clear_counters();
+    arm();
+    fork
+      fast_frames(0);
+      fast_frames(1);
+      fast_frames(2);
+      fast_frames(3);
+    join
+    drain();
+    stop_capture();
+    check_traffic("fast Ethernet");
+    check_counters("fast Ethernet");
+
+    // Switch to the fast reference and back while frames arrive
+    fast_running = 1;
+    #2000;
+    clear_counters();
+    arm();
+    fork
+      short_frames(0, 40000);
+      short_frames(1, 40000);
+      short_frames(2, 40000);
+      short_frames(3, 40000);
+      begin
+        #10000;
+        switch_core_clock(0);
+        #15000;
+        switch_core_clock(1);
+      end
+    join
+    drain();
+    stop_capture();
+
+    // and while the records are read out
+    monitor.stall_percent = 10;
+    fork
+      check_traffic("clock switches");
+      begin
+        realtime limit;
+        limit = $realtime + 20000;
+        while (monitor.words.size() < 40 && $realtime < limit)
+          #100;
+        switch_core_clock(0);
+        while (monitor.words.size() < 120 && $realtime < limit)
+          #100;
+        switch_core_clock(1);
+      end
+    join
+    check_counters("clock switches");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Release of heads against drops, staggered and long frames
+  // ----------------------------------------------------------------------------
+  localparam real RELEASE_LIMIT_NS = 16500.0;
+
+  task automatic begin_polled_capture();
+    clear_counters();
+    arm();
+    polling = 1;
+    fork
+      poll_progress();
+    join_none
+  endtask
+
+  task automatic end_polled_capture(string label);
+    drain();
+    polling = 0;
+    #500;
+    stop_capture();
+    check_traffic(label);
+    check_release_times(label, RELEASE_LIMIT_NS);
+    check_counters(label);
+  endtask
+
+  task automatic staggered_frames(int port);
+    #(port * 4100);
+    repeat (2) begin
+      launch(new_frame(port, 1522));
+      while (gmii_driver[port].pending.size() > 0)
+        tick();
+    end
+  endtask
+
+  task automatic test_release();
+    capbuf_frame last;
+    capbuf_frame jumbo;
+    bring_up(0, 8.0, 0);
+
+    // Port 1 drops every frame while port 0 carries traffic
+    set_port(0, 1);
+    set_port(2, 1);
+    set_port(3, 1);
+    set_rule(1, 0, 1, ACTION_DROP, 0, 0, 0, 0);
+    set_port(1, 1);
+    begin_polled_capture();
+    last = new_frame(0, 1518);
+    fork
+      begin
+        repeat (4) begin
+          launch(random_frame(0, 0));
+          while (gmii_driver[0].pending.size() > 0)
+            tick();
+        end
+        launch(last);
+      end
+      begin
+        #500;
+        minimum_frames_while(1, last);
+      end
+    join
+    end_polled_capture("drop-all rule on port 1");
+
+    // Staggered 1,522-byte frames on ports 0 to 2
+    set_port(1, 0);
+    wait_port_stopped(1);
+    set_rule(1, 0, 0, ACTION_KEEP, 0, 0, 0, 0);
+    set_port(1, 1);
+    begin_polled_capture();
+    fork
+      staggered_frames(0);
+      staggered_frames(1);
+      staggered_frames(2);
+    join
+    end_polled_capture("staggered frames");
+
+    // A jumbo frame on port 0 against minimum frames on port 1. Its 72 us
+    // burst also stands for rx_dv held high, which would last 1 ms and not
+    // fit the run time; only the first 2,047 bytes of either matter.
+    begin_polled_capture();
+    jumbo = new_frame(0, 9018);
+    fork
+      begin
+        #300;
+        launch(jumbo);
+        wait_sent(jumbo);
+      end
+      begin
+        #100;
+        minimum_frames_while(1, jumbo);
+      end
+    join
+    end_polled_capture("long bursts");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Queue depth: three truncated frames ahead of minimum frames
+  // ----------------------------------------------------------------------------
+  task automatic test_depth();
+    bring_up(0, 8.0, 0);
+    open_ports();
+    for (int round = 0; round < 2; round++) begin
+      capbuf_frame long_frames[3];
+      string       label;
+      label = $sformatf("queue depth round %0d", round);
+      clear_counters();
+      arm();
+      for (int p = 0; p < 3; p++) begin
+        long_frames[p] = new_frame(p, 2100);
+        launch(long_frames[p]);
+      end
+      #(round * 40);
+      repeat (40) begin
+        launch(new_frame(3, 64));
+        while (gmii_driver[3].pending.size() > 0)
+          tick();
+      end
+      drain();
+      stop_capture();
+      check_traffic(label);
+      check_counters(label);
+    end
+
+    // Frames of 8 bytes with no preamble and a two-cycle gap come faster
+    // than any queue can hold behind a blocked head, so some are dropped.
+    begin
+      capbuf_frame blocker;
+      bit [31:0]   value;
+      clear_counters();
+      arm();
+      blocker = new_frame(0, 2100);
+      launch(blocker);
+      wait_started(blocker);
+      while (!blocker.sent) begin
+        capbuf_frame frame;
+        frame = new_frame(3, 8);
+        frame.preamble  = 0;
+        frame.gap_bytes = 2;
+        launch(frame);
+        frame.optional   = 1;
+        frame.maybe_full = 1;
+        while (gmii_driver[3].pending.size() > 0)
+          tick();
+      end
+      drain();
+      stop_capture();
+      check_traffic("queue overflow");
+      check_counters("queue overflow");
+      reg_read(counter_reg(3, CNT_DROP_FULL), value);
+      if (value == 0)
+        capbuf_log::error("queue overflow: DROP_FULL stays 0");
+      capbuf_log::info($sformatf("queue overflow: %0d frames dropped", value));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------------
+  task automatic wait_live(int port, bit level, real timeout_ns, string label);
+    bit [31:0] value;
+    realtime   finish;
+    finish = $realtime + timeout_ns;
+    reg_read(port_reg(port, REG_PORT_STATUS), value);
+    while (value[0] !== level && $realtime < finish) begin
+      #200;
+      reg_read(port_reg(port, REG_PORT_STATUS), value);
+    end
+    if (value[0] !== level)
+      capbuf_log::error($sformatf("%s: port %0d live stays %0b", label, port, value[0]));
+  endtask
+
+  // The frame's SFD is driven eight receive cycles after launch; the reset
+  // is released 1 ns after that edge, so the first rising edge after the
+  // release samples the SFD and the reset has lasted at least 1 us.
+  task automatic launch_at_release(capbuf_frame frame, realtime reset_start);
+    wait_until(reset_start + 960);
+    launch(frame);
+    frame.seen       = 0;
+    frame.has_record = 0;
+    while (frame.sfd_time == 0)
+      #1;
+    #1;
+  endtask
+
+  task automatic receive_reset(int offset);
+    capbuf_frame blocker;
+    capbuf_frame last;
+    capbuf_frame late;
+    realtime     reset_start;
+    blocker = new_frame(0, 1000);
+    launch(blocker);
+    wait_started(blocker);
+    #300;
+    for (int i = 0; i < 7; i++) begin
+      last = new_frame(1, 64);
+      launch(last);
+      last.expect_lost = 1;
+    end
+    wait_started(last);
+    wait_until(last.start_time + 64 * rx_period[1] + offset * rx_period[1]);
+
+    fork
+      reg_write(REG_IRQ_ENABLE, offset & 7);
+    join_none
+    #($urandom_range(0, 40));
+    reset_start = $realtime;
+    gmii1.rst_n = 1'b0;
+    late = new_frame(1, 64);
+    late.bytes[30] = 8'hD5;
+    late.seal(1);
+    launch_at_release(late, reset_start);
+    gmii1.rst_n = 1'b1;
+
+    wait_live(1, 1, 10000, "after receive reset");
+    launch(new_frame(1, $urandom_range(64, 300)));
+    launch(new_frame(1, $urandom_range(64, 300)));
+    wait_idle();
+    #1500;
+    reg_expect(REG_IRQ_ENABLE, offset & 7, "IRQ_ENABLE written during receive reset");
+    reg_expect(port_reg(1, REG_PORT_CTRL), model.port_ctrl[1], "PORT_CTRL after receive reset");
+  endtask
+
+  // A receive reset that arrives while the port's record is being written
+  // lets that record finish; only the frames queued behind it are lost.
+  task automatic receive_reset_streaming();
+    capbuf_frame streaming;
+    capbuf_frame queued;
+    streaming = new_frame(1, 2000);
+    launch(streaming);
+    queued = new_frame(1, 64);
+    launch(queued);
+    queued.expect_lost = 1;
+    wait_sent(streaming);
+    #1000;
+    gmii1.rst_n = 1'b0;
+    #1000;
+    gmii1.rst_n = 1'b1;
+    wait_idle();
+    wait_live(1, 1, 10000, "after receive reset");
+    launch(new_frame(1, 100));
+    wait_idle();
+    #1500;
+  endtask
+
+  // Release with an access already set up, so that the first rising edge
+  // after the release samples its setup phase.
+  task automatic release_apb_with_access(output bit [31:0] value, output bit error);
+    @(posedge apb_pclk);
+    #(pclk_period / 2.0 - 2);
+    fork
+      apb_driver.read(REG_ID, value);
+    join_none
+    #3;
+    apb.presetn = 1'b1;
+    #1;
+    while (apb_driver.busy)
+      #5;
+    value = apb_driver.data;
+    error = apb_driver.error;
+  endtask
+
+  task automatic apb_reset_traffic();
+    capbuf_frame blocker;
+    capbuf_frame last;
+    bit [31:0]   value;
+    bit          error;
+    reg_write(REG_POST_COUNT, 256);
+    reg_write(REG_IRQ_ENABLE, 1);
+    clear_counters();
+    arm();
+    reg_write(REG_CTRL, CMD_FORCE);
+    launch(new_frame(3, 64));
+    #2000;
+    if (apb_reply.irq !== 1'b1)
+      capbuf_log::error("irq is not 1 after the forced trigger");
+    blocker = new_frame(0, 1000);
+    launch(blocker);
+    wait_started(blocker);
+    #300;
+    repeat (7) begin
+      last = new_frame(1, 64);
+      launch(last);
+    end
+    launch(new_frame(2, 400));
+    wait_started(last);
+
+    fork
+      apb_driver.write(REG_IRQ_ENABLE, 5);
+    join_none
+    #($urandom_range(5, 60));
+    apb.presetn = 1'b0;
+    #100;
+    if (apb_reply.irq !== 1'b0)
+      capbuf_log::error("irq is not 0 during APB reset");
+    #880;
+    release_apb_with_access(value, error);
+    if (error || value != ID_VALUE)
+      capbuf_log::error($sformatf("first access after APB reset: pslverr %0b, ID 0x%08h", error, value));
+    reg_read(REG_IRQ_ENABLE, value);
+    if (value != 1 && value != 5)
+      capbuf_log::error($sformatf("IRQ_ENABLE %0d after APB reset, expected 1 or 5", value));
+    model.write(REG_IRQ_ENABLE, value);
+    reg_expect(REG_POST_COUNT, 256, "POST_COUNT kept over APB reset");
+    drain();
+    stop_capture();
+    check_traffic("APB reset");
+    check_counters("APB reset");
+    reg_write(REG_IRQ_STATUS, 7);
+    reg_write(REG_IRQ_ENABLE, 0);
+  endtask
+
+  // A TIME_HI write in flight when APB reset hits is done once or never,
+  // never again after the release.
+  task automatic apb_reset_probe(int offset);
+    bit [31:0] value;
+    bit        error;
+    longint    write_cycle;
+    longint    release_cycle;
+    longint    load_early;
+    longint    load_late;
+    reg_write(REG_TIME_LO, 32'h4000_0000);
+    reg_write(REG_TIME_HI, 0);
+    reg_write(REG_TIME_LO, 0);
+    fork
+      apb_driver.write(REG_TIME_HI, 0);
+    join_none
+    @(negedge apb_pclk);
+    #1;
+    write_cycle = apb_driver.first_cycle;
+    repeat (offset)
+      @(negedge apb_pclk);
+    #($urandom_range(1, 9));
+    apb.presetn = 1'b0;
+    #990;
+    release_cycle = axis.cycles;
+    release_apb_with_access(value, error);
+    if (error || value != ID_VALUE)
+      capbuf_log::error($sformatf("first access after APB reset %0d: pslverr %0b, ID 0x%08h",
+                                  offset, error, value));
+    apb_driver.read(REG_TIME_LO, value);
+    if (value < 32'h2000_0000) begin
+      load_early = apb_driver.first_cycle - longint'(value);
+      load_late  = apb_driver.last_cycle - longint'(value);
+      if (load_late < write_cycle || load_early > release_cycle)
+        capbuf_log::error($sformatf("APB reset at offset %0d: time loaded near cycle %0d, write at %0d, release at %0d",
+                                    offset, load_early, write_cycle, release_cycle));
+    end
+  endtask
+
+  task automatic core_reset(int offset);
+    capbuf_frame blocker;
+    capbuf_frame last;
+    capbuf_frame late;
+    realtime     reset_start;
+    bit [31:0]   value;
+    open_ports();
+    calibrate();
+    arm();
+    blocker = new_frame(0, 700);
+    launch(blocker);
+    wait_started(blocker);
+    #300;
+    for (int i = 0; i < 7; i++) begin
+      last = new_frame(1, 64);
+      launch(last);
+    end
+    launch(new_frame(2, 300));
+    launch(new_frame(3, 200));
+    wait_started(last);
+    wait_until(last.start_time + 64 * rx_period[1] + offset * fast_period);
+
+    // A write in flight may be performed or rejected, but never repeated
+    fork
+      apb_driver.write(REG_IRQ_ENABLE, 7);
+    join_none
+    #(offset * 7 + 3);
+    reset_start = $realtime;
+    core_rst_n = 1'b0;
+    #300;
+    apb_driver.read(REG_ID, value);
+    if (apb_driver.error !== 1'b1 || value !== 0)
+      capbuf_log::error($sformatf("access during core reset: pslverr %0b, data 0x%08h",
+                                  apb_driver.error, value));
+    late = new_frame(2, 64);
+    launch_at_release(late, reset_start);
+    core_rst_n = 1'b1;
+    apb_driver.read(REG_ID, value);
+    if (apb_driver.error ? value != 0 : value != ID_VALUE)
+      capbuf_log::error($sformatf("first access after core reset: pslverr %0b, data 0x%08h",
+                                  apb_driver.error, value));
+    after_core_reset();
+    session.delete();
+    monitor.forget_hold();
+    #1000;
+
+    // Reset values, and nothing left to read out
+    reg_expect(REG_STATUS, 0, "STATUS after core reset", 32'h0000_F137);
+    reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after core reset");
+    reg_expect(REG_PERF_WORDS, 0, "PERF_WORDS after core reset");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(port_reg(p, REG_PORT_CTRL), 0, "PORT_CTRL after core reset");
+      reg_expect(REG_STALE + 4 * p, 0, "STALE after core reset");
+    end
+    reg_write(REG_CTRL, CMD_START, 1);
+    wait_idle();
+    calibrate();
+
+    // A clean capture afterwards
+    open_ports();
+    arm();
+    for (int p = 0; p < PORTS; p++)
+      launch(new_frame(p, $urandom_range(40, 200)));
+    drain();
+    stop_capture();
+    check_traffic($sformatf("after core reset %0d", offset));
+    check_counters($sformatf("after core reset %0d", offset));
+  endtask
+
+  task automatic all_resets_together();
+    open_ports();
+    arm();
+    for (int p = 0; p < PORTS; p++) begin
+      launch(new_frame(p, 700));
+      launch(new_frame(p, 64));
+    end
+    #3000;
+    bring_up(0, 8.0, 0);
+    session.delete();
+    reg_expect(REG_STATUS, 0, "STATUS after every reset", 32'h0000_F137);
+    check_counters("every reset");
+    wait_idle();
+    open_ports();
+    clear_counters();
+    arm();
+    for (int p = 0; p < PORTS; p++)
+      launch(new_frame(p, $urandom_range(40, 400)));
+    drain();
+    stop_capture();
+    check_traffic("after every reset");
+    check_counters("after every reset");
+  endtask
+
+  task automatic test_resets();
+    bring_up(0, 8.0, 0);
+    open_ports();
+    clear_counters();
+    arm();
+    for (int offset = -3; offset < 2; offset++)
+      receive_reset(offset);
+    receive_reset_streaming();
+    drain();
+    stop_capture();
+    check_traffic("receive reset");
+    check_counters("receive reset");
+
+    apb_reset_traffic();
+    for (int offset = 0; offset < 6; offset++)
+      apb_reset_probe(offset);
+    calibrate();
+
+    for (int offset = 0; offset < 3; offset++)
+      core_reset(offset);
+    all_resets_together();
+  endtask
+
+  // Run with the simulator's random start state: nothing is judged before
+  // the first reset, which holds every reset together for the minimum time.
+  task automatic test_start();
+    bring_up(0, 8.0, 0);
+    reg_expect(REG_STATUS, 0, "STATUS after the first reset", 32'h0000_F137);
+    check_counters("first reset");
+    open_ports();
+    arm();
+    for (int p = 0; p < PORTS; p++) begin
+      launch(new_frame(p, $urandom_range(40, 300)));
+      launch(new_frame(p, $urandom_range(40, 300)));
+    end
+    drain();
+    stop_capture();
+    check_traffic("from a random start");
+    check_counters("from a random start");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Port enable, disable and receive clock loss
+  // ----------------------------------------------------------------------------
+  bit background_on = 0;
+
+  task automatic background_traffic(int port);
+    capbuf_frame frame;
+    while (background_on) begin
+      frame = new_frame(port, $urandom_range(64, 128));
+      frame.gap_bytes = $urandom_range(100, 300);
+      launch(frame);
+      while (!gmii_driver[port].idle())
+        tick();
+    end
+  endtask
+
+  task automatic test_enable();
+    realtime     begin_time;
+    real         write_ns;
+    capbuf_frame boundary;
+    capbuf_frame hidden;
+    capbuf_frame straddle;
+    capbuf_frame long_frame;
+    capbuf_frame cut;
+    bit [31:0]   value;
+    bit [31:0]   words_before;
+    bring_up(0, 8.0, 0);
+    open_ports();
+    clear_counters();
+    arm();
+    begin_time = $realtime;
+    reg_write(port_reg(2, REG_PORT_CTRL), model.port_ctrl[2]);
+    write_ns = $realtime - begin_time;
+
+    background_on = 1;
+    fork
+      background_traffic(0);
+      background_traffic(1);
+      background_traffic(3);
+    join_none
+
+    // Disable in each cycle from 8 before to 8 after a frame end
+    for (int offset = -8; offset <= 8; offset++) begin
+      boundary = new_frame(2, 100);
+      launch(boundary);
+      boundary.optional = 1;
+      wait_started(boundary);
+      wait_until(boundary.start_time + 100 * rx_period[2] + offset * rx_period[2] - 0.6 * write_ns);
+      set_port(2, 0);
+      wait_live(2, 0, 5000, "after disable");
+      reg_read(REG_STATUS, value);
+      if (value[14])
+        capbuf_log::error("STATUS shows port 2 live after disable");
+      hidden = new_frame(2, 64);
+      launch(hidden);
+      wait_sent(hidden);
+      #300;
+      set_port(2, 1);
+      wait_live(2, 1, 5000, "after enable");
+      #500;
+    end
+
+    // Enable in mid-burst: capture starts with the next burst, although the
+    // rest of this one holds an SFD value
+    set_port(2, 0);
+    wait_live(2, 0, 5000, "after disable");
+    straddle = new_frame(2, 400);
+    straddle.bytes[300] = 8'hD5;
+    straddle.seal(1);
+    launch(straddle);
+    wait_started(straddle);
+    #800;
+    set_port(2, 1);
+    wait_sent(straddle);
+    wait_live(2, 1, 5000, "after enable");
+    #500;
+
+    // Disable in mid-frame; rules stay locked until the frame ends
+    long_frame = new_frame(2, 1000);
+    launch(long_frame);
+    long_frame.expect_lost = 1;
+    wait_started(long_frame);
+    #2000;
+    // The receive side may stop at once, ending the frame as a discard
+    // marker, so a rule write is rejected exactly while ACTIVE still reads 1.
+    set_port(2, 0);
+    reg_read(port_reg(2, REG_PORT_STATUS), value);
+    if (value[1]) begin
+      reg_write(rule_reg(2, 5, REG_RULE_VALUE), 32'h1234_5678, 1);
+      reg_expect(rule_reg(2, 5, REG_RULE_VALUE), 0, "rule written while ACTIVE");
+    end
+    wait_sent(long_frame);
+    wait_port_stopped(2);
+    reg_write(rule_reg(2, 5, REG_RULE_VALUE), 32'h1234_5678);
+    reg_expect(rule_reg(2, 5, REG_RULE_VALUE), 32'h1234_5678, "rule written after the port stopped");
+    set_port(2, 1);
+    wait_live(2, 1, 5000, "after enable");
+    #500;
+
+    // Receive clock stops in mid-frame for 20 us
+    cut = new_frame(2, 1500);
+    launch(cut);
+    cut.expect_lost = 1;
+    stale_allowed[2] = 1;
+    wait_started(cut);
+    #3000;
+    rx_running[2] = 0;
+    #2000;
+    reg_read(port_reg(2, REG_PORT_STATUS), value);
+    if (value[0] || !value[2])
+      capbuf_log::error($sformatf("PORT_STATUS 0x%0h while port 2 has no receive clock", value));
+    reg_read(REG_PERF_WORDS, words_before);
+    #16000;
+    reg_read(REG_PERF_WORDS, value);
+    if (value == words_before)
+      capbuf_log::error("other ports stalled while port 2 had no receive clock");
+    rx_running[2] = 1;
+    wait_sent(cut);
+    #2000;
+    wait_live(2, 1, 10000, "after receive clock returns");
+    repeat (3)
+      launch(new_frame(2, $urandom_range(64, 300)));
+
+    background_on = 0;
+    drain();
+    stop_capture();
+    check_traffic("enable and clock loss");
+    check_counters("enable and clock loss");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Trigger, window and readout
+  // ----------------------------------------------------------------------------
+  task automatic trigger_rules();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port(p, 0);
+      wait_port_stopped(p);
+      set_rule(p, 1, 1, ACTION_KEEP, 0, 12, PATTERN_KEEP, 32'hFFFF_FFFF);
+      set_rule(p, 4, 1, ACTION_SLICE, 2, 12, PATTERN_MARK, 32'hFFFF_FFFF);
+      set_rule(p, 7, 1, ACTION_KEEP_ALT, 0, 16, 0, 32'h0000_0080);
+      set_port(p, 1);
+    end
+  endtask
+
+  task automatic set_stage(int stage, bit [3:0] ports, bit [31:0] rules, int count);
+    reg_write(REG_TRIG_PORTS + REG_STAGE_STEP * stage, {28'd0, ports});
+    reg_write(REG_TRIG_RULES + REG_STAGE_STEP * stage, rules);
+    reg_write(REG_TRIG_COUNT + REG_STAGE_STEP * stage, count);
+  endtask
+
+  function automatic capbuf_frame marked_frame(int port, int length, bit [31:0] pattern);
+    capbuf_frame frame;
+    frame = new_frame(port, length);
+    frame.put_word(12, pattern);
+    frame.seal(1);
+    return frame;
+  endfunction
+
+  // Frames on any idle port, byte 0 at least 350 ns apart
+  task automatic spaced_frame(int port, int length, bit [31:0] pattern, output int words);
+    capbuf_frame frame;
+    while (port < 0) begin
+      port = $urandom_range(0, PORTS - 1);
+      if (!gmii_driver[port].idle()) begin
+        port = -1;
+        tick();
+      end
+    end
+    frame = marked_frame(port, length, pattern);
+    launch_spaced(frame, 350);
+    words = frame.has_record ? frame.words + 1 : 0;
+  endtask
+
+  bit [2:0] model_irq_enable = 0;
+
+  task automatic expect_irq_status(bit [2:0] expected, string label);
+    bit [31:0] value;
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[2:0] != expected)
+      capbuf_log::error($sformatf("%s: IRQ_STATUS %03b, expected %03b", label, value[2:0], expected));
+    #100;
+    if (apb_reply.irq !== ((value[2:0] & model_irq_enable) != 0))
+      capbuf_log::error($sformatf("%s: irq %0b with IRQ_STATUS %03b and IRQ_ENABLE %03b", label,
+                                  apb_reply.irq, value[2:0], model_irq_enable));
+  endtask
+
+  task automatic finish_window(int force_index, string label, output capbuf_capture expected);
+    capbuf_frame list[$];
+    released_records(list);
+    expected = model.capture(list, force_index);
+    if (expected.frozen)
+      wait_state(STATE_FROZEN, 5000, label);
+    else
+      stop_capture();
+  endtask
+
+  task automatic test_trigger();
+    capbuf_capture expected;
+    int            words;
+    int            total;
+    int            force_index;
+    bit [31:0]     value;
+    bring_up(0, 8.0, 0);
+    trigger_rules();
+    monitor.stall_percent      = 15;
+    monitor.last_stall_percent = 50;
+
+    // Four stages with counts, port and rule masks
+    set_stage(0, 4'b0010, 0, 2);
+    set_stage(1, 4'b1111, 0, 0);
+    set_stage(2, 4'b1000, 1 << 4, 1);
+    set_stage(3, 4'b0001, 0, 0);
+    reg_write(REG_PRE_DEPTH, 64);
+    reg_write(REG_POST_COUNT, 6);
+    reg_write(REG_IRQ_ENABLE, 7);
+    model_irq_enable = 7;
+    reg_write(REG_IRQ_STATUS, 7);
+    arm();
+    for (int i = 0; i < 30; i++) begin
+      int        port;
+      bit [31:0] pattern;
+      port    = i == 10 || i == 14 ? 1 : i == 18 ? 3 : i == 22 ? 0 : -1;
+      pattern = i == 18 || $urandom_range(0, 99) < 25 ? PATTERN_MARK : $urandom;
+      spaced_frame(port, $urandom_range(30, 300), pattern, words);
+    end
+    drain();
+    finish_window(-1, "trigger chain", expected);
+    if (expected.triggered) begin
+      reg_expect(REG_TRIG_SEEN, 2, "TRIG_SEEN[0]", 32'hFFFF);
+      reg_expect(REG_TRIG_SEEN + 2 * REG_STAGE_STEP, 1, "TRIG_SEEN[2]", 32'hFFFF);
+    end
+    expect_irq_status({1'b0, 1'b1, expected.triggered}, "trigger chain");
+    check_window(expected, "trigger chain");
+    expect_irq_status({1'b1, 1'b1, expected.triggered}, "after readout");
+    reg_write(REG_IRQ_STATUS, 1);
+    expect_irq_status(3'b110, "after clearing trigger");
+    reg_write(REG_IRQ_STATUS, 0);
+    expect_irq_status(3'b110, "after writing 0");
+    reg_write(REG_IRQ_STATUS, 6);
+    expect_irq_status(3'b000, "after clearing all");
+
+    // Wrap with the deepest pre-trigger window; post-trigger records run
+    // out of room and the capture freezes short
+    for (int k = 0; k < 3; k++)
+      set_stage(k, 0, 0, 0);
+    set_stage(3, 4'b0100, 1 << 1, 1);
+    reg_write(REG_PRE_DEPTH, 3000);
+    reg_expect(REG_PRE_DEPTH, MAX_PRE_DEPTH, "PRE_DEPTH clamp");
+    reg_write(REG_POST_COUNT, 1000);
+    monitor.stall_percent = 5;
+    arm();
+    total = 0;
+    while (total < 4300) begin
+      spaced_frame(-1, $urandom_range(900, 1518), $urandom, words);
+      total += words;
+    end
+    spaced_frame(2, 200, PATTERN_KEEP, words);
+    total = 0;
+    while (total < 650) begin
+      spaced_frame(-1, $urandom_range(100, 1000), $urandom, words);
+      total += words;
+    end
+    drain();
+    finish_window(-1, "wrapped window", expected);
+    if (!expected.post_short || !expected.wrapped)
+      capbuf_log::error("wrapped window: traffic did not wrap and fill the post-trigger room");
+    check_window(expected, "wrapped window");
+
+    // Forced trigger with no post-trigger records; registers locked
+    monitor.stall_percent = 15;
+    set_stage(3, 0, 0, 0);
+    reg_write(REG_POST_COUNT, 0);
+    reg_write(REG_PRE_DEPTH, 100);
+    arm();
+    repeat (5)
+      spaced_frame(-1, $urandom_range(30, 300), $urandom, words);
+    drain();
+    reg_write(REG_TRIG_COUNT + REG_STAGE_STEP * 3, 1, 1);
+    reg_write(REG_PRE_DEPTH, 7, 1);
+    reg_write(REG_CTRL, CMD_ARM, 1);
+    reg_write(REG_CTRL, CMD_START, 1);
+    begin
+      capbuf_frame list[$];
+      released_records(list);
+      force_index = list.size();
+    end
+    reg_write(REG_CTRL, CMD_FORCE);
+    repeat (4)
+      spaced_frame(-1, $urandom_range(30, 300), $urandom, words);
+    drain();
+    finish_window(force_index, "forced trigger", expected);
+    check_window(expected, "forced trigger");
+    reg_write(REG_IRQ_STATUS, 7);
+
+    // STOP without a trigger; tready falls on every record end, and an ARM
+    // and a register write arrive during the readout
+    reg_write(REG_IRQ_ENABLE, 0);
+    model_irq_enable = 0;
+    arm();
+    repeat (12)
+      spaced_frame(-1, $urandom_range(100, 400), $urandom, words);
+    drain();
+    finish_window(-1, "stopped capture", expected);
+    monitor.stall_percent      = 0;
+    monitor.last_stall_percent = 100;
+    fork
+      check_window(expected, "stopped capture");
+      begin
+        while (monitor.words.size() < 4)
+          tick();
+        reg_write(REG_CTRL, CMD_ARM, 1);
+        reg_write(REG_PRE_DEPTH, 200);
+        read_state(words);
+        if (words != STATE_READOUT)
+          capbuf_log::error($sformatf("state %0d during readout", words));
+      end
+    join
+    reg_expect(REG_PRE_DEPTH, 200, "PRE_DEPTH written during readout");
+    if (monitor.last_stalls == 0)
+      capbuf_log::error("tready never fell on a last word");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Registers
+  // ----------------------------------------------------------------------------
+  task automatic check_written(int address, bit [31:0] value, bit [31:0] expected, string label);
+    reg_write(address, value);
+    reg_expect(address, expected, label);
+  endtask
+
+  task automatic stale_expiry();
+    bit [31:0]   low;
+    bit [31:0]   high;
+    bit [47:0]   now;
+    capbuf_frame frame;
+    open_ports();
+    clear_counters();
+    arm();
+    launch(new_frame(0, 100));
+    drain();
+    stop_capture();
+    check_traffic("before the time jump");
+
+    // Move the count on by 2^31 + 2^29, so a new stamp looks older than the
+    // last released one, but more than 2^30 cycles have passed
+    reg_read(REG_TIME_LO, low);
+    reg_read(REG_TIME_HI, high);
+    now = {high[15:0], low} + 48'h0000_A000_0000;
+    reg_write(REG_TIME_LO, now[31:0]);
+    reg_write(REG_TIME_HI, {16'd0, now[47:32]});
+    calibrate();
+    arm();
+    launch(new_frame(0, 100));
+    launch(new_frame(1, 100));
+    drain();
+    stop_capture();
+    check_traffic("after the time jump");
+    check_counters("after the time jump");
+  endtask
+
+  task automatic test_apb();
+    int        zero_registers[$];
+    int        unmapped[$];
+    bit [31:0] value;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [47:0] count;
+    longint    load_cycle;
+    int        state;
+    bring_up(0, 8.0, 0);
+
+    // Reset values
+    reg_expect(REG_STATUS, 0, "STATUS at reset", 32'h0000_F137);
+    zero_registers = '{REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_PRE_DEPTH, REG_POST_COUNT, REG_POST_KEPT,
+                       REG_PERF_WORDS, REG_PERF_BUSY};
+    for (int k = 0; k < STAGES; k++) begin
+      zero_registers.push_back(REG_TRIG_PORTS + REG_STAGE_STEP * k);
+      zero_registers.push_back(REG_TRIG_RULES + REG_STAGE_STEP * k);
+      zero_registers.push_back(REG_TRIG_COUNT + REG_STAGE_STEP * k);
+      zero_registers.push_back(REG_TRIG_SEEN + REG_STAGE_STEP * k);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      zero_registers.push_back(REG_STALE + 4 * p);
+      zero_registers.push_back(port_reg(p, REG_PORT_CTRL));
+      zero_registers.push_back(port_reg(p, REG_PORT_STATUS));
+      for (int c = 0; c < COUNTERS; c++)
+        zero_registers.push_back(counter_reg(p, c));
+      for (int r = 0; r < RULES; r += (p == 0 ? 1 : 5)) begin
+        zero_registers.push_back(rule_reg(p, r, REG_RULE_CTRL));
+        zero_registers.push_back(rule_reg(p, r, REG_RULE_VALUE));
+        zero_registers.push_back(rule_reg(p, r, REG_RULE_MASK));
+      end
+    end
+    foreach (zero_registers[i])
+      reg_expect(zero_registers[i], 0, "reset value");
+
+    // Unmapped addresses read 0 and ignore writes, without an error
+    unmapped = '{'h03C, 'h090, 'h0FC, 'h400, 'h7FC, port_reg(0, 'h008), port_reg(1, 'h00C),
+                 port_reg(2, 'h028), port_reg(3, 'h07C), rule_reg(0, RULES, REG_RULE_CTRL),
+                 rule_reg(1, RULES, REG_RULE_MASK), port_reg(3, 'h1FC)};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 0, "unmapped address");
+    end
+
+    // Writable bits
+    check_written(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7, "IRQ_ENABLE");
+    check_written(REG_PRE_DEPTH, 32'hFFFF_FFFF, MAX_PRE_DEPTH, "PRE_DEPTH all ones");
+    check_written(REG_PRE_DEPTH, 32'h0000_0123, 32'h123, "PRE_DEPTH");
+    check_written(REG_PRE_DEPTH, MAX_PRE_DEPTH + 1, MAX_PRE_DEPTH, "PRE_DEPTH above 2,560");
+    check_written(REG_PRE_DEPTH, MAX_PRE_DEPTH, MAX_PRE_DEPTH, "PRE_DEPTH at 2,560");
+    check_written(REG_POST_COUNT, 32'hFFFF_FFFF, 32'hFFFF, "POST_COUNT");
+    for (int k = 0; k < STAGES; k++) begin
+      check_written(REG_TRIG_PORTS + REG_STAGE_STEP * k, 32'hFFFF_FFFF, 32'hF, "TRIG_PORTS");
+      check_written(REG_TRIG_RULES + REG_STAGE_STEP * k, 32'hFFFF_FFFF, (1 << RULES) - 1, "TRIG_RULES");
+      check_written(REG_TRIG_COUNT + REG_STAGE_STEP * k, 32'hFFFF_FFFF, 32'hFFFF, "TRIG_COUNT");
+      value = $urandom;
+      check_written(REG_TRIG_COUNT + REG_STAGE_STEP * k, value, value & 32'hFFFF, "TRIG_COUNT");
+      set_stage(k, 0, 0, 0);
+    end
+    reg_write(REG_PRE_DEPTH, 0);
+    reg_write(REG_POST_COUNT, 0);
+    reg_write(REG_IRQ_ENABLE, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int r = 0; r < RULES; r += 5) begin
+        check_written(rule_reg(p, r, REG_RULE_CTRL), 32'hFFFF_FFFF, 32'h07FF_FF07, "RULE_CTRL");
+        value = $urandom;
+        check_written(rule_reg(p, r, REG_RULE_VALUE), value, value, "RULE_VALUE");
+        value = $urandom;
+        check_written(rule_reg(p, r, REG_RULE_MASK), value, value, "RULE_MASK");
+      end
+      check_written(port_reg(p, REG_PORT_CTRL), 32'hFFFF_FFFF, 32'h0000_FF07, "PORT_CTRL");
+      value = $urandom;
+      reg_write(rule_reg(p, 5, REG_RULE_VALUE), value, 1);
+      reg_write(rule_reg(p, 5, REG_RULE_CTRL), 0, 1);
+      reg_expect(rule_reg(p, 5, REG_RULE_CTRL), 32'h07FF_FF07, "rule write while enabled");
+      wait_live(p, 1, 5000, "after enable");
+    end
+    reg_read(REG_STATUS, value);
+    if (value[15:12] != 4'hF)
+      capbuf_log::error($sformatf("STATUS live bits %04b with every port enabled", value[15:12]));
+    for (int p = 0; p < PORTS; p++) begin
+      set_port(p, 0);
+      wait_port_stopped(p);
+      clear_rules(p);
+    end
+
+    // The 48-bit time count carries into TIME_HI
+    reg_write(REG_TIME_LO, 32'hFFFF_FF00);
+    reg_write(REG_TIME_HI, 32'h0000_0012);
+    load_cycle = apb_driver.last_cycle;
+    #3000;
+    reg_read(REG_TIME_LO, low);
+    reg_read(REG_TIME_HI, high);
+    count = {high[15:0], low};
+    if (high[31:16] != 0 || count < 48'h0013_0000_0000 ||
+        count - 48'h0012_FFFF_FF00 > 48'(apb_driver.last_cycle - load_cycle + 40))
+      capbuf_log::error($sformatf("time count 0x%012h, %0d cycles after loading 0x0012FFFFFF00",
+                                  count, apb_driver.last_cycle - load_cycle));
+    calibrate();
+
+    // Counters clear on any write
+    set_port(0, 1);
+    clear_counters();
+    repeat (3)
+      launch(new_frame(0, 80));
+    wait_idle();
+    #2000;
+    reg_write(counter_reg(0, CNT_SEEN), 32'h1234);
+    reg_expect(counter_reg(0, CNT_SEEN), 0, "SEEN after a write");
+    reg_expect(counter_reg(0, CNT_KEPT), 3, "KEPT");
+    clear_counters();
+
+    // Commands in IDLE
+    reg_write(REG_CTRL, CMD_START, 1);
+    reg_write(REG_CTRL, CMD_STOP, 1);
+    reg_write(REG_CTRL, CMD_FORCE, 1);
+    reg_write(REG_CTRL, CMD_ARM | CMD_FORCE, 1);
+    reg_expect(REG_STATUS, STATE_IDLE, "state after rejected commands", 32'h7);
+
+    // ARMED: window registers locked, one FORCE
+    reg_write(REG_POST_COUNT, 5);
+    arm();
+    reg_expect(REG_PERF_WORDS, 0, "PERF_WORDS after ARM");
+    reg_expect(REG_PERF_BUSY, 0, "PERF_BUSY after ARM");
+    reg_write(REG_PRE_DEPTH, 9, 1);
+    reg_write(REG_POST_COUNT, 9, 1);
+    reg_write(REG_TRIG_PORTS + 2 * REG_STAGE_STEP, 1, 1);
+    reg_write(REG_TRIG_RULES + REG_STAGE_STEP, 1, 1);
+    reg_write(REG_TRIG_COUNT + 3 * REG_STAGE_STEP, 1, 1);
+    reg_write(REG_CTRL, CMD_ARM, 1);
+    reg_write(REG_CTRL, CMD_START, 1);
+    reg_write(REG_CTRL, CMD_STOP | CMD_FORCE, 1);
+    reg_write(REG_CTRL, CMD_FORCE);
+    reg_expect(REG_POST_COUNT, 5, "POST_COUNT after a rejected write");
+
+    // TRIGGERED by the forced record; W1C and irq
+    launch(new_frame(0, 80));
+    wait_idle();
+    wait_state(STATE_TRIGGERED, 3000, "after FORCE");
+    reg_write(REG_PRE_DEPTH, 9, 1);
+    reg_write(REG_TRIG_COUNT, 1, 1);
+    reg_write(REG_CTRL, CMD_FORCE, 1);
+    reg_write(REG_CTRL, CMD_ARM, 1);
+    reg_expect(REG_IRQ_STATUS, 1, "IRQ_STATUS after the trigger");
+    if (apb_reply.irq !== 1'b0)
+      capbuf_log::error("irq set with IRQ_ENABLE 0");
+    reg_write(REG_IRQ_ENABLE, 1);
+    model_irq_enable = 1;
+    expect_irq_status(3'b001, "trigger enabled");
+    stop_capture();
+    expect_irq_status(3'b011, "after STOP");
+    reg_write(REG_IRQ_STATUS, 2);
+    expect_irq_status(3'b001, "after clearing freeze");
+    reg_write(REG_IRQ_STATUS, 1);
+    expect_irq_status(3'b000, "after clearing trigger");
+
+    // FROZEN
+    reg_write(REG_CTRL, CMD_STOP, 1);
+    reg_write(REG_CTRL, CMD_FORCE, 1);
+    reg_write(REG_CTRL, CMD_START | CMD_ARM, 1);
+    reg_write(REG_PRE_DEPTH, 100);
+    reg_write(REG_IRQ_ENABLE, 4);
+    model_irq_enable = 4;
+    check_traffic("forced record");
+    expect_irq_status(3'b100, "readout done");
+    reg_write(REG_IRQ_STATUS, 4);
+    expect_irq_status(3'b000, "after clearing done");
+    reg_write(REG_IRQ_ENABLE, 0);
+    model_irq_enable = 0;
+
+    // DONE
+    reg_write(REG_CTRL, CMD_START, 1);
+    reg_write(REG_CTRL, CMD_STOP, 1);
+    read_state(state);
+    if (state != STATE_DONE)
+      capbuf_log::error($sformatf("state %0d after readout", state));
+
+    stale_expiry();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------------------
+  // Resets start high and fall at 300 ns. The reset synchronizers have then
+  // released, so their outputs fall too, and registers with an asynchronous
+  // reset act on that edge even where their clock is gated off.
+  initial begin
+    core_rst_n  = 1'b1;
+    apb.presetn = 1'b1;
+    gmii0.rst_n = 1'b1;
+    gmii1.rst_n = 1'b1;
+    gmii2.rst_n = 1'b1;
+    gmii3.rst_n = 1'b1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", fast_period));
+    void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 12);
+
+    gmii_vif[0] = gmii0;
+    gmii_vif[1] = gmii1;
+    gmii_vif[2] = gmii2;
+    gmii_vif[3] = gmii3;
+    timebase   = new();
+    model      = new();
+    scoreboard = new();
+    apb_driver = new(apb, apb_reply, axis);
+    monitor    = new(axis, ready);
+    apb_driver.idle_lines();
+    ready.tready = 1'b0;
+    foreach (gmii_driver[p]) begin
+      gmii_driver[p] = new(p, gmii_vif[p], axis, timebase);
+      gmii_driver[p].idle_lines();
+    end
+
+    #300;
+    core_rst_n  = 1'b0;
+    apb.presetn = 1'b0;
+    gmii0.rst_n = 1'b0;
+    gmii1.rst_n = 1'b0;
+    gmii2.rst_n = 1'b0;
+    gmii3.rst_n = 1'b0;
+
+    case (test_name)
+      "traffic":  watchdog_ns = 400.0e3;
+      "workload": watchdog_ns = 300.0e3;
+      "fast":     watchdog_ns = 800.0e3;
+      "release":  watchdog_ns = 600.0e3;
+      "depth":    watchdog_ns = 400.0e3;
+      "resets":   watchdog_ns = 600.0e3;
+      "start":    watchdog_ns = 100.0e3;
+      "enable":   watchdog_ns = 400.0e3;
+      "trigger":  watchdog_ns = 500.0e3;
+      default:    watchdog_ns = 300.0e3;
+    endcase
+
+    fork
+      gmii_driver[0].run();
+      gmii_driver[1].run();
+      gmii_driver[2].run();
+      gmii_driver[3].run();
+      monitor.run();
+      watchdog();
+    join_none
+
+    capbuf_log::info($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, fast_period));
+    case (test_name)
+      "traffic":  test_traffic();
+      "workload": test_workload();
+      "fast":     test_fast();
+      "release":  test_release();
+      "depth":    test_depth();
+      "resets":   test_resets();
+      "start":    test_start();
+      "enable":   test_enable();
+      "trigger":  test_trigger();
+      "apb":      test_apb();
+      default:    capbuf_log::error($sformatf("unknown test %s", test_name));
+    endcase
+
+    #1000;
+    capbuf_log::info($sformatf("longest register access wait %0d APB cycles", longest_wait));
+    if (capbuf_log::errors != 0)
+      $display("BENCH FAIL %0d errors", capbuf_log::errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
