@@ -132,14 +132,16 @@ module capbuf_port_frame #(
     assign end_now     = abort || byte_closes || end_normal;
     assign start_now   = mode == HUNT && is_sfd && permit && queue_ready;
     assign full_now    = mode == HUNT && is_sfd && permit && !queue_ready;
-    assign ignore_now  = mode == HUNT && is_sfd && !permit;
+    assign ignore_now  = mode == HUNT && rx_valid && !permit;
     assign alloc_now   = byte_valid && byte_index == 11'd0;
     assign frame_start = start_now;
 
     always_ff @(posedge clk or negedge rst_n) begin
+        // Out of reset the receiver waits for the end of a burst, so that a
+        // burst already under way cannot start a frame on a payload byte.
         if (!rst_n) begin
-            mode         <= HUNT;
-            valid_before <= 1'b0;
+            mode         <= SKIP;
+            valid_before <= 1'b1;
         end else begin
             valid_before <= rx_valid;
             case (mode)
