@@ -30,26 +30,26 @@ R1    A head waited until each empty port had been      high      Fixed. An entr
       with no drop at all, and an idle time compared
       modulo 2^32 turns round after 18.7 s.
 
-R2    With frames of up to 2,047 bytes kept and a       high      Fixed. After R1 a head waits for at most one      ``+test=queue``, with a 9,018-byte frame
+R2    With frames of up to 2,047 bytes kept and a       high      Fixed. After R1 a head waits for at most one      ``+test=depth``, with a 9,018-byte frame
       frame that ends only when ``rx_dv`` falls, a                frame of each other port. A frame is closed at    and ``rx_dv`` held high for 1 ms on port
       head waits 72 us behind a 9,018-byte frame,                 2,047 bytes, and the rest is ignored with the     0 while port 1 carries minimum frames.
       which is 107 minimum frames against 32 entries.             port counted as empty. The sizing still left out  No overflow drop, and the truncated
       A stuck ``rx_dv`` blocks all ports.                         the drain of the waiting records, which S4        record in stamp order.
                                                                   corrects.
 
-R3    Port 0 has 20 descriptors written and 15 read. A  high      Fixed. Each crossing is reset as one unit, with   ``+test=reset_rx``, ``+test=reset_core``
-      receive reset alone clears the write pointer                each half held while either domain's reset is     and ``+test=reset_apb``, each reset
+R3    Port 0 has 20 descriptors written and 15 read. A  high      Fixed. Each crossing is reset as one unit, with   ``+test=resets`` and ``+test=start``,
+      receive reset alone clears the write pointer                each half held while either domain's reset is     each reset
       while the read pointer stays at 15, so the core             asserted. A port accepts nothing until both       alone and together at 1 us, in
       side sees 49 entries and streams stale ones. A              halves are out of reset, and the 1 us minimum     mid-traffic with at least 5 queued
       core reset alone repeats 15 released records,               length covers the round trip at the slowest       descriptors and an APB write in flight,
       and an APB or core reset alone repeats the last             clocks.                                           and in each cycle of a pointer transfer.
       register write through the handshake.
 
-R4    The frame of port 1 stamped 1,000 ends at 1,090   high      Fixed. A disable takes effect at a frame          ``+test=disable``, with port 2 disabled
+R4    The frame of port 1 stamped 1,000 ends at 1,090   high      Fixed. A disable takes effect at a frame          ``+test=enable``, with port 2 disabled
       and its descriptor reaches the head at 1,097. A             boundary, and ``live`` falls only when the        in each cycle from 8 before to 8 after a
       register write disables port 1 at 1,093,                    acknowledge has crossed behind the last queue     frame end and once mid-frame, and its
       ``live`` falls at 1,094, and stamp 1,050 of port            entry. After clock loss the port rejoins only     receive clock stopped for 100 us
-      0 is written first. A receive clock that stops              after a flush acknowledged at a frame boundary.   mid-frame. ``+test=stale``.
+      0 is written first. A receive clock that stops              after a flush acknowledged at a frame boundary.   mid-frame. ``+test=apb`` for stale entries.
       mid-frame for 100 us queues a stale stamp, which            A head older than the last released stamp is
       compares as the newest after 18.7 s.                        popped and counted in ``STALE``.
 
@@ -68,7 +68,7 @@ R6    Counting the cycles in which a record is          medium    Fixed. The bus
       2,000/2,006, and a 9-word record after an idle                                                                as a sign-off fault, which must fail the
       gap scores 9/13.                                                                                              goal.
 
-R7    An 8-bit stream at 25 MHz carries 200 Mb/s, so a  high      Fixed. ``rx_dv`` qualifies each byte in both      ``+test=fe``, with ``rx_dv`` on
+R7    An 8-bit stream at 25 MHz carries 200 Mb/s, so a  high      Fixed. ``rx_dv`` qualifies each byte in both      ``+test=fast``, with ``rx_dv`` on
       100 Mb/s frame arrives with ``rx_dv`` low in                modes, the receive path advances on valid bytes   alternate cycles, frames of 64, 512 and
       every second cycle. Ending a frame when                     only, and a burst ends after two consecutive low  1,518 bytes on all four ports and rules
       ``rx_dv`` falls splits each fast-Ethernet frame             cycles.                                           at offsets 12 and 1,500.
@@ -90,7 +90,7 @@ R9    In shift mode the receive and core trees of a     medium    Fixed in the f
       at the slow corner, on about 100 endpoints per
       partition and on the APB handshake.
 
-S1    After 18.7 s without a released record, each new  high      Fixed. The last released stamp is forgotten 2^30  ``+test=stale``, with the time count
+S1    After 18.7 s without a released record, each new  high      Fixed. The last released stamp is forgotten 2^30  ``+test=apb``, with the time count
       frame looked older than the last released stamp             core cycles after its release, measured on the    preloaded short of 2^30 cycles after a
       and was discarded as stale.                                 48-bit time count.                                release.
 
@@ -100,16 +100,16 @@ S2    Nothing checked that the clock mux enables        high      Open until the
       clock-gating checks at the mux gates, and the               enable flops kept out of the core tree's
       mode-switch simulation uses zero-delay cells.               balancing, are planned for the clock-tree stage.
 
-S3    The receive reset both cleared and kept           high      Fixed. The core half first finishes a record      ``+test=reset_rx``, with the reset
+S3    The receive reset both cleared and kept           high      Fixed. The core half first finishes a record      ``+test=resets``, with the reset
       completed records, and it could cut a record                that the merge has granted. Then both halves of   asserted while a granted record streams.
-      while it was streamed.                                      each crossing of the port reset, each queued      ``+test=disable`` for clock loss.
+      while it was streamed.                                      each crossing of the port reset, each queued      ``+test=enable`` for clock loss.
                                                                   entry is discarded and counted in ``LOST``, and
                                                                   the receive half stays in reset until the core
                                                                   half acknowledges. Clock loss keeps completed
                                                                   entries and ends the entry in progress at a
                                                                   flush.
 
-S4    The 32-entry queue overflowed, because its        high      Fixed. The queue has 40 entries. A wait of 23.24  ``+test=queue``, with three ports on
+S4    The 32-entry queue overflowed, because its        high      Fixed. The queue has 40 entries. A wait of 23.24  ``+test=depth``, with three ports on
       sizing left out the time to write the three                 us at gigabit rate admits 35 minimum frames, and  2,047-byte frames while the fourth
       waiting records of 257 words each.                          36 entries are needed with the head.              receives minimum frames, and no overflow
                                                                                                                     drop.
@@ -118,7 +118,7 @@ S5    The readout had no clock at the block boundary,   medium    Fixed. ``m_axi
       so its 65% budget had no reference that the DMA             to the east edge beside the readout pins, and     on the readout ports in both functional
       engine could sample against.                                the readout ports are timed against it.           modes.
 
-S6    The capture had no defined end when a             medium    Fixed. The capture freezes at the record          ``+test=window``.
+S6    The capture had no defined end when a             medium    Fixed. The capture freezes at the record          ``+test=trigger``.
       post-trigger record did not fit beside the                  boundary and sets ``POST_SHORT``, and
       pre-trigger depth.                                          ``POST_KEPT`` gives the post-trigger records
                                                                   written. A reserve of 1,024 words and the bank

@@ -181,3 +181,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# =============================================================================
+# Faults
+# =============================================================================
+
+# One idle cycle after every record must fail the throughput measurement
+[[fault]]
+patch = "tests/faults/merge_bubble.patch"
+fails = "bench:run/test=workload,seed=1"
