@@ -11,7 +11,7 @@ LEVELS      := capbuf_port capbuf
 
 help:
 	@echo "ci               CI checks: lock, design, bench, partition flow to placement, equivalence, early sign-off"
-	@echo "bench            testbench runs through the sign-off command"
+	@echo "bench            testbench runs and mutants through the sign-off command"
 	@echo "model            Murphi models of the release protocol and the merge"
 	@echo "signoff          every level from a clean checkout to GDS, then the sign-off command"
 
@@ -33,8 +33,10 @@ include scripts/checks.mk
 lock:
 	signoff lock
 
+SIGNOFF_JOBS ?= 12
+
 bench:
-	signoff run signoff/capbuf.toml --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+	signoff run signoff/capbuf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_bench
 
 # ============================================================================
 # CI
