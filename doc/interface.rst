@@ -168,8 +168,9 @@ cycle without a byte, so the receiver counts valid bytes, never cycles.
 * The frame's bytes are the valid bytes after the SFD up to the end of the
   burst, from the destination address through the FCS. Byte 0 is the first
   byte after the SFD.
-* A frame is closed at 2,047 bytes and marked truncated. The rest of the
-  burst is ignored, and the port counts as empty meanwhile.
+* A frame is closed when its 2,047th byte arrives and is marked truncated,
+  even when the burst ends with that byte. The rest of the burst is
+  ignored, and the port counts as empty meanwhile.
 * A frame is seen only while its port is enabled. A frame in progress when
   the port is disabled completes as a discard marker.
 

@@ -129,7 +129,7 @@ package capbuf_model_pkg;
 
       port             = frame.port;
       frame.seen       = enabled(port);
-      frame.truncated  = frame.bytes.size() > MAX_FRAME;
+      frame.truncated  = frame.bytes.size() >= MAX_FRAME;
       frame.length     = frame.truncated ? MAX_FRAME : frame.bytes.size();
       frame.rx_error   = frame.error_index >= 0 && frame.error_index < frame.length;
 

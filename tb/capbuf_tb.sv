@@ -255,6 +255,12 @@ module capbuf_tb;
       capbuf_log::error($sformatf("%s: state %0d, expected %0d", label, current, state));
   endtask
 
+  task automatic load_time(bit [47:0] count);
+    reg_write(REG_TIME_LO, count[31:0]);
+    reg_write(REG_TIME_HI, {16'd0, count[47:32]});
+    calibrate();
+  endtask
+
   task automatic calibrate();
     bit [31:0] value;
     apb_driver.read(REG_TIME_LO, value);
@@ -676,13 +682,78 @@ module capbuf_tb;
                                   scoreboard.words_read));
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Random rules, each met and missed by one masked bit
+  // ----------------------------------------------------------------------------
+  localparam int SWEEP_OFFSET = 14;
+
+  // Rule r looks at its own four bytes, so rules hit independently. The
+  // default action is never drop, so a hit always shows in the record.
+  task automatic sweep_rules(int port);
+    set_port(port, 0);
+    wait_port_stopped(port);
+    for (int r = 0; r < RULES; r++) begin
+      bit [31:0] mask;
+      mask = $urandom;
+      if (mask == 0) mask = 32'h0001_0000;
+      set_rule(port, r, 1, $urandom_range(0, 3), $urandom_range(0, 3), SWEEP_OFFSET + 4 * r,
+               $urandom, mask);
+    end
+    set_port(port, 1, $urandom_range(0, 1) != 0 ? ACTION_KEEP : ACTION_SLICE, $urandom_range(4, 9));
+  endtask
+
+  function automatic capbuf_frame sweep_frame(int port, bit [31:0] field, int rule);
+    capbuf_frame frame;
+    frame = new_frame(port, 64);
+    frame.put_word(SWEEP_OFFSET + 4 * rule, field);
+    frame.seal(1);
+    return frame;
+  endfunction
+
+  // Two hits (unmasked bits all inverted, then random), a miss in one
+  // masked bit anywhere, and a miss in each masked bit of 16 to 23
+  task automatic sweep_traffic(int port);
+    int order[$];
+    for (int r = 0; r < RULES; r++)
+      order.push_back(r);
+    order.shuffle();
+    foreach (order[i]) begin
+      int          rule;
+      bit [31:0]   value;
+      bit [31:0]   mask;
+      bit [31:0]   hit;
+      int          bit_index;
+      capbuf_frame frames[$];
+      rule  = order[i];
+      value = model.rule_value[port][rule];
+      mask  = model.rule_mask[port][rule];
+      hit   = (value & mask) | (~value & ~mask);
+      frames.push_back(sweep_frame(port, hit, rule));
+      frames.push_back(sweep_frame(port, (value & mask) | ($urandom & ~mask), rule));
+      do bit_index = $urandom_range(0, 31); while (!mask[bit_index]);
+      frames.push_back(sweep_frame(port, hit ^ (32'd1 << bit_index), rule));
+      for (int b = 16; b < 24; b++)
+        if (mask[b])
+          frames.push_back(sweep_frame(port, hit ^ (32'd1 << b), rule));
+      foreach (frames[f]) begin
+        launch(frames[f]);
+        while (gmii_driver[port].pending.size() > 0)
+          tick();
+      end
+    end
+  endtask
+
   task automatic test_traffic();
     bring_up(0, 8.0, 0);
+
+    // Stamps carry high bits. The second load moves the count on by less
+    // than 2^31, so that no new entry looks older than the last record.
     for (int round = 0; round < 2; round++) begin
       string label;
       label = $sformatf("traffic round %0d", round);
       for (int p = 0; p < PORTS; p++)
         traffic_rules(p);
+      load_time(round == 0 ? 48'h0000_0600_0000 : 48'h0000_4600_0000);
       clear_counters();
       arm();
       fork
@@ -697,6 +768,21 @@ module capbuf_tb;
       check_perf_words(label);
       check_counters(label);
     end
+
+    for (int p = 0; p < PORTS; p++)
+      sweep_rules(p);
+    clear_counters();
+    arm();
+    fork
+      sweep_traffic(0);
+      sweep_traffic(1);
+      sweep_traffic(2);
+      sweep_traffic(3);
+    join
+    drain();
+    stop_capture();
+    check_traffic("rule sweep");
+    check_counters("rule sweep");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -731,6 +817,9 @@ module capbuf_tb;
     bit [31:0]   busy;
     capbuf_frame head;
     bring_up(0, 8.0, 0);
+
+    // Stamps wrap at 2^32 in the middle of the traffic
+    load_time(48'h0000_FFFF_F500);
     open_ports();
     clear_counters();
     arm();
@@ -981,8 +1070,50 @@ module capbuf_tb;
   endtask
 
   // ----------------------------------------------------------------------------
-  // Queue depth: three truncated frames ahead of minimum frames
+  // Queue depth and buffer room
   // ----------------------------------------------------------------------------
+  // Three slow bursts on ports 0 to 2 hold the older heads while port 3
+  // receives exactly 512 data words, so its buffer is full and a further
+  // frame is dropped. The bursts carry a byte in every second cycle.
+  task automatic buffer_fill();
+    capbuf_frame blockers[3];
+    capbuf_frame frame;
+    capbuf_frame extra;
+    int          sizes[3] = '{2040, 2040, 16};
+    clear_counters();
+    arm();
+    for (int p = 0; p < 3; p++) begin
+      gmii_driver[p].alternate = 1;
+      blockers[p] = new_frame(p, MAX_FRAME - 1);
+      launch(blockers[p]);
+    end
+    wait_started(blockers[2]);
+    #200;
+    foreach (sizes[i]) begin
+      frame = new_frame(3, sizes[i]);
+      frame.preamble  = 1;
+      frame.gap_bytes = 2;
+      launch(frame);
+    end
+    extra = new_frame(3, 64);
+    extra.preamble   = 1;
+    extra.gap_bytes  = 2;
+    launch(extra);
+    extra.optional   = 1;
+    extra.maybe_full = 1;
+    wait_idle();
+    for (int p = 0; p < 3; p++)
+      gmii_driver[p].alternate = 0;
+    drain();
+    launch(new_frame(3, 64));
+    drain();
+    stop_capture();
+    check_traffic("full buffer");
+    check_counters("full buffer");
+    if (extra.observed)
+      capbuf_log::error("full buffer: a frame past 512 words was stored");
+  endtask
+
   task automatic test_depth();
     bring_up(0, 8.0, 0);
     open_ports();
@@ -1038,6 +1169,8 @@ module capbuf_tb;
         capbuf_log::error("queue overflow: DROP_FULL stays 0");
       capbuf_log::info($sformatf("queue overflow: %0d frames dropped", value));
     end
+
+    buffer_fill();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1127,6 +1260,18 @@ module capbuf_tb;
     launch(new_frame(1, 100));
     wait_idle();
     #1500;
+  endtask
+
+  // A quiet receive reset on one port, then frames that must be captured
+  task automatic receive_reset_quiet(int port);
+    wait_idle();
+    #1500;
+    gmii_vif[port].rst_n = 1'b0;
+    #1000;
+    gmii_vif[port].rst_n = 1'b1;
+    wait_live(port, 1, 10000, $sformatf("after receive reset of port %0d", port));
+    repeat (2)
+      launch(new_frame(port, $urandom_range(64, 300)));
   endtask
 
   // Release with an access already set up, so that the first rising edge
@@ -1335,6 +1480,8 @@ module capbuf_tb;
     for (int offset = -3; offset < 2; offset++)
       receive_reset(offset);
     receive_reset_streaming();
+    for (int p = 0; p < PORTS; p++)
+      receive_reset_quiet(p);
     drain();
     stop_capture();
     check_traffic("receive reset");
@@ -1496,6 +1643,30 @@ module capbuf_tb;
     stop_capture();
     check_traffic("enable and clock loss");
     check_counters("enable and clock loss");
+
+    // Two PORT_CTRL writes in a row while the receive clocks are stopped.
+    // The second one meets the first still crossing, and must win.
+    clear_counters();
+    arm();
+    for (int p = 0; p < PORTS; p++)
+      rx_running[p] = 0;
+    #500;
+    for (int p = 0; p < PORTS; p++) begin
+      set_port(p, 1, ACTION_DROP);
+      set_port(p, 1, ACTION_SLICE, 2 + p);
+    end
+    for (int p = 0; p < PORTS; p++)
+      rx_running[p] = 1;
+    for (int p = 0; p < PORTS; p++)
+      wait_live(p, 1, 10000, "after two settings");
+    #1000;
+    for (int p = 0; p < PORTS; p++)
+      repeat (2)
+        launch(new_frame(p, $urandom_range(100, 300)));
+    drain();
+    stop_capture();
+    check_traffic("two settings in a row");
+    check_counters("two settings in a row");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1554,6 +1725,13 @@ module capbuf_tb;
                                   apb_reply.irq, value[2:0], model_irq_enable));
   endtask
 
+  // expected is null right after ARM, when every count reads 0
+  task automatic check_trig_seen(capbuf_capture expected, string label);
+    for (int k = 0; k < STAGES; k++)
+      reg_expect(REG_TRIG_SEEN + REG_STAGE_STEP * k, expected == null ? 0 : expected.trig_seen[k],
+                 $sformatf("%s: TRIG_SEEN[%0d]", label, k), 32'hFFFF);
+  endtask
+
   task automatic finish_window(int force_index, string label, output capbuf_capture expected);
     capbuf_frame list[$];
     released_records(list);
@@ -1586,6 +1764,7 @@ module capbuf_tb;
     model_irq_enable = 7;
     reg_write(REG_IRQ_STATUS, 7);
     arm();
+    check_trig_seen(null, "after ARM");
     for (int i = 0; i < 30; i++) begin
       int        port;
       bit [31:0] pattern;
@@ -1599,6 +1778,7 @@ module capbuf_tb;
       reg_expect(REG_TRIG_SEEN, 2, "TRIG_SEEN[0]", 32'hFFFF);
       reg_expect(REG_TRIG_SEEN + 2 * REG_STAGE_STEP, 1, "TRIG_SEEN[2]", 32'hFFFF);
     end
+    check_trig_seen(expected, "trigger chain");
     expect_irq_status({1'b0, 1'b1, expected.triggered}, "trigger chain");
     check_window(expected, "trigger chain");
     expect_irq_status({1'b1, 1'b1, expected.triggered}, "after readout");
@@ -1619,6 +1799,7 @@ module capbuf_tb;
     reg_write(REG_POST_COUNT, 1000);
     monitor.stall_percent = 5;
     arm();
+    check_trig_seen(null, "after ARM");
     total = 0;
     while (total < 4300) begin
       spaced_frame(-1, $urandom_range(900, 1518), $urandom, words);
@@ -1632,6 +1813,7 @@ module capbuf_tb;
     end
     drain();
     finish_window(-1, "wrapped window", expected);
+    check_trig_seen(expected, "wrapped window");
     if (!expected.post_short || !expected.wrapped)
       capbuf_log::error("wrapped window: traffic did not wrap and fill the post-trigger room");
     check_window(expected, "wrapped window");
@@ -1791,6 +1973,22 @@ module capbuf_tb;
     reg_write(REG_PRE_DEPTH, 0);
     reg_write(REG_POST_COUNT, 0);
     reg_write(REG_IRQ_ENABLE, 0);
+
+    // Distinct values in every rule register, read back after all writes.
+    // The mask goes first, so that a later write leaking into it shows.
+    for (int p = 0; p < PORTS; p++)
+      for (int r = 0; r < RULES; r++) begin
+        reg_write(rule_reg(p, r, REG_RULE_MASK), $urandom);
+        reg_write(rule_reg(p, r, REG_RULE_VALUE), $urandom);
+        reg_write(rule_reg(p, r, REG_RULE_CTRL), $urandom);
+      end
+    for (int p = 0; p < PORTS; p++)
+      for (int r = 0; r < RULES; r++) begin
+        reg_expect(rule_reg(p, r, REG_RULE_CTRL), model.rule_ctrl[p][r], "RULE_CTRL of every rule");
+        reg_expect(rule_reg(p, r, REG_RULE_VALUE), model.rule_value[p][r], "RULE_VALUE of every rule");
+        reg_expect(rule_reg(p, r, REG_RULE_MASK), model.rule_mask[p][r], "RULE_MASK of every rule");
+      end
+
     for (int p = 0; p < PORTS; p++) begin
       for (int r = 0; r < RULES; r += 5) begin
         check_written(rule_reg(p, r, REG_RULE_CTRL), 32'hFFFF_FFFF, 32'h07FF_FF07, "RULE_CTRL");
@@ -1953,7 +2151,7 @@ module capbuf_tb;
     gmii3.rst_n = 1'b0;
 
     case (test_name)
-      "traffic":  watchdog_ns = 400.0e3;
+      "traffic":  watchdog_ns = 600.0e3;
       "workload": watchdog_ns = 300.0e3;
       "fast":     watchdog_ns = 800.0e3;
       "release":  watchdog_ns = 600.0e3;

@@ -127,7 +127,7 @@ package capbuf_tb_pkg;
     static function void error(string message);
       errors++;
       $display("%t ERROR %s", $realtime, message);
-      if (errors >= max_errors) begin
+      if (errors == max_errors) begin
         $display("BENCH FAIL after %0d errors", errors);
         $finish;
       end
