@@ -119,6 +119,17 @@ proc extremes {sinks} {
 # Modes
 # ============================================================================
 
+# The insertion and skew targets are set for the functional clocks. In shift
+# mode scan_clk drives every tree through the test muxes at 20 MHz, so its
+# figures are reported and not judged.
+proc judge {mode ok text} {
+    if {$mode eq "shift"} {
+        puts "INFO  $text, shift mode, not judged"
+    } else {
+        result $ok $text
+    }
+}
+
 foreach mode $::env(CHECK_MODES) {
     load_mode $mode
 
@@ -158,10 +169,10 @@ foreach mode $::env(CHECK_MODES) {
         set where "[llength $sinks] sinks, latest [lindex $latest 0]"
         switch -glob $domain {
             rx* - pclk {
-                result [expr {$insertion <= $port_insertion}] \
+                judge $mode [expr {$insertion <= $port_insertion}] \
                     [format "%-5s %-4s at %-7s insertion %6.3f ns, limit %.1f (%s)" \
                         $mode $domain $level $insertion $port_insertion $where]
-                result [expr {$skew <= $port_skew}] \
+                judge $mode [expr {$skew <= $port_skew}] \
                     [format "%-5s %-4s at %-7s skew      %6.3f ns, limit %.1f" \
                         $mode $domain $level $skew $port_skew]
             }
@@ -183,10 +194,10 @@ foreach mode $::env(CHECK_MODES) {
         result 0 "$mode: core clock reaches no sink"
     } else {
         lassign [extremes $core_sinks] latest first last
-        result [expr {[lindex $latest 1] <= $core_insertion}] \
+        judge $mode [expr {[lindex $latest 1] <= $core_insertion}] \
             [format "%-5s core across both levels insertion %6.3f ns, limit %.1f (latest %s)" \
                 $mode [lindex $latest 1] $core_insertion [lindex $latest 0]]
-        result [expr {[lindex $last 2] - [lindex $first 2] <= $core_skew}] \
+        judge $mode [expr {[lindex $last 2] - [lindex $first 2] <= $core_skew}] \
             [format "%-5s core across both levels skew      %6.3f ns, limit %.1f (%s to %s)" \
                 $mode [expr {[lindex $last 2] - [lindex $first 2]}] $core_skew \
                 [lindex $first 0] [lindex $last 0]]
