@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# cts_options.tcl  Clock tree and repair options of laypnr
+# ----------------------------------------------------------------------------
+
+# ------------------------------------------------------------------ Tree
+# laypnr's tree builder spends skew on slack unless -max_skew bounds it.
+# CTS_ARGS replaces the stock options, so the cluster size and the buffer
+# distance are given again.
+set options [list -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)]
+if {[info exists ::env(CTS_BUF_DISTANCE)] && $::env(CTS_BUF_DISTANCE) ne ""} {
+    lappend options -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+}
+set ::env(CTS_ARGS) $options
+puts "Clock tree options: $options"
+
+# ------------------------------------------------------------------ Repair price
+# laypnr's repairs weigh area against period and stop where a step costs
+# more area than the slack is worth. Where rows have room, a level sets
+# REPAIR_AREA_PER_PERIOD higher; the setting is kept in the database for
+# the later stages.
+if {[info exists ::env(REPAIR_AREA_PER_PERIOD)] && $::env(REPAIR_AREA_PER_PERIOD) ne ""} {
+    set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
+    puts "Repair price: $::env(REPAIR_AREA_PER_PERIOD)% of area for 1% of period"
+}
