@@ -63,15 +63,16 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=traffic",
-      "+test=fast",
-      "+test=release",
-      "+test=depth",
-      "+test=resets",
-      "+test=enable",
-      "+test=trigger",
-      "+test=apb"
+      "+test=workload +seed=1",
+      "+test=traffic +seed=1",
+      "+test=fast +seed=1",
+      "+test=release +seed=1",
+      "+test=depth +seed=1",
+      "+test=resets +seed=1",
+      "+test=start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=enable +seed=1",
+      "+test=trigger +seed=1",
+      "+test=apb +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -54,6 +54,26 @@ early-top: $(capbuf_NETLIST)
 	tail -3 $(TOP_DIR)/early.log
 
 synth-top floorplan-top place-top early-top image-top abstract-interim: THREADS = $(TOP_THREADS)
+cts-top grt-top route-top final-top: THREADS = $(TOP_THREADS)
 $(capbuf_NETLIST) $(capbuf_RESULTS)/%.odb $(capbuf_DEF): THREADS = $(TOP_THREADS)
+$(TOP_DIR)/final/%: THREADS = $(TOP_THREADS)
+
+# ============================================================================
+# Whole build
+# ============================================================================
+
+# Every level from empty build folders to GDS, then the sign-off command on
+# each. The top runs in a make of its own, so that it reads the routed
+# partition's views.
+FLOW_FILES = --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/capbuf.mk
+
+signoff:
+	rm -rf $(PORT_DIR) $(TOP_DIR)
+	$(MAKE) $(FLOW_FILES) final-port
+	$(MAKE) $(FLOW_FILES) signoff-port
+	$(MAKE) $(FLOW_FILES) final-top
+	$(MAKE) $(FLOW_FILES) signoff-top
+
+.PHONY: signoff
 
 .PHONY: floorplan-top early-top abstract-interim

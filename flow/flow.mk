@@ -14,6 +14,9 @@ SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 STD_SLOW     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_2P_SLOW := $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_1P_SLOW := $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+STD_FAST     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_2P_FAST := $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+SRAM_1P_FAST := $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 LEFS         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                 $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
                 $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -35,6 +38,7 @@ PORT_DIR      := $(BUILD_DIR)/capbuf_port
 PORT_RTL      ?= $(call rtl_files,$(PROJECT_DIR)/rtl/lib) $(call rtl_files,$(PROJECT_DIR)/rtl/port)
 PORT_SDC      ?= $(FLOW_DIR)/capbuf_port/capbuf_port.sdc
 PORT_LIBS     := $(STD_SLOW) $(SRAM_2P_SLOW)
+PORT_FAST_LIBS := $(STD_FAST) $(SRAM_2P_FAST)
 PORT_PARAMS   :=
 PORT_CLOCKS   := gmii_rx_clk core_clk scan_clk
 PORT_RESETS   := core_rst_n gmii_rx_rst_n
@@ -44,6 +48,7 @@ TOP_RTL       ?= $(call rtl_files,$(PROJECT_DIR)/rtl/lib) $(call rtl_files,$(PRO
 TOP_SDC       ?= $(FLOW_DIR)/capbuf/capbuf.sdc
 PORT_VIEWS    ?= $(PORT_DIR)/abstract
 TOP_LIBS       = $(STD_SLOW) $(SRAM_1P_SLOW) $(PORT_VIEWS)/capbuf_port_slow.lib
+TOP_FAST_LIBS  = $(STD_FAST) $(SRAM_1P_FAST) $(PORT_VIEWS)/capbuf_port_fast.lib
 TOP_PARAMS    :=
 TOP_CLOCKS    := gmii0_rx_clk gmii1_rx_clk gmii2_rx_clk gmii3_rx_clk ref_fast_clk ref_slow_clk \
                  apb_pclk scan_clk
@@ -131,6 +136,13 @@ image-$(2): $$($(1)_DEF)
 	openroad -no_init -exit $$(FLOW_DIR)/common/save_image.tcl > $$($(1)_LOG)/image.log 2>&1 \
 	    || (tail -20 $$($(1)_LOG)/image.log; exit 1)
 
+image-route-$(2): $$($(3)_DIR)/final/$(1).def
+	mkdir -p $$(PROJECT_DIR)/doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$< IMAGE_LEFS="$$(LEFS) $$($(3)_EXTRA_LEFS)" \
+	IMAGE_FILE=$$(PROJECT_DIR)/doc/images/$(1)_route.png \
+	openroad -no_init -exit $$(FLOW_DIR)/common/save_image.tcl > $$($(1)_LOG)/image_route.log 2>&1 \
+	    || (tail -20 $$($(1)_LOG)/image_route.log; exit 1)
+
 # ------------------------------------------------------------------ Proof
 # The prover refuses paths through the build link, so it runs in the real
 # folder with its inputs one folder below.
@@ -146,32 +158,134 @@ equiv-$(2): $$($(1)_DEF)
 	    || (tail -30 prove.log; exit 1)
 	tail -5 $$($(3)_DIR)/proof/prove.log
 
-# ------------------------------------------------------------------ Abstract
-# One session for each corner, so that each view holds its own corner alone.
-# The views come from a copy of the constraints without set_driving_cell,
-# which names the slow library and would also add its delay to every arc.
-abstract-$(2): $$($(3)_DIR)/abstract/$(1)_slow.lib
+# ------------------------------------------------------------------ Clock tree
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CTS_HOOKS)
+	$$($(1)_ORFS) do-4_1_cts do-4_cts > $$($(1)_LOG)/4_cts.log 2>&1 \
+	    || (tail -20 $$($(1)_LOG)/4_cts.log; exit 1)
+	$$(call stage_report,$(1),$(3),4_cts.odb,4_cts.sdc,placement,,$$($(3)_DIR)/reports/4_cts.rpt)
 
-$$($(3)_DIR)/abstract/$(1)_slow.lib: $$($(1)_RESULTS)/3_place.odb
+cts-$(2): $$($(1)_RESULTS)/4_cts.odb
+
+# ------------------------------------------------------------------ Global route
+# Judged here first: overflow and slack on the global routes
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(GRT_HOOKS) $$($(3)_GRT_HOOKS)
+	$$($(1)_ORFS) do-5_1_grt > $$($(1)_LOG)/5_1_grt.log 2>&1 \
+	    || (tail -20 $$($(1)_LOG)/5_1_grt.log; exit 1)
+	$$(call stage_report,$(1),$(3),5_1_grt.odb,5_1_grt.sdc,global_routing,,$$($(3)_DIR)/reports/5_1_grt.rpt)
+	grep -h "GRT-0096\|Total\b.*Overflow\|^Total " $$($(1)_LOG)/5_1_grt.log | tail -3
+
+grt-$(2): $$($(1)_RESULTS)/5_1_grt.odb
+
+# ------------------------------------------------------------------ Detailed route
+# A level with $(3)_ROUTED_REPAIR set gets a timing repair on its extracted
+# wires between detailed routing and fill
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(if $$($(3)_ROUTED_REPAIR),$$(REPAIR_HOOKS))
+	$$($(1)_ORFS) do-5_2_route > $$($(1)_LOG)/5_route.log 2>&1 || (tail -20 $$($(1)_LOG)/5_route.log; exit 1)
+	grep -h "Number of violations" $$($(1)_LOG)/5_route.log | tail -1
+	$$(if $$($(3)_ROUTED_REPAIR),$$(call routed_repair,$(1),$(3)))
+	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc \
+	    > $$($(1)_LOG)/5_fill.log 2>&1 || (tail -20 $$($(1)_LOG)/5_fill.log; exit 1)
+
+route-$(2): $$($(1)_RESULTS)/5_route.odb
+
+# ------------------------------------------------------------------ Final
+# The final report extracts the routed wires and writes 6_final.odb, which
+# the router exports as DEF and netlists for sign-off.
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+	    > $$($(1)_LOG)/6_final.log 2>&1 || (tail -20 $$($(1)_LOG)/6_final.log; exit 1)
+
+$$($(3)_DIR)/final/$(1).def: $$($(1)_RESULTS)/6_final.odb $$(FLOW_DIR)/common/export_final.tcl
 	mkdir -p $$(dir $$@)
-	cp $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place_abstract.odb
-	grep -v '^set_driving_cell' $$($(1)_RESULTS)/3_place.sdc > $$($(1)_RESULTS)/3_place_abstract.sdc
+	EXPORT_DB=$$< EXPORT_DIR=$$(dir $$@) DESIGN_NAME=$(1) \
+	$$(ROUTER) $$(FLOW_DIR)/common/export_final.tcl > $$($(1)_LOG)/export_final.log 2>&1 \
+	    || (tail -20 $$($(1)_LOG)/export_final.log; exit 1)
+	$$(call stage_report,$(1),$(3),6_final.odb,6_final.sdc,extracted,$$($(1)_RESULTS)/6_final.spef,$$($(3)_DIR)/reports/6_final.rpt)
+
+# On this kit the stream puts every pin shape on the drawing purpose as well
+# as on the pin purpose, so the next level's wires join them as they stand.
+$$($(3)_DIR)/final/$(1).gds: $$($(1)_RESULTS)/6_final.odb $$($(3)_GDS_INPUTS)
+	mkdir -p $$(dir $$@)
+	$$($(1)_ORFS) do-gds > $$($(1)_LOG)/6_gds.log 2>&1 || (tail -20 $$($(1)_LOG)/6_gds.log; exit 1)
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+# One session for each corner, so that each view holds its own corner alone
+$$($(3)_DIR)/abstract/$(1)_slow.lib: $$($(1)_RESULTS)/6_final.odb $$(FLOW_DIR)/common/view_sdc.py
+	mkdir -p $$(dir $$@)
+	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final_abstract.odb
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/6_final_abstract.spef
+	python3 $$(FLOW_DIR)/common/view_sdc.py $$($(1)_RESULTS)/6_final.sdc $$($(1)_RESULTS)/6_final_abstract.sdc
 	for corner in fast typ slow; do \
-	    $$($(1)_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place_abstract CORNERS=$$$$corner \
+	    $$($(1)_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_final_abstract CORNERS=$$$$corner \
 	        > $$($(1)_LOG)/abstract_$$$$corner.log 2>&1 || { tail -20 $$($(1)_LOG)/abstract_$$$$corner.log; exit 1; }; \
+	    sed -i 's/^library *( *[^)]*)/library ($(1)_'"$$$$corner"')/' $$($(1)_RESULTS)/$(1)_$$$$corner.lib; \
 	    cp $$($(1)_RESULTS)/$(1)_$$$$corner.lib $$(dir $$@); \
 	done
 	cp $$($(1)_RESULTS)/$(1).lef $$(dir $$@)
 
+abstract-$(2): $$($(3)_DIR)/abstract/$(1)_slow.lib
+
+final-$(2): $$($(3)_DIR)/final/$(1).def $$($(3)_DIR)/final/$(1).gds \
+        $$(if $$($(3)_VIEWS_BUILT),$$($(3)_DIR)/abstract/$(1)_slow.lib)
+	cat $$($(3)_DIR)/reports/6_final.rpt
+
+# ------------------------------------------------------------------ Sign-off
+signoff-$(2): final-$(2)
+	signoff run signoff/$(1).toml > $$($(3)_DIR)/signoff.log 2>&1 || (tail -30 $$($(3)_DIR)/signoff.log; exit 1)
+	tail -3 $$($(3)_DIR)/signoff.log
+
 ci-$(2): check-floorplan-$(2) equiv-$(2)
 
-.PHONY: synth-$(2) place-$(2) check-floorplan-$(2) image-$(2) equiv-$(2) abstract-$(2) ci-$(2)
+.PHONY: synth-$(2) place-$(2) check-floorplan-$(2) image-$(2) equiv-$(2) abstract-$(2) ci-$(2) \
+        cts-$(2) grt-$(2) route-$(2) final-$(2) signoff-$(2) image-route-$(2)
 
 endef
 
 FLOOR_HOOKS := $(addprefix $(FLOW_DIR)/common/,parasitics.tcl scan_replace.tcl check_macros.tcl \
                tapcell.tcl check_supply.tcl)
 PLACE_HOOKS := $(addprefix $(FLOW_DIR)/common/,scan_stitch.tcl check_place.tcl)
+CTS_HOOKS   := $(FLOW_DIR)/common/cts_repair.tcl $(TOOLS_DIR)/hooks/cts_options.tcl
+GRT_HOOKS   := $(FLOW_DIR)/common/route_layers.tcl
+
+REPAIR_HOOKS := $(FLOW_DIR)/common/load_routed.tcl $(TOOLS_DIR)/hooks/routed_repair.tcl
+
+# $(call routed_repair,LEVEL,PREFIX) repairs timing on the routed database
+# and keeps the database as routed in 5_2_route_unrepaired.odb
+routed_repair = cp $($(1)_RESULTS)/5_2_route.odb $($(1)_RESULTS)/5_2_route_unrepaired.odb && \
+    LOAD_SLOW_LIBS="$($(2)_LIBS)" LOAD_FAST_LIBS="$($(2)_FAST_LIBS)" \
+    LOAD_DB=$($(1)_RESULTS)/5_2_route_unrepaired.odb LOAD_SDC=$($(1)_RESULTS)/5_1_grt.sdc \
+    LOAD_OUTPUT=$($(1)_RESULTS)/5_2_route.odb LOAD_DONT_USE="$(LAYOUT_DONT_USE)" \
+    LOAD_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) REPAIR_SETUP_MARGIN=$($(2)_SETUP_MARGIN) \
+    $(ROUTER) $(TOOLS_DIR)/hooks/routed_repair.tcl > $($(1)_LOG)/5_repair.log 2>&1 \
+    || (tail -20 $($(1)_LOG)/5_repair.log; exit 1)
+
+# Cells that the platform bars from layout
+LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# The top's merge paths leave the global router's estimate worse once
+# routed, so the top is repaired once more on its extracted wires. Sign-off
+# read its setup 0.47 ns below the flow's own extraction, so the repair
+# keeps 0.30 ns in hand.
+TOP_ROUTED_REPAIR  := 1
+TOP_ROUTING_LAYERS := Metal2-TopMetal1
+TOP_SETUP_MARGIN   := 0.30
+
+# $(call stage_report,LEVEL,PREFIX,DB,SDC,WIRES,SPEF,REPORT) writes the slack
+# of both corners, the cell count and the utilization of one stage
+stage_report = mkdir -p $(dir $(7)) && \
+    REPORT_SLOW_LIBS="$($(2)_LIBS)" REPORT_FAST_LIBS="$($(2)_FAST_LIBS)" \
+    REPORT_DB=$($(1)_RESULTS)/$(3) REPORT_SDC=$($(1)_RESULTS)/$(4) REPORT_WIRES=$(5) \
+    REPORT_SPEF=$(6) REPORT_FILE=$(7) \
+    $(ROUTER) $(FLOW_DIR)/common/report_stage.tcl > $(basename $(7)).log 2>&1 \
+    || (tail -20 $(basename $(7)).log; exit 1); cat $(7)
+
+# The top places antenna diodes after the repairs of global routing, and
+# merges the routed partition into its GDS
+TOP_GRT_HOOKS  := $(FLOW_DIR)/capbuf/boundary_antennas.tcl
+TOP_GDS_INPUTS := $(PORT_DIR)/final/capbuf_port.gds
+
+# Only the partition is read by a level above, so only it gets views
+PORT_VIEWS_BUILT := 1
 
 $(eval $(call level_rules,capbuf_port,port,PORT))
 $(eval $(call level_rules,capbuf,top,TOP))

@@ -180,7 +180,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # =============================================================================
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # =============================================================================
 # Faults

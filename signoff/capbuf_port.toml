@@ -143,4 +143,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # =============================================================================
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -8,3 +8,41 @@ source $::env(CONSTRAINTS_DIR)/capbuf_gbe.sdc
 # enable tree and the shift paths are timed and repaired as well.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+
+# ============================================================================
+# Shift clock
+# ============================================================================
+
+# In shift mode every root test mux passes scan_clk, so paths between the
+# APB, reference and core trees and the outputs are timed against one
+# clock. Layout times scan_clk beside the functional clocks, so that hold
+# is repaired on those paths too.
+set scan_period 50.000
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 1.500 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
+
+# The core root carries core_clk as a generated clock, which stops scan_clk
+# there, so scan_clk gets a second generated clock on the root. Two on one
+# pin stop the tree builder, so it is created once the tree is built.
+set shift_clocks scan_clk
+set shift_reference scan_clk
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_generated_clock -name scan_core -add -source [get_ports scan_clk] -master_clock scan_clk \
+        -combinational $core_root
+    set_clock_uncertainty -setup 1.500 [get_clocks scan_core]
+    set_clock_uncertainty -hold  0.050 [get_clocks scan_core]
+    set shift_clocks {scan_clk scan_core}
+    set shift_reference scan_core
+}
+
+# scan_clk never runs with the functional clocks
+set_clock_groups -physically_exclusive -group $shift_clocks \
+    -group {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ref_fast ref_slow pclk core_clk m_axis_aclk}
+
+# Hold of the outputs against the shift clock, whose registers lie mostly
+# on the core tree. Their setup in shift is far from binding, and a maximum
+# here would add to the functional bound on the scan outputs.
+set outside [at_mean_arrival $shift_reference]
+set shift_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq scan_out*}]
+set_output_delay {*}$outside -min 0.0                          -add_delay $shift_outputs

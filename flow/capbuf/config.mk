@@ -29,9 +29,11 @@ export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
 # Libraries and corners
 # ============================================================================
 
-# The partition has no GDS before it is routed, so only the banks' is named.
+# The partition's GDS is merged once it has been routed
+PORT_GDS    ?= $(PROJECT_DIR)/build/capbuf_port/final/capbuf_port.gds
+
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(BANK).lef $(PORT_VIEWS)/capbuf_port.lef
-export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(BANK).gds
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(BANK).gds $(wildcard $(PORT_GDS))
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib \
                               $(PORT_VIEWS)/capbuf_port_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib \
@@ -101,6 +103,9 @@ export DONT_BUFFER_PORTS = 1
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
 
+# Tracks on the cell grid, which the partition pins follow too
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+
 export PDN_TCL      = $(FLOW_DIR)/capbuf/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/common/check_supply.tcl
 
@@ -124,3 +129,52 @@ export SCAN_CORE_ROOT   = u_clock_mux.u_core_test_mux.u_cell
 export SCAN_CORE_CHAINS = 16 17 18
 export SCAN_OTHER_CHAIN = 19
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The partitions' views carry their own insertion delay (about 1.6 ns to
+# the core registers at the slow corner), which the tree builder balances
+# against the top's registers. The core root then stays under 3.5 ns at the
+# partition pins.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW     = 0.30
+export PRE_CTS_TCL      = $(PROJECT_DIR)/tools/hooks/cts_options.tcl
+
+# The port budgets follow the mean clock arrival, so timing is repaired only
+# after the SDC has been read again behind the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/capbuf/cts_forward.tcl
+export LEVEL_SDC             := $(SDC_FILE)
+
+# The merge compares the four partitions' heads over up to 1.6 mm of band,
+# and the repair's default price of area stopped about 1 ns short on those
+# paths, with single-drive cells on 0.2 pF wires. The band is about a third
+# full, so area is priced low here.
+export REPAIR_AREA_PER_PERIOD = 20
+
+# Sign-off extracts with 12% more capacitance than the flow, which left
+# three pins over their limits, so repairs keep 15% in hand
+export CAP_MARGIN  = 15
+export SLEW_MARGIN = 15
+
+# Hold into the bank pins needs 0.1 ns at the fast corner. Sign-off read
+# setup 0.47 ns below the flow's own extraction, so repairs keep 0.3 ns
+export HOLD_SLACK_MARGIN  = 0.10
+export SETUP_SLACK_MARGIN = 0.30
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Layer capacity, and antenna diodes at the partition boundary once the
+# repairs of global routing are done
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/common/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/capbuf/boundary_antennas.tcl
+
+# Decap cells break rule M1.b of the kit's deck, so rows are filled with
+# plain fill cells alone
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+export SKIP_REPORT_METRICS = 1

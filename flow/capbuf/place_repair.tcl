@@ -1,7 +1,80 @@
 # ----------------------------------------------------------------------------
-# place_repair.tcl  Setup repair of the legal placement
+# place_repair.tcl  Port buffers and setup repair of the legal placement
 # ----------------------------------------------------------------------------
 
+# ------------------------------------------------------------------ Port buffers
+# Port buffering is off for the whole top, because the receive pins lie
+# under their partitions. Every other signal port gets a buffer of its own
+# beside its pin here, as sign-off asks. Clock ports are left to the tree.
+set block  [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+proc only_buffer {net} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 1} {
+        return 0
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    return [string match sg13g2_buf_* [$master getName]]
+}
+
+set buffered 0
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[string match gmii* $name] || $name in $clock_ports} continue
+
+    # A buffer between the pin and the old net, placed at the pin
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {[$bterm getIoType] eq "INPUT" && [only_buffer $net]} continue
+    if {[$bterm getIoType] eq "OUTPUT" && $driver ne "NULL" &&
+        [string match sg13g2_buf_* [[$driver getMaster] getName]] &&
+        [llength [$net getITerms]] == 1} continue
+
+    # The pin's net keeps the port's name, so that a flat netlist does not
+    # join it to the inner net
+    $bterm disconnect
+    if {[$net getName] eq $name} {
+        $net rename "port_net_$buffered"
+    }
+    set pin_net [odb::dbNet_create $block $name]
+    set cell [odb::dbInst_create $block $buffer_master "port_buffer_$buffered"]
+    $bterm connect $pin_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$cell findITerm A] connect $pin_net
+        [$cell findITerm X] connect $net
+    } else {
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $pin_net
+    }
+    set box [$bterm getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    lappend port_buffers [$cell getName]
+    incr buffered
+}
+utl::info FLW 983 "Buffered $buffered ports beside their pins."
+detailed_placement
+
+# Setup repair took out the buffers of core_clk_sel and two scan inputs
+if {[llength $port_buffers] > 0} {
+    set_dont_touch [get_cells $port_buffers]
+}
+
+# ------------------------------------------------------------------ Setup
 # The stock flow repairs timing only behind the clock tree. Synthesis leaves
 # the sizing of long compare and count chains to layout, so setup is
 # repaired here already, on placement wires and ideal clocks.

@@ -69,6 +69,9 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/capbuf_port/pins.tcl
 export IO_PLACER_V    = Metal4
 export IO_PLACER_H    = Metal3
 
+# Tracks on the cell grid, also for the pins
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+
 export PDN_TCL      = $(FLOW_DIR)/capbuf_port/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/common/check_supply.tcl
 
@@ -90,3 +93,37 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/check_place.tcl
 # Scan chains 0 and 1 on the receive tree (behind its test mux), 2 and 3 on
 # the core tree
 export SCAN_CHAINS = {0 u_gmii.u_root.u_cell} {1 u_gmii.u_root.u_cell} {2 core_clk} {3 core_clk}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Liberty's fanout limit of 8 binds the tree too. The receive tree starts at
+# its test mux and the core tree at the core_clk pin, and both stay near
+# 2 ns, so that the top can reach the partition's registers within 5.1 ns.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW     = 0.30
+export PRE_CTS_TCL      = $(PROJECT_DIR)/tools/hooks/cts_options.tcl
+
+# The port budgets follow the mean clock arrival, so timing is repaired only
+# after the SDC has been read again behind the tree. The flow drops SDC_FILE
+# before that step, so the hook takes its path from LEVEL_SDC.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_repair.tcl
+export LEVEL_SDC             := $(SDC_FILE)
+
+# Hold into the SRAM pins needs 0.1 ns at the fast corner
+export HOLD_SLACK_MARGIN  = 0.10
+export SETUP_SLACK_MARGIN = 0.05
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_layers.tcl
+
+# Decap cells break rule M1.b of the kit's deck, so rows are filled with
+# plain fill cells alone
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# cts_forward.tcl  Forwarded readout clock from the readout leaves
+# ----------------------------------------------------------------------------
+
+# m_axis_aclk hangs on the core root, while the readout registers sit at the
+# end of the tree, about 2.9 ns later, and their outputs then miss the 35%
+# of the period that the pin budget leaves. The port is driven instead by a
+# buffer on the tree net one level above the readout registers' leaves, so
+# that the clock leaves its pin together with the data.
+set block [ord::get_db_block]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set register NULL
+foreach inst [$block getInsts] {
+    if {[string match {u_output_fifo.m_axis_tdata*} [$inst getName]] &&
+        [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        set register $inst
+        break
+    }
+}
+if {$register eq "NULL"} {
+    utl::error FLW 993 "No readout register found for the forwarded clock."
+}
+
+set leaf   [[$register findITerm CLK] getNet]
+set tap    $leaf
+set parent [driver_of $leaf]
+if {$parent ne "NULL" && [string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+    set above [[$parent findITerm A] getNet]
+    if {[load_count $above] < 8} {
+        set tap $above
+    }
+}
+if {[load_count $tap] >= 8} {
+    utl::error FLW 994 "Tree net [$tap getName] has no room for the forwarded clock."
+}
+
+# The root net carries the port's name from synthesis. It is renamed, so
+# that the port's own net keeps that name and a flat netlist does not join
+# the two.
+set port [$block findBTerm m_axis_aclk]
+set root [$port getNet]
+$port disconnect
+$root rename core_clk_root
+set forward [odb::dbNet_create $block m_axis_aclk]
+$port connect $forward
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] m_axis_aclk_buffer]
+[$buffer findITerm A] connect $tap
+[$buffer findITerm X] connect $forward
+$buffer setLocation {*}[$register getLocation]
+$buffer setPlacementStatus PLACED
+utl::info FLW 995 "m_axis_aclk now leaves from tree net [$tap getName]."
+
+source [file join [file dirname [info script]] .. common cts_repair.tcl]

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# load_routed.tcl  Routed level at both corners for a repair
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $::env(LOAD_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(LOAD_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(LOAD_DB)
+read_sdc $::env(LOAD_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/common/parasitics.tcl
+
+# The platform's own exclusions, which the flow applies at every stage
+set_dont_use $::env(LOAD_DONT_USE)
+set_routing_layers -signal $::env(LOAD_ROUTING_LAYERS)
