@@ -28,10 +28,24 @@ macros, and utilization is over the core.
    T1        capbuf       placement    core_clk  +0.101    0         n/a     0.099     n/a    15,080       88%
    T1        capbuf       placement    rx_clk*   +2.637    0         n/a     0.099     n/a    15,080       88%
    T1        capbuf       placement    pclk      +10.273   0         n/a     0.099     n/a    15,080       88%
+   P4        capbuf_port  clock tree   all       +0.284    0         +0.100  n/a       n/a    21,881       64%
+   P4        capbuf_port  global rt.   all       +0.667    0         +0.100  0         n/a    22,037       64%
+   P4        capbuf_port  sign-off     all       +0.754    0         +0.014  0         0      22,040       64%
+   T2        capbuf       sign-off     all       -0.680    n/a       -0.623  0         0      18,104       89%
+   T3        capbuf       clock tree   all       +0.202    0         +0.100  n/a       n/a    16,305       88%
+   T3        capbuf       global rt.   all       +0.322    0         +0.101  0         n/a    17,716       89%
+   T3        capbuf       final        all       +0.223    0         +0.101  0         0      17,784       89%
+   T3        capbuf       sign-off     all       -0.251    -0.251    -1.344  0         0      17,784       89%
+   T4        capbuf       final        all       +0.337    0         +0.101  0         0      18,529       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
-partitions and the eight banks as macros.
+partitions and the eight banks as macros. From the clock tree on, WNS
+and hold are the worst over every clock, mode and corner that the stage
+reports; sign-off rows come from the sign-off command, the others from the
+flow's own timing. Global-route overflow is 0 on real tracks at both
+levels, with tracks over the adjusted capacity and free tracks left. T4 is
+built but not yet judged by sign-off.
 
 2 Records
 =========
@@ -43,4 +57,6 @@ Record                           Decision
 ===============================  ==========================================================
 ``port_rules.rst``               P1 and P2: the number of rules and the partition outline
 ``top_place.rst``                T1: the top floorplan and the setup repair after placement
+``port_route.rst``               P3 and P4: the partition's tree, routing and shift-mode hold
+``top_route.rst``                T2 to T4: the top's tree, routing, forwarded clock and repairs
 ===============================  ==========================================================
