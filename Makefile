@@ -36,7 +36,7 @@ lock:
 SIGNOFF_JOBS ?= 12
 
 bench:
-	signoff run signoff/capbuf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_bench
+	signoff run signoff/capbuf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_bench
 
 # ============================================================================
 # CI

@@ -47,7 +47,20 @@ flow's own timing. Global-route overflow is 0 on real tracks at both
 levels, with tracks over the adjusted capacity and free tracks left. T4 is
 built but not yet judged by sign-off.
 
-2 Records
+2 RTL freeze
+============
+
+The RTL is frozen at the commit that adds this section. The partition's
+synthesized cells, without the buffers that the floorplan removes, cover
+362,985 um2, and with its two SRAMs 664,285 um2 (check-utilization on the
+12-rule synthesis). At 52% utilization and an aspect of two, that gives a
+core of 798.72 x 1,598.94 um and a die of 808.32 x 1,606.50 um
+(1.299 mm2). The top's outline follows from four such partitions with
+channels of 38.4 um, a logic band and two bank rows facing one bank
+channel: 3,408.96 x 2,324.70 um (7.925 mm2). Later RTL changes need a reason
+from a report, a review or a failing test, and are recorded here.
+
+3 Records
 =========
 
 The runs that decided something are described in the following records.

@@ -743,6 +743,46 @@ module capbuf_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Rules that only bytes of an earlier frame could meet
+  // ----------------------------------------------------------------------------
+  // Rules 0 to 2 need bytes past the 2,047th and rule 3 the byte after a
+  // 100-byte frame, so none may hit. Rules 5 to 8 hold the bytes of the
+  // 7-byte frame at offsets 0 to 3, which the 5-byte frame after it lacks.
+  task automatic leftover_rules(int port, capbuf_frame seven);
+    set_port(port, 0);
+    wait_port_stopped(port);
+    clear_rules(port);
+    for (int r = 0; r < 3; r++)
+      set_rule(port, r, 1, ACTION_KEEP, 0, 2045 + r, $urandom, 0);
+    set_rule(port, 3, 1, ACTION_KEEP, 0, 97, $urandom, 0);
+    set_rule(port, 4, 1, ACTION_KEEP_ALT, 0, 96, $urandom, 0);
+    for (int r = 0; r < 4; r++)
+      set_rule(port, 5 + r, 1, ACTION_KEEP, 0, r,
+               {seven.bytes[r + 3], seven.bytes[r + 2], seven.bytes[r + 1], seven.bytes[r]},
+               32'hFFFF_FFFF);
+    set_port(port, 1);
+  endtask
+
+  task automatic leftover_traffic();
+    int          lengths[8] = '{100, 60, 101, 7, 5, 100, 2, 64};
+    capbuf_frame frames[PORTS][$];
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (lengths[i])
+        frames[p].push_back(new_frame(p, lengths[i]));
+      leftover_rules(p, frames[p][3]);
+    end
+    clear_counters();
+    arm();
+    for (int p = 0; p < PORTS; p++)
+      foreach (frames[p][i])
+        launch(frames[p][i]);
+    drain();
+    stop_capture();
+    check_traffic("leftover bytes");
+    check_counters("leftover bytes");
+  endtask
+
   task automatic test_traffic();
     bring_up(0, 8.0, 0);
 
@@ -783,6 +823,8 @@ module capbuf_tb;
     stop_capture();
     check_traffic("rule sweep");
     check_counters("rule sweep");
+
+    leftover_traffic();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1008,6 +1050,44 @@ module capbuf_tb;
     end
   endtask
 
+  // Two discard markers are removed in a row while an older frame of port 1
+  // is still arriving. Port 2's newer record must wait for that frame.
+  task automatic pops_before_progress(int spacing_ns);
+    capbuf_frame dropped[2];
+    capbuf_frame progress;
+    capbuf_frame newer;
+    for (int p = 0; p < 2; p++) begin
+      set_port(p, 0);
+      wait_port_stopped(p);
+      set_rule(p, 0, 1, ACTION_DROP, 0, 12, PATTERN_DROP, 32'hFFFF_FFFF);
+      set_port(p, 1);
+    end
+    clear_counters();
+    arm();
+    dropped[0] = marked_frame(0, 1000, PATTERN_DROP);
+    launch(dropped[0]);
+    wait_started(dropped[0]);
+    #(spacing_ns);
+    dropped[1] = marked_frame(1, 64, PATTERN_DROP);
+    progress   = new_frame(1, 1000);
+    launch(dropped[1]);
+    launch(progress);
+    wait_started(progress);
+    #(spacing_ns);
+    newer = new_frame(2, 64);
+    launch(newer);
+    drain();
+    stop_capture();
+    check_traffic("pops ahead of a frame in progress");
+    check_counters("pops ahead of a frame in progress");
+    for (int p = 0; p < 2; p++) begin
+      set_port(p, 0);
+      wait_port_stopped(p);
+      set_rule(p, 0, 0, ACTION_KEEP, 0, 0, 0, 0);
+      set_port(p, 1);
+    end
+  endtask
+
   task automatic test_release();
     capbuf_frame last;
     capbuf_frame jumbo;
@@ -1067,6 +1147,9 @@ module capbuf_tb;
       end
     join
     end_polled_capture("long bursts");
+
+    pops_before_progress(300);
+    pops_before_progress(150);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1075,7 +1158,7 @@ module capbuf_tb;
   // Three slow bursts on ports 0 to 2 hold the older heads while port 3
   // receives exactly 512 data words, so its buffer is full and a further
   // frame is dropped. The bursts carry a byte in every second cycle.
-  task automatic buffer_fill();
+  task automatic buffer_fill(string label);
     capbuf_frame blockers[3];
     capbuf_frame frame;
     capbuf_frame extra;
@@ -1108,10 +1191,56 @@ module capbuf_tb;
     launch(new_frame(3, 64));
     drain();
     stop_capture();
-    check_traffic("full buffer");
-    check_counters("full buffer");
+    check_traffic(label);
+    check_counters(label);
     if (extra.observed)
-      capbuf_log::error("full buffer: a frame past 512 words was stored");
+      capbuf_log::error($sformatf("%s: a frame past 512 words was stored", label));
+  endtask
+
+  // A frame sliced to one word whose first word finds the buffer full is
+  // dropped, even when room comes back before it ends. The slow blocker on
+  // port 0 lasts about 40 us and ends during that frame.
+  task automatic slice_past_full();
+    capbuf_frame blocker;
+    capbuf_frame frame;
+    capbuf_frame late;
+    int          sizes[3] = '{2040, 2040, 16};
+    set_port(3, 0);
+    wait_port_stopped(3);
+    clear_rules(3);
+    set_rule(3, 0, 1, ACTION_SLICE, 1, 12, PATTERN_MARK, 32'hFFFF_FFFF);
+    set_port(3, 1);
+    rx_period[0] = 40.0;
+    gmii_driver[0].alternate = 1;
+    #2000;
+    clear_counters();
+    arm();
+    blocker = new_frame(0, 500);
+    launch(blocker);
+    wait_started(blocker);
+    #200;
+    foreach (sizes[i]) begin
+      frame = new_frame(3, sizes[i]);
+      frame.preamble  = 1;
+      frame.gap_bytes = 2;
+      launch(frame);
+    end
+    late = marked_frame(3, 2000, PATTERN_MARK);
+    late.preamble = 1;
+    launch(late);
+    late.optional   = 1;
+    late.maybe_full = 1;
+    wait_idle();
+    if (blocker.end_cycle < late.start_cycle + 100 || blocker.end_cycle + 400 > late.end_cycle)
+      capbuf_log::error("slice past a full buffer: the blocker did not end during the sliced frame");
+    rx_period[0] = 8.0;
+    gmii_driver[0].alternate = 0;
+    drain();
+    stop_capture();
+    check_traffic("slice past a full buffer");
+    check_counters("slice past a full buffer");
+    if (late.observed)
+      capbuf_log::error("slice past a full buffer: the sliced frame was stored");
   endtask
 
   task automatic test_depth();
@@ -1170,7 +1299,13 @@ module capbuf_tb;
       capbuf_log::info($sformatf("queue overflow: %0d frames dropped", value));
     end
 
-    buffer_fill();
+    // The fill runs twice, 256 words apart in the buffer, so that one of
+    // the two meets the free pointer in its upper half
+    buffer_fill("full buffer");
+    launch(new_frame(3, 1984));
+    drain();
+    buffer_fill("full buffer, moved on");
+    slice_past_full();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1448,6 +1583,45 @@ module capbuf_tb;
     check_counters($sformatf("after core reset %0d", offset));
   endtask
 
+  // Core reset among records of one word, which the merge grants every
+  // second cycle once the blocker on port 0 is released. The first capture
+  // after the reset must be complete.
+  task automatic core_reset_in_burst(int attempt);
+    capbuf_frame blocker;
+    open_ports();
+    calibrate();
+    arm();
+    blocker = new_frame(0, 1000);
+    launch(blocker);
+    wait_started(blocker);
+    #300;
+    for (int i = 0; i < 25; i++)
+      for (int p = 1; p < PORTS; p++)
+        launch(new_frame(p, 0));
+    wait_sent(blocker);
+    #(1600 + 9 * attempt);
+    @(posedge m_axis_aclk);
+    #1;
+    core_rst_n = 1'b0;
+    #1000;
+    core_rst_n = 1'b1;
+    after_core_reset();
+    session.delete();
+    monitor.forget_hold();
+    wait_idle();
+    #1000;
+    calibrate();
+
+    open_ports();
+    arm();
+    for (int p = 0; p < PORTS; p++)
+      launch(new_frame(p, $urandom_range(40, 200)));
+    drain();
+    stop_capture();
+    check_traffic($sformatf("after core reset in a burst %0d", attempt));
+    check_counters($sformatf("after core reset in a burst %0d", attempt));
+  endtask
+
   task automatic all_resets_together();
     open_ports();
     arm();
@@ -1494,6 +1668,8 @@ module capbuf_tb;
 
     for (int offset = 0; offset < 3; offset++)
       core_reset(offset);
+    for (int attempt = 0; attempt < 4; attempt++)
+      core_reset_in_burst(attempt);
     all_resets_together();
   endtask
 
@@ -1635,6 +1811,28 @@ module capbuf_tb;
     wait_sent(cut);
     #2000;
     wait_live(2, 1, 10000, "after receive clock returns");
+    repeat (3)
+      launch(new_frame(2, $urandom_range(64, 300)));
+
+    // A second loss on the same port, with no reset between, must again
+    // discard the frame in progress and bring the port back
+    while (!gmii_driver[2].idle())
+      tick();
+    cut = new_frame(2, 1200);
+    launch(cut);
+    cut.expect_lost = 1;
+    stale_allowed[2] = 2;
+    wait_started(cut);
+    #2000;
+    rx_running[2] = 0;
+    #3000;
+    reg_read(port_reg(2, REG_PORT_STATUS), value);
+    if (value[0] || !value[2])
+      capbuf_log::error($sformatf("PORT_STATUS 0x%0h after the second receive clock loss", value));
+    rx_running[2] = 1;
+    wait_sent(cut);
+    #2000;
+    wait_live(2, 1, 10000, "after the second clock loss");
     repeat (3)
       launch(new_frame(2, $urandom_range(64, 300)));
 
@@ -2013,6 +2211,29 @@ module capbuf_tb;
       clear_rules(p);
     end
 
+    // Rule writes to disabled ports held in receive reset are accepted.
+    // Three settings cross between the two rounds, so that the rounds meet
+    // the settings handshake in either phase.
+    for (int round = 0; round < 2; round++) begin
+      set_rx_resets(0);
+      #1000;
+      for (int p = 0; p < PORTS; p++) begin
+        value = $urandom;
+        check_written(rule_reg(p, 3, REG_RULE_VALUE), value, value, "rule written during receive reset");
+      end
+      set_rx_resets(1);
+      #1000;
+      if (round == 0)
+        for (int p = 0; p < PORTS; p++) begin
+          set_port(p, 0, ACTION_SLICE, 5);
+          #500;
+          set_port(p, 0, ACTION_DROP);
+          #500;
+          set_port(p, 0);
+          #500;
+        end
+    end
+
     // The 48-bit time count carries into TIME_HI
     reg_write(REG_TIME_LO, 32'hFFFF_FF00);
     reg_write(REG_TIME_HI, 32'h0000_0012);
@@ -2155,7 +2376,7 @@ module capbuf_tb;
       "workload": watchdog_ns = 300.0e3;
       "fast":     watchdog_ns = 800.0e3;
       "release":  watchdog_ns = 600.0e3;
-      "depth":    watchdog_ns = 400.0e3;
+      "depth":    watchdog_ns = 700.0e3;
       "resets":   watchdog_ns = 600.0e3;
       "start":    watchdog_ns = 100.0e3;
       "enable":   watchdog_ns = 400.0e3;
