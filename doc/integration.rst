@@ -12,8 +12,7 @@ Capture buffer: integration notes
 The capture buffer (``capbuf``) takes four GMII receive streams and hands
 time-ordered records to the host DMA engine over a 64-bit AXI4-Stream, with
 control on APB3. It is a hard block in IHP SG13G2 of about 82,000 placed cells
-and 16 SRAM macros, with an outline of about 3,540 x 2,480 um (both
-estimates). Signals use Metal1 to TopMetal1 and power uses TopMetal2, so no
+and 16 SRAM macros, with an outline of 3,408.96 x 2,324.70 um. Signals use Metal1 to TopMetal1 and power uses TopMetal2, so no
 chip signal may be routed across the block.
 
 The ports and their behaviour are defined in Capture buffer: interface
@@ -167,8 +166,10 @@ scan nor by BIST.
 9 Status
 ========
 
-The block is not signed off. At this stage the layout is placed only. The clock
-trees, routing, extraction and the sign-off runs of both levels are still to
-come, so the views of section 2 are not yet built from a routed database, and
-the sizes and areas in these notes are estimates. The timing checks of the
-clock mux enables without case analysis are open until the clock tree is built.
+The block is not signed off. Both levels are routed and streamed to GDS,
+and the views of section 2 are built from the routed partition. The
+partition passes every sign-off check but its mutant figure, which the
+latest bench meets. The top still misses setup on one path and hold in shift
+mode, and 7 of its ports have no buffer. The open items are listed in the
+repository's pending list and its README. The timing checks of the clock mux
+enables without case analysis are not run yet.

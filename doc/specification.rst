@@ -568,8 +568,17 @@ outline, height twice the width                     about 840 x 1,680 um
 ==================================================  ======================
 
 The cell estimate predates the 40-entry queue, whose eight added entries of
-about 80 bits add about 640 flops. The outline is fixed at RTL freeze from the
-measured area.
+about 80 bits add about 640 flops. At RTL freeze the outline was fixed from
+the measured area of the 12-rule synthesis, as given below.
+
+==================================================  ======================
+Item                                                Value
+==================================================  ======================
+synthesized cells, without the floorplan's buffers  362,985 um2
+two port-buffer SRAMs                               301,300 um2
+core at 52%, 1,664 sites by 423 rows                798.72 x 1,598.94 um
+die, with 4.8 um and 3.78 um margins for the pins   808.32 x 1,606.50 um
+==================================================  ======================
 
 Only Metal5, which runs horizontally, crosses an SRAM in the partition, so
 north-south signals must pass beside the macros. Both SRAMs therefore sit at
@@ -583,7 +592,8 @@ Metal2 shapes 0.03 um inside the macro boundary. The stack is then
 
 The south channel carries about 100 signals (GMII and the lower SRAM's
 interface) north through two side channels beside the stack. Each is about
-75 um wide, (840 - 685.5) / 2 = 77 um at the estimated width. The receive logic
+75 um wide at the estimated width of 840 um, and 56.6 um at the core width of
+798.72 um. The receive logic
 sits just north of the upper SRAM's pins and the core-side logic towards the
 north edge.
 
@@ -607,6 +617,12 @@ for the power ring and pins. The bank rows need 4 x 784.5 = 3,138 um of it.
 The height holds the partitions (1,680 um), the two bank rows (383 um), about
 30 um at the north and south edges, and about 360 um for the logic band and the
 bank channel.
+
+At RTL freeze the outline follows from the measured partition: four
+partitions of 808.32 um and three channels of 38.40 um make 3,348.48 um, and
+with 30.24 um at each side the die is 3,408.96 um wide. The height holds the
+partitions (1,606.50 um), a logic band of 151.2 um, the two bank rows and a
+bank channel of 122 um, which gives 2,324.70 um.
 
 8.3 Layers
 ----------
