@@ -143,3 +143,30 @@ sim-mode-switch-case: $(SIM_PORT) $(SIM_TOP)
 	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_short.log,$(MODE_SWITCH_SHORT),phase of 4.30 ns)
 
 sim-cases: sim-scan-case sim-reset-case sim-mode-switch-case
+
+# ============================================================================
+# Testbench in four states
+# ============================================================================
+
+# The project's testbench, each run of design.json in turn, in the four-state
+# simulator beside the two-state runs of sign-off. A run passes with exit code
+# 0 and BENCH PASS as its last line.
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('$(SIM_PROJECT)/design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS  = $(shell python3 -c "import json; d = json.load(open('$(SIM_PROJECT)/design.json')); print(' '.join(r.split()[0].split('=')[1] for r in d['bench']['plusargs']))")
+
+bench-sim:
+	@mkdir -p $(SIM_DIR)/bench
+	@cd $(SIM_PROJECT) && failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    arguments=$$(python3 -c "import json; d = json.load(open('design.json')); print([r for r in d['bench']['plusargs'] if r.split()[0] == '+test=$$run'][0])" | sed 's/+verilator[^ ]*//g'); \
+	    log=$(SIM_DIR)/bench/$$run.log; status=0; \
+	    $(SIMULATE) --top capbuf_tb --timescale 1ns/1ps $(SIM_CELLS) $(BENCH_FILES) $$arguments +period_ns=8.695 > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -v '^ *$$' $$log | grep -v '^\[' | tail -n 1 | grep -q 'BENCH PASS'; then \
+	        echo "PASS bench $$run"; \
+	    else \
+	        echo "FAIL bench $$run, see $$log"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+.PHONY: bench-sim
