@@ -57,7 +57,8 @@ sign-off of both levels. It ends with a count of passed and failed steps.
 | Target | Content |
 |---|---|
 | `make ci` | the CI checks above |
-| `make bench` | the testbench runs through the sign-off command |
+| `make bench` | the testbench runs, mutants and coverage through the sign-off command |
+| `make bench-sim` | the testbench runs in the four-state simulator |
 | `make model` | the Murphi models of the release protocol and of the merge pipeline (needs rumur) |
 | `make place-port`, `make place-top` | synthesis and placement of each level |
 | `make final-port`, `make final-top` | clock tree, routing, GDS, DEF, netlist and the partition's views |
