@@ -48,11 +48,12 @@ it.
 
 ## Running
 
-The test command is `make ci`. It runs the sign-off command's lock, design
-and bench checks, the partition flow through placement with its
+The test command is `make ci`. It runs the sign-off command's lock, design,
+bench, mutant and coverage checks, the partition flow through placement with its
 constraint, macro and supply checks, the floorplan and scan check, the
 equivalence proof of the placed partition against the RTL, and the early
-sign-off of both levels. It ends with a count of passed and failed steps.
+sign-off of both levels, the partition's views written from its routed
+layout in between. It ends with a count of passed and failed steps.
 
 | Target | Content |
 |---|---|
