@@ -39,6 +39,15 @@ bench:
 	signoff run signoff/capbuf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_bench
 
 # ============================================================================
+# Project checks
+# ============================================================================
+
+# What the sign-off command does not measure, on the routed levels
+own-checks: checks sim-scan sim-reset sim-mode-switch bench-sim
+
+.PHONY: own-checks
+
+# ============================================================================
 # CI
 # ============================================================================
 

@@ -69,10 +69,14 @@ FLOW_FILES = --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/capbuf.m
 
 signoff:
 	rm -rf $(PORT_DIR) $(TOP_DIR)
-	$(MAKE) $(FLOW_FILES) final-port
-	$(MAKE) $(FLOW_FILES) signoff-port
-	$(MAKE) $(FLOW_FILES) final-top
-	$(MAKE) $(FLOW_FILES) signoff-top
+	status=0; \
+	$(MAKE) $(FLOW_FILES) final-port || status=1; \
+	$(MAKE) $(FLOW_FILES) signoff-port || status=1; \
+	$(MAKE) $(FLOW_FILES) final-top || status=1; \
+	$(MAKE) $(FLOW_FILES) signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k -f $(PROJECT_DIR)/Makefile own-checks \
+	    PORT_SIM_NETLIST=$(PORT_DIR)/final/capbuf_port.v TOP_SIM_NETLIST=$(TOP_DIR)/final/capbuf.v || status=1; \
+	exit $$status
 
 .PHONY: signoff
 

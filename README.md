@@ -37,9 +37,10 @@ project's own checks ran on the routed partition and top.
 | partition utilization | 52% | 52.0% | check-utilization |
 | channels between partitions | <= 40 um | 38.4 um | check-utilization |
 | static IR drop per rail | <= 1.5% each level | partition 0.08% (P3) | sign-off |
-| mode switch, shortest core-root phase | >= 4.35 ns | 4.350 ns, no record lost or reordered (placed netlist) | sim-mode-switch |
+| mode switch, shortest core-root phase | >= 4.35 ns | 4.350 ns, no record lost or reordered (routed netlists) | sim-mode-switch |
 | core-root duty-cycle distortion | reported | +0.154 ns slow, +0.066 ns fast (gbe) | check-clocks |
 | merge throughput | >= 1.0 word per cycle | 1.0 | bench |
+| scan shift through all 20 chains, no unknown control output after reset | pass | pass on the routed netlists | sim-scan, sim-reset |
 
 The mode-switch limit is read with the fast reference at 8.70 ns, at which
 4.35 ns is half a period, because an ideal 115 MHz clock already has
