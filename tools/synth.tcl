@@ -34,8 +34,16 @@ foreach folder $::env(SYNTH_SDC_DIRS) {
 read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 
 # ------------------------------------------------------------------ Build
+# The top's merge and window paths start at partition pins across the die,
+# and a balanced build left them as ripple chains about 3 ns over the core
+# period. The top is built for speed, for about 2% more cells, and the best
+# of eight draws is kept, since one draw swung its worst path by 0.7 ns.
+set goal {-goal balanced}
+if {$::env(DESIGN_NAME) eq "capbuf"} {
+    set goal {-goal speed -tries 8}
+}
 file mkdir $::env(SYNTH_REPORTS)
-synthesize -stages $::env(SYNTH_STAGES)
+synthesize {*}$goal -stages $::env(SYNTH_STAGES)
 
 # ------------------------------------------------------------------ Results
 write_netlist $::env(SYNTH_NETLIST)
