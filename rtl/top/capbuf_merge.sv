@@ -48,6 +48,31 @@ module capbuf_merge #(
     // Pairwise order
     // ------------------------------------------------------------------------
 
+    // The stamps arrive late from partitions across the die, so every
+    // difference of two stamps is built with a parallel-prefix borrow
+    // rather than a ripple, which alone takes most of the core cycle.
+    function automatic logic [31:0] stamp_difference(input logic [31:0] minuend,
+                                                     input logic [31:0] subtrahend);
+        logic [31:0] propagate;
+        logic [31:0] group_generate;
+        logic [31:0] group_propagate;
+        propagate       = minuend ^ ~subtrahend;
+        group_generate  = minuend & ~subtrahend;
+        group_propagate = propagate;
+
+        // Carry into bit 0 of minuend + ~subtrahend + 1
+        group_generate[0] = group_generate[0] | propagate[0];
+
+        for (int span = 1; span < 32; span = span * 2) begin
+            for (int index = 31; index >= span; index--) begin
+                group_generate[index]  = group_generate[index] | (group_propagate[index] & group_generate[index - span]);
+                group_propagate[index] = group_propagate[index] & group_propagate[index - span];
+            end
+        end
+
+        return propagate ^ {group_generate[30:0], 1'b1};
+    endfunction
+
     logic [3:0][3:0] beats;
 
     always_comb begin
@@ -56,7 +81,7 @@ module capbuf_merge #(
         beats = '1;
         for (int i = 0; i < 4; i++) begin
             for (int j = i + 1; j < 4; j++) begin
-                difference  = stamp[i] - stamp[j];
+                difference  = stamp_difference(stamp[i], stamp[j]);
                 right_older = (difference != '0) && !difference[31];
                 beats[i][j] = !right_older;
                 beats[j][i] = right_older;
@@ -79,8 +104,8 @@ module capbuf_merge #(
         logic [31:0] age;
         logic [31:0] lead;
         for (int n = 0; n < 4; n++) begin
-            age        = time_count[31:0] - stamp[n];
-            lead       = last_stamp - stamp[n];
+            age        = stamp_difference(time_count[31:0], stamp[n]);
+            lead       = stamp_difference(last_stamp, stamp[n]);
             aged[n]    = age > 32'(MARGIN);
             stale[n]   = last_valid && head_done[n] && (lead != '0) && !lead[31];
             releasable[n] = head_done[n] && (aged[n] || (empty_live == '0));
