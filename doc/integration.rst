@@ -12,7 +12,7 @@ Capture buffer: integration notes
 The capture buffer (``capbuf``) takes four GMII receive streams and hands
 time-ordered records to the host DMA engine over a 64-bit AXI4-Stream, with
 control on APB3. It is a hard block in IHP SG13G2 of about 82,000 placed cells
-and 16 SRAM macros, with an outline of 3,408.96 x 2,324.70 um. Signals use Metal1 to TopMetal1 and power uses TopMetal2, so no
+and 16 SRAM macros, with an outline of 3,408.96 x 2,343.60 um. Signals use Metal1 to TopMetal1 and power uses TopMetal2, so no
 chip signal may be routed across the block.
 
 The ports and their behaviour are defined in Capture buffer: interface

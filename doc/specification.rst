@@ -396,7 +396,10 @@ that is not live is no candidate and blocks nothing.
 
 The heads arrive from partitions spread across the full width of the top, so
 the merge is placed at the centre of the logic band and the pick path holds no
-logic but the compare and the select.
+logic but the compare and the select. Each difference of two stamps (the six
+pairs, the age of each head and its lead on the last released stamp) is built
+with a parallel-prefix borrow of five levels, because a ripple borrow over 32
+bits took over 5 ns of the cycle (run T5).
 
 5.2 Grant spacing
 -----------------
@@ -602,7 +605,9 @@ north edge.
 
 The top is a rectangle with the four partitions along its south edge in port
 order from west to east. The plain channels between them are at most 40 um
-wide and hold no logic. A logic band above the partitions holds the clock mux,
+wide and hold no logic. Under the partitions a receive strip of five rows runs
+along the south edge. It holds the buffers of the receive pins and their hold
+delay, next to the pins and the partitions' receive pins above them. A logic band above the partitions holds the clock mux,
 time counter, merge, trigger, window controller and APB logic, with the time
 count's Gray register and the merge at the centre and the APB logic at the east
 end. Above the band, bank row 1 (four banks, MX, pins up) and bank row 2 (four
@@ -621,8 +626,11 @@ bank channel.
 At RTL freeze the outline follows from the measured partition: four
 partitions of 808.32 um and three channels of 38.40 um make 3,348.48 um, and
 with 30.24 um at each side the die is 3,408.96 um wide. The height holds the
-partitions (1,606.50 um), a logic band of 151.2 um, the two bank rows and a
-bank channel of 122 um, which gives 2,324.70 um.
+receive strip (18.90 um), the partitions (1,606.50 um), a logic band of
+151.2 um, the two bank rows and a bank channel of 122 um, which gives
+2,343.60 um. The strip was added after RTL freeze (run T5), because without it
+the receive pins' buffers stood in the logic band 1.6 mm from their pins and
+took about 1.3 ns of the receive input budget in flat timing.
 
 8.3 Layers
 ----------
@@ -694,8 +702,9 @@ partition, chains 4n and 4n+1 run on the receive tree and chains 4n+2 and 4n+3
 on the core tree. In the top, chains 16 to 18 hold the core-tree flops and
 chain 19 holds the APB flops and the clock mux enable flops. A chain stays
 inside one clock tree or crosses trees only through a lockup latch, and no
-chain ends on the first stage of a synchronizer. The chains are stitched by
-placement after the first global placement.
+chain, nor any run of a chain on one tree, ends on the first stage of a
+synchronizer, since the lockup latch or scan output after it would read that
+stage. The chains are stitched by placement after the first global placement.
 
 Clock gates are used on each register group that has an enable (queue
 entries, rule registers, head and next entries, counters, configuration),
@@ -710,6 +719,16 @@ slack at the slow corner (estimate). The flow repairs hold in shift mode as in
 the functional modes. An endpoint may instead be listed by instance as a
 shift-mode false path, with the reason that ``scan_en`` at 1 selects the scan
 input.
+
+The tree builder balances ``scan_clk`` only up to the test mux inputs, and in
+shift mode the core tree below its mux reaches the top's registers about 2 ns
+after the APB and reference trees and up to 1 ns after the partitions' receive
+trees. Delay cells on the ``scan_clk`` inputs of the early trees (three at the
+APB and at each reference mux, one at each partition's ``scan_clk`` pin) bring
+every tree within about 1.2 ns of the others in shift mode (run T5), which
+keeps the shift-mode port skew within its limit and removes most shift-mode
+hold paths between trees. They act in shift mode alone, because the functional
+clocks enter the muxes on their other input.
 
 12 Verification
 ===============

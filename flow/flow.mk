@@ -247,7 +247,8 @@ PLACE_HOOKS := $(addprefix $(FLOW_DIR)/common/,scan_stitch.tcl check_place.tcl)
 CTS_HOOKS   := $(FLOW_DIR)/common/cts_repair.tcl $(TOOLS_DIR)/hooks/cts_options.tcl
 GRT_HOOKS   := $(FLOW_DIR)/common/route_layers.tcl
 
-REPAIR_HOOKS := $(FLOW_DIR)/common/load_routed.tcl $(TOOLS_DIR)/hooks/routed_repair.tcl
+REPAIR_HOOKS := $(FLOW_DIR)/common/load_routed.tcl $(TOOLS_DIR)/hooks/routed_repair.tcl \
+                $(TOOLS_DIR)/hooks/routed_eco.tcl
 
 # $(call routed_repair,LEVEL,PREFIX) repairs timing on the routed database
 # and keeps the database as routed in 5_2_route_unrepaired.odb
@@ -257,18 +258,38 @@ routed_repair = cp $($(1)_RESULTS)/5_2_route.odb $($(1)_RESULTS)/5_2_route_unrep
     LOAD_OUTPUT=$($(1)_RESULTS)/5_2_route.odb LOAD_DONT_USE="$(LAYOUT_DONT_USE)" \
     LOAD_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) REPAIR_SETUP_MARGIN=$($(2)_SETUP_MARGIN) \
     $(ROUTER) $(TOOLS_DIR)/hooks/routed_repair.tcl > $($(1)_LOG)/5_repair.log 2>&1 \
-    || (tail -20 $($(1)_LOG)/5_repair.log; exit 1)
+    || (tail -20 $($(1)_LOG)/5_repair.log; exit 1) \
+    $(if $($(2)_ECO_STEPS),$(foreach step,$($(2)_ECO_STEPS),&& $(call routed_eco,$(1),$(2),$(step))))
+
+# $(call routed_eco,LEVEL,PREFIX,MODE:CORNER) fixes on the routed database
+# what one mode's sign-off constraints show at one corner
+routed_eco = ECO_CORNER=$(word 2,$(subst :, ,$(3))) \
+    ECO_LIBS="$(if $(filter fast,$(word 2,$(subst :, ,$(3)))),$($(2)_FAST_LIBS),$($(2)_LIBS))" \
+    ECO_SDC=$(CONSTRAINTS_DIR)/$(1)_$(word 1,$(subst :, ,$(3))).sdc ECO_HOLD_MARGIN=0.15 \
+    ECO_DB=$($(1)_RESULTS)/5_2_route.odb ECO_OUTPUT=$($(1)_RESULTS)/5_2_route.odb \
+    LOAD_DONT_USE="$(LAYOUT_DONT_USE)" LOAD_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) \
+    $(ROUTER) $(TOOLS_DIR)/hooks/routed_eco.tcl > $($(1)_LOG)/5_eco_$(subst :,_,$(3)).log 2>&1 \
+    || (tail -20 $($(1)_LOG)/5_eco_$(subst :,_,$(3)).log; exit 1)
 
 # Cells that the platform bars from layout
 LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # The top's merge paths leave the global router's estimate worse once
 # routed, so the top is repaired once more on its extracted wires. Sign-off
-# read its setup 0.47 ns below the flow's own extraction, so the repair
-# keeps 0.30 ns in hand.
+# read its setup 0.47 ns below the flow's own extraction, since it extracts
+# with 12% more capacitance, and the repair stops at its margin, so it keeps
+# 0.60 ns in hand.
 TOP_ROUTED_REPAIR  := 1
 TOP_ROUTING_LAYERS := Metal2-TopMetal1
-TOP_SETUP_MARGIN   := 0.30
+TOP_SETUP_MARGIN   := 0.60
+
+# Sign-off then found 11 shift-mode hold misses of up to 0.05 ns between the
+# APB and core trees at the fast corner, which the flow misjudged with both
+# corners loaded. The routed top gets a last fix at that corner alone. A fix
+# of gigabit mode at the slow corner was tried for two pins 4% over their
+# capacitance limit, and added 5,000 cells for 0.5 ns of setup, so it is
+# not made.
+TOP_ECO_STEPS := shift:fast
 
 # $(call stage_report,LEVEL,PREFIX,DB,SDC,WIRES,SPEF,REPORT) writes the slack
 # of both corners, the cell count and the utilization of one stage

@@ -176,8 +176,9 @@ if {$level eq "capbuf_port"} {
     set previous ""
     foreach port $ports {
         set box [$port getBBox]
-        result [expr {[$port getOrient] eq "R0" && [$box yMin] - [$core yMin] <= 10 * $dbu}] \
-            "[$port getName] R0 at the south edge"
+        set strip [expr {[dict exists $settings RECEIVE_STRIP] ? [dict get $settings RECEIVE_STRIP] : 0.0}]
+        result [expr {[$port getOrient] eq "R0" && [$box yMin] - [$core yMin] <= ($strip + 10.0) * $dbu}] \
+            [format "%s R0 at the south edge, above a receive strip of %.2f um" [$port getName] $strip]
         if {$previous ne ""} {
             set channel [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
             result [expr {$channel >= 0 && $channel <= 40.0}] \

@@ -46,3 +46,12 @@ set_clock_groups -physically_exclusive -group $shift_clocks \
 set outside [at_mean_arrival $shift_reference]
 set shift_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq scan_out*}]
 set_output_delay {*}$outside -min 0.0                          -add_delay $shift_outputs
+
+# ============================================================================
+# Layout slew
+# ============================================================================
+
+# The kit allows 2.5 ns of slew, and a small gate on 1 mm of band wire stays
+# inside that at 1.5 ns of delay, which timing repair then prices too high
+# to mend. Layout keeps every slew under 0.8 ns instead.
+set_max_transition 0.800 [current_design]

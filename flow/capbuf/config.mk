@@ -54,27 +54,33 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 #           over 36 um that puts the partition pitch on a 3.36 um grid, which
 #           holds both the sites and the Metal4 tracks (0.42 um) of their pins.
 #           The bank rows (4 banks and 3 gaps of 60 um, 3,317.92 um) must fit.
-#   height  the partition rows, the logic band of 40 rows (151.20 um), bank
-#           row 1 with the bank channel (120.96 um) to the next whole row, and
-#           bank row 2 to the next whole row (192.78 um).
-# For the partition of 808.32 x 1,606.50 um this gives channels of 38.40 um,
-# a core of 3,348.48 x 2,264.22 um and a die of 3,408.96 x 2,324.70 um. The
-# band (506,000 um2) and the bank channel (410,000 um2) then hold about
+#   height  the receive strip of 5 rows (18.90 um), the partition rows, the
+#           logic band of 40 rows (151.20 um), bank row 1 with the bank
+#           channel (120.96 um) to the next whole row, and bank row 2 to the
+#           next whole row (192.78 um).
+# The receive strip runs under the partitions. Its 4 rows clear of the
+# partitions' halo hold the port buffers of the receive pins, which
+# otherwise sit in the band 1.6 mm from their pins and, with their wires,
+# take about 1.3 ns of the receive input budget. For the partition of
+# 808.32 x 1,606.50 um this gives channels of 38.40 um, a core of
+# 3,348.48 x 2,283.12 um and a die of 3,408.96 x 2,343.60 um. The band
+# (506,000 um2) and the bank channel (410,000 um2) then hold about
 # 284,000 um2 of placed cells, 196,500 um2 from synthesis and the rest from
 # scan and repair, so they are about 31% full. The channel leaves 122 um
 # between the two facing rows of bank pins.
-export BAND_HEIGHT  = 151.20
-export BANK_CHANNEL = 120.96
-export BANK_GAP     = 60.00
+export RECEIVE_STRIP = 18.90
+export BAND_HEIGHT   = 151.20
+export BANK_CHANNEL  = 120.96
+export BANK_GAP      = 60.00
 
 PORT_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PORT_VIEWS)/capbuf_port.lef 2>/dev/null)
 ifeq ($(words $(PORT_SIZE)),2)
 OUTLINE := $(shell echo $(PORT_SIZE) | awk -v band=$(BAND_HEIGHT) -v channel=$(BANK_CHANNEL) \
-    -v gap=$(BANK_GAP) 'function up(v, p) { return int(v / p - 1e-6) + 1 } { \
+    -v gap=$(BANK_GAP) -v strip=$(RECEIVE_STRIP) 'function up(v, p) { return int(v / p - 1e-6) + 1 } { \
     margin = 30.24; pitch = up($$1 + 36.0, 3.36) * 3.36; \
     width = 3 * pitch + $$1; banks = 4 * 784.48 + 3 * gap; \
     if (width < banks) width = up(banks, 0.48) * 0.48; \
-    rows = up($$2, 3.78) + up(band, 3.78) + up(191.34 + channel, 3.78) + up(191.34, 3.78); \
+    rows = up(strip, 3.78) + up($$2, 3.78) + up(band, 3.78) + up(191.34 + channel, 3.78) + up(191.34, 3.78); \
     printf "%.2f %.2f %.2f", width + 2 * margin, rows * 3.78 + 2 * margin, pitch - $$1 }')
 else
 $(error No partition view at $(PORT_VIEWS)/capbuf_port.lef)
@@ -95,9 +101,8 @@ export TAPCELL_TCL          = $(FLOW_DIR)/common/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/capbuf/scan_replace.tcl
 export REMOVE_ABC_BUFFERS = 1
 
-# The receive pins lie under their partitions, where no cell can stand, so a
-# port buffer would sit in the band and double back 1.6 mm. Ports stay
-# unbuffered, and repair buffers the nets that need it.
+# Every port gets its buffer beside its pin from the placement hook, the
+# receive pins in the receive strip, so the flow's own port buffering is off
 export DONT_BUFFER_PORTS = 1
 
 export IO_PLACER_V = Metal4

@@ -67,4 +67,31 @@ $buffer setLocation {*}[$register getLocation]
 $buffer setPlacementStatus PLACED
 utl::info FLW 995 "m_axis_aclk now leaves from tree net [$tap getName]."
 
+# ------------------------------------------------------------------ Shift-mode balance
+# In shift mode scan_clk enters every tree at its test mux, and the tree
+# builder balances the scan_clk net to those mux inputs alone. The core tree
+# below its mux then reaches the top's registers about 2 ns after the APB
+# and reference trees, and up to 1 ns after the partitions' receive trees,
+# which breaks the port skew of shift mode and makes every crossing between
+# those trees a hold path. Delay cells on the scan_clk inputs of the early
+# trees act in shift mode alone, since the functional clocks enter the muxes
+# on their other input.
+set shift_delays {
+    u_pclk_test_mux.u_cell/A1               3
+    u_clock_mux.u_fast_test_mux.u_cell/A1   3
+    u_clock_mux.u_slow_test_mux.u_cell/A1   3
+    u_port*/scan_clk                        1
+}
+foreach {pattern count} $shift_delays {
+    foreach pin [get_pins $pattern] {
+        set name [string map {. _ / _ * _} [get_full_name $pin]]
+        for {set i 0} {$i < $count} {incr i} {
+            set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+                -buffer_name ${name}_shift_delay -net_name ${name}_shift_delay]
+            set_dont_touch $delay
+        }
+    }
+    utl::info FLW 998 "Shift-mode delay of $count cells at [llength [get_pins $pattern]] pins $pattern."
+}
+
 source [file join [file dirname [info script]] .. common cts_repair.tcl]

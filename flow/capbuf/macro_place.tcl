@@ -22,7 +22,8 @@ set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 
 # ------------------------------------------------------------------ Partitions
-# Along the south edge in port order, u_port0 at the west end
+# Along the south edge in port order, u_port0 at the west end, above the
+# receive strip
 set ports {}
 foreach n {0 1 2 3} {
     set inst [$block findInst u_port$n]
@@ -34,19 +35,24 @@ foreach n {0 1 2 3} {
 set port_width  [microns [[[lindex $ports 0] getMaster] getWidth]]
 set port_height [microns [[[lindex $ports 0] getMaster] getHeight]]
 set port_pitch  [expr {$port_width + $::env(PORT_CHANNEL)}]
+set ports_y0    [expr {$core_y0 + $::env(RECEIVE_STRIP)}]
 
 foreach inst $ports n {0 1 2 3} {
     set x [expr {$core_x0 + $n * $port_pitch}]
-    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x $ports_y0] -orientation R0
     $inst setPlacementStatus FIRM
 }
-set ports_top [expr {$core_y0 + $port_height}]
+set ports_top [expr {$ports_y0 + $port_height}]
+
+# The receive strip stays empty until the port buffers are placed, or the
+# global placer fills it with logic 1.6 mm from the rest of its cone
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [expr {round($ports_y0 * $dbu)}]
 
 # The channels between partitions hold no logic
 for {set n 0} {$n < 3} {incr n} {
     set x0 [expr {$core_x0 + $n * $port_pitch + $port_width}]
     set x1 [expr {$x0 + $::env(PORT_CHANNEL)}]
-    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [$core yMin] \
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($ports_y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($ports_top * $dbu)}]
 }
 

@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # ------------------------------------------------------------------ Port buffers
-# Port buffering is off for the whole top, because the receive pins lie
-# under their partitions. Every other signal port gets a buffer of its own
-# beside its pin here, as sign-off asks. Clock ports are left to the tree.
+# Every signal port gets a buffer of its own beside its pin, as sign-off
+# asks, the receive pins in the receive strip under their partitions. Clock
+# ports are left to the tree.
 set block  [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set clock_ports {}
@@ -13,6 +13,21 @@ foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_ports [get_full_name $source]
     }
+}
+
+# The receive strip opens for the port buffers
+set core      [$block getCoreArea]
+set strip_top [expr {[$core yMin] + round($::env(RECEIVE_STRIP) * [$block getDbUnitsPerMicron])}]
+set opened 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == [$core yMin] && [$box yMax] == $strip_top && [$box dx] == [$core dx]} {
+        odb::dbBlockage_destroy $blockage
+        incr opened
+    }
+}
+if {$opened != 1} {
+    utl::error FLW 984 "Found $opened placement blockages over the receive strip, expected 1."
 }
 
 proc only_buffer {net} {
@@ -30,7 +45,7 @@ foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net  [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
-    if {[string match gmii* $name] || $name in $clock_ports} continue
+    if {$name in $clock_ports} continue
 
     # A buffer between the pin and the old net, placed at the pin
     set driver NULL
@@ -69,7 +84,8 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 983 "Buffered $buffered ports beside their pins."
 detailed_placement
 
-# Setup repair took out the buffers of core_clk_sel and two scan inputs
+# Setup repair would take out some port buffers (core_clk_sel and two scan
+# inputs), and hold repair would move the receive buffers away from their pins
 if {[llength $port_buffers] > 0} {
     set_dont_touch [get_cells $port_buffers]
 }

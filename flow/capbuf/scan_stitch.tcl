@@ -146,20 +146,33 @@ for {set i 0} {$i < $parts} {incr i} {
 }
 dict set chains $::env(SCAN_OTHER_CHAIN) [ordered $other_flops]
 
-# A chain never ends on a synchronizer's first stage: the last other flop of
-# the closing tree moves to the end.
+# No tree's run of a chain ends on a synchronizer's first stage, since the
+# lockup latch or the scan output after it would then read that stage: the
+# last other flop of the run moves to its end.
+proc end_runs_clean {chain flops} {
+    set result {}
+    set run {}
+    foreach inst [concat $flops [list NULL]] {
+        if {$run ne {} && ($inst eq "NULL" ||
+                [dict get $::scan_domain_of $inst] ne [dict get $::scan_domain_of [lindex $run 0]])} {
+            if {[first_stage [lindex $run end]]} {
+                for {set j [expr {[llength $run] - 1}]} {$j >= 0} {incr j -1} {
+                    if {![first_stage [lindex $run $j]]} break
+                }
+                if {$j < 0} {
+                    utl::error FLW 993 "Scan chain $chain has only first synchronizer stages on one tree."
+                }
+                set run [linsert [lreplace $run $j $j] end [lindex $run $j]]
+            }
+            lappend result {*}$run
+            set run {}
+        }
+        lappend run $inst
+    }
+    return $result
+}
 dict for {chain flops} $chains {
-    if {![first_stage [lindex $flops end]]} continue
-    set last_domain [dict get $domain_of [lindex $flops end]]
-    for {set j [expr {[llength $flops] - 1}]} {$j >= 0} {incr j -1} {
-        set inst [lindex $flops $j]
-        if {![first_stage $inst] && [dict get $domain_of $inst] eq $last_domain} break
-    }
-    if {$j < 0} {
-        utl::error FLW 993 "Scan chain $chain has only first synchronizer stages on its last tree."
-    }
-    set tail [lindex $flops $j]
-    dict set chains $chain [linsert [lreplace $flops $j $j] end $tail]
+    dict set chains $chain [end_runs_clean $chain $flops]
 }
 
 # ------------------------------------------------------------------ Stitch
