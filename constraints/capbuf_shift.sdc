@@ -45,3 +45,17 @@ set apb_clock   scan_clk
 set apb_period  $scan_period
 
 source $constraints/capbuf_interface.tcl
+
+# =============================================================================
+# Shift-mode exceptions
+# =============================================================================
+
+# scan_en is 1 above, so every scan flop loads its scan input and its D pin
+# is not selected (the kit's scan flop is SCE ? SCD : D). The held APB access
+# reaches only D pins of the register block, from the APB tree, which runs
+# up to 0.5 ns ahead of the core tree at the fast corner in this mode. The
+# kit's D-pin hold arc has no scan-enable condition, so hold into these D
+# pins alone is left out here. The scan paths from the same flops, into SCD
+# pins, keep their checks.
+set_false_path -hold -from [get_cells {u_apb.request_address* u_apb.request_wdata* u_apb.request_write*}] \
+    -to [get_pins {u_registers.*/D}]

@@ -183,6 +183,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(if $$($(3)_ROUTED_
 	$$($(1)_ORFS) do-5_2_route > $$($(1)_LOG)/5_route.log 2>&1 || (tail -20 $$($(1)_LOG)/5_route.log; exit 1)
 	grep -h "Number of violations" $$($(1)_LOG)/5_route.log | tail -1
 	$$(if $$($(3)_ROUTED_REPAIR),$$(call routed_repair,$(1),$(3)))
+	$$(if $$($(3)_ROUTED_REPAIR),grep -h "Number of violations\|FLW-093" $$($(1)_LOG)/5_clean.log | tail -3)
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc \
 	    > $$($(1)_LOG)/5_fill.log 2>&1 || (tail -20 $$($(1)_LOG)/5_fill.log; exit 1)
 
@@ -248,28 +249,22 @@ CTS_HOOKS   := $(FLOW_DIR)/common/cts_repair.tcl $(TOOLS_DIR)/hooks/cts_options.
 GRT_HOOKS   := $(FLOW_DIR)/common/route_layers.tcl
 
 REPAIR_HOOKS := $(FLOW_DIR)/common/load_routed.tcl $(TOOLS_DIR)/hooks/routed_repair.tcl \
-                $(TOOLS_DIR)/hooks/routed_eco.tcl
+                $(FLOW_DIR)/common/remove_dangling.tcl
 
-# $(call routed_repair,LEVEL,PREFIX) repairs timing on the routed database
-# and keeps the database as routed in 5_2_route_unrepaired.odb
+# $(call routed_repair,LEVEL,PREFIX) repairs timing on the routed database,
+# keeps the database as routed in 5_2_route_unrepaired.odb, and then takes
+# off the buffers that the repair left driving nothing
 routed_repair = cp $($(1)_RESULTS)/5_2_route.odb $($(1)_RESULTS)/5_2_route_unrepaired.odb && \
     LOAD_SLOW_LIBS="$($(2)_LIBS)" LOAD_FAST_LIBS="$($(2)_FAST_LIBS)" \
     LOAD_DB=$($(1)_RESULTS)/5_2_route_unrepaired.odb LOAD_SDC=$($(1)_RESULTS)/5_1_grt.sdc \
     LOAD_OUTPUT=$($(1)_RESULTS)/5_2_route.odb LOAD_DONT_USE="$(LAYOUT_DONT_USE)" \
     LOAD_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) REPAIR_SETUP_MARGIN=$($(2)_SETUP_MARGIN) \
     $(ROUTER) $(TOOLS_DIR)/hooks/routed_repair.tcl > $($(1)_LOG)/5_repair.log 2>&1 \
-    || (tail -20 $($(1)_LOG)/5_repair.log; exit 1) \
-    $(if $($(2)_ECO_STEPS),$(foreach step,$($(2)_ECO_STEPS),&& $(call routed_eco,$(1),$(2),$(step))))
-
-# $(call routed_eco,LEVEL,PREFIX,MODE:CORNER) fixes on the routed database
-# what one mode's sign-off constraints show at one corner
-routed_eco = ECO_CORNER=$(word 2,$(subst :, ,$(3))) \
-    ECO_LIBS="$(if $(filter fast,$(word 2,$(subst :, ,$(3)))),$($(2)_FAST_LIBS),$($(2)_LIBS))" \
-    ECO_SDC=$(CONSTRAINTS_DIR)/$(1)_$(word 1,$(subst :, ,$(3))).sdc ECO_HOLD_MARGIN=0.15 \
-    ECO_DB=$($(1)_RESULTS)/5_2_route.odb ECO_OUTPUT=$($(1)_RESULTS)/5_2_route.odb \
-    LOAD_DONT_USE="$(LAYOUT_DONT_USE)" LOAD_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) \
-    $(ROUTER) $(TOOLS_DIR)/hooks/routed_eco.tcl > $($(1)_LOG)/5_eco_$(subst :,_,$(3)).log 2>&1 \
-    || (tail -20 $($(1)_LOG)/5_eco_$(subst :,_,$(3)).log; exit 1)
+    || (tail -20 $($(1)_LOG)/5_repair.log; exit 1) && \
+    CLEAN_DB=$($(1)_RESULTS)/5_2_route.odb CLEAN_OUTPUT=$($(1)_RESULTS)/5_2_route.odb \
+    CLEAN_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) \
+    $(ROUTER) $(FLOW_DIR)/common/remove_dangling.tcl > $($(1)_LOG)/5_clean.log 2>&1 \
+    || (tail -20 $($(1)_LOG)/5_clean.log; exit 1)
 
 # Cells that the platform bars from layout
 LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -282,14 +277,6 @@ LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 TOP_ROUTED_REPAIR  := 1
 TOP_ROUTING_LAYERS := Metal2-TopMetal1
 TOP_SETUP_MARGIN   := 0.60
-
-# Sign-off then found 11 shift-mode hold misses of up to 0.05 ns between the
-# APB and core trees at the fast corner, which the flow misjudged with both
-# corners loaded. The routed top gets a last fix at that corner alone. A fix
-# of gigabit mode at the slow corner was tried for two pins 4% over their
-# capacitance limit, and added 5,000 cells for 0.5 ns of setup, so it is
-# not made.
-TOP_ECO_STEPS := shift:fast
 
 # $(call stage_report,LEVEL,PREFIX,DB,SDC,WIRES,SPEF,REPORT) writes the slack
 # of both corners, the cell count and the utilization of one stage

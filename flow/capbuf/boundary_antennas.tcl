@@ -8,7 +8,8 @@
 # top gate on a partition output gets a diode beside it. This runs after
 # the repairs of global routing, which buffer some of these nets, and routes
 # the changed nets again. Receive nets that come straight from the top's own
-# pins, 30 um below, get none.
+# pins, 30 um below, get none. A diode of a south pin goes into the receive
+# strip under the partition, or it would hang 1.6 mm of wire on that net.
 global_route -start_incremental
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
@@ -34,7 +35,9 @@ proc from_top_pin {net} {
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "capbuf_port"} continue
-    set top_edge [[$inst getBBox] yMax]
+    set top_edge    [[$inst getBBox] yMax]
+    set bottom_edge [[$inst getBBox] yMin]
+    set middle      [expr {($top_edge + $bottom_edge) / 2}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -42,7 +45,11 @@ foreach inst [$block getInsts] {
 
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
-            place_diode $block $diode $net $x $top_edge
+            if {$y < $middle} {
+                place_diode $block $diode $net $x [expr {$bottom_edge - 2 * [$diode getHeight]}]
+            } else {
+                place_diode $block $diode $net $x $top_edge
+            }
             continue
         }
         foreach load [$net getITerms] {

@@ -94,4 +94,26 @@ foreach {pattern count} $shift_delays {
     utl::info FLW 998 "Shift-mode delay of $count cells at [llength [get_pins $pattern]] pins $pattern."
 }
 
+# The partitions were signed off with a buffer of drive 4 at every pin. A
+# delay cell at scan_clk would give the receive tree a slower edge than that,
+# and it skews the tree enough to break shift-mode hold inside the partition.
+foreach pin [get_pins u_port*/scan_clk] {
+    set name [string map {. _ / _} [get_full_name $pin]]
+    set_dont_touch [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -buffer_name ${name}_driver -net_name ${name}_driver]
+}
+
+# The partitions' chain heads sit on receive and core trees that reach them
+# up to 0.3 ns after the mean arrival of scan_clk at the top's registers,
+# against which the scan inputs' hold budget counts. Each scan input into a
+# partition gets a delay cell beside the partition pin.
+set delayed 0
+foreach pin [get_pins u_port*/scan_in*] {
+    set name [string map {. _ / _ \[ _ \] _} [get_full_name $pin]]
+    set_dont_touch [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        -buffer_name ${name}_delay -net_name ${name}_delay]
+    incr delayed
+}
+utl::info FLW 999 "Hold delay cells at $delayed partition scan inputs."
+
 source [file join [file dirname [info script]] .. common cts_repair.tcl]
