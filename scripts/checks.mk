@@ -95,6 +95,22 @@ check-timebus: check-netlists
 check-flat: check-netlists
 	$(call run_corners,check_flat)
 
+# The clock mux gates without the enables' case analysis, in both
+# functional modes
+check-clock-mux: check-netlists
+	$(call run_corners,check_clock_mux)
+
+# Bad input: a gating margin of 1 ns, which the fast enable cannot leave in
+# half a reference period, must fail
+check-clock-mux-case: check-netlists
+	@if CHECK_GATING_MARGIN=1.0 $(MAKE) --no-print-directory check-clock-mux CHECKS_DIR=$(CHECKS_DIR)/case \
+	    > $(CHECKS_DIR)/check_clock_mux_case.log 2>&1; then \
+	    echo "FAIL  check-clock-mux passed with a 1 ns gating margin"; exit 1; \
+	else \
+	    grep -E '^FAIL ' $(CHECKS_DIR)/case/check_clock_mux_slow.log | head -3; \
+	    echo "check-clock-mux-case: the check failed on the bad input, as it must"; \
+	fi
+
 # ============================================================================
 # Layout checks
 # ============================================================================
@@ -112,6 +128,7 @@ check-topmetal2:
 	         || tail -5 $(CHECKS_DIR)/check_topmetal2.log; exit 1; }
 	@grep -E '^(PASS|FAIL|INFO) |^check_topmetal2' $(CHECKS_DIR)/check_topmetal2.log
 
-checks: check-utilization check-topmetal2 check-clocks check-timebus check-flat
+checks: check-utilization check-topmetal2 check-clocks check-timebus check-flat check-clock-mux
 
-.PHONY: check-netlists check-utilization check-topmetal2 check-clocks check-timebus check-flat checks
+.PHONY: check-netlists check-utilization check-topmetal2 check-clocks check-timebus check-flat checks \
+        check-clock-mux check-clock-mux-case
