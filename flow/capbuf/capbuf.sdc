@@ -47,6 +47,12 @@ set outside [at_mean_arrival $shift_reference]
 set shift_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq scan_out*}]
 set_output_delay {*}$outside -min 0.0                          -add_delay $shift_outputs
 
+# Hold of the inputs against the shift clock. In shift the APB tree runs
+# behind the mean arrival at the fast corner, and sign-off found its input
+# registers 0.03 ns short of hold there.
+set shift_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* m_axis_tready scan_in*}]
+set_input_delay {*}$outside -min 0.0 -add_delay $shift_inputs
+
 # ============================================================================
 # Layout slew
 # ============================================================================
