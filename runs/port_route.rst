@@ -87,3 +87,24 @@ because the workload named in the sign-off configuration carries a seed
 that the partition's bench runs do not. Density was not checked. The
 partition's equivalence proof in the flow was run on the placed netlist
 only.
+
+5 Runs P5 and P6
+================
+
+The partition was built again from an empty build folder with the flow of
+the RTL freeze, and gave the layout of P4 but for one filler cell. Run P5
+ran the whole sign-off on it with the final bench, and every check passed
+but record, since the power figure had not been recorded. Run P6 ran it
+again with ``--record`` and gave SIGNOFF PASS.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2160 s
+   PASS  power        4 of 4 items passed, 2442 s
+   PASS  ir           2 of 2 items passed, 2497 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS capbuf_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures stand in ``runs/signoff.csv``: setup +0.754 ns, hold
++0.014 ns, 10.06 mW on the workload, and 0.08% of static IR drop. The
+mutants survived by the partition's draw are listed in the README.
