@@ -94,11 +94,11 @@ S1    After 18.7 s without a released record, each new  high      Fixed. The las
       frame looked older than the last released stamp             core cycles after its release, measured on the    preloaded short of 2^30 cycles after a
       and was discarded as stale.                                 48-bit time count.                                release.
 
-S2    Nothing checked that the clock mux enables        high      Open until the clock tree is built. Timing runs   Those timing runs, not yet run.
-      change only while their clock is low. The case              at both corners without that case analysis, with
-      analysis of the functional modes removes the                clock-gating checks at both mux gates, and the
-      clock-gating checks at the mux gates, and the               enable flops kept out of the core tree's
-      mode-switch simulation uses zero-delay cells.               balancing, are planned for the clock-tree stage.
+S2    Nothing checked that the clock mux enables        high      Fixed. ``make check-clock-mux`` times both        ``check-clock-mux`` on the routed
+      change only while their clock is low. The case              functional modes on the routed layouts with the   layouts of run T7: worst gating setup
+      analysis of the functional modes removes the                enables free, so each mux gate gets its clock-    +0.091 ns (fast gate, slow corner),
+      clock-gating checks at the mux gates, and the               gating setup and hold check against its own       worst gating hold +1.357 ns.
+      mode-switch simulation uses zero-delay cells.               reference at both corners.
 
 S3    The receive reset both cleared and kept           high      Fixed. The core half first finishes a record      ``+test=resets``, with the reset
       completed records, and it could cut a record                that the merge has granted. Then both halves of   asserted while a granted record streams.
@@ -126,4 +126,4 @@ S6    The capture had no defined end when a             medium    Fixed. The cap
 ====  ================================================  ========  ================================================  ========================================
 
 The testbench runs are described in Capture buffer: specification,
-section 12.1. S2 is the only open finding.
+section 12.1. No finding is open.

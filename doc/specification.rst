@@ -123,10 +123,12 @@ a switch. Queued frames, records and registers are kept, and the time count
 goes on counting core cycles.
 
 In each functional mode, timing holds the mux enables by case analysis. This
-also removes the clock-gating checks at the two mux gates, so a timing run at
-both corners without the case analysis, with clock-gating checks at both
-gates, is added at the clock-tree stage. The enable flops are clocked ahead of
-the mux and are kept out of the core tree's balancing.
+also removes the clock-gating checks at the two mux gates, so
+``make check-clock-mux`` times both functional modes at both corners with the
+enables free. Each enable, launched on the falling edge of its reference, must
+settle before the next rising edge at its gate and change only after the
+falling one. The enable flops are clocked ahead of the mux and are kept out of
+the core tree's balancing.
 
 At 115 MHz the reference period is 8.6957 ns, so an ideal 50% reference
 already has phases of 4.348 ns, short of the 4.35 ns that the mode-switch
@@ -718,7 +720,9 @@ hold arc. The first synchronizer stages would show about -1.0 ns of hold
 slack at the slow corner (estimate). The flow repairs hold in shift mode as in
 the functional modes. An endpoint may instead be listed by instance as a
 shift-mode false path, with the reason that ``scan_en`` at 1 selects the scan
-input.
+input. The top lists one such group: hold from the APB access registers into
+the D pins of the register block, where the APB tree runs up to 0.5 ns ahead
+of the core tree at the fast corner in shift mode.
 
 The tree builder balances ``scan_clk`` only up to the test mux inputs, and in
 shift mode the core tree below its mux reaches the top's registers about 2 ns

@@ -37,6 +37,17 @@ macros, and utilization is over the core.
    T3        capbuf       final        all       +0.223    0         +0.101  0         0      17,784       89%
    T3        capbuf       sign-off     all       -0.251    -0.251    -1.344  0         0      17,784       89%
    T4        capbuf       final        all       +0.337    0         +0.101  0         0      18,529       89%
+   P6        capbuf_port  sign-off     all       +0.754    0         +0.014  0         0      22,040       64%
+   T5        capbuf       final        all       +0.588    0         +0.103  0         0      20,783       88%
+   T5        capbuf       sign-off     all       +0.292    0         -0.049  0         0      20,783       88%
+   T6        capbuf       clock tree   all       +0.417    0         +0.100  n/a       n/a    18,506       88%
+   T6        capbuf       global rt.   all       +0.133    0         +0.038  0         n/a    19,938       88%
+   T6        capbuf       final        all       +0.495    0         +0.102  0         0      20,079       88%
+   T6        capbuf       sign-off     all       +0.278    0         -0.028  0         0      20,079       88%
+   T7        capbuf       clock tree   all       +0.325    0         +0.100  n/a       n/a    18,955       88%
+   T7        capbuf       global rt.   all       -0.085    -0.168    -0.037  0         n/a    20,772       88%
+   T7        capbuf       final        all       +0.331    0         +0.102  0         0      20,963       88%
+   T7        capbuf       sign-off     all       +0.237    0         +0.004  0         0      20,963       88%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -44,8 +55,9 @@ partitions and the eight banks as macros. From the clock tree on, WNS
 and hold are the worst over every clock, mode and corner that the stage
 reports; sign-off rows come from the sign-off command, the others from the
 flow's own timing. Global-route overflow is 0 on real tracks at both
-levels, with tracks over the adjusted capacity and free tracks left. T4 is
-built but not yet judged by sign-off.
+levels, with tracks over the adjusted capacity and free tracks left. T4 was
+built but never judged by sign-off; T5 took its changes on. P6 is the
+partition's layout of P4, built again from an empty folder.
 
 2 RTL freeze
 ============
@@ -60,6 +72,19 @@ channels of 38.4 um, a logic band and two bank rows facing one bank
 channel: 3,408.96 x 2,324.70 um (7.925 mm2). Later RTL changes need a reason
 from a report, a review or a failing test, and are recorded here.
 
+The following changes were made after the freeze.
+
+=====================================  ============================================  ==========================
+Change                                 Reason                                        Checked by
+=====================================  ============================================  ==========================
+The merge builds its stamp             The top's sign-off setup miss on the merge    bench, mutants, coverage
+differences with a parallel-prefix     (T3, -0.251 ns), and a 22-stage borrow        and equivalence of the
+borrow (``capbuf_merge.sv``)           chain in the routed pick path                 sign-off runs of T5 to T7
+A receive strip of 18.90 um under      Receive pins without a buffer (T3) and flat   T5 to T7 sign-off,
+the partitions; the top's die is       receive setup misses                          check-floorplan
+3,408.96 x 2,343.60 um (7.989 mm2)
+=====================================  ============================================  ==========================
+
 3 Records
 =========
 
@@ -72,4 +97,5 @@ Record                           Decision
 ``top_place.rst``                T1: the top floorplan and the setup repair after placement
 ``port_route.rst``               P3 and P4: the partition's tree, routing and shift-mode hold
 ``top_route.rst``                T2 to T4: the top's tree, routing, forwarded clock and repairs
+``top_close.rst``                T5 to T7: shift-mode balance, receive strip, merge compare
 ===============================  ==========================================================
