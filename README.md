@@ -14,38 +14,52 @@ all.
 
 ## Status
 
-The block is **not signed off**. Both levels are synthesized, placed,
-routed and streamed to GDS, and the sign-off command has run in full on
-both. The partition passes every check but mutants, whose new tests are in
-progress. The top still misses setup by 0.25 ns on one path and hold in
-shift mode by 1.34 ns, and it has 7 ports without a buffer. Each miss is
-listed in [signoff/pending](signoff/pending), and the runs are recorded in
-[runs/](runs/README.rst). The figures below come from the layouts built by
-the flow of commit 3030097 (runs P4 and T3, and T4 where noted); the
-project's own checks ran on the routed partition and top.
+The block is **not signed off**. Each level has passed the sign-off
+command in its own run: the partition in run P6 and the top in run T7,
+which shows SIGNOFF TOP_VERDICT. The project's flat timing check still
+fails on shift-mode hold by 0.031 ns inside two partitions, and `make
+signoff` has not yet been run from an empty build folder in one go. The
+open item is listed in [signoff/pending](signoff/pending), and the runs
+are recorded in [runs/](runs/README.rst). The figures below come from the
+layouts of runs P6 and T7, built by the flow of this commit; the project's
+own checks ran on those routed layouts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, every mode, slow corner with OCV | >= 0 ns | partition +0.754 ns; top -0.251 ns (T3), +0.337 ns by the flow on T4, not yet judged | sign-off P4, T3 |
-| hold, slow and fast corners | >= 0 ns | partition +0.014 ns; top -1.344 ns in shift mode (T3) | sign-off P4, T3 |
-| flat setup across both levels | >= 0 ns | core_clk +0.226 ns, readout +1.41 ns; receive clocks -0.34 ns on GMII inputs and time-bus synchronizers | check-flat |
-| receive and APB clock insertion | <= 2.7 ns | 1.97 ns and 0.98 ns | check-clocks |
-| core clock insertion, any sink, either mux input | <= 5.1 ns | 3.37 ns | check-clocks |
-| skew within a domain at one level | <= 0.6 ns | receive 0.34 ns, APB 0.04 ns | check-clocks |
-| core clock skew across both levels | <= 0.8 ns | 0.52 ns | check-clocks |
-| time bus arrival spread | <= 4 ns | 2.17 ns | check-timebus |
+| setup, every mode, slow corner with OCV | >= 0 ns | partition +0.754 ns; top +0.237 ns | sign-off P6, T7 |
+| hold, slow and fast corners | >= 0 ns | partition +0.014 ns; top +0.004 ns | sign-off P6, T7 |
+| flat setup across both levels | >= 0 ns | core_clk +0.331 ns, receive clocks +0.635 ns | check-flat, T7 |
+| flat hold across both levels | >= 0 ns | -0.031 ns in shift mode at the fast corner, on 40 synchronizer D pins in partitions 0 and 1; met in both functional modes | check-flat, T7 |
+| receive and APB clock insertion | <= 2.7 ns | 1.98 ns and 1.23 ns | check-clocks, T7 |
+| core clock insertion, any sink, either mux input | <= 5.1 ns | 3.43 ns | check-clocks, T7 |
+| skew within a domain at one level | <= 0.6 ns | receive 0.34 ns, APB 0.22 ns | check-clocks, T7 |
+| core clock skew across both levels | <= 0.8 ns | 0.64 ns | check-clocks, T7 |
+| clock-mux gating, both functional modes | >= 0 ns | setup +0.091 ns, hold +1.357 ns | check-clock-mux, T7 |
+| time bus arrival spread | <= 4 ns | 1.32 ns | check-timebus, T7 |
 | partition utilization | 52% | 52.0% | check-utilization |
 | channels between partitions | <= 40 um | 38.4 um | check-utilization |
-| static IR drop per rail | <= 1.5% each level | partition 0.08% (P3) | sign-off |
-| mode switch, shortest core-root phase | >= 4.35 ns | 4.350 ns, no record lost or reordered (routed netlists) | sim-mode-switch |
-| core-root duty-cycle distortion | reported | +0.154 ns slow, +0.066 ns fast (gbe) | check-clocks |
+| static IR drop per rail | <= 1.5% each level | partition 0.08%, top TOP_IR | sign-off P6, T7 |
+| mode switch, shortest core-root phase | >= 4.35 ns | 4.350 ns, no record lost or reordered (routed netlists) | sim-mode-switch, T7 |
+| core-root duty-cycle distortion | reported | +0.117 ns slow, +0.051 ns fast (gbe) | check-clocks, T7 |
 | merge throughput | >= 1.0 word per cycle | 1.0 | bench |
-| scan shift through all 20 chains, no unknown control output after reset | pass | pass on the routed netlists | sim-scan, sim-reset |
+| scan shift through all 20 chains, no unknown control output after reset | pass | pass on the routed netlists | sim-scan, sim-reset, T7 |
 
 The mode-switch limit is read with the fast reference at 8.70 ns, at which
 4.35 ns is half a period, because an ideal 115 MHz clock already has
 4.348 ns phases. The routed root's duty-cycle distortion is reported beside
 it.
+
+## Known weaknesses
+
+These are open and were left as they are.
+
+| Item | Effect |
+|---|---|
+| Mutants 3, 16 and 30 of the top's draw and 18, 19, 24, 98, 99 and 100 of the partition's survive the bench | 90% of the top's draw and 100% of its control mutants are caught, but no test tells an inverted carry term of the merge's stamp difference (3) |
+| The core clock stops while `core_rst_n` is low | the clock mux enables reset to 0, so logic on the core clock sees no edge during core reset |
+| The SRAM BIST pins are tied off | the memories have no test access |
+| The fast-corner SRAM views are at -55 C, the cells at -40 C | hold into the SRAMs is judged at a colder corner than the logic |
+| Top layout results move by several tenths of a nanosecond between runs of nearly the same input | each change to the top's constraints or scripts needs a new sign-off run |
 
 ## Running
 
@@ -66,7 +80,8 @@ layout in between. It ends with a count of passed and failed steps.
 | `make final-port`, `make final-top` | clock tree, routing, GDS, DEF, netlist and the partition's views |
 | `make checks` | the project's own layout and timing checks |
 | `make sim-scan sim-reset sim-mode-switch` | the project's own netlist simulations |
-| `make signoff` | every level from a clean build folder to GDS, then the sign-off command |
+| `make signoff` | every level from a clean build folder to GDS, then the sign-off command and the project's own checks |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty of three corners, netlist, DEF and SPEF of both levels, and the constraints of each mode |
 
 ## Tools
 
