@@ -21,17 +21,20 @@ description, and the design in Capture buffer: specification.
 2 Hand-off views
 ================
 
-The Makefile of the block builds the following views from a checkout. None of
-them is kept in the repository.
+The Makefile of the block builds the following views from a checkout, and
+``make handoff`` collects them in ``build/handoff``. None of them is kept in
+the repository. The SDC files take their mean clock arrival from the sign-off
+tool's helper script, which the chip's timing session must also source.
 
 ===========  ============================================================  ============================================
 View         Content                                                       Variants
 ===========  ============================================================  ============================================
 GDS          the block with its four partitions and SRAMs, merged          one
 LEF          outline, pins, obstructions and TopMetal2 supply pins         one
-Liberty      timing model of the block ports                               ``slow_1p08V_125C``, ``fast_1p32V_m40C``
+Liberty      timing model of the block ports                               ``slow``, ``typ`` and ``fast``, each written
+                                                                           in a session of its own
 netlist      Verilog with the partition as a module and scan stitched      one
-SPEF         parasitics of the top level and of the partition              maximum RC, minimum RC
+SPEF         parasitics of the top level and of the partition              nominal RC from the layout flow
 SDC          clocks, port budgets and exceptions, each with its reason     ``gbe``, ``fe``, ``shift``
 ===========  ============================================================  ============================================
 

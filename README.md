@@ -15,9 +15,9 @@ all.
 ## Status
 
 The block is **not signed off**. Each level has passed the sign-off
-command in its own run: the partition in run P6 and the top in run T7,
-which shows SIGNOFF TOP_VERDICT. The project's flat timing check still
-fails on shift-mode hold by 0.031 ns inside two partitions, and `make
+command in all three modes in a run of its own: the partition in run P6
+and the top in run T7, both SIGNOFF PASS. The project's flat timing check
+still fails on shift-mode hold by 0.031 ns inside two partitions, and `make
 signoff` has not yet been run from an empty build folder in one go. The
 open item is listed in [signoff/pending](signoff/pending), and the runs
 are recorded in [runs/](runs/README.rst). The figures below come from the
@@ -38,7 +38,7 @@ own checks ran on those routed layouts.
 | time bus arrival spread | <= 4 ns | 1.32 ns | check-timebus, T7 |
 | partition utilization | 52% | 52.0% | check-utilization |
 | channels between partitions | <= 40 um | 38.4 um | check-utilization |
-| static IR drop per rail | <= 1.5% each level | partition 0.08%, top TOP_IR | sign-off P6, T7 |
+| static IR drop per rail | <= 1.5% each level | partition 0.08%, top 0.09% | sign-off P6, T7 |
 | mode switch, shortest core-root phase | >= 4.35 ns | 4.350 ns, no record lost or reordered (routed netlists) | sim-mode-switch, T7 |
 | core-root duty-cycle distortion | reported | +0.117 ns slow, +0.051 ns fast (gbe) | check-clocks, T7 |
 | merge throughput | >= 1.0 word per cycle | 1.0 | bench |
