@@ -83,6 +83,10 @@ borrow (``capbuf_merge.sv``)           chain in the routed pick path            
 A receive strip of 18.90 um under      Receive pins without a buffer (T3) and flat   T5 to T7 sign-off,
 the partitions; the top's die is       receive setup misses                          check-floorplan
 3,408.96 x 2,343.60 um (7.989 mm2)
+The clock mux enables are cleared at   A core reset in a high phase of the selected  mode-switch simulation
+the falling edge of their reference    reference ended that phase at once and sent   with core resets in both
+after a core reset, not at once        a runt to every core register, SRAM and       phases of each reference,
+(``capbuf_clock_mux.sv``)              ``m_axis_aclk`` (review case F1)              sign-off of the next run
 =====================================  ============================================  ==========================
 
 3 Records

@@ -57,7 +57,9 @@ module capbuf_clock_mux (
 
     // Both stages run on the falling edge. Each enable then changes only
     // while its own clock is low at the gate, and each side waits for the
-    // other enable to fall before it raises its own.
+    // other enable to fall before it raises its own. The reset clears only
+    // the first stage, so a core reset that falls in a high phase lets that
+    // phase finish and stops the clock at the next falling edge.
     logic fast_meta;
     logic fast_enable;
     logic slow_meta;
@@ -65,22 +67,26 @@ module capbuf_clock_mux (
 
     always_ff @(negedge fast_clk or negedge fast_reset_n) begin
         if (!fast_reset_n) begin
-            fast_meta   <= 1'b0;
-            fast_enable <= 1'b0;
+            fast_meta <= 1'b0;
         end else begin
-            fast_meta   <= !core_clk_sel && !slow_enable;
-            fast_enable <= fast_meta;
+            fast_meta <= !core_clk_sel && !slow_enable;
         end
+    end
+
+    always_ff @(negedge fast_clk) begin
+        fast_enable <= fast_meta;
     end
 
     always_ff @(negedge slow_clk or negedge slow_reset_n) begin
         if (!slow_reset_n) begin
-            slow_meta   <= 1'b0;
-            slow_enable <= 1'b0;
+            slow_meta <= 1'b0;
         end else begin
-            slow_meta   <= core_clk_sel && !fast_enable;
-            slow_enable <= slow_meta;
+            slow_meta <= core_clk_sel && !fast_enable;
         end
+    end
+
+    always_ff @(negedge slow_clk) begin
+        slow_enable <= slow_meta;
     end
 
     // ------------------------------------------------------------------------
