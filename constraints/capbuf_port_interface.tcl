@@ -81,11 +81,16 @@ set_false_path -hold -from [get_ports {gmii_rx_rst_n core_rst_n}]
 # =============================================================================
 
 if {$mode eq "shift"} {
-    set outside [at_mean_arrival scan_clk]
-    set_input_delay  {*}$outside -max [expr {0.40 * $scan_period}] [get_ports scan_in*]
-    set_input_delay  {*}$outside -min 0.0                          [get_ports scan_in*]
-    set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0.0                          [get_ports scan_out*]
+    # Chains 0 and 1 run on the receive tree and 2 and 3 on the core tree
+    foreach {clock chains} [list $rx_clock {0 1} $core_clock {2 3}] {
+        set outside [at_mean_arrival $clock]
+        foreach chain $chains {
+            set_input_delay  {*}$outside -max [expr {0.40 * $scan_period}] [get_ports scan_in\[$chain\]]
+            set_input_delay  {*}$outside -min 0.0                          [get_ports scan_in\[$chain\]]
+            set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports scan_out\[$chain\]]
+            set_output_delay {*}$outside -min 0.0                          [get_ports scan_out\[$chain\]]
+        }
+    }
 } else {
     # Outside shift the tester reads nothing from the chains, so the scan
     # pins are bounded instead of timed.

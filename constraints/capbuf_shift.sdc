@@ -56,6 +56,8 @@ source $constraints/capbuf_interface.tcl
 # up to 0.5 ns ahead of the core tree at the fast corner in this mode. The
 # kit's D-pin hold arc has no scan-enable condition, so hold into these D
 # pins alone is left out here. The scan paths from the same flops, into SCD
-# pins, keep their checks.
+# pins, keep their checks. The scan shift simulation moves a pattern through
+# every chain, so these D pins toggle while it runs, and a register that
+# loaded D in shift would corrupt its chain there.
 set_false_path -hold -from [get_cells {u_apb.request_address* u_apb.request_wdata* u_apb.request_write*}] \
     -to [get_pins {u_registers.*/D}]

@@ -14,6 +14,18 @@ set core_insertion 5.1
 set core_skew      0.8
 set core_root      u_clock_mux.u_core_test_mux.u_cell/X
 
+# The shift-mode window of the partition clock pins, as the partition's
+# constraints give it
+set pin_window [need_file $::env(CHECK_PIN_WINDOW)]
+set window_text [read [open $pin_window]]
+foreach name {scan_pin_late core_pin_late} {
+    if {![regexp -line "^set $name +(\\S+)\$" $window_text -> $name]} {
+        error "$pin_window sets no $name"
+    }
+}
+puts [format "INFO  partition pin window from %s: scan_clk late %.2f ns, core_clk late %.2f ns" \
+    [file tail $pin_window] $scan_pin_late $core_pin_late]
+
 # The trees are measured with propagated clocks even before both levels have
 # them, so that a missing tree shows as a failure
 set tree_built 1
@@ -122,6 +134,26 @@ proc extremes {sinks} {
 # The insertion and skew targets are set for the functional clocks. In shift
 # mode scan_clk drives every tree through the test muxes at 20 MHz, so its
 # figures are reported and not judged.
+# {clock early late} at the first cell that a partition clock pin drives
+proc pin_arrival {partition pin} {
+    set net [get_nets -quiet $partition/$pin]
+    if {[llength $net] != 1} {
+        error "no net $partition/$pin"
+    }
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $load is_hierarchical]} continue
+        if {[get_property [get_cells -of_objects $load] ref_name] eq "sg13g2_antennanp"} continue
+        # An arrival without a clock is a plain signal, as scan_clk is
+        # outside shift
+        with_output_to_variable text {report_arrival -digits 6 $load}
+        if {[regexp {^\s*r \S+:\S+ f \S+:\S+\s*$} $text]} {
+            return {}
+        }
+        return [clock_latency $load]
+    }
+    error "$partition/$pin drives no cell"
+}
+
 proc judge {mode ok text} {
     if {$mode eq "shift"} {
         puts "INFO  $text, shift mode, not judged"
@@ -201,6 +233,33 @@ foreach mode $::env(CHECK_MODES) {
             [format "%-5s core across both levels skew      %6.3f ns, limit %.1f (%s to %s)" \
                 $mode [expr {[lindex $last 2] - [lindex $first 2]}] $core_skew \
                 [lindex $first 0] [lindex $last 0]]
+    }
+
+    # ------------------------------------------------------------ Partition pins
+    # Arrivals at the first cell behind each partition clock pin. In shift
+    # both pins carry scan_clk and must keep to the window that the
+    # partition was signed off with. In the functional modes scan_clk must
+    # reach no partition.
+    foreach partition $::partitions {
+        set scan [pin_arrival $partition scan_clk]
+        set core [pin_arrival $partition core_clk]
+        if {$mode ne "shift"} {
+            result [expr {[llength $scan] == 0 && [llength $core] > 0}] \
+                [format "%-5s %s clock pins: core_clk clocked, scan_clk idle (%d clocks at scan_clk)" \
+                    $mode $partition [llength $scan]]
+            continue
+        }
+        if {[llength $scan] != 1 || [llength $core] != 1} {
+            result 0 "$mode $partition: scan_clk ($scan) and core_clk ($core) do not each carry one clock"
+            continue
+        }
+        lassign [lindex $scan 0] scan_clock scan_early scan_late
+        lassign [lindex $core 0] core_clock core_early core_late
+        set scan_after [expr {$scan_late - $core_early}]
+        set core_after [expr {$core_late - $scan_early}]
+        result [expr {$scan_after <= $scan_pin_late && $core_after <= $core_pin_late}] \
+            [format "%-5s %s pin window: scan_clk up to %.3f ns after core_clk (limit %.2f), core_clk up to %.3f ns after scan_clk (limit %.2f)" \
+                $mode $partition $scan_after $scan_pin_late $core_after $core_pin_late]
     }
 
     # ------------------------------------------------------------ Slew

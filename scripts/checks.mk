@@ -11,6 +11,7 @@ CHECK_SCRIPTS := $(PROJECT_DIR)/scripts
 CHECK_MODES   ?= gbe fe shift
 CHECK_CORNERS ?= slow fast
 CHECK_SDC_DIR ?= $(PROJECT_DIR)/constraints
+CHECK_PIN_WINDOW ?= $(PROJECT_DIR)/constraints/capbuf_port_pins.tcl
 
 # ============================================================================
 # Inputs
@@ -76,7 +77,7 @@ define run_corners
 	for corner in $(CHECK_CORNERS); do \
 	    log=$(CHECKS_DIR)/$(1)_$$corner.log; \
 	    CHECK_CORNER=$$corner CHECK_MODES="$(CHECK_MODES)" CHECK_TREE=$(CHECK_TREE) \
-	    CHECK_SDC_DIR=$(CHECK_SDC_DIR) \
+	    CHECK_SDC_DIR=$(CHECK_SDC_DIR) CHECK_PIN_WINDOW=$(CHECK_PIN_WINDOW) \
 	    CHECK_TOP_NETLIST=$(NETLIST_DIR)/capbuf.v CHECK_TOP_SPEF=$(NETLIST_DIR)/capbuf.spef \
 	    CHECK_PORT_NETLIST=$(NETLIST_DIR)/capbuf_port.v CHECK_PORT_SPEF=$(NETLIST_DIR)/capbuf_port.spef \
 	    $(CHECK_TOOL) $(CHECK_SCRIPTS)/$(1).tcl > $$log 2>&1 || status=1; \
@@ -111,6 +112,20 @@ check-clock-mux-case: check-netlists
 	    echo "check-clock-mux-case: the check failed on the bad input, as it must"; \
 	fi
 
+# Bad input: the pin window of a partition signed off with both clock pins
+# arriving together, which the top's two trees cannot give
+check-clocks-pin-case: check-netlists
+	@if $(MAKE) --no-print-directory check-clocks CHECKS_DIR=$(CHECKS_DIR)/case \
+	    CHECK_PIN_WINDOW=$(PROJECT_DIR)/tests/cases/pin_window_zero.tcl \
+	    > $(CHECKS_DIR)/check_clocks_pin_case.log 2>&1; then \
+	    echo "FAIL  check-clocks passed with a zero pin window"; exit 1; \
+	else \
+	    grep -E '^FAIL .*pin window' $(CHECKS_DIR)/case/check_clocks_slow.log | head -3; \
+	    grep -qE '^FAIL .*pin window' $(CHECKS_DIR)/case/check_clocks_slow.log || \
+	        { echo "FAIL  check-clocks failed, but not on the pin window"; exit 1; }; \
+	    echo "check-clocks-pin-case: the check failed on the bad input, as it must"; \
+	fi
+
 # ============================================================================
 # Layout checks
 # ============================================================================
@@ -118,7 +133,8 @@ check-clock-mux-case: check-netlists
 check-utilization:
 	python3 $(CHECK_SCRIPTS)/check_utilization.py \
 	    --synth-reports $(PORT_DIR)/synth/reports --port-def $(PORT_LAYOUT_DEF) \
-	    --port-lef $(PORT_LEF) --top-def $(TOP_LAYOUT_DEF) --lefs $(LEFS)
+	    --port-lef $(PORT_LEF) --top-def $(TOP_LAYOUT_DEF) --lefs $(LEFS) \
+	    --port-settings $(FLOW_DIR)/capbuf_port/config.mk
 
 check-topmetal2:
 	@mkdir -p $(CHECKS_DIR)
@@ -131,4 +147,4 @@ check-topmetal2:
 checks: check-utilization check-topmetal2 check-clocks check-timebus check-flat check-clock-mux
 
 .PHONY: check-netlists check-utilization check-topmetal2 check-clocks check-timebus check-flat checks \
-        check-clock-mux check-clock-mux-case
+        check-clock-mux check-clock-mux-case check-clocks-pin-case

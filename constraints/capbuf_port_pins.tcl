@@ -1,0 +1,18 @@
+# -----------------------------------------------------------------------------
+# capbuf_port_pins.tcl  Shift-mode arrival window of the clock pins
+# -----------------------------------------------------------------------------
+
+# In shift the top drives the scan_clk and core_clk pins of each partition
+# from its one scan root through two trees. scan_clk may reach its pin up to
+# scan_pin_late after core_clk, or core_clk up to core_pin_late after
+# scan_clk, counted with the top's on-chip variation. The window is added to
+# the hold uncertainty between the two trees alone, so hold between them is
+# repaired and signed off across it. The top's routed layout is held to the
+# same two figures by its clock check.
+set scan_pin_late 0.70
+set core_pin_late 0.55
+
+set_clock_uncertainty -hold  [expr {0.050 + $scan_pin_late}] -from [get_clocks scan_core] -to [get_clocks scan_clk]
+set_clock_uncertainty -hold  [expr {0.050 + $core_pin_late}] -from [get_clocks scan_clk]  -to [get_clocks scan_core]
+set_clock_uncertainty -setup [expr {1.500 + $core_pin_late}] -from [get_clocks scan_core] -to [get_clocks scan_clk]
+set_clock_uncertainty -setup [expr {1.500 + $scan_pin_late}] -from [get_clocks scan_clk]  -to [get_clocks scan_core]
