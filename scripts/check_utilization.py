@@ -175,6 +175,35 @@ def placed_instances(path, master):
     return found
 
 
+def placed_masters(path):
+    """{master: count} of every component in the DEF."""
+    statements = def_statements(path)
+    counts = {}
+    inside = False
+    for statement in statements:
+        if statement.startswith("COMPONENTS "):
+            inside = True
+            statement = statement.split(" ", 2)[2] if statement.count(" ") >= 2 else ""
+        if not inside:
+            continue
+        if statement.startswith("END COMPONENTS"):
+            break
+        words = statement.split()
+        if len(words) >= 3 and words[0] == "-":
+            counts[words[2]] = counts.get(words[2], 0) + 1
+    if not counts:
+        raise Unreadable(f"no COMPONENTS in {path}")
+    return counts
+
+
+def macro_halo(settings):
+    """MACRO_PLACE_HALO of the partition's flow settings, in um."""
+    match = re.search(r"^export MACRO_PLACE_HALO\s*=\s*(\S+)\s+(\S+)\s*$", read_text(settings), re.MULTILINE)
+    if not match:
+        raise Unreadable(f"no MACRO_PLACE_HALO in {settings}")
+    return float(match.group(1)), float(match.group(2))
+
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -199,6 +228,25 @@ def check_partition(arguments, sizes):
            f"partition utilization {utilization:.2f}%, target {TARGET:.0f} +/- {TOLERANCE} "
            f"({total:.0f} um2 less {buffers:.0f} of buffers, SRAMs {macros:.0f} included, "
            f"over a core of {x1 - x0:.2f} x {y1 - y0:.2f} um)")
+
+    # The routed partition, for comparison: fill and decoupling cells are
+    # left out, and the SRAMs' halos are taken off the core
+    counts = placed_masters(arguments.port_def)
+    missing = sorted(name for name in counts if name not in sizes)
+    if missing:
+        raise Unreadable(f"{arguments.port_def}: no LEF size for {', '.join(missing[:3])}")
+    standard = sum(count * sizes[name][0] * sizes[name][1] for name, count in counts.items()
+                   if name.startswith("sg13g2_") and not re.match(r"sg13g2_(fill|decap)_", name))
+    placed_macros = sum(count * sizes[name][0] * sizes[name][1] for name, count in counts.items()
+                        if name.startswith("RM_IHPSG13_"))
+    halo_x, halo_y = macro_halo(arguments.port_settings)
+    halos = sum(count * (sizes[name][0] + 2 * halo_x) * (sizes[name][1] + 2 * halo_y)
+                for name, count in counts.items() if name.startswith("RM_IHPSG13_"))
+    print(f"FIGURE routed partition utilization {100.0 * (standard + placed_macros) / core:.1f}% "
+          f"(standard cells {standard:.0f} um2 and SRAMs {placed_macros:.0f} um2 over the core)")
+    print(f"FIGURE routed partition standard-cell density {100.0 * standard / (core - halos):.1f}% "
+          f"(standard cells over the core less the SRAMs and their {halo_x:.2f} x {halo_y:.2f} um halos, "
+          f"{core - halos:.0f} um2)")
 
 
 def check_channels(arguments, sizes):
@@ -235,6 +283,7 @@ def main():
     parser.add_argument("--port-lef", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--port-settings", required=True)
     arguments = parser.parse_args()
 
     try:
