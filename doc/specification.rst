@@ -122,6 +122,23 @@ of the new one, 4 x 8.695 + 4 x 40 = 195 ns. Both references must run during
 a switch. Queued frames, records and registers are kept, and the time count
 goes on counting core cycles.
 
+A core reset stops the core clock. When ``core_rst_n`` falls, the reset
+synchronizer of each reference clears the first enable flop at once, and the
+enable follows at the next falling edge of its own reference. A high phase in
+progress therefore ends normally, and the core clock and ``m_axis_aclk`` then
+stay low until the reset ends. The core logic resets asynchronously and needs
+no clock meanwhile. After ``core_rst_n`` rises, the synchronizer of the
+selected reference releases at its second rising edge, the first enable flop
+follows at the next falling edge and the enable at the falling edge after
+that. The first core clock edge is the fourth rising edge of the selected
+reference after the release, or the fifth when the release meets a reference
+edge, which is 35 to 44 ns from ``ref_fast`` and 160 to 200 ns from
+``ref_slow``. A reset during a switch clears both enables, and the clock starts
+from the reference that ``core_clk_sel`` selects when the reset ends. The
+enable flops have no reset of their own, so after power-up both references
+must run for two cycles with ``core_rst_n`` low before the core clock is
+defined.
+
 In each functional mode, timing holds the mux enables by case analysis. This
 also removes the clock-gating checks at the two mux gates, so
 ``make check-clock-mux`` times both functional modes at both corners with the
@@ -723,6 +740,22 @@ shift-mode false path, with the reason that ``scan_en`` at 1 selects the scan
 input. The top lists one such group: hold from the APB access registers into
 the D pins of the register block, where the APB tree runs up to 0.5 ns ahead
 of the core tree at the fast corner in shift mode.
+
+In each partition ``scan_clk`` drives the receive tree through the receive
+test mux and ``core_clk`` the core tree, while the top feeds both pins from its
+one ``scan_clk`` root through two different trees. The partition's shift
+constraints therefore take a window of arrivals between its two pins. Its
+``scan_clk`` pin may arrive up to 0.70 ns after ``core_clk`` or up to 0.55 ns
+before it, given as a source latency on ``scan_clk`` alone, so that hold
+between the two trees is repaired and signed off across the window while the
+core tree keeps its own reference. The window is counted at the first cell
+behind each pin with the top's 5% on-chip variation, late arrival against
+early. On the top's layout of run T7 the two trees gave up to 0.53 ns and
+0.41 ns at the slow corner and up to 0.24 ns and 0.26 ns at the fast corner,
+and the window keeps about 0.15 ns beyond these for the variation between
+layouts of the top. ``make check-clocks`` holds each partition of the routed
+top to the window in shift mode at both corners, and checks that ``scan_clk``
+carries no clock into a partition in the functional modes.
 
 The tree builder balances ``scan_clk`` only up to the test mux inputs, and in
 shift mode the core tree below its mux reaches the top's registers about 2 ns
