@@ -270,10 +270,12 @@ routed_repair = cp $($(1)_RESULTS)/5_2_route.odb $($(1)_RESULTS)/5_2_route_unrep
 LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # The top's merge paths leave the global router's estimate worse once
-# routed, so the top is repaired once more on its extracted wires. Sign-off
-# read its setup 0.47 ns below the flow's own extraction, since it extracts
-# with 12% more capacitance, and the repair stops at its margin, so it keeps
-# 0.60 ns in hand.
+# routed, so the top is repaired once more on its extracted wires. That
+# repair cannot give the slow corner the 12% more capacitance that sign-off
+# extracts with. On run T7 sign-off read setup up to 0.60 ns below the
+# repair's own extraction at single endpoints (the merge and register paths
+# from the partition pins), up to 0.47 ns of it from that capacitance, so
+# the repair keeps 0.60 ns in hand.
 TOP_ROUTED_REPAIR  := 1
 TOP_ROUTING_LAYERS := Metal2-TopMetal1
 TOP_SETUP_MARGIN   := 0.60

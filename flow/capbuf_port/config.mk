@@ -112,7 +112,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_repair.tcl
 export LEVEL_SDC             := $(SDC_FILE)
 
-# Hold into the SRAM pins needs 0.1 ns at the fast corner
+# The last repair works on the global routes. On run P6 sign-off read hold
+# up to 0.09 ns below that estimate at single endpoints, so hold keeps
+# 0.10 ns. Setup reads 0.67 ns there, far above its margin, and a margin of
+# 0.40 ns only moved the layout in a trial build, with 239 more cells and
+# 0.17 ns less setup at sign-off's corners.
 export HOLD_SLACK_MARGIN  = 0.10
 export SETUP_SLACK_MARGIN = 0.05
 

@@ -14,10 +14,41 @@ read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/common/parasitics.tcl
 
+# ------------------------------------------------------------------ Wires
+# Each corner reads a copy of the extracted SPEF whose capacitance unit
+# carries that corner's factor
+proc scaled_spef {spef corner} {
+    set factor [dict get $::corner_wire_capacitance $corner]
+    set copy   [file rootname $::env(REPORT_FILE)]_$corner.spef
+    set in     [open $spef r]
+    set out    [open $copy w]
+    set unit   ""
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+            puts $out [format "*C_UNIT %.6g %s" [expr {$value * $factor}] $unit]
+            break
+        }
+        puts $out $line
+        if {[regexp {^\*(NAME_MAP|PORTS|D_NET)} $line]} break
+    }
+    if {$unit eq ""} {
+        close $in
+        close $out
+        file delete $copy
+        error "$spef has no *C_UNIT line in its header"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    return $copy
+}
+
 # Global routes give the wires of the routing stages before extraction
 if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(REPORT_SPEF)
+        set copy [scaled_spef $::env(REPORT_SPEF) $corner]
+        read_spef -corner $corner $copy
+        file delete $copy
     }
 } elseif {$::env(REPORT_WIRES) eq "global_routing"} {
     estimate_parasitics -global_routing
@@ -62,6 +93,10 @@ foreach clock [all_clocks] {
 set worst_setup [format %.3f [worst_slack -max]]
 set worst_hold  [format %.3f [worst_slack -min]]
 puts $report [format "%-12s %10s %10s %8s %10s %10s %8s" all $worst_setup - - $worst_hold - -]
+foreach corner {slow fast} {
+    puts $report [format "%-12s %10.3f %10s %8s %10.3f %10s %8s" $corner \
+        [worst_slack -max -corner $corner] - - [worst_slack -min -corner $corner] - -]
+}
 
 # ------------------------------------------------------------------ Area
 set block [ord::get_db_block]
