@@ -22,6 +22,7 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include flow/capbuf.mk
+include flow/handoff.mk
 include model/model.mk
 include tools/sim.mk
 include scripts/checks.mk

@@ -59,28 +59,6 @@ $(capbuf_NETLIST) $(capbuf_RESULTS)/%.odb $(capbuf_DEF): THREADS = $(TOP_THREADS
 $(TOP_DIR)/final/%: THREADS = $(TOP_THREADS)
 
 # ============================================================================
-# Hand-off views
-# ============================================================================
-
-# Everything that chip integration takes, from the routed levels: GDS, LEF,
-# Liberty of each corner, netlist, SPEF and the constraints of each mode
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-
-handoff: final-port final-top $(TOP_DIR)/abstract/capbuf_slow.lib
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/capbuf $(HANDOFF_DIR)/capbuf_port $(HANDOFF_DIR)/constraints
-	cp $(TOP_DIR)/final/capbuf.gds $(TOP_DIR)/final/capbuf.v $(TOP_DIR)/final/capbuf.def \
-	    $(TOP_DIR)/abstract/capbuf.lef $(TOP_DIR)/abstract/capbuf_*.lib $(HANDOFF_DIR)/capbuf/
-	cp $(capbuf_RESULTS)/6_final.spef $(HANDOFF_DIR)/capbuf/capbuf.spef
-	cp $(PORT_DIR)/final/capbuf_port.gds $(PORT_DIR)/final/capbuf_port.v $(PORT_DIR)/final/capbuf_port.def \
-	    $(PORT_DIR)/abstract/capbuf_port.lef $(PORT_DIR)/abstract/capbuf_port_*.lib $(HANDOFF_DIR)/capbuf_port/
-	cp $(capbuf_port_RESULTS)/6_final.spef $(HANDOFF_DIR)/capbuf_port/capbuf_port.spef
-	cp $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl $(HANDOFF_DIR)/constraints/
-	cd $(HANDOFF_DIR) && find . -type f | sort
-
-.PHONY: handoff
-
-# ============================================================================
 # Whole build
 # ============================================================================
 

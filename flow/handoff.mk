@@ -1,0 +1,186 @@
+# ----------------------------------------------------------------------------
+# handoff.mk  Hand-off views of both routed levels and their check
+# ----------------------------------------------------------------------------
+
+ifndef capbuf_RESULTS
+$(error flow/handoff.mk must be included after flow/flow.mk and flow/capbuf.mk)
+endif
+
+HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
+HANDOFF_SDC_DIR ?= $(CONSTRAINTS_DIR)
+HANDOFF_WORK    ?= $(HANDOFF_DIR)_work
+HANDOFF_MODES   := gbe fe shift
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_EXCERPT ?= $(HANDOFF_DIR)/excerpt.txt
+SIGNOFF_DIR     := $(BUILD_DIR)/signoff
+STA_SESSION     := openroad -no_init -no_splash -threads 1 -exit
+
+# Runs whose layouts lie in the build folder
+PORT_RUN ?= P6
+TOP_RUN  ?= T7
+
+STD_TYP      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TECH_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_2P_LEF  := $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SRAM_1P_LEF  := $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# ============================================================================
+# Inputs of each level
+# ============================================================================
+
+capbuf_port_HANDOFF_LEFS      := $(TECH_LEFS) $(SRAM_2P_LEF)
+capbuf_port_HANDOFF_SLOW_LIBS := $(STD_SLOW) $(SRAM_2P_SLOW)
+capbuf_port_HANDOFF_FAST_LIBS := $(STD_FAST) $(SRAM_2P_FAST)
+capbuf_port_HANDOFF_DIR       := $(PORT_DIR)
+capbuf_port_HANDOFF_RUN       := $(PORT_RUN)
+
+# The top reads the partition through the views that it was signed off with
+capbuf_HANDOFF_LEFS      := $(TECH_LEFS) $(SRAM_1P_LEF) $(PORT_DIR)/abstract/capbuf_port.lef
+capbuf_HANDOFF_SLOW_LIBS := $(STD_SLOW) $(SRAM_1P_SLOW) $(PORT_DIR)/abstract/capbuf_port_slow.lib
+capbuf_HANDOFF_FAST_LIBS := $(STD_FAST) $(SRAM_1P_FAST) $(PORT_DIR)/abstract/capbuf_port_fast.lib
+capbuf_HANDOFF_DIR       := $(TOP_DIR)
+capbuf_HANDOFF_RUN       := $(TOP_RUN)
+
+# Files that the views are copied from. None of them is a prerequisite,
+# since their rules belong to the layout flow, which must not run from here.
+handoff_inputs = $($(1)_HANDOFF_DIR)/final/$(1).gds $($(1)_HANDOFF_DIR)/final/$(1).v \
+                 $($(1)_HANDOFF_DIR)/final/$(1).def $($(1)_HANDOFF_DIR)/abstract/$(1).lef \
+                 $(foreach corner,slow typ fast,$($(1)_HANDOFF_DIR)/abstract/$(1)_$(corner).lib) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/$(1)/parasitics/$(corner).spef) \
+                 $(SIGNOFF_DIR)/$(1)/report.json
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# $(call write_sdc,LEVEL,MODE,CORNER,CORNER_NAME,LIBS,OUT,FAST_ARRIVALS)
+write_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_CORNER_NAME=$(4) \
+    HANDOFF_RUN=$($(1)_HANDOFF_RUN) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc \
+    HANDOFF_PROJECT=$(PROJECT_DIR) HANDOFF_LEFS="$($(1)_HANDOFF_LEFS)" HANDOFF_LIBS="$(5)" \
+    HANDOFF_DEF=$($(1)_HANDOFF_DIR)/final/$(1).def HANDOFF_SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(4).spef \
+    HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_DIR)/$(1)/report.json \
+    HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals HANDOFF_OUT=$(6) HANDOFF_FAST_ARRIVALS=$(7) \
+    $(STA_SESSION) $(PROJECT_DIR)/scripts/write_handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 \
+    || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; exit 1; }
+
+# The hold budgets take the fast corner's mean arrival, so that corner is
+# measured first, and the slow session writes the file
+define handoff_sdc_rules
+
+$(HANDOFF_WORK)/$(1)_$(2)_fast.arrivals: $(PROJECT_DIR)/scripts/write_handoff_sdc.tcl \
+        $(wildcard $(HANDOFF_SDC_DIR)/$(1)_*)
+	mkdir -p $(HANDOFF_WORK)
+	$(call write_sdc,$(1),$(2),fast,fast_1p32V_m40C,$($(1)_HANDOFF_FAST_LIBS),,)
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_$(2)_fast.arrivals
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	$(call write_sdc,$(1),$(2),slow,slow_1p08V_125C,$($(1)_HANDOFF_SLOW_LIBS),$$@,$$<)
+	grep -h "^INFO" $(HANDOFF_WORK)/$(1)_$(2)_fast.log $(HANDOFF_WORK)/$(1)_$(2)_slow.log
+
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
+
+handoff-sdc: $(HANDOFF_SDCS)
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# $(call copy_views,LEVEL) copies GDS, LEF, Liberty, netlist, DEF and the
+# sign-off SPEF of every corner
+define copy_views
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $($(1)_HANDOFF_DIR)/final/$(1).gds $($(1)_HANDOFF_DIR)/final/$(1).v $($(1)_HANDOFF_DIR)/final/$(1).def \
+	    $($(1)_HANDOFF_DIR)/abstract/$(1).lef $($(1)_HANDOFF_DIR)/abstract/$(1)_*.lib $(HANDOFF_DIR)/$(1)/
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(SIGNOFF_DIR)/$(1)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$${corner%%_*}.spef; \
+	done
+
+endef
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Timing, clock trees, power, drop, DRC, LVS and size, as sign-off, the
+# flow and the project's checks wrote them. The clock checks cover both
+# levels, so they go with the top.
+copy_reports = python3 $(PROJECT_DIR)/scripts/handoff_reports.py collect --signoff $(SIGNOFF_DIR)/$(1) \
+    --flow-reports $($(1)_HANDOFF_DIR)/reports --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+    --checks $(2) --out $(HANDOFF_DIR)/$(1)/reports
+
+HANDOFF_TOP_CHECKS := $(foreach corner,slow fast,$(BUILD_DIR)/checks/check_clocks_$(corner).log \
+                      $(BUILD_DIR)/checks/check_flat_$(corner).log)
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+handoff:
+	@missing=0; for file in $(foreach level,$(LEVELS),$(call handoff_inputs,$(level))) $(HANDOFF_TOP_CHECKS); do \
+	    test -f $$file || { echo "FAIL  $$file is missing"; missing=1; }; \
+	done; exit $$missing
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(foreach level,$(LEVELS),$(call copy_views,$(level)))
+	status=0; \
+	$(MAKE) --no-print-directory -k -f $(PROJECT_DIR)/Makefile handoff-sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) || status=1; \
+	$(call copy_reports,capbuf_port,) || status=1; \
+	$(call copy_reports,capbuf,$(HANDOFF_TOP_CHECKS)) || status=1; \
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'; \
+	exit $$status
+
+# Short excerpts of both levels' reports for a run record
+handoff-excerpt:
+	python3 $(PROJECT_DIR)/scripts/handoff_reports.py excerpt --handoff $(HANDOFF_DIR) \
+	    --levels $(LEVELS) --out $(HANDOFF_EXCERPT)
+	cat $(HANDOFF_EXCERPT)
+
+# ============================================================================
+# Check
+# ============================================================================
+
+# Each mode of each level is read in a session of its own with the hand-off
+# views alone and the kit's cells: the partition from its own netlist, the
+# top from its netlist with the partition's LEF and Liberty
+check_libs = $(if $(filter capbuf,$(1)),$(STD_SLOW) $(SRAM_1P_SLOW) $(2)/capbuf_port/capbuf_port_slow.lib,$(STD_SLOW) $(SRAM_2P_SLOW))
+check_lefs = $(if $(filter capbuf,$(1)),$(TECH_LEFS) $(SRAM_1P_LEF) $(2)/capbuf_port/capbuf_port.lef,$(TECH_LEFS) $(SRAM_2P_LEF))
+
+# A session passes when the script says so and the log holds no warning
+# or error. The only message let through is the timer's note on clocks
+# without a common period, which the crossings are built for.
+# $(call check_sdc,LEVEL,SDC,LOG,HANDOFF)
+check_sdc = status=0; CHECK_LEVEL=$(1) CHECK_SDC=$(2) CHECK_WORK=$(dir $(3)) \
+    CHECK_LEFS="$(call check_lefs,$(1),$(4))" CHECK_LIBS="$(call check_libs,$(1),$(4))" \
+    CHECK_NETLIST=$(4)/$(1)/$(1).v \
+    $(STA_SESSION) $(PROJECT_DIR)/scripts/check_handoff.tcl > $(3) 2>&1 || status=1; \
+    grep -E "^(PASS|FAIL)" $(3) || echo "FAIL  $(1) $(notdir $(2)): the session ended without a verdict, see $(3)"; \
+    if grep -E "WARNING|ERROR|Warning|Error" $(3) | grep -v "STA-1010"; then status=1; fi; \
+    test $$status -eq 0
+
+check-handoff:
+	@mkdir -p $(HANDOFF_WORK)/check
+	@status=0; \
+	$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	    ( $(call check_sdc,$(level),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc,$(HANDOFF_WORK)/check/$(level)_$(mode).log,$(HANDOFF_DIR)) ) || status=1;)) \
+	exit $$status
+
+# A hand-off file with a broken pin path must fail the check
+HANDOFF_CASE_DIR := $(HANDOFF_WORK)/case
+
+check-handoff-case:
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@sed -f $(PROJECT_DIR)/tests/cases/handoff_broken_path.sed $(HANDOFF_DIR)/capbuf/capbuf_gbe.sdc \
+	    > $(HANDOFF_CASE_DIR)/capbuf_gbe.sdc
+	@! cmp -s $(HANDOFF_DIR)/capbuf/capbuf_gbe.sdc $(HANDOFF_CASE_DIR)/capbuf_gbe.sdc \
+	    || { echo "FAIL  the case left the constraints as they were"; exit 1; }
+	@if ( $(call check_sdc,capbuf,$(HANDOFF_CASE_DIR)/capbuf_gbe.sdc,$(HANDOFF_CASE_DIR)/capbuf_gbe.log,$(HANDOFF_DIR)) ); then \
+	    echo "FAIL  check-handoff passed a broken pin path"; exit 1; \
+	else \
+	    echo "PASS  check-handoff fails on a broken pin path"; \
+	fi
+
+.PHONY: handoff handoff-sdc handoff-excerpt check-handoff check-handoff-case
