@@ -96,7 +96,9 @@ if {$mode eq "shift"} {
     # pins are bounded instead of timed.
     set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_in*]
     # The scan input is ignored while scan_en is low, so it needs no hold.
-    set_false_path -hold -from [get_ports scan_in*]
+    # The exception names the clocks defined so far, so that a layout that
+    # adds the shift clocks later still repairs hold against them.
+    set_false_path -hold -from [get_ports scan_in*] -to [all_clocks]
     # The last flop of each chain drives its scan output in every mode.
     set_max_delay 20.0 -ignore_clock_latency -to [get_ports scan_out*]
 }

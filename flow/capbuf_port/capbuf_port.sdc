@@ -38,3 +38,8 @@ set shift_outputs [get_ports {head_valid head_done head_discard head_desc* head_
 set_output_delay {*}$outside -min 0.0                          -add_delay $shift_outputs
 set outside [at_mean_arrival scan_clk]
 set_output_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_out[0] scan_out[1]}]
+
+# Hold of the scan inputs against the shift clocks
+set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_in[0] scan_in[1]}]
+set outside [at_mean_arrival scan_core]
+set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_in[2] scan_in[3]}]
