@@ -3,7 +3,10 @@
 # ----------------------------------------------------------------------------
 
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-THREADS   ?= 8
+# Placement and repair give the same layout again only at the same thread
+# count, so the count is fixed here and not taken from the environment:
+# 8 for the partition, and 4 for the top (flow/capbuf.mk)
+THREADS   := 8
 
 # ============================================================================
 # Layout
