@@ -1,16 +1,16 @@
 // ----------------------------------------------------------------------------
-// mode_switch_tb.sv  Core clock switches under traffic and readout
+// mode_switch_tb.sv  Core clock switches and core resets under traffic
 // ----------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
 module mode_switch_tb;
 
     localparam int      PORTS            = 4;
-    localparam int      FRAMES           = 8;
-    localparam int      SWITCHES         = 20;
-    localparam int      READOUT_SWITCHES = 6;
+    localparam int      ROUND_FRAMES     = 3;
+    localparam int      MAX_FRAMES       = 256;
     localparam realtime PHASE_LIMIT      = 4.35;
     localparam realtime RESET_LENGTH     = 1000.0;
+    localparam realtime RESET_RECOVERY   = 1000.0;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -136,7 +136,8 @@ module mode_switch_tb;
 
     // The core root is the output of the test mux behind the clock mux. The
     // forwarded clock is measured as well, since it leaves the core tree.
-    // Phases count from the first edge after the reset.
+    // Phases count from the first edge after the power-on reset and run on
+    // through every later reset.
     wire core_root = dut.\u_clock_mux.u_core_test_mux.u_cell .X;
 
     bit      measuring = 0;
@@ -149,6 +150,25 @@ module mode_switch_tb;
     realtime longest_pause   = 0.0;
     int      root_edges;
     int      short_phases;
+    int      cut_phases = 0;
+
+    // Rising edges of each reference
+    int      fast_rises     = 0;
+    int      slow_rises     = 0;
+    int      fast_at_switch = 0;
+    int      slow_at_switch = 0;
+    realtime fast_rise_time;
+    realtime slow_rise_time;
+
+    always @(posedge ref_fast_clk) begin
+        fast_rises++;
+        fast_rise_time = $realtime;
+    end
+
+    always @(posedge ref_slow_clk) begin
+        slow_rises++;
+        slow_rise_time = $realtime;
+    end
 
     task automatic check_phase(input string name, input logic level, input realtime phase,
                                inout realtime shortest_high, inout realtime shortest_low);
@@ -162,6 +182,18 @@ module mode_switch_tb;
             if (short_phases <= 10)
                 $error("%s %s phase of %0.2f ns ending at %0.3f ns, under %0.2f ns", name,
                        level ? "high" : "low", phase, $realtime, PHASE_LIMIT);
+        end
+
+        // The cells have no delay, so a high phase is a whole high phase of
+        // one reference and a low phase ends on a rising edge of one
+        if (level ? !(phase > fast_period / 2.0 - 0.0005 && phase < fast_period / 2.0 + 0.0005)
+                    && !(phase > slow_period / 2.0 - 0.0005 && phase < slow_period / 2.0 + 0.0005)
+                  : fast_rise_time != $realtime && slow_rise_time != $realtime) begin
+            cut_phases++;
+            if (cut_phases <= 10)
+                $error("%s %s phase of %0.2f ns ending at %0.3f ns, %s", name, level ? "high" : "low",
+                       phase, $realtime, level ? "not a whole high phase of either reference"
+                                               : "not ended by a reference rising edge");
         end
     endtask
 
@@ -194,8 +226,9 @@ module mode_switch_tb;
     initial begin
         realtime last_edge;
         logic    level;
-        int      edges = 0;
+        int      edges;
         wait (measuring);
+        edges     = 0;
         level     = m_axis_aclk;
         last_edge = $realtime;
         forever begin
@@ -212,14 +245,146 @@ module mode_switch_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Core reset checks
+    // ------------------------------------------------------------------------
+
+    int      resets         = 0;
+    int      reset_errors   = 0;
+    int      starts_fourth  = 0;
+    int      starts_fifth   = 0;
+    int      starts_changed = 0;
+    realtime start_min[2]   = '{1.0e9, 1.0e9};
+    realtime start_max[2]   = '{0.0, 0.0};
+    realtime last_switch    = -1.0e6;
+
+    task automatic reset_error(string message);
+        reset_errors++;
+        if (reset_errors <= 20)
+            $error("%s", message);
+    endtask
+
+    // While core_rst_n is low, each clock may finish the cycle that the
+    // assertion found, which is one rising edge at most and the falling edge
+    // within one period of the reference that was running. It then stays low.
+    wire [1:0]    watched      = {m_axis_aclk, core_root};
+    string        watched_name[2] = '{"core root", "m_axis_aclk"};
+    int           rises_in_reset[2];
+    realtime      last_edge_in_reset[2];
+    realtime      assert_time;
+    realtime      stop_limit;
+
+    for (genvar clock = 0; clock < 2; clock++) begin : g_stop
+        always @(watched[clock]) begin
+            if (measuring && core_rst_n === 1'b0) begin
+                if (watched[clock] === 1'b1)
+                    rises_in_reset[clock]++;
+                last_edge_in_reset[clock] = $realtime;
+            end
+        end
+    end
+
+    always @(negedge core_rst_n) begin
+        if (measuring) begin
+            assert_time = $realtime;
+            stop_limit  = $realtime - last_switch < 400.0 || core_clk_sel ? slow_period : fast_period;
+            for (int clock = 0; clock < 2; clock++) begin
+                rises_in_reset[clock]     = 0;
+                last_edge_in_reset[clock] = $realtime;
+            end
+        end
+    end
+
+    always @(posedge core_rst_n) begin
+        if (measuring) begin
+            for (int clock = 0; clock < 2; clock++) begin
+                if (rises_in_reset[clock] > 1 || watched[clock] !== 1'b0
+                        || last_edge_in_reset[clock] > assert_time + stop_limit + 0.001)
+                    reset_error($sformatf("%s ran on in core reset %0d: %0d rising edges, last edge %0.3f ns after the assertion at %0.3f ns, level %b at the release",
+                                          watched_name[clock], resets, rises_in_reset[clock],
+                                          last_edge_in_reset[clock] - assert_time, assert_time,
+                                          watched[clock]));
+            end
+        end
+    end
+
+    // The selected reference releases its reset synchronizer on its second
+    // rising edge, raises the first enable stage and the enable on the two
+    // falling edges that follow, so the core clock starts on its fourth
+    // rising edge after the release. A release that meets an edge may take
+    // one more. When core_clk_sel changes before the start, either
+    // reference may start the clock, on its fourth rising edge after the
+    // release or later, and by its fifth after the change.
+    always @(posedge core_rst_n) begin
+        realtime release_time;
+        logic    selected;
+        int      fast_base;
+        int      slow_base;
+        bit      started;
+        bit      fast_ok;
+        bit      slow_ok;
+        bit      by_slow;
+
+        if (measuring) begin
+            release_time = $realtime;
+            selected     = core_clk_sel;
+            fast_base    = fast_rises - (fast_rise_time == release_time ? 1 : 0);
+            slow_base    = slow_rises - (slow_rise_time == release_time ? 1 : 0);
+            started      = 0;
+            fork
+                begin
+                    @(posedge core_root);
+                    started = 1;
+                end
+                #(7.0 * slow_period);
+                wait (core_rst_n === 1'b0);
+            join_any
+            disable fork;
+
+            if (core_clk_sel === selected) begin
+                fast_ok = fast_rise_time == $realtime && (fast_rises - fast_base) inside {4, 5};
+                slow_ok = slow_rise_time == $realtime && (slow_rises - slow_base) inside {4, 5};
+                by_slow = selected;
+            end else begin
+                fast_ok = fast_rise_time == $realtime && fast_rises - fast_base >= 4
+                          && fast_rises - fast_at_switch <= 5;
+                slow_ok = slow_rise_time == $realtime && slow_rises - slow_base >= 4
+                          && slow_rises - slow_at_switch <= 5;
+                by_slow = slow_ok;
+            end
+            if (!started) begin
+                reset_error($sformatf("core clock did not start after the release at %0.3f ns",
+                                      release_time));
+            end else if (!(by_slow ? slow_ok : fast_ok)) begin
+                reset_error($sformatf("core clock started %0.3f ns after the release at %0.3f ns, on rising edge %0d of ref_fast and %0d of ref_slow, %s selected",
+                                      $realtime - release_time, release_time, fast_rises - fast_base,
+                                      slow_rises - slow_base, selected ? "ref_slow" : "ref_fast"));
+            end else if (core_clk_sel !== selected) begin
+                starts_changed++;
+            end else begin
+                if ((selected ? slow_rises - slow_base : fast_rises - fast_base) == 4)
+                    starts_fourth++;
+                else
+                    starts_fifth++;
+                if ($realtime - release_time < start_min[selected])
+                    start_min[selected] = $realtime - release_time;
+                if ($realtime - release_time > start_max[selected])
+                    start_max[selected] = $realtime - release_time;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // APB
     // ------------------------------------------------------------------------
 
     // Lines change on the falling edge, where pready is also looked at,
-    // because it only changes after a rising edge.
+    // because it only changes after a rising edge. An access that meets a
+    // core reset ends with pslverr, which is expected then.
     task automatic apb_access(input logic write, input logic [11:0] address,
                               input logic [31:0] value, output logic [31:0] data);
-        int cycles = 0;
+        int cycles       = 0;
+        int resets_start = resets;
+        bit in_reset     = !core_rst_n;
         @(negedge apb_pclk);
         apb_paddr   = address;
         apb_pwrite  = write;
@@ -237,7 +402,8 @@ module mode_switch_tb;
             end
         end
         data = apb_prdata;
-        if (apb_pslverr !== 1'b0)
+        in_reset |= !core_rst_n || resets != resets_start;
+        if (apb_pslverr !== 1'b0 && !in_reset)
             $error("APB %s of 0x%03h ended with pslverr %b", write ? "write" : "read", address,
                    apb_pslverr);
         @(negedge apb_pclk);
@@ -256,6 +422,7 @@ module mode_switch_tb;
 
     localparam logic [11:0] CTRL        = 12'h004;
     localparam logic [11:0] STATUS      = 12'h008;
+    localparam logic [11:0] PERF_WORDS  = 12'h028;
     localparam logic [11:0] FREEZE_ADDR = 12'h034;
     localparam logic [11:0] START_ADDR  = 12'h038;
     localparam logic [11:0] STALE       = 12'h080;
@@ -275,11 +442,14 @@ module mode_switch_tb;
         return PORT_BASE + 12'(port * 12'h200) + offset;
     endfunction
 
+    // A capture that a core reset cuts stops waiting at once
+    bit capture_cut = 0;
+
     task automatic wait_state(input logic [2:0] state, input string what);
         logic [31:0] status;
         for (int poll = 0; poll < 2000; poll++) begin
             apb_read(STATUS, status);
-            if (status[2:0] == state)
+            if (capture_cut || status[2:0] == state)
                 return;
             #200;
         end
@@ -316,8 +486,10 @@ module mode_switch_tb;
         return content;
     endfunction
 
-    int frame_length[PORTS][FRAMES];
-    bit frame_seen  [PORTS][FRAMES];
+    int frame_length[PORTS][MAX_FRAMES];
+    int next_frame  [PORTS];
+    int round_first [PORTS];
+    int kept_total  [PORTS];
     int traffic_running = 0;
     bit reading_out     = 0;
 
@@ -343,9 +515,13 @@ module mode_switch_tb;
 
     task automatic port_traffic(int port);
         traffic_running++;
-        for (int frame_number = 0; frame_number < FRAMES; frame_number++) begin
+        round_first[port] = next_frame[port];
+        for (int count = 0; count < ROUND_FRAMES && !capture_cut; count++) begin
             #($urandom_range(300, 2500));
-            send_frame(port, frame_number);
+            if (capture_cut)
+                break;
+            send_frame(port, next_frame[port]);
+            next_frame[port]++;
         end
         traffic_running--;
     endtask
@@ -358,6 +534,18 @@ module mode_switch_tb;
     int switches_to_fast    = 0;
     int switches_in_readout = 0;
     int switches_in_traffic = 0;
+    int switches_at_reset   = 0;
+
+    task automatic toggle_select();
+        core_clk_sel   = ~core_clk_sel;
+        last_switch    = $realtime;
+        fast_at_switch = fast_rises;
+        slow_at_switch = slow_rises;
+        if (core_clk_sel)
+            switches_to_slow++;
+        else
+            switches_to_fast++;
+    endtask
 
     // The core clock must stop for at most 4 cycles of each reference, and
     // run from the new one 600 ns after the switch.
@@ -366,12 +554,8 @@ module mode_switch_tb;
         realtime expected;
         repeat (count) begin
             #(interval + $urandom_range(0, 400));
-            core_clk_sel = ~core_clk_sel;
+            toggle_select();
             root_longest = 0.0;
-            if (core_clk_sel)
-                switches_to_slow++;
-            else
-                switches_to_fast++;
             if (reading_out)
                 switches_in_readout++;
             if (traffic_running > 0)
@@ -388,6 +572,154 @@ module mode_switch_tb;
             if (root_longest > longest_pause)
                 longest_pause = root_longest;
         end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reset points
+    // ------------------------------------------------------------------------
+
+    localparam bit FAST = 1'b0;
+    localparam bit SLOW = 1'b1;
+    localparam bit LOW  = 1'b0;
+    localparam bit HIGH = 1'b1;
+
+    localparam int BETWEEN = 0;
+    localparam int TRAFFIC = 1;
+    localparam int READOUT = 2;
+
+    // An assertion during a switch changes core_clk_sel and waits switch_ns
+    // before it looks for its phase. A release with late_ns changes
+    // core_clk_sel that long after the release, while the enables start.
+    // A change to ref_fast after the slow side's first enable stage has
+    // risen lets both enables rise together, which the mux does not cover,
+    // so the late changes to ref_fast come before that stage rises.
+    typedef struct {
+        bit      mode;
+        bit      switching;
+        realtime switch_ns;
+        bit      assert_slow;
+        bit      assert_high;
+        real     assert_at;
+        bit      release_sel;
+        bit      release_high;
+        real     release_at;
+        realtime late_ns;
+        int      cut;
+    } reset_point_t;
+
+    reset_point_t points[$];
+
+    initial begin
+        //                 mode  switch    assert             release            late   cut
+        // Fast reference, each phase
+        points.push_back('{FAST, 0, 0.0,   FAST, HIGH, 0.10,  FAST, LOW,  0.50,  0.0,   BETWEEN});
+        points.push_back('{FAST, 0, 0.0,   FAST, HIGH, 0.50,  FAST, HIGH, 0.25,  0.0,   TRAFFIC});
+        points.push_back('{FAST, 0, 0.0,   FAST, HIGH, 0.90,  FAST, LOW,  0.90,  0.0,   BETWEEN});
+        points.push_back('{FAST, 0, 0.0,   FAST, LOW,  0.10,  FAST, HIGH, 0.75,  0.0,   READOUT});
+        points.push_back('{FAST, 0, 0.0,   FAST, LOW,  0.50,  FAST, LOW,  0.10,  0.0,   BETWEEN});
+        points.push_back('{FAST, 0, 0.0,   FAST, LOW,  0.90,  FAST, HIGH, 0.05,  0.0,   BETWEEN});
+        points.push_back('{FAST, 0, 0.0,   FAST, HIGH, 0.00,  FAST, HIGH, 0.00,  0.0,   BETWEEN});
+        // Slow reference, each phase
+        points.push_back('{SLOW, 0, 0.0,   SLOW, HIGH, 0.05,  SLOW, LOW,  0.50,  0.0,   BETWEEN});
+        points.push_back('{SLOW, 0, 0.0,   SLOW, HIGH, 0.50,  SLOW, HIGH, 0.90,  0.0,   TRAFFIC});
+        points.push_back('{SLOW, 0, 0.0,   SLOW, HIGH, 0.95,  SLOW, LOW,  0.05,  0.0,   BETWEEN});
+        points.push_back('{SLOW, 0, 0.0,   SLOW, LOW,  0.05,  SLOW, HIGH, 0.50,  0.0,   READOUT});
+        points.push_back('{SLOW, 0, 0.0,   SLOW, LOW,  0.50,  SLOW, LOW,  0.95,  0.0,   BETWEEN});
+        points.push_back('{SLOW, 0, 0.0,   SLOW, LOW,  0.95,  SLOW, HIGH, 0.10,  0.0,   BETWEEN});
+        points.push_back('{SLOW, 0, 0.0,   SLOW, LOW,  0.00,  SLOW, HIGH, 0.00,  0.0,   BETWEEN});
+        // Assertion while the enables hand over
+        points.push_back('{FAST, 1, 0.0,   FAST, HIGH, 0.30,  SLOW, LOW,  0.30,  0.0,   BETWEEN});
+        points.push_back('{FAST, 1, 10.0,  FAST, LOW,  0.60,  SLOW, HIGH, 0.60,  0.0,   BETWEEN});
+        points.push_back('{FAST, 1, 5.0,   SLOW, HIGH, 0.40,  SLOW, LOW,  0.70,  0.0,   TRAFFIC});
+        points.push_back('{FAST, 1, 0.0,   SLOW, LOW,  0.20,  FAST, HIGH, 0.40,  0.0,   BETWEEN});
+        points.push_back('{SLOW, 1, 0.0,   SLOW, HIGH, 0.50,  FAST, HIGH, 0.40,  0.0,   BETWEEN});
+        points.push_back('{SLOW, 1, 10.0,  FAST, LOW,  0.50,  FAST, LOW,  0.20,  0.0,   READOUT});
+        points.push_back('{SLOW, 1, 30.0,  FAST, HIGH, 0.60,  SLOW, HIGH, 0.80,  0.0,   BETWEEN});
+        // Release while the enables start
+        points.push_back('{FAST, 0, 0.0,   FAST, HIGH, 0.70,  FAST, HIGH, 0.50,  12.0,  BETWEEN});
+        points.push_back('{FAST, 0, 0.0,   FAST, LOW,  0.30,  FAST, LOW,  0.60,  30.0,  BETWEEN});
+        points.push_back('{SLOW, 0, 0.0,   SLOW, HIGH, 0.80,  SLOW, LOW,  0.40,  30.0,  BETWEEN});
+        points.push_back('{SLOW, 0, 0.0,   SLOW, LOW,  0.30,  SLOW, HIGH, 0.20,  50.0,  BETWEEN});
+    end
+
+    task automatic enter_phase(bit slow, bit high, real fraction);
+        if (slow) begin
+            if (high) @(posedge ref_slow_clk);
+            else      @(negedge ref_slow_clk);
+        end else begin
+            if (high) @(posedge ref_fast_clk);
+            else      @(negedge ref_fast_clk);
+        end
+        #((slow ? slow_period : fast_period) / 2.0 * fraction);
+    endtask
+
+    // Coverage: [assert or release][reference][phase], core_clk_sel at each
+    // assertion and release, and assertions that found the enables between
+    // the two steady states
+    int phase_hits[2][2][2];
+    int mode_hits[2][2];
+    int handover_resets = 0;
+
+    // The enables as the mux gates see them
+    wire fast_enable = dut.\u_clock_mux.u_fast_gate .B;
+    wire slow_enable = dut.\u_clock_mux.u_slow_gate .B;
+
+    task automatic core_reset(int index);
+        reset_point_t point = points[index];
+        bit           settled;
+        string        place;
+
+        if (core_clk_sel != point.mode)
+            switch_clocks(1, 0.0);
+        #($urandom_range(0, 200));
+
+        // Assertion
+        if (point.switching) begin
+            toggle_select();
+            switches_at_reset++;
+            #(point.switch_ns);
+        end
+        enter_phase(point.assert_slow, point.assert_high, point.assert_at);
+        settled = core_clk_sel ? slow_enable === 1'b1 && fast_enable === 1'b0
+                               : fast_enable === 1'b1 && slow_enable === 1'b0;
+        place = reading_out ? " in readout" : traffic_running > 0 ? " in traffic" : "";
+        core_rst_n  = 1'b0;
+        capture_cut = 1;
+        reading_out = 0;
+        resets++;
+        phase_hits[0][point.assert_slow][point.assert_slow ? ref_slow_clk : ref_fast_clk]++;
+        mode_hits[0][core_clk_sel]++;
+        if (point.switching) begin
+            if (settled)
+                reset_error($sformatf("core reset %0d was meant to meet the enables handing over, found them settled",
+                                      resets));
+            else
+                handover_resets++;
+        end
+
+        // Release
+        #(RESET_LENGTH);
+        if (core_clk_sel != point.release_sel) begin
+            toggle_select();
+            switches_at_reset++;
+            #(slow_period);
+        end
+        enter_phase(point.release_sel, point.release_high, point.release_at);
+        core_rst_n = 1'b1;
+        phase_hits[1][point.release_sel][point.release_sel ? ref_slow_clk : ref_fast_clk]++;
+        mode_hits[1][core_clk_sel]++;
+        $display("core reset %0d: asserted%s at %0.3f ns in the %s phase of %s, core root rose %0d times after it, released at %0.3f ns in the %s phase of %s%s%s",
+                 resets, place, assert_time, point.assert_high ? "high" : "low",
+                 point.assert_slow ? "ref_slow" : "ref_fast", rises_in_reset[0], $realtime,
+                 point.release_high ? "high" : "low", point.release_sel ? "ref_slow" : "ref_fast",
+                 point.switching ? ", asserted during a switch" : "",
+                 point.late_ns > 0.0 ? ", switch after the release" : "");
+        if (point.late_ns > 0.0) begin
+            #(point.late_ns);
+            toggle_select();
+            switches_at_reset++;
+        end
+        #(RESET_RECOVERY);
     endtask
 
     // ------------------------------------------------------------------------
@@ -416,8 +748,8 @@ module mode_switch_tb;
     // Record check
     // ------------------------------------------------------------------------
 
-    int records;
-    int record_errors;
+    int records       = 0;
+    int record_errors = 0;
 
     task automatic record_error(string message);
         record_errors++;
@@ -425,14 +757,17 @@ module mode_switch_tb;
             $error("%s", message);
     endtask
 
-    task automatic check_records();
+    // Only the frames sent since the capture was armed may appear, each
+    // once and in order
+    task automatic check_records(int round);
         int          index = 0;
         logic [31:0] last_stamp;
         int          last_port = -1;
-        int          last_frame_number[PORTS] = '{-1, -1, -1, -1};
+        int          last_frame_number[PORTS];
+        bit          frame_seen[PORTS][MAX_FRAMES];
 
-        records       = 0;
-        record_errors = 0;
+        for (int port = 0; port < PORTS; port++)
+            last_frame_number[port] = round_first[port] - 1;
         while (index < stream_words.size()) begin
             logic [63:0]  descriptor = stream_words[index];
             logic [31:0]  stamp      = descriptor[31:0];
@@ -443,11 +778,12 @@ module mode_switch_tb;
             frame_bytes_t expected;
 
             if ($isunknown(descriptor)) begin
-                record_error($sformatf("descriptor at word %0d is unknown: %h", index, descriptor));
+                record_error($sformatf("round %0d: descriptor at word %0d is unknown: %h", round, index,
+                                       descriptor));
                 return;
             end
             if (index + words >= stream_words.size()) begin
-                record_error($sformatf("record at word %0d ends past the stream", index));
+                record_error($sformatf("round %0d: record at word %0d ends past the stream", round, index));
                 return;
             end
             frame_number = stream_words[index + 1][15:8];
@@ -457,43 +793,46 @@ module mode_switch_tb;
             if (last_port >= 0) begin
                 logic [31:0] step = stamp - last_stamp;
                 if (step[31] || (step == 0 && port <= last_port))
-                    record_error($sformatf("record %0d (port %0d, stamp 0x%08h) follows port %0d, stamp 0x%08h",
-                                           records, port, stamp, last_port, last_stamp));
+                    record_error($sformatf("round %0d: record of port %0d, stamp 0x%08h, follows port %0d, stamp 0x%08h",
+                                           round, port, stamp, last_port, last_stamp));
             end
             last_stamp = stamp;
             last_port  = port;
 
             // The frame behind the record
-            if (frame_number >= FRAMES || stream_words[index + 1][7:0] != 8'(port)) begin
-                record_error($sformatf("record %0d of port %0d names no frame sent: %h", records, port,
-                                       stream_words[index + 1]));
+            if (frame_number < round_first[port] || frame_number >= next_frame[port]
+                    || stream_words[index + 1][7:0] != 8'(port)) begin
+                record_error($sformatf("round %0d: record of port %0d names no frame of this capture: %h",
+                                       round, port, stream_words[index + 1]));
                 index += words + 1;
                 continue;
             end
             if (frame_seen[port][frame_number])
-                record_error($sformatf("frame %0d of port %0d appears twice", frame_number, port));
+                record_error($sformatf("round %0d: frame %0d of port %0d appears twice", round,
+                                       frame_number, port));
             frame_seen[port][frame_number] = 1;
             if (frame_number <= last_frame_number[port])
-                record_error($sformatf("frame %0d of port %0d after frame %0d", frame_number, port,
-                                       last_frame_number[port]));
+                record_error($sformatf("round %0d: frame %0d of port %0d after frame %0d", round,
+                                       frame_number, port, last_frame_number[port]));
             last_frame_number[port] = frame_number;
 
             expected = frame_content(port, frame_number, frame_length[port][frame_number]);
             if (length != expected.size() || words != (expected.size() + 7) / 8
                     || descriptor[63:54] != '0)
-                record_error($sformatf("frame %0d of port %0d: descriptor %h, %0d bytes sent",
-                                       frame_number, port, descriptor, expected.size()));
+                record_error($sformatf("round %0d: frame %0d of port %0d: descriptor %h, %0d bytes sent",
+                                       round, frame_number, port, descriptor, expected.size()));
             for (int word = 0; word <= words; word++) begin
                 if (stream_lasts[index + word] !== (word == words))
-                    record_error($sformatf("frame %0d of port %0d: m_axis_tlast %b on word %0d of %0d",
-                                           frame_number, port, stream_lasts[index + word], word, words));
+                    record_error($sformatf("round %0d: frame %0d of port %0d: m_axis_tlast %b on word %0d of %0d",
+                                           round, frame_number, port, stream_lasts[index + word], word,
+                                           words));
             end
             for (int offset = 0; offset < 8 * words; offset++) begin
                 byte unsigned actual = stream_words[index + 1 + offset / 8][8 * (offset % 8) +: 8];
                 byte unsigned wanted = offset < expected.size() ? expected[offset] : 8'h00;
                 if (actual !== wanted) begin
-                    record_error($sformatf("frame %0d of port %0d: byte %0d is %h, sent %h",
-                                           frame_number, port, offset, actual, wanted));
+                    record_error($sformatf("round %0d: frame %0d of port %0d: byte %0d is %h, sent %h",
+                                           round, frame_number, port, offset, actual, wanted));
                     break;
                 end
             end
@@ -501,9 +840,134 @@ module mode_switch_tb;
         end
 
         for (int port = 0; port < PORTS; port++)
-            for (int frame_number = 0; frame_number < FRAMES; frame_number++)
+            for (int frame_number = round_first[port]; frame_number < next_frame[port]; frame_number++)
                 if (!frame_seen[port][frame_number])
-                    record_error($sformatf("frame %0d of port %0d is lost", frame_number, port));
+                    record_error($sformatf("round %0d: frame %0d of port %0d is lost", round, frame_number,
+                                           port));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Captures
+    // ------------------------------------------------------------------------
+
+    int rounds_checked = 0;
+    int rounds_cut     = 0;
+
+    // Every port enabled with the default action keep, as a core reset
+    // leaves them disabled
+    task automatic enable_ports();
+        logic [31:0] value;
+        for (int port = 0; port < PORTS; port++) begin
+            apb_write(port_register(port, PORT_CTRL), 32'h1);
+            kept_total[port] = 0;
+        end
+        for (int poll = 0; poll < 100; poll++) begin
+            apb_read(STATUS, value);
+            if (value[15:12] == 4'hf)
+                break;
+            #100;
+        end
+        if (value[15:12] != 4'hf)
+            $error("ports not live: STATUS 0x%08h", value);
+    endtask
+
+    // Arm, traffic with a switch, freeze, readout with a switch, check. A
+    // capture with a reset point cuts it at that point instead, in traffic
+    // or in readout, and is not checked.
+    task automatic capture(int reset_index);
+        int          cut = reset_index >= 0 ? points[reset_index].cut : BETWEEN;
+        int          round = rounds_checked + rounds_cut + 1;
+        logic [31:0] freeze_address;
+        logic [31:0] start_address;
+        logic [31:0] perf_words;
+        int          written_words;
+        int          expected_words;
+
+        stream_words.delete();
+        stream_lasts.delete();
+        capture_cut = 0;
+        apb_write(CTRL, 32'h1);
+        wait_state(ARMED, "ARMED");
+
+        fork
+            if (cut == BETWEEN)
+                switch_clocks(1, 800.0);
+            if (cut == TRAFFIC) begin
+                #($urandom_range(1000, 2500));
+                core_reset(reset_index);
+            end
+            port_traffic(0);
+            port_traffic(1);
+            port_traffic(2);
+            port_traffic(3);
+        join
+        if (capture_cut) begin
+            rounds_cut++;
+            return;
+        end
+
+        // From ref_slow the core writes fewer bytes per second than four
+        // gigabit ports deliver, so the freeze waits until every record
+        // is written.
+        written_words = 0;
+        for (int port = 0; port < PORTS; port++)
+            for (int frame_number = round_first[port]; frame_number < next_frame[port]; frame_number++)
+                written_words += (frame_length[port][frame_number] + 7) / 8 + 1;
+        for (int poll = 0; poll < 200; poll++) begin
+            apb_read(PERF_WORDS, perf_words);
+            if (perf_words == written_words)
+                break;
+            #500;
+        end
+        if (perf_words != written_words)
+            record_error($sformatf("round %0d: PERF_WORDS %0d after the traffic, %0d words sent", round,
+                                   perf_words, written_words));
+
+        // Readout at half rate, so that it outlasts a switch
+        apb_write(CTRL, 32'h4);
+        wait_state(FROZEN, "FROZEN");
+        apb_read(FREEZE_ADDR, freeze_address);
+        apb_read(START_ADDR, start_address);
+        expected_words = (freeze_address[11:0] - start_address[11:0]) & 12'hfff;
+        reading_out = 1;
+        apb_write(CTRL, 32'h2);
+        fork
+            if (cut == BETWEEN)
+                switch_clocks(1, 1000.0);
+            if (cut == READOUT) begin
+                #($urandom_range(200, 500));
+                core_reset(reset_index);
+            end
+            wait_state(DONE, "DONE");
+        join
+        if (capture_cut) begin
+            rounds_cut++;
+            return;
+        end
+        #500;
+        reading_out = 0;
+        #500;
+
+        check_records(round);
+        if (stream_words.size() != expected_words)
+            record_error($sformatf("round %0d: %0d words streamed, F - S gives %0d", round,
+                                   stream_words.size(), expected_words));
+        for (int port = 0; port < PORTS; port++) begin
+            logic [31:0] seen, kept, drop_rule, drop_full, lost, stale;
+            kept_total[port] += next_frame[port] - round_first[port];
+            apb_read(port_register(port, SEEN), seen);
+            apb_read(port_register(port, KEPT), kept);
+            apb_read(port_register(port, DROP_RULE), drop_rule);
+            apb_read(port_register(port, DROP_FULL), drop_full);
+            apb_read(port_register(port, LOST), lost);
+            apb_read(STALE + 12'(4 * port), stale);
+            if (seen != kept_total[port] || kept != kept_total[port] || drop_rule != 0
+                    || drop_full != 0 || lost != 0 || stale != 0)
+                record_error($sformatf("round %0d: port %0d SEEN %0d KEPT %0d DROP_RULE %0d DROP_FULL %0d LOST %0d STALE %0d, %0d frames kept since the core reset",
+                                       round, port, seen, kept, drop_rule, drop_full, lost, stale,
+                                       kept_total[port]));
+        end
+        rounds_checked++;
     endtask
 
     // ------------------------------------------------------------------------
@@ -511,14 +975,11 @@ module mode_switch_tb;
     // ------------------------------------------------------------------------
 
     initial begin
-        logic [31:0] value;
-        logic [31:0] freeze_address;
-        logic [31:0] start_address;
-        int          expected_words;
-
-        for (int port = 0; port < PORTS; port++)
-            for (int frame_number = 0; frame_number < FRAMES; frame_number++)
+        for (int port = 0; port < PORTS; port++) begin
+            next_frame[port] = 0;
+            for (int frame_number = 0; frame_number < MAX_FRAMES; frame_number++)
                 frame_length[port][frame_number] = $urandom_range(64, 400);
+        end
 
         // Every reset at its minimum length with the clocks running
         #50;
@@ -529,88 +990,66 @@ module mode_switch_tb;
         core_rst_n  = 1'b1;
         apb_presetn = 1'b1;
         rx_rst_n    = '1;
+        #1;
         measuring   = 1;
         #500;
+        enable_ports();
 
-        // Every port enabled with the default action keep, then armed
-        for (int port = 0; port < PORTS; port++)
-            apb_write(port_register(port, PORT_CTRL), 32'h1);
-        for (int poll = 0; poll < 100; poll++) begin
-            apb_read(STATUS, value);
-            if (value[15:12] == 4'hf)
-                break;
-            #100;
+        // Between two core resets there is always a checked capture. A reset
+        // point that cuts a capture runs in a second one.
+        foreach (points[index]) begin
+            capture(-1);
+            if (points[index].cut == BETWEEN)
+                core_reset(index);
+            else
+                capture(index);
+            enable_ports();
         end
-        if (value[15:12] != 4'hf)
-            $error("ports not live: STATUS 0x%08h", value);
-        apb_write(CTRL, 32'h1);
-        wait_state(ARMED, "ARMED");
-
-        // Traffic on all ports while the core clock switches
-        fork
-            switch_clocks(SWITCHES - READOUT_SWITCHES, 1500.0);
-            port_traffic(0);
-            port_traffic(1);
-            port_traffic(2);
-            port_traffic(3);
-        join
-        #3000;
-
-        // Readout at half rate, so that it outlasts the remaining switches
-        apb_write(CTRL, 32'h4);
-        wait_state(FROZEN, "FROZEN");
-        apb_read(FREEZE_ADDR, freeze_address);
-        apb_read(START_ADDR, start_address);
-        expected_words = (freeze_address[11:0] - start_address[11:0]) & 12'hfff;
-        reading_out = 1;
-        apb_write(CTRL, 32'h2);
-        fork
-            switch_clocks(READOUT_SWITCHES, 1000.0);
-            wait_state(DONE, "DONE");
-        join
-        #500;
-        reading_out = 0;
-        #1000;
+        capture(-1);
 
         // ------------------------------------------------------------
         // Results
         // ------------------------------------------------------------
 
-        check_records();
-        if (stream_words.size() != expected_words)
-            record_error($sformatf("%0d words streamed, F - S gives %0d", stream_words.size(),
-                                   expected_words));
-        for (int port = 0; port < PORTS; port++) begin
-            logic [31:0] seen, kept, drop_rule, drop_full, lost, stale;
-            apb_read(port_register(port, SEEN), seen);
-            apb_read(port_register(port, KEPT), kept);
-            apb_read(port_register(port, DROP_RULE), drop_rule);
-            apb_read(port_register(port, DROP_FULL), drop_full);
-            apb_read(port_register(port, LOST), lost);
-            apb_read(STALE + 12'(4 * port), stale);
-            $display("RESULT port %0d SEEN %0d KEPT %0d DROP_RULE %0d DROP_FULL %0d LOST %0d STALE %0d",
-                     port, seen, kept, drop_rule, drop_full, lost, stale);
-            if (seen != FRAMES || kept != FRAMES || drop_rule != 0 || drop_full != 0 || lost != 0
-                    || stale != 0)
-                record_error($sformatf("port %0d counters differ from %0d frames kept", port, FRAMES));
-        end
+        for (int edge_kind = 0; edge_kind < 2; edge_kind++)
+            for (int slow = 0; slow < 2; slow++)
+                for (int level = 0; level < 2; level++)
+                    if (phase_hits[edge_kind][slow][level] < 2)
+                        reset_error($sformatf("%0d core resets %s in the %s phase of %s, at least 2 wanted",
+                                              phase_hits[edge_kind][slow][level],
+                                              edge_kind ? "released" : "asserted", level ? "high" : "low",
+                                              slow ? "ref_slow" : "ref_fast"));
+        if (mode_hits[0][0] == 0 || mode_hits[0][1] == 0 || mode_hits[1][0] == 0 || mode_hits[1][1] == 0)
+            reset_error("core resets do not cover both values of core_clk_sel at assertion and release");
+        if (resets < 20 || handover_resets < 4 || starts_fourth + starts_fifth + starts_changed != resets)
+            reset_error($sformatf("%0d core resets, %0d during a switch, %0d clean starts", resets,
+                                  handover_resets, starts_fourth + starts_fifth + starts_changed));
+        if (rounds_checked != resets + 1)
+            record_error($sformatf("%0d captures checked for %0d core resets", rounds_checked, resets));
+        if (switches_to_slow < 10 || switches_to_fast < 10 || switches_in_traffic < 10
+                || switches_in_readout < 10)
+            $error("%0d switches to ref_slow and %0d to ref_fast, %0d during traffic, %0d during readout",
+                   switches_to_slow, switches_to_fast, switches_in_traffic, switches_in_readout);
 
-        if (switches_to_slow != SWITCHES / 2 || switches_to_fast != SWITCHES / 2
-                || switches_in_readout != READOUT_SWITCHES)
-            $error("%0d switches to ref_slow and %0d to ref_fast, %0d during readout",
-                   switches_to_slow, switches_to_fast, switches_in_readout);
-        $display("RESULT %0d switches to ref_slow, %0d to ref_fast, %0d during traffic, %0d during readout",
-                 switches_to_slow, switches_to_fast, switches_in_traffic, switches_in_readout);
-        $display("RESULT %0d records of %0d frames in %0d words, S %0d, F %0d, %0d record errors",
-                 records, PORTS * FRAMES, stream_words.size(), start_address[11:0],
-                 freeze_address[11:0], record_errors);
-        $display("RESULT %0d core root edges, %0d phases under %0.2f ns at the root and m_axis_aclk",
-                 root_edges, short_phases, PHASE_LIMIT);
+        $display("RESULT %0d switches to ref_slow, %0d to ref_fast, %0d during traffic, %0d during readout, %0d at core resets",
+                 switches_to_slow, switches_to_fast, switches_in_traffic, switches_in_readout,
+                 switches_at_reset);
+        $display("RESULT %0d core resets, %0d during a switch, starts on reference edge 4 after %0d, on edge 5 after %0d, after a change of core_clk_sel after %0d, %0d reset errors",
+                 resets, handover_resets, starts_fourth, starts_fifth, starts_changed, reset_errors);
+        $display("RESULT core clock start after a release, ref_fast %0.3f to %0.3f ns, ref_slow %0.3f to %0.3f ns",
+                 start_min[0], start_max[0], start_min[1], start_max[1]);
+        $display("RESULT %0d captures checked, %0d cut by a core reset, %0d records, %0d record errors",
+                 rounds_checked, rounds_cut, records, record_errors);
+        $display("RESULT %0d core root edges, %0d phases under %0.2f ns and %0d cut phases at the root and m_axis_aclk",
+                 root_edges, short_phases, PHASE_LIMIT, cut_phases);
+        $display("RESULT %0d core resets, %0d switches, core root min high %0.3f ns low %0.3f ns, m_axis_aclk min high %0.3f ns low %0.3f ns",
+                 resets, switches_to_slow + switches_to_fast, root_high, root_low, aclk_high, aclk_low);
         $display("FIGURE core_root_min_high_ns %0.3f", root_high);
         $display("FIGURE core_root_min_low_ns %0.3f", root_low);
         $display("FIGURE m_axis_aclk_min_high_ns %0.3f", aclk_high);
         $display("FIGURE m_axis_aclk_min_low_ns %0.3f", aclk_low);
         $display("FIGURE core_root_longest_pause_ns %0.3f", longest_pause);
+        $display("FIGURE core_resets %0d", resets);
         if (root_edges < 1000)
             $error("only %0d edges at the core root", root_edges);
         $display("RESULT end of run");
