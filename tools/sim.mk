@@ -56,7 +56,7 @@ expect_failure = cd $(SIM_PROJECT) && status=0; \
                  echo "PASS $(1) failed as expected on the bad input"
 
 .PHONY: FORCE sim-scan sim-reset sim-mode-switch sim-cases sim-scan-case sim-reset-case \
-        sim-mode-switch-case
+        sim-mode-switch-case sim-mode-switch-reset-case
 
 # Copied again whenever the source differs, also after a change of variable
 $(SIM_PORT): $(PORT_SIM_NETLIST) FORCE
@@ -142,7 +142,15 @@ sim-mode-switch-case: $(SIM_PORT) $(SIM_TOP)
 	mkdir -p $(SIM_DIR)/cases
 	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_short.log,$(MODE_SWITCH_SHORT),phase of 4.30 ns)
 
-sim-cases: sim-scan-case sim-reset-case sim-mode-switch-case
+MODE_SWITCH_ENABLE_RESET = $(MODE_SWITCH_FILES) -f tests/cases/mode_switch_enable_reset.f
+
+# The mux enables are forced low for as long as core_rst_n is low, which
+# cuts the high phase that a core reset meets
+sim-mode-switch-reset-case: $(SIM_PORT) $(SIM_TOP)
+	mkdir -p $(SIM_DIR)/cases
+	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_enable_reset.log,$(MODE_SWITCH_ENABLE_RESET),core root high phase of [0-9.]+ ns ending)
+
+sim-cases: sim-scan-case sim-reset-case sim-mode-switch-case sim-mode-switch-reset-case
 
 # ============================================================================
 # Testbench in four states
