@@ -115,7 +115,8 @@ domain by two flops on the falling edge, and each side enables its
 reference only after the other side's enable has fallen. Each enable gates its
 reference in an AND gate, and an OR gate joins the two. An enable changes only
 while its clock is low, so the core clock never has a phase shorter than the
-shorter phase of the two references.
+shorter phase of the two references, as long as the select keeps the hold
+time given below.
 
 A switch stops the core clock for at most 4 cycles of the old reference and 4
 of the new one, 4 x 8.695 + 4 x 40 = 195 ns. Both references must run during
@@ -125,19 +126,28 @@ goes on counting core cycles.
 A core reset stops the core clock. When ``core_rst_n`` falls, the reset
 synchronizer of each reference clears the first enable flop at once, and the
 enable follows at the next falling edge of its own reference. A high phase in
-progress therefore ends normally, and the core clock and ``m_axis_aclk`` then
+progress therefore ends normally, a reset that falls in a low phase lets one
+more whole high phase through, and the core clock and ``m_axis_aclk`` then
 stay low until the reset ends. The core logic resets asynchronously and needs
 no clock meanwhile. After ``core_rst_n`` rises, the synchronizer of the
 selected reference releases at its second rising edge, the first enable flop
 follows at the next falling edge and the enable at the falling edge after
 that. The first core clock edge is the fourth rising edge of the selected
 reference after the release, or the fifth when the release meets a reference
-edge, which is 35 to 44 ns from ``ref_fast`` and 160 to 200 ns from
+edge, which is 26 to 44 ns from ``ref_fast`` and 120 to 200 ns from
 ``ref_slow``. A reset during a switch clears both enables, and the clock starts
 from the reference that ``core_clk_sel`` selects when the reset ends. The
 enable flops have no reset of their own, so after power-up both references
 must run for two cycles with ``core_rst_n`` low before the core clock is
 defined.
+
+The enables are exclusive only while ``core_clk_sel`` holds still for a whole
+hand-over. If the select returns while the first enable flop of the new
+reference has risen and its enable has not, both enables rise, and the
+mode-switch simulation saw low phases of 2.8 ns. ``core_clk_sel`` must
+therefore stay unchanged for at least 200 ns after each change and after
+``core_rst_n`` rises, which covers the 195 ns of a switch and the start after
+a reset.
 
 In each functional mode, timing holds the mux enables by case analysis. This
 also removes the clock-gating checks at the two mux gates, so
