@@ -756,9 +756,11 @@ test mux and ``core_clk`` the core tree, while the top feeds both pins from its
 one ``scan_clk`` root through two different trees. The partition's shift
 constraints therefore take a window of arrivals between its two pins. Its
 ``scan_clk`` pin may arrive up to 0.70 ns after ``core_clk`` or up to 0.55 ns
-before it, given as a source latency on ``scan_clk`` alone, so that hold
-between the two trees is repaired and signed off across the window while the
-core tree keeps its own reference. The window is counted at the first cell
+before it. The partition names the shift clock at its ``core_clk`` pin
+``scan_core`` and adds the window to the hold uncertainty between
+``scan_clk`` and ``scan_core`` alone, so that hold between the two trees is
+repaired and signed off across the window while paths inside each tree and
+the core tree's outputs keep their own reference. The window is counted at the first cell
 behind each pin with the top's 5% on-chip variation, late arrival against
 early. On the top's layout of run T7 the two trees gave up to 0.53 ns and
 0.41 ns at the slow corner and up to 0.24 ns and 0.26 ns at the fast corner,
