@@ -232,7 +232,7 @@ final-$(2): $$($(3)_DIR)/final/$(1).def $$($(3)_DIR)/final/$(1).gds \
 
 # ------------------------------------------------------------------ Sign-off
 signoff-$(2): final-$(2)
-	signoff run signoff/$(1).toml > $$($(3)_DIR)/signoff.log 2>&1 || (tail -30 $$($(3)_DIR)/signoff.log; exit 1)
+	signoff run signoff/$(1).toml $$(SIGNOFF_ARGS) > $$($(3)_DIR)/signoff.log 2>&1 || (tail -30 $$($(3)_DIR)/signoff.log; exit 1)
 	tail -3 $$($(3)_DIR)/signoff.log
 
 ci-$(2): check-floorplan-$(2) equiv-$(2)
