@@ -34,6 +34,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_clock_uncertainty -hold  0.050 [get_clocks scan_core]
     set shift_clocks {scan_clk scan_core}
     set shift_reference scan_core
+
+    # scan_clk also reaches the core mux's functional input through the
+    # reference muxes and their gates, a path that test_mode closes in shift.
+    # With the delay cells at the reference muxes it would be the latest way
+    # to the core root, so it is cut at the gates.
+    set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] \
+        [get_pins {u_clock_mux.u_fast_gate/A u_clock_mux.u_slow_gate/A}]
 }
 
 # scan_clk never runs with the functional clocks
@@ -64,6 +71,16 @@ set_input_delay {*}$outside -min 0.0 -add_delay $shift_inputs
 # wire at all. Layout holds these pins to 30 fF by estimate, so that the
 # first load of each stays beside its pin.
 set_max_capacitance 0.030 [get_pins -hierarchical */A_DOUT*]
+
+# ============================================================================
+# Time bus
+# ============================================================================
+
+# The timing view of a partition gives its time_gray pins a setup arc that
+# counts from the clock pin, while the bus is timed without clock latency.
+# On run T10 the flat path reached a synchronizer 0.06 ns over its 3.5 ns,
+# with the top passing, so layout holds the top's part to 3.2 ns.
+set_max_delay 3.2 -ignore_clock_latency -from [get_cells u_time.time_gray*] -to [get_pins u_port*/time_gray*]
 
 # ============================================================================
 # Layout slew

@@ -67,6 +67,66 @@ $buffer setLocation {*}[$register getLocation]
 $buffer setPlacementStatus PLACED
 utl::info FLW 995 "m_axis_aclk now leaves from tree net [$tap getName]."
 
+# ------------------------------------------------------------------ Mux flops
+# The tree builder balances each reference net against the core tree
+# behind the mux gates, and on run T10 it put 3.4 to 3.8 ns of buffers
+# ahead of the mux's own flops. The fast enable then changed 0.15 ns after
+# the next rising edge at its gate. Each flop of the mux (enables and reset
+# synchronizers) is driven from its test mux output again, through the
+# inverter of a falling-edge flop where it has one, and the buffers that
+# are left driving nothing are removed.
+proc clock_sink {inst} {
+    set clock [$inst findITerm CLK]
+    set driver [driver_of [$clock getNet]]
+    if {$driver ne "NULL" && [string match sg13g2_inv_* [[$driver getMaster] getName]] &&
+        ![string match clkbuf_* [$driver getName]]} {
+        return [$driver findITerm A]
+    }
+    return $clock
+}
+
+set moved 0
+foreach side {fast slow} {
+    set root [[[$block findInst u_clock_mux.u_${side}_test_mux.u_cell] findITerm X] getNet]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match "u_clock_mux.${side}_*" $name] &&
+            ![string match "u_clock_mux.u_${side}_reset_sync.*" $name]} continue
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        set sink [clock_sink $inst]
+        if {[$sink getNet] ne $root} {
+            $sink disconnect
+            $sink connect $root
+            incr moved
+        }
+    }
+}
+
+set removed 1
+set buffers 0
+while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+        }
+        set net [$output getNet]
+        if {$net ne "NULL" && [load_count $net] > 0} continue
+        foreach iterm [$inst getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        incr buffers
+    }
+}
+utl::info FLW 997 "Clock mux flops on their test mux outputs: $moved clock pins moved, $buffers tree cells removed."
+
 # ------------------------------------------------------------------ Shift-mode balance
 # In shift mode scan_clk enters every tree at its test mux, and the tree
 # builder balances the scan_clk net to those mux inputs alone. The core tree
@@ -75,11 +135,13 @@ utl::info FLW 995 "m_axis_aclk now leaves from tree net [$tap getName]."
 # which breaks the port skew of shift mode and makes every crossing between
 # those trees a hold path. Delay cells on the scan_clk inputs of the early
 # trees act in shift mode alone, since the functional clocks enter the muxes
-# on their other input.
+# on their other input. The reference muxes take six more than the others,
+# because their flops no longer sit behind the tree builder's balancing
+# buffers.
 set shift_delays {
     u_pclk_test_mux.u_cell/A1               3
-    u_clock_mux.u_fast_test_mux.u_cell/A1   3
-    u_clock_mux.u_slow_test_mux.u_cell/A1   3
+    u_clock_mux.u_fast_test_mux.u_cell/A1   9
+    u_clock_mux.u_slow_test_mux.u_cell/A1   9
     u_port*/scan_clk                        1
 }
 foreach {pattern count} $shift_delays {
