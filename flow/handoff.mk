@@ -16,8 +16,8 @@ SIGNOFF_DIR     := $(BUILD_DIR)/signoff
 STA_SESSION     := openroad -no_init -no_splash -threads 1 -exit
 
 # Runs whose layouts lie in the build folder
-PORT_RUN ?= P6
-TOP_RUN  ?= T7
+PORT_RUN ?= P7
+TOP_RUN  ?= T12
 
 STD_TYP      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TECH_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
