@@ -18,6 +18,7 @@ module capbuf_tb;
   real  slow_period = 40.0;
   real  pclk_period = 20.0;
   real  rx_period [PORTS] = '{8.0, 8.0, 8.0, 8.0};
+  real  rx_duty   [PORTS] = '{0.5, 0.5, 0.5, 0.5};
   bit   rx_running[PORTS] = '{1, 1, 1, 1};
 
   logic ref_fast_clk = 1'b0;
@@ -63,9 +64,33 @@ module capbuf_tb;
     initial begin
       #1.1;
       forever begin
-        #(rx_period[n] / 2.0);
+        #(rx_clk[n] ? rx_period[n] * rx_duty[n] : rx_period[n] * (1.0 - rx_duty[n]));
         if (rx_running[n] || rx_clk[n])
           rx_clk[n] = ~rx_clk[n];
+      end
+    end
+  end
+
+  // In test mode every root takes scan_clk, which the bench then drives from
+  // the APB clock, and the receive lines follow it
+  bit  scan_phase    = 0;
+  bit  scan_clock_on = 0;
+  wire scan_clock    = scan_clock_on & apb_pclk;
+
+  // Late receive lines: random values from 0.1 ns to 3.5 ns after each
+  // rising edge, inside the 3.6 ns input budget
+  bit       late_lines = 0;
+  bit       unsettled [PORTS];
+  bit [9:0] line_noise[PORTS];
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_late_lines
+    always @(posedge rx_clk[n]) begin
+      if (late_lines) begin
+        #0.1;
+        line_noise[n] = 10'($urandom);
+        unsettled[n]  = 1;
+        #3.4;
+        unsettled[n]  = 0;
       end
     end
   end
@@ -73,10 +98,10 @@ module capbuf_tb;
   // ----------------------------------------------------------------------------
   // Interfaces and design
   // ----------------------------------------------------------------------------
-  capbuf_gmii_if gmii0 (.clk(rx_clk[0]));
-  capbuf_gmii_if gmii1 (.clk(rx_clk[1]));
-  capbuf_gmii_if gmii2 (.clk(rx_clk[2]));
-  capbuf_gmii_if gmii3 (.clk(rx_clk[3]));
+  capbuf_gmii_if gmii0 (.clk(scan_phase ? scan_clock : rx_clk[0]));
+  capbuf_gmii_if gmii1 (.clk(scan_phase ? scan_clock : rx_clk[1]));
+  capbuf_gmii_if gmii2 (.clk(scan_phase ? scan_clock : rx_clk[2]));
+  capbuf_gmii_if gmii3 (.clk(scan_phase ? scan_clock : rx_clk[3]));
   capbuf_apb_if       apb       (.pclk(apb_pclk));
   capbuf_apb_reply_if apb_reply (.pclk(apb_pclk));
   capbuf_axis_if      axis      (.aclk(m_axis_aclk));
@@ -85,24 +110,24 @@ module capbuf_tb;
   capbuf dut (
     .gmii0_rx_clk   (rx_clk[0]),
     .gmii0_rx_rst_n (gmii0.rst_n),
-    .gmii0_rxd      (gmii0.rxd),
-    .gmii0_rx_dv    (gmii0.rx_dv),
-    .gmii0_rx_er    (gmii0.rx_er),
+    .gmii0_rxd      (unsettled[0] ? line_noise[0][7:0] : gmii0.rxd),
+    .gmii0_rx_dv    (unsettled[0] ? line_noise[0][8] : gmii0.rx_dv),
+    .gmii0_rx_er    (unsettled[0] ? line_noise[0][9] : gmii0.rx_er),
     .gmii1_rx_clk   (rx_clk[1]),
     .gmii1_rx_rst_n (gmii1.rst_n),
-    .gmii1_rxd      (gmii1.rxd),
-    .gmii1_rx_dv    (gmii1.rx_dv),
-    .gmii1_rx_er    (gmii1.rx_er),
+    .gmii1_rxd      (unsettled[1] ? line_noise[1][7:0] : gmii1.rxd),
+    .gmii1_rx_dv    (unsettled[1] ? line_noise[1][8] : gmii1.rx_dv),
+    .gmii1_rx_er    (unsettled[1] ? line_noise[1][9] : gmii1.rx_er),
     .gmii2_rx_clk   (rx_clk[2]),
     .gmii2_rx_rst_n (gmii2.rst_n),
-    .gmii2_rxd      (gmii2.rxd),
-    .gmii2_rx_dv    (gmii2.rx_dv),
-    .gmii2_rx_er    (gmii2.rx_er),
+    .gmii2_rxd      (unsettled[2] ? line_noise[2][7:0] : gmii2.rxd),
+    .gmii2_rx_dv    (unsettled[2] ? line_noise[2][8] : gmii2.rx_dv),
+    .gmii2_rx_er    (unsettled[2] ? line_noise[2][9] : gmii2.rx_er),
     .gmii3_rx_clk   (rx_clk[3]),
     .gmii3_rx_rst_n (gmii3.rst_n),
-    .gmii3_rxd      (gmii3.rxd),
-    .gmii3_rx_dv    (gmii3.rx_dv),
-    .gmii3_rx_er    (gmii3.rx_er),
+    .gmii3_rxd      (unsettled[3] ? line_noise[3][7:0] : gmii3.rxd),
+    .gmii3_rx_dv    (unsettled[3] ? line_noise[3][8] : gmii3.rx_dv),
+    .gmii3_rx_er    (unsettled[3] ? line_noise[3][9] : gmii3.rx_er),
     .m_axis_aclk    (m_axis_aclk),
     .m_axis_tdata   (axis.tdata),
     .m_axis_tvalid  (axis.tvalid),
@@ -123,9 +148,9 @@ module capbuf_tb;
     .ref_slow_clk   (ref_slow_clk),
     .core_clk_sel   (core_clk_sel),
     .core_rst_n     (core_rst_n),
-    .scan_clk       (1'b0),
+    .scan_clk       (scan_clock),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (scan_phase),
     .scan_in        (20'd0),
     .scan_out       (scan_out)
   );
@@ -178,6 +203,7 @@ module capbuf_tb;
 
   // Core period in ns, for converting times into core cycles
   function automatic real core_period();
+    if (scan_phase) return pclk_period;
     return core_clk_sel ? slow_period : fast_period;
   endfunction
 
@@ -783,6 +809,28 @@ module capbuf_tb;
     check_counters("leftover bytes");
   endtask
 
+  // Receive clocks at 40% duty, the lower GMII limit, whose falling edge
+  // comes 3.2 ns after the rising one while the lines are still unsettled
+  task automatic late_traffic();
+    wait_idle();
+    foreach (rx_duty[p])
+      rx_duty[p] = 0.4;
+    late_lines = 1;
+    #100;
+    clear_counters();
+    arm();
+    for (int p = 0; p < PORTS; p++)
+      repeat (3)
+        launch(new_frame(p, $urandom_range(64, 300)));
+    drain();
+    late_lines = 0;
+    foreach (rx_duty[p])
+      rx_duty[p] = 0.5;
+    stop_capture();
+    check_traffic("late receive lines");
+    check_counters("late receive lines");
+  endtask
+
   task automatic test_traffic();
     bring_up(0, 8.0, 0);
 
@@ -825,6 +873,7 @@ module capbuf_tb;
     check_counters("rule sweep");
 
     leftover_traffic();
+    late_traffic();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -957,6 +1006,93 @@ module capbuf_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Release margin across a stamp boundary
+  // ----------------------------------------------------------------------------
+  // A port 1 record of no bytes is stamped just below a multiple of 2^23, and
+  // the time count is then reloaded again and again with that multiple plus
+  // two, so that the record's age stays within the margin while ports 0, 2
+  // and 3 are live and empty. No word may be written until the reloads stop.
+  // Each attempt starts the frame one core cycle later. An attempt is judged
+  // only when its stamp and the cycles of its loads bound the age to the
+  // margin throughout.
+  task automatic margin_hold();
+    capbuf_frame frames[$];
+    longint      highest[$];
+    bit [31:0]   words_ahead[$];
+    bit [31:0]   words_held[$];
+    int          judged;
+    clear_counters();
+    arm();
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      bit [31:0]   limit;
+      bit [31:0]   words;
+      capbuf_frame frame;
+      longint      load_first;
+      longint      previous_first;
+      longint      gap;
+      limit = 32'(attempt + 1) << 23;
+      wait_idle();
+      reg_read(REG_PERF_WORDS, words);
+      words_ahead.push_back(words);
+      reg_write(REG_TIME_LO, limit - 8);
+      frame = new_frame(1, 0);
+      launch(frame);
+      #(100 + 40 * attempt);
+      reg_write(REG_TIME_HI, 0);
+      load_first = apb_driver.first_cycle;
+      reg_write(REG_TIME_LO, limit + 2);
+
+      // Highest count reached, from the first cycle of each load to the last
+      // cycle of the next one
+      previous_first = -1;
+      gap = 0;
+      repeat (6) begin
+        reg_write(REG_TIME_HI, 0);
+        if (previous_first < 0)
+          highest.push_back(longint'(limit) - 8 + apb_driver.last_cycle - load_first);
+        else if (apb_driver.last_cycle - previous_first > gap)
+          gap = apb_driver.last_cycle - previous_first;
+        previous_first = apb_driver.first_cycle;
+      end
+      apb_driver.read(REG_PERF_WORDS, words);
+      if (apb_driver.last_cycle - previous_first > gap)
+        gap = apb_driver.last_cycle - previous_first;
+      words_held.push_back(words);
+      if (longint'(limit) + 2 + gap > highest[attempt])
+        highest[attempt] = longint'(limit) + 2 + gap;
+
+      // The stamp lies between the first load and the last one
+      wait_sent(frame);
+      frame.stamp_known = 1;
+      frame.stamp_low   = limit - 8;
+      frame.stamp_width = 16;
+      frames.push_back(frame);
+      #2000;
+    end
+    calibrate();
+    drain();
+    stop_capture();
+    check_traffic("release margin");
+    check_counters("release margin");
+
+    judged = 0;
+    foreach (frames[i]) begin
+      longint stamp;
+      stamp = longint'(frames[i].observed_stamp);
+      capbuf_log::info($sformatf("release margin attempt %0d: stamp 0x%08h, count up to 0x%08h, words %0d then %0d",
+                                 i, frames[i].observed_stamp, highest[i], words_ahead[i], words_held[i]));
+      if (frames[i].observed && stamp <= (longint'(i + 1) << 23) + 2 && highest[i] - stamp <= MARGIN) begin
+        judged++;
+        if (words_held[i] != words_ahead[i])
+          capbuf_log::error($sformatf("release margin: %s written while its age was at most %0d",
+                                      frames[i].name(), highest[i] - stamp));
+      end
+    end
+    if (judged == 0)
+      capbuf_log::error("release margin: no attempt held the age within the margin");
+  endtask
+
   task automatic test_fast();
     int freeze_addr;
     int start_addr;
@@ -978,6 +1114,7 @@ module capbuf_tb;
     stop_capture();
     check_traffic("fast Ethernet");
     check_counters("fast Ethernet");
+    margin_hold();
 
     // Switch to the fast reference and back while frames arrive
     fast_running = 1;
@@ -1673,9 +1810,64 @@ module capbuf_tb;
     all_resets_together();
   endtask
 
+  // Capture with test_mode at 1, where the reset pins act directly and
+  // scan_clk runs at 20 MHz as the only clock. The resets are released
+  // while scan_clk is stopped, so that no flop sees an edge in between.
+  task automatic scan_capture();
+    scan_phase       = 1;
+    pclk_period      = 50.0;
+    stream_checks    = 0;
+    apb_checks       = 0;
+    monitor.checking = 0;
+    core_rst_n  = 1'b0;
+    apb.presetn = 1'b0;
+    set_rx_resets(0);
+    #1000;
+    @(negedge apb_pclk);
+    core_rst_n  = 1'b1;
+    apb.presetn = 1'b1;
+    set_rx_resets(1);
+    after_core_reset();
+    @(negedge apb_pclk);
+    #1;
+    scan_clock_on = 1;
+    #1000;
+    stream_checks    = 1;
+    apb_checks       = 1;
+    monitor.checking = 1;
+    monitor.forget_hold();
+    calibrate();
+    reg_expect(REG_ID, ID_VALUE, "ID in test mode");
+    reg_expect(REG_STATUS, 0, "STATUS in test mode", 32'h0000_F137);
+
+    open_ports();
+    arm();
+    for (int p = 0; p < PORTS; p++) begin
+      launch(new_frame(p, $urandom_range(40, 120)));
+      launch(new_frame(p, $urandom_range(40, 120)));
+    end
+    drain();
+    stop_capture();
+    check_traffic("test mode");
+    check_counters("test mode");
+
+    // Functional clocks again, behind a reset
+    @(negedge apb_pclk);
+    #1;
+    scan_clock_on = 0;
+    core_rst_n  = 1'b0;
+    apb.presetn = 1'b0;
+    set_rx_resets(0);
+    #100;
+    scan_phase  = 0;
+    pclk_period = 20.0;
+  endtask
+
   // Run with the simulator's random start state: nothing is judged before
   // the first reset, which holds every reset together for the minimum time.
+  // The first reset is taken in test mode.
   task automatic test_start();
+    scan_capture();
     bring_up(0, 8.0, 0);
     reg_expect(REG_STATUS, 0, "STATUS after the first reset", 32'h0000_F137);
     check_counters("first reset");
@@ -2347,6 +2539,10 @@ module capbuf_tb;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
 
+    // The start run powers up in test mode with scan_clk stopped, so the
+    // first reset meets the simulator's start state unchanged
+    scan_phase = test_name == "start";
+
     gmii_vif[0] = gmii0;
     gmii_vif[1] = gmii1;
     gmii_vif[2] = gmii2;
@@ -2378,7 +2574,7 @@ module capbuf_tb;
       "release":  watchdog_ns = 600.0e3;
       "depth":    watchdog_ns = 700.0e3;
       "resets":   watchdog_ns = 600.0e3;
-      "start":    watchdog_ns = 100.0e3;
+      "start":    watchdog_ns = 250.0e3;
       "enable":   watchdog_ns = 400.0e3;
       "trigger":  watchdog_ns = 500.0e3;
       default:    watchdog_ns = 300.0e3;
