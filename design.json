@@ -45,7 +45,7 @@
     {"port": "gmii3_rx_clk", "period_ns": 8.0,    "target_ns": 8.0},
     {"port": "ref_slow_clk", "period_ns": 40.0,   "target_ns": 40.0},
     {"port": "apb_pclk",     "period_ns": 20.0,   "target_ns": 20.0},
-    {"port": "scan_clk",     "period_ns": null,   "target_ns": 50.0}
+    {"port": "scan_clk",     "period_ns": 50.0,   "target_ns": 50.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

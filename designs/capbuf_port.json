@@ -26,7 +26,7 @@
   "clocks": [
     {"port": "core_clk",    "period_ns": 8.695,  "target_ns": 8.695},
     {"port": "gmii_rx_clk", "period_ns": 8.0,    "target_ns": 8.0},
-    {"port": "scan_clk",    "period_ns": null,   "target_ns": 50.0}
+    {"port": "scan_clk",    "period_ns": 50.0,   "target_ns": 50.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
