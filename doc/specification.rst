@@ -154,8 +154,10 @@ also removes the clock-gating checks at the two mux gates, so
 ``make check-clock-mux`` times both functional modes at both corners with the
 enables free. Each enable, launched on the falling edge of its reference, must
 settle before the next rising edge at its gate and change only after the
-falling one. The enable flops are clocked ahead of the mux and are kept out of
-the core tree's balancing.
+falling one. The tree builder balances each reference net against the core
+tree behind the gates, so after the tree is built the flow drives the enable
+and reset synchronizer flops of the mux from their test mux outputs again,
+ahead of any balancing buffer.
 
 At 115 MHz the reference period is 8.6957 ns, so an ideal 50% reference
 already has phases of 4.348 ns, short of the 4.35 ns that the mode-switch
@@ -795,11 +797,13 @@ description, independently of the RTL. The runs are listed below.
 Run                    Content
 =====================  ==========================================================================================
 ``+test=traffic``      random frames on four gigabit ports with keep, drop and slice rules and the default action,
-                       FCS errors, ``rx_er`` and truncated frames, records and counters against the model
+                       FCS errors, ``rx_er`` and truncated frames, records and counters against the model, and a
+                       last round with receive clocks at 40% duty and lines settling up to 3.5 ns after the edge
 ``+test=workload``     sustained line-rate traffic of records of two words or more on four ports, prints
                        ``merge_words_per_cycle``, then a directed backlog of two-word records that must give 1.0
 ``+test=fast``         fast Ethernet with ``gmii_rx_dv`` on alternate cycles, frames of 64, 512 and 1,518 bytes
-                       on four ports, rules at offsets 12 and 1,500, and core clock switches
+                       on four ports, rules at offsets 12 and 1,500, and core clock switches, then a record held
+                       while its age stays within the release margin and the other ports are live and empty
 ``+test=release``      a drop-all rule on port 1 against traffic on port 0, staggered 1,522-byte frames on three
                        ports, a 9,018-byte frame, each head released within the longest wait of section 4.3
 ``+test=depth``        three ports with 2,047-byte frames while the fourth receives minimum frames with no
@@ -807,7 +811,8 @@ Run                    Content
 ``+test=resets``       each reset alone and all together at 1 us, in mid-traffic with queued entries and an APB
                        write in flight, swept over the cycles of a transfer, with an access in the first cycle
                        after each reset ends
-``+test=start``        a random start state before the resets
+``+test=start``        a random start state before the resets, a power-up in test mode with ``scan_clk`` stopped
+                       through the reset release, and a full capture on ``scan_clk`` with ``scan_en`` at 0
 ``+test=enable``       port 2 disabled in each cycle from 8 before to 8 after a frame end and once mid-frame, and
                        its receive clock stopped for 20 us mid-frame
 ``+test=trigger``      trigger stages, ``FORCE``, ``STOP``, ``PRE_DEPTH``, ``POST_SHORT``, ``POST_KEPT``, the start
