@@ -48,6 +48,18 @@ macros, and utilization is over the core.
    T7        capbuf       global rt.   all       -0.085    -0.168    -0.037  0         n/a    20,772       88%
    T7        capbuf       final        all       +0.331    0         +0.102  0         0      20,963       88%
    T7        capbuf       sign-off     all       +0.237    0         +0.004  0         0      20,963       88%
+   P7        capbuf_port  final        all       +0.936    0         +0.034  0         0      22,418       64%
+   P7        capbuf_port  sign-off     all       +0.877    0         +0.039  0         0      22,418       64%
+   T8        capbuf       global rt.   all       +0.411    0         +0.079  0         n/a    21,322       88%
+   T9        capbuf       final        all       +0.298    0         +0.075  0         0      21,280       88%
+   T9        capbuf       sign-off     all       +0.173    0         +0.073  0         0      21,280       88%
+   T10       capbuf       final        all       +0.253    0         +0.075  0         0      21,314       88%
+   T10       capbuf       sign-off     all       +0.275    0         +0.045  0         0      21,314       88%
+   T11       capbuf       global rt.   all       -1.630    -87.540   -2.400  0         n/a    22,213       88%
+   T12       capbuf       final        all       +0.289    0         +0.076  0         0      21,189       88%
+   T12       capbuf       sign-off     all       +0.249    0         +0.085  0         0      21,189       88%
+   S1        capbuf_port  sign-off     all       +0.877    0         +0.039  0         0      22,418       64%
+   S1        capbuf       sign-off     all       +0.249    0         +0.085  0         0      21,189       88%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -57,7 +69,12 @@ reports; sign-off rows come from the sign-off command, the others from the
 flow's own timing. Global-route overflow is 0 on real tracks at both
 levels, with tracks over the adjusted capacity and free tracks left. T4 was
 built but never judged by sign-off; T5 took its changes on. P6 is the
-partition's layout of P4, built again from an empty folder.
+partition's layout of P4, built again from an empty folder. From P7 and T9
+on, the flow's final rows scale the extracted capacitance as sign-off does,
+and the sign-off rows of P7 and T9 to T12 come from ``signoff run --only
+slack,electrical``. T8 and T11 were stopped at global routing. S1 is the
+run of ``make signoff`` from a clean checkout that rebuilt P7 and T12 and
+signed both off.
 
 2 RTL freeze
 ============
@@ -102,4 +119,7 @@ Record                           Decision
 ``port_route.rst``               P3 and P4: the partition's tree, routing and shift-mode hold
 ``top_route.rst``                T2 to T4: the top's tree, routing, forwarded clock and repairs
 ``top_close.rst``                T5 to T7: shift-mode balance, receive strip, merge compare
+``flow_timing.rst``              P6 and T7: flow timing against sign-off, and the repair margins
+``closure.rst``                  P7 and T8 to T12: pin window, scan-input hold, mux flops, and
+                                 the deciding ``make signoff`` run
 ===============================  ==========================================================
