@@ -14,7 +14,8 @@ and recomputing its budgets, and the architecture changes that followed were
 reviewed again in the same way. The table below holds each fault that the two
 reviews showed, with its failing case, severity, fix and the test or run that
 covers it. Rows R1 to R9 come from the first review and rows S1 to S6 from the
-second.
+second. Rows F1 to F6 come from a review of the design at its first pair of
+signed-off layouts (runs P6 and T7).
 
 ====  ================================================  ========  ================================================  ========================================
 Row   Failing case                                      Severity  Fix, or reason for none                           Covered by
@@ -123,7 +124,63 @@ S6    The capture had no defined end when a             medium    Fixed. The cap
       pre-trigger depth.                                          ``POST_KEPT`` gives the post-trigger records
                                                                   written. A reserve of 1,024 words and the bank
                                                                   start rule keep the pre-trigger depth.
+
+F1    A core reset falling 1.0 ns after a rising edge   high      Fixed. The reset clears only the first enable     The mode-switch netlist simulation of
+      of ``ref_fast`` cleared the fast enable at once             flop. The enable follows at the next falling      run S1, with 25 core resets in both
+      and cut the high phase to about 1 ns at every               edge of its reference, so the phase in progress   phases of each reference, in both modes
+      core register, SRAM and ``m_axis_aclk``. The                ends and the clock stops. The specification       and during hand-overs: no phase of the
+      mode-switch simulation never asserted a reset               states the stop, the start on the fourth or       core root or ``m_axis_aclk`` under
+      in a phase.                                                 fifth reference edge after the release and a      4.35 ns, no record lost or reordered.
+                                                                  200 ns hold time of ``core_clk_sel``, which the   Its case file forces the enables low
+                                                                  simulation showed is needed to keep the enables   during the reset and must fail; the
+                                                                  exclusive.                                        same bench on T7's netlist gave 14
+                                                                                                                    phases under 4.35 ns.
+
+F2    Flat shift-mode hold missed by 0.031 ns on 40     medium    Fixed at the interface. The partition times its   ``check-clocks`` of run S1 holds each
+      synchronizer D pins in partitions 0 and 1. The              ``core_clk`` pin as ``scan_core`` in shift and    partition to the window in shift at both
+      partition was signed off with its ``scan_clk``              adds a window of 0.70 ns (``scan_clk`` late) and  corners (at most 0.505 ns and 0.265 ns)
+      and ``core_clk`` pins arriving together, while              0.55 ns (``core_clk`` late) to the hold           and finds ``scan_clk`` idle in the
+      the top's delay cell put ``scan_clk`` about                 uncertainty between the two. The window is        functional modes. A zero window must
+      0.1 ns later.                                               derived in the specification from the top's two   fail it. ``check-flat`` passes shift
+                                                                  trees. The register block's shift-mode D-pin      hold at +0.074 ns (fast corner).
+                                                                  exception at the top stays, and the scan shift
+                                                                  simulation moves a pattern through those D pins.
+
+F3    The layout was said not to repeat from another    high      Nothing was path-dependent. Synthesis records     Run S1 and a second clean clone under
+      checkout, since T7 was built in a second folder             relative source names and sorts its sources,      another path gave byte-identical
+      and copied in.                                              and the thread counts are fixed (8 for the        netlists and DEFs of both levels, equal
+                                                                  partition, 4 for the top), no longer taken from   to the trial layouts P7 and T12
+                                                                  the environment.                                  (checksums in the record of runs P7 and
+                                                                                                                    T8 to T12).
+
+F4    Flow and sign-off timing disagreed, and the       medium    Measured on P6 and T7 and split by cause. Sign-   Run record on flow and sign-off timing,
+      margins were not set from a measurement.                    off scales extracted capacitance by 1.12 at the   with the figures of run S1 after the
+                                                                  slow corner and 0.88 at the fast one, which the   change. The flow's final report reads
+                                                                  flow's reports now apply. The functional hold     the top within 0.04 ns of sign-off's
+                                                                  exception on ``scan_in`` in the layout            setup and 0.01 ns of its hold.
+                                                                  constraints hid the shift-mode hold of the scan
+                                                                  inputs from every repair, which gave sign-off's
+                                                                  worst hold at both levels, and now names only
+                                                                  the functional clocks. The margins are set from
+                                                                  the residual.
+
+F5    Mutants 3, 16 and 30 of the top's draw and 18,    medium    Partly fixed. New bench phases catch 3 (a record  ``+test=fast`` catches 3, ``+test=start``
+      19, 24, 98, 99 and 100 of the partition's                   held within the release margin), 30 and 100       30 and 100, ``+test=traffic`` 18. The
+      survived the bench.                                         (capture in test mode after a reset with          five that stay are listed in the README
+                                                                  ``scan_clk`` stopped) and 18 (receive lines that  with the argument for each. Mutant 5 of
+                                                                  settle late in the cycle). 16, 19, 24 and 99      the top's draw (next-entry select of
+                                                                  differ only in cycles in which every reader of    port 0) now survives, because the
+                                                                  the register is held by a reset, a valid flag or  clock mux change moved the traffic run's
+                                                                  ``rec_valid``, so no input sequence tells them    timing, and needs a port-0 backlog
+                                                                  apart. 98 changes when capture starts after an    round.
+                                                                  enable, which the interface leaves open, and no
+                                                                  order can break by it.
+
+F6    The results table left out the insertion and      low       Fixed. The README gives insertion and skew of     ``check-clocks`` and
+      skew of each domain at each level, and the                  every domain at each level, and the               ``check-utilization`` of the deciding
+      partition's 52% without its basis.                          utilization on the synthesized basis beside the   run.
+                                                                  routed figures.
 ====  ================================================  ========  ================================================  ========================================
 
 The testbench runs are described in Capture buffer: specification,
-section 12.1. No finding is open.
+section 12.1.
