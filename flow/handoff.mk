@@ -119,7 +119,12 @@ HANDOFF_TOP_CHECKS := $(foreach corner,slow fast,$(BUILD_DIR)/checks/check_clock
 # Hand-off
 # ============================================================================
 
+# The top's timing views are the one input that no sign-off build writes.
+# They come from its routed database, which must already be there.
 handoff:
+	@test -f $(capbuf_RESULTS)/6_final.odb || { echo "FAIL  the top is not routed"; exit 1; }
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/capbuf.mk abstract-top \
+	    -o $(capbuf_RESULTS)/6_final.odb
 	@missing=0; for file in $(foreach level,$(LEVELS),$(call handoff_inputs,$(level))) $(HANDOFF_TOP_CHECKS); do \
 	    test -f $$file || { echo "FAIL  $$file is missing"; missing=1; }; \
 	done; exit $$missing
