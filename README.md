@@ -12,42 +12,72 @@ all.
 
 ![Routed top level](doc/images/capbuf_route.png)
 
-## Status
+## Release 1.0
 
-The block is **not signed off**. Each level has passed the sign-off
-command in all three modes in a run of its own: the partition in run P6
-and the top in run T7, both SIGNOFF PASS. The project's flat timing check
-still fails on shift-mode hold by 0.031 ns inside two partitions, and `make
-signoff` has not yet been run from an empty build folder in one go. The
-open item is listed in [signoff/pending](signoff/pending), and the runs
-are recorded in [runs/](runs/README.rst). The figures below come from the
-layouts of runs P6 and T7, built by the flow of this commit; the project's
-own checks ran on those routed layouts.
+Release 1.0 is built from commit af22594. Its figures come from one run of
+`make signoff` on a clean checkout with an empty build folder (run S1,
+88 minutes), which rebuilt both levels to GDS and gave **SIGNOFF PASS** at
+both levels in all three modes: the partition `capbuf_port` (layout P7) and
+the top `capbuf` (layout T12). Every project check passed on the same routed
+layouts. Nothing is listed in [signoff/pending](signoff/pending). The run is
+recorded in [runs/closure.rst](runs/closure.rst), and the hand-off views and
+their checksums in [runs/release.rst](runs/release.rst).
+
+The table gives the targets against the results of run S1. Sign-off figures
+are the sign-off command's, and the others come from the project's own
+checks (`make checks` and the netlist simulations) on the routed layouts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, every mode, slow corner with OCV | >= 0 ns | partition +0.754 ns; top +0.237 ns | sign-off P6, T7 |
-| hold, slow and fast corners | >= 0 ns | partition +0.014 ns; top +0.004 ns | sign-off P6, T7 |
-| flat setup across both levels | >= 0 ns | core_clk +0.331 ns, receive clocks +0.635 ns | check-flat, T7 |
-| flat hold across both levels | >= 0 ns | -0.031 ns in shift mode at the fast corner, on 40 synchronizer D pins in partitions 0 and 1; met in both functional modes | check-flat, T7 |
-| receive and APB clock insertion | <= 2.7 ns | 1.98 ns and 1.23 ns | check-clocks, T7 |
-| core clock insertion, any sink, either mux input | <= 5.1 ns | 3.43 ns | check-clocks, T7 |
-| skew within a domain at one level | <= 0.6 ns | receive 0.34 ns, APB 0.22 ns | check-clocks, T7 |
-| core clock skew across both levels | <= 0.8 ns | 0.64 ns | check-clocks, T7 |
-| clock-mux gating, both functional modes | >= 0 ns | setup +0.091 ns, hold +1.357 ns | check-clock-mux, T7 |
-| time bus arrival spread | <= 4 ns | 1.32 ns | check-timebus, T7 |
-| partition utilization | 52% | 52.0% | check-utilization |
-| channels between partitions | <= 40 um | 38.4 um | check-utilization |
-| static IR drop per rail | <= 1.5% each level | partition 0.08%, top 0.09% | sign-off P6, T7 |
-| mode switch, shortest core-root phase | >= 4.35 ns | 4.350 ns, no record lost or reordered (routed netlists) | sim-mode-switch, T7 |
-| core-root duty-cycle distortion | reported | +0.117 ns slow, +0.051 ns fast (gbe) | check-clocks, T7 |
-| merge throughput | >= 1.0 word per cycle | 1.0 | bench |
-| scan shift through all 20 chains, no unknown control output after reset | pass | pass on the routed netlists | sim-scan, sim-reset, T7 |
+| setup, every mode, slow corner with OCV | >= 0 ns | partition +0.877 ns; top +0.249 ns | sign-off, S1 |
+| hold, slow and fast corners | >= 0 ns | partition +0.039 ns; top +0.085 ns | sign-off, S1 |
+| flat setup across both levels, every mode | >= 0 ns | core_clk +0.569 ns, receive clocks +0.436 ns | check-flat, S1 |
+| flat hold across both levels, slow and fast | >= 0 ns | +0.073 ns in the functional modes, +0.074 ns in shift (fast corner) | check-flat, S1 |
+| receive and APB clock insertion | <= 2.7 ns | 2.02 ns and 0.99 ns | check-clocks, S1 |
+| core clock insertion, any sink, either mux input | <= 5.1 ns | 3.25 ns (gbe), 3.20 ns (fe) | check-clocks, S1 |
+| skew within a domain at one level | <= 0.6 ns | receive 0.32 ns, APB 0.05 ns, core 0.27 ns (top) and 0.29 ns (partition) | check-clocks, S1 |
+| core clock skew across both levels | <= 0.8 ns | 0.45 ns | check-clocks, S1 |
+| partition clock pins in shift | 0.70 ns and 0.55 ns (window) | scan_clk up to 0.505 ns after core_clk, core_clk up to 0.265 ns after scan_clk | check-clocks, S1 |
+| clock-mux gating, both functional modes | >= 0 ns | setup +3.523 ns, hold +0.130 ns | check-clock-mux, S1 |
+| time bus arrival spread | <= 4 ns | 1.58 ns | check-timebus, S1 |
+| partition utilization | 52% | 51.97% | check-utilization, S1 |
+| channels between partitions | <= 40 um | 38.4 um | check-utilization, S1 |
+| static IR drop per rail | <= 1.5% each level | partition 0.05%, top 0.08% | sign-off, S1 |
+| power on the workload, typical corner | reported | partition 10.2 mW each, top 53.3 mW with the four partitions | sign-off, S1 |
+| mode switch, shortest core-root and m_axis_aclk phase | >= 4.35 ns | 4.350 ns over 76 switches and 25 core resets, no record lost or reordered | sim-mode-switch, S1 |
+| core-root duty-cycle distortion | reported | +0.123 ns slow, +0.051 ns fast (gbe) | check-clocks, S1 |
+| merge throughput | >= 1.0 word per cycle | 1.0 | sign-off bench, S1 |
+| coverage, lines and branches | >= 90% each | partition 100.0% and 100.0%; top 99.7% and 99.6% | sign-off, S1 |
+| mutants caught, all and control | >= 85% and >= 70% | partition 93.3% and 90%; top 93.3% and 100% | sign-off, S1 |
+| DRC and LVS | clean | clean at both levels (0 and 0 DRC markers) | sign-off, S1 |
+| scan shift through all 20 chains, no unknown control output after reset | pass | pass on the routed netlists | sim-scan, sim-reset, S1 |
 
 The mode-switch limit is read with the fast reference at 8.70 ns, at which
 4.35 ns is half a period, because an ideal 115 MHz clock already has
 4.348 ns phases. The routed root's duty-cycle distortion is reported beside
-it.
+it. The partition's 52% is taken, as the specification defines it, on the
+synthesized cells and SRAMs before scan replacement and buffering, over the
+core. Placed and routed, the same basis gives 64.3%, and the
+standard cells cover 54.1% of the core less the SRAMs and their halos.
+
+The clock trees of run S1 are given below: insertion at the latest sink and
+skew between sinks of each domain at each level, at the slow corner, from
+`check-clocks`. The fast corner's figures are about half of these.
+
+| Domain | Level | Insertion, gbe (ns) | Skew, gbe (ns) | Insertion, fe (ns) | Skew, fe (ns) |
+|---|---|---|---|---|---|
+| core | top | 3.247 | 0.271 | 3.197 | 0.271 |
+| core | each partition, to its own sinks | 3.084 to 3.132 | 0.293 | 3.034 to 3.082 | 0.293 |
+| core | both levels together | 3.247 | 0.449 | 3.197 | 0.449 |
+| receive (`rx_clk0` to `rx_clk3`) | each partition | 1.991 to 2.019 | 0.324 | 1.991 to 2.019 | 0.324 |
+| APB (`pclk`) | top | 0.985 | 0.046 | 0.985 | 0.046 |
+| references (`ref`) | top | 0.746 | 0.164 | 0.746 | 0.164 |
+
+The core clock is counted from the mux input of each mode (`ref_fast` in
+gbe, `ref_slow` in fe), and a partition's figures include the top's tree up
+to its `core_clk` pin. `ref` is the clock mux's own flops. In shift mode
+every tree carries `scan_clk`, and the partition's two clock pins keep to
+the window of its constraints (at most 0.505 and 0.265 ns against 0.70 and 0.55 ns).
 
 ## Known weaknesses
 
@@ -55,11 +85,14 @@ These are open and were left as they are.
 
 | Item | Effect |
 |---|---|
-| Mutants 3, 16 and 30 of the top's draw and 18, 19, 24, 98, 99 and 100 of the partition's survive the bench | 90% of the top's draw and 100% of its control mutants are caught, but no test tells an inverted carry term of the merge's stamp difference (3) |
-| The core clock stops while `core_rst_n` is low | the clock mux enables reset to 0, so logic on the core clock sees no edge during core reset |
+| Mutants 5 and 16 of the top's draw and 19, 24, 98 and 99 of the partition's survive the bench | 16, 19, 24 and 99 change a register only in cycles in which every reader is held by a reset or a valid flag; 98 moves the start of capture after an enable, which the interface leaves open; 5 (the next-entry select of port 0) needs a backlog round on port 0, which is not written (see Capture buffer: design review, row F5) |
+| `core_clk_sel` must stay unchanged for 200 ns after each change and after `core_rst_n` rises | a select that returns during a hand-over raises both mux enables, and the mode-switch simulation saw 2.8 ns low phases; the integration notes give the rule |
+| The core clock and `m_axis_aclk` stop while `core_rst_n` is low, and the mux enable flops have no reset of their own | both references must run for two cycles with `core_rst_n` low after power-up |
+| The timing views of both levels are written from the gigabit-mode constraints | they carry no shift-mode arcs, and capture in test mode (`test_mode` 1, `scan_en` 0) is not timed in any mode |
 | The SRAM BIST pins are tied off | the memories have no test access |
-| The fast-corner SRAM views are at -55 C, the cells at -40 C | hold into the SRAMs is judged at a colder corner than the logic |
-| Top layout results move by several tenths of a nanosecond between runs of nearly the same input | each change to the top's constraints or scripts needs a new sign-off run |
+| The fast-corner SRAM views are at -55 C, the cells at -40 C | hold into the SRAMs is judged at a colder corner than the logic, so those figures are estimates |
+| The router's extraction gave a bank output net no wire | the layout constraints hold the bank output pins to 30 fF by estimate instead; a net that the estimate misses by more is seen only at sign-off |
+| Top layout results move by tenths of a nanosecond between runs of nearly the same input, and one run (T8) did not finish detailed routing | the same input gives the same layout to the byte, but each change to the top's constraints or scripts needs a new sign-off run |
 
 ## Running
 
@@ -80,8 +113,10 @@ layout in between. It ends with a count of passed and failed steps.
 | `make final-port`, `make final-top` | clock tree, routing, GDS, DEF, netlist and the partition's views |
 | `make checks` | the project's own layout and timing checks |
 | `make sim-scan sim-reset sim-mode-switch` | the project's own netlist simulations |
-| `make signoff` | every level from a clean build folder to GDS, then the sign-off command and the project's own checks |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty of three corners, netlist, DEF and SPEF of both levels, and the constraints of each mode |
+| `make signoff` | every level from a clean build folder to GDS, then the sign-off command and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | the hand-off views in `build/handoff` from the routed levels and their sign-off run: GDS, LEF, Liberty of three corners, routed netlist, DEF, SPEF of each corner, one stand-alone SDC per mode and level, and the routed reports |
+| `make check-handoff` | reads each hand-off SDC with the hand-off views in a fresh timing session; `check-handoff-case` must fail on a broken pin path |
+| `make check-clocks-pin-case`, `check-clock-mux-case`, `sim-cases` | bad inputs that the project's checks must fail on |
 
 ## Tools
 
