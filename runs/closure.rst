@@ -162,6 +162,11 @@ The project's own checks on the same layouts all passed.
    check_utilization: all items passed
    check_topmetal2: all items passed
 
+The run was made with the row of ``check_flat`` from run T7 still in
+``signoff/pending``. That row names a project check, which the sign-off
+command does not judge, and ``check_flat`` passed in this run, so the row
+was removed after it.
+
 With ``--record`` the record check writes the run's figures to
 ``runs/signoff.csv`` instead of comparing them, so it is not applicable in
 this run. The release runs of section 7 compare them.
