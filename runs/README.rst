@@ -122,4 +122,6 @@ Record                           Decision
 ``flow_timing.rst``              P6 and T7: flow timing against sign-off, and the repair margins
 ``closure.rst``                  P7 and T8 to T12: pin window, scan-input hold, mux flops, and
                                  the deciding ``make signoff`` run
+``release.rst``                  release 1.0: release bars, hand-off views and their checksums,
+                                 and CI
 ===============================  ==========================================================

@@ -19,9 +19,12 @@ Release 1.0 is built from commit af22594. Its figures come from one run of
 88 minutes), which rebuilt both levels to GDS and gave **SIGNOFF PASS** at
 both levels in all three modes: the partition `capbuf_port` (layout P7) and
 the top `capbuf` (layout T12). Every project check passed on the same routed
-layouts. Nothing is listed in [signoff/pending](signoff/pending). The run is
-recorded in [runs/closure.rst](runs/closure.rst), and the hand-off views and
-their checksums in [runs/release.rst](runs/release.rst).
+layouts. `signoff run --release` then passed on both levels, and nothing is
+listed in [signoff/pending](signoff/pending). Later commits of the release
+change documents, records and the hand-off rule only. The run is recorded in
+[runs/closure.rst](runs/closure.rst), and the release bars, the hand-off
+views with their checksums and the time of CI in
+[runs/release.rst](runs/release.rst).
 
 The table gives the targets against the results of run S1. Sign-off figures
 are the sign-off command's, and the others come from the project's own
