@@ -60,8 +60,9 @@ The mode-switch limit is read with the fast reference at 8.70 ns, at which
 4.348 ns phases. The routed root's duty-cycle distortion is reported beside
 it. The partition's 52% is taken, as the specification defines it, on the
 synthesized cells and SRAMs before scan replacement and buffering, over the
-core. Placed and routed, the same basis gives 64.3%, and the
-standard cells cover 54.1% of the core less the SRAMs and their halos.
+core. Counted the same way on the routed partition (its placed cells and
+SRAMs over the core) it is 64.3%, and the standard cells alone cover 54.1%
+of the core less the SRAMs and their halos.
 
 The clock trees of run S1 are given below: insertion at the latest sink and
 skew between sinks of each domain at each level, at the slow corner, from
