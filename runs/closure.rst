@@ -104,7 +104,8 @@ T12    +0.289, +0.076     +0.249, +0.085    pass                     all pass: m
 =====  =================  ================  =======================  ========================================
 
 The sign-off figures of this table come from ``signoff run --only
-slack,electrical``. P7 passed a full sign-off run on its own as well.
+slack,electrical``. P7 and T12 also passed a full sign-off run each before
+run S1, T12's with the bench as it stood before its last three phases.
 
 4 Deciding run S1
 =================
