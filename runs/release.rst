@@ -160,8 +160,10 @@ core clock's insertion and skew by level are in the README.
 5 Continuous integration
 ========================
 
-CI (``.ci/run``, which runs ``make ci``) passed on a clean clone of
-commit e5fdd80 with an empty home folder: 8 steps passed and
-none failed, in 1,548 s, of which the bench took 1,301 s. It ran beside the
-top's release run, and an earlier CI run of the same steps on an idle
-machine took about 20 minutes.
+CI (``.ci/run``, which runs ``make ci``) passed on clean clones with an
+empty home folder, 8 steps passed and none failed each time. On commit
+e5fdd80, beside the top's release run, it took 1,548 s, and on commit
+5b26a35, with the machine otherwise idle, 1,596 s. The bench step takes
+most of it (1,345 s), since the start, traffic and fast runs gained the
+phases that catch the mutants of Capture buffer: design review, row F5, so
+CI now runs about 27 minutes against the 20 that it aims at.
