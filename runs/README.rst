@@ -60,6 +60,8 @@ macros, and utilization is over the core.
    T12       capbuf       sign-off     all       +0.249    0         +0.085  0         0      21,189       88%
    S1        capbuf_port  sign-off     all       +0.877    0         +0.039  0         0      22,418       64%
    S1        capbuf       sign-off     all       +0.249    0         +0.085  0         0      21,189       88%
+   S1        capbuf_port  release      all       +0.877    0         +0.039  0         0      22,418       64%
+   S1        capbuf       release      all       +0.249    0         +0.085  0         0      21,189       88%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -74,7 +76,8 @@ on, the flow's final rows scale the extracted capacitance as sign-off does,
 and the sign-off rows of P7 and T9 to T12 come from ``signoff run --only
 slack,electrical``. T8 and T11 were stopped at global routing. S1 is the
 run of ``make signoff`` from a clean checkout that rebuilt P7 and T12 and
-signed both off.
+signed both off. Its release rows are ``signoff run --release`` on the same
+layouts (Capture buffer: release 1.0).
 
 2 RTL freeze
 ============

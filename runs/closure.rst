@@ -172,6 +172,18 @@ With ``--record`` the record check writes the run's figures to
 ``runs/signoff.csv`` instead of comparing them, so it is not applicable in
 this run. The release runs of section 7 compare them.
 
+The routed layouts of run S1 are shown below, the top (T12) with its four
+partitions and eight banks, and the partition (P7) with its two SRAMs at
+the south end.
+
+.. image:: ../doc/images/capbuf_route.png
+   :width: 600
+   :alt: Routed top level, layout T12 of run S1
+
+.. image:: ../doc/images/capbuf_port_route.png
+   :width: 200
+   :alt: Routed partition, layout P7 of run S1
+
 5 Repeatability
 ===============
 

@@ -10,7 +10,7 @@ SG13G2 at a 115 MHz core clock as two hardened levels: the port partition
 `capbuf_port`, placed four times, and the top `capbuf`, with 16 SRAMs in
 all.
 
-![Routed top level](doc/images/capbuf_route.png)
+![Routed top level, layout T12 of run S1](doc/images/capbuf_route.png)
 
 ## Release 1.0
 
