@@ -60,41 +60,70 @@ set_output_delay {*}$outside -min 0.0                         $apb_outputs
 # Time bus
 # =============================================================================
 
-# Each partition samples time_gray in its receive synchronizers, and the
-# bits must arrive there within 4 ns of each other. The path from the Gray
-# register to the synchronizer is held to 3.5 ns, of which the partition's
-# timing view takes up to 1.5 ns, and 0.5 ns remains for skew between the
-# Gray registers.
-set_max_delay 3.5 -ignore_clock_latency -from [get_cells u_time.time_gray*] -to [get_pins u_port*/time_gray*]
-# The receive side samples the bus asynchronously, so it has no hold check.
-set_false_path -hold -from [get_cells u_time.time_gray*] -to [get_pins u_port*/time_gray*]
+# In the test modes the Gray register and the partitions' first synchronizer
+# stages all run on scan_clk, and capture loads the bus like any other
+# register, so the bus is timed there as an ordinary path.
+if {$mode ni {shift capture}} {
+    # Each partition samples time_gray in its receive synchronizers, and the
+    # bits must arrive there within 4 ns of each other. The path from the
+    # Gray register to the synchronizer is held to 3.5 ns, of which the
+    # partition's timing view takes up to 1.5 ns, and 0.5 ns remains for
+    # skew between the Gray registers.
+    set_max_delay 3.5 -ignore_clock_latency -from [get_cells u_time.time_gray*] -to [get_pins u_port*/time_gray*]
+    # The receive side samples the bus asynchronously, so it has no hold
+    # check. The exception names the receive clocks alone, so that a layout
+    # that adds the scan clock still repairs the bus's hold in the test modes.
+    set_false_path -hold -from [get_cells u_time.time_gray*] -to [get_clocks [dict values $rx_clocks]]
+}
 
 # =============================================================================
 # Resets and clock select
 # =============================================================================
 
-set asynchronous [get_ports {core_rst_n apb_presetn gmii*_rx_rst_n core_clk_sel}]
+if {$mode eq "capture"} {
+    # The pattern set holds every reset pin inactive through load, capture
+    # and unload. The synchronizers are bypassed in test mode, so a reset
+    # pulse would clear the state just loaded.
+    set_case_analysis 1 [get_ports {core_rst_n apb_presetn gmii*_rx_rst_n}]
 
-# Resets assert asynchronously and the clock select changes at any time.
-# Each reaches only synchronizers in operation (every flop of its domain in
-# shift). The partition's timing view takes up to 4.0 ns of the bound and
-# the wire across the die about 3 ns.
-set_max_delay 8.0 -ignore_clock_latency -from $asynchronous
-# Release and select are synchronized, so there is no hold requirement.
-set_false_path -hold -from $asynchronous
+    # The tester holds the clock select like any other input, and its first
+    # synchronizer stages capture it on the reference trees.
+    set outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports core_clk_sel]
+    set_input_delay {*}$outside -min 0.0                          [get_ports core_clk_sel]
+} else {
+    set asynchronous [get_ports {core_rst_n apb_presetn gmii*_rx_rst_n core_clk_sel}]
+
+    # Resets assert asynchronously and the clock select changes at any time.
+    # Each reaches only synchronizers in operation (every flop of its domain
+    # in shift). The partition's timing view takes up to 4.0 ns of the bound
+    # and the wire across the die about 3 ns.
+    set_max_delay 8.0 -ignore_clock_latency -from $asynchronous
+    # Release and select are synchronized, so there is no hold requirement.
+    set_false_path -hold -from [get_ports {core_rst_n apb_presetn gmii*_rx_rst_n}]
+    if {$mode eq "shift"} {
+        set_false_path -hold -from [get_ports core_clk_sel]
+    } else {
+        # The select's exception names the reference clocks alone, so that a
+        # layout that adds the scan clock still repairs its hold in capture.
+        set_false_path -hold -from [get_ports core_clk_sel] -to [get_clocks {ref_fast ref_slow}]
+    }
+}
 
 # =============================================================================
 # Test pins
 # =============================================================================
 
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
+    # The tester drives and strobes the chains' pins against scan_clk in
+    # load, capture and unload alike.
     set outside [at_mean_arrival scan_clk]
     set_input_delay  {*}$outside -max [expr {0.40 * $scan_period}] [get_ports scan_in*]
     set_input_delay  {*}$outside -min 0.0                          [get_ports scan_in*]
     set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports scan_out*]
     set_output_delay {*}$outside -min 0.0                          [get_ports scan_out*]
 } else {
-    # Outside shift the tester reads nothing from the chains, so the scan
+    # In operation the tester reads nothing from the chains, so the scan
     # pins are bounded instead of timed.
     set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_in*]
     # The scan input is ignored while scan_en is low, so it needs no hold.

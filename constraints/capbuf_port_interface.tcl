@@ -58,30 +58,54 @@ set_input_delay {*}$outside -min 0.0                          $core_inputs
 # Time bus
 # =============================================================================
 
-# time_gray is sampled by the receive synchronizers with no clock relation,
-# and its bits must reach them within 4 ns of each other. The top bounds the
-# whole path from its Gray register at 3.5 ns, of which 1.5 ns is spent
-# here, and 0.5 ns remains for skew between the Gray registers.
-set_max_delay 1.5 -ignore_clock_latency -from [get_ports time_gray*]
-# Synchronizers absorb any hold violation on the asynchronous time bus.
-set_false_path -hold -from [get_ports time_gray*]
+# In the test modes the top's Gray register and the first synchronizer
+# stage both run on scan_clk, and capture loads the bus like any other
+# register, so the bus is timed as a core-side input. Its hold across the
+# 0.70 ns pin window cannot be bought inside the 1.5 ns bound below at both
+# corners, so the top delivers the bus at least time_bus_min after the core
+# clock's mean arrival. The top's sign-off checks that against this view's
+# hold arcs at the time_gray pins.
+set time_bus_min 0.500
+
+if {$mode in {shift capture}} {
+    set outside [at_mean_arrival $core_clock]
+    set_input_delay {*}$outside -max [expr {0.50 * $core_period}] [get_ports time_gray*]
+    set_input_delay {*}$outside -min $time_bus_min                [get_ports time_gray*]
+} else {
+    # time_gray is sampled by the receive synchronizers with no clock
+    # relation, and its bits must reach them within 4 ns of each other. The
+    # top bounds the whole path from its Gray register at 3.5 ns, of which
+    # 1.5 ns is spent here, and 0.5 ns remains for skew between the Gray
+    # registers.
+    set_max_delay 1.5 -ignore_clock_latency -from [get_ports time_gray*]
+    # Synchronizers absorb any hold violation on the asynchronous time bus.
+    # The exception names the receive clock alone, so that a layout that
+    # adds the scan clocks still repairs the bus's hold in the test modes.
+    set_false_path -hold -from [get_ports time_gray*] -to [get_clocks $rx_clock]
+}
 
 # =============================================================================
 # Resets
 # =============================================================================
 
-# Raw resets assert asynchronously and reach only the reset synchronizers in
-# operation (every flop in shift), so their paths are bounded, not clocked.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports {gmii_rx_rst_n core_rst_n}]
-# Release is synchronized, so the raw reset has no hold requirement.
-set_false_path -hold -from [get_ports {gmii_rx_rst_n core_rst_n}]
+# The reset pins are held inactive in capture
+if {$mode ne "capture"} {
+    # Raw resets assert asynchronously and reach only the reset
+    # synchronizers in operation (every flop in shift), so their paths are
+    # bounded, not clocked.
+    set_max_delay 4.0 -ignore_clock_latency -from [get_ports {gmii_rx_rst_n core_rst_n}]
+    # Release is synchronized, so the raw reset has no hold requirement.
+    set_false_path -hold -from [get_ports {gmii_rx_rst_n core_rst_n}]
+}
 
 # =============================================================================
 # Test pins
 # =============================================================================
 
-if {$mode eq "shift"} {
-    # Chains 0 and 1 run on the receive tree and 2 and 3 on the core tree
+if {$mode in {shift capture}} {
+    # The tester drives and strobes the chains' pins against scan_clk in
+    # load, capture and unload alike. Chains 0 and 1 run on the receive tree
+    # and 2 and 3 on the core tree.
     foreach {clock chains} [list $rx_clock {0 1} $core_clock {2 3}] {
         set outside [at_mean_arrival $clock]
         foreach chain $chains {
@@ -92,7 +116,7 @@ if {$mode eq "shift"} {
         }
     }
 } else {
-    # Outside shift the tester reads nothing from the chains, so the scan
+    # In operation the tester reads nothing from the chains, so the scan
     # pins are bounded instead of timed.
     set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_in*]
     # The scan input is ignored while scan_en is low, so it needs no hold.

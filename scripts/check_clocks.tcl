@@ -131,9 +131,9 @@ proc extremes {sinks} {
 # Modes
 # ============================================================================
 
-# The insertion and skew targets are set for the functional clocks. In shift
-# mode scan_clk drives every tree through the test muxes at 20 MHz, so its
-# figures are reported and not judged.
+# The insertion and skew targets are set for the functional clocks. In the
+# shift and capture modes scan_clk drives every tree through the test muxes
+# at 20 MHz, so its figures are reported and not judged.
 # {clock early late} at the first cell that a partition clock pin drives
 proc pin_arrival {partition pin} {
     set net [get_nets -quiet $partition/$pin]
@@ -144,7 +144,7 @@ proc pin_arrival {partition pin} {
         if {[get_property $load is_hierarchical]} continue
         if {[get_property [get_cells -of_objects $load] ref_name] eq "sg13g2_antennanp"} continue
         # An arrival without a clock is a plain signal, as scan_clk is
-        # outside shift
+        # in operation
         with_output_to_variable text {report_arrival -digits 6 $load}
         if {[regexp {^\s*r \S+:\S+ f \S+:\S+\s*$} $text]} {
             return {}
@@ -155,8 +155,8 @@ proc pin_arrival {partition pin} {
 }
 
 proc judge {mode ok text} {
-    if {$mode eq "shift"} {
-        puts "INFO  $text, shift mode, not judged"
+    if {$mode in {shift capture}} {
+        puts "INFO  $text, $mode mode, not judged"
     } else {
         result $ok $text
     }
@@ -237,13 +237,13 @@ foreach mode $::env(CHECK_MODES) {
 
     # ------------------------------------------------------------ Partition pins
     # Arrivals at the first cell behind each partition clock pin. In shift
-    # both pins carry scan_clk and must keep to the window that the
-    # partition was signed off with. In the functional modes scan_clk must
-    # reach no partition.
+    # and capture both pins carry scan_clk and must keep to the window that
+    # the partition was signed off with. In the functional modes scan_clk
+    # must reach no partition.
     foreach partition $::partitions {
         set scan [pin_arrival $partition scan_clk]
         set core [pin_arrival $partition core_clk]
-        if {$mode ne "shift"} {
+        if {$mode ni {shift capture}} {
             result [expr {[llength $scan] == 0 && [llength $core] > 0}] \
                 [format "%-5s %s clock pins: core_clk clocked, scan_clk idle (%d clocks at scan_clk)" \
                     $mode $partition [llength $scan]]

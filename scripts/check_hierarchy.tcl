@@ -71,7 +71,7 @@ proc load_mode {mode} {
 
     set ::clock_tree_built $::tree_built
     read_sdc [need_file [file join $::env(CHECK_SDC_DIR) capbuf_$mode.sdc]]
-    flat_constraints
+    flat_constraints $mode
 
     if {$::tree_built} {
         set_propagated_clock [all_clocks]
@@ -82,7 +82,7 @@ proc load_mode {mode} {
 # Constraints that only the flat design needs
 # ============================================================================
 
-proc flat_constraints {} {
+proc flat_constraints {mode} {
     # Receive crossings of each partition under the top's clock names, with
     # the bound of the partition's own constraints
     if {[llength [get_clocks -quiet core_clk]] == 1} {
@@ -102,7 +102,11 @@ proc flat_constraints {} {
 
     # The top bounds the time bus at the partition pins, which end no path
     # in a flat design, so the same 3.5 ns runs through them to the
-    # synchronizers
+    # synchronizers. In the test modes the bus is an ordinary path of
+    # scan_clk, as in the top's own constraints.
+    if {$mode in {shift capture}} {
+        return
+    }
     set gray [get_cells u_time.time_gray*]
     set bus  [get_pins u_port*/time_gray*]
     set_max_delay 3.5 -ignore_clock_latency -from $gray -through $bus

@@ -33,9 +33,9 @@ proc data_window {pin} {
     return [list $early $late]
 }
 
-# The bus is only sampled in operation, so shift mode is left out
+# The bus is only sampled in operation, so the test modes are left out
 foreach mode $::env(CHECK_MODES) {
-    if {$mode eq "shift"} continue
+    if {$mode in {shift capture}} continue
     load_mode $mode
 
     set registers [get_cells u_time.time_gray*]

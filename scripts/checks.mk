@@ -8,7 +8,7 @@ endif
 
 CHECKS_DIR    := $(BUILD_DIR)/checks
 CHECK_SCRIPTS := $(PROJECT_DIR)/scripts
-CHECK_MODES   ?= gbe fe shift
+CHECK_MODES   ?= gbe fe shift capture
 CHECK_CORNERS ?= slow fast
 CHECK_SDC_DIR ?= $(PROJECT_DIR)/constraints
 CHECK_PIN_WINDOW ?= $(PROJECT_DIR)/constraints/capbuf_port_pins.tcl

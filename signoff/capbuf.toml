@@ -27,6 +27,10 @@ sdc  = ["constraints/capbuf_fe.sdc"]
 name = "shift"
 sdc  = ["constraints/capbuf_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capbuf_capture.sdc"]
+
 # =============================================================================
 # Macros
 # =============================================================================
@@ -75,29 +79,35 @@ output_pct = [0, 40]
 
 [[timing.port]]
 name       = ["m_axis_tdata", "m_axis_tvalid", "m_axis_tlast"]
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 output_pct = [0, 65]
 
 [[timing.port]]
 name      = ["m_axis_tready"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_pct = [0, 65]
 
 [[timing.port]]
 name      = ["apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata", "scan_in"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_pct = [0, 40]
 
-# The receive inputs reach the partitions' input registers, which shift on
-# scan_clk
+# The tester holds the clock select like any other input in capture
+[[timing.port]]
+name      = ["core_clk_sel"]
+modes     = ["capture"]
+input_pct = [0, 40]
+
+# The receive inputs reach the partitions' input registers, which run on
+# scan_clk in the test modes
 [[timing.port]]
 name      = ["gmii*_rxd", "gmii*_rx_dv", "gmii*_rx_er"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_pct = [0, 45]
 
 [[timing.port]]
 name       = ["apb_prdata", "apb_pready", "apb_pslverr", "irq", "scan_out"]
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 output_pct = [0, 40]
 
 [[timing.port]]

@@ -26,6 +26,10 @@ sdc  = ["constraints/capbuf_port_fe.sdc"]
 name = "shift"
 sdc  = ["constraints/capbuf_port_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capbuf_port_capture.sdc"]
+
 # =============================================================================
 # Macros
 # =============================================================================
@@ -54,14 +58,21 @@ output_pct = [0, 70]
 name      = ["rec_grant", "rec_pop", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "port_index"]
 input_pct = [0, 50]
 
+# In the test modes the time bus is timed as a core-side input, and the
+# top delivers it at least 0.5 ns (1%) after the core clock
+[[timing.port]]
+name      = ["time_gray"]
+modes     = ["shift", "capture"]
+input_pct = [1, 50]
+
 [[timing.port]]
 name      = ["scan_in"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_pct = [0, 40]
 
 [[timing.port]]
 name       = ["scan_out"]
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 output_pct = [0, 40]
 
 [[timing.port]]

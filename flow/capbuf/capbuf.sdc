@@ -5,7 +5,8 @@
 source $::env(CONSTRAINTS_DIR)/capbuf_gbe.sdc
 
 # Layout runs in gigabit mode with the test pins free, so that the scan
-# enable tree and the shift paths are timed and repaired as well.
+# enable tree, the shift paths and the capture paths are timed and repaired
+# as well.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
@@ -57,7 +58,9 @@ set_output_delay {*}$outside -min 0.0                          -add_delay $shift
 # Hold of the inputs against the shift clock. In shift the APB tree runs
 # behind the mean arrival at the fast corner, and sign-off found its input
 # registers 0.03 ns short of hold there.
-set shift_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* m_axis_tready scan_in*}]
+# In capture the clock select's first synchronizer stages load it as well.
+set shift_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* m_axis_tready scan_in*
+                             core_clk_sel}]
 set_input_delay {*}$outside -min 0.0 -add_delay $shift_inputs
 
 # ============================================================================

@@ -5,7 +5,7 @@
 source $::env(CONSTRAINTS_DIR)/capbuf_port_gbe.sdc
 
 # Layout runs in gigabit mode with the test pins free, so that the scan
-# enable pins and shift paths are timed and repaired as well.
+# enable pins, shift paths and capture paths are timed and repaired as well.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
@@ -43,3 +43,8 @@ set_output_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_out[0] scan_ou
 set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_in[0] scan_in[1]}]
 set outside [at_mean_arrival scan_core]
 set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_in[2] scan_in[3]}]
+
+# In the test modes the time bus comes from the top's core tree and its
+# first synchronizer stage loads it on the receive tree, so its hold is
+# repaired against the shift clocks as well, with the top's minimum delay.
+set_input_delay {*}$outside -min $time_bus_min -add_delay [get_ports time_gray*]

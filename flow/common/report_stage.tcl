@@ -10,6 +10,11 @@ foreach lib $::env(REPORT_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::env(REPORT_DB)
+
+# A sign-off mode's constraints measure the port budgets from the built tree
+if {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE) eq "1"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/common/parasitics.tcl
