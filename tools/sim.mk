@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sim.mk  Netlist simulations: scan shift, reset, mode switch
+# sim.mk  Netlist simulations: scan shift and capture, reset, mode switch
 # ----------------------------------------------------------------------------
 
 SIM_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -150,7 +150,54 @@ sim-mode-switch-reset-case: $(SIM_PORT) $(SIM_TOP)
 	mkdir -p $(SIM_DIR)/cases
 	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_enable_reset.log,$(MODE_SWITCH_ENABLE_RESET),core root high phase of [0-9.]+ ns ending)
 
-sim-cases: sim-scan-case sim-reset-case sim-mode-switch-case sim-mode-switch-reset-case
+sim-cases: sim-scan-case sim-reset-case sim-mode-switch-case sim-mode-switch-reset-case sim-capture-case
+
+# ============================================================================
+# Capture cycle
+# ============================================================================
+
+CAPTURE_DIR  := $(SIM_DIR)/capture
+CAPTURE_RTL   = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SIM_PROJECT)/design.json'))['files']))")
+CAPTURE_PORT := $(CAPTURE_DIR)/port
+CAPTURE_TOP  := $(CAPTURE_DIR)/top
+CAPTURE_CUT  := $(CAPTURE_DIR)/cut
+
+# $(call capture_reference,DIR,TESTBENCH) gives the files of the run on the
+# RTL, $(call capture_netlist,DIR,TESTBENCH,NETLISTS) those of the netlist run
+capture_reference = --timescale 1ns/1ps $(CAPTURE_RTL) +define+CAPTURE_REFERENCE \
+                    tests/capture/capture_reference.sv tests/capture/$(2).sv -f $(1)/capture.f
+capture_netlist   = $(3) tests/capture/capture_scan.sv tests/capture/$(2).sv -f $(1)/capture.f
+
+.PHONY: sim-capture sim-capture-case
+
+$(CAPTURE_PORT)/capture.f: $(SIM_PORT) $(PORT_STITCH_LOG) tests/capture/capture_cells.py tests/scan/chain_lengths.py
+	python3 tests/capture/capture_cells.py --netlist $(SIM_PORT) --top capbuf_port \
+	    --port-log $(PORT_STITCH_LOG) --clock-root scan_clk --clock-root core_clk \
+	    --scope capture_port_tb.dut --output $(@D)
+
+$(CAPTURE_TOP)/capture.f: $(SIM_PORT) $(SIM_TOP) $(PORT_STITCH_LOG) $(TOP_STITCH_LOG) \
+        tests/capture/capture_cells.py tests/scan/chain_lengths.py
+	python3 tests/capture/capture_cells.py --netlist $(SIM_PORT) --netlist $(SIM_TOP) \
+	    --top capbuf --port-log $(PORT_STITCH_LOG) --top-log $(TOP_STITCH_LOG) --clock-root scan_clk \
+	    --scope capture_top_tb.dut --output $(@D)
+
+sim-capture: $(CAPTURE_PORT)/capture.f $(CAPTURE_TOP)/capture.f
+	$(call simulate,capture_port_tb,$(CAPTURE_PORT)/reference.log,$(call capture_reference,$(CAPTURE_PORT),capture_port_tb))
+	$(call simulate,capture_port_tb,$(CAPTURE_PORT)/netlist.log,$(call capture_netlist,$(CAPTURE_PORT),capture_port_tb,$(SIM_PORT)))
+	$(call simulate,capture_top_tb,$(CAPTURE_TOP)/reference.log,$(call capture_reference,$(CAPTURE_TOP),capture_top_tb))
+	$(call simulate,capture_top_tb,$(CAPTURE_TOP)/netlist.log,$(call capture_netlist,$(CAPTURE_TOP),capture_top_tb,$(SIM_PORT) $(SIM_TOP)))
+
+# The D pin of the register behind cfg_done is left open, so the partition
+# captures an unknown there in every pattern
+sim-capture-case: $(SIM_PORT) $(PORT_STITCH_LOG)
+	mkdir -p $(CAPTURE_CUT)
+	python3 tests/cases/cut_pin.py --netlist $(SIM_PORT) --port cfg_done --pin D \
+	    --output $(CAPTURE_CUT)/capbuf_port_capture_cut.v
+	python3 tests/capture/capture_cells.py --netlist $(CAPTURE_CUT)/capbuf_port_capture_cut.v \
+	    --top capbuf_port --port-log $(PORT_STITCH_LOG) --clock-root scan_clk --clock-root core_clk \
+	    --scope capture_port_tb.dut --output $(CAPTURE_CUT)
+	$(call simulate,capture_port_tb,$(CAPTURE_CUT)/reference.log,$(call capture_reference,$(CAPTURE_CUT),capture_port_tb))
+	$(call expect_failure,capture_port_tb,$(CAPTURE_CUT)/netlist.log,$(call capture_netlist,$(CAPTURE_CUT),capture_port_tb,$(CAPTURE_CUT)/capbuf_port_capture_cut.v),capbuf_port pattern [a-z0-9]+: u_regs.cfg_done.* captured x)
 
 # ============================================================================
 # Testbench in four states
