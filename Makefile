@@ -34,7 +34,7 @@ include scripts/checks.mk
 lock:
 	signoff lock
 
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS := 6
 
 bench:
 	signoff run signoff/capbuf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_bench
@@ -44,7 +44,7 @@ bench:
 # ============================================================================
 
 # What the sign-off command does not measure, on the routed levels
-own-checks: checks sim-scan sim-reset sim-mode-switch bench-sim
+own-checks: checks sim-scan sim-reset sim-mode-switch sim-capture bench-sim
 
 .PHONY: own-checks
 
