@@ -62,10 +62,14 @@ set_input_delay {*}$outside -min 0.0                          $core_inputs
 # stage both run on scan_clk, and capture loads the bus like any other
 # register, so the bus is timed as a core-side input. Its hold across the
 # 0.70 ns pin window cannot be bought inside the 1.5 ns bound below at both
-# corners, so the top delivers the bus at least time_bus_min after the core
-# clock's mean arrival. The top's sign-off checks that against this view's
-# hold arcs at the time_gray pins.
-set time_bus_min 0.500
+# corners (with no minimum, run P8's repair used the bound up at the slow
+# corner and still missed hold at the fast one), and delay added here
+# lengthens the flat bus in operation (run P9 with a 0.5 ns minimum took the
+# flat bus 0.31 ns over its 3.5 ns). The top delivers the bus at least
+# time_bus_min after the core clock's mean arrival instead, and its sign-off
+# checks that against this view's hold arcs at the time_gray pins, with the
+# pins' real arrivals.
+set time_bus_min 1.000
 
 if {$mode in {shift capture}} {
     set outside [at_mean_arrival $core_clock]

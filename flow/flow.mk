@@ -37,6 +37,8 @@ rtl_files = $(sort $(wildcard $(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wil
 PORT_DIR      := $(BUILD_DIR)/capbuf_port
 PORT_RTL      ?= $(call rtl_files,$(PROJECT_DIR)/rtl/lib) $(call rtl_files,$(PROJECT_DIR)/rtl/port)
 PORT_SDC      ?= $(FLOW_DIR)/capbuf_port/capbuf_port.sdc
+PORT_SDC_SOURCES := $(addprefix $(CONSTRAINTS_DIR)/,capbuf_port_gbe.sdc capbuf_port_interface.tcl \
+                    capbuf_port_crossings.tcl capbuf_port_pins.tcl)
 PORT_LIBS     := $(STD_SLOW) $(SRAM_2P_SLOW)
 PORT_FAST_LIBS := $(STD_FAST) $(SRAM_2P_FAST)
 PORT_PARAMS   :=
@@ -46,6 +48,7 @@ PORT_RESETS   := core_rst_n gmii_rx_rst_n
 TOP_DIR       := $(BUILD_DIR)/capbuf
 TOP_RTL       ?= $(call rtl_files,$(PROJECT_DIR)/rtl/lib) $(call rtl_files,$(PROJECT_DIR)/rtl/top)
 TOP_SDC       ?= $(FLOW_DIR)/capbuf/capbuf.sdc
+TOP_SDC_SOURCES  := $(addprefix $(CONSTRAINTS_DIR)/,capbuf_gbe.sdc capbuf_interface.tcl capbuf_crossings.tcl)
 PORT_VIEWS    ?= $(PORT_DIR)/abstract
 TOP_LIBS       = $(STD_SLOW) $(SRAM_1P_SLOW) $(PORT_VIEWS)/capbuf_port_slow.lib
 TOP_FAST_LIBS  = $(STD_FAST) $(SRAM_1P_FAST) $(PORT_VIEWS)/capbuf_port_fast.lib
@@ -71,7 +74,7 @@ $(1)_ORFS     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 $(1)_LOG      = $$($(3)_DIR)/logs
 
 # ------------------------------------------------------------------ Synthesis
-$$($(1)_NETLIST): $$($(3)_RTL) $$($(3)_SDC) $$(TOOLS_DIR)/synth.tcl
+$$($(1)_NETLIST): $$($(3)_RTL) $$($(3)_SDC) $$($(3)_SDC_SOURCES) $$(TOOLS_DIR)/synth.tcl
 	rm -rf $$($(3)_DIR)/synth
 	mkdir -p $$($(3)_DIR)/synth/reports
 	DESIGN_NAME=$(1) SYNTH_SOURCES="$$($(3)_RTL)" SYNTH_PARAMETERS="$$($(3)_PARAMS)" \
@@ -85,7 +88,7 @@ $$($(1)_NETLIST): $$($(3)_RTL) $$($(3)_SDC) $$(TOOLS_DIR)/synth.tcl
 synth-$(2): $$($(1)_NETLIST)
 
 # ------------------------------------------------------------------ Floorplan
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(3)_SDC)
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(3)_SDC) $$($(3)_SDC_SOURCES)
 	mkdir -p $$($(1)_LOG)
 	$$($(1)_ORFS) do-yosys do-1_synth > $$($(1)_LOG)/1_synth.log 2>&1 \
 	    || (tail -20 $$($(1)_LOG)/1_synth.log; exit 1)
@@ -172,6 +175,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(GRT_HOOKS) $$($(3)_G
 	$$($(1)_ORFS) do-5_1_grt > $$($(1)_LOG)/5_1_grt.log 2>&1 \
 	    || (tail -20 $$($(1)_LOG)/5_1_grt.log; exit 1)
 	$$(call stage_report,$(1),$(3),5_1_grt.odb,5_1_grt.sdc,global_routing,,$$($(3)_DIR)/reports/5_1_grt.rpt)
+	$$(call mode_reports,$(1),$(3),5_1_grt.odb,global_routing,,5_1_grt)
 	grep -h "GRT-0096\|Total\b.*Overflow\|^Total " $$($(1)_LOG)/5_1_grt.log | tail -3
 
 grt-$(2): $$($(1)_RESULTS)/5_1_grt.odb
@@ -202,6 +206,7 @@ $$($(3)_DIR)/final/$(1).def: $$($(1)_RESULTS)/6_final.odb $$(FLOW_DIR)/common/ex
 	$$(ROUTER) $$(FLOW_DIR)/common/export_final.tcl > $$($(1)_LOG)/export_final.log 2>&1 \
 	    || (tail -20 $$($(1)_LOG)/export_final.log; exit 1)
 	$$(call stage_report,$(1),$(3),6_final.odb,6_final.sdc,extracted,$$($(1)_RESULTS)/6_final.spef,$$($(3)_DIR)/reports/6_final.rpt)
+	$$(call mode_reports,$(1),$(3),6_final.odb,extracted,$$($(1)_RESULTS)/6_final.spef,6_final)
 
 # On this kit the stream puts every pin shape on the drawing purpose as well
 # as on the pin purpose, so the next level's wires join them as they stand.
@@ -210,14 +215,19 @@ $$($(3)_DIR)/final/$(1).gds: $$($(1)_RESULTS)/6_final.odb $$($(3)_GDS_INPUTS)
 	$$($(1)_ORFS) do-gds > $$($(1)_LOG)/6_gds.log 2>&1 || (tail -20 $$($(1)_LOG)/6_gds.log; exit 1)
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 
-# One session for each corner, so that each view holds its own corner alone
+# One session for each corner, so that each view holds its own corner alone.
+# The level's settings name the macro views of the slow and fast corners
+# only, so the typical session is given the typical views of the same macros.
 $$($(3)_DIR)/abstract/$(1)_slow.lib: $$($(1)_RESULTS)/6_final.odb $$(FLOW_DIR)/common/view_sdc.py
 	mkdir -p $$(dir $$@)
 	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final_abstract.odb
 	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/6_final_abstract.spef
 	python3 $$(FLOW_DIR)/common/view_sdc.py $$($(1)_RESULTS)/6_final.sdc $$($(1)_RESULTS)/6_final_abstract.sdc
+	typical="$$(subst _slow_1p08V_125C.lib,_typ_1p20V_25C.lib,$$(subst _slow.lib,_typ.lib,$$(filter-out $$(STD_SLOW),$$($(3)_LIBS))))"; \
+	for lib in $$$$typical; do test -f $$$$lib || { echo "FAIL  $$$$lib is missing"; exit 1; }; done; \
 	for corner in fast typ slow; do \
 	    $$($(1)_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_final_abstract CORNERS=$$$$corner \
+	        ADDITIONAL_TYP_LIBS="$$$$typical" \
 	        > $$($(1)_LOG)/abstract_$$$$corner.log 2>&1 || { tail -20 $$($(1)_LOG)/abstract_$$$$corner.log; exit 1; }; \
 	    sed -i 's/^library *( *[^)]*)/library ($(1)_'"$$$$corner"')/' $$($(1)_RESULTS)/$(1)_$$$$corner.lib; \
 	    cp $$($(1)_RESULTS)/$(1)_$$$$corner.lib $$(dir $$@); \
@@ -288,6 +298,27 @@ stage_report = mkdir -p $(dir $(7)) && \
     REPORT_SPEF=$(6) REPORT_FILE=$(7) \
     $(ROUTER) $(FLOW_DIR)/common/report_stage.tcl > $(basename $(7)).log 2>&1 \
     || (tail -20 $(basename $(7)).log; exit 1); cat $(7)
+
+# Modes that sign-off times, each from its own constraints
+SIGNOFF_MODES := gbe fe shift capture
+
+# $(call mode_reports,LEVEL,PREFIX,DB,WIRES,SPEF,STAGE) times one stage in
+# every sign-off mode at both corners, one session a mode side by side, and
+# prints the worst slack of each mode and corner
+mode_reports = mkdir -p $($(2)_DIR)/reports && status=0 && pids="" && \
+    for mode in $(SIGNOFF_MODES); do \
+        REPORT_SLOW_LIBS="$($(2)_LIBS)" REPORT_FAST_LIBS="$($(2)_FAST_LIBS)" \
+        REPORT_DB=$($(1)_RESULTS)/$(3) REPORT_SDC=$(CONSTRAINTS_DIR)/$(1)_$$mode.sdc REPORT_TREE=1 \
+        REPORT_WIRES=$(4) REPORT_SPEF=$(5) REPORT_FILE=$($(2)_DIR)/reports/$(6)_$$mode.rpt \
+        $(CHECK_TOOL) $(FLOW_DIR)/common/report_stage.tcl > $($(2)_DIR)/reports/$(6)_$$mode.log 2>&1 & \
+        pids="$$pids $$!"; \
+    done && \
+    for pid in $$pids; do wait $$pid || status=1; done && \
+    for mode in $(SIGNOFF_MODES); do \
+        test -s $($(2)_DIR)/reports/$(6)_$$mode.rpt || { tail -20 $($(2)_DIR)/reports/$(6)_$$mode.log; status=1; continue; }; \
+        grep -E '^(slow|fast) ' $($(2)_DIR)/reports/$(6)_$$mode.rpt | awk -v mode=$$mode '{printf "%-8s %s\n", mode, $$0}'; \
+    done && \
+    test $$status -eq 0
 
 # The top places antenna diodes after the repairs of global routing, and
 # merges the routed partition into its GDS

@@ -9,7 +9,6 @@ endif
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_SDC_DIR ?= $(CONSTRAINTS_DIR)
 HANDOFF_WORK    ?= $(HANDOFF_DIR)_work
-HANDOFF_MODES   := gbe fe shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_EXCERPT ?= $(HANDOFF_DIR)/excerpt.txt
 SIGNOFF_DIR     := $(BUILD_DIR)/signoff
@@ -18,6 +17,16 @@ STA_SESSION     := openroad -no_init -no_splash -threads 1 -exit
 # Runs whose layouts lie in the build folder
 PORT_RUN ?= P7
 TOP_RUN  ?= T12
+
+# Each mode that sign-off judges gets a hand-off SDC at each level, so both
+# sign-off configurations must list the same modes. An empty list stops the
+# targets below.
+ifndef HANDOFF_MODES
+HANDOFF_MODES := $(shell python3 $(PROJECT_DIR)/scripts/handoff_reports.py modes \
+                   $(foreach level,$(LEVELS),$(PROJECT_DIR)/signoff/$(level).toml))
+endif
+check_modes = @test -n "$(strip $(HANDOFF_MODES))" || \
+    { echo "FAIL  no hand-off modes: both sign-off configurations must list the same modes"; exit 1; }
 
 STD_TYP      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TECH_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -84,6 +93,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
 
 handoff-sdc: $(HANDOFF_SDCS)
+	$(check_modes)
 
 # ============================================================================
 # Views
@@ -122,6 +132,7 @@ HANDOFF_TOP_CHECKS := $(foreach corner,slow fast,$(BUILD_DIR)/checks/check_clock
 # The top's timing views are the one input that no sign-off build writes.
 # They come from its routed database, which must already be there.
 handoff:
+	$(check_modes)
 	@test -f $(capbuf_RESULTS)/6_final.odb || { echo "FAIL  the top is not routed"; exit 1; }
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/capbuf.mk abstract-top \
 	    -o $(capbuf_RESULTS)/6_final.odb
@@ -150,7 +161,9 @@ handoff-excerpt:
 
 # Each mode of each level is read in a session of its own with the hand-off
 # views alone and the kit's cells: the partition from its own netlist, the
-# top from its netlist with the partition's LEF and Liberty
+# top from its netlist with the partition's LEF and Liberty. The session
+# then reads the level's own Liberty of each corner and checks its scan arcs
+# against the clocks of the mode.
 check_libs = $(if $(filter capbuf,$(1)),$(STD_SLOW) $(SRAM_1P_SLOW) $(2)/capbuf_port/capbuf_port_slow.lib,$(STD_SLOW) $(SRAM_2P_SLOW))
 check_lefs = $(if $(filter capbuf,$(1)),$(TECH_LEFS) $(SRAM_1P_LEF) $(2)/capbuf_port/capbuf_port.lef,$(TECH_LEFS) $(SRAM_2P_LEF))
 
@@ -160,13 +173,14 @@ check_lefs = $(if $(filter capbuf,$(1)),$(TECH_LEFS) $(SRAM_1P_LEF) $(2)/capbuf_
 # $(call check_sdc,LEVEL,SDC,LOG,HANDOFF)
 check_sdc = status=0; CHECK_LEVEL=$(1) CHECK_SDC=$(2) CHECK_WORK=$(dir $(3)) \
     CHECK_LEFS="$(call check_lefs,$(1),$(4))" CHECK_LIBS="$(call check_libs,$(1),$(4))" \
-    CHECK_NETLIST=$(4)/$(1)/$(1).v \
+    CHECK_NETLIST=$(4)/$(1)/$(1).v CHECK_MODELS="$(foreach corner,slow typ fast,$(4)/$(1)/$(1)_$(corner).lib)" \
     $(STA_SESSION) $(PROJECT_DIR)/scripts/check_handoff.tcl > $(3) 2>&1 || status=1; \
     grep -E "^(PASS|FAIL)" $(3) || echo "FAIL  $(1) $(notdir $(2)): the session ended without a verdict, see $(3)"; \
     if grep -E "WARNING|ERROR|Warning|Error" $(3) | grep -v "STA-1010"; then status=1; fi; \
     test $$status -eq 0
 
 check-handoff:
+	$(check_modes)
 	@mkdir -p $(HANDOFF_WORK)/check
 	@status=0; \
 	$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
@@ -188,4 +202,41 @@ check-handoff-case:
 	    echo "PASS  check-handoff fails on a broken pin path"; \
 	fi
 
-.PHONY: handoff handoff-sdc handoff-excerpt check-handoff check-handoff-case
+# A partition model without the arcs of scan_clk must fail in shift at both
+# levels. The partition's scan ports then take no arc from a clock of the
+# mode, and at the top the partitions' scan and receive pins reach no
+# check. HANDOFF_CASE_MODELS may name a folder of such models, such as those
+# of release 1.0. Without it the arcs of scan_clk are taken out of the
+# hand-off models.
+HANDOFF_SCAN_CASE   := $(HANDOFF_WORK)/scan_case
+HANDOFF_CASE_MODELS ?=
+HANDOFF_CASE_MODE   ?= shift
+
+check-handoff-scan-case:
+	@rm -rf $(HANDOFF_SCAN_CASE)
+	@for level in $(LEVELS); do \
+	    mkdir -p $(HANDOFF_SCAN_CASE)/$$level; \
+	    for file in $(HANDOFF_DIR)/$$level/*; do ln -s $$(readlink -f $$file) $(HANDOFF_SCAN_CASE)/$$level/; done; \
+	done
+	@for corner in slow typ fast; do \
+	    model=capbuf_port/capbuf_port_$$corner.lib; \
+	    rm -f $(HANDOFF_SCAN_CASE)/$$model; \
+	    $(if $(HANDOFF_CASE_MODELS),cp $(HANDOFF_CASE_MODELS)/capbuf_port_$$corner.lib $(HANDOFF_SCAN_CASE)/$$model, \
+	        python3 $(PROJECT_DIR)/scripts/handoff_reports.py strip --related scan_clk \
+	        $(HANDOFF_DIR)/$$model $(HANDOFF_SCAN_CASE)/$$model) || exit 1; \
+	    ! cmp -s $(HANDOFF_DIR)/$$model $(HANDOFF_SCAN_CASE)/$$model \
+	        || { echo "FAIL  the case left $$model as it was"; exit 1; }; \
+	done
+	@status=0; \
+	$(foreach level,$(LEVELS),\
+	    log=$(HANDOFF_SCAN_CASE)/$(level)_$(HANDOFF_CASE_MODE).log; \
+	    if ( $(call check_sdc,$(level),$(HANDOFF_DIR)/$(level)/$(level)_$(HANDOFF_CASE_MODE).sdc,$$log,$(HANDOFF_SCAN_CASE)) ); then \
+	        echo "FAIL  check-handoff passed $(level) in $(HANDOFF_CASE_MODE) with a partition model without scan arcs"; status=1; \
+	    elif ! grep -qE "^FAIL .*scan_(in|out)" $$log; then \
+	        echo "FAIL  check-handoff failed $(level) in $(HANDOFF_CASE_MODE), but named no scan port"; status=1; \
+	    else \
+	        echo "PASS  check-handoff fails $(level) in $(HANDOFF_CASE_MODE) on a partition model without scan arcs"; \
+	    fi;) \
+	exit $$status
+
+.PHONY: handoff handoff-sdc handoff-excerpt check-handoff check-handoff-case check-handoff-scan-case

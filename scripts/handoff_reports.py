@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# handoff_reports.py  Routed reports of one level for hand-off
+# handoff_reports.py  Hand-off reports, mode list and model copies
 # ----------------------------------------------------------------------------
 import argparse
 import json
+import re
 import shutil
 import sys
+import tomllib
 from pathlib import Path
 
 # Sign-off groups whose items go into the summary, in this order
@@ -103,6 +105,56 @@ def excerpt(args):
     Path(args.out).write_text("\n".join(lines))
 
 
+# The modes that each level's sign-off configuration judges, which must be
+# the same at both levels, since each mode gets one hand-off SDC per level
+def modes(args):
+    found = {}
+    for path in args.configurations:
+        with open(path, "rb") as handle:
+            configuration = tomllib.load(handle)
+        names = [mode["name"] for mode in configuration.get("mode", [])]
+        if not names:
+            sys.exit(f"ERROR {path} lists no mode")
+        found[path] = names
+    lists = list(found.values())
+    if any(names != lists[0] for names in lists):
+        sys.exit("ERROR the levels judge different modes: " +
+                 "; ".join(f"{path} {' '.join(names)}" for path, names in found.items()))
+    print(" ".join(lists[0]))
+
+
+# A copy of a Liberty model without the timing groups related to one pin
+def strip(args):
+    text = Path(args.model).read_text()
+    pattern = re.compile(r"\n[ \t]*timing\(\)\s*\{")
+    kept = []
+    position = 0
+    removed = 0
+    for match in pattern.finditer(text):
+        if match.start() < position:
+            continue
+        depth = 0
+        end = match.end() - 1
+        while True:
+            if text[end] == "{":
+                depth += 1
+            elif text[end] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+            end += 1
+        group = text[match.start():end + 1]
+        if re.search(r'related_pin\s*:\s*"%s"\s*;' % re.escape(args.related), group):
+            kept.append(text[position:match.start()])
+            position = end + 1
+            removed += 1
+    kept.append(text[position:])
+    if not removed:
+        sys.exit(f"ERROR {args.model} has no timing group related to {args.related}")
+    Path(args.out).write_text("".join(kept))
+    print(f"{args.out}: {removed} timing groups related to {args.related} left out")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -117,8 +169,14 @@ def main():
     both.add_argument("--handoff", required=True)
     both.add_argument("--levels", nargs="+", required=True)
     both.add_argument("--out", required=True)
+    listed = commands.add_parser("modes")
+    listed.add_argument("configurations", nargs="+")
+    model = commands.add_parser("strip")
+    model.add_argument("--related", required=True)
+    model.add_argument("model")
+    model.add_argument("out")
     args = parser.parse_args()
-    collect(args) if args.command == "collect" else excerpt(args)
+    {"collect": collect, "excerpt": excerpt, "modes": modes, "strip": strip}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -59,11 +59,11 @@ name      = ["rec_grant", "rec_pop", "cfg_valid", "cfg_write", "cfg_addr", "cfg_
 input_pct = [0, 50]
 
 # In the test modes the time bus is timed as a core-side input, and the
-# top delivers it at least 0.5 ns (1%) after the core clock
+# top delivers it at least 1.0 ns (2%) after the core clock
 [[timing.port]]
 name      = ["time_gray"]
 modes     = ["shift", "capture"]
-input_pct = [1, 50]
+input_pct = [2, 50]
 
 [[timing.port]]
 name      = ["scan_in"]
