@@ -15,7 +15,8 @@ reviewed again in the same way. The table below holds each fault that the two
 reviews showed, with its failing case, severity, fix and the test or run that
 covers it. Rows R1 to R9 come from the first review and rows S1 to S6 from the
 second. Rows F1 to F6 come from a review of the design at its first pair of
-signed-off layouts (runs P6 and T7).
+signed-off layouts (runs P6 and T7), and rows G1 to G4 from a review of
+release 1.0.
 
 ====  ================================================  ========  ================================================  ========================================
 Row   Failing case                                      Severity  Fix, or reason for none                           Covered by
@@ -180,6 +181,21 @@ F6    The results table left out the insertion and      low       Fixed. The REA
       skew of each domain at each level, and the                  every domain at each level, and the               ``check-utilization`` of the deciding
       partition's 52% without its basis.                          utilization on the synthesized basis beside the   run.
                                                                   routed figures.
+
+G1    The scan capture cycle (``test_mode`` 1,          high      Fixed. Capture is a fourth timed mode at both     Sign-off of both levels in all four
+      ``scan_en`` 0) was timed in no mode. Shift                  levels, with no exception of its own and the      modes in the deciding run.
+      holds ``scan_en`` at 1 and leaves out hold from             reset pins held inactive. The time bus is timed   ``check-flat`` and ``check-clocks`` in
+      the APB access registers into the register                  in both test modes, with the top delivering it    capture. ``make sim-capture``: five
+      block's D pins, which capture selects. Every                at least 1.0 ns after the core clock at each      patterns through every chain of both
+      crossing between trees is a path of one clock               partition. The layout repairs capture with the    routed netlists against the RTL, and
+      in capture, so a pattern set at 20 MHz rested on            other modes and reports each mode at both         ``sim-capture-case`` failing on a
+      hold that no check had seen.                                corners.                                          netlist with one D pin open.
+
+G2    The partition's timing model carried no shift or  medium    Fixed. Each level's model at each corner is       ``make check-handoff`` in all four modes
+      capture arcs, so an integrator could not time               written with ``scan_clk`` defined and             on the hand-off views, and
+      scan through it.                                            ``scan_en`` and ``test_mode`` free, so it holds   ``check-handoff-scan-case`` failing on a
+                                                                  the scan arcs beside the functional ones. The     partition model without the arcs of
+                                                                  top's sign-off reads these models.                ``scan_clk``.
 ====  ================================================  ========  ================================================  ========================================
 
 The testbench runs are described in Capture buffer: specification,

@@ -116,24 +116,24 @@ The chip must supply the clocks below, at the frequencies of each mode. They
 are asynchronous to each other, and no phase relation between them is needed.
 Each mode times all four receive clocks at the frequency of its column.
 
-====================  =====================  ==========  ==========  ==========  ============================================
-Pin                   Source                 ``gbe``     ``fe``      ``shift``   Requirement
-====================  =====================  ==========  ==========  ==========  ============================================
-``ref_fast_clk``      chip clock generator   115 MHz     115 MHz     not used    50% duty, running in both functional modes
-``ref_slow_clk``      chip clock generator   25 MHz      25 MHz      not used    50% duty, running in both functional modes
-``gmii{n}_rx_clk``    PHY of port n          125 MHz     25 MHz      held low    gigabit or fast Ethernet, as the link runs
-``apb_pclk``          chip control clock     50 MHz      50 MHz      not used
-``scan_clk``          tester                 not used    not used    20 MHz      used only with ``test_mode`` at 1
-====================  =====================  ==========  ==========  ==========  ============================================
+====================  =====================  ==========  ==========  ==========  ===========  ============================================
+Pin                   Source                 ``gbe``     ``fe``      ``shift``   ``capture``  Requirement
+====================  =====================  ==========  ==========  ==========  ===========  ============================================
+``ref_fast_clk``      chip clock generator   115 MHz     115 MHz     not used    not used     50% duty, running in both functional modes
+``ref_slow_clk``      chip clock generator   25 MHz      25 MHz      not used    not used     50% duty, running in both functional modes
+``gmii{n}_rx_clk``    PHY of port n          125 MHz     25 MHz      held low    held low     gigabit or fast Ethernet, as the link runs
+``apb_pclk``          chip control clock     50 MHz      50 MHz      not used    not used
+``scan_clk``          tester                 not used    not used    20 MHz      20 MHz       used only with ``test_mode`` at 1
+====================  =====================  ==========  ==========  ==========  ===========  ============================================
 
 The block derives the two clocks below from these pins.
 
-====================  ======================  ======================  ======================
-Clock                 ``gbe``                 ``fe``                  ``shift``
-====================  ======================  ======================  ======================
-core clock            ``ref_fast_clk``        ``ref_slow_clk``        ``scan_clk``
-``m_axis_aclk``       core clock, 115 MHz     core clock, 25 MHz      ``scan_clk``, 20 MHz
-====================  ======================  ======================  ======================
+====================  ======================  ======================  ======================  ======================
+Clock                 ``gbe``                 ``fe``                  ``shift``               ``capture``
+====================  ======================  ======================  ======================  ======================
+core clock            ``ref_fast_clk``        ``ref_slow_clk``        ``scan_clk``            ``scan_clk``
+``m_axis_aclk``       core clock, 115 MHz     core clock, 25 MHz      ``scan_clk``, 20 MHz    ``scan_clk``, 20 MHz
+====================  ======================  ======================  ======================  ======================
 
 The core is timed with 50% references and a fast period of 8.695 ns, so a
 reference with a distorted duty cycle eats into the core timing.
@@ -208,8 +208,10 @@ overlap, and need no relation to any clock, because each asserts
 asynchronously and is released through a synchronizer of two flops in its own
 clock. A domain therefore leaves reset only while its clock runs.
 
-With ``test_mode`` at 1 the reset pins act directly on the flops, so they must
-be held high while the chains shift.
+With ``test_mode`` at 1 the synchronizers are bypassed, so the reset pins act
+directly on the flops. Every reset pin must be held high, inactive, through
+load, capture and unload. The pattern set drives the reset pins from the
+tester, and a reset pulse in capture would clear the state just loaded.
 
 5.2 A reset alone
 -----------------
@@ -323,25 +325,46 @@ scan nor by BIST.
 For test, ``test_mode`` is held at 1, which puts ``scan_clk`` on every clock
 root and hands the resets to their pins. The pins are set as below.
 
-======================  ===================  =============================================
-Pin                     Functional modes     Shift
-======================  ===================  =============================================
-``test_mode``           0                    1
-``scan_en``             0                    1
-``scan_clk``            not used             up to 20 MHz
-``gmii{n}_rx_clk``      running              held low
-reset pins              as needed            held high
-======================  ===================  =============================================
+======================  ===================  ==================  ==================
+Pin                     Functional modes     Shift               Capture
+======================  ===================  ==================  ==================
+``test_mode``           0                    1                   1
+``scan_en``             0                    1                   0
+``scan_clk``            not used             up to 20 MHz        up to 20 MHz
+``gmii{n}_rx_clk``      running              held low            held low
+reset pins              as needed            held high           held high
+======================  ===================  ==================  ==================
 
 Clock gates pass the clock while ``scan_en`` is 1, so gated registers shift
-too. For capture, ``scan_en`` is 0 with ``test_mode`` still at 1, and the flops
-take their functional inputs on a ``scan_clk`` edge. No timing mode covers
-capture, since the shift mode times ``scan_en`` at 1 alone.
+too. For capture, ``scan_en`` is 0 with ``test_mode`` still at 1. The flops
+then take their functional inputs on a ``scan_clk`` edge, and the clock gates
+follow their functional enables. Both levels are timed in this capture mode
+with ``scan_clk`` at 50 ns on every clock root.
 
-7.3 Shift-mode window at the partition
---------------------------------------
+7.3 Scan timing at the pins
+---------------------------
 
-In shift mode the top drives the ``scan_clk`` and ``core_clk`` pins of each
+The tester drives ``scan_in`` and strobes ``scan_out`` against ``scan_clk`` in
+shift and capture alike. Each level is timed with 40% of the 50 ns scan
+period outside it (20.0 ns on inputs and outputs), counted from the mean
+arrival of ``scan_clk`` at the level's port registers. The hold budget is
+0 ns. The pins and their clock trees are given below.
+
+==========  ======================================  ============  =======================================  =======
+Level       Pins                                    Clock pin     Tree                                     Budget
+==========  ======================================  ============  =======================================  =======
+top         ``scan_in[19:0]``, ``scan_out[19:0]``   ``scan_clk``  tree of each chain (section 7.1)         20.0 ns
+partition   ``scan_in[1:0]``, ``scan_out[1:0]``     ``scan_clk``  receive tree, behind its test mux        20.0 ns
+partition   ``scan_in[3:2]``, ``scan_out[3:2]``     ``core_clk``  core tree, ``scan_clk`` from the top     20.0 ns
+==========  ======================================  ============  =======================================  =======
+
+In the functional modes the scan pins have no clock and are bounded at 20 ns
+inside each level.
+
+7.4 Test-mode window at the partition
+-------------------------------------
+
+In shift and capture the top drives the ``scan_clk`` and ``core_clk`` pins of each
 partition from its one ``scan_clk`` root through two different trees. The
 partition is signed off for the window of arrivals below, counted at the first
 cell behind each pin with the top's 5% on-chip variation, late arrival against
@@ -422,7 +445,7 @@ the block. The resets and ``core_clk_sel`` are asynchronous and are bounded at
 The partition is signed off on its own with the budgets below at its pins. A
 chip that places the partition elsewhere must meet them, as must the top. They
 count from the mean arrival of the clock at the partition's port
-registers, and in shift mode the window of section 7.3 is added.
+registers, and in shift and capture the window of section 7.4 is added.
 
 =====================================================  ==================  =====================================================
 Pins                                                   Clock               Assumed outside the partition
@@ -435,27 +458,39 @@ Pins                                                   Clock               Assum
 ``rec_grant``, ``rec_pop``, ``cfg_valid``,             ``core_clk``        50% of the core period
 ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
 ``port_index``
-``time_gray``                                          none                at most 1.5 ns from the pin to the synchronizers
+``time_gray`` in operation                             none                at most 1.5 ns from the pin to the synchronizers
+``time_gray`` in shift and capture                     core tree           50% of the scan period, and at least 1.0 ns
 ``gmii_rx_rst_n``, ``core_rst_n``                      none                at most 4.0 ns from the pin to the synchronizers
-``scan_in[1:0]``, ``scan_out[1:0]`` in shift           receive tree        40% of the scan period
-``scan_in[3:2]``, ``scan_out[3:2]`` in shift           core tree           40% of the scan period
-``scan_in``, ``scan_out`` outside shift                none                at most 20 ns
+``scan_in[1:0]``, ``scan_out[1:0]`` in test modes      receive tree        40% of the scan period
+``scan_in[3:2]``, ``scan_out[3:2]`` in test modes      core tree           40% of the scan period
+``scan_in``, ``scan_out`` in operation                 none                at most 20 ns
 =====================================================  ==================  =====================================================
 
 Hold budgets are 0 ns, and the paths without a clock have no hold check. The
 bits of ``time_gray`` must reach the synchronizers of each partition within
 4 ns of each other. The top holds the whole path from its Gray register to
-3.5 ns, of which the partition takes 1.5 ns.
+3.5 ns, of which the partition takes 1.5 ns. In the test modes the bus must
+reach the partition pins at least 1.0 ns after the mean arrival of the core
+clock at the partition's registers, because the partition's hold across its
+pin window is not bought inside the partition (Capture buffer: specification,
+section 11.2).
 
 8.4 Liberty models
 ------------------
 
-The Liberty models of each level are written from its routed layout under the
-gigabit-mode constraints, without the shift clock. The core-domain arcs of the
-top, the stream pins among them, are therefore related to ``ref_fast_clk``
-alone, and the models hold no shift-mode arcs. Fast-Ethernet and shift timing
-of the block at chip level needs the netlist and SPEF views with the
-constraints of that mode.
+The Liberty models of each level are written from its routed layout, one
+session per corner, with the gigabit clocks and ``scan_clk`` defined and
+``scan_en`` and ``test_mode`` free. Each model therefore holds the functional
+arcs and those of the test modes. These are ``scan_in`` setup and hold and
+``scan_out`` clock to output against ``scan_clk``, and setup and hold at
+``scan_en`` and ``test_mode``. At the partition, chains 0 and 1 take these arcs
+from its ``scan_clk`` pin and chains 2 and 3 from its ``core_clk`` pin. The
+models leave out the hold exceptions of the functional modes. The reset pins,
+``core_clk_sel`` and the partition's ``time_gray`` pins therefore carry hold
+arcs, and the chip constraints must exclude that hold in the functional modes,
+as the block's own constraints do. The core-domain arcs of the top are related
+to ``ref_fast_clk``, so fast-Ethernet timing of the block at chip level needs
+the netlist and SPEF views with that mode's constraints.
 
 9 Hand-off views
 ================
@@ -481,7 +516,7 @@ File                                       Content
 ``LEVEL_slow.spef``, ``LEVEL_typ.spef``,   parasitics of the level's own nets from the sign-off extraction, one for each
 ``LEVEL_fast.spef``                        corner
 ``LEVEL_gbe.sdc``, ``LEVEL_fe.sdc``,       stand-alone constraints of each mode
-``LEVEL_shift.sdc``
+``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
 ``reports/summary.txt``                    sign-off verdict, slack for each mode and corner, size, power, IR drop and DRC
 ``reports/signoff/``                       sign-off report, power, IR drop of each rail, DRC and LVS logs
 ``reports/timing/MODE/CORNER/``            setup and hold paths from sign-off
@@ -504,8 +539,12 @@ sign-off recorded.
 hand-off views alone and the kit's cells, the partition from its own netlist
 and the top from its netlist with the partition's LEF and Liberty. A session
 passes when every clock is created on a pin, every port has a budget, a bound,
-a case value or a clock or reaches no check in that mode, the timer's
-constraint check is clean and the log holds no warning or error.
+a case value or a clock or reaches no check in that mode, every port budget
+reaches a setup and a hold check, the level's own model at each corner holds
+the scan arcs and takes every scan budget of the mode from a pin that carries
+a clock in that mode, the timer's constraint check is clean and the log holds
+no warning or error. ``make check-handoff-scan-case`` must fail both levels
+in shift with a partition model without the arcs of ``scan_clk``.
 
 10 Known limits
 ===============

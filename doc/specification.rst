@@ -76,27 +76,30 @@ about 20,500 cells, so 12 is the setting nearest 17,000.
 2.1 SDC clocks
 --------------
 
-The design has three modes on one layout and one set of clock trees: gigabit
-(``gbe``), fast Ethernet (``fe``) and scan shift (``shift``). The SDC clocks
-of each mode are listed below, with periods in ns.
+The design has four timed modes on one layout and one set of clock trees:
+gigabit (``gbe``), fast Ethernet (``fe``), scan shift (``shift``) and scan
+capture (``capture``). The SDC clocks of each mode are listed below, with
+periods in ns.
 
-===========================  ==========================================  ==============  ==============  ============
-SDC clock                    Source                                      ``gbe``         ``fe``          ``shift``
-===========================  ==========================================  ==============  ==============  ============
-``rx_clk0`` to ``rx_clk3``   pin ``gmii{n}_rx_clk``, in the partition    8.0             40.0            scan_clk
+===========================  ==========================================  ==============  ==============  ============  ============
+SDC clock                    Source                                      ``gbe``         ``fe``          ``shift``     ``capture``
+===========================  ==========================================  ==============  ==============  ============  ============
+``rx_clk0`` to ``rx_clk3``   pin ``gmii{n}_rx_clk``, in the partition    8.0             40.0            scan_clk      scan_clk
                              ``rx_clk`` at ``gmii_rx_clk``
-``ref_fast``                 pin ``ref_fast_clk``                        8.695           8.695           scan_clk
-``ref_slow``                 pin ``ref_slow_clk``                        40.0            40.0            scan_clk
-``core_clk``                 generated at the clock mux output, in the   8.695 from      40.0 from       scan_clk
+``ref_fast``                 pin ``ref_fast_clk``                        8.695           8.695           scan_clk      scan_clk
+``ref_slow``                 pin ``ref_slow_clk``                        40.0            40.0            scan_clk      scan_clk
+``core_clk``                 generated at the clock mux output, in the   8.695 from      40.0 from       scan_clk      scan_clk
                              partition the pin ``core_clk``              ``ref_fast``    ``ref_slow``
-``m_axis_aclk``              generated at pin ``m_axis_aclk`` from       8.695           40.0            scan_clk
+``m_axis_aclk``              generated at pin ``m_axis_aclk`` from       8.695           40.0            scan_clk      scan_clk
                              ``core_clk``, divide by 1
-``pclk``                     pin ``apb_pclk``                            20.0            20.0            scan_clk
-``scan_clk``                 pin ``scan_clk``                            not used        not used        50.0
-===========================  ==========================================  ==============  ==============  ============
+``pclk``                     pin ``apb_pclk``                            20.0            20.0            scan_clk      scan_clk
+``scan_clk``                 pin ``scan_clk``                            not used        not used        50.0          50.0
+===========================  ==========================================  ==============  ==============  ============  ============
 
-In shift mode only ``scan_clk`` is defined, and the test muxes carry it to
-all roots. All clocks are asynchronous to each other, except ``core_clk`` to
+In the two test modes only ``scan_clk`` is defined, and the test muxes carry
+it to all roots. Shift holds ``scan_en`` at 1, and capture holds it at 0 for
+the one capture edge of a pattern, so that every flop takes its D input and
+the clock gates follow their functional enables. All clocks are asynchronous to each other, except ``core_clk`` to
 its master and ``m_axis_aclk`` to ``core_clk``. Both references run in both
 functional modes.
 
@@ -742,6 +745,9 @@ entries, rule registers, head and next entries, counters, configuration),
 through ``capbuf_clock_gate`` around ``sg13g2_slgcp_1``. Its test enable is
 ``scan_en``, so gated registers shift. ``scan_en`` gets a buffer tree.
 
+11.1 Shift
+----------
+
 In shift mode ``test_mode`` is 1, ``scan_clk`` runs at 20 MHz on every root and
 the reset pins act directly. Each crossing then becomes a path between two
 trees, and the kit's scan flops have no scan-enable condition on their D-pin
@@ -780,6 +786,45 @@ every tree within about 1.2 ns of the others in shift mode (run T5), which
 keeps the shift-mode port skew within its limit and removes most shift-mode
 hold paths between trees. They act in shift mode alone, because the functional
 clocks enter the muxes on their other input.
+
+11.2 Capture
+------------
+
+Capture is timed as a mode of its own at both levels (``capture``): ``test_mode``
+1, ``scan_en`` 0 and ``scan_clk`` at 50 ns on every root. Every crossing
+between trees is then a path of one clock, and each is timed. Capture has no
+timing exception. The first synchronizer stages, the held data behind each
+handshake, the clock gate enables and the paths from the SRAM outputs into flops
+meet setup and hold like any other path, and the hold from the APB
+access registers into the register block, which shift leaves out, is met in
+capture.
+
+Every reset pin is held inactive (1) through load, capture and unload. The
+reset synchronizers are bypassed in test mode, so a reset pulse would clear
+the state that the pattern has just loaded, and the pattern set drives the
+reset pins from the tester. The capture constraints hold the pins by case
+analysis, and no recovery or removal path from a pin is timed in capture.
+
+The tester drives and strobes the ports against ``scan_clk`` in load, capture
+and unload alike. The scan pins, the APB, receive and readout ports and, in
+capture, ``core_clk_sel`` take the budgets of the functional modes as shares
+of the 50 ns scan period (40% on scan and APB pins and on ``core_clk_sel``,
+45% on the receive inputs, 65% on the readout), counted from the mean arrival
+of ``scan_clk`` at each level's port registers, with 0 ns for hold.
+
+In both test modes the time bus is timed as an ordinary path from the Gray
+register on the top's core tree to the first synchronizer stage on each
+partition's receive tree. The partition cannot buy the hold of that path
+across its 0.70 ns pin window inside the 1.5 ns bound that it keeps in
+operation at both corners, and any delay added there lengthens the bus in
+operation. The partition therefore takes the bus at least 1.0 ns after the
+mean arrival of its core clock (``time_bus_min``), and the top's sign-off
+checks the real arrival against the partition view's hold arcs at the
+``time_gray`` pins.
+
+The partition names its two clock pins in capture as in shift (``scan_clk``
+and ``scan_core``) and keeps the same window between them, and
+``make check-clocks`` holds the routed top to it in both test modes.
 
 12 Verification
 ===============
@@ -851,7 +896,7 @@ what they find, is added to this section when they have run.
 --------------------------------
 
 Both levels are signed off by the installed ``signoff`` command with the
-configurations in signoff/, in all three modes at both corners. The
+configurations in signoff/, in all four modes at both corners. The
 configuration plants a bubble in the merge as a fault, which the throughput
 goal must catch. In CI, the lock, design and bench checks run on each change,
 together with the flow through global placement, an equivalence proof of its
@@ -866,8 +911,11 @@ listed below with their limits.
 Check                             Limit
 ================================  ===============================================================================
 scan shift simulation             a pattern shifted through each of the 20 chains arrives intact
+capture-cycle simulation          every compared scan cell captures the RTL's next state in five patterns at
+                                  both levels (section 12.4)
 four-state reset simulation       no control output is unknown after reset
-flat timing                       setup and hold met across both levels in each mode and corner
+flat timing                       setup and hold met across both levels in each of the four modes and both
+                                  corners
 insertion and skew                the limits of section 10, core clock from either mux input
 time-bus spread                   4 ns at the synchronizers of each partition
 utilization and channels          52% in the partition within 0.5 points, channels between partitions at most 40 um
@@ -877,7 +925,68 @@ mode-switch netlist simulation    20 switches, no core-root phase under 4.35 ns,
 duty-cycle distortion             reported per corner beside the mode-switch result
 ================================  ===============================================================================
 
-12.4 Status
+12.4 Capture-cycle simulation
+-----------------------------
+
+The capture cycle is simulated on the routed netlists of both levels with
+zero-delay cells and compared with the RTL (``make sim-capture``).
+``test_mode`` is 1 and every reset pin is held at 1, so the reset
+synchronizers are bypassed and no register is reset. In the partition bench
+``scan_clk`` drives the receive root through the partition's test mux, and the
+``core_clk`` pin carries the same clock, as the top feeds it.
+
+Each pattern is shifted into every chain with ``scan_en`` at 1. ``scan_en``
+then falls and one pulse of ``scan_clk`` is given. The registers capture on
+its rising edge and the clock mux enable registers on its falling edge. The
+next shift unloads the captured values while it loads the following pattern.
+Five patterns give the scan cell contents: all 0, all 1, and random patterns
+with the seeds 1, 2 and 3.
+
+The chains are traced in the netlist from each ``scan_out`` back to its
+``scan_in``, and their lengths must equal those of the stitching logs.
+Buffers, inverters and hold cells on a chain are passed. Every latch on a
+chain is a lockup latch and has no register. Each scan flop is matched to its
+RTL register by its instance name less the synthesis suffix
+(``u_regs.cfg_done$_DFF_PP0_`` holds ``u_regs.cfg_done``), and a name that
+gives no RTL register stops the run. The scan flops reset to 0, so a register
+that resets to 1 is held inverted.
+
+The reference deposits the loaded state into the RTL registers, applies the
+same inputs and pulse, and reads the next state. It runs three times for each
+pattern, with the read data of every memory forced to unknown, to all 0 and to
+all 1. A scan cell is masked in a pattern when its netlist cone reaches memory
+read data and its next value is unknown with unknown read data or differs
+between the two known values, because no pattern sets the memories' contents
+or output latches. The cone is traced from the D, clock and reset pins back
+through logic and clock gates. Any other unknown or difference in the
+reference fails, and so does any compared bit that is unloaded unknown or
+different. An RTL register without a scan flop is not deposited, and is seen
+only where its unknown value is read.
+
+The inputs are held at the fixed values below, drawn once. The functional
+clocks are held at 0 and ``test_mode`` at 1.
+
+=================================================================  ==============  ==============================
+Input                                                              Partition       Top
+=================================================================  ==============  ==============================
+receive data (``gmii_rxd``, ports 0 to 3 at the top)               8'h73           8'h30, 8'h83, 8'h9d, 8'h18
+``gmii_rx_dv``                                                     1               0, 0, 1, 0
+``gmii_rx_er``                                                     1               1, 1, 0, 0
+``port_index``                                                     3
+``time_gray``                                                      32'hec99108d
+``cfg_valid``, ``cfg_write``, ``cfg_addr``                         1, 0, 7'h39
+``cfg_wdata``                                                      32'h8201e2bd
+``rec_grant``, ``rec_pop``                                         1, 1
+``m_axis_tready``, ``core_clk_sel``                                                0, 1
+``apb_paddr``, ``apb_pwdata``                                                      12'h173, 32'hb1852f27
+``apb_psel``, ``apb_penable``, ``apb_pwrite``                                      1, 1, 1
+=================================================================  ==============  ==============================
+
+``make sim-capture-case`` leaves the D pin of the register behind
+``cfg_done`` open in the partition netlist, and passes only when the bench
+reports an unknown captured there.
+
+12.5 Status
 -----------
 
 The status of each check, with the run that gave its figure, is kept in the
