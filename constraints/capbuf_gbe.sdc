@@ -48,6 +48,11 @@ set_clock_uncertainty -hold  0.050 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The chip holds scan_clk low in operation. The test muxes shut it out with
+# test_mode, but the partitions' views relate their scan arcs to their own
+# scan_clk pins, which would read as register clocks without a clock.
+set_case_analysis 0 [get_ports scan_clk]
+
 # Open the clock mux gate of ref_fast and close that of ref_slow, as the
 # enables stand once core_clk_sel = 0 has settled.
 set_case_analysis 1 [get_pins u_clock_mux.u_fast_gate/B]

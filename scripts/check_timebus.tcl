@@ -50,7 +50,13 @@ foreach mode $::env(CHECK_MODES) {
             if {$pin eq "NULL" || $pin eq ""} {
                 error "no pin $partition/time_gray\[$bit\]"
             }
-            set endpoints [get_fanout -from $pin -endpoints_only]
+            # Antenna diodes end no path, though the timer lists their pins
+            set endpoints {}
+            foreach endpoint [get_fanout -from $pin -endpoints_only] {
+                if {[get_property [get_cells -of_objects $endpoint] ref_name] ne "sg13g2_antennanp"} {
+                    lappend endpoints $endpoint
+                }
+            }
             if {[llength $endpoints] != 1} {
                 lappend strays "$partition/time_gray\[$bit\] ([llength $endpoints] registers)"
             }

@@ -9,6 +9,7 @@ source $::env(CONSTRAINTS_DIR)/capbuf_gbe.sdc
 # as well.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_clk]
 
 # ============================================================================
 # Shift clock

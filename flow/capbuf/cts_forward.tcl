@@ -137,12 +137,16 @@ utl::info FLW 997 "Clock mux flops on their test mux outputs: $moved clock pins 
 # trees act in shift mode alone, since the functional clocks enter the muxes
 # on their other input. The reference muxes take six more than the others,
 # because their flops no longer sit behind the tree builder's balancing
-# buffers.
+# buffers. The partitions' views give their scan_clk pins the insertion of
+# the receive tree behind them, and the tree builder brings those pins that
+# much earlier. On run T14 the core_clk pins then came up to 1.50 ns after
+# them at the slow corner, against the 0.55 ns of the partition's window, so
+# those pins take three cells (about 1.8 ns slow and 0.8 ns fast).
 set shift_delays {
     u_pclk_test_mux.u_cell/A1               3
     u_clock_mux.u_fast_test_mux.u_cell/A1   9
     u_clock_mux.u_slow_test_mux.u_cell/A1   9
-    u_port*/scan_clk                        1
+    u_port*/scan_clk                        3
 }
 foreach {pattern count} $shift_delays {
     foreach pin [get_pins $pattern] {
