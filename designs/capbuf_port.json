@@ -68,6 +68,7 @@
       "+test=fast +seed=1",
       "+test=release +seed=1",
       "+test=depth +seed=1",
+      "+test=backlog +seed=1",
       "+test=resets +seed=1",
       "+test=start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=enable +seed=1",

@@ -1446,6 +1446,92 @@ module capbuf_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Port 0 backlog
+  // ----------------------------------------------------------------------------
+  // A fast Ethernet frame on port 1 holds the merge for about 33 us while
+  // port 0 queues 39 minimum frames behind its older stamp. They are then
+  // granted back to back, and every entry but the first reaches the head
+  // through the next register. A queue slot is the count of port 0 frames
+  // since its receive reset, modulo 40.
+  localparam int BACKLOG_FRAMES  = 39;
+  localparam int BACKLOG_BLOCKER = 400;
+
+  int port0_frames = 0;
+  bit backlog_slots[QUEUE_ENTRIES];
+
+  task automatic backlog_round(string label, int singles);
+    capbuf_frame blocker;
+    capbuf_frame queued[$];
+    bit [31:0]   words_before;
+    bit [31:0]   busy_before;
+    bit [31:0]   words;
+    bit [31:0]   busy;
+    clear_counters();
+    arm();
+
+    // Single records first, which move the backlog on by as many slots
+    repeat (singles) begin
+      launch(new_frame(0, 64));
+      port0_frames++;
+    end
+    drain();
+    reg_read(REG_PERF_WORDS, words_before);
+    reg_read(REG_PERF_BUSY, busy_before);
+
+    blocker = new_frame(1, BACKLOG_BLOCKER);
+    launch(blocker);
+    wait_started(blocker);
+    #200;
+    repeat (BACKLOG_FRAMES) begin
+      capbuf_frame frame;
+      frame = new_frame(0, 64);
+      launch(frame);
+      queued.push_back(frame);
+      while (gmii_driver[0].pending.size() > 0)
+        tick();
+    end
+    drain();
+    reg_read(REG_PERF_WORDS, words);
+    reg_read(REG_PERF_BUSY, busy);
+    words -= words_before;
+    busy  -= busy_before;
+    capbuf_log::info($sformatf("%s: %0d words in %0d busy cycles", label, words, busy));
+    if (words != busy || words == 0)
+      capbuf_log::error($sformatf("%s: PERF_WORDS rose by %0d, PERF_BUSY by %0d", label, words, busy));
+    stop_capture();
+    check_traffic(label);
+    check_perf_words(label);
+    check_counters(label);
+
+    // An entry that ended 20 core cycles before the blocker, more than either
+    // crossing takes, was still queued behind the entry ahead of it and was
+    // loaded into the next register complete
+    foreach (queued[i]) begin
+      if (queued[i].end_cycle + 20 > blocker.end_cycle)
+        capbuf_log::error($sformatf("%s: %s ended after the blocker", label, queued[i].name()));
+      else if (i > 0)
+        backlog_slots[(port0_frames + i) % QUEUE_ENTRIES] = 1;
+    end
+    port0_frames += BACKLOG_FRAMES;
+  endtask
+
+  task automatic test_backlog();
+    bring_up(0, 8.0, 0);
+    open_ports();
+    rx_period[1] = 40.0;
+    gmii_driver[1].alternate = 1;
+    #2000;
+
+    // The first round covers slots 1 to 38. Three single records start the
+    // second at slot 2, which the first covered, so that it reaches 39 and 0.
+    backlog_round("port 0 backlog round 0", 0);
+    backlog_round("port 0 backlog round 1", 3);
+    foreach (backlog_slots[slot])
+      if (!backlog_slots[slot])
+        capbuf_log::error($sformatf("port 0 backlog: slot %0d never followed a queued entry", slot));
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------------------
   task automatic wait_live(int port, bit level, real timeout_ns, string label);
@@ -2521,6 +2607,103 @@ module capbuf_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Tests
+  // ----------------------------------------------------------------------------
+  // Each test runs in an initial block of its own. Verilator inlines every
+  // task into the process that calls it, and one process that called all
+  // tests became a single C++ function that took over ten minutes to compile.
+  bit test_begun = 0;
+  bit test_ended = 0;
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "traffic") begin
+      test_traffic();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "fast") begin
+      test_fast();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "release") begin
+      test_release();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "depth") begin
+      test_depth();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "backlog") begin
+      test_backlog();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "resets") begin
+      test_resets();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "start") begin
+      test_start();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "enable") begin
+      test_enable();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "trigger") begin
+      test_trigger();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_begun);
+    if (test_name == "apb") begin
+      test_apb();
+      test_ended = 1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------------------
   // Resets start high and fall at 300 ns. The reset synchronizers have then
@@ -2577,7 +2760,12 @@ module capbuf_tb;
       "start":    watchdog_ns = 250.0e3;
       "enable":   watchdog_ns = 400.0e3;
       "trigger":  watchdog_ns = 500.0e3;
-      default:    watchdog_ns = 300.0e3;
+      "apb":      watchdog_ns = 300.0e3;
+      "backlog":  watchdog_ns = 300.0e3;
+      default: begin
+        capbuf_log::error($sformatf("unknown test %s", test_name));
+        test_ended = 1;
+      end
     endcase
 
     fork
@@ -2590,19 +2778,8 @@ module capbuf_tb;
     join_none
 
     capbuf_log::info($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, fast_period));
-    case (test_name)
-      "traffic":  test_traffic();
-      "workload": test_workload();
-      "fast":     test_fast();
-      "release":  test_release();
-      "depth":    test_depth();
-      "resets":   test_resets();
-      "start":    test_start();
-      "enable":   test_enable();
-      "trigger":  test_trigger();
-      "apb":      test_apb();
-      default:    capbuf_log::error($sformatf("unknown test %s", test_name));
-    endcase
+    test_begun = 1;
+    wait (test_ended);
 
     #1000;
     capbuf_log::info($sformatf("longest register access wait %0d APB cycles", longest_wait));
