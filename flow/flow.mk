@@ -183,11 +183,14 @@ grt-$(2): $$($(1)_RESULTS)/5_1_grt.odb
 # ------------------------------------------------------------------ Detailed route
 # A level with $(3)_ROUTED_REPAIR set gets a timing repair on its extracted
 # wires between detailed routing and fill
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(if $$($(3)_ROUTED_REPAIR),$$(REPAIR_HOOKS))
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(if $$($(3)_ROUTED_REPAIR),$$(REPAIR_HOOKS)) \
+        $$($(3)_ECO)
 	$$($(1)_ORFS) do-5_2_route > $$($(1)_LOG)/5_route.log 2>&1 || (tail -20 $$($(1)_LOG)/5_route.log; exit 1)
 	grep -h "Number of violations" $$($(1)_LOG)/5_route.log | tail -1
 	$$(if $$($(3)_ROUTED_REPAIR),$$(call routed_repair,$(1),$(3)))
 	$$(if $$($(3)_ROUTED_REPAIR),grep -h "Number of violations\|FLW-093" $$($(1)_LOG)/5_clean.log | tail -3)
+	$$(if $$($(3)_ECO),$$(call routed_eco,$(1),$(3)))
+	$$(if $$($(3)_ECO),grep -h "Number of violations\|FLW-094" $$($(1)_LOG)/5_eco.log | tail -3)
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc \
 	    > $$($(1)_LOG)/5_fill.log 2>&1 || (tail -20 $$($(1)_LOG)/5_fill.log; exit 1)
 
@@ -276,6 +279,16 @@ routed_repair = cp $($(1)_RESULTS)/5_2_route.odb $($(1)_RESULTS)/5_2_route_unrep
     $(ROUTER) $(FLOW_DIR)/common/remove_dangling.tcl > $($(1)_LOG)/5_clean.log 2>&1 \
     || (tail -20 $($(1)_LOG)/5_clean.log; exit 1)
 
+# $(call routed_eco,LEVEL,PREFIX) runs the level's scripted ECO on the
+# repaired routed database, and keeps the database before it in
+# 5_2_route_pre_eco.odb
+routed_eco = cp $($(1)_RESULTS)/5_2_route.odb $($(1)_RESULTS)/5_2_route_pre_eco.odb && \
+    LOAD_SLOW_LIBS="$($(2)_LIBS)" LOAD_FAST_LIBS="$($(2)_FAST_LIBS)" \
+    LOAD_DB=$($(1)_RESULTS)/5_2_route_pre_eco.odb LOAD_SDC=$($(1)_RESULTS)/5_1_grt.sdc \
+    LOAD_OUTPUT=$($(1)_RESULTS)/5_2_route.odb LOAD_DONT_USE="$(LAYOUT_DONT_USE)" \
+    LOAD_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) \
+    $(ROUTER) $($(2)_ECO) > $($(1)_LOG)/5_eco.log 2>&1 || (tail -20 $($(1)_LOG)/5_eco.log; exit 1)
+
 # Cells that the platform bars from layout
 LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
@@ -289,6 +302,10 @@ LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 TOP_ROUTED_REPAIR  := 1
 TOP_ROUTING_LAYERS := Metal2-TopMetal1
 TOP_SETUP_MARGIN   := 0.60
+
+# Hold endpoints that sign-off reads short on the routed top, mended by
+# delay cells on the routed database
+TOP_ECO            := $(FLOW_DIR)/capbuf/eco/hold.tcl
 
 # $(call stage_report,LEVEL,PREFIX,DB,SDC,WIRES,SPEF,REPORT) writes the slack
 # of both corners, the cell count and the utilization of one stage

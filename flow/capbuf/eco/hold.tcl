@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# hold.tcl  Hold ECO on the routed top
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/load_routed.tcl
+set block [ord::get_db_block]
+
+# Sign-off of run T15 read hold at the fast corner 0.031, 0.026 and 0.019 ns
+# short at three endpoints of bank 7, where the layout's own extraction
+# showed more than 0.10 ns. All three are captured behind the one inverter
+# of drive 1 in the core tree (clkbuf_4_1_0_m_axis_aclk), whose input wire
+# sign-off extracts with 2.4 times the resistance and so reads 0.10 ns
+# slower. Each gets one delay cell ahead of its pin. Their setup slack at
+# the slow corner is 6.7 ns or more.
+set hold_pins {
+    u_memory.g_bank[7].u_bank.u_macro/A_MEN
+    u_memory.g_bank[7].pin_register[1]$_DFF_PP0_/SCD
+    u_memory.g_bank[7].pin_register[10]$_DFF_PP0_/SCD
+}
+
+# ------------------------------------------------------------------ Edits
+# Only the new cells may move when they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+set touched {}
+set index 0
+foreach name $hold_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "ECO pin $name is not in the layout"
+    }
+    lappend touched [get_full_name [get_nets -of_objects $pin]]
+    set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        -buffer_name eco_hold_$index -net_name eco_hold_$index]
+    set_dont_touch $cell
+    # The new net's name carries a number that the command appends
+    lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    incr index
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------ Routing
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "ECO net $name is not in the layout"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 20 -verbose 0
+utl::info FLW 941 "Hold ECO: [llength $hold_pins] delay cells, [llength [lsort -unique $touched]] nets routed again."
+write_db $::env(LOAD_OUTPUT)
