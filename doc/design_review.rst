@@ -173,7 +173,7 @@ F5    Mutants 3, 16 and 30 of the top's draw and 18,    medium    Partly fixed. 
                                                                   differ only in cycles in which every reader of    port 0) now survives, because the
                                                                   the register is held by a reset, a valid flag or  clock mux change moved the traffic run's
                                                                   ``rec_valid``, so no input sequence tells them    timing, and needs a port-0 backlog
-                                                                  apart. 98 changes when capture starts after an    round.
+                                                                  apart. 98 changes when capture starts after an    round, which row G4 adds.
                                                                   enable, which the interface leaves open, and no
                                                                   order can break by it.
 
@@ -196,6 +196,21 @@ G2    The partition's timing model carried no shift or  medium    Fixed. Each le
       scan through it.                                            ``scan_en`` and ``test_mode`` free, so it holds   ``check-handoff-scan-case`` failing on a
                                                                   the scan arcs beside the functional ones. The     partition model without the arcs of
                                                                   top's sign-off reads these models.                ``scan_clk``.
+
+G3    CI took about 27 minutes on an idle machine       low       Fixed at the cause. All tests ran from one        The time of CI on a clean clone, in
+      against its 20-minute aim, since the bench                  initial block, and the simulator inlined every    Capture buffer: release 1.1.
+      gained its phases.                                          task into one 110,000-line coroutine that took
+                                                                  about 15 minutes to compile for each of the
+                                                                  bench, coverage and mutant checks. Each test now
+                                                                  runs in its own process, and the sign-off
+                                                                  command runs six jobs. No run, phase or check
+                                                                  was dropped.
+
+G4    Mutant 5 of the top's draw (next-entry select     medium    Fixed. ``+test=backlog`` queues 39 frames of      The top's mutant draw in the deciding
+      of port 0) survived, since the clock mux change             port 0 behind a fast-Ethernet frame of port 1     run.
+      moved the traffic run's timing.                             and grants them back to back, in two rounds
+                                                                  that pass each of the 40 queue slots through the
+                                                                  head's next-entry register.
 ====  ================================================  ========  ================================================  ========================================
 
 The testbench runs are described in Capture buffer: specification,

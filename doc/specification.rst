@@ -853,6 +853,9 @@ Run                    Content
                        ports, a 9,018-byte frame, each head released within the longest wait of section 4.3
 ``+test=depth``        three ports with 2,047-byte frames while the fourth receives minimum frames with no
                        ``DROP_FULL``, and a queue filled past 40 entries
+``+test=backlog``      39 minimum frames of port 0 queued behind a fast-Ethernet frame on port 1 and then granted
+                       back to back, with ``PERF_WORDS`` and ``PERF_BUSY`` rising equally, in two rounds that pass
+                       each of the 40 queue slots through the next register of the head
 ``+test=resets``       each reset alone and all together at 1 us, in mid-traffic with queued entries and an APB
                        write in flight, swept over the cycles of a transfer, with an access in the first cycle
                        after each reset ends
