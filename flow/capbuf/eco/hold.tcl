@@ -7,15 +7,17 @@ set block [ord::get_db_block]
 
 # Sign-off of run T15 read hold at the fast corner 0.031, 0.026 and 0.019 ns
 # short at three endpoints of bank 7, where the layout's own extraction
-# showed more than 0.10 ns. All three are captured behind the one inverter
-# of drive 1 in the core tree (clkbuf_4_1_0_m_axis_aclk), whose input wire
-# sign-off extracts with 2.4 times the resistance and so reads 0.10 ns
-# slower. Each gets one delay cell ahead of its pin. Their setup slack at
-# the slow corner is 6.7 ns or more.
+# showed more than 0.10 ns, and a fourth passed by 0.002 ns once those were
+# mended. All four are captured behind the one inverter of drive 1 in the
+# core tree (clkbuf_4_1_0_m_axis_aclk), whose input wire sign-off extracts
+# with 2.4 times the resistance and so reads 0.10 ns slower. Each gets one
+# delay cell ahead of its pin. Their setup slack at the slow corner is
+# 6.7 ns or more.
 set hold_pins {
     u_memory.g_bank[7].u_bank.u_macro/A_MEN
     u_memory.g_bank[7].pin_register[1]$_DFF_PP0_/SCD
     u_memory.g_bank[7].pin_register[10]$_DFF_PP0_/SCD
+    u_memory.g_bank[7].pin_register[18]$_DFF_PP0_/SCD
 }
 
 # ------------------------------------------------------------------ Edits
