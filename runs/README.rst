@@ -62,6 +62,22 @@ macros, and utilization is over the core.
    S1        capbuf       sign-off     all       +0.249    0         +0.085  0         0      21,189       88%
    S1        capbuf_port  release      all       +0.877    0         +0.039  0         0      22,418       64%
    S1        capbuf       release      all       +0.249    0         +0.085  0         0      21,189       88%
+   P8        capbuf_port  final        all       +0.052    0         -0.335  0         0      22,472       65%
+   P9        capbuf_port  final        all       +0.270    0         +0.074  0         0      22,025       64%
+   P9        capbuf_port  sign-off     all       +0.273    0         +0.058  0         0      22,025       64%
+   P10       capbuf_port  final        all       +0.349    0         +0.073  0         0      21,963       64%
+   P10       capbuf_port  sign-off     all       +0.381    0         +0.050  0         0      21,963       64%
+   P11       capbuf_port  final        all       +0.304    0         +0.016  0         0      21,963       64%
+   P11       capbuf_port  sign-off     all       +0.307    0         +0.016  0         0      21,963       64%
+   T13       capbuf       global rt.   all       +0.336    0         +0.043  54        n/a    20,643       88%
+   T14       capbuf       global rt.   all       -0.035    n/a       +0.051  0         n/a    21,548       88%
+   T14       capbuf       final        all       +0.356    0         +0.078  0         0      21,696       88%
+   T14       capbuf       sign-off     all       +0.162    0         +0.025  0         0      21,696       88%
+   T15       capbuf       global rt.   all       +0.014    0         +0.057  0         n/a    21,690       88%
+   T15       capbuf       final        all       +0.332    0         +0.082  0         0      21,810       88%
+   T15       capbuf       sign-off     all       +0.197    0         -0.031  0         0      21,810       88%
+   T16       capbuf       final        all       +0.332    0         +0.082  0         0      21,814       88%
+   T16       capbuf       sign-off     all       +0.197    0         +0.024  0         0      21,814       88%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -77,7 +93,11 @@ and the sign-off rows of P7 and T9 to T12 come from ``signoff run --only
 slack,electrical``. T8 and T11 were stopped at global routing. S1 is the
 run of ``make signoff`` from a clean checkout that rebuilt P7 and T12 and
 signed both off. Its release rows are ``signoff run --release`` on the same
-layouts (Capture buffer: release 1.0).
+layouts (Capture buffer: release 1.0). P8 to P11 and T13 to T16 add the capture mode (Capture
+buffer: runs P8 to P11 and T13 to T16), and their sign-off rows come from
+``signoff run --only timing`` in all four modes. The overflow of T13 is the
+54 gcell edges with more wires than free tracks; its detailed routing was
+stopped. T16 is T15 with the hold ECO of the routed top.
 
 2 RTL freeze
 ============
@@ -127,4 +147,7 @@ Record                           Decision
                                  the deciding ``make signoff`` run
 ``release.rst``                  release 1.0: release bars, hand-off views and their checksums,
                                  and CI
+``capture.rst``                  P8 to P11 and T13 to T16: the capture mode, the time bus in the
+                                 test modes, the partition's pin order, the views with scan arcs
+                                 and the hold ECO
 ===============================  ==========================================================
