@@ -15,8 +15,8 @@ SIGNOFF_DIR     := $(BUILD_DIR)/signoff
 STA_SESSION     := openroad -no_init -no_splash -threads 1 -exit
 
 # Runs whose layouts lie in the build folder
-PORT_RUN ?= P7
-TOP_RUN  ?= T12
+PORT_RUN ?= P11
+TOP_RUN  ?= T16
 
 # Each mode that sign-off judges gets a hand-off SDC at each level, so both
 # sign-off configurations must list the same modes. An empty list stops the
