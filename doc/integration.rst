@@ -570,7 +570,7 @@ Some mutants of both levels survive the testbench      the surviving faults are 
 11 Status
 =========
 
-The block is not signed off. Each level has passed sign-off on its own, and the
-open item, the measured figures and the runs that gave them are listed in the
-Status section of the repository's README. The runs themselves are recorded in
-Capture buffer: run table.
+The release, its sign-off run and the measured figures are given in the
+repository's README, and the hand-off views with their checksums in Capture
+buffer: release 1.1. The runs themselves are recorded in Capture buffer: run
+table.

@@ -994,5 +994,5 @@ reports an unknown captured there.
 
 The status of each check, with the run that gave its figure, is kept in the
 run table (Capture buffer: run table) and in the repository's README. The
-timing runs without the clock mux case analysis (section 2.2) are planned for
-the clock-tree stage and are open until then.
+clock mux gates are timed without the enables' case analysis (section 2.2) by
+``make check-clock-mux`` on each routed top.
