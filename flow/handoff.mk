@@ -230,7 +230,7 @@ check-handoff-scan-case:
 	@status=0; \
 	$(foreach level,$(LEVELS),\
 	    log=$(HANDOFF_SCAN_CASE)/$(level)_$(HANDOFF_CASE_MODE).log; \
-	    if ( $(call check_sdc,$(level),$(HANDOFF_DIR)/$(level)/$(level)_$(HANDOFF_CASE_MODE).sdc,$$log,$(HANDOFF_SCAN_CASE)) ); then \
+	    if ( $(call check_sdc,$(level),$(HANDOFF_DIR)/$(level)/$(level)_$(HANDOFF_CASE_MODE).sdc,$(HANDOFF_SCAN_CASE)/$(level)_$(HANDOFF_CASE_MODE).log,$(HANDOFF_SCAN_CASE)) ); then \
 	        echo "FAIL  check-handoff passed $(level) in $(HANDOFF_CASE_MODE) with a partition model without scan arcs"; status=1; \
 	    elif ! grep -qE "^FAIL .*scan_(in|out)" $$log; then \
 	        echo "FAIL  check-handoff failed $(level) in $(HANDOFF_CASE_MODE), but named no scan port"; status=1; \
