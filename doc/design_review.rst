@@ -183,7 +183,7 @@ F6    The results table left out the insertion and      low       Fixed. The REA
                                                                   routed figures.
 
 G1    The scan capture cycle (``test_mode`` 1,          high      Fixed. Capture is a fourth timed mode at both     Sign-off of both levels in all four
-      ``scan_en`` 0) was timed in no mode. Shift                  levels, with no exception of its own and the      modes in the deciding run.
+      ``scan_en`` 0) was timed in no mode. Shift                  levels, with no exception of its own and the      modes in run S2.
       holds ``scan_en`` at 1 and leaves out hold from             reset pins held inactive. The time bus is timed   ``check-flat`` and ``check-clocks`` in
       the APB access registers into the register                  in both test modes, with the top delivering it    capture. ``make sim-capture``: five
       block's D pins, which capture selects. Every                at least 1.0 ns after the core clock at each      patterns through every chain of both
@@ -192,7 +192,7 @@ G1    The scan capture cycle (``test_mode`` 1,          high      Fixed. Capture
       hold that no check had seen.                                corners.                                          netlist with one D pin open.
 
 G2    The partition's timing model carried no shift or  medium    Fixed. Each level's model at each corner is       ``make check-handoff`` in all four modes
-      capture arcs, so an integrator could not time               written with ``scan_clk`` defined and             on the hand-off views, and
+      capture arcs, so an integrator could not time               written with ``scan_clk`` defined and             on the hand-off views of run S2, and
       scan through it.                                            ``scan_en`` and ``test_mode`` free, so it holds   ``check-handoff-scan-case`` failing on a
                                                                   the scan arcs beside the functional ones. The     partition model without the arcs of
                                                                   top's sign-off reads these models.                ``scan_clk``.
@@ -206,8 +206,8 @@ G3    CI took about 27 minutes on an idle machine       low       Fixed at the c
                                                                   command runs six jobs. No run, phase or check
                                                                   was dropped.
 
-G4    Mutant 5 of the top's draw (next-entry select     medium    Fixed. ``+test=backlog`` queues 39 frames of      The top's mutant draw in the deciding
-      of port 0) survived, since the clock mux change             port 0 behind a fast-Ethernet frame of port 1     run.
+G4    Mutant 5 of the top's draw (next-entry select     medium    Fixed. ``+test=backlog`` queues 39 frames of      The top's mutant draw in run S2 (29
+      of port 0) survived, since the clock mux change             port 0 behind a fast-Ethernet frame of port 1     of 30 caught, 5 among them).
       moved the traffic run's timing.                             and grants them back to back, in two rounds
                                                                   that pass each of the 40 queue slots through the
                                                                   head's next-entry register.

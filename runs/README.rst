@@ -78,6 +78,8 @@ macros, and utilization is over the core.
    T15       capbuf       sign-off     all       +0.197    0         -0.031  0         0      21,810       88%
    T16       capbuf       final        all       +0.332    0         +0.082  0         0      21,814       88%
    T16       capbuf       sign-off     all       +0.197    0         +0.024  0         0      21,814       88%
+   S2        capbuf_port  sign-off     all       +0.307    0         +0.016  0         0      21,963       64%
+   S2        capbuf       sign-off     all       +0.197    0         +0.024  0         0      21,814       88%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -97,7 +99,9 @@ layouts (Capture buffer: release 1.0). P8 to P11 and T13 to T16 add the capture 
 buffer: runs P8 to P11 and T13 to T16), and their sign-off rows come from
 ``signoff run --only timing`` in all four modes. The overflow of T13 is the
 54 gcell edges with more wires than free tracks; its detailed routing was
-stopped. T16 is T15 with the hold ECO of the routed top.
+stopped. T16 is T15 with the hold ECO of the routed top. S2 is the run of
+``make signoff`` from a clean checkout that rebuilt P11 and T16 byte for
+byte and signed both off in all four modes (Capture buffer: release 1.1).
 
 2 RTL freeze
 ============
@@ -150,4 +154,6 @@ Record                           Decision
 ``capture.rst``                  P8 to P11 and T13 to T16: the capture mode, the time bus in the
                                  test modes, the partition's pin order, the views with scan arcs
                                  and the hold ECO
+``release_1_1.rst``              release 1.1: the deciding run S2, hand-off views and their
+                                 checksums, and CI
 ===============================  ==========================================================
