@@ -172,10 +172,29 @@ hand-off reports.
 The typical corner's rows are left out here and stand in
 ``build/handoff/excerpt.txt``.
 
-4 CI
-====
+4 Continuous integration
+========================
 
-CI_PLACEHOLDER
+CI (``.ci/run``, which runs ``make ci``) passed on a clean clone of commit
+ed5cb94 with an empty home folder, with the machine otherwise idle (load
+average under 1 at the start): 8 steps passed and none failed, in 855 s
+(14.3 minutes) against 1,596 s for release 1.0. The bench step, with the
+sign-off command's bench, mutant and coverage checks at six jobs, took
+610 s against 1,345 s, because each test now runs in its own process and
+its bench compiles in about a tenth of the time (Capture buffer: design
+review, row G3). No run, phase or check was dropped.
+
+.. code-block:: text
+
+   PASS  lock  (1 s)
+   PASS  bench  (610 s)
+   PASS  flow-port  (17 s)
+   PASS  check-floorplan  (3 s)
+   PASS  equiv-port  (83 s)
+   PASS  early-port  (35 s)
+   PASS  abstract-port  (58 s)
+   PASS  early-top  (47 s)
+   8 passed, 0 failed
 
 5 Not run
 =========

@@ -31,7 +31,8 @@ S2, the hand-off views with their checksums and the time of CI in
 (`signoff run --release`) were not run for release 1.1.
 
 The previous release, 1.0, is built from commit af22594 and signed off in
-three modes (run S1, [runs/release.rst](runs/release.rst)).
+three modes (run S1, [runs/release.rst](runs/release.rst)). CI now takes
+855 s on a clean clone of an idle machine, against 1,596 s for release 1.0.
 
 The table gives the targets against the results of run S2. Sign-off figures
 are the sign-off command's, and the others come from the project's own
