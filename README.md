@@ -109,7 +109,8 @@ These are open and were left as they are.
 | The SRAM BIST pins are tied off | the memories have no test access |
 | The fast-corner SRAM views are at -55 C, the cells at -40 C | hold into the SRAMs is judged at a colder corner than the logic, so those figures are estimates |
 | The router's extraction gave a bank output net no wire | the layout constraints hold the bank output pins to 30 fF by estimate instead; a net that the estimate misses by more is seen only at sign-off |
-| Top layout results move by tenths of a nanosecond between runs of nearly the same input, and one run (T8) did not finish detailed routing | the same input gives the same layout to the byte, but each change to the top's constraints or scripts needs a new sign-off run |
+| Top layout results move by tenths of a nanosecond between runs of nearly the same input; T8 did not finish detailed routing, and T13 diverged on a partition whose pins placement had moved | the same input gives the same layout to the byte (S2 rebuilt P11 and T16 exactly), but each change to the top's constraints, scripts or the partition's pins needs a new sign-off run |
+| The layout's reports of each sign-off mode load both corners in one session | a generated clock's latency can mix the corners there, so those reports guide the layout and sign-off, one corner a session, decides |
 
 ## Running
 
