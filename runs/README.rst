@@ -80,6 +80,8 @@ macros, and utilization is over the core.
    T16       capbuf       sign-off     all       +0.197    0         +0.024  0         0      21,814       88%
    S2        capbuf_port  sign-off     all       +0.307    0         +0.016  0         0      21,963       64%
    S2        capbuf       sign-off     all       +0.197    0         +0.024  0         0      21,814       88%
+   S2        capbuf_port  release      all       +0.307    0         +0.016  0         0      21,963       64%
+   S2        capbuf       release      all       +0.197    0         +0.024  0         0      21,814       88%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -101,7 +103,8 @@ buffer: runs P8 to P11 and T13 to T16), and their sign-off rows come from
 54 gcell edges with more wires than free tracks; its detailed routing was
 stopped. T16 is T15 with the hold ECO of the routed top. S2 is the run of
 ``make signoff`` from a clean checkout that rebuilt P11 and T16 byte for
-byte and signed both off in all four modes (Capture buffer: release 1.1).
+byte and signed both off in all four modes, and its release rows are
+``signoff run --release`` on the same layouts (Capture buffer: release 1.1).
 
 2 RTL freeze
 ============

@@ -172,7 +172,31 @@ hand-off reports.
 The typical corner's rows are left out here and stand in
 ``build/handoff/excerpt.txt``.
 
-4 Continuous integration
+4 Release bars
+==============
+
+``signoff run --release`` was run on each level in the clone of run S2,
+each with its own output folder, after run S2 had renewed
+``runs/signoff.csv``, so the record check compares each run's figures with
+those of run S2. The verdict lines follow.
+
+.. code-block:: text
+
+   capbuf_port  PASS  slack        75 of 75 items passed, 372 s
+   capbuf_port  PASS  lvs          10 of 10 items passed, 508 s
+   capbuf_port  PASS  drc          3 of 3 items passed, 523 s
+   capbuf_port  PASS  mutants      2 of 2 items passed, 688 s
+   capbuf_port  PASS  record       16 of 16 items passed, 0 s
+   capbuf_port  SIGNOFF PASS capbuf_port: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   capbuf       PASS  slack        99 of 99 items passed, 289 s
+   capbuf       PASS  lvs          11 of 11 items passed, 800 s
+   capbuf       PASS  drc          3 of 3 items passed, 815 s
+   capbuf       PASS  mutants      2 of 2 items passed, 898 s
+   capbuf       PASS  faults       1 of 1 items passed, 114 s
+   capbuf       PASS  record       16 of 16 items passed, 0 s
+   capbuf       SIGNOFF PASS capbuf: 31 passed; not applicable: lock, frozen, rebuilt
+
+5 Continuous integration
 ========================
 
 CI (``.ci/run``, which runs ``make ci``) passed on a clean clone of commit
@@ -196,11 +220,9 @@ review, row G3). No run, phase or check was dropped.
    PASS  early-top  (47 s)
    8 passed, 0 failed
 
-5 Not run
+6 Not run
 =========
 
-``signoff run --release`` was not run for release 1.1, so its bars were
-last judged on release 1.0 (Capture buffer: release 1.0, section 2).
 Mutants 16 of the top's draw and 19, 24, 98 and 99 of the partition's
 survive with the arguments of Capture buffer: design review, row F5, and no
 formal proof was run for them.

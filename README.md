@@ -27,8 +27,8 @@ layouts, and nothing is listed in [signoff/pending](signoff/pending). Later
 commits of the release change documents, records and the hand-off rule
 only. The runs are recorded in [runs/capture.rst](runs/capture.rst), and run
 S2, the hand-off views with their checksums and the time of CI in
-[runs/release_1_1.rst](runs/release_1_1.rst). The release bars
-(`signoff run --release`) were not run for release 1.1.
+[runs/release_1_1.rst](runs/release_1_1.rst). `signoff run --release` then
+passed on both levels.
 
 The previous release, 1.0, is built from commit af22594 and signed off in
 three modes (run S1, [runs/release.rst](runs/release.rst)). CI now takes
