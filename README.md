@@ -32,7 +32,7 @@ passed on both levels.
 
 The previous release, 1.0, is built from commit af22594 and signed off in
 three modes (run S1, [runs/release.rst](runs/release.rst)). CI now takes
-855 s on a clean clone of an idle machine, against 1,596 s for release 1.0.
+855 s on a clean clone of commit ed5cb94 on an idle machine, against 1,596 s for release 1.0.
 
 The table gives the targets against the results of run S2. Sign-off figures
 are the sign-off command's, and the others come from the project's own
