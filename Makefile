@@ -22,6 +22,7 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include flow/capbuf.mk
+include flow/eco.mk
 include flow/handoff.mk
 include model/model.mk
 include tools/sim.mk
@@ -36,8 +37,13 @@ lock:
 
 SIGNOFF_JOBS := 6
 
-bench:
-	signoff run signoff/capbuf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_bench
+# The frozen top keeps its lock and design checks. Its RTL and bench no
+# longer change, so the bench, mutants and coverage run on the ECO's
+# patched copy.
+bench: eco-src
+	signoff run signoff/capbuf.toml --only lock,design --out $(BUILD)/signoff/ci_frozen
+	signoff run signoff/capbuf_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/ci_bench
 
 # ============================================================================
 # Project checks
@@ -46,7 +52,11 @@ bench:
 # What the sign-off command does not measure, on the routed levels
 own-checks: checks sim-scan sim-reset sim-mode-switch sim-capture bench-sim
 
-.PHONY: own-checks
+# The proof of the new clock mux, and the runs that must fail on release
+# 1.1's mux
+eco-checks: equiv-eco equiv-eco-case proof-mux proof-mux-case bench-select-case sim-mode-switch-random-case
+
+.PHONY: own-checks eco-checks
 
 # ============================================================================
 # CI

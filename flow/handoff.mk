@@ -42,6 +42,7 @@ capbuf_port_HANDOFF_SLOW_LIBS := $(STD_SLOW) $(SRAM_2P_SLOW)
 capbuf_port_HANDOFF_FAST_LIBS := $(STD_FAST) $(SRAM_2P_FAST)
 capbuf_port_HANDOFF_DIR       := $(PORT_DIR)
 capbuf_port_HANDOFF_RUN       := $(PORT_RUN)
+capbuf_port_HANDOFF_SIGNOFF   := $(SIGNOFF_DIR)/capbuf_port
 
 # The top reads the partition through the views that it was signed off with
 capbuf_HANDOFF_LEFS      := $(TECH_LEFS) $(SRAM_1P_LEF) $(PORT_DIR)/abstract/capbuf_port.lef
@@ -49,14 +50,15 @@ capbuf_HANDOFF_SLOW_LIBS := $(STD_SLOW) $(SRAM_1P_SLOW) $(PORT_DIR)/abstract/cap
 capbuf_HANDOFF_FAST_LIBS := $(STD_FAST) $(SRAM_1P_FAST) $(PORT_DIR)/abstract/capbuf_port_fast.lib
 capbuf_HANDOFF_DIR       := $(TOP_DIR)
 capbuf_HANDOFF_RUN       := $(TOP_RUN)
+capbuf_HANDOFF_SIGNOFF   ?= $(SIGNOFF_DIR)/capbuf
 
 # Files that the views are copied from. None of them is a prerequisite,
 # since their rules belong to the layout flow, which must not run from here.
 handoff_inputs = $($(1)_HANDOFF_DIR)/final/$(1).gds $($(1)_HANDOFF_DIR)/final/$(1).v \
                  $($(1)_HANDOFF_DIR)/final/$(1).def $($(1)_HANDOFF_DIR)/abstract/$(1).lef \
                  $(foreach corner,slow typ fast,$($(1)_HANDOFF_DIR)/abstract/$(1)_$(corner).lib) \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/$(1)/parasitics/$(corner).spef) \
-                 $(SIGNOFF_DIR)/$(1)/report.json
+                 $(foreach corner,$(HANDOFF_CORNERS),$($(1)_HANDOFF_SIGNOFF)/parasitics/$(corner).spef) \
+                 $($(1)_HANDOFF_SIGNOFF)/report.json
 
 # ============================================================================
 # Constraints
@@ -66,8 +68,8 @@ handoff_inputs = $($(1)_HANDOFF_DIR)/final/$(1).gds $($(1)_HANDOFF_DIR)/final/$(
 write_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_CORNER_NAME=$(4) \
     HANDOFF_RUN=$($(1)_HANDOFF_RUN) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc \
     HANDOFF_PROJECT=$(PROJECT_DIR) HANDOFF_LEFS="$($(1)_HANDOFF_LEFS)" HANDOFF_LIBS="$(5)" \
-    HANDOFF_DEF=$($(1)_HANDOFF_DIR)/final/$(1).def HANDOFF_SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(4).spef \
-    HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_DIR)/$(1)/report.json \
+    HANDOFF_DEF=$($(1)_HANDOFF_DIR)/final/$(1).def HANDOFF_SPEF=$($(1)_HANDOFF_SIGNOFF)/parasitics/$(4).spef \
+    HANDOFF_SIGNOFF_REPORT=$($(1)_HANDOFF_SIGNOFF)/report.json \
     HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals HANDOFF_OUT=$(6) HANDOFF_FAST_ARRIVALS=$(7) \
     $(STA_SESSION) $(PROJECT_DIR)/scripts/write_handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 \
     || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; exit 1; }
@@ -106,7 +108,7 @@ define copy_views
 	cp $($(1)_HANDOFF_DIR)/final/$(1).gds $($(1)_HANDOFF_DIR)/final/$(1).v $($(1)_HANDOFF_DIR)/final/$(1).def \
 	    $($(1)_HANDOFF_DIR)/abstract/$(1).lef $($(1)_HANDOFF_DIR)/abstract/$(1)_*.lib $(HANDOFF_DIR)/$(1)/
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(SIGNOFF_DIR)/$(1)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$${corner%%_*}.spef; \
+	    cp $($(1)_HANDOFF_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$${corner%%_*}.spef; \
 	done
 
 endef
@@ -118,20 +120,22 @@ endef
 # Timing, clock trees, power, drop, DRC, LVS and size, as sign-off, the
 # flow and the project's checks wrote them. The clock checks cover both
 # levels, so they go with the top.
-copy_reports = python3 $(PROJECT_DIR)/scripts/handoff_reports.py collect --signoff $(SIGNOFF_DIR)/$(1) \
+copy_reports = python3 $(PROJECT_DIR)/scripts/handoff_reports.py collect --signoff $($(1)_HANDOFF_SIGNOFF) \
     --flow-reports $($(1)_HANDOFF_DIR)/reports --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
     --checks $(2) --out $(HANDOFF_DIR)/$(1)/reports
 
-HANDOFF_TOP_CHECKS := $(foreach corner,slow fast,$(BUILD_DIR)/checks/check_clocks_$(corner).log \
-                      $(BUILD_DIR)/checks/check_flat_$(corner).log)
+HANDOFF_CHECKS_DIR ?= $(BUILD_DIR)/checks
+HANDOFF_TOP_CHECKS := $(foreach corner,slow fast,$(HANDOFF_CHECKS_DIR)/check_clocks_$(corner).log \
+                      $(HANDOFF_CHECKS_DIR)/check_flat_$(corner).log)
 
 # ============================================================================
 # Hand-off
 # ============================================================================
 
 # The top's timing views are the one input that no sign-off build writes.
-# They come from its routed database, which must already be there.
-handoff:
+# They come from its routed database, which must already be there. The
+# release's hand-off (make handoff) runs this on the ECO layout.
+handoff-views:
 	$(check_modes)
 	@test -f $(capbuf_RESULTS)/6_final.odb || { echo "FAIL  the top is not routed"; exit 1; }
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/capbuf.mk abstract-top \
@@ -239,4 +243,4 @@ check-handoff-scan-case:
 	    fi;) \
 	exit $$status
 
-.PHONY: handoff handoff-sdc handoff-excerpt check-handoff check-handoff-case check-handoff-scan-case
+.PHONY: handoff-views handoff-sdc handoff-excerpt check-handoff check-handoff-case check-handoff-scan-case
