@@ -11,6 +11,10 @@ module mode_switch_tb;
     localparam realtime PHASE_LIMIT      = 4.35;
     localparam realtime RESET_LENGTH     = 1000.0;
     localparam realtime RESET_RECOVERY   = 1000.0;
+    localparam realtime SETTLE_LIMIT     = 240.0;
+
+    // +random_select runs random select changes in place of the ten switches
+    bit random_select = $test$plusargs("random_select");
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -147,6 +151,7 @@ module mode_switch_tb;
     realtime aclk_low  = 1.0e9;
     realtime root_last_phase = 0.0;
     realtime root_longest    = 0.0;
+    realtime root_edge_time  = 0.0;
     realtime longest_pause   = 0.0;
     int      root_edges;
     int      short_phases;
@@ -155,8 +160,6 @@ module mode_switch_tb;
     // Rising edges of each reference
     int      fast_rises     = 0;
     int      slow_rises     = 0;
-    int      fast_at_switch = 0;
-    int      slow_at_switch = 0;
     realtime fast_rise_time;
     realtime slow_rise_time;
 
@@ -216,8 +219,9 @@ module mode_switch_tb;
                     if (root_last_phase > root_longest)
                         root_longest = root_last_phase;
                 end
-                level     = core_root;
-                last_edge = $realtime;
+                level          = core_root;
+                last_edge      = $realtime;
+                root_edge_time = $realtime;
                 root_edges++;
             end
         end
@@ -250,8 +254,8 @@ module mode_switch_tb;
 
     int      resets         = 0;
     int      reset_errors   = 0;
-    int      starts_fourth  = 0;
-    int      starts_fifth   = 0;
+    int      starts_first   = 0;
+    int      starts_later   = 0;
     int      starts_changed = 0;
     realtime start_min[2]   = '{1.0e9, 1.0e9};
     realtime start_max[2]   = '{0.0, 0.0};
@@ -307,13 +311,21 @@ module mode_switch_tb;
         end
     end
 
-    // The selected reference releases its reset synchronizer on its second
-    // rising edge, raises the first enable stage and the enable on the two
-    // falling edges that follow, so the core clock starts on its fourth
-    // rising edge after the release. A release that meets an edge may take
-    // one more. When core_clk_sel changes before the start, either
-    // reference may start the clock, on its fourth rising edge after the
-    // release or later, and by its fifth after the change.
+    // Each reference releases its reset synchronizer on its second rising
+    // edge. With ref_fast selected, the fast side owns after the reset and
+    // raises its enable on the falling edge that follows, so the core clock
+    // starts on the third rising edge of ref_fast after the release. With
+    // ref_slow selected, the fast side passes the token first, and the slow
+    // side takes it through its two token synchronizer flops and raises its
+    // enable on the falling edge after them, which is the fifth rising edge
+    // of ref_slow. A release that meets an edge may take one more. When
+    // core_clk_sel changes before the start, either reference may start the
+    // clock, no earlier than those edges after the release and within the
+    // settling bound of the change.
+    localparam int      FAST_START = 3;
+    localparam int      SLOW_START = 5;
+    localparam realtime SETTLE_NS  = 240.0;
+
     always @(posedge core_rst_n) begin
         realtime release_time;
         logic    selected;
@@ -324,7 +336,7 @@ module mode_switch_tb;
         bit      slow_ok;
         bit      by_slow;
 
-        if (measuring) begin
+        if (measuring && !random_select) begin
             release_time = $realtime;
             selected     = core_clk_sel;
             fast_base    = fast_rises - (fast_rise_time == release_time ? 1 : 0);
@@ -341,14 +353,14 @@ module mode_switch_tb;
             disable fork;
 
             if (core_clk_sel === selected) begin
-                fast_ok = fast_rise_time == $realtime && (fast_rises - fast_base) inside {4, 5};
-                slow_ok = slow_rise_time == $realtime && (slow_rises - slow_base) inside {4, 5};
+                fast_ok = fast_rise_time == $realtime && (fast_rises - fast_base) inside {FAST_START, FAST_START + 1};
+                slow_ok = slow_rise_time == $realtime && (slow_rises - slow_base) inside {SLOW_START, SLOW_START + 1};
                 by_slow = selected;
             end else begin
-                fast_ok = fast_rise_time == $realtime && fast_rises - fast_base >= 4
-                          && fast_rises - fast_at_switch <= 5;
-                slow_ok = slow_rise_time == $realtime && slow_rises - slow_base >= 4
-                          && slow_rises - slow_at_switch <= 5;
+                fast_ok = fast_rise_time == $realtime && fast_rises - fast_base >= FAST_START
+                          && $realtime - last_switch <= SETTLE_NS;
+                slow_ok = slow_rise_time == $realtime && slow_rises - slow_base >= SLOW_START
+                          && $realtime - last_switch <= SETTLE_NS;
                 by_slow = slow_ok;
             end
             if (!started) begin
@@ -361,10 +373,10 @@ module mode_switch_tb;
             end else if (core_clk_sel !== selected) begin
                 starts_changed++;
             end else begin
-                if ((selected ? slow_rises - slow_base : fast_rises - fast_base) == 4)
-                    starts_fourth++;
+                if ((selected ? slow_rises - slow_base - SLOW_START : fast_rises - fast_base - FAST_START) == 0)
+                    starts_first++;
                 else
-                    starts_fifth++;
+                    starts_later++;
                 if ($realtime - release_time < start_min[selected])
                     start_min[selected] = $realtime - release_time;
                 if ($realtime - release_time > start_max[selected])
@@ -492,6 +504,11 @@ module mode_switch_tb;
     int kept_total  [PORTS];
     int traffic_running = 0;
     bit reading_out     = 0;
+    int round_frames    = ROUND_FRAMES;
+    int gap_min_ns      = 300;
+    int gap_max_ns      = 2500;
+    longint  sent_bits    = 0;
+    realtime traffic_time = 0.0;
 
     // Preamble and SFD, the frame, then an inter-frame gap of at least 12
     // cycles; inputs change on the falling edge of the receive clock.
@@ -516,11 +533,12 @@ module mode_switch_tb;
     task automatic port_traffic(int port);
         traffic_running++;
         round_first[port] = next_frame[port];
-        for (int count = 0; count < ROUND_FRAMES && !capture_cut; count++) begin
-            #($urandom_range(300, 2500));
+        for (int count = 0; count < round_frames && !capture_cut; count++) begin
+            #($urandom_range(gap_min_ns, gap_max_ns));
             if (capture_cut)
                 break;
             send_frame(port, next_frame[port]);
+            sent_bits += 8 * frame_length[port][next_frame[port]];
             next_frame[port]++;
         end
         traffic_running--;
@@ -539,8 +557,6 @@ module mode_switch_tb;
     task automatic toggle_select();
         core_clk_sel   = ~core_clk_sel;
         last_switch    = $realtime;
-        fast_at_switch = fast_rises;
-        slow_at_switch = slow_rises;
         if (core_clk_sel)
             switches_to_slow++;
         else
@@ -590,9 +606,6 @@ module mode_switch_tb;
     // An assertion during a switch changes core_clk_sel and waits switch_ns
     // before it looks for its phase. A release with late_ns changes
     // core_clk_sel that long after the release, while the enables start.
-    // A change to ref_fast after the slow side's first enable stage has
-    // risen lets both enables rise together, which the mux does not cover,
-    // so the late changes to ref_fast come before that stage rises.
     typedef struct {
         bit      mode;
         bit      switching;
@@ -873,10 +886,11 @@ module mode_switch_tb;
 
     // Arm, traffic with a switch, freeze, readout with a switch, check. A
     // capture with a reset point cuts it at that point instead, in traffic
-    // or in readout, and is not checked.
-    task automatic capture(int reset_index);
-        int          cut = reset_index >= 0 ? points[reset_index].cut : BETWEEN;
+    // or in readout, and is not checked. The random run leaves the switches
+    // to its select process and cuts with a reset of its own.
+    task automatic capture(int cut, int reset_index);
         int          round = rounds_checked + rounds_cut + 1;
+        realtime     traffic_start;
         logic [31:0] freeze_address;
         logic [31:0] start_address;
         logic [31:0] perf_words;
@@ -889,18 +903,25 @@ module mode_switch_tb;
         apb_write(CTRL, 32'h1);
         wait_state(ARMED, "ARMED");
 
+        traffic_start = $realtime;
         fork
-            if (cut == BETWEEN)
+            if (cut == BETWEEN && !random_select)
                 switch_clocks(1, 800.0);
             if (cut == TRAFFIC) begin
-                #($urandom_range(1000, 2500));
-                core_reset(reset_index);
+                if (random_select) begin
+                    #($urandom_range(2000, 40000));
+                    random_reset();
+                end else begin
+                    #($urandom_range(1000, 2500));
+                    core_reset(reset_index);
+                end
             end
             port_traffic(0);
             port_traffic(1);
             port_traffic(2);
             port_traffic(3);
         join
+        traffic_time += $realtime - traffic_start;
         if (capture_cut) begin
             rounds_cut++;
             return;
@@ -932,11 +953,16 @@ module mode_switch_tb;
         reading_out = 1;
         apb_write(CTRL, 32'h2);
         fork
-            if (cut == BETWEEN)
+            if (cut == BETWEEN && !random_select)
                 switch_clocks(1, 1000.0);
             if (cut == READOUT) begin
-                #($urandom_range(200, 500));
-                core_reset(reset_index);
+                if (random_select) begin
+                    #($urandom_range(200, 4000));
+                    random_reset();
+                end else begin
+                    #($urandom_range(200, 500));
+                    core_reset(reset_index);
+                end
             end
             wait_state(DONE, "DONE");
         join
@@ -971,6 +997,331 @@ module mode_switch_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Random select
+    // ------------------------------------------------------------------------
+
+    localparam int      MIN_CHANGES = 200;
+    localparam int      NO_RESET    = 3;
+    localparam realtime TOLERANCE   = 0.0005;
+
+    bit      select_changing = 0;
+    int      select_changes  = 0;
+    realtime interval_min    = 1.0e9;
+    realtime interval_max    = 0.0;
+    int      returns[2]      = '{0, 0};
+
+    // One interval in three is drawn from 10 to 150 ns, so that the select
+    // often returns while the hand-over it started is under way
+    task automatic change_select();
+        realtime interval;
+        while (select_changing) begin
+            if ($urandom_range(0, 2) == 0)
+                interval = $urandom_range(10000, 150000) / 1000.0;
+            else
+                interval = $urandom_range(1000, 600000) / 1000.0;
+            #(interval);
+            if (!select_changing)
+                break;
+            if (select_changes > 0) begin
+                interval_min = interval < interval_min ? interval : interval_min;
+                interval_max = interval > interval_max ? interval : interval_max;
+                if (interval >= 10.0 && interval <= 150.0)
+                    returns[!core_clk_sel]++;
+            end
+            toggle_select();
+            select_changes++;
+        end
+    endtask
+
+    // Enable flop outputs
+    wire fast_enable_net = dut.\u_clock_mux.fast_enable ;
+    wire slow_enable_net = dut.\u_clock_mux.slow_enable ;
+
+    logic    fast_enable_last = 1'b0;
+    logic    slow_enable_last = 1'b0;
+    int      enable_rises[2]  = '{0, 0};
+    int      enable_overlaps  = 0;
+    int      enable_unknown   = 0;
+    realtime overlap_start    = 0.0;
+    realtime overlap_longest  = 0.0;
+
+    always @(fast_enable_net or slow_enable_net) begin
+        if (measuring && random_select) begin
+            if ($isunknown({fast_enable_net, slow_enable_net})) begin
+                enable_unknown++;
+                if (enable_unknown <= 10)
+                    $error("u_clock_mux enables unknown at %0.3f ns: fast_enable %b, slow_enable %b",
+                           $realtime, fast_enable_net, slow_enable_net);
+            end else begin
+                if (fast_enable_net && !fast_enable_last)
+                    enable_rises[0]++;
+                if (slow_enable_net && !slow_enable_last)
+                    enable_rises[1]++;
+                if (fast_enable_net && slow_enable_net && !(fast_enable_last && slow_enable_last)) begin
+                    enable_overlaps++;
+                    overlap_start = $realtime;
+                    if (enable_overlaps <= 10)
+                        $error("u_clock_mux.fast_enable and u_clock_mux.slow_enable high together at %0.3f ns, core_clk_sel %b since %0.3f ns",
+                               $realtime, core_clk_sel, last_switch);
+                end
+                if (!(fast_enable_net && slow_enable_net) && fast_enable_last && slow_enable_last
+                        && $realtime - overlap_start > overlap_longest)
+                    overlap_longest = $realtime - overlap_start;
+                fast_enable_last = fast_enable_net;
+                slow_enable_last = slow_enable_net;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Settling after a change
+    // ------------------------------------------------------------------------
+
+    int      settle_windows[2] = '{0, 0};
+    int      settle_edges      = 0;
+    int      settle_errors     = 0;
+    realtime settle_longest[2] = '{0.0, 0.0};
+
+    task automatic settle_error(string message);
+        settle_errors++;
+        if (settle_errors <= 10)
+            $error("%s", message);
+    endtask
+
+    // A run on the selected reference starts at a rising edge of that
+    // reference and goes on while every phase is half its period. Once
+    // core_clk_sel and core_rst_n have held still for SETTLE_LIMIT, the core
+    // root must be in such a run until the next change or assertion. The
+    // state is rechecked after each wake-up, since a change in the time
+    // step of an edge can come before the wait.
+    initial begin
+        realtime changed;
+        realtime deadline;
+        realtime half;
+        realtime run_start;
+        realtime previous;
+        realtime timer;
+        bit      selected;
+        bit      quiet;
+        bit      done;
+        int      woken;
+        string   name;
+
+        wait (measuring);
+        while (random_select) begin
+            if (core_rst_n !== 1'b1)
+                @(posedge core_rst_n);
+            changed   = $realtime;
+            deadline  = changed + SETTLE_LIMIT;
+            selected  = core_clk_sel;
+            half      = (selected ? slow_period : fast_period) / 2.0;
+            name      = selected ? "ref_slow" : "ref_fast";
+            run_start = -1.0;
+            previous  = root_edge_time;
+            quiet     = 0;
+            done      = 0;
+
+            while (!done) begin
+                if (core_clk_sel !== selected || core_rst_n !== 1'b1)
+                    break;
+                if (!quiet)
+                    timer = deadline - $realtime;
+                else if (run_start < 0.0)
+                    timer = 2.0 * TOLERANCE;
+                else
+                    timer = previous + half + 2.0 * TOLERANCE - $realtime;
+                if (timer < 2.0 * TOLERANCE)
+                    timer = 2.0 * TOLERANCE;
+                fork
+                    begin
+                        @(core_root);
+                        woken = 1;
+                    end
+                    begin
+                        @(core_clk_sel or negedge core_rst_n);
+                        woken = 2;
+                    end
+                    begin
+                        #(timer);
+                        woken = 3;
+                    end
+                join_any
+                disable fork;
+
+                if (woken == 2)
+                    break;
+                if (woken == 3) begin
+                    if (!quiet && $realtime >= deadline - TOLERANCE) begin
+                        quiet = 1;
+                        settle_windows[selected]++;
+                    end else if (quiet) begin
+                        settle_error($sformatf("core root not settled on %s at %0.3f ns, %0.3f ns after the last change or release at %0.3f ns: last edge at %0.3f ns, level %b",
+                                               name, $realtime, $realtime - changed, changed, previous,
+                                               core_root));
+                        done = 1;
+                    end
+                    continue;
+                end
+
+                // A core root edge
+                if (core_root === 1'b1) begin
+                    if ((selected ? slow_rise_time : fast_rise_time) != $realtime)
+                        run_start = -1.0;
+                    else if (run_start < 0.0 || $realtime - previous > half + TOLERANCE
+                             || $realtime - previous < half - TOLERANCE)
+                        run_start = $realtime;
+                end else if (core_root === 1'b0) begin
+                    if ($realtime - previous > half + TOLERANCE || $realtime - previous < half - TOLERANCE)
+                        run_start = -1.0;
+                end else begin
+                    run_start = -1.0;
+                end
+                if (quiet) begin
+                    if (run_start < 0.0 || run_start > deadline + TOLERANCE) begin
+                        settle_error($sformatf("core root not settled on %s at %0.3f ns, %0.3f ns after the last change or release at %0.3f ns: %s edge after a phase of %0.3f ns",
+                                               name, $realtime, $realtime - changed, changed,
+                                               core_root === 1'b1 ? "rising" : "falling", $realtime - previous));
+                        done = 1;
+                    end else begin
+                        settle_edges++;
+                        if (run_start - changed > settle_longest[selected])
+                            settle_longest[selected] = run_start - changed;
+                    end
+                end
+                previous = $realtime;
+            end
+
+            // After an error, wait for the next change or assertion
+            if (done && core_clk_sel === selected && core_rst_n === 1'b1)
+                @(core_clk_sel or negedge core_rst_n);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Random core resets
+    // ------------------------------------------------------------------------
+
+    int random_resets             = 0;
+    int resets_asserted_at_change = 0;
+    int resets_released_at_change = 0;
+
+    // Every second reset is asserted exactly at a change of the select
+    // process, and every other pair is released at one, so such a release
+    // comes 1 us to 1.6 us after the assertion
+    task automatic random_reset();
+        bit      assert_at_change  = random_resets % 2 == 0;
+        bit      release_at_change = random_resets / 2 % 2 == 0;
+        string   place;
+        realtime asserted;
+
+        if (assert_at_change)
+            @(core_clk_sel);
+        place       = reading_out ? " in readout" : traffic_running > 0 ? " in traffic" : "";
+        core_rst_n  = 1'b0;
+        capture_cut = 1;
+        reading_out = 0;
+        resets++;
+        random_resets++;
+        asserted = $realtime;
+        if (assert_at_change)
+            resets_asserted_at_change++;
+
+        #(RESET_LENGTH);
+        if (release_at_change)
+            @(core_clk_sel);
+        core_rst_n = 1'b1;
+        if (release_at_change)
+            resets_released_at_change++;
+        $display("core reset %0d: asserted%s at %0.3f ns%s, core root rose %0d times after it, released at %0.3f ns%s",
+                 resets, place, asserted, assert_at_change ? " with a select change" : "",
+                 rises_in_reset[0], $realtime, release_at_change ? " with a select change" : "");
+        #(RESET_RECOVERY);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Random sequence
+    // ------------------------------------------------------------------------
+
+    // Captures with the select process running throughout, some cut by a
+    // core reset in traffic or in readout, some followed by one. The
+    // frames are shorter and further apart than in the ten-switch run, so
+    // that about 0.3 Gb/s reach the core, which the slow core carries
+    // through the pauses of the hand-overs.
+    task automatic random_sequence();
+        int plan[$] = '{NO_RESET, NO_RESET, NO_RESET, NO_RESET, BETWEEN, BETWEEN, BETWEEN, BETWEEN,
+                        TRAFFIC, TRAFFIC, READOUT, READOUT};
+
+        for (int port = 0; port < PORTS; port++)
+            for (int frame_number = 0; frame_number < MAX_FRAMES; frame_number++)
+                frame_length[port][frame_number] = $urandom_range(64, 192);
+        round_frames = 4;
+        gap_min_ns   = 4000;
+        gap_max_ns   = 16000;
+
+        select_changing = 1;
+        fork
+            change_select();
+        join_none
+
+        plan.shuffle();
+        foreach (plan[index]) begin
+            if (plan[index] == TRAFFIC || plan[index] == READOUT) begin
+                capture(plan[index], -1);
+            end else begin
+                capture(BETWEEN, -1);
+                if (plan[index] == NO_RESET)
+                    continue;
+                #($urandom_range(0, 4000));
+                random_reset();
+            end
+            enable_ports();
+        end
+        capture(BETWEEN, -1);
+        select_changing = 0;
+
+        // ------------------------------------------------------------
+        // Results
+        // ------------------------------------------------------------
+
+        if (select_changes < MIN_CHANGES || returns[0] < 20 || returns[1] < 20)
+            $error("%0d select changes, %0d returns to ref_fast and %0d to ref_slow, at least %0d and 20 each wanted",
+                   select_changes, returns[0], returns[1], MIN_CHANGES);
+        if (settle_windows[0] < 20 || settle_windows[1] < 20)
+            $error("%0d settled windows on ref_fast and %0d on ref_slow, at least 20 each wanted",
+                   settle_windows[0], settle_windows[1]);
+        if (random_resets < 8 || resets_asserted_at_change < 2 || resets_released_at_change < 2)
+            $error("%0d core resets, %0d asserted and %0d released at a select change", random_resets,
+                   resets_asserted_at_change, resets_released_at_change);
+        if (rounds_checked < 8)
+            $error("only %0d captures checked", rounds_checked);
+        if (root_edges < 1000)
+            $error("only %0d edges at the core root", root_edges);
+
+        $display("RESULT random select: %0d changes, %0d to ref_slow and %0d to ref_fast, %0.3f to %0.3f ns apart, %0d returns within 10 to 150 ns in hand-overs to ref_slow and %0d to ref_fast",
+                 select_changes, switches_to_slow, switches_to_fast, interval_min, interval_max, returns[0],
+                 returns[1]);
+        $display("RESULT random select: %0d core root edges, %0d phases under %0.2f ns and %0d cut phases at the root and m_axis_aclk, core root min high %0.3f ns low %0.3f ns, m_axis_aclk min high %0.3f ns low %0.3f ns",
+                 root_edges, short_phases, PHASE_LIMIT, cut_phases, root_high, root_low, aclk_high, aclk_low);
+        $display("RESULT random select: fast_enable rose %0d times and slow_enable %0d times, high together %0d times, longest %0.3f ns, %0d unknown",
+                 enable_rises[0], enable_rises[1], enable_overlaps, overlap_longest, enable_unknown);
+        $display("RESULT random select: %0d captures checked, %0d cut by a core reset, %0d records, %0d record errors, %0.3f Gb/s offered on four ports",
+                 rounds_checked, rounds_cut, records, record_errors, sent_bits / traffic_time);
+        $display("RESULT random select: %0d windows on ref_fast and %0d on ref_slow checked from %0.0f ns after the last change or release, %0d edges, %0d settling errors, run on the selected reference from %0.3f ns at most on ref_fast and %0.3f ns on ref_slow",
+                 settle_windows[0], settle_windows[1], SETTLE_LIMIT, settle_edges, settle_errors,
+                 settle_longest[0], settle_longest[1]);
+        $display("RESULT random select: %0d core resets of %0.0f ns or more, %0d asserted and %0d released at a select change, %0d reset errors",
+                 random_resets, RESET_LENGTH, resets_asserted_at_change, resets_released_at_change,
+                 reset_errors);
+        $display("FIGURE random_core_root_min_high_ns %0.3f", root_high);
+        $display("FIGURE random_core_root_min_low_ns %0.3f", root_low);
+        $display("FIGURE random_m_axis_aclk_min_high_ns %0.3f", aclk_high);
+        $display("FIGURE random_m_axis_aclk_min_low_ns %0.3f", aclk_low);
+        $display("FIGURE random_settle_fast_ns %0.3f", settle_longest[0]);
+        $display("FIGURE random_settle_slow_ns %0.3f", settle_longest[1]);
+        $display("FIGURE random_simulated_us %0.1f", $realtime / 1000.0);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
@@ -997,15 +1348,21 @@ module mode_switch_tb;
 
         // Between two core resets there is always a checked capture. A reset
         // point that cuts a capture runs in a second one.
+        if (random_select) begin
+            random_sequence();
+            $display("RESULT end of run");
+            $finish;
+        end
+
         foreach (points[index]) begin
-            capture(-1);
+            capture(BETWEEN, -1);
             if (points[index].cut == BETWEEN)
                 core_reset(index);
             else
-                capture(index);
+                capture(points[index].cut, index);
             enable_ports();
         end
-        capture(-1);
+        capture(BETWEEN, -1);
 
         // ------------------------------------------------------------
         // Results
@@ -1021,9 +1378,9 @@ module mode_switch_tb;
                                               slow ? "ref_slow" : "ref_fast"));
         if (mode_hits[0][0] == 0 || mode_hits[0][1] == 0 || mode_hits[1][0] == 0 || mode_hits[1][1] == 0)
             reset_error("core resets do not cover both values of core_clk_sel at assertion and release");
-        if (resets < 20 || handover_resets < 4 || starts_fourth + starts_fifth + starts_changed != resets)
+        if (resets < 20 || handover_resets < 4 || starts_first + starts_later + starts_changed != resets)
             reset_error($sformatf("%0d core resets, %0d during a switch, %0d clean starts", resets,
-                                  handover_resets, starts_fourth + starts_fifth + starts_changed));
+                                  handover_resets, starts_first + starts_later + starts_changed));
         if (rounds_checked != resets + 1)
             record_error($sformatf("%0d captures checked for %0d core resets", rounds_checked, resets));
         if (switches_to_slow < 10 || switches_to_fast < 10 || switches_in_traffic < 10
@@ -1034,8 +1391,8 @@ module mode_switch_tb;
         $display("RESULT %0d switches to ref_slow, %0d to ref_fast, %0d during traffic, %0d during readout, %0d at core resets",
                  switches_to_slow, switches_to_fast, switches_in_traffic, switches_in_readout,
                  switches_at_reset);
-        $display("RESULT %0d core resets, %0d during a switch, starts on reference edge 4 after %0d, on edge 5 after %0d, after a change of core_clk_sel after %0d, %0d reset errors",
-                 resets, handover_resets, starts_fourth, starts_fifth, starts_changed, reset_errors);
+        $display("RESULT %0d core resets, %0d during a switch, starts on reference edge %0d (ref_fast) or %0d (ref_slow) after %0d, one edge later after %0d, after a change of core_clk_sel after %0d, %0d reset errors",
+                 resets, handover_resets, FAST_START, SLOW_START, starts_first, starts_later, starts_changed, reset_errors);
         $display("RESULT core clock start after a release, ref_fast %0.3f to %0.3f ns, ref_slow %0.3f to %0.3f ns",
                  start_min[0], start_max[0], start_min[1], start_max[1]);
         $display("RESULT %0d captures checked, %0d cut by a core reset, %0d records, %0d record errors",
