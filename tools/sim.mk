@@ -7,6 +7,10 @@ SIM_DIR     := $(SIM_PROJECT)/build/sim
 SIM_THREADS ?= 2
 SIM_SEED    ?= 1
 
+# The design file whose sources the RTL runs take: the frozen one, or the
+# ECO's patched copy
+SIM_DESIGN  ?= $(SIM_PROJECT)/design.json
+
 # ============================================================================
 # Netlists
 # ============================================================================
@@ -129,11 +133,17 @@ sim-reset-case: $(SIM_PORT) $(SIM_TOP)
 # Mode switch
 # ============================================================================
 
-MODE_SWITCH_FILES = $(SIM_PORT) $(SIM_TOP) -f tests/mode_switch/mode_switch.f
+MODE_SWITCH_FILES  = $(SIM_PORT) $(SIM_TOP) -f tests/mode_switch/mode_switch.f
+MODE_SWITCH_RANDOM = $(SIM_PORT) $(SIM_TOP) -f tests/mode_switch/mode_switch_random.f
 
+# Ten switches each way, then random select changes. The second run goes
+# ahead when the first fails, so that both logs are written.
 sim-mode-switch: $(SIM_PORT) $(SIM_TOP)
 	mkdir -p $(SIM_DIR)/mode_switch
-	$(call simulate,mode_switch_tb,$(SIM_DIR)/mode_switch/mode_switch.log,$(MODE_SWITCH_FILES))
+	failed=0; \
+	($(call simulate,mode_switch_tb,$(SIM_DIR)/mode_switch/mode_switch.log,$(MODE_SWITCH_FILES))) || failed=1; \
+	($(call simulate,mode_switch_tb,$(SIM_DIR)/mode_switch/random_select.log,$(MODE_SWITCH_RANDOM))) || failed=1; \
+	exit $$failed
 
 MODE_SWITCH_SHORT = $(MODE_SWITCH_FILES) -f tests/cases/mode_switch_short_phase.f
 
@@ -150,14 +160,31 @@ sim-mode-switch-reset-case: $(SIM_PORT) $(SIM_TOP)
 	mkdir -p $(SIM_DIR)/cases
 	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_enable_reset.log,$(MODE_SWITCH_ENABLE_RESET),core root high phase of [0-9.]+ ns ending)
 
-sim-cases: sim-scan-case sim-reset-case sim-mode-switch-case sim-mode-switch-reset-case sim-capture-case
+# The random run fails on release 1.1's routed top, whose mux raises both
+# enables when core_clk_sel returns in the middle of a hand-over, and on the
+# current top when core_clk_sel reaches the mux 300 ns late
+MODE_SWITCH_OLD_MUX  ?= $(SIM_PROJECT)/build/capbuf/final/capbuf.v
+MODE_SWITCH_OLD_COPY := $(SIM_DIR)/cases/capbuf_release_1_1.v
+MODE_SWITCH_OLD      = $(SIM_PORT) $(MODE_SWITCH_OLD_COPY) -f tests/mode_switch/mode_switch_random.f
+MODE_SWITCH_LATE     = $(MODE_SWITCH_RANDOM) -f tests/cases/mode_switch_select_delay.f
+
+.PHONY: sim-mode-switch-random-case
+
+sim-mode-switch-random-case: $(SIM_PORT) $(SIM_TOP)
+	mkdir -p $(SIM_DIR)/cases
+	cmp -s $(MODE_SWITCH_OLD_MUX) $(MODE_SWITCH_OLD_COPY) || cp $(MODE_SWITCH_OLD_MUX) $(MODE_SWITCH_OLD_COPY)
+	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_random.log,$(MODE_SWITCH_OLD),u_clock_mux.fast_enable and u_clock_mux.slow_enable high together)
+	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_select_delay.log,$(MODE_SWITCH_LATE),core root not settled on ref_(fast|slow))
+
+sim-cases: sim-scan-case sim-reset-case sim-mode-switch-case sim-mode-switch-reset-case \
+           sim-mode-switch-random-case sim-capture-case
 
 # ============================================================================
 # Capture cycle
 # ============================================================================
 
 CAPTURE_DIR  := $(SIM_DIR)/capture
-CAPTURE_RTL   = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SIM_PROJECT)/design.json'))['files']))")
+CAPTURE_RTL   = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SIM_DESIGN)'))['files']))")
 CAPTURE_PORT := $(CAPTURE_DIR)/port
 CAPTURE_TOP  := $(CAPTURE_DIR)/top
 CAPTURE_CUT  := $(CAPTURE_DIR)/cut
@@ -206,14 +233,14 @@ sim-capture-case: $(SIM_PORT) $(PORT_STITCH_LOG)
 # The project's testbench, each run of design.json in turn, in the four-state
 # simulator beside the two-state runs of sign-off. A run passes with exit code
 # 0 and BENCH PASS as its last line.
-BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('$(SIM_PROJECT)/design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-BENCH_RUNS  = $(shell python3 -c "import json; d = json.load(open('$(SIM_PROJECT)/design.json')); print(' '.join(r.split()[0].split('=')[1] for r in d['bench']['plusargs']))")
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS  = $(shell python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print(' '.join(r.split()[0].split('=')[1] for r in d['bench']['plusargs']))")
 
 bench-sim:
 	@mkdir -p $(SIM_DIR)/bench
 	@cd $(SIM_PROJECT) && failed=0; \
 	for run in $(BENCH_RUNS); do \
-	    arguments=$$(python3 -c "import json; d = json.load(open('design.json')); print([r for r in d['bench']['plusargs'] if r.split()[0] == '+test=$$run'][0])" | sed 's/+verilator[^ ]*//g'); \
+	    arguments=$$(python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print([r for r in d['bench']['plusargs'] if r.split()[0] == '+test=$$run'][0])" | sed 's/+verilator[^ ]*//g'); \
 	    log=$(SIM_DIR)/bench/$$run.log; status=0; \
 	    $(SIMULATE) --top capbuf_tb --timescale 1ns/1ps $(SIM_CELLS) $(BENCH_FILES) $$arguments +period_ns=8.695 > $$log 2>&1 || status=$$?; \
 	    if [ $$status -eq 0 ] && grep -v '^ *$$' $$log | grep -v '^\[' | tail -n 1 | grep -q 'BENCH PASS'; then \
