@@ -23,6 +23,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/capbuf.mk
 include flow/eco.mk
+include tests/formal/formal.mk
 include flow/handoff.mk
 include model/model.mk
 include tools/sim.mk
