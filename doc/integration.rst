@@ -144,16 +144,16 @@ reference with a distorted duty cycle eats into the core timing.
 ``core_clk_sel`` selects the core clock. At 0 it is taken from
 ``ref_fast_clk`` for gigabit operation, and at 1 from ``ref_slow_clk`` for fast
 Ethernet. The pin is asynchronous and is synchronized into each reference
-domain inside the block. Both references must run while it changes. The core
-clock then stops for at most 195 ns (four cycles of each reference) and resumes
-at the new period, and it never has a phase shorter than the shorter phase of
-the references. Queued frames, records and registers are kept across a switch.
+domain inside the block. It may change at any time, also while a switch is in
+progress, and both references must run while the mux hands over. The core
+clock never has a phase shorter than the shorter phase of the references, and
+it runs from the selected reference at most 220 ns after the last change of
+``core_clk_sel``. The chip may take it as settled after 240 ns (six cycles of
+``ref_slow_clk``). Queued frames, records and registers are kept across a
+switch.
 
-``core_clk_sel`` must stay unchanged for at least 200 ns after each change and
-after ``core_rst_n`` rises. The mux hands over cleanly only while the select
-holds still. A select that returns in the middle of a hand-over makes both mux
-enables rise, and low phases of 2.8 ns were seen in simulation. The 200 ns
-cover the 195 ns of a switch and the start after a core reset.
+Release 1.1 required ``core_clk_sel`` to stay unchanged for 200 ns after each
+change and after ``core_rst_n`` rises, and release 1.2 has no such rule.
 
 4.3 Core clock through a core reset
 -----------------------------------
@@ -164,21 +164,24 @@ phase lets one more whole high phase through. Both clocks then stay low until
 the reset ends. The core logic resets asynchronously and needs no clock
 meanwhile.
 
-After ``core_rst_n`` rises, the first core clock edge is the fourth rising edge
-of the selected reference, or the fifth when the release meets a reference
-edge. The resulting delays are given below.
+The first core clock edge after ``core_rst_n`` rises is given below, for a
+``core_clk_sel`` that did not change in the two ``ref_fast_clk`` cycles before
+the rise. The later edge applies when the release meets a rising edge of the
+reference.
 
-==================================  ========================================
-Selected reference                  First core clock edge after the release
-==================================  ========================================
-``ref_fast_clk``                    26 to 44 ns
-``ref_slow_clk``                    120 to 200 ns
-==================================  ========================================
+==================================  =============================================  ==================
+Selected reference                  First core clock edge after the release        Time
+==================================  =============================================  ==================
+``ref_fast_clk``                    3rd or 4th rising edge of ``ref_fast_clk``     17 to 35 ns
+``ref_slow_clk``                    5th or 6th rising edge of ``ref_slow_clk``     160 to 240 ns
+==================================  =============================================  ==================
 
-A reset during a switch clears both enables, and the clock starts from the
-reference that ``core_clk_sel`` selects when the reset ends. The enable flops
-of the mux have no reset of their own, so after power-up both references must
-run for two cycles with ``core_rst_n`` low before the core clock is defined.
+A select that changes later is handled as a switch that starts at the
+release, and the clock is settled within 240 ns of the later of the select
+change and the release. The enable flops and
+the select synchronizers of the mux have no reset of their own, so after
+power-up both references must run for two cycles with ``core_rst_n`` low before
+the core clock is defined.
 
 4.4 Test muxes
 --------------
@@ -249,10 +252,10 @@ The block needs the following order at power-up.
 #. Hold every reset pin low, ``test_mode`` and ``scan_en`` at 0 and
    ``core_clk_sel`` at its working value.
 #. Start ``ref_fast_clk`` and ``ref_slow_clk``, and let both run for at least
-   two cycles with ``core_rst_n`` still low, so that the clock mux enables are
-   defined. Each reset stays low for its 1 us.
+   two cycles with ``core_rst_n`` still low, so that the clock mux enables and
+   select synchronizers are defined. Each reset stays low for its 1 us.
 #. Release the resets in any order. The core clock starts as given in
-   section 4.3, and ``core_clk_sel`` must then stay unchanged for 200 ns.
+   section 4.3, and ``core_clk_sel`` may change at any time after that.
 #. An APB access may start in the first ``apb_pclk`` cycle after
    ``apb_presetn`` rises, and it waits in ``apb_pready`` = 0 until the core side
    is out of reset. A port captures once its receive clock runs and software has
@@ -277,8 +280,9 @@ both periods and the stops listed below.
 =====================  ==============================================================================
 Event                  ``m_axis_aclk`` and the stream
 =====================  ==============================================================================
-mode switch            The clock pauses for up to 195 ns and resumes at the new period. The stream
-                       registers keep their state, so no word is lost or repeated.
+mode switch            The clock pauses and resumes at the new period at most 220 ns after the last
+                       change of ``core_clk_sel``. The stream registers keep their state, so no word
+                       is lost or repeated.
 core reset             The clock stops low after at most one more high phase (section 4.3).
                        ``m_axis_tvalid`` falls with ``core_rst_n``, asynchronously to the clock, so
                        a readout in progress is cut off and the DMA engine must discard the record
@@ -502,28 +506,28 @@ been built. None of the views is kept in the repository. Each level has a
 folder of its own, ``build/handoff/capbuf`` and ``build/handoff/capbuf_port``,
 laid out as below (``LEVEL`` is the level's name).
 
-=========================================  ===============================================================================
-File                                       Content
-=========================================  ===============================================================================
-``LEVEL.gds``                              the routed layout, merged with its SRAMs and, for the top, the four partitions
-``LEVEL.lef``                              outline, signal pins, supply straps (TopMetal2 for the top, TopMetal1 for the
-                                           partition) and obstructions
-``LEVEL_slow.lib``, ``LEVEL_typ.lib``,     timing model of the ports, one for each corner, each written in a session of
-``LEVEL_fast.lib``                         its own
-``LEVEL.v``                                routed netlist with the scan chains stitched. The top's netlist instantiates
-                                           ``capbuf_port``, whose netlist is in the partition's folder
-``LEVEL.def``                              routed layout
-``LEVEL_slow.spef``, ``LEVEL_typ.spef``,   parasitics of the level's own nets from the sign-off extraction, one for each
-``LEVEL_fast.spef``                        corner
-``LEVEL_gbe.sdc``, ``LEVEL_fe.sdc``,       stand-alone constraints of each mode
+===========================================  ===============================================================================
+File                                         Content
+===========================================  ===============================================================================
+``LEVEL.gds``                                the routed layout, merged with its SRAMs and, for the top, the four partitions
+``LEVEL.lef``                                outline, signal pins, supply straps (TopMetal2 for the top, TopMetal1 for the
+                                             partition) and obstructions
+``LEVEL_slow.lib``, ``LEVEL_typ.lib``,       timing model of the ports, one for each corner, each written in a session of
+``LEVEL_fast.lib``                           its own
+``LEVEL.v``                                  routed netlist with the scan chains stitched. The top's netlist instantiates
+                                             ``capbuf_port``, whose netlist is in the partition's folder
+``LEVEL.def``                                routed layout
+``LEVEL_slow.spef``, ``LEVEL_typ.spef``,     parasitics of the level's own nets from the sign-off extraction, one for each
+``LEVEL_fast.spef``                          corner
+``LEVEL_gbe.sdc``, ``LEVEL_fe.sdc``,         stand-alone constraints of each mode
 ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
-``reports/summary.txt``                    sign-off verdict, slack for each mode and corner, size, power, IR drop and DRC
-``reports/signoff/``                       sign-off report, power, IR drop of each rail, DRC and LVS logs
-``reports/timing/MODE/CORNER/``            setup and hold paths from sign-off
-``reports/flow/``                          final timing, clock latency and skew reports of the layout flow
-``reports/checks/``                        the top only, the project's clock and flat timing checks at the slow and fast
-                                           corners
-=========================================  ===============================================================================
+``reports/summary.txt``                      sign-off verdict, slack for each mode and corner, size, power, IR drop and DRC
+``reports/signoff/``                         sign-off report, power, IR drop of each rail, DRC and LVS logs
+``reports/timing/MODE/CORNER/``              setup and hold paths from sign-off
+``reports/flow/``                            final timing, clock latency and skew reports of the layout flow
+``reports/checks/``                          the top only, the project's clock and flat timing checks at the slow and fast
+                                             corners
+===========================================  ===============================================================================
 
 Each SDC holds its mode's clocks, case analysis and exceptions with their
 reasons, and the port budgets as plain numbers from the final layout, so a
@@ -557,8 +561,6 @@ Limit                                                  Effect
 The SRAM BIST pins are tied off                        the memories have no test access
 The core clock stops while ``core_rst_n`` is low       ``m_axis_aclk`` stops too, and logic on it sees no edge during
                                                        a core reset (section 4.3)
-``core_clk_sel`` must hold still for 200 ns            a select that returns during a hand-over can give short core
-                                                       clock phases (section 4.2)
 The fast-corner SRAM views are at -55 C, the cells     hold into and out of the SRAMs is judged at a colder corner
 at -40 C                                               than the logic, and its figures are estimates
 Top layout results move by several tenths of a         each change to the top's constraints or layout scripts needs a

@@ -86,12 +86,21 @@ to 4n+3 belong to partition n, and chains 16 to 19 to the top.
 
 The core clock is taken from ``ref_fast_clk`` in gigabit operation and from
 ``ref_slow_clk`` in fast-Ethernet operation, through a glitch-free clock mux.
-After ``core_clk_sel`` changes, the core clock stops for at most 4 cycles of
-the old reference plus 4 cycles of the new one and then runs from the new
-reference. It never has a high or low phase shorter than the shorter phase of
-the two references. Both references must run while ``core_clk_sel`` changes,
-because the mux completes a switch only on edges of both. Nothing else changes at a switch: queued frames, records
-and registers are kept, and the time count goes on counting core cycles.
+``core_clk_sel`` may change at any time, also during a switch. The core clock
+pauses and runs from the selected reference at most 220 ns after the last
+change, and a testbench may take it as settled after 240 ns (six cycles of
+``ref_slow_clk``). It never has a high or low phase shorter than the shorter
+phase of the two references. Both references must run while the mux switches,
+because it completes a switch only on edges of both. Nothing else changes at a
+switch. Queued frames, records and registers are kept, and the time count goes
+on counting core cycles.
+
+After ``core_rst_n`` rises, the first core clock edge comes 17 to 35 ns later
+from ``ref_fast_clk`` and 160 to 240 ns later from ``ref_slow_clk``, when
+``core_clk_sel`` was unchanged for two ``ref_fast_clk`` cycles before the
+release. A later change is a switch counted from the release. Release 1.1
+required ``core_clk_sel`` to stay unchanged for 200 ns after each change and
+after ``core_rst_n`` rises, and release 1.2 has no such rule.
 
 ``m_axis_aclk`` is the core clock as it reaches the readout registers. The
 stream ports change after its rising edge and are sampled on its rising edge.

@@ -112,45 +112,148 @@ uncertainty is 0.05 ns. Setup is timed at the slow corner
 2.2 Core clock mux
 ------------------
 
-The core clock is selected from the two references by a glitch-free mux in
-the top. ``core_clk_sel`` is synchronized separately into each reference
-domain by two flops on the falling edge, and each side enables its
-reference only after the other side's enable has fallen. Each enable gates its
-reference in an AND gate, and an OR gate joins the two. An enable changes only
-while its clock is low, so the core clock never has a phase shorter than the
-shorter phase of the two references, as long as the select keeps the hold
-time given below.
+The core clock is selected from the two references by a token-passing mux in
+the top. Each reference has a side of its own, the fast side on ``ref_fast``
+and the slow side on ``ref_slow``, and every flop of a side runs on the
+falling edge of its reference after the reference's test mux. A side holds a
+two-flop synchronizer of ``core_clk_sel``, a two-flop synchronizer of the
+other side's token, its own token flop and its enable flop. Each enable gates
+its reference in an AND gate, and an OR gate joins the two.
 
-A switch stops the core clock for at most 4 cycles of the old reference and 4
-of the new one, 4 x 8.695 + 4 x 40 = 195 ns. Both references must run during
-a switch. Queued frames, records and registers are kept, and the time count
+The fast side owns the core clock while its token equals the synchronized
+slow token, and the slow side owns while its token differs from the
+synchronized fast token. A side raises its enable only while it owns and is
+wanted, the fast side while its synchronized select is 0 and the slow side
+while it is 1. An owner that is not wanted lets its enable fall and toggles its
+token at a later falling edge, once the enable is already low. The token
+therefore moves only after the old enable has fallen, and the new owner sees
+it only through its synchronizer. A new owner that is not wanted passes the
+token straight back. Every enable changes at a falling edge of its own
+reference, so the core clock never has a phase shorter than the shorter phase
+of the two references.
+
+``core_clk_sel`` may change at any time, also during a hand-over. A change
+during a hand-over only redirects the token, which ends with the side that the
+last value selects. Both references must run while the token moves. Queued
+frames, records and registers are kept across a switch, and the time count
 goes on counting core cycles.
 
-A core reset stops the core clock. When ``core_rst_n`` falls, the reset
-synchronizer of each reference clears the first enable flop at once, and the
-enable follows at the next falling edge of its own reference. A high phase in
-progress therefore ends normally, a reset that falls in a low phase lets one
-more whole high phase through, and the core clock and ``m_axis_aclk`` then
-stay low until the reset ends. The core logic resets asynchronously and needs
-no clock meanwhile. After ``core_rst_n`` rises, the synchronizer of the
-selected reference releases at its second rising edge, the first enable flop
-follows at the next falling edge and the enable at the falling edge after
-that. The first core clock edge is the fourth rising edge of the selected
-reference after the release, or the fifth when the release meets a reference
-edge, which is 26 to 44 ns from ``ref_fast`` and 120 to 200 ns from
-``ref_slow``. A reset during a switch clears both enables, and the clock starts
-from the reference that ``core_clk_sel`` selects when the reset ends. The
-enable flops have no reset of their own, so after power-up both references
-must run for two cycles with ``core_rst_n`` low before the core clock is
-defined.
+The switch time is derived below edge by edge from the last change of
+``core_clk_sel``, with zero delays and the first falling edge after the change
+taking the new value. A side that owns while its synchronizer still shows an
+older select can pass the token once more. This stale pass costs most when the
+slow side passes on a 0 that the select has already left, and it sets the
+switch time to ``ref_slow``. The steps of each switch are listed with the
+latest time of each after the last change.
 
-The enables are exclusive only while ``core_clk_sel`` holds still for a whole
-hand-over. If the select returns while the first enable flop of the new
-reference has risen and its enable has not, both enables rise, and the
-mode-switch simulation saw low phases of 2.8 ns. ``core_clk_sel`` must
-therefore stay unchanged for at least 200 ns after each change and after
-``core_rst_n`` rises, which covers the 195 ns of a switch and the start after
-a reset.
+=============================================  ==========================================  =========
+Step                                           Edge                                        Latest
+=============================================  ==========================================  =========
+Switch to ``ref_slow``
+fast select synchronizer shows 1               2nd ``ref_fast`` falling edge               17.4 ns
+fast enable falls                              3rd ``ref_fast`` falling edge               26.1 ns
+fast token toggles                             4th ``ref_fast`` falling edge               34.8 ns
+slow token synchronizer shows the toggle       2nd ``ref_slow`` falling edge after it      114.8 ns
+slow enable rises                              next ``ref_slow`` falling edge, at the      154.8 ns
+                                               latest the 4th after the change
+first core clock edge                          next ``ref_slow`` rising edge               174.8 ns
+Switch to ``ref_slow`` after a stale pass
+slow side passes the token on the old 0        2nd ``ref_slow`` falling edge               80 ns
+fast side passes it back                       3rd ``ref_fast`` falling edge after that    106.1 ns
+slow token synchronizer shows it               4th ``ref_slow`` falling edge               160 ns
+slow enable rises                              5th ``ref_slow`` falling edge               200 ns
+first core clock edge                          next ``ref_slow`` rising edge               220 ns
+Switch to ``ref_fast``
+slow select synchronizer shows 0               2nd ``ref_slow`` falling edge               80 ns
+slow enable falls                              3rd ``ref_slow`` falling edge               120 ns
+slow token toggles                             4th ``ref_slow`` falling edge               160 ns
+fast token synchronizer shows the toggle       2nd ``ref_fast`` falling edge after it      177.4 ns
+fast enable rises                              3rd ``ref_fast`` falling edge after the     186.1 ns
+                                               toggle
+first core clock edge                          next ``ref_fast`` rising edge               190.4 ns
+=============================================  ==========================================  =========
+
+The core clock therefore runs from the selected reference at most 220 ns
+(5.5 ``ref_slow`` cycles) after the last change of ``core_clk_sel``.
+
+A core reset stops the core clock. When ``core_rst_n`` falls, the reset
+synchronizer of each side clears its token and token synchronizer at once and
+holds its enable input at 0, and the enable follows at the next falling edge of
+its own reference. A high phase in progress therefore ends normally, a reset
+that falls in a low phase lets one more whole high phase through, and the core
+clock and ``m_axis_aclk`` then stay low until the reset ends. The core logic
+resets asynchronously and needs no clock meanwhile. Both tokens reset to 0, so
+the fast side owns after every reset, whatever state a hand-over was in. It
+cannot raise its enable before its own reset synchronizer releases, two rising
+edges of ``ref_fast`` after ``core_rst_n`` rises, and the slow enable has fallen
+by then (section 3.3). The select synchronizers have no reset and carry
+``core_clk_sel`` through the reset, so the wanted side is known when the reset
+ends.
+
+The first core clock edge after ``core_rst_n`` rises is given below for a
+``core_clk_sel`` that did not change in the two ``ref_fast`` cycles before the
+release. With ``ref_slow`` selected, the fast side passes the token at its
+first falling edge after its own release, and the slow side takes it through
+its token synchronizer once its reset synchronizer has released too. The later
+edge applies when the release meets a rising edge of the reference, which the
+reset synchronizer may miss.
+
+====================  ============================================  ========================
+Selected reference    First core clock edge after the release       Time after the release
+====================  ============================================  ========================
+``ref_fast``          3rd or 4th rising edge of ``ref_fast``        17 to 35 ns
+``ref_slow``          5th or 6th rising edge of ``ref_slow``        160 to 240 ns
+====================  ============================================  ========================
+
+A select that changes later is a switch counted from the release. When it
+falls just before the release, the fast side can still pass the token on the
+old 1, and the slow side hands it back only after its own release. The first
+fast core edge then follows the fifth ``ref_slow`` falling edge and three
+``ref_fast`` falling edges after the release, at most 210 ns.
+
+The enable flops and the select synchronizers have no reset. After power-up
+both references must run for two cycles with ``core_rst_n`` low, so that both
+enables are low and the synchronizers hold ``core_clk_sel`` when the reset
+ends.
+
+The proof of the clock mux (``make proof-mux``) takes the mux alone with
+``test_mode`` at 0. ``core_clk_sel`` is free at every step and ``core_rst_n``
+is free, except that each reset lasts until ``ref_slow`` has had one falling
+edge and the power-up reset also until ``ref_fast`` has had one. At the real
+periods this is at most 40 ns. The first two properties hold for references
+toggled freely at any ratio. The others hold at fixed periods of 4 and 18
+solver steps, a ratio of 4.5 against 4.6 at the real periods, with a free
+phase between the two references. Each count is exact, because the proof also
+reaches a trace in which one edge fewer leaves the selected enable low. All
+properties are proven without a depth bound.
+
+=========================================================  ==========================================
+Property                                                   Holds
+=========================================================  ==========================================
+the two enables are never high together                    always
+each enable changes only in the step where its reference   always, so it is constant over every high
+falls                                                      phase of its reference
+slow enable high and fast enable low                       from the 5th ``ref_slow`` falling edge
+                                                           after the later of the last change and
+                                                           the release
+fast enable high and slow enable low                       from the 3rd ``ref_fast`` falling edge
+                                                           after the 4th ``ref_slow`` falling edge
+                                                           after the last change, when ``ref_slow``
+                                                           had three falling edges out of reset first
+fast enable high and slow enable low, in any case          from the 3rd ``ref_fast`` falling edge
+                                                           after the 5th ``ref_slow`` falling edge
+                                                           after the later of the last change and
+                                                           the release
+first core clock edge after a reset                        at the edges of the table above, with the
+                                                           other enable low
+=========================================================  ==========================================
+
+Release 1.1 used two cross-coupled enables, which were exclusive only while
+``core_clk_sel`` held still through a hand-over. It required ``core_clk_sel``
+to stay unchanged for 200 ns after each change and after ``core_rst_n`` rises,
+and release 1.2 removes the rule. On release 1.1's mux the proof finds both
+enables high when the select returns within a hand-over
+(``make proof-mux-case``).
 
 In each functional mode, timing holds the mux enables by case analysis. This
 also removes the clock-gating checks at the two mux gates, so
@@ -259,14 +362,23 @@ Step                                                     Cycles                 
 =======================================================  ============================  ========
 reset seen by the other half's synchronizer              3 x 40 ns                     120 ns
 acknowledge seen back by the first half                  3 x 40 ns                     120 ns
-core clock pause if ``core_clk_sel`` changes meanwhile   4 x 8.695 ns + 4 x 40 ns      195 ns
-total                                                                                  435 ns
+core clock pause if ``core_clk_sel`` changes meanwhile   5.5 x 40 ns                   220 ns
+total                                                                                  460 ns
 =======================================================  ============================  ========
 
 The APB handshake round trip is shorter, 3 x 20 + 3 x 40 = 180 ns. The 1 us
 minimum is more than twice the total. The record drain of section 3.2 is not
 part of the pin length, because the receive half holds itself in reset until
 the core half acknowledges.
+
+The clock mux needs far less. The fast side owns after a reset, so the slow
+enable must have fallen before the fast side can raise its own. The slow
+enable falls at the first ``ref_slow`` falling edge after ``core_rst_n``
+falls, within one 40 ns cycle, and the fast side raises its enable no earlier
+than the first ``ref_fast`` falling edge after its reset synchronizer has
+released. A reset that lasts until ``ref_slow`` has had one falling edge, at
+most 40 ns, is therefore enough, and the proof of the clock mux assumes no
+more (section 2.2).
 
 4 Port partition
 ================
@@ -412,6 +524,14 @@ later than s' + 12, which is at most s + 12. The merge compares against the
 time count without lag and releases s only when time - s is above M, so
 M = 16 leaves 4 cycles to spare. The merge reads the head registers directly,
 with no input register of its own, to keep the entry latency within 6.
+
+The margin holds only while the core runs from the reference that matches the
+receive speed, ``ref_fast`` with gigabit receive clocks and ``ref_slow`` with
+fast Ethernet. With 25 MHz receive clocks and the core on ``ref_fast``, the
+time bus lag (one core and three receive cycles, 128.7 ns) and the entry
+latency (one receive and three core cycles, 66.1 ns) add up to 22.4 core
+cycles against the margin of 16. A frame of a port whose queue was empty can
+then be discarded as older than the last released stamp (section 5.4).
 
 5 Merge
 =======
@@ -926,6 +1046,8 @@ clock-pin slew                    each clock-tree pin within Liberty's limit (th
 TopMetal2 spacing                 the rule of section 8.3
 mode-switch netlist simulation    20 switches, no core-root phase under 4.35 ns, no lost or reordered record
 duty-cycle distortion             reported per corner beside the mode-switch result
+clock mux proof                   every property of section 2.2 proven on the release 1.2 mux, and exclusive
+                                  enables failed with a trace on release 1.1's mux
 ================================  ===============================================================================
 
 12.4 Capture-cycle simulation
