@@ -27,6 +27,7 @@ include tests/formal/formal.mk
 include flow/handoff.mk
 include model/model.mk
 include tools/sim.mk
+include tools/select_case.mk
 include scripts/checks.mk
 
 # ============================================================================

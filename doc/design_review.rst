@@ -16,7 +16,9 @@ reviews showed, with its failing case, severity, fix and the test or run that
 covers it. Rows R1 to R9 come from the first review and rows S1 to S6 from the
 second. Rows F1 to F6 come from a review of the design at its first pair of
 signed-off layouts (runs P6 and T7), and rows G1 to G4 from a review of
-release 1.0.
+release 1.0. Rows H1 to H6 come from the review of release 1.1 and of the
+plan for the clock-mux ECO of release 1.2, and row H7 from the mode-switch
+netlist simulation of that ECO.
 
 ====  ================================================  ========  ================================================  ========================================
 Row   Failing case                                      Severity  Fix, or reason for none                           Covered by
@@ -211,6 +213,60 @@ G4    Mutant 5 of the top's draw (next-entry select     medium    Fixed. ``+test
       moved the traffic run's timing.                             and grants them back to back, in two rounds
                                                                   that pass each of the 40 queue slots through the
                                                                   head's next-entry register.
+
+H1    A select that returns in mid-hand-over raises     high      Fixed by ECO. The mux passes ownership as a       ``make proof-mux`` (exclusive enables
+      both enables: the new side's first enable                   two-phase token between the two reference         at any reference ratio, switch counts
+      stage has risen and its enable has not, and the             domains, and only the owner acts on the select.   exact), failing on release 1.1's mux
+      mode-switch simulation of release 1.0 saw low               An enable can rise only after the other side's    (``proof-mux-case``). ``+test=select``
+      phases of 2.8 ns.                                           enable has fallen and its token has moved.        and the random run of
+                                                                  The 200 ns rule goes.                             ``sim-mode-switch`` on the ECO netlist,
+                                                                                                                    both failing on release 1.1.
+
+H2    The layout reads clock-net resistance 2.4 times   medium    The ECO's timing was judged with sign-off's       Run record of the ECO (section on the
+      lower than sign-off (734 against 1,787 ohm on               extraction before the full run (``signoff run     extraction), with
+      one net of T15), so hold near the core root                 --only slack,electrical``). The comparison on     ``scripts/compare_extraction.py`` on
+      shows only at sign-off.                                     the ECO's 57 nets finds the cause in the vias,    the ECO's nets.
+                                                                  not the clock nets: the layout takes 2 ohm a
+                                                                  cut on Via1 to Via4 from the platform's own
+                                                                  settings, sign-off the LEF's 20 ohm, while the
+                                                                  wire resistance agrees. The base flow keeps its
+                                                                  extraction until the next full rebuild of both
+                                                                  levels.
+
+H3    Core skew across both levels rose from 0.449 to   low       Cause found, no change, since the figure is       ``check-clocks`` on the ECO layout
+      0.617 ns between runs S1 and S2 with no                     within 0.8 ns. The partition placed again with    (0.617 ns), and the ECO's run record
+      recorded cause.                                             its new north pin order (P11) has a shallower     with the split of the skew.
+                                                                  core tree, 0.24 ns shorter from its pin to its
+                                                                  earliest SRAM clock, and the top built on its
+                                                                  views delays the partition pins by only 0.07
+                                                                  ns more, while its latest sinks stay at 3.09 ns.
+
+H4    In fast Ethernet with the slow side owning, a     high      Fixed in the ECO's RTL. Each side's enable        ``make proof-mux`` with the reset free
+      core reset clears both tokens and the fast side             input is held at 0 while its synchronized reset   at every step (each reset lasting one
+      raises ``fast_enable`` within 17.4 ns, while                is asserted. The enable flop keeps no reset, so   ``ref_slow`` falling edge), and core
+      ``slow_enable`` stays up to 80 ns: both enables             a high phase finishes.                            resets at random instants in
+      high for 23 to 71 ns.                                                                                         ``+test=select`` and the random
+                                                                                                                    mode-switch run.
+
+H5    With 25 MHz receive clocks and the core on        medium    Both random runs use gigabit receive clocks at    The traffic settings of both random
+      ``ref_fast``, time-bus lag and entry latency add            a load that the slow core carries, and the        runs, and Capture buffer:
+      to 22.4 core cycles against the margin of 16,               specification states that the release margin      specification, section 4.4.
+      so a frame is discarded as older than the last              holds only on the reference that matches the
+      released stamp, a loss unrelated to the mux.                receive speed.
+
+H6    A select 1, 0, 1 whose last change resolves late  low       The switch and restart times are derived edge by  ``make proof-mux`` (the counts and their
+      on the slow side makes a stale pass, and the                edge (at most 220 ns to ``ref_slow``), carried    tightness), the settling checks of both
+      first slow core edge comes about 220 ns after               into the minimum reset length and the             random runs (at most 219.7 ns seen),
+      the last change, above the 195 ns of release                integration notes, and the proof gives them in    and the start check of the ten-switch
+      1.1. After a reset in fast Ethernet the first               falling edges of each reference.                  run.
+      core edge moves to 160 to 240 ns.
+
+H7    With the select synchronizers cleared by the      medium    Fixed in the ECO's RTL before the first sign-off  The start check of the ten-switch
+      core reset, the fast side, which owns after a               run. The select synchronizers have no reset and   mode-switch run on the ECO netlist
+      reset, saw itself wanted for two edges after                carry ``core_clk_sel`` through the reset.         (starts on the fifth or sixth
+      the release with ``ref_slow`` selected, and the                                                               ``ref_slow`` edge), and the proof's
+      core clock started from ``ref_fast`` for about                                                                first-edge properties.
+      two cycles before the hand-over.
 ====  ================================================  ========  ================================================  ========================================
 
 The testbench runs are described in Capture buffer: specification,

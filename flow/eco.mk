@@ -192,7 +192,7 @@ equiv-eco-case: $(ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
 
 # The partition's views as they are, and the top's from the ECO layout with
 # its own sign-off and checks
-ECO_RUN ?= E4
+ECO_RUN ?= E3
 
 handoff:
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile handoff-views TOP_DIR=$(ECO_DIR) TOP_RUN=$(ECO_RUN) \
