@@ -500,9 +500,11 @@ the netlist and SPEF views with that mode's constraints.
 ================
 
 ``make handoff`` collects the views of both routed levels in
-``build/handoff``, together with their reports and stand-alone constraints. It
-stops with a list of the missing files when a view of either level has not
-been built. None of the views is kept in the repository. Each level has a
+``build/handoff``, together with their reports and stand-alone constraints.
+From release 1.2 the top's views come from the layout after the clock-mux ECO
+(``build/capbuf_eco``, signed off as ``capbuf_eco``), and the partition's are
+unchanged. It stops with a list of the missing files when a view of either
+level has not been built. None of the views is kept in the repository. Each level has a
 folder of its own, ``build/handoff/capbuf`` and ``build/handoff/capbuf_port``,
 laid out as below (``LEVEL`` is the level's name).
 
@@ -574,5 +576,5 @@ Some mutants of both levels survive the testbench      the surviving faults are 
 
 The release, its sign-off run and the measured figures are given in the
 repository's README, and the hand-off views with their checksums in Capture
-buffer: release 1.1. The runs themselves are recorded in Capture buffer: run
+buffer: release 1.2. The runs themselves are recorded in Capture buffer: run
 table.

@@ -987,7 +987,16 @@ Run                    Content
                        rule after wraps, readout with ``m_axis_tready`` stalls and a stall on the last word
 ``+test=apb``          each register, its reset value, the ``apb_pslverr`` cases, counter clearing, ``irq``, and
                        the last released stamp forgotten after a ``TIME_HI`` write
+``+test=select``       300 changes of ``core_clk_sel`` at 1 to 600 ns, a third of them back within 150 ns inside a
+                       hand-over, and core resets of 1 us at random instants with the select changed at their
+                       start and end, under light gigabit traffic on four ports, every record read out and
+                       checked
 =====================  ==========================================================================================
+
+Every run also checks ``m_axis_aclk`` from the first core reset release
+outside test mode: no high or low phase shorter than the shorter reference
+phase (4.3475 ns), and from 240 ns after the last select change or reset
+release every edge at the selected reference's period, with no stop.
 
 Two cases are shortened to fit the runs' time: ``gmii_rx_dv`` held high for
 1 ms is represented by the 72 us burst of the 9,018-byte frame, and the
@@ -1044,7 +1053,10 @@ time-bus spread                   4 ns at the synchronizers of each partition
 utilization and channels          52% in the partition within 0.5 points, channels between partitions at most 40 um
 clock-pin slew                    each clock-tree pin within Liberty's limit (the SDC sets no clock-path limit)
 TopMetal2 spacing                 the rule of section 8.3
-mode-switch netlist simulation    20 switches, no core-root phase under 4.35 ns, no lost or reordered record
+mode-switch netlist simulation    20 switches, no core-root phase under 4.35 ns, no lost or reordered record; a
+                                  random run of at least 200 select changes at 1 to 600 ns with returns inside
+                                  hand-overs and core resets at select changes, with no enable overlap and the
+                                  core settled within 240 ns
 duty-cycle distortion             reported per corner beside the mode-switch result
 clock mux proof                   every property of section 2.2 proven on the release 1.2 mux, and exclusive
                                   enables failed with a trace on release 1.1's mux

@@ -199,3 +199,23 @@ handoff:
 	    capbuf_HANDOFF_SIGNOFF=$(BUILD_DIR)/signoff/capbuf_eco HANDOFF_CHECKS_DIR=$(ECO_DIR)/checks
 
 .PHONY: handoff
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The whole ECO layout, and the clock mux's fence, where the new cells are
+image-eco: $(ECO_DIR)/final/capbuf.def
+	mkdir -p $(PROJECT_DIR)/doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_LEFS="$(LEFS) $(TOP_EXTRA_LEFS)" \
+	IMAGE_FILE=$(PROJECT_DIR)/doc/images/capbuf_route.png \
+	openroad -no_init -exit $(FLOW_DIR)/common/save_image.tcl > $(ECO_LOG)/image.log 2>&1 \
+	    || (tail -20 $(ECO_LOG)/image.log; exit 1)
+	area=$$(awk '$$2 == "clock_mux" && $$3 == "(" {printf "%.2f %.2f %.2f %.2f", $$4 / 1000, $$5 / 1000, $$8 / 1000, $$9 / 1000}' $<); \
+	test -n "$$area" || { echo "FAIL  no clock_mux fence in $<"; exit 1; }; \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_LEFS="$(LEFS) $(TOP_EXTRA_LEFS)" IMAGE_AREA="$$area" \
+	IMAGE_FILE=$(PROJECT_DIR)/doc/images/capbuf_eco_mux.png \
+	openroad -no_init -exit $(FLOW_DIR)/common/save_image.tcl > $(ECO_LOG)/image_mux.log 2>&1 \
+	    || (tail -20 $(ECO_LOG)/image_mux.log; exit 1)
+
+.PHONY: image-eco

@@ -82,6 +82,9 @@ macros, and utilization is over the core.
    S2        capbuf       sign-off     all       +0.197    0         +0.024  0         0      21,814       88%
    S2        capbuf_port  release      all       +0.307    0         +0.016  0         0      21,963       64%
    S2        capbuf       release      all       +0.197    0         +0.024  0         0      21,814       88%
+   E1        capbuf       sign-off     all       +0.192    0         -0.043  0         0      21,824       88%
+   E2        capbuf       sign-off     all       +0.194    0         +0.024  0         0      21,828       88%
+   E3        capbuf       final        all       +0.323    0         +0.082  0         0      21,828       88%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -105,6 +108,10 @@ stopped. T16 is T15 with the hold ECO of the routed top. S2 is the run of
 ``make signoff`` from a clean checkout that rebuilt P11 and T16 byte for
 byte and signed both off in all four modes, and its release rows are
 ``signoff run --release`` on the same layouts (Capture buffer: release 1.1).
+E1 to E3 are the clock-mux ECO of release 1.2 on T16 (Capture buffer: runs
+E0 to E3, the clock-mux ECO). Their sign-off rows come from ``signoff run
+--only slack,electrical,clocks`` on ``capbuf_eco``, and E3's final row from
+the flow's own report on the ECO's database.
 
 2 RTL freeze
 ============
@@ -134,6 +141,10 @@ The clock mux enables are cleared at   A core reset in a high phase of the selec
 the falling edge of their reference    reference ended that phase at once and sent   with core resets in both
 after a core reset, not at once        a runt to every core register, SRAM and       phases of each reference,
 (``capbuf_clock_mux.sv``)              ``m_axis_aclk`` (review case F1)              sign-off of the next run
+Release 1.2: the clock mux passes      A select that returned inside a hand-over     proof of the mux,
+ownership as a token, by ECO           raised both enables (review row H1); the      ``+test=select``, the
+(``eco/clock_mux.patch``), with the    frozen RTL stays as it is                     random mode-switch run,
+select synchronizers without reset                                                   ``capbuf_eco`` sign-off
 =====================================  ============================================  ==========================
 
 3 Records
@@ -159,4 +170,7 @@ Record                           Decision
                                  and the hold ECO
 ``release_1_1.rst``              release 1.1: the deciding run S2, hand-off views and their
                                  checksums, and CI
+``eco.rst``                      E0 to E3: the clock-mux ECO, its placement in the mux fence,
+                                 the token crossings' hold, the extraction comparison and the
+                                 cause of the core skew rise
 ===============================  ==========================================================
