@@ -106,8 +106,9 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report > $(ECO_LOG)/6_final.log 2>&1 || (tail -20 $(ECO_LOG)/6_final.log; exit 1)
 
 # Export, reports in every mode and stream are the frozen top's own rules,
-# run on the ECO's folder
-eco-final: $(ECO_RESULTS)/6_final.odb
+# run on the ECO's folder. The patched top's netlist is sign-off's
+# reference for the ECO, so it is built here too.
+eco-final: $(ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/capbuf.mk final-top \
 	    TOP_DIR=$(ECO_DIR) -o $(ECO_RESULTS)/6_final.odb
 
