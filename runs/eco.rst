@@ -115,9 +115,11 @@ clock from ``ref_fast`` for about two cycles after every reset with
 with the core, so the fast side, which owns after a reset, saw itself wanted
 until they had taken the select. They now have no reset and carry the select
 through the reset. The ECO gave the same counts (26 cells added, 12 removed,
-42 nets of its own), and every project check passed on the layout. A whole
-sign-off run on E3 in the working tree passed every check but LVS, whose
-evidence for the partition came from a sign-off folder of an older layout.
+42 nets of its own, 112 nets rerouted in all), and every project check
+passed on the layout. A whole sign-off run on E3 in the working tree passed
+every check but LVS, whose evidence for the partition came from a sign-off
+folder of an older layout. Run S4 (Capture buffer: release 1.2) built E3
+again byte for byte from a clean checkout and signed it off.
 
 ========  ==============  ==============  ==========  ==========  ============  ========
 Run       Cells added     Cells removed   Own nets    Hold cells  Setup (ns)    Hold (ns)
@@ -125,7 +127,7 @@ Run       Cells added     Cells removed   Own nets    Hold cells  Setup (ns)    
 T16       n/a             n/a             n/a         n/a         +0.197        +0.024
 E1        24              14              37          0           +0.192        -0.043
 E2        26              12              41          2           +0.194        +0.024
-E3        26              12              42          2           see run S3    see S3
+E3        26              12              42          2           +0.190        +0.024
 ========  ==============  ==============  ==========  ==========  ============  ========
 
 The picture shows the mux's fence in E3, without wires: the kept cells and

@@ -13,6 +13,20 @@ capbuf,setup_slack_ns,0.196582
 capbuf,synth_cells,10772
 capbuf,timed_endpoints,34029
 capbuf,wire_length_um,3.14507e+06
+capbuf_eco,bench_merge_words_per_cycle,1
+capbuf_eco,cell_area_um2,361900
+capbuf_eco,core_area_um2,7.64498e+06
+capbuf_eco,die_area_um2,7.98924e+06
+capbuf_eco,excepted_endpoints,7993
+capbuf_eco,exceptions,35
+capbuf_eco,hold_slack_ns,0.023803
+capbuf_eco,max_delays_ns,40.195
+capbuf_eco,period_ns,8.695
+capbuf_eco,power_mw,51.7885
+capbuf_eco,setup_slack_ns,0.190115
+capbuf_eco,synth_cells,10569
+capbuf_eco,timed_endpoints,34105
+capbuf_eco,wire_length_um,3.14581e+06
 capbuf_port,bench_merge_words_per_cycle,1
 capbuf_port,cell_area_um2,515034
 capbuf_port,core_area_um2,1.27711e+06
