@@ -184,4 +184,6 @@ Record                           Decision
 ``eco.rst``                      E0 to E3: the clock-mux ECO, its placement in the mux fence,
                                  the token crossings' hold, the extraction comparison and the
                                  cause of the core skew rise
+``release_1_2.rst``              release 1.2: the deciding run S4, the failed run S3, hand-off
+                                 views and their checksums, release bars, and CI
 ===============================  ==========================================================

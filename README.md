@@ -14,10 +14,10 @@ all.
 
 ## Release 1.2
 
-Release 1.2 replaces the core clock mux by one that passes ownership between
-the two references as a token, so that `core_clk_sel` may change at any time
-(release 1.1 required it to hold for 200 ns after each change and after
-`core_rst_n` rises). The change is a functional ECO on the routed top of
+Release 1.2 is built from commit be8c5a9 and is signed off. It replaces the
+core clock mux by one that passes ownership between the two references as a
+token, so that `core_clk_sel` may change at any time (release 1.1 required
+it to hold for 200 ns after each change and after `core_rst_n` rises). The change is a functional ECO on the routed top of
 release 1.1: the frozen RTL, bench and scripts are as they were, and
 `make` still rebuilds layouts P11 and T16 byte for byte. The RTL and bench
 changes are the patch [eco/clock_mux.patch](eco/clock_mux.patch), which make
@@ -35,6 +35,10 @@ must fail on release 1.1's mux. Nothing is listed in
 [signoff/pending](signoff/pending). The ECO runs are recorded in
 [runs/eco.rst](runs/eco.rst), and run S4, the hand-off views with their
 checksums and the time of CI in [runs/release_1_2.rst](runs/release_1_2.rst).
+`signoff run --release` then passed on all three configurations. An
+earlier run of the same command, S3, failed three checks of `capbuf_eco`
+because the patched top's netlist was not yet built when its sign-off began;
+that was mended before S4.
 
 The previous release, 1.1, is built from commit baff4ee (run S2,
 [runs/release_1_1.rst](runs/release_1_1.rst)). CI takes 787 s on a clean
