@@ -82,6 +82,7 @@ macros, and utilization is over the core.
    S2        capbuf       sign-off     all       +0.197    0         +0.024  0         0      21,814       88%
    S2        capbuf_port  release      all       +0.307    0         +0.016  0         0      21,963       64%
    S2        capbuf       release      all       +0.197    0         +0.024  0         0      21,814       88%
+   E0        capbuf       placement    n/a       n/a       n/a       n/a     n/a       n/a    21,814       88%
    E1        capbuf       sign-off     all       +0.192    0         -0.043  0         0      21,824       88%
    E2        capbuf       sign-off     all       +0.194    0         +0.024  0         0      21,828       88%
    E3        capbuf       final        all       +0.323    0         +0.082  0         0      21,828       88%
@@ -91,6 +92,9 @@ macros, and utilization is over the core.
    S4        capbuf_port  sign-off     all       +0.307    0         +0.016  0         0      21,963       64%
    S4        capbuf       sign-off     all       +0.197    0         +0.024  0         0      21,814       88%
    S4        capbuf_eco   sign-off     all       +0.190    0         +0.024  0         0      21,828       88%
+   S4        capbuf_port  release      all       +0.307    0         +0.016  0         0      21,963       64%
+   S4        capbuf       release      all       +0.197    0         +0.024  0         0      21,814       88%
+   S4        capbuf_eco   release      all       +0.190    0         +0.024  0         0      21,828       88%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -114,14 +118,16 @@ stopped. T16 is T15 with the hold ECO of the routed top. S2 is the run of
 ``make signoff`` from a clean checkout that rebuilt P11 and T16 byte for
 byte and signed both off in all four modes, and its release rows are
 ``signoff run --release`` on the same layouts (Capture buffer: release 1.1).
-E1 to E3 are the clock-mux ECO of release 1.2 on T16 (Capture buffer: runs
-E0 to E3, the clock-mux ECO). Their sign-off rows come from ``signoff run
+E0 to E3 are the clock-mux ECO of release 1.2 on T16 (Capture buffer: runs
+E0 to E3, the clock-mux ECO). E0 stopped when the legalizer could not place
+the new cells, so it has no timing. Their sign-off rows come from ``signoff run
 --only slack,electrical,clocks`` on ``capbuf_eco``, and E3's final row from
 the flow's own report on the ECO's database. S3 and S4 are runs of ``make
 signoff`` from a clean checkout that rebuilt P11, T16 and E3 byte for byte
 and signed off all three configurations in the four modes. S3 failed three
 checks of ``capbuf_eco`` because the patched top's netlist was not yet built
-when its sign-off began, and S4, after that was mended, passed (Capture
+when its sign-off began, and S4, after that was mended, passed. S4's
+release rows are ``signoff run --release`` on the same layouts (Capture
 buffer: release 1.2).
 
 2 RTL freeze

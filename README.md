@@ -83,9 +83,8 @@ The mode-switch limit is read with the fast reference at 8.70 ns, at which
 4.348 ns phases; the testbench on the RTL checks `m_axis_aclk` against the
 shorter reference phase, 4.3475 ns. The partition's 52% is taken, as the
 specification defines it, on the synthesized cells and SRAMs before scan
-replacement and buffering, over the core. The release 1.1 figures of the
-frozen top T16, which `make signoff` signs off beside the ECO, are those of
-run S2.
+replacement and buffering, over the core. The frozen top T16, which `make signoff` signs off beside the ECO,
+gave the same figures in run S4 as in run S2.
 
 The clock trees of the ECO layout are given below: insertion at the latest
 sink and skew between sinks of each domain at each level, at the slow
@@ -104,8 +103,8 @@ half of these.
 The core clock is counted from the mux input of each mode (`ref_fast` in
 gbe, `ref_slow` in fe), and a partition's figures include the top's tree up
 to its `core_clk` pin. `ref` is the clock mux's own flops, 16 of them after
-the ECO. The core skew across both levels rose from 0.449 ns in release 1.0
-to 0.617 ns in release 1.1, because the partition's core tree became 0.24 ns
+the ECO. The core skew across both levels rose from 0.449 ns in run S1
+(release 1.0) to 0.617 ns in run S2 (release 1.1), because the partition's core tree became 0.24 ns
 shorter with its new pin order (see [runs/eco.rst](runs/eco.rst)).
 
 ## Known weaknesses
@@ -114,11 +113,11 @@ These are open and were left as they are.
 
 | Item | Effect |
 |---|---|
-| Mutant 16 of the top's draw and 19, 24, 98 and 99 of the partition's survive the bench | 16, 19, 24 and 99 change a register only in cycles in which every reader is held by a reset or a valid flag, and 98 moves the start of capture after an enable, which the interface leaves open (see Capture buffer: design review, row F5); no formal proof was run. Mutant 108 of the ECO's draw (a partition stream's busy flag without its pipeline terms) was proved to change no output in run S4, but the same proof ran past its time on a busier machine in run S3, where it counted as a survivor |
+| Mutant 16 of the top's draw and 19, 24, 98 and 99 of the partition's survive the bench (run S4) | 16, 19, 24 and 99 change a register only in cycles in which every reader is held by a reset or a valid flag, and 98 moves the start of capture after an enable, which the interface leaves open (see Capture buffer: design review, row F5); no formal proof was run. Mutant 108 of the ECO's draw (a partition stream's busy flag without its pipeline terms) was proved to change no output in run S4, but the same proof ran past its time on a busier machine in run S3, where it counted as a survivor |
 | The core clock and `m_axis_aclk` stop while `core_rst_n` is low, and the mux enable flops and select synchronizers have no reset of their own | both references must run for two cycles with `core_rst_n` low after power-up |
 | The merge's release margin holds only while the core runs on the reference that matches the receive speed | with 25 MHz receive clocks and the core on `ref_fast` a frame can be discarded as stale; the specification, section 4.4, and the integration notes state it |
-| The layout's extraction takes the via resistance from the platform's settings, a tenth of the LEF's that sign-off reads (2 against 20 ohm a cut on Via1 to Via4) | wire resistance agrees, but a net with many vias reads up to several times less resistance in the layout (734 against 1,787 ohm on one core-tree net of T15); hold near a tree's root shows first at sign-off, as it did for the ECO's token crossings, and the base flow keeps its extraction until the next full rebuild |
-| The ECO's bound on rerouted nets was set from run E2 (147 against 150; 112 in E3), not from the patch | the router moves neighbours of the touched nets in numbers that the patch does not give |
+| The layout's extraction takes the via resistance from the platform's settings, a tenth of the LEF's that sign-off reads (2 against 20 ohm a cut on Via1 to Via4, fitted on layout E3) | wire resistance agrees, but a net with many vias reads up to several times less resistance in the layout (734 against 1,787 ohm on one core-tree net of T15); hold near a tree's root shows first at sign-off, as it did for the ECO's token crossings, and the base flow keeps its extraction until the next full rebuild |
+| The ECO's bound on rerouted nets was set from run E2 (147 against 150; 112 for E3 in run S4), not from the patch | the router moves neighbours of the touched nets in numbers that the patch does not give |
 | The proof of the mux times the references at 4 and 18 solver steps, a ratio of 4.5 against 4.6 | the exact ratio did not finish in 400 s; the exclusive enables are proven at any ratio |
 | The partition's test-mode hold on the time bus rests on the top delivering the bus at least 1.0 ns after the core clock | the top's sign-off checks it against the partition view's hold arcs; a chip that places the partition elsewhere must keep to it (integration notes) |
 | The SRAM BIST pins are tied off | the memories have no test access |
