@@ -22,7 +22,6 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include flow/capbuf.mk
-include flow/eco.mk
 include tests/formal/formal.mk
 include flow/handoff.mk
 include model/model.mk
@@ -39,26 +38,29 @@ lock:
 
 SIGNOFF_JOBS := 6
 
-# The frozen top keeps its lock and design checks. Its RTL and bench no
-# longer change, so the bench, mutants and coverage run on the ECO's
-# patched copy.
-bench: eco-src
-	signoff run signoff/capbuf.toml --only lock,design --out $(BUILD)/signoff/ci_frozen
-	signoff run signoff/capbuf_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/signoff/ci_bench
+# Both levels side by side, each with its own folder
+bench:
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/capbuf_port.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/ci_bench_port > $(BUILD)/signoff_ci_bench_port.out 2>&1 & port=$$!; \
+	status=0; \
+	signoff run signoff/capbuf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/ci_bench || status=1; \
+	wait $$port || status=1; \
+	cat $(BUILD)/signoff_ci_bench_port.out; \
+	exit $$status
 
 # ============================================================================
 # Project checks
 # ============================================================================
 
-# What the sign-off command does not measure, on the routed levels
-own-checks: checks sim-scan sim-reset sim-mode-switch sim-capture bench-sim
+# What the sign-off command does not measure, on the routed levels, with
+# the proof of the clock mux and the runs that must fail on release 1.1's
+# mux
+own-checks: checks sim-scan sim-reset sim-mode-switch sim-capture bench-sim \
+            proof-mux proof-mux-case bench-select-case sim-mode-switch-random-case
 
-# The proof of the new clock mux, and the runs that must fail on release
-# 1.1's mux
-eco-checks: equiv-eco equiv-eco-case proof-mux proof-mux-case bench-select-case sim-mode-switch-random-case
-
-.PHONY: own-checks eco-checks
+.PHONY: own-checks
 
 # ============================================================================
 # CI

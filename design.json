@@ -7,6 +7,7 @@
     "rtl/lib/capbuf_sram_1p.sv",
     "rtl/lib/capbuf_sram_2p.sv",
     "rtl/lib/capbuf_sync.sv",
+    "rtl/lib/capbuf_sync_falling.sv",
     "rtl/port/capbuf_port.sv",
     "rtl/port/capbuf_port_crc.sv",
     "rtl/port/capbuf_port_frame.sv",
@@ -81,7 +82,8 @@
       "+test=start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=enable +seed=1",
       "+test=trigger +seed=1",
-      "+test=apb +seed=1"
+      "+test=apb +seed=1",
+      "+test=select +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

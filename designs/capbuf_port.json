@@ -37,6 +37,7 @@
     "instance": "dut.u_port0",
     "files": [
       "rtl/lib/capbuf_sram_1p.sv",
+      "rtl/lib/capbuf_sync_falling.sv",
       "rtl/top/capbuf.sv",
       "rtl/top/capbuf_apb.sv",
       "rtl/top/capbuf_clock_mux.sv",
@@ -73,7 +74,8 @@
       "+test=start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=enable +seed=1",
       "+test=trigger +seed=1",
-      "+test=apb +seed=1"
+      "+test=apb +seed=1",
+      "+test=select +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,31 +62,27 @@ $(TOP_DIR)/final/%: THREADS = $(TOP_THREADS)
 # Whole build
 # ============================================================================
 
-# Every level from empty build folders to GDS, the clock-mux ECO on the
-# routed top, then the sign-off command on each and the project's own checks
-# on the ECO layout. The top runs in a make of its own, so that it reads the
-# routed partition's views. The partition's sign-off runs beside the top's
-# layout, and the own checks beside the sign-off of the frozen top and of
-# the ECO, which need the partition's verdict. SIGNOFF_ARGS goes to the
-# sign-off command (--record renews runs/signoff.csv).
-FLOW_FILES = --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/capbuf.mk -f $(FLOW_DIR)/eco.mk
+# Every level from empty build folders to GDS, then the sign-off command on
+# each and the project's own checks. The top runs in a make of its own, so
+# that it reads the routed partition's views. The partition's sign-off runs
+# beside the top's layout, and the own checks beside the top's sign-off,
+# which needs the partition's verdict. SIGNOFF_ARGS goes to the sign-off
+# command (--record renews runs/signoff.csv).
+FLOW_FILES = --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/capbuf.mk
 
 signoff:
-	rm -rf $(PORT_DIR) $(TOP_DIR) $(BUILD_DIR)/capbuf_eco $(BUILD_DIR)/checks $(BUILD_DIR)/sim
+	rm -rf $(PORT_DIR) $(TOP_DIR) $(BUILD_DIR)/checks $(BUILD_DIR)/sim $(BUILD_DIR)/formal
 	mkdir -p $(BUILD_DIR)
 	status=0; \
 	$(MAKE) $(FLOW_FILES) final-port || status=1; \
 	$(MAKE) $(FLOW_FILES) signoff-port > $(BUILD_DIR)/signoff_port.out 2>&1 & port=$$!; \
 	$(MAKE) $(FLOW_FILES) final-top || status=1; \
-	$(MAKE) $(FLOW_FILES) eco-final eco-stitch || status=1; \
 	wait $$port || status=1; \
 	cat $(BUILD_DIR)/signoff_port.out; \
-	$(MAKE) --no-print-directory -k -j 3 -f $(PROJECT_DIR)/Makefile own-checks eco-checks $(ECO_CHECK_VARIABLES) \
+	$(MAKE) --no-print-directory -k -j 3 -f $(PROJECT_DIR)/Makefile own-checks \
+	    PORT_SIM_NETLIST=$(PORT_DIR)/final/capbuf_port.v TOP_SIM_NETLIST=$(TOP_DIR)/final/capbuf.v \
 	    > $(BUILD_DIR)/own_checks.out 2>&1 & checks=$$!; \
-	$(MAKE) $(FLOW_FILES) signoff-top > $(BUILD_DIR)/signoff_top.out 2>&1 & top=$$!; \
-	$(MAKE) $(FLOW_FILES) signoff-eco || status=1; \
-	wait $$top || status=1; \
-	cat $(BUILD_DIR)/signoff_top.out; \
+	$(MAKE) $(FLOW_FILES) signoff-top || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD_DIR)/own_checks.out; \
 	exit $$status

@@ -133,9 +133,8 @@ HANDOFF_TOP_CHECKS := $(foreach corner,slow fast,$(HANDOFF_CHECKS_DIR)/check_clo
 # ============================================================================
 
 # The top's timing views are the one input that no sign-off build writes.
-# They come from its routed database, which must already be there. The
-# release's hand-off (make handoff) runs this on the ECO layout.
-handoff-views:
+# They come from its routed database, which must already be there.
+handoff:
 	$(check_modes)
 	@test -f $(capbuf_RESULTS)/6_final.odb || { echo "FAIL  the top is not routed"; exit 1; }
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/capbuf.mk abstract-top \
@@ -243,4 +242,4 @@ check-handoff-scan-case:
 	    fi;) \
 	exit $$status
 
-.PHONY: handoff-views handoff-sdc handoff-excerpt check-handoff check-handoff-case check-handoff-scan-case
+.PHONY: handoff handoff-sdc handoff-excerpt check-handoff check-handoff-case check-handoff-scan-case

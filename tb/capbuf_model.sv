@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// capbuf_model.sv  Reference model of records, counters and window
+// capbuf_model.sv  Reference model of records, counters, window and clock
 // ----------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
@@ -22,6 +22,57 @@ package capbuf_model_pkg;
     int          stage;
     int          trig_seen[STAGES];
     int          words_written;
+  endclass
+
+  // ----------------------------------------------------------------------------
+  // Core clock select
+  // ----------------------------------------------------------------------------
+  // Six slow cycles. A token passed back on a stale select is the slowest
+  // hand-over, with the first slow core edge about 220 ns after the change.
+  localparam real SETTLE_NS = 240.0;
+
+  class capbuf_core_clock;
+    real     fast_period;
+    real     slow_period;
+    bit      slow;
+    bit      in_reset;
+    realtime quiet_from;
+
+    // Nothing is settled before the first core reset has ended
+    function new(real fast_period, real slow_period);
+      this.fast_period = fast_period;
+      this.slow_period = slow_period;
+      slow             = 0;
+      in_reset         = 1;
+      quiet_from       = 0;
+    endfunction
+
+    function void select(bit slow, realtime now);
+      this.slow  = slow;
+      quiet_from = now;
+    endfunction
+
+    function void reset(bit asserted, realtime now);
+      in_reset = asserted;
+      if (!asserted)
+        quiet_from = now;
+    endfunction
+
+    // The select may change at any time. The core clock runs on the last
+    // selected reference from SETTLE_NS after the last change or the end of
+    // a core reset, whichever is later.
+    function bit settled(realtime moment);
+      return !in_reset && moment >= quiet_from + SETTLE_NS;
+    endfunction
+
+    function real period();
+      return slow ? slow_period : fast_period;
+    endfunction
+
+    // Shortest high or low phase at any time, hand-overs included
+    function real shortest_phase();
+      return (fast_period < slow_period ? fast_period : slow_period) / 2.0;
+    endfunction
   endclass
 
   class capbuf_model;

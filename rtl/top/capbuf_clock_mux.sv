@@ -35,8 +35,9 @@ module capbuf_clock_mux (
         .clk_out   (slow_clk)
     );
 
-    // The enables reset low. The core clock starts only after the selected
-    // reference has seen the core reset end.
+    // Each side holds its enable input low while its synchronized reset is
+    // asserted, so the side that owns after a reset cannot raise its enable
+    // before the other side's enable has fallen.
     capbuf_reset_sync u_fast_reset_sync (
         .clk       (fast_clk),
         .rst_in_n  (core_rst_n),
@@ -52,41 +53,89 @@ module capbuf_clock_mux (
     );
 
     // ------------------------------------------------------------------------
-    // Cross-coupled enables
+    // Ownership token
     // ------------------------------------------------------------------------
 
-    // Both stages run on the falling edge. Each enable then changes only
-    // while its own clock is low at the gate, and each side waits for the
-    // other enable to fall before it raises its own. The reset clears only
-    // the first stage, so a core reset that falls in a high phase lets that
-    // phase finish and stops the clock at the next falling edge.
-    logic fast_meta;
+    // Every flop of the handover runs on the falling edge of its reference,
+    // so each enable changes only while its clock is low at the gate. The
+    // fast side owns the core clock while the two tokens are equal, and the
+    // slow side while they differ. Only the owner acts on the select. An
+    // owner that is not wanted clears its enable and toggles its token on
+    // the next falling edge, once the enable has been seen low, so the token
+    // moves only after the old enable has fallen. A new owner that is not
+    // wanted either passes the token straight back.
+    logic fast_select;
+    logic fast_other_token;
+    logic fast_token;
+    logic fast_owner;
     logic fast_enable;
-    logic slow_meta;
+    logic slow_select;
+    logic slow_other_token;
+    logic slow_token;
+    logic slow_owner;
     logic slow_enable;
+
+    // Fast side
+    // The select synchronizers have no reset and carry the select through a
+    // core reset. Cleared by it, they would let the fast side, which owns
+    // after a reset, raise its enable for two edges with ref_slow selected.
+    capbuf_sync_falling u_fast_select_sync (
+        .clk   (fast_clk),
+        .rst_n (1'b1),
+        .d     (core_clk_sel),
+        .q     (fast_select)
+    );
+
+    capbuf_sync_falling u_fast_token_sync (
+        .clk   (fast_clk),
+        .rst_n (fast_reset_n),
+        .d     (slow_token),
+        .q     (fast_other_token)
+    );
+
+    assign fast_owner = fast_token == fast_other_token;
 
     always_ff @(negedge fast_clk or negedge fast_reset_n) begin
         if (!fast_reset_n) begin
-            fast_meta <= 1'b0;
-        end else begin
-            fast_meta <= !core_clk_sel && !slow_enable;
+            fast_token <= 1'b0;
+        end else if (fast_owner && fast_select && !fast_enable) begin
+            fast_token <= !fast_token;
         end
     end
 
+    // The enable flop has no reset, so a high phase in progress finishes and
+    // the core clock stops at the next falling edge
     always_ff @(negedge fast_clk) begin
-        fast_enable <= fast_meta;
+        fast_enable <= fast_reset_n && fast_owner && !fast_select;
     end
+
+    // Slow side
+    capbuf_sync_falling u_slow_select_sync (
+        .clk   (slow_clk),
+        .rst_n (1'b1),
+        .d     (core_clk_sel),
+        .q     (slow_select)
+    );
+
+    capbuf_sync_falling u_slow_token_sync (
+        .clk   (slow_clk),
+        .rst_n (slow_reset_n),
+        .d     (fast_token),
+        .q     (slow_other_token)
+    );
+
+    assign slow_owner = slow_token != slow_other_token;
 
     always_ff @(negedge slow_clk or negedge slow_reset_n) begin
         if (!slow_reset_n) begin
-            slow_meta <= 1'b0;
-        end else begin
-            slow_meta <= core_clk_sel && !fast_enable;
+            slow_token <= 1'b0;
+        end else if (slow_owner && !slow_select && !slow_enable) begin
+            slow_token <= !slow_token;
         end
     end
 
     always_ff @(negedge slow_clk) begin
-        slow_enable <= slow_meta;
+        slow_enable <= slow_reset_n && slow_owner && slow_select;
     end
 
     // ------------------------------------------------------------------------

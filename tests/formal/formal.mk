@@ -2,10 +2,6 @@
 # formal.mk  Formal proof of the core clock mux
 # ----------------------------------------------------------------------------
 
-ifndef ECO_SRC
-$(error tests/formal/formal.mk must be included after flow/eco.mk)
-endif
-
 FORMAL_DIR    := $(BUILD_DIR)/formal
 FORMAL_TESTS  := $(PROJECT_DIR)/tests/formal
 FORMAL_RESULT := python3 $(FORMAL_TESTS)/proof_results.py
@@ -35,17 +31,23 @@ endef
 .PHONY: proof-mux proof-mux-case
 
 # The three runs take one thread each
-proof-mux: $(ECO_SRC)/design.json
+proof-mux: $(PROJECT_DIR)/rtl/top/capbuf_clock_mux.sv
 	@mkdir -p $(FORMAL_DIR)
 	@for task in $(FORMAL_TASKS); do \
-	    ( $(call formal_run,$(ECO_SRC)/rtl,$$task) ) & \
+	    ( $(call formal_run,$(PROJECT_DIR)/rtl,$$task) ) & \
 	done; wait
 	@status=0; \
 	$(foreach task,$(FORMAL_TASKS),$(FORMAL_RESULT) $(FORMAL_DIR)/clock_mux_$(task) $(FORMAL_$(task)) || status=1;) \
 	exit $$status
 
-# Release 1.1's mux must fail the exclusive enables with a trace
-proof-mux-case: $(PROJECT_DIR)/rtl/top/capbuf_clock_mux.sv
-	@mkdir -p $(FORMAL_DIR)
-	@$(call formal_run,$(PROJECT_DIR)/rtl,case) || true
+# Release 1.1's mux must fail the exclusive enables with a trace. It is
+# read from a copy of the sources with that mux in place of the current one.
+FORMAL_CASE_RTL := $(FORMAL_DIR)/release_1_1
+
+proof-mux-case: $(PROJECT_DIR)/tests/cases/capbuf_clock_mux_release_1_1.sv
+	@rm -rf $(FORMAL_CASE_RTL)
+	@mkdir -p $(FORMAL_CASE_RTL)/lib $(FORMAL_CASE_RTL)/top
+	@cp $(PROJECT_DIR)/rtl/lib/capbuf_clock_test_mux.sv $(PROJECT_DIR)/rtl/lib/capbuf_reset_sync.sv $(FORMAL_CASE_RTL)/lib/
+	@cp $< $(FORMAL_CASE_RTL)/top/capbuf_clock_mux.sv
+	@$(call formal_run,$(FORMAL_CASE_RTL),case) || true
 	@$(FORMAL_RESULT) $(FORMAL_DIR)/clock_mux_case exclusive --expect FAIL --signals $(FORMAL_CASE_SIGNALS)
