@@ -2,32 +2,29 @@
 # select_case.mk  Clock-select testbench run on the release 1.1 mux
 # ----------------------------------------------------------------------------
 
-ifndef ECO_SRC
-$(error tools/select_case.mk must be included after flow/eco.mk)
-endif
 ifndef SIMULATE
 $(error tools/select_case.mk must be included after tools/sim.mk)
 endif
 
-SELECT_CASE_DIR     := $(ECO_DIR)/select_case
-SELECT_CASE_MUX     := $(PROJECT_DIR)/rtl/top/capbuf_clock_mux.sv
+SELECT_CASE_DIR     := $(SIM_DIR)/select_case
+SELECT_CASE_MUX     := $(PROJECT_DIR)/tests/cases/capbuf_clock_mux_release_1_1.sv
 SELECT_CASE_LOG     := $(SELECT_CASE_DIR)/select.log
 SELECT_CASE_MESSAGE := short phase on m_axis_aclk
 
 # Paths in the design files are relative to the project root
-ECO_SRC_PATH     = $(patsubst $(PROJECT_DIR)/%,%,$(ECO_SRC))
 SELECT_CASE_PATH = $(patsubst $(PROJECT_DIR)/%,%,$(SELECT_CASE_DIR))
 
 # ============================================================================
-# Patched sources with the release 1.1 mux
+# Sources with the release 1.1 mux
 # ============================================================================
 
-$(SELECT_CASE_DIR)/design.json: $(ECO_SRC)/design.json $(SELECT_CASE_MUX)
+$(SELECT_CASE_DIR)/design.json: $(PROJECT_DIR)/design.json $(SELECT_CASE_MUX) \
+        $(shell find $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb -type f)
 	rm -rf $(SELECT_CASE_DIR)
 	mkdir -p $(SELECT_CASE_DIR)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(SELECT_CASE_DIR)/
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(SELECT_CASE_DIR)/
 	cp $(SELECT_CASE_MUX) $(SELECT_CASE_DIR)/rtl/top/capbuf_clock_mux.sv
-	sed 's#"$(ECO_SRC_PATH)/#"$(SELECT_CASE_PATH)/#g' $(ECO_SRC)/design.json > $@.tmp
+	sed -E 's#"((rtl|tb)/[^"]*)"#"$(SELECT_CASE_PATH)/\1"#g' $(PROJECT_DIR)/design.json > $@.tmp
 	mv $@.tmp $@
 
 # ============================================================================

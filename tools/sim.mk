@@ -7,8 +7,7 @@ SIM_DIR     := $(SIM_PROJECT)/build/sim
 SIM_THREADS ?= 2
 SIM_SEED    ?= 1
 
-# The design file whose sources the RTL runs take: the frozen one, or the
-# ECO's patched copy
+# The design file whose sources the RTL runs take
 SIM_DESIGN  ?= $(SIM_PROJECT)/design.json
 
 # ============================================================================
@@ -160,19 +159,32 @@ sim-mode-switch-reset-case: $(SIM_PORT) $(SIM_TOP)
 	mkdir -p $(SIM_DIR)/cases
 	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_enable_reset.log,$(MODE_SWITCH_ENABLE_RESET),core root high phase of [0-9.]+ ns ending)
 
-# The random run fails on release 1.1's routed top, whose mux raises both
+# The random run fails on a top with release 1.1's mux, which raises both
 # enables when core_clk_sel returns in the middle of a hand-over, and on the
-# current top when core_clk_sel reaches the mux 300 ns late
-MODE_SWITCH_OLD_MUX  ?= $(SIM_PROJECT)/build/capbuf/final/capbuf.v
-MODE_SWITCH_OLD_COPY := $(SIM_DIR)/cases/capbuf_release_1_1.v
-MODE_SWITCH_OLD      = $(SIM_PORT) $(MODE_SWITCH_OLD_COPY) -f tests/mode_switch/mode_switch_random.f
-MODE_SWITCH_LATE     = $(MODE_SWITCH_RANDOM) -f tests/cases/mode_switch_select_delay.f
+# current top when core_clk_sel reaches the mux 300 ns late. The old mux's
+# top is synthesized only, beside the routed partition.
+MODE_SWITCH_OLD_DIR     := $(SIM_DIR)/cases/release_1_1
+MODE_SWITCH_OLD_NETLIST := $(MODE_SWITCH_OLD_DIR)/capbuf.v
+MODE_SWITCH_OLD_RTL      = $(filter-out %/capbuf_clock_mux.sv,$(TOP_RTL)) \
+                           $(SIM_PROJECT)/tests/cases/capbuf_clock_mux_release_1_1.sv
+MODE_SWITCH_OLD          = $(SIM_PORT) $(MODE_SWITCH_OLD_NETLIST) -f tests/mode_switch/mode_switch_random.f
+MODE_SWITCH_LATE         = $(MODE_SWITCH_RANDOM) -f tests/cases/mode_switch_select_delay.f
+
+$(MODE_SWITCH_OLD_NETLIST): $(MODE_SWITCH_OLD_RTL) $(TOP_SDC) $(TOP_SDC_SOURCES) $(TOOLS_DIR)/synth.tcl \
+        $(PORT_VIEWS)/capbuf_port_slow.lib
+	rm -rf $(MODE_SWITCH_OLD_DIR)
+	mkdir -p $(MODE_SWITCH_OLD_DIR)/reports
+	DESIGN_NAME=capbuf SYNTH_SOURCES="$(MODE_SWITCH_OLD_RTL)" SYNTH_PARAMETERS="$(TOP_PARAMS)" \
+	SYNTH_LIBS="$(TOP_LIBS)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS="$(SDC_DIRS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(MODE_SWITCH_OLD_DIR)/reports SYNTH_STAGES=$(MODE_SWITCH_OLD_DIR)/stages \
+	$(call run_synthesis,$(MODE_SWITCH_OLD_DIR)/reports) > $(MODE_SWITCH_OLD_DIR)/synth.log 2>&1 \
+	    || (tail -20 $(MODE_SWITCH_OLD_DIR)/synth.log; exit 1)
+	mv $@.tmp $@
 
 .PHONY: sim-mode-switch-random-case
 
-sim-mode-switch-random-case: $(SIM_PORT) $(SIM_TOP)
+sim-mode-switch-random-case: $(SIM_PORT) $(SIM_TOP) $(MODE_SWITCH_OLD_NETLIST)
 	mkdir -p $(SIM_DIR)/cases
-	cmp -s $(MODE_SWITCH_OLD_MUX) $(MODE_SWITCH_OLD_COPY) || cp $(MODE_SWITCH_OLD_MUX) $(MODE_SWITCH_OLD_COPY)
 	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_random.log,$(MODE_SWITCH_OLD),u_clock_mux.fast_enable and u_clock_mux.slow_enable high together)
 	$(call expect_failure,mode_switch_tb,$(SIM_DIR)/cases/mode_switch_select_delay.log,$(MODE_SWITCH_LATE),core root not settled on ref_(fast|slow))
 
