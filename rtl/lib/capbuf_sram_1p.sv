@@ -8,10 +8,18 @@ module capbuf_sram_1p (
     input  logic        write,
     input  logic [8:0]  addr,
     input  logic [63:0] wdata,
-    output logic [63:0] rdata
+    output logic [63:0] rdata,
+    input  logic        bist_select,
+    input  logic        bist_access,
+    input  logic        bist_write,
+    input  logic        bist_read,
+    input  logic [8:0]  bist_address,
+    input  logic [63:0] bist_data,
+    input  logic [63:0] bist_mask
 );
 
-    // BIST pins inactive, delay pin at 1 as the datasheet asks
+    // The BIST set runs on the functional clock net. Delay pin at 1 as the
+    // datasheet asks.
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (enable),
@@ -22,14 +30,14 @@ module capbuf_sram_1p (
         .A_DLY       (1'b1),
         .A_DOUT      (rdata),
         .A_BM        ({64{1'b1}}),
-        .A_BIST_CLK  (1'b0),
-        .A_BIST_EN   (1'b0),
-        .A_BIST_MEN  (1'b0),
-        .A_BIST_WEN  (1'b0),
-        .A_BIST_REN  (1'b0),
-        .A_BIST_ADDR (9'd0),
-        .A_BIST_DIN  (64'd0),
-        .A_BIST_BM   (64'd0)
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_select),
+        .A_BIST_MEN  (bist_access),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_read),
+        .A_BIST_ADDR (bist_address),
+        .A_BIST_DIN  (bist_data),
+        .A_BIST_BM   (bist_mask)
     );
 
 endmodule

@@ -35,6 +35,17 @@ module capbuf_port #(
     output logic [63:0]      rec_data,
     output logic             rec_last,
     output logic             live,
+    output logic             enabled,
+
+    input  logic             mbist_run,
+    input  logic             mbist_access,
+    input  logic             mbist_write,
+    input  logic             mbist_masked,
+    input  logic [8:0]       mbist_address,
+    input  logic [1:0]       mbist_pattern,
+    output logic [1:0]       mbist_fail,
+    output logic [8:0]       mbist_fail_address,
+    output logic             mbist_fail_buffer,
 
     input  logic             scan_clk,
     input  logic             scan_en,
@@ -267,6 +278,15 @@ module capbuf_port #(
     logic [8:0]  buffer_read_address;
     logic [63:0] buffer_read_data;
     logic [9:0]  free_gray;
+    logic        test_write_clk_low;
+    logic        test_write_clk_high;
+    logic        test_write_select;
+    logic        test_write_access;
+    logic        test_read_select;
+    logic        test_read_access;
+    logic [8:0]  test_address;
+    logic [31:0] test_data;
+    logic [31:0] test_mask;
 
     capbuf_port_pack u_pack (
         .clk           (rx_clk),
@@ -289,25 +309,43 @@ module capbuf_port #(
 
     // Low half of each word in one macro, high half in the other
     capbuf_sram_2p u_buffer_low (
-        .wr_clk  (rx_clk),
-        .wr_en   (buffer_write),
-        .wr_addr (buffer_write_address),
-        .wr_data (buffer_write_data[31:0]),
-        .rd_clk  (core_clk),
-        .rd_en   (buffer_read),
-        .rd_addr (buffer_read_address),
-        .rd_data (buffer_read_data[31:0])
+        .wr_clk             (rx_clk),
+        .wr_en              (buffer_write),
+        .wr_addr            (buffer_write_address),
+        .wr_data            (buffer_write_data[31:0]),
+        .rd_clk             (core_clk),
+        .rd_en              (buffer_read),
+        .rd_addr            (buffer_read_address),
+        .rd_data            (buffer_read_data[31:0]),
+        .bist_write_clk     (test_write_clk_low),
+        .bist_write_select  (test_write_select),
+        .bist_write_access  (test_write_access),
+        .bist_write_address (test_address),
+        .bist_write_data    (test_data),
+        .bist_write_mask    (test_mask),
+        .bist_read_select   (test_read_select),
+        .bist_read_access   (test_read_access),
+        .bist_read_address  (test_address)
     );
 
     capbuf_sram_2p u_buffer_high (
-        .wr_clk  (rx_clk),
-        .wr_en   (buffer_write),
-        .wr_addr (buffer_write_address),
-        .wr_data (buffer_write_data[63:32]),
-        .rd_clk  (core_clk),
-        .rd_en   (buffer_read),
-        .rd_addr (buffer_read_address),
-        .rd_data (buffer_read_data[63:32])
+        .wr_clk             (rx_clk),
+        .wr_en              (buffer_write),
+        .wr_addr            (buffer_write_address),
+        .wr_data            (buffer_write_data[63:32]),
+        .rd_clk             (core_clk),
+        .rd_en              (buffer_read),
+        .rd_addr            (buffer_read_address),
+        .rd_data            (buffer_read_data[63:32]),
+        .bist_write_clk     (test_write_clk_high),
+        .bist_write_select  (test_write_select),
+        .bist_write_access  (test_write_access),
+        .bist_write_address (test_address),
+        .bist_write_data    (test_data),
+        .bist_write_mask    (test_mask),
+        .bist_read_select   (test_read_select),
+        .bist_read_access   (test_read_access),
+        .bist_read_address  (test_address)
     );
 
     // ------------------------------------------------------------------------
@@ -374,7 +412,8 @@ module capbuf_port #(
     // Record stream
     // ------------------------------------------------------------------------
 
-    logic stream_busy;
+    logic        stream_busy;
+    logic [63:0] pin_data;
 
     capbuf_port_stream u_stream (
         .clk          (core_clk),
@@ -389,7 +428,8 @@ module capbuf_port #(
         .busy         (stream_busy),
         .rec_valid    (rec_valid),
         .rec_data     (rec_data),
-        .rec_last     (rec_last)
+        .rec_last     (rec_last),
+        .pin_data     (pin_data)
     );
 
     // ------------------------------------------------------------------------
@@ -468,6 +508,47 @@ module capbuf_port #(
         .rule_offset    (rule_offset),
         .rule_value     (rule_value),
         .rule_mask      (rule_mask)
+    );
+
+    // A self-test start must wait for the receive side to stop, as the
+    // rules do, so the top sees the rule lock and not the enable alone
+    always_ff @(posedge core_clk or negedge core_rst_n_synced) begin
+        if (!core_rst_n_synced) begin
+            enabled <= 1'b0;
+        end else begin
+            enabled <= rule_lock;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Memory self-test
+    // ------------------------------------------------------------------------
+
+    capbuf_port_mbist u_mbist (
+        .clk                (core_clk),
+        .rst_n              (core_rst_n_synced),
+        .scan_en            (scan_en),
+        .mbist_run          (mbist_run),
+        .mbist_access       (mbist_access),
+        .mbist_write        (mbist_write),
+        .mbist_masked       (mbist_masked),
+        .mbist_address      (mbist_address),
+        .mbist_pattern      (mbist_pattern),
+        .receive_lock       (rule_lock),
+        .buffer_read        (buffer_read),
+        .pin_data           (pin_data),
+        .write_clk_low      (test_write_clk_low),
+        .write_clk_high     (test_write_clk_high),
+        .a_bist_enable      (test_write_select),
+        .b_bist_enable      (test_read_select),
+        .write_access       (test_write_access),
+        .read_access        (test_read_access),
+        .address            (test_address),
+        .data               (test_data),
+        .mask               (test_mask),
+        .mbist_fail         (mbist_fail),
+        .mbist_fail_address (mbist_fail_address),
+        .mbist_fail_buffer  (mbist_fail_buffer)
     );
 
 endmodule

@@ -15,7 +15,8 @@ module capbuf_port_stream (
     output logic        busy,
     output logic        rec_valid,
     output logic [63:0] rec_data,
-    output logic        rec_last
+    output logic        rec_last,
+    output logic [63:0] pin_data
 );
 
     // ------------------------------------------------------------------------
@@ -69,7 +70,6 @@ module capbuf_port_stream (
     // Read data at the macro pins
     // ------------------------------------------------------------------------
 
-    logic [63:0] pin_data;
     logic        pin_valid;
     logic        pin_last;
 

@@ -172,145 +172,195 @@ module capbuf (
     logic [3:0][63:0]      rec_data;
     logic [3:0]            rec_last;
     logic [3:0]            live;
+    logic [3:0]            enabled;
+    logic [3:0][1:0]       port_fail;
+    logic [3:0][8:0]       port_fail_address;
+    logic [3:0]            port_fail_buffer;
+    logic                  mbist_run;
+    logic                  mbist_access;
+    logic                  mbist_write;
+    logic                  mbist_masked;
+    logic [8:0]            mbist_address;
+    logic [1:0]            mbist_pattern;
 
     capbuf_port u_port0 (
-        .gmii_rx_clk   (gmii0_rx_clk),
-        .gmii_rx_rst_n (gmii0_rx_rst_n),
-        .gmii_rxd      (gmii0_rxd),
-        .gmii_rx_dv    (gmii0_rx_dv),
-        .gmii_rx_er    (gmii0_rx_er),
-        .core_clk      (core_clk),
-        .core_rst_n    (core_rst_n),
-        .port_index    (2'd0),
-        .time_gray     (time_gray),
-        .cfg_valid     (cfg_valid[0]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
-        .cfg_done      (cfg_done[0]),
-        .cfg_rdata     (cfg_rdata[0]),
-        .cfg_error     (cfg_error[0]),
-        .head_valid    (head_valid[0]),
-        .head_done     (head_done[0]),
-        .head_discard  (head_discard[0]),
-        .head_desc     (head_desc[0]),
-        .head_hits     (head_hits[0]),
-        .rec_grant     (rec_grant[0]),
-        .rec_pop       (rec_pop[0]),
-        .rec_valid     (rec_valid[0]),
-        .rec_data      (rec_data[0]),
-        .rec_last      (rec_last[0]),
-        .live          (live[0]),
-        .scan_clk      (scan_clk),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .scan_in       (scan_in[3:0]),
-        .scan_out      (scan_out[3:0])
+        .gmii_rx_clk        (gmii0_rx_clk),
+        .gmii_rx_rst_n      (gmii0_rx_rst_n),
+        .gmii_rxd           (gmii0_rxd),
+        .gmii_rx_dv         (gmii0_rx_dv),
+        .gmii_rx_er         (gmii0_rx_er),
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .port_index         (2'd0),
+        .time_gray          (time_gray),
+        .cfg_valid          (cfg_valid[0]),
+        .cfg_write          (cfg_write),
+        .cfg_addr           (cfg_addr),
+        .cfg_wdata          (cfg_wdata),
+        .cfg_done           (cfg_done[0]),
+        .cfg_rdata          (cfg_rdata[0]),
+        .cfg_error          (cfg_error[0]),
+        .head_valid         (head_valid[0]),
+        .head_done          (head_done[0]),
+        .head_discard       (head_discard[0]),
+        .head_desc          (head_desc[0]),
+        .head_hits          (head_hits[0]),
+        .rec_grant          (rec_grant[0]),
+        .rec_pop            (rec_pop[0]),
+        .rec_valid          (rec_valid[0]),
+        .rec_data           (rec_data[0]),
+        .rec_last           (rec_last[0]),
+        .live               (live[0]),
+        .enabled            (enabled[0]),
+        .mbist_run          (mbist_run),
+        .mbist_access       (mbist_access),
+        .mbist_write        (mbist_write),
+        .mbist_masked       (mbist_masked),
+        .mbist_address      (mbist_address),
+        .mbist_pattern      (mbist_pattern),
+        .mbist_fail         (port_fail[0]),
+        .mbist_fail_address (port_fail_address[0]),
+        .mbist_fail_buffer  (port_fail_buffer[0]),
+        .scan_clk           (scan_clk),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .scan_in            (scan_in[3:0]),
+        .scan_out           (scan_out[3:0])
     );
 
     capbuf_port u_port1 (
-        .gmii_rx_clk   (gmii1_rx_clk),
-        .gmii_rx_rst_n (gmii1_rx_rst_n),
-        .gmii_rxd      (gmii1_rxd),
-        .gmii_rx_dv    (gmii1_rx_dv),
-        .gmii_rx_er    (gmii1_rx_er),
-        .core_clk      (core_clk),
-        .core_rst_n    (core_rst_n),
-        .port_index    (2'd1),
-        .time_gray     (time_gray),
-        .cfg_valid     (cfg_valid[1]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
-        .cfg_done      (cfg_done[1]),
-        .cfg_rdata     (cfg_rdata[1]),
-        .cfg_error     (cfg_error[1]),
-        .head_valid    (head_valid[1]),
-        .head_done     (head_done[1]),
-        .head_discard  (head_discard[1]),
-        .head_desc     (head_desc[1]),
-        .head_hits     (head_hits[1]),
-        .rec_grant     (rec_grant[1]),
-        .rec_pop       (rec_pop[1]),
-        .rec_valid     (rec_valid[1]),
-        .rec_data      (rec_data[1]),
-        .rec_last      (rec_last[1]),
-        .live          (live[1]),
-        .scan_clk      (scan_clk),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .scan_in       (scan_in[7:4]),
-        .scan_out      (scan_out[7:4])
+        .gmii_rx_clk        (gmii1_rx_clk),
+        .gmii_rx_rst_n      (gmii1_rx_rst_n),
+        .gmii_rxd           (gmii1_rxd),
+        .gmii_rx_dv         (gmii1_rx_dv),
+        .gmii_rx_er         (gmii1_rx_er),
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .port_index         (2'd1),
+        .time_gray          (time_gray),
+        .cfg_valid          (cfg_valid[1]),
+        .cfg_write          (cfg_write),
+        .cfg_addr           (cfg_addr),
+        .cfg_wdata          (cfg_wdata),
+        .cfg_done           (cfg_done[1]),
+        .cfg_rdata          (cfg_rdata[1]),
+        .cfg_error          (cfg_error[1]),
+        .head_valid         (head_valid[1]),
+        .head_done          (head_done[1]),
+        .head_discard       (head_discard[1]),
+        .head_desc          (head_desc[1]),
+        .head_hits          (head_hits[1]),
+        .rec_grant          (rec_grant[1]),
+        .rec_pop            (rec_pop[1]),
+        .rec_valid          (rec_valid[1]),
+        .rec_data           (rec_data[1]),
+        .rec_last           (rec_last[1]),
+        .live               (live[1]),
+        .enabled            (enabled[1]),
+        .mbist_run          (mbist_run),
+        .mbist_access       (mbist_access),
+        .mbist_write        (mbist_write),
+        .mbist_masked       (mbist_masked),
+        .mbist_address      (mbist_address),
+        .mbist_pattern      (mbist_pattern),
+        .mbist_fail         (port_fail[1]),
+        .mbist_fail_address (port_fail_address[1]),
+        .mbist_fail_buffer  (port_fail_buffer[1]),
+        .scan_clk           (scan_clk),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .scan_in            (scan_in[7:4]),
+        .scan_out           (scan_out[7:4])
     );
 
     capbuf_port u_port2 (
-        .gmii_rx_clk   (gmii2_rx_clk),
-        .gmii_rx_rst_n (gmii2_rx_rst_n),
-        .gmii_rxd      (gmii2_rxd),
-        .gmii_rx_dv    (gmii2_rx_dv),
-        .gmii_rx_er    (gmii2_rx_er),
-        .core_clk      (core_clk),
-        .core_rst_n    (core_rst_n),
-        .port_index    (2'd2),
-        .time_gray     (time_gray),
-        .cfg_valid     (cfg_valid[2]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
-        .cfg_done      (cfg_done[2]),
-        .cfg_rdata     (cfg_rdata[2]),
-        .cfg_error     (cfg_error[2]),
-        .head_valid    (head_valid[2]),
-        .head_done     (head_done[2]),
-        .head_discard  (head_discard[2]),
-        .head_desc     (head_desc[2]),
-        .head_hits     (head_hits[2]),
-        .rec_grant     (rec_grant[2]),
-        .rec_pop       (rec_pop[2]),
-        .rec_valid     (rec_valid[2]),
-        .rec_data      (rec_data[2]),
-        .rec_last      (rec_last[2]),
-        .live          (live[2]),
-        .scan_clk      (scan_clk),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .scan_in       (scan_in[11:8]),
-        .scan_out      (scan_out[11:8])
+        .gmii_rx_clk        (gmii2_rx_clk),
+        .gmii_rx_rst_n      (gmii2_rx_rst_n),
+        .gmii_rxd           (gmii2_rxd),
+        .gmii_rx_dv         (gmii2_rx_dv),
+        .gmii_rx_er         (gmii2_rx_er),
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .port_index         (2'd2),
+        .time_gray          (time_gray),
+        .cfg_valid          (cfg_valid[2]),
+        .cfg_write          (cfg_write),
+        .cfg_addr           (cfg_addr),
+        .cfg_wdata          (cfg_wdata),
+        .cfg_done           (cfg_done[2]),
+        .cfg_rdata          (cfg_rdata[2]),
+        .cfg_error          (cfg_error[2]),
+        .head_valid         (head_valid[2]),
+        .head_done          (head_done[2]),
+        .head_discard       (head_discard[2]),
+        .head_desc          (head_desc[2]),
+        .head_hits          (head_hits[2]),
+        .rec_grant          (rec_grant[2]),
+        .rec_pop            (rec_pop[2]),
+        .rec_valid          (rec_valid[2]),
+        .rec_data           (rec_data[2]),
+        .rec_last           (rec_last[2]),
+        .live               (live[2]),
+        .enabled            (enabled[2]),
+        .mbist_run          (mbist_run),
+        .mbist_access       (mbist_access),
+        .mbist_write        (mbist_write),
+        .mbist_masked       (mbist_masked),
+        .mbist_address      (mbist_address),
+        .mbist_pattern      (mbist_pattern),
+        .mbist_fail         (port_fail[2]),
+        .mbist_fail_address (port_fail_address[2]),
+        .mbist_fail_buffer  (port_fail_buffer[2]),
+        .scan_clk           (scan_clk),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .scan_in            (scan_in[11:8]),
+        .scan_out           (scan_out[11:8])
     );
 
     capbuf_port u_port3 (
-        .gmii_rx_clk   (gmii3_rx_clk),
-        .gmii_rx_rst_n (gmii3_rx_rst_n),
-        .gmii_rxd      (gmii3_rxd),
-        .gmii_rx_dv    (gmii3_rx_dv),
-        .gmii_rx_er    (gmii3_rx_er),
-        .core_clk      (core_clk),
-        .core_rst_n    (core_rst_n),
-        .port_index    (2'd3),
-        .time_gray     (time_gray),
-        .cfg_valid     (cfg_valid[3]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
-        .cfg_done      (cfg_done[3]),
-        .cfg_rdata     (cfg_rdata[3]),
-        .cfg_error     (cfg_error[3]),
-        .head_valid    (head_valid[3]),
-        .head_done     (head_done[3]),
-        .head_discard  (head_discard[3]),
-        .head_desc     (head_desc[3]),
-        .head_hits     (head_hits[3]),
-        .rec_grant     (rec_grant[3]),
-        .rec_pop       (rec_pop[3]),
-        .rec_valid     (rec_valid[3]),
-        .rec_data      (rec_data[3]),
-        .rec_last      (rec_last[3]),
-        .live          (live[3]),
-        .scan_clk      (scan_clk),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .scan_in       (scan_in[15:12]),
-        .scan_out      (scan_out[15:12])
+        .gmii_rx_clk        (gmii3_rx_clk),
+        .gmii_rx_rst_n      (gmii3_rx_rst_n),
+        .gmii_rxd           (gmii3_rxd),
+        .gmii_rx_dv         (gmii3_rx_dv),
+        .gmii_rx_er         (gmii3_rx_er),
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .port_index         (2'd3),
+        .time_gray          (time_gray),
+        .cfg_valid          (cfg_valid[3]),
+        .cfg_write          (cfg_write),
+        .cfg_addr           (cfg_addr),
+        .cfg_wdata          (cfg_wdata),
+        .cfg_done           (cfg_done[3]),
+        .cfg_rdata          (cfg_rdata[3]),
+        .cfg_error          (cfg_error[3]),
+        .head_valid         (head_valid[3]),
+        .head_done          (head_done[3]),
+        .head_discard       (head_discard[3]),
+        .head_desc          (head_desc[3]),
+        .head_hits          (head_hits[3]),
+        .rec_grant          (rec_grant[3]),
+        .rec_pop            (rec_pop[3]),
+        .rec_valid          (rec_valid[3]),
+        .rec_data           (rec_data[3]),
+        .rec_last           (rec_last[3]),
+        .live               (live[3]),
+        .enabled            (enabled[3]),
+        .mbist_run          (mbist_run),
+        .mbist_access       (mbist_access),
+        .mbist_write        (mbist_write),
+        .mbist_masked       (mbist_masked),
+        .mbist_address      (mbist_address),
+        .mbist_pattern      (mbist_pattern),
+        .mbist_fail         (port_fail[3]),
+        .mbist_fail_address (port_fail_address[3]),
+        .mbist_fail_buffer  (port_fail_buffer[3]),
+        .scan_clk           (scan_clk),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .scan_in            (scan_in[15:12]),
+        .scan_out           (scan_out[15:12])
     );
 
     // Chains 16 to 19 are stitched after placement
@@ -333,6 +383,7 @@ module capbuf (
     logic             word_last;
     logic [63:0]      word_data;
     logic [RULES-1:0] word_hits;
+    logic             record_busy;
 
     capbuf_merge #(
         .RULES (RULES)
@@ -369,7 +420,8 @@ module capbuf (
         .word_first  (word_first),
         .word_last   (word_last),
         .word_data   (word_data),
-        .word_hits   (word_hits)
+        .word_hits   (word_hits),
+        .busy        (record_busy)
     );
 
     // ------------------------------------------------------------------------
@@ -404,6 +456,7 @@ module capbuf (
     logic                  done_event;
     logic                  readout_start;
     logic                  readout_done;
+    logic                  mbist_start;
 
     capbuf_trigger #(
         .RULES (RULES)
@@ -412,6 +465,7 @@ module capbuf (
         .rst_n         (core_reset_n),
         .scan_en       (scan_en),
         .arm           (cmd_arm),
+        .clear         (mbist_start),
         .force_trigger (cmd_force),
         .evaluate      (evaluate),
         .record_port   (word_data[33:32]),
@@ -429,6 +483,7 @@ module capbuf (
         .rst_n           (core_reset_n),
         .scan_en         (scan_en),
         .arm             (cmd_arm),
+        .clear           (mbist_start),
         .start           (cmd_start),
         .stop            (cmd_stop),
         .readout_done    (readout_done),
@@ -460,24 +515,36 @@ module capbuf (
     // Capture memory and readout
     // ------------------------------------------------------------------------
 
-    logic        read_enable;
-    logic [11:0] read_address;
-    logic        read_valid;
-    logic [63:0] read_data;
-    logic        word_popped;
-    logic        stream_idle;
+    logic            read_enable;
+    logic [11:0]     read_address;
+    logic            read_valid;
+    logic [63:0]     read_data;
+    logic            word_popped;
+    logic            stream_idle;
+    logic            engine_idle;
+    logic            output_empty;
+    logic [7:0]      bank_fail;
+    logic [7:0][8:0] bank_fail_address;
 
     capbuf_memory u_memory (
-        .clk           (core_clk),
-        .rst_n         (core_reset_n),
-        .scan_en       (scan_en),
-        .write_enable  (write_enable),
-        .write_address (write_address),
-        .write_data    (write_data),
-        .read_enable   (read_enable),
-        .read_address  (read_address),
-        .read_valid    (read_valid),
-        .read_data     (read_data)
+        .clk                (core_clk),
+        .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
+        .write_enable       (write_enable),
+        .write_address      (write_address),
+        .write_data         (write_data),
+        .read_enable        (read_enable),
+        .read_address       (read_address),
+        .read_valid         (read_valid),
+        .read_data          (read_data),
+        .mbist_run          (mbist_run),
+        .mbist_access       (mbist_access),
+        .mbist_write        (mbist_write),
+        .mbist_masked       (mbist_masked),
+        .mbist_address      (mbist_address),
+        .mbist_pattern      (mbist_pattern),
+        .mbist_fail         (bank_fail),
+        .mbist_fail_address (bank_fail_address)
     );
 
     capbuf_read_engine u_read_engine (
@@ -485,13 +552,15 @@ module capbuf (
         .rst_n          (core_reset_n),
         .scan_en        (scan_en),
         .start          (readout_start),
+        .clear          (mbist_start),
         .start_address  (start_address),
         .freeze_address (freeze_address),
         .word_popped    (word_popped),
         .stream_idle    (stream_idle),
         .read_enable    (read_enable),
         .read_address   (read_address),
-        .done           (readout_done)
+        .done           (readout_done),
+        .idle           (engine_idle)
     );
 
     capbuf_output_fifo u_output_fifo (
@@ -506,7 +575,8 @@ module capbuf (
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tlast  (m_axis_tlast),
         .word_popped   (word_popped),
-        .stream_idle   (stream_idle)
+        .stream_idle   (stream_idle),
+        .empty         (output_empty)
     );
 
     // ------------------------------------------------------------------------
@@ -527,6 +597,31 @@ module capbuf (
         .perf_words   (perf_words),
         .perf_busy    (perf_busy)
     );
+
+    // ------------------------------------------------------------------------
+    // Memory self-test
+    // ------------------------------------------------------------------------
+
+    logic        mbist_busy;
+    logic        mbist_done;
+    logic [15:0] mbist_failed;
+
+    capbuf_mbist u_mbist (
+        .clk           (core_clk),
+        .rst_n         (core_reset_n),
+        .start         (mbist_start),
+        .busy          (mbist_busy),
+        .done          (mbist_done),
+        .mbist_run     (mbist_run),
+        .mbist_access  (mbist_access),
+        .mbist_write   (mbist_write),
+        .mbist_masked  (mbist_masked),
+        .mbist_address (mbist_address),
+        .mbist_pattern (mbist_pattern)
+    );
+
+    // Memories 0 to 7 are the banks, then both buffers of each port
+    assign mbist_failed = {port_fail, bank_fail};
 
     // ------------------------------------------------------------------------
     // Registers
@@ -569,52 +664,64 @@ module capbuf (
     capbuf_registers #(
         .RULES (RULES)
     ) u_registers (
-        .clk             (core_clk),
-        .rst_n           (core_reset_n),
-        .link_rst_n      (link_core_reset_n),
-        .scan_en         (scan_en),
-        .request         (request),
-        .request_write   (request_write),
-        .request_address (request_address),
-        .request_wdata   (request_wdata),
-        .acknowledge     (acknowledge),
-        .response_rdata  (response_rdata),
-        .response_error  (response_error),
-        .cfg_valid       (cfg_valid),
-        .cfg_write       (cfg_write),
-        .cfg_addr        (cfg_addr),
-        .cfg_wdata       (cfg_wdata),
-        .cfg_done        (cfg_done),
-        .cfg_rdata       (cfg_rdata),
-        .cfg_error       (cfg_error),
-        .state           (state),
-        .trigger_stage   (trigger_stage),
-        .post_short      (post_short),
-        .live            (live),
-        .post_kept       (post_kept),
-        .trigger_address (trigger_address),
-        .freeze_address  (freeze_address),
-        .start_address   (start_address),
-        .trig_seen       (trig_seen),
-        .perf_words      (perf_words),
-        .perf_busy       (perf_busy),
-        .stale_event     (stale_event),
-        .trigger_event   (trigger_event),
-        .freeze_event    (freeze_event),
-        .done_event      (done_event),
-        .time_count      (time_count),
-        .cmd_arm         (cmd_arm),
-        .cmd_start       (cmd_start),
-        .cmd_stop        (cmd_stop),
-        .cmd_force       (cmd_force),
-        .pre_depth       (pre_depth),
-        .post_count      (post_count),
-        .trig_ports      (trig_ports),
-        .trig_rules      (trig_rules),
-        .trig_count      (trig_count),
-        .time_load       (time_load),
-        .time_load_value (time_load_value),
-        .irq_level       (irq_level)
+        .clk                (core_clk),
+        .rst_n              (core_reset_n),
+        .link_rst_n         (link_core_reset_n),
+        .scan_en            (scan_en),
+        .request            (request),
+        .request_write      (request_write),
+        .request_address    (request_address),
+        .request_wdata      (request_wdata),
+        .acknowledge        (acknowledge),
+        .response_rdata     (response_rdata),
+        .response_error     (response_error),
+        .cfg_valid          (cfg_valid),
+        .cfg_write          (cfg_write),
+        .cfg_addr           (cfg_addr),
+        .cfg_wdata          (cfg_wdata),
+        .cfg_done           (cfg_done),
+        .cfg_rdata          (cfg_rdata),
+        .cfg_error          (cfg_error),
+        .state              (state),
+        .trigger_stage      (trigger_stage),
+        .post_short         (post_short),
+        .live               (live),
+        .enabled            (enabled),
+        .head_valid         (head_valid),
+        .engine_idle        (engine_idle),
+        .output_empty       (output_empty),
+        .record_busy        (record_busy),
+        .post_kept          (post_kept),
+        .trigger_address    (trigger_address),
+        .freeze_address     (freeze_address),
+        .start_address      (start_address),
+        .trig_seen          (trig_seen),
+        .perf_words         (perf_words),
+        .perf_busy          (perf_busy),
+        .stale_event        (stale_event),
+        .trigger_event      (trigger_event),
+        .freeze_event       (freeze_event),
+        .done_event         (done_event),
+        .time_count         (time_count),
+        .cmd_arm            (cmd_arm),
+        .cmd_start          (cmd_start),
+        .cmd_stop           (cmd_stop),
+        .cmd_force          (cmd_force),
+        .pre_depth          (pre_depth),
+        .post_count         (post_count),
+        .trig_ports         (trig_ports),
+        .trig_rules         (trig_rules),
+        .trig_count         (trig_count),
+        .time_load          (time_load),
+        .time_load_value    (time_load_value),
+        .irq_level          (irq_level),
+        .mbist_start        (mbist_start),
+        .mbist_busy         (mbist_busy),
+        .mbist_done         (mbist_done),
+        .mbist_failed       (mbist_failed),
+        .mbist_bank_address (bank_fail_address),
+        .mbist_port_address (port_fail_address),
+        .mbist_port_buffer  (port_fail_buffer)
     );
 
 endmodule

@@ -3,16 +3,24 @@
 // ----------------------------------------------------------------------------
 
 module capbuf_memory (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
-    input  logic        write_enable,
-    input  logic [11:0] write_address,
-    input  logic [63:0] write_data,
-    input  logic        read_enable,
-    input  logic [11:0] read_address,
-    output logic        read_valid,
-    output logic [63:0] read_data
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            scan_en,
+    input  logic            write_enable,
+    input  logic [11:0]     write_address,
+    input  logic [63:0]     write_data,
+    input  logic            read_enable,
+    input  logic [11:0]     read_address,
+    output logic            read_valid,
+    output logic [63:0]     read_data,
+    input  logic            mbist_run,
+    input  logic            mbist_access,
+    input  logic            mbist_write,
+    input  logic            mbist_masked,
+    input  logic [8:0]      mbist_address,
+    input  logic [1:0]      mbist_pattern,
+    output logic [7:0]      mbist_fail,
+    output logic [7:0][8:0] mbist_fail_address
 );
 
     // ------------------------------------------------------------------------
@@ -92,19 +100,59 @@ module capbuf_memory (
         logic [63:0] rdata;
         logic [63:0] pin_register;
         logic        pin_clock;
+        logic        test_select;
+        logic        test_access;
+        logic        test_write;
+        logic        test_read;
+        logic [8:0]  test_address;
+        logic [63:0] test_data;
+        logic [63:0] test_mask;
+        logic        test_read_pending;
 
         capbuf_sram_1p u_bank (
-            .clk    (clk),
-            .enable (bank_enable[b]),
-            .write  (bank_write),
-            .addr   (bank_address),
-            .wdata  (bank_wdata),
-            .rdata  (rdata)
+            .clk          (clk),
+            .enable       (bank_enable[b]),
+            .write        (bank_write),
+            .addr         (bank_address),
+            .wdata        (bank_wdata),
+            .rdata        (rdata),
+            .bist_select  (test_select),
+            .bist_access  (test_access),
+            .bist_write   (test_write),
+            .bist_read    (test_read),
+            .bist_address (test_address),
+            .bist_data    (test_data),
+            .bist_mask    (test_mask)
         );
 
+        capbuf_mbist_bank u_test (
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .scan_en       (scan_en),
+            .mbist_run     (mbist_run),
+            .mbist_access  (mbist_access),
+            .mbist_write   (mbist_write),
+            .mbist_masked  (mbist_masked),
+            .mbist_address (mbist_address),
+            .mbist_pattern (mbist_pattern),
+            .bank_access   (bank_enable[b]),
+            .pin_data      (pin_register),
+            .bist_enable   (test_select),
+            .bist_access   (test_access),
+            .bist_write    (test_write),
+            .bist_read     (test_read),
+            .bist_address  (test_address),
+            .bist_data     (test_data),
+            .bist_mask     (test_mask),
+            .read_pending  (test_read_pending),
+            .fail          (mbist_fail[b]),
+            .fail_address  (mbist_fail_address[b])
+        );
+
+        // Self-test reads take the same pin register
         capbuf_clock_gate u_pin_gate (
             .clk     (clk),
-            .enable  (bank_read[b]),
+            .enable  (bank_read[b] || test_read_pending),
             .scan_en (scan_en),
             .gclk    (pin_clock)
         );

@@ -14,7 +14,8 @@ module capbuf_output_fifo (
     output logic        m_axis_tvalid,
     output logic        m_axis_tlast,
     output logic        word_popped,
-    output logic        stream_idle
+    output logic        stream_idle,
+    output logic        empty
 );
 
     // ------------------------------------------------------------------------
@@ -113,5 +114,6 @@ module capbuf_output_fifo (
     end
 
     assign stream_idle = !m_axis_tvalid;
+    assign empty       = fifo_empty && !m_axis_tvalid;
 
 endmodule

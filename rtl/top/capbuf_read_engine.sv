@@ -9,13 +9,15 @@ module capbuf_read_engine #(
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        start,
+    input  logic        clear,
     input  logic [11:0] start_address,
     input  logic [11:0] freeze_address,
     input  logic        word_popped,
     input  logic        stream_idle,
     output logic        read_enable,
     output logic [11:0] read_address,
-    output logic        done
+    output logic        done,
+    output logic        idle
 );
 
     logic        active;
@@ -36,6 +38,10 @@ module capbuf_read_engine #(
             active  <= 1'b0;
             credits <= 4'(CREDITS);
             done    <= 1'b0;
+        end else if (clear) begin
+            active  <= 1'b0;
+            credits <= 4'(CREDITS);
+            done    <= 1'b0;
         end else begin
             done <= finished;
             if (start) begin
@@ -53,13 +59,16 @@ module capbuf_read_engine #(
 
     capbuf_clock_gate u_address_gate (
         .clk     (clk),
-        .enable  (start || issue),
+        .enable  (start || clear || issue),
         .scan_en (scan_en),
         .gclk    (address_clock)
     );
 
     always_ff @(posedge address_clock or negedge rst_n) begin
         if (!rst_n) begin
+            next_address <= '0;
+            remaining    <= '0;
+        end else if (clear) begin
             next_address <= '0;
             remaining    <= '0;
         end else if (start) begin
@@ -79,10 +88,15 @@ module capbuf_read_engine #(
         if (!rst_n) begin
             read_enable  <= 1'b0;
             read_address <= '0;
+        end else if (clear) begin
+            read_enable  <= 1'b0;
+            read_address <= '0;
         end else begin
             read_enable  <= issue;
             read_address <= next_address;
         end
     end
+
+    assign idle = !active;
 
 endmodule

@@ -16,7 +16,8 @@ module capbuf_record #(
     output logic                  word_first,
     output logic                  word_last,
     output logic [63:0]           word_data,
-    output logic [RULES-1:0]      word_hits
+    output logic [RULES-1:0]      word_hits,
+    output logic                  busy
 );
 
     // ------------------------------------------------------------------------
@@ -66,18 +67,25 @@ module capbuf_record #(
     localparam int DELAY = 4;
 
     logic [DELAY-2:0][RULES-1:0] hits_line;
+    logic [DELAY-2:0]            grant_line;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hits_line <= '0;
-            word_hits <= '0;
+            hits_line  <= '0;
+            grant_line <= '0;
+            word_hits  <= '0;
         end else begin
-            hits_line[0] <= grant_valid ? grant_hits : '0;
+            hits_line[0]  <= grant_valid ? grant_hits : '0;
+            grant_line[0] <= grant_valid;
             for (int stage = 1; stage < DELAY - 1; stage++) begin
-                hits_line[stage] <= hits_line[stage-1];
+                hits_line[stage]  <= hits_line[stage-1];
+                grant_line[stage] <= grant_line[stage-1];
             end
             word_hits <= hits_line[DELAY-2];
         end
     end
+
+    // A granted record is in flight from its grant to its last word here
+    assign busy = grant_valid || (grant_line != '0) || any_valid || word_valid;
 
 endmodule

@@ -27,6 +27,11 @@ module capbuf_registers #(
     input  logic [1:0]            trigger_stage,
     input  logic                  post_short,
     input  logic [3:0]            live,
+    input  logic [3:0]            enabled,
+    input  logic [3:0]            head_valid,
+    input  logic                  engine_idle,
+    input  logic                  output_empty,
+    input  logic                  record_busy,
     input  logic [15:0]           post_kept,
     input  logic [11:0]           trigger_address,
     input  logic [11:0]           freeze_address,
@@ -50,7 +55,14 @@ module capbuf_registers #(
     output logic [3:0][15:0]      trig_count,
     output logic                  time_load,
     output logic [47:0]           time_load_value,
-    output logic                  irq_level
+    output logic                  irq_level,
+    output logic                  mbist_start,
+    input  logic                  mbist_busy,
+    input  logic                  mbist_done,
+    input  logic [15:0]           mbist_failed,
+    input  logic [7:0][8:0]       mbist_bank_address,
+    input  logic [3:0][8:0]       mbist_port_address,
+    input  logic [3:0]            mbist_port_buffer
 );
 
     localparam logic [31:0] ID_VALUE  = 32'h4342_0100;
@@ -62,22 +74,27 @@ module capbuf_registers #(
     localparam logic [2:0] FROZEN    = 3'd3;
     localparam logic [2:0] DONE      = 3'd5;
 
+    localparam logic [4:0] PORT_RULE_0 = 5'h08;
+
     // Word offsets of the top registers
-    localparam logic [5:0] REG_ID          = 6'h00;
-    localparam logic [5:0] REG_CTRL        = 6'h01;
-    localparam logic [5:0] REG_STATUS      = 6'h02;
-    localparam logic [5:0] REG_IRQ_ENABLE  = 6'h03;
-    localparam logic [5:0] REG_IRQ_STATUS  = 6'h04;
-    localparam logic [5:0] REG_PRE_DEPTH   = 6'h05;
-    localparam logic [5:0] REG_POST_COUNT  = 6'h06;
-    localparam logic [5:0] REG_POST_KEPT   = 6'h07;
-    localparam logic [5:0] REG_TIME_LO     = 6'h08;
-    localparam logic [5:0] REG_TIME_HI     = 6'h09;
-    localparam logic [5:0] REG_PERF_WORDS  = 6'h0a;
-    localparam logic [5:0] REG_PERF_BUSY   = 6'h0b;
-    localparam logic [5:0] REG_TRIG_ADDR   = 6'h0c;
-    localparam logic [5:0] REG_FREEZE_ADDR = 6'h0d;
-    localparam logic [5:0] REG_START_ADDR  = 6'h0e;
+    localparam logic [5:0] REG_ID           = 6'h00;
+    localparam logic [5:0] REG_CTRL         = 6'h01;
+    localparam logic [5:0] REG_STATUS       = 6'h02;
+    localparam logic [5:0] REG_IRQ_ENABLE   = 6'h03;
+    localparam logic [5:0] REG_IRQ_STATUS   = 6'h04;
+    localparam logic [5:0] REG_PRE_DEPTH    = 6'h05;
+    localparam logic [5:0] REG_POST_COUNT   = 6'h06;
+    localparam logic [5:0] REG_POST_KEPT    = 6'h07;
+    localparam logic [5:0] REG_TIME_LO      = 6'h08;
+    localparam logic [5:0] REG_TIME_HI      = 6'h09;
+    localparam logic [5:0] REG_PERF_WORDS   = 6'h0a;
+    localparam logic [5:0] REG_PERF_BUSY    = 6'h0b;
+    localparam logic [5:0] REG_TRIG_ADDR    = 6'h0c;
+    localparam logic [5:0] REG_FREEZE_ADDR  = 6'h0d;
+    localparam logic [5:0] REG_START_ADDR   = 6'h0e;
+    localparam logic [5:0] REG_MBIST_CTRL   = 6'h30;
+    localparam logic [5:0] REG_MBIST_STATUS = 6'h31;
+    localparam logic [5:0] REG_MBIST_UNIT   = 6'h34;
 
     // ------------------------------------------------------------------------
     // Request handshake, core side
@@ -88,6 +105,7 @@ module capbuf_registers #(
     logic [1:0] port_select;
     logic       pending;
     logic       port_access;
+    logic       port_refused;
     logic       top_access;
     logic       port_finish;
 
@@ -99,9 +117,27 @@ module capbuf_registers #(
     );
 
     assign pending     = (request_sync != acknowledge) && !port_busy;
-    assign port_access = pending && request_address[11];
+    assign port_access = pending && request_address[11] && !port_refused;
     assign top_access  = pending && !request_address[11];
     assign port_finish = port_busy && cfg_done[port_select];
+
+    // ------------------------------------------------------------------------
+    // Writes held off by the self-test
+    // ------------------------------------------------------------------------
+
+    // A port's PORT_CTRL and rule writes are answered here with an error
+    // while the test runs, and never reach the port
+    logic       test_running;
+    logic [6:0] port_word;
+    logic [4:0] port_rule;
+    logic       port_protected;
+
+    assign test_running   = mbist_busy || mbist_start;
+    assign port_word      = request_address[8:2];
+    assign port_rule      = port_word[6:2] - PORT_RULE_0;
+    assign port_protected = (port_word == '0)
+                            || ((port_word[6:2] >= PORT_RULE_0) && (32'(port_rule) < RULES) && (port_word[1:0] != 2'd3));
+    assign port_refused   = pending && request_address[11] && request_write && test_running && port_protected;
 
     // ------------------------------------------------------------------------
     // Top register decode
@@ -144,11 +180,25 @@ module capbuf_registers #(
         end
     end
 
+    // A self-test start is taken only while nothing can reach a memory
+    logic start_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_ready <= 1'b0;
+        end else begin
+            start_ready <= ((state == IDLE) || (state == DONE)) && engine_idle && output_empty
+                           && (enabled == '0) && (live == '0) && (head_valid == '0) && !record_busy;
+        end
+    end
+
     always_comb begin
         top_error = 1'b0;
         if (write) begin
             if (word == REG_CTRL) begin
-                top_error = !command_single || !command_allowed;
+                top_error = !command_single || !command_allowed || test_running;
+            end else if (word == REG_MBIST_CTRL) begin
+                top_error = test_running || (request_wdata[0] && !start_ready);
             end else if ((word == REG_PRE_DEPTH) || (word == REG_POST_COUNT)) begin
                 top_error = locked;
             end else if (stage_register && (stage_field != 2'd3)) begin
@@ -158,6 +208,7 @@ module capbuf_registers #(
     end
 
     logic write_ctrl;
+    logic write_mbist_ctrl;
     logic write_irq_enable;
     logic write_irq_status;
     logic write_pre_depth;
@@ -167,6 +218,7 @@ module capbuf_registers #(
     logic read_time_low;
 
     assign write_ctrl       = write && !top_error && (word == REG_CTRL);
+    assign write_mbist_ctrl = write && !top_error && (word == REG_MBIST_CTRL);
     assign write_irq_enable = write && (word == REG_IRQ_ENABLE);
     assign write_irq_status = write && (word == REG_IRQ_STATUS);
     assign write_pre_depth  = write && !top_error && (word == REG_PRE_DEPTH);
@@ -184,17 +236,19 @@ module capbuf_registers #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cmd_arm   <= 1'b0;
-            cmd_start <= 1'b0;
-            cmd_stop  <= 1'b0;
-            cmd_force <= 1'b0;
-            time_load <= 1'b0;
+            cmd_arm     <= 1'b0;
+            cmd_start   <= 1'b0;
+            cmd_stop    <= 1'b0;
+            cmd_force   <= 1'b0;
+            time_load   <= 1'b0;
+            mbist_start <= 1'b0;
         end else begin
-            cmd_arm   <= write_ctrl && command[0];
-            cmd_start <= write_ctrl && command[1];
-            cmd_stop  <= write_ctrl && command[2];
-            cmd_force <= write_ctrl && command[3];
-            time_load <= write_time_high;
+            cmd_arm     <= write_ctrl && command[0];
+            cmd_start   <= write_ctrl && command[1];
+            cmd_stop    <= write_ctrl && command[2];
+            cmd_force   <= write_ctrl && command[3];
+            time_load   <= write_time_high;
+            mbist_start <= write_mbist_ctrl && request_wdata[0];
         end
     end
 
@@ -418,6 +472,29 @@ module capbuf_registers #(
     // Read data
     // ------------------------------------------------------------------------
 
+    // Self-test units 0 to 7 are the banks, 8 to 11 the ports
+    logic [11:0][31:0] unit_rdata;
+    logic [31:0]       unit_selected;
+
+    always_comb begin
+        for (int b = 0; b < 8; b++) begin
+            unit_rdata[b] = {mbist_failed[b], 18'd0, 1'b0, 3'd0, mbist_bank_address[b]};
+        end
+        for (int n = 0; n < 4; n++) begin
+            unit_rdata[8 + n] = {mbist_failed[8 + 2 * n] || mbist_failed[9 + 2 * n], 18'd0,
+                                 mbist_port_buffer[n], 3'd0, mbist_port_address[n]};
+        end
+    end
+
+    always_comb begin
+        unit_selected = '0;
+        for (int u = 0; u < 12; u++) begin
+            if (word == REG_MBIST_UNIT + 6'(u)) begin
+                unit_selected = unit_rdata[u];
+            end
+        end
+    end
+
     logic [31:0] top_rdata;
 
     always_comb begin
@@ -431,23 +508,26 @@ module capbuf_registers #(
             endcase
         end else if (word[5:2] == 4'b1000) begin
             top_rdata = {16'd0, stale_count[word[1:0]]};
+        end else if (word >= REG_MBIST_UNIT) begin
+            top_rdata = unit_selected;
         end else begin
             case (word)
-                REG_ID:          top_rdata = ID_VALUE;
-                REG_STATUS:      top_rdata = {16'd0, live, 3'd0, post_short, 2'd0, trigger_stage, 1'b0, state};
-                REG_IRQ_ENABLE:  top_rdata = {29'd0, irq_enable};
-                REG_IRQ_STATUS:  top_rdata = {29'd0, irq_status};
-                REG_PRE_DEPTH:   top_rdata = {20'd0, pre_depth};
-                REG_POST_COUNT:  top_rdata = {16'd0, post_count};
-                REG_POST_KEPT:   top_rdata = {16'd0, post_kept};
-                REG_TIME_LO:     top_rdata = time_count[31:0];
-                REG_TIME_HI:     top_rdata = {16'd0, time_high_held};
-                REG_PERF_WORDS:  top_rdata = perf_words;
-                REG_PERF_BUSY:   top_rdata = perf_busy;
-                REG_TRIG_ADDR:   top_rdata = {20'd0, trigger_address};
-                REG_FREEZE_ADDR: top_rdata = {20'd0, freeze_address};
-                REG_START_ADDR:  top_rdata = {20'd0, start_address};
-                default:         top_rdata = '0;
+                REG_ID:           top_rdata = ID_VALUE;
+                REG_STATUS:       top_rdata = {16'd0, live, 3'd0, post_short, 2'd0, trigger_stage, 1'b0, state};
+                REG_IRQ_ENABLE:   top_rdata = {29'd0, irq_enable};
+                REG_IRQ_STATUS:   top_rdata = {29'd0, irq_status};
+                REG_PRE_DEPTH:    top_rdata = {20'd0, pre_depth};
+                REG_POST_COUNT:   top_rdata = {16'd0, post_count};
+                REG_POST_KEPT:    top_rdata = {16'd0, post_kept};
+                REG_TIME_LO:      top_rdata = time_count[31:0];
+                REG_TIME_HI:      top_rdata = {16'd0, time_high_held};
+                REG_PERF_WORDS:   top_rdata = perf_words;
+                REG_PERF_BUSY:    top_rdata = perf_busy;
+                REG_TRIG_ADDR:    top_rdata = {20'd0, trigger_address};
+                REG_FREEZE_ADDR:  top_rdata = {20'd0, freeze_address};
+                REG_START_ADDR:   top_rdata = {20'd0, start_address};
+                REG_MBIST_STATUS: top_rdata = {mbist_failed, 13'd0, mbist_failed != '0, mbist_done, mbist_busy};
+                default:          top_rdata = '0;
             endcase
         end
     end
@@ -500,7 +580,7 @@ module capbuf_registers #(
     logic finish;
     logic response_clock;
 
-    assign finish = top_access || port_finish;
+    assign finish = top_access || port_refused || port_finish;
 
     capbuf_clock_gate u_response_gate (
         .clk     (clk),
@@ -521,7 +601,7 @@ module capbuf_registers #(
         end else begin
             acknowledge    <= !acknowledge;
             response_rdata <= read ? top_rdata : '0;
-            response_error <= top_error;
+            response_error <= top_error || port_refused;
         end
     end
 

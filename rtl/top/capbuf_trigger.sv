@@ -9,6 +9,7 @@ module capbuf_trigger #(
     input  logic                  rst_n,
     input  logic                  scan_en,
     input  logic                  arm,
+    input  logic                  clear,
     input  logic                  force_trigger,
     input  logic                  evaluate,
     input  logic [1:0]            record_port,
@@ -88,6 +89,9 @@ module capbuf_trigger #(
         if (!rst_n) begin
             stage         <= 2'd0;
             force_pending <= 1'b0;
+        end else if (clear) begin
+            stage         <= 2'd0;
+            force_pending <= 1'b0;
         end else if (arm) begin
             stage         <= first_stage;
             force_pending <= 1'b0;
@@ -112,7 +116,7 @@ module capbuf_trigger #(
         logic        seen_enable;
         logic [15:0] seen;
 
-        assign seen_enable = arm || (evaluate && match && (stage == 2'(k)));
+        assign seen_enable = arm || clear || (evaluate && match && (stage == 2'(k)));
 
         capbuf_clock_gate u_seen_gate (
             .clk     (clk),
@@ -124,7 +128,7 @@ module capbuf_trigger #(
         always_ff @(posedge seen_clock or negedge rst_n) begin
             if (!rst_n) begin
                 seen <= '0;
-            end else if (arm) begin
+            end else if (arm || clear) begin
                 seen <= '0;
             end else begin
                 seen <= seen_next;

@@ -7,6 +7,7 @@ module capbuf_window (
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        arm,
+    input  logic        clear,
     input  logic        start,
     input  logic        stop,
     input  logic        readout_done,
@@ -64,7 +65,10 @@ module capbuf_window (
     logic        freeze;
     logic        became_triggered;
     logic [15:0] post_kept_next;
+    logic        restart;
 
+    // An arm and a self-test start both begin from an empty window
+    assign restart      = arm || clear;
     assign capturing    = (state == ARMED) || (state == TRIGGERED);
     assign stop_request = stop_pending || stop;
     assign start_word   = word_valid && word_first;
@@ -108,7 +112,9 @@ module capbuf_window (
         end else begin
             case (state)
                 IDLE, FROZEN, DONE: begin
-                    if (arm) begin
+                    if (clear) begin
+                        state <= IDLE;
+                    end else if (arm) begin
                         state <= ARMED;
                     end else if (start && (state == FROZEN)) begin
                         state <= READOUT;
@@ -147,7 +153,7 @@ module capbuf_window (
             freeze_event  <= capturing && freeze;
             done_event    <= (state == READOUT) && readout_done;
             readout_start <= start && (state == FROZEN);
-            if (arm) begin
+            if (restart) begin
                 writing      <= 1'b0;
                 stop_pending <= 1'b0;
                 freeze_after <= 1'b0;
@@ -177,7 +183,7 @@ module capbuf_window (
     logic window_clock;
     logic window_enable;
 
-    assign window_enable = arm || word_write || freeze || became_triggered;
+    assign window_enable = restart || word_write || freeze || became_triggered;
 
     capbuf_clock_gate u_window_gate (
         .clk     (clk),
@@ -194,7 +200,7 @@ module capbuf_window (
             freeze_address  <= '0;
             post_kept       <= '0;
             post_short      <= 1'b0;
-        end else if (arm) begin
+        end else if (restart) begin
             write_pointer   <= '0;
             wrapped         <= 1'b0;
             trigger_address <= '0;
@@ -247,7 +253,7 @@ module capbuf_window (
         logic        bank_start_valid;
 
         assign record_here       = accept && (write_bank == 3'(b));
-        assign checkpoint_enable = arm || (bank_entry && (write_bank == 3'(b)))
+        assign checkpoint_enable = restart || (bank_entry && (write_bank == 3'(b)))
                                    || (record_here && !checkpoint_valid[b]);
 
         capbuf_clock_gate u_checkpoint_gate (
@@ -261,7 +267,7 @@ module capbuf_window (
             if (!rst_n) begin
                 bank_start       <= '0;
                 bank_start_valid <= 1'b0;
-            end else if (arm) begin
+            end else if (restart) begin
                 bank_start       <= '0;
                 bank_start_valid <= 1'b0;
             end else if (record_here) begin
@@ -299,7 +305,7 @@ module capbuf_window (
 
     capbuf_clock_gate u_start_gate (
         .clk     (clk),
-        .enable  (arm || (state == FROZEN)),
+        .enable  (restart || (state == FROZEN)),
         .scan_en (scan_en),
         .gclk    (start_clock)
     );
@@ -307,7 +313,7 @@ module capbuf_window (
     always_ff @(posedge start_clock or negedge rst_n) begin
         if (!rst_n) begin
             start_address <= '0;
-        end else if (arm) begin
+        end else if (restart) begin
             start_address <= '0;
         end else begin
             start_address <= start_candidate;

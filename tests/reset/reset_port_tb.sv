@@ -7,7 +7,7 @@ module reset_port_tb;
 
     localparam realtime RESET_LENGTH = 1000.0;
     localparam realtime SETTLE       = 2000.0;
-    localparam int      OUTPUTS      = 8;
+    localparam int      OUTPUTS      = 12;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -43,41 +43,55 @@ module reset_port_tb;
     wire  [63:0] rec_data;
     wire         rec_last;
     wire         live;
+    wire         enabled;
+    wire  [1:0]  mbist_fail;
+    wire  [8:0]  mbist_fail_address;
+    wire         mbist_fail_buffer;
     wire  [3:0]  scan_out;
 
     capbuf_port dut (
-        .gmii_rx_clk   (gmii_rx_clk),
-        .gmii_rx_rst_n (gmii_rx_rst_n),
-        .gmii_rxd      (8'd0),
-        .gmii_rx_dv    (1'b0),
-        .gmii_rx_er    (1'b0),
-        .core_clk      (core_clk),
-        .core_rst_n    (core_rst_n),
-        .port_index    (2'd1),
-        .time_gray     (32'd0),
-        .cfg_valid     (cfg_valid),
-        .cfg_write     (1'b0),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (32'd0),
-        .cfg_done      (cfg_done),
-        .cfg_rdata     (cfg_rdata),
-        .cfg_error     (cfg_error),
-        .head_valid    (head_valid),
-        .head_done     (head_done),
-        .head_discard  (head_discard),
-        .head_desc     (head_desc),
-        .head_hits     (head_hits),
-        .rec_grant     (1'b0),
-        .rec_pop       (1'b0),
-        .rec_valid     (rec_valid),
-        .rec_data      (rec_data),
-        .rec_last      (rec_last),
-        .live          (live),
-        .scan_clk      (1'b0),
-        .scan_en       (1'b0),
-        .test_mode     (1'b0),
-        .scan_in       (4'd0),
-        .scan_out      (scan_out)
+        .gmii_rx_clk        (gmii_rx_clk),
+        .gmii_rx_rst_n      (gmii_rx_rst_n),
+        .gmii_rxd           (8'd0),
+        .gmii_rx_dv         (1'b0),
+        .gmii_rx_er         (1'b0),
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .port_index         (2'd1),
+        .time_gray          (32'd0),
+        .cfg_valid          (cfg_valid),
+        .cfg_write          (1'b0),
+        .cfg_addr           (cfg_addr),
+        .cfg_wdata          (32'd0),
+        .cfg_done           (cfg_done),
+        .cfg_rdata          (cfg_rdata),
+        .cfg_error          (cfg_error),
+        .head_valid         (head_valid),
+        .head_done          (head_done),
+        .head_discard       (head_discard),
+        .head_desc          (head_desc),
+        .head_hits          (head_hits),
+        .rec_grant          (1'b0),
+        .rec_pop            (1'b0),
+        .rec_valid          (rec_valid),
+        .rec_data           (rec_data),
+        .rec_last           (rec_last),
+        .live               (live),
+        .enabled            (enabled),
+        .mbist_run          (1'b0),
+        .mbist_access       (1'b0),
+        .mbist_write        (1'b0),
+        .mbist_masked       (1'b0),
+        .mbist_address      (9'd0),
+        .mbist_pattern      (2'd0),
+        .mbist_fail         (mbist_fail),
+        .mbist_fail_address (mbist_fail_address),
+        .mbist_fail_buffer  (mbist_fail_buffer),
+        .scan_clk           (1'b0),
+        .scan_en            (1'b0),
+        .test_mode          (1'b0),
+        .scan_in            (4'd0),
+        .scan_out           (scan_out)
     );
 
     // ------------------------------------------------------------------------
@@ -85,10 +99,11 @@ module reset_port_tb;
     // ------------------------------------------------------------------------
 
     string names[OUTPUTS] = '{"head_valid", "head_done", "head_discard", "rec_valid",
-                              "rec_last", "live", "cfg_done", "cfg_error"};
+                              "rec_last", "live", "cfg_done", "cfg_error", "enabled",
+                              "mbist_fail[0]", "mbist_fail[1]", "mbist_fail_buffer"};
 
-    wire [OUTPUTS-1:0] outputs = {cfg_error, cfg_done, live, rec_last, rec_valid, head_discard,
-                                  head_done, head_valid};
+    wire [OUTPUTS-1:0] outputs = {mbist_fail_buffer, mbist_fail, enabled, cfg_error, cfg_done, live,
+                                  rec_last, rec_valid, head_discard, head_done, head_valid};
 
     // Sampled every nanosecond from the end of the first reset on
     bit    checking = 0;
