@@ -18,7 +18,8 @@ second. Rows F1 to F6 come from a review of the design at its first pair of
 signed-off layouts (runs P6 and T7), and rows G1 to G4 from a review of
 release 1.0. Rows H1 to H6 come from the review of release 1.1 and of the
 plan for the clock-mux ECO of release 1.2, and row H7 from the mode-switch
-netlist simulation of that ECO.
+netlist simulation of that ECO. Rows M1 to M5 come from the review of the
+memory self-test of release 2.0 before its RTL.
 
 ====  ================================================  ========  ================================================  ========================================
 Row   Failing case                                      Severity  Fix, or reason for none                           Covered by
@@ -267,7 +268,32 @@ H7    With the select synchronizers cleared by the      medium    Fixed in the E
       the release with ``ref_slow`` selected, and the                                                               ``ref_slow`` edge), and the proof's
       core clock started from ``ref_fast`` for about                                                                first-edge properties.
       two cycles before the hand-over.
+
+M1    A readout started during the test sent test       high      Fixed. A start is refused from a frozen capture   ``+test=mbist_refuse_frozen`` and
+      patterns to the host as records, and a readout              and while the read path holds a word. An          ``+test=mbist_midtest``.
+      still held when the test ended lost its                     accepted start returns the window controller,
+      ``m_axis_tlast``.                                           trigger and read engine to their reset state,
+                                                                  and control writes are refused in mid-test.
+
+M2    A self-test controller in each partition, with    medium    Fixed. One sequencer in the top sends a coded     The utilization check on the first
+      full data and mask registers, added about 20,600            command, and the partition's share is held to     synthesis, and sign-off's die-area goal.
+      um2 and took the partition to 53.6%. An outline             5,000 um2 (Capture buffer: specification,
+      widened back to 52% exceeded the locked die                 section 12.7). A new outline is made only if
+      areas of both levels.                                       synthesis shows the need, and is then listed
+                                                                  with its derivation.
+
+M3    A start written while a granted 190-word record   medium    Fixed. A start is refused while a record is       ``+test=mbist_refuse_granted`` and the
+      still streamed raised ``B_BIST_EN`` under                   granted or streaming, and each ``*_BIST_EN``      switching assertion.
+      functional reads.                                           rises only after two idle cycles.
+
+M4    The ``*_BIST_EN`` pins had no timing group, so    medium    Fixed. Each pin is bounded to one core period     CI's unconstrained-endpoint check, and
+      12 unconstrained endpoints failed CI and                    from its register, with the reason beside the     sign-off timing in every mode.
+      sign-off.                                                   bound and the switching assertion behind it.
+
+M5    A core reset in mid-test cleared ``*_BIST_EN``    low       Capture buffer: specification, section 12.5,      ``+test=mbist_reset`` with the assertion
+      within a cycle of an access and fired the                   states the exception, and the assertion leaves    active.
+      switching assertion.                                        the reset edge out.
 ====  ================================================  ========  ================================================  ========================================
 
 The testbench runs are described in Capture buffer: specification,
-section 12.1.
+section 13.1.

@@ -12,7 +12,8 @@ Capture buffer: integration notes
 The capture buffer (``capbuf``) takes four GMII receive streams and hands
 time-ordered records to the host DMA engine over a 64-bit AXI4-Stream, with
 control on APB3. It is a hard block in IHP SG13G2 that holds four placements
-of the port partition (``capbuf_port``) and 16 SRAM macros.
+of the port partition (``capbuf_port``) and 16 SRAM macros, which a built-in
+self-test checks on command over the APB (section 8).
 
 The ports and their behaviour are defined in Capture buffer: interface
 description, and the design in Capture buffer: specification.
@@ -272,7 +273,7 @@ DMA engine must sample ``m_axis_tdata``, ``m_axis_tvalid`` and
 ``m_axis_tvalid`` and ``m_axis_tready`` both 1. ``m_axis_aclk`` must be routed
 beside the stream bundle to the DMA engine, so that the relation between clock
 and data at the pins holds at the DMA registers. The budgets of the stream
-pins are given in section 8.2.
+pins are given in section 9.2.
 
 ``m_axis_aclk`` follows the core clock, and the DMA logic on it must accept
 both periods and the stops listed below.
@@ -320,8 +321,8 @@ Chain          Level          Clock tree                                      Fl
 Chain 19 joins its trees through lockup latches, three in the top, which add no
 shift cycle. A full load takes 1,760 shift cycles, 88 us at 20 MHz.
 
-The SRAM BIST ports are tied inactive, so the memories are tested neither by
-scan nor by BIST.
+Scan does not reach the contents of the SRAMs. They are tested by the memory
+self-test of section 8.
 
 7.2 Test settings
 -----------------
@@ -387,10 +388,117 @@ at both corners, and checks that ``scan_clk`` carries no clock into a
 partition in the functional modes. A chip that places the partition elsewhere
 must keep to the same window.
 
-8 Timing views
+8 Memory self-test
+==================
+
+8.1 Clocks and settings
+-----------------------
+
+The sixteen SRAMs are tested by a built-in self-test, started and read over
+the APB (Capture buffer: interface description, section 7.5). It runs on the
+core clock, which also clocks the write ports of the port buffers during the
+test, so no receive clock is needed. The tester sets the pins as below.
+
+============================  ==============================================================================
+Pin                           Setting
+============================  ==============================================================================
+``ref_fast_clk``              115 MHz, running
+``ref_slow_clk``              25 MHz, running as in operation
+``core_clk_sel``              0 for the test at speed on ``ref_fast_clk``, or 1 for the test on
+                              ``ref_slow_clk``, unchanged while ``BUSY`` is 1
+``apb_pclk``                  50 MHz
+``gmii{n}_rx_clk``            not needed, may run or be held low
+``test_mode``, ``scan_en``    0
+reset pins                    high, after the power-up of section 5.3
+============================  ==============================================================================
+
+8.2 Sequence
+------------
+
+The test is run in the following steps.
+
+#. Bring the block into a state in which a start is accepted. After a core
+   reset with no frames arriving this holds at once, because the capture is
+   ``IDLE`` and every port is disabled with an empty queue. A block in
+   operation is brought there as follows.
+
+   * A capture in ``ARMED`` or ``TRIGGERED`` is stopped (``CTRL.STOP``), the
+     frozen capture is read out (``CTRL.START``), and the DMA engine takes
+     every word, so that ``STATUS.STATE`` reads ``DONE`` and the stream is
+     drained.
+   * ``PORT_CTRL.ENABLE`` is written 0 on every port while its receive clock
+     runs, and ``PORT_STATUS`` of each port is polled until ``live`` and
+     ``ACTIVE`` both read 0. A port's buffers join the test only once its
+     receive side has taken the disable and stopped. The entries still queued
+     are then released and discarded, and a start written before the queues
+     are empty is refused.
+
+#. Write ``MBIST_CTRL`` = 0x0000_0001. A response with ``apb_pslverr`` = 0
+   starts the test. A response with ``apb_pslverr`` = 1 means that a condition
+   did not hold yet and the write had no effect, and it may be repeated.
+#. Poll ``MBIST_STATUS`` until ``BUSY`` reads 0 (section 8.3). Meanwhile
+   writes to ``CTRL``, ``MBIST_CTRL``, ``PORT_CTRL`` and the rule registers
+   are refused, and every read is served.
+#. Read ``MBIST_STATUS``. A good part reads 0x0000_0002, which is ``DONE`` 1,
+   ``FAIL`` 0 and ``FAILED`` 0.
+#. On a failing part, read the unit registers of the failing memories
+   (section 8.4).
+
+After the test the capture is ``IDLE``, every port is disabled, and the
+configuration registers and port counters hold their values, so the block can
+be used without a reset. The SRAMs hold test patterns, which no readout can
+reach, since a readout reads only records written after ``ARM``.
+
+A core reset during the test stops it and clears its results. An APB reset
+leaves it running with its status kept, and a receive reset has no effect on
+it.
+
+8.3 Time
+--------
+
+The test takes 12,332 core cycles from the core edge that performs the
+``START`` write to the fall of ``BUSY`` (Capture buffer: specification,
+section 12.4). Each APB access adds its own time, at most 16 core cycles and
+4 ``apb_pclk`` cycles.
+
+====================  =================  ===========  ===========
+Core clock            ``core_clk_sel``   Period       Test time
+====================  =================  ===========  ===========
+``ref_fast_clk``      0                  8.695 ns     107.23 us
+``ref_slow_clk``      1                  40.0 ns      493.28 us
+====================  =================  ===========  ===========
+
+8.4 Failing memories
+--------------------
+
+Each set bit of ``MBIST_STATUS.FAILED`` names a memory that gave a wrong word
+on a read. Its first failing address is read from the unit register of its
+bank or port, as listed below. Units 0 to 7 are the banks and units 8 to 11
+the ports.
+
+===================================  ====  ==========  ===========================================  ==========
+Memory                               m     ``FAILED``  Unit register                                Bit 12
+                                           bit
+===================================  ====  ==========  ===========================================  ==========
+capture bank b (b = 0 to 7)          b     16 + b      ``MBIST_ADDRESS[b]`` at 0x0D0 + 4b           0
+port n buffer, word bits [31:0]      8+2n  24 + 2n     ``MBIST_ADDRESS[8+n]`` at 0x0F0 + 4n         0
+port n buffer, word bits [63:32]     9+2n  25 + 2n     ``MBIST_ADDRESS[8+n]`` at 0x0F0 + 4n         1
+===================================  ====  ==========  ===========================================  ==========
+
+A unit register holds ``VALID`` in bit 31, set when the unit failed, and the
+word address of its first failing read in bits [8:0], which is address
+512b + [8:0] of the capture memory for bank b. The two buffers of a port share
+one register, which keeps only the earlier failure in time and names its buffer
+in bit 12 (0 when both failed in the same read). A later failure of the other
+buffer sets its ``FAILED`` bit but leaves the address. For example,
+``MBIST_STATUS`` = 0x0400_0006 gives ``DONE``, ``FAIL`` and ``FAILED`` bit 26,
+memory 10, the low half of port 1's buffer. ``MBIST_ADDRESS[9]`` at 0x0F4
+then reads 0x8000_0123 for a first failure at word 0x123 of that half.
+
+9 Timing views
 ==============
 
-8.1 Corners
+9.1 Corners
 -----------
 
 The views are timed at the corners below, with 5% on-chip variation (early
@@ -410,7 +518,7 @@ The kit gives the fast views of the SRAMs at -55 C, and they are timed with the
 corner is therefore judged at a colder corner than the logic, and every figure
 that rests on those views is an estimate.
 
-8.2 Port budgets of the block
+9.2 Port budgets of the block
 -----------------------------
 
 The block is timed with the budgets below outside it. The stream budgets count
@@ -443,7 +551,7 @@ Outside shift mode the scan pins have no clock and are bounded at 20 ns inside
 the block. The resets and ``core_clk_sel`` are asynchronous and are bounded at
 8.0 ns from the pin to their synchronizers, without a hold check.
 
-8.3 Budgets at the partition pins
+9.3 Budgets at the partition pins
 ---------------------------------
 
 The partition is signed off on its own with the budgets below at its pins. A
@@ -458,10 +566,14 @@ Pins                                                   Clock               Assum
 ``head_valid``, ``head_done``, ``head_discard``,       ``core_clk``        70% of the core period, which leaves 30% to the
 ``head_desc``, ``head_hits``, ``rec_valid``,                               partition for clock to output
 ``rec_data``, ``rec_last``, ``cfg_done``,
-``cfg_rdata``, ``cfg_error``, ``live``
+``cfg_rdata``, ``cfg_error``, ``live``, ``enabled``,
+``mbist_fail``, ``mbist_fail_address``,
+``mbist_fail_buffer``
 ``rec_grant``, ``rec_pop``, ``cfg_valid``,             ``core_clk``        50% of the core period
 ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
-``port_index``
+``port_index``, ``mbist_run``, ``mbist_access``,
+``mbist_write``, ``mbist_masked``,
+``mbist_address``, ``mbist_pattern``
 ``time_gray`` in operation                             none                at most 1.5 ns from the pin to the synchronizers
 ``time_gray`` in shift and capture                     core tree           50% of the scan period, and at least 1.0 ns
 ``gmii_rx_rst_n``, ``core_rst_n``                      none                at most 4.0 ns from the pin to the synchronizers
@@ -479,7 +591,7 @@ clock at the partition's registers, because the partition's hold across its
 pin window is not bought inside the partition (Capture buffer: specification,
 section 11.2).
 
-8.4 Liberty models
+9.4 Liberty models
 ------------------
 
 The Liberty models of each level are written from its routed layout, one
@@ -496,15 +608,17 @@ as the block's own constraints do. The core-domain arcs of the top are related
 to ``ref_fast_clk``, so fast-Ethernet timing of the block at chip level needs
 the netlist and SPEF views with that mode's constraints.
 
-9 Hand-off views
-================
+10 Hand-off views
+=================
 
 ``make handoff`` collects the views of both routed levels in
 ``build/handoff``, together with their reports and stand-alone constraints.
-From release 1.2 the top's views come from the layout after the clock-mux ECO
-(``build/capbuf_eco``, signed off as ``capbuf_eco``), and the partition's are
-unchanged. It stops with a list of the missing files when a view of either
-level has not been built. None of the views is kept in the repository. Each level has a
+From release 2.0 both levels come from the plain flow, each from its own
+routed layout and sign-off run (``build/capbuf_port`` signed off as
+``capbuf_port``, ``build/capbuf`` as ``capbuf``). The clock mux of release 1.2
+is part of the top's RTL, so no ECO layout or patched copy remains. It stops
+with a list of the missing files when a view of either level has not been
+built. None of the views is kept in the repository. Each level has a
 folder of its own, ``build/handoff/capbuf`` and ``build/handoff/capbuf_port``,
 laid out as below (``LEVEL`` is the level's name).
 
@@ -552,7 +666,7 @@ a clock in that mode, the timer's constraint check is clean and the log holds
 no warning or error. ``make check-handoff-scan-case`` must fail both levels
 in shift with a partition model without the arcs of ``scan_clk``.
 
-10 Known limits
+11 Known limits
 ===============
 
 The known limits of the block are listed below.
@@ -560,7 +674,10 @@ The known limits of the block are listed below.
 =====================================================  ==============================================================
 Limit                                                  Effect
 =====================================================  ==============================================================
-The SRAM BIST pins are tied off                        the memories have no test access
+The buffers' write ports are tested at the core clock  a write that fails only between 8.0 ns and 8.695 ns is not
+(115 MHz), against 125 MHz in operation                found by the self-test, and rests on sign-off timing
+The self-test patterns follow bit index and address    a checkerboard need not alternate between physical
+parity                                                 neighbours inside a macro
 The core clock stops while ``core_rst_n`` is low       ``m_axis_aclk`` stops too, and logic on it sees no edge during
                                                        a core reset (section 4.3)
 The fast-corner SRAM views are at -55 C, the cells     hold into and out of the SRAMs is judged at a colder corner
@@ -571,10 +688,10 @@ nanosecond between runs of nearly the same input       new sign-off run, and the
 Some mutants of both levels survive the testbench      the surviving faults are listed in the repository's README
 =====================================================  ==============================================================
 
-11 Status
+12 Status
 =========
 
 The release, its sign-off run and the measured figures are given in the
-repository's README, and the hand-off views with their checksums in Capture
-buffer: release 1.2. The runs themselves are recorded in Capture buffer: run
-table.
+repository's README, and the hand-off views with their checksums in the record
+of each release (Capture buffer: release 1.2 for the previous release). The
+runs themselves are recorded in Capture buffer: run table.

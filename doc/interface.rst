@@ -142,12 +142,17 @@ Reset                   Effect
                         four ports' queues and buffers are emptied. The capture memory keeps its
                         contents but no record in it can be read out. ``m_axis_tvalid`` is 0.
                         An APB access during core reset completes with ``apb_pslverr`` = 1 and
-                        ``apb_prdata`` = 0.
+                        ``apb_prdata`` = 0. A memory self-test in progress stops at once, and
+                        ``MBIST_STATUS`` and every ``MBIST_ADDRESS[u]`` read 0. The access in
+                        progress may be cut short, and the memories hold test patterns.
 ``apb_presetn``         The APB interface returns to idle and ``irq`` is 0. Core registers are
                         kept. An access that was in flight is abandoned: a write that had already
                         reached the core is kept and never repeated, and one that had not is
-                        lost.
+                        lost. A memory self-test in progress runs on, and its status is kept.
 ======================  ==========================================================================
+
+A receive reset has no effect on a memory self-test in progress, since every
+port is disabled and idle while it runs.
 
 After a reset ends, a port, the stream and the APB interface accept transfers
 only when the logic behind them is out of reset.
@@ -404,6 +409,10 @@ with no error. Unused bits read 0.
 * a write to the trigger or window registers in ``ARMED`` or ``TRIGGERED``;
 * a ``CTRL`` write whose command is not allowed in the current state, or that
   sets more than one command bit;
+* an ``MBIST_CTRL.START`` write that the conditions of section 7.5 refuse;
+* a write to ``CTRL``, ``MBIST_CTRL``, or any port's ``PORT_CTRL``,
+  ``RULE_CTRL``, ``RULE_VALUE`` or ``RULE_MASK`` while
+  ``MBIST_STATUS.BUSY`` is 1;
 * any access while the core is in reset (the read data is then 0).
 
 7.2 Top registers
@@ -411,33 +420,38 @@ with no error. Unused bits read 0.
 
 The top registers are listed below. RW registers reset to 0 unless stated.
 
-=======  ==================  ====  ====================================================================
-Offset   Name                Type  Fields
-=======  ==================  ====  ====================================================================
-0x000    ``ID``              RO    0x4342_0100
-0x004    ``CTRL``            WO    [0] ``ARM`` (in IDLE, FROZEN, DONE), [1] ``START`` (in FROZEN),
-                                   [2] ``STOP`` (in ARMED, TRIGGERED), [3] ``FORCE`` (in ARMED)
-0x008    ``STATUS``          RO    [2:0] ``STATE``, [5:4] trigger stage, [8] ``POST_SHORT``,
-                                   [15:12] ``live`` of ports 3 to 0
-0x00C    ``IRQ_ENABLE``      RW    [0] trigger, [1] freeze, [2] readout done
-0x010    ``IRQ_STATUS``      W1C   [0] trigger, [1] freeze, [2] readout done
-0x014    ``PRE_DEPTH``       RW    [11:0] words, values above 2,560 act and read as 2,560
-0x018    ``POST_COUNT``      RW    [15:0] records
-0x01C    ``POST_KEPT``       RO    [15:0] post-trigger records written
-0x020    ``TIME_LO``         RW    time count [31:0]; a read also holds [47:32] for ``TIME_HI``
-0x024    ``TIME_HI``         RW    [15:0] time count [47:32]; a write loads the count with it and the
-                                   last value written to ``TIME_LO``
-0x028    ``PERF_WORDS``      RO    words written since ``ARM``
-0x02C    ``PERF_BUSY``       RO    releasable or writing cycles since ``ARM``, delayed as in 5.3
-0x030    ``TRIG_ADDR``       RO    [11:0] T
-0x034    ``FREEZE_ADDR``     RO    [11:0] F
-0x038    ``START_ADDR``      RO    [11:0] S
-0x040    ``TRIG_PORTS[k]``   RW    [3:0] ports, at 0x040 + 0x10k for stage k
-0x044    ``TRIG_RULES[k]``   RW    [RULES-1:0] rules
-0x048    ``TRIG_COUNT[k]``   RW    [15:0] matching records to pass the stage
-0x04C    ``TRIG_SEEN[k]``    RO    [15:0] matching records counted so far
-0x080    ``STALE[n]``        RO    [15:0] stale entries removed, at 0x080 + 4n for port n
-=======  ==================  ====  ====================================================================
+=======  ====================  ====  ====================================================================
+Offset   Name                  Type  Fields
+=======  ====================  ====  ====================================================================
+0x000    ``ID``                RO    0x4342_0100
+0x004    ``CTRL``              WO    [0] ``ARM`` (in IDLE, FROZEN, DONE), [1] ``START`` (in FROZEN),
+                                     [2] ``STOP`` (in ARMED, TRIGGERED), [3] ``FORCE`` (in ARMED)
+0x008    ``STATUS``            RO    [2:0] ``STATE``, [5:4] trigger stage, [8] ``POST_SHORT``,
+                                     [15:12] ``live`` of ports 3 to 0
+0x00C    ``IRQ_ENABLE``        RW    [0] trigger, [1] freeze, [2] readout done
+0x010    ``IRQ_STATUS``        W1C   [0] trigger, [1] freeze, [2] readout done
+0x014    ``PRE_DEPTH``         RW    [11:0] words, values above 2,560 act and read as 2,560
+0x018    ``POST_COUNT``        RW    [15:0] records
+0x01C    ``POST_KEPT``         RO    [15:0] post-trigger records written
+0x020    ``TIME_LO``           RW    time count [31:0]; a read also holds [47:32] for ``TIME_HI``
+0x024    ``TIME_HI``           RW    [15:0] time count [47:32]; a write loads the count with it and the
+                                     last value written to ``TIME_LO``
+0x028    ``PERF_WORDS``        RO    words written since ``ARM``
+0x02C    ``PERF_BUSY``         RO    releasable or writing cycles since ``ARM``, delayed as in 5.3
+0x030    ``TRIG_ADDR``         RO    [11:0] T
+0x034    ``FREEZE_ADDR``       RO    [11:0] F
+0x038    ``START_ADDR``        RO    [11:0] S
+0x040    ``TRIG_PORTS[k]``     RW    [3:0] ports, at 0x040 + 0x10k for stage k
+0x044    ``TRIG_RULES[k]``     RW    [RULES-1:0] rules
+0x048    ``TRIG_COUNT[k]``     RW    [15:0] matching records to pass the stage
+0x04C    ``TRIG_SEEN[k]``      RO    [15:0] matching records counted so far
+0x080    ``STALE[n]``          RO    [15:0] stale entries removed, at 0x080 + 4n for port n
+0x0C0    ``MBIST_CTRL``        WO    [0] ``START``, starts the memory self-test (section 7.5)
+0x0C4    ``MBIST_STATUS``      RO    [0] ``BUSY``, [1] ``DONE``, [2] ``FAIL`` (any memory failed),
+                                     [31:16] ``FAILED``, bit 16 + m for memory m
+0x0D0    ``MBIST_ADDRESS[u]``  RO    [8:0] first failing address, [12] buffer of a port (0 low, 1 high),
+                                     [31] ``VALID`` (the unit failed), at 0x0D0 + 4u for unit u
+=======  ====================  ====  ====================================================================
 
 ``irq`` is 1 while any bit of ``IRQ_STATUS`` is set together with its bit in
 ``IRQ_ENABLE``.
@@ -482,6 +496,60 @@ cycles. After a clock loss the entry in progress is discarded and counted,
 completed entries stay, and the port is live again once its receive side has
 stopped at a frame boundary.
 
+7.5 Memory self-test
+--------------------
+
+Writing ``MBIST_CTRL.START`` = 1 starts the built-in self-test of all sixteen
+memories. It writes and reads every word of each memory with a checkerboard
+and a solid March C- and a pass through the write mask. From the core edge
+that performs the write to the fall of ``BUSY`` it takes 12,332 core cycles,
+107.23 us on ``ref_fast_clk`` and 493.28 us on ``ref_slow_clk`` (Capture
+buffer: specification, sections 12.2 and 12.4). A write with ``START`` = 0 has
+no effect. The start is accepted only when all of the following hold, and is
+otherwise refused with ``apb_pslverr`` and has no effect.
+
+* ``STATUS.STATE`` is ``IDLE`` or ``DONE``.
+* The read engine is idle, and the output FIFO and the stream output
+  registers are empty, so every word of a readout has been transferred.
+* Every port has ``PORT_CTRL.ENABLE`` = 0, ``live`` = 0 and an empty queue.
+* No record is granted or streaming between a port and the capture memory.
+* ``MBIST_STATUS.BUSY`` is 0.
+
+An accepted start returns the window controller, the trigger and the read
+engine to their reset state, so ``STATUS.STATE`` is ``IDLE``, and the records
+in the capture memory are lost. The configuration registers and the port
+counters are kept. The start clears ``DONE``, ``FAIL``, ``FAILED`` and every
+``MBIST_ADDRESS[u]``, and sets ``BUSY``. ``BUSY`` stays 1 until every memory
+is switched back to its functional inputs and the results are final, and then
+falls as ``DONE`` rises. ``DONE`` is cleared by the next start and by a core
+reset.
+
+While ``BUSY`` is 1, writes to ``CTRL``, ``MBIST_CTRL`` and every port's
+``PORT_CTRL``, ``RULE_CTRL``, ``RULE_VALUE`` and ``RULE_MASK`` are refused
+with ``apb_pslverr``. Other writes and all reads are performed as usual.
+
+The memories are numbered as below. ``FAILED`` bit 16 + m is set when memory m
+gave a wrong word on any read, and ``FAIL`` is set when any bit of
+``FAILED`` is.
+
+=========  ====================================  =========================================
+m          Memory                                Instance
+=========  ====================================  =========================================
+0 to 7     capture bank m, capture addresses     ``g_bank[m].u_bank`` in the capture memory
+           512m to 512m + 511
+8 + 2n     port n buffer, word bits [31:0]       ``u_buffer_low`` of partition n
+9 + 2n     port n buffer, word bits [63:32]      ``u_buffer_high`` of partition n
+=========  ====================================  =========================================
+
+``MBIST_ADDRESS[u]`` gives the first failing read of unit u, where units 0 to 7
+are the banks 0 to 7 and units 8 to 11 the ports 0 to 3. The address is the
+word address within the memory (0 to 511). A port's two buffers share one
+address, that of the earlier failing read, and bit 12 gives its buffer (0 for
+the low half, 1 for the high half, and 0 when both failed in the same read).
+``VALID`` is set when any memory of the unit failed, and the register reads 0
+while it is 0. On a good part ``MBIST_STATUS`` reads 0x0000_0002 after the
+test (``DONE`` 1, ``FAIL`` 0, ``FAILED`` 0).
+
 8 Requests that meet
 ====================
 
@@ -501,6 +569,24 @@ a record of one port and a discard marker of another       released in stamp ord
 ``m_axis_tready`` falls in the cycle a record ends          the last word and ``m_axis_tlast`` hold until transferred
 ``core_clk_sel`` changes during a readout                  the stream pauses with the core clock and goes on
 ``TIME_HI`` write while frames arrive                      stamps of frames in progress are undefined
+``MBIST_CTRL.START`` in ``ARMED``, ``TRIGGERED``,          rejected with ``apb_pslverr``; the capture or readout goes on
+``FROZEN`` or ``READOUT``
+``MBIST_CTRL.START`` in ``DONE`` before the last word is   rejected with ``apb_pslverr``; the stream goes on
+transferred
+``MBIST_CTRL.START`` while a port is enabled or live, or   rejected with ``apb_pslverr``; the port goes on
+has a queued entry
+``MBIST_CTRL.START`` while a record is granted or          rejected with ``apb_pslverr``; the record goes on to its end
+streaming
+``MBIST_CTRL.START`` while a test runs                     rejected with ``apb_pslverr``; the test goes on
+``CTRL`` write during the test, a readout start among      rejected with ``apb_pslverr``; the test goes on
+them
+``PORT_CTRL`` or rule write during the test                rejected with ``apb_pslverr``; the test goes on
+other APB write or any read during the test                performed
+``core_rst_n`` during the test                             the test stops at once and its results are cleared
+``apb_presetn`` during the test                            the test goes on and its status is kept
+``gmii{n}_rx_rst_n`` during the test                       no effect on the test
+``core_clk_sel`` changes during the test                   the test pauses with the core clock and goes on at the new
+                                                           period
 =========================================================  ===============================================================
 
 9 Timing at the ports
@@ -533,42 +619,52 @@ receive pins are on its south edge and every other pin on its north edge.
 Every output is driven straight from a register. All north-edge signals but
 the clocks, resets and test pins are in the ``core_clk`` domain.
 
-=====================  =========  ============  ==========================================================
-Pin                    Direction  Width         Description
-=====================  =========  ============  ==========================================================
-``gmii_rx_clk``        in         1             receive clock
-``gmii_rx_rst_n``      in         1             receive reset, raw from the pin
-``gmii_rxd``           in         8             receive data
-``gmii_rx_dv``         in         1             data valid
-``gmii_rx_er``         in         1             receive error
-``core_clk``           in         1             core clock from the top's tree
-``core_rst_n``         in         1             core reset, raw from the pin
-``port_index``         in         2             port number, tied at the top
-``time_gray``          in         32            time count [31:0] in Gray code, registered in the top
-``cfg_valid``          in         1             register access, one cycle
-``cfg_write``          in         1             write when 1
-``cfg_addr``           in         7             word address within the port's 0x200 bytes
-``cfg_wdata``          in         32            write data
-``cfg_done``           out        1             access performed, one cycle
-``cfg_rdata``          out        32            read data, valid with ``cfg_done``
-``cfg_error``          out        1             access rejected, valid with ``cfg_done``
-``head_valid``         out        1             the head register holds an entry
-``head_done``          out        1             the head entry is complete
-``head_discard``       out        1             the head entry is a discard marker
-``head_desc``          out        64            descriptor of the head entry (stamp and port when not done)
-``head_hits``          out        RULES         hit vector of the head entry
-``rec_grant``          in         1             stream the head record and advance, one cycle
-``rec_pop``            in         1             remove the head discard marker and advance, one cycle
-``rec_valid``          out        1             record word valid
-``rec_data``           out        64            record word
-``rec_last``           out        1             last word of the record
-``live``               out        1             port live
-``scan_clk``           in         1             scan clock
-``scan_en``            in         1             scan shift enable
-``test_mode``          in         1             test mode
-``scan_in``            in         4             chains 0 and 1 on the receive tree, 2 and 3 on the core tree
-``scan_out``           out        4             chain outputs
-=====================  =========  ============  ==========================================================
+=========================  =========  ============  ==========================================================
+Pin                        Direction  Width         Description
+=========================  =========  ============  ==========================================================
+``gmii_rx_clk``            in         1             receive clock
+``gmii_rx_rst_n``          in         1             receive reset, raw from the pin
+``gmii_rxd``               in         8             receive data
+``gmii_rx_dv``             in         1             data valid
+``gmii_rx_er``             in         1             receive error
+``core_clk``               in         1             core clock from the top's tree
+``core_rst_n``             in         1             core reset, raw from the pin
+``port_index``             in         2             port number, tied at the top
+``time_gray``              in         32            time count [31:0] in Gray code, registered in the top
+``cfg_valid``              in         1             register access, one cycle
+``cfg_write``              in         1             write when 1
+``cfg_addr``               in         7             word address within the port's 0x200 bytes
+``cfg_wdata``              in         32            write data
+``cfg_done``               out        1             access performed, one cycle
+``cfg_rdata``              out        32            read data, valid with ``cfg_done``
+``cfg_error``              out        1             access rejected, valid with ``cfg_done``
+``head_valid``             out        1             the head register holds an entry
+``head_done``              out        1             the head entry is complete
+``head_discard``           out        1             the head entry is a discard marker
+``head_desc``              out        64            descriptor of the head entry (stamp and port when not done)
+``head_hits``              out        RULES         hit vector of the head entry
+``rec_grant``              in         1             stream the head record and advance, one cycle
+``rec_pop``                in         1             remove the head discard marker and advance, one cycle
+``rec_valid``              out        1             record word valid
+``rec_data``               out        64            record word
+``rec_last``               out        1             last word of the record
+``live``                   out        1             port live
+``enabled``                out        1             the port's rules are locked (enabled, or receive side not stopped)
+``mbist_run``              in         1             memory self-test in progress
+``mbist_access``           in         1             self-test access in this cycle
+``mbist_write``            in         1             self-test write when 1, read when 0
+``mbist_masked``           in         1             masked self-test write
+``mbist_address``          in         9             self-test word address
+``mbist_pattern``          in         2             self-test pattern code
+``mbist_fail``             out        2             sticky fail flag of each buffer, bit 0 for the low half
+``mbist_fail_address``     out        9             first failing address
+``mbist_fail_buffer``      out        1             buffer of the first failure
+``scan_clk``               in         1             scan clock
+``scan_en``                in         1             scan shift enable
+``test_mode``              in         1             test mode
+``scan_in``                in         4             chains 0 and 1 on the receive tree, 2 and 3 on the core tree
+``scan_out``               out        4             chain outputs
+=========================  =========  ============  ==========================================================
 
 10.2 Timing of the head and record signals
 ------------------------------------------
@@ -595,3 +691,12 @@ follows edge k.
   the port before then.
 * A frame's entry is shown as ``head_valid`` within 6 core cycles of the
   receive register that takes byte 0, when the queue ahead of it is empty.
+* A self-test command on ``mbist_access``, ``mbist_write``, ``mbist_masked``,
+  ``mbist_address`` and ``mbist_pattern`` sampled at edge c is performed on
+  the buffers at edge c+1. A read sampled at edge c sets ``mbist_fail`` and,
+  when it is the first failure, ``mbist_fail_address`` and
+  ``mbist_fail_buffer`` at edge c+3.
+* ``enabled`` is 1 while the port's rules are locked: while
+  ``PORT_CTRL.ENABLE`` is 1 and until the receive side has seen the disable
+  and stopped (``PORT_STATUS.ACTIVE`` = 0). It follows that condition one
+  edge later.

@@ -23,9 +23,9 @@ read out over a 64-bit AXI4-Stream. The design is built in IHP SG13G2 with a
 
 The ports, registers, record format and partition boundary are defined in
 Capture buffer: interface description. This document gives the design behind
-them and derives its sizes, margins and budgets. No synthesis or layout run
-has produced figures yet, so the cell counts and areas of the design are
-estimates.
+them and derives its sizes, margins and budgets. Sizes marked as estimates
+were set before the first synthesis, and measured figures are given beside
+them where a run has produced them.
 
 1.2 Levels
 ----------
@@ -39,9 +39,11 @@ Module           Instances                     Contents
 ===============  ============================  ==========================================================
 ``capbuf_port``  ``u_port0`` to ``u_port3``    receive path, match rules, port buffer of two 512x32
                                                two-port SRAMs, descriptor queue, head registers, port
-                                               registers and counters
+                                               registers and counters, memory self-test end of the
+                                               port buffer
 ``capbuf``       top                           clock mux, time counter, merge, trigger, window
-                                               controller, eight 512x64 banks, readout, APB
+                                               controller, eight 512x64 banks, readout, APB, memory
+                                               self-test sequencer and bank ends
 ===============  ============================  ==========================================================
 
 1.3 Size
@@ -255,6 +257,12 @@ and release 1.2 removes the rule. On release 1.1's mux the proof finds both
 enables high when the select returns within a hand-over
 (``make proof-mux-case``).
 
+Release 1.2 put this mux into the routed top of release 1.1 as a functional
+ECO, with its RTL kept as a patch. From release 2.0 the mux
+(``capbuf_clock_mux``, with the falling-edge synchronizer
+``capbuf_sync_falling``) is ordinary RTL of the top and is synthesized, placed
+and routed with the rest of it. No ECO layout or patch remains.
+
 In each functional mode, timing holds the mux enables by case analysis. This
 also removes the clock-gating checks at the two mux gates, so
 ``make check-clock-mux`` times both functional modes at both corners with the
@@ -440,6 +448,8 @@ port registers         ``core_clk``         ``PORT_CTRL``, rules, counters fed b
                                             ``cfg_*`` bus
 port state             ``core_clk``         ``live``, clock-loss detector, enable and flush handshake,
                                             receive reset sequence
+memory test end        ``core_clk``         self-test command register, BIST selects and write clock gates
+                                            of the two SRAMs, comparison, fail flags (section 12.1)
 =====================  ===================  ================================================================
 
 The port is live while it is enabled, both halves of its crossings are out of
@@ -698,12 +708,21 @@ descriptor queue has shown its frame complete, so no address is read on port B
 while port A writes it.
 
 Each macro sits behind a wrapper (``capbuf_sram_2p``, ``capbuf_sram_1p``) that
-ties the BIST pins inactive and ``A_DLY`` and ``B_DLY`` to 1, as the macro
-datasheet asks. The simulation model gives read data one cycle after the
-access edge, updates ``DOUT`` on a write and holds it until the next access.
-The pins are on the bottom edge of the macro on Metal2, and Metal1 to Metal4
-are blocked over it. Note that the kit gives the fast view of these macros at
--55 C, which is timed with the -40 C view of the standard cells.
+ties ``A_DLY`` and ``B_DLY`` to 1, as the macro datasheet asks, and its unused
+inputs inactive. Every macro port also has a BIST input set (``*_BIST_CLK``,
+``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``, ``*_BIST_ADDR``,
+``*_BIST_DIN``, ``*_BIST_BM``) and a select ``*_BIST_EN``, which is a plain
+mux inside the macro, the clock included, with no timing arc in the Liberty.
+From release 2.0 the wrappers bring these sets out as ports for the memory
+self-test (section 12), where release 1.2 tied them off. The bank's
+``A_BIST_CLK`` and the buffer's ``B_BIST_CLK`` share the net of the port's
+functional clock, the core clock. The buffer's ``A_BIST_CLK`` is a core-clock
+sink of its own, fed through a clock gate beside the buffer, while ``A_CLK``
+stays on the receive clock. The simulation model gives read data one cycle
+after the access edge, updates ``DOUT`` on a write and holds it until the next
+access. The pins are on the bottom edge of the macro on Metal2, and Metal1 to
+Metal4 are blocked over it. Note that the kit gives the fast view of these
+macros at -55 C, which is timed with the -40 C view of the standard cells.
 
 8 Floorplan
 ===========
@@ -736,6 +755,10 @@ two port-buffer SRAMs                               301,300 um2
 core at 52%, 1,664 sites by 423 rows                798.72 x 1,598.94 um
 die, with 4.8 um and 3.78 um margins for the pins   808.32 x 1,606.50 um
 ==================================================  ======================
+
+Release 2.0 keeps this outline. The memory self-test adds 28 pins on the north
+edge, 15 inputs and 13 outputs, and its cells in the partition are held to
+the budget of section 12.7.
 
 Only Metal5, which runs horizontally, crosses an SRAM in the partition, so
 north-south signals must pass beside the macros. Both SRAMs therefore sit at
@@ -811,10 +834,14 @@ The static IR drop is limited to 3% per rail. Because the drops of the two
 levels add, the limit is split into 1.5% for the top, from its TopMetal2
 supply pins to the partition pins and its own cells, and 1.5% for the
 partition, from its TopMetal1 pins to its cells. The drop is analysed at the
-power of the workload run. No power figure exists yet.
+power of the workload run, and the measured power is recorded with each
+sign-off run.
 
 10 Timing budgets
 =================
+
+10.1 Budgets
+------------
 
 The budgets below set the pipeline. Periods and uncertainties are those of
 section 2.1, and the SRAM access is derated by the 5% OCV.
@@ -837,6 +864,10 @@ core insertion              any sink, from either mux input         5.1 ns      
 core skew                   across both levels                      0.8 ns
 receive and APB insertion   any sink                                2.7 ns
 receive and APB skew        within a domain at one level            0.6 ns
+self-test command           8.695 - 0.261                           8.4 ns      sequencer register straight to the command register
+                                                                                of each memory end
+self-test comparison        8.695 - 0.261                           8.4 ns      read-data register, expected word from the code,
+                                                                                64-bit compare, sticky fail flag
 ==========================  ======================================  ==========  ===================================================
 
 The readout budget is 65% of the core period (5.652 ns) outside the block, the
@@ -846,6 +877,35 @@ so that a sample of the Gray count sees at most one changing bit.
 
 Both functional modes share each tree through the clock mux, so hold must close
 for both references on the same routing, including at the two-clock macros.
+
+10.2 Memory select pins
+-----------------------
+
+The ``*_BIST_EN`` pins of the sixteen macros have no timing arc in the
+Liberty, so each would be an unconstrained endpoint, eight in the top and four
+in each partition. Each pin is bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period from its select register, and its
+hold is excluded by ``set_false_path -hold``. The pin is static whenever it
+matters, because it changes only after both access sets of its macro port have
+been idle for two cycles and stays unchanged while they are (section 12.5).
+One period therefore bounds the wire and its buffers, and the pin needs no
+hold check. The switching assertion of the testbench checks this rule on
+every macro in every run, and so backs the exception. The bound is listed
+with the memory self-test interface in the constraints of each level and is
+the self-test's only timing exception. Every other self-test path is an
+ordinary core-clock path in ``gbe`` and ``fe``.
+
+10.3 Wire parasitics
+--------------------
+
+The layout's RC settings take the resistance of each via cut from the
+technology LEF (20 ohm on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on
+TopVia2), as sign-off's extraction does, and the wire resistance of each layer
+from the kit's settings. The layouts of release 1.2 took the via resistance
+from the platform's settings, a tenth of the LEF's. Wire resistance agreed,
+but a net with many vias read up to several times less resistance in the
+layout than at sign-off (734 against 1,787 ohm on one core-tree net), so hold
+near a tree's root showed first at sign-off.
 
 11 Test
 =======
@@ -864,6 +924,11 @@ Clock gates are used on each register group that has an enable (queue
 entries, rule registers, head and next entries, counters, configuration),
 through ``capbuf_clock_gate`` around ``sg13g2_slgcp_1``. Its test enable is
 ``scan_en``, so gated registers shift. ``scan_en`` gets a buffer tree.
+
+Scan does not reach the memories' contents, which the memory self-test of
+section 12 covers. Its flops are ordinary flops with an asynchronous reset and
+become scan flops on the core chains like every other flop, and its clock
+gates are ``capbuf_clock_gate`` cells with ``scan_en`` as their test enable.
 
 11.1 Shift
 ----------
@@ -946,10 +1011,352 @@ The partition names its two clock pins in capture as in shift (``scan_clk``
 and ``scan_core``) and keeps the same window between them, and
 ``make check-clocks`` holds the routed top to it in both test modes.
 
-12 Verification
+12 Memory self-test
+===================
+
+12.1 Structure
+--------------
+
+The sixteen SRAMs are tested by a built-in self-test (MBIST) through their own
+BIST input sets. One sequencer in the top (``capbuf_mbist``, instance
+``u_mbist``) runs on the core clock and sends one narrow command to every
+memory at once, so all sixteen macros are tested in parallel and at the speed
+of the core clock. Each macro group has a memory end beside it, which turns
+the command into the macro's BIST pins and checks the words read back. The
+memory ends are listed below.
+
+==========  =====================================  ================================  ===========================
+Memory end  Module and instance                    Macros                            Place
+==========  =====================================  ================================  ===========================
+bank b      ``capbuf_mbist_bank``, ``u_test`` in   ``u_bank`` (one 512x64 1P)        top, beside its bank
+            ``g_bank[b]`` of ``capbuf_memory``
+port n      ``capbuf_port_mbist``, ``u_mbist`` in  ``u_buffer_low`` (word bits       partition n, beside the two
+            ``capbuf_port``                        [31:0]) and ``u_buffer_high``     buffers
+                                                   ([63:32]), two 512x32 2P
+==========  =====================================  ================================  ===========================
+
+The command is made of the signals below. All are registered in the sequencer
+in the core domain, and each partition takes them on its north pins.
+
+===================  =====  ==========================================================
+Signal               Width  Meaning
+===================  =====  ==========================================================
+``mbist_run``        1      test in progress
+``mbist_access``     1      access in this cycle
+``mbist_write``      1      write when 1, read when 0
+``mbist_masked``     1      masked write
+``mbist_address``    9      word address
+``mbist_pattern``    2      pattern code (section 12.2), the expected code on a read
+===================  =====  ==========================================================
+
+A read carries the code of the word that it expects, so the expected value
+travels with the command and no data or mask word is sent or stored. Each
+memory end holds the following, and no data or mask register.
+
+* A command register beside its macros, which drives the BIST pins through
+  gates only, as given in the table below. The data and mask words are
+  expanded from the pattern code, ``mbist_masked`` and address bit 0.
+* The select registers of the ``*_BIST_EN`` pins (section 12.5), one in each
+  bank end (``bist_enable``) and two in each partition, ``a_bist_enable`` for
+  both A pins and ``b_bist_enable`` for both B pins of the two buffers.
+* The comparison, one cycle after the functional read-data register at the
+  macro pins (``pin_register`` of the bank, ``pin_data`` of the partition's
+  record reader). The read flag, code and address are delayed to line up with
+  that register, and a mismatch sets a sticky fail flag at the next edge. The
+  bank's read-data register has a clock gate, which also opens for self-test
+  reads.
+* The fail flags and the first failing address. A bank end keeps one flag and
+  the address of its first failing read. A partition keeps a flag for each
+  buffer (``mbist_fail[1:0]``, bit 0 for ``u_buffer_low``) and one first
+  failing address with the buffer's index, taken from the first failing read
+  in time, and buffer 0 when both fail in the same read.
+
+Flags and addresses are cleared when a test starts and by a core reset, and
+hold after the test. The partition's outputs come straight from these
+registers. The BIST pins of each macro port are driven as below, with
+``access``, ``write`` and ``address`` taken from the command register.
+
+================  ===============================  ===============================  ===============================
+Pin               Bank, port A                     Buffer, port A (write)           Buffer, port B (read)
+================  ===============================  ===============================  ===============================
+``*_BIST_CLK``    core clock, ``A_CLK``'s net      core clock through a clock gate  core clock, ``B_CLK``'s net
+``*_BIST_MEN``    ``access``                       ``access & write``               ``access & ~write``
+``*_BIST_WEN``    ``access & write``               ``access & write``               0
+``*_BIST_REN``    ``access & ~write``              0                                ``access & ~write``
+``*_BIST_ADDR``   ``address``                      ``address``                      ``address``
+``*_BIST_DIN``    data word of the code            its half of the data word        0
+``*_BIST_BM``     mask word                        its half of the mask word        0
+``*_BIST_EN``     ``bist_enable``                  ``a_bist_enable``                ``b_bist_enable``
+================  ===============================  ===============================  ===============================
+
+A buffer is written through its port A set and read through its port B set.
+``A_CLK`` stays on the receive clock, and ``A_BIST_CLK`` is a core-clock sink
+of its own behind a clock gate beside each buffer (``u_write_clock_gate_low``
+and ``u_write_clock_gate_high``), which opens only while the A select is up.
+The write port is therefore tested at the core clock, 115 MHz in ``gbe``,
+against 125 MHz in operation (section 12.5). The first failing address of each
+end is held in registers behind a clock gate of their own, which opens when a
+test starts and at the first failure.
+
+12.2 Algorithm
+--------------
+
+The test runs sixteen elements, each over every address, ascending from 0 to
+511 (up) or descending from 511 to 0 (down). Two idle cycles follow each
+element. In an element that reads and writes, each address is read in one
+cycle and written in the next. The elements are listed below with the codes
+of their writes and expected reads.
+
+=========  ======================  =====  ==================================  ===============
+Element    Pass                    Order  Operations (codes)                  Access cycles
+=========  ======================  =====  ==================================  ===============
+1          checkerboard March C-   up     write 0 (2)                         512
+2                                  up     read 0 (2), write 1 (3)             1,024
+3                                  up     read 1 (3), write 0 (2)             1,024
+4                                  down   read 0 (2), write 1 (3)             1,024
+5                                  down   read 1 (3), write 0 (2)             1,024
+6                                  down   read 0 (2)                          512
+7 to 12    solid March C-                 elements 1 to 6 with codes 0 and 1  5,120
+13         mask                    up     masked write of code 1              512
+14                                 up     read (2)                            512
+15                                 up     masked write of code 0              512
+16                                 up     read (2)                            512
+=========  ======================  =====  ==================================  ===============
+
+The checkerboard pass runs first, so every word holds zeros when the mask pass
+begins. Bit 1 of the pattern code selects the background (0 solid,
+1 checkerboard) and bit 0 is the value v. Bit i of the data word at address a
+is v for a solid code, and v XOR i[0] XOR a[0] XOR 1 for a checkerboard code.
+The words of each code are given below for each 32-bit half.
+
+=====  ============  =====  ==============  ==============
+Code   Background    Value  Even address    Odd address
+=====  ============  =====  ==============  ==============
+0      solid         0      0x0000_0000     0x0000_0000
+1      solid         1      0xFFFF_FFFF     0xFFFF_FFFF
+2      checkerboard  0      0x5555_5555     0xAAAA_AAAA
+3      checkerboard  1      0xAAAA_AAAA     0x5555_5555
+=====  ============  =====  ==============  ==============
+
+These are logical patterns of bit index and address parity. The order of bits
+and rows inside the macro is not known, so a checkerboard need not alternate
+between physical neighbours.
+
+The write mask is all ones on every write except a masked one. On a masked
+write the mask is the word of code 2 at that address when the written value is
+1, and its inverse when the written value is 0. The expected word of a read is
+the data word of its code at its address. In the mask pass, element 13 writes
+ones only where the word of code 2 has them, which turns the all-zero word into
+that word, and element 14 reads it back. Each mask bit enables the write at
+the addresses of one parity and blocks it at the other, so both a lost write
+and a write past a blocked bit leave a word that element 14 finds. Element 15
+writes zeros only where the word already holds zeros, and the blocked bits
+must keep their ones, which element 16 reads.
+
+12.3 Command latency
+--------------------
+
+Every memory end, bank or partition, takes the command with the same fixed
+latency. The stages of one command are given below, counted in core clock
+edges from the edge s at which the sequencer registers it.
+
+====  ======================================================  ==============================  ===============================
+Edge  Stage                                                   Bank                            Partition
+====  ======================================================  ==============================  ===============================
+s     sequencer register drives the command                   ``u_mbist`` of the top          ``u_mbist`` of the top, to the
+                                                                                              north pins
+s+1   command register at the memory end                      beside the bank                 beside the buffers
+s+2   macro access at the BIST clock edge, read data after    port A                          write on A, read on B
+      the access time
+s+3   read-data register at the macro pins                    ``pin_register``                ``pin_data``
+s+4   comparison result in the sticky fail flag and first     bank end                        partition outputs
+      failing address
+====  ======================================================  ==============================  ===============================
+
+A read issued at edge s therefore sets the fail flags at edge s+4, at the
+bank ends and at the partition outputs alike, and ``MBIST_STATUS`` reads them
+without a further register. Each stage has a whole core cycle (section 10.1).
+
+12.4 Test time
+--------------
+
+The events at the start and the end of a test are given below in core clock
+edges, from the edge W that performs the ``START`` write. Cycle k is the cycle
+that follows edge k, and L is the edge at which the sequencer registers the
+last access, the last read of element 16.
+
+==============  ==================================================================================
+Edge            Event
+==============  ==================================================================================
+W               ``START`` write performed, start pulse registered
+W+1             ``mbist_run`` and ``BUSY`` rise
+W+2             the memory ends take ``mbist_run`` and clear their flags and addresses
+W+3             every select rises, after two idle cycles with ``mbist_run`` at 1
+W+7             first access of element 1, at the macros at edge W+9
+L = W+12,324    last access, at the macros at edge L+2
+L+1, L+2        the two idle cycles of element 16
+L+4             last read's result in the fail flags, ``mbist_run`` falls
+L+6             every select falls, after two cycles with ``mbist_run`` at 0
+L+8             ``BUSY`` falls and ``DONE`` rises
+==============  ==================================================================================
+
+The test time N in core cycles, from edge W to the edge at which ``BUSY``
+falls, is therefore
+
+    N = W_start + sum over the 16 elements of (n_e + 2) + W_end
+
+where n_e is the access cycles of element e, W_start the cycles W to W+6
+before the first access, and W_end the cycles L+3 to L+7 after the last idle
+cycle. The parts are derived below.
+
+=================================================  =====================================  ===========
+Part                                               Derivation                             Cycles
+=================================================  =====================================  ===========
+accesses of the two March C- passes                2 x (512 + 4 x 1,024 + 512)            10,240
+accesses of the mask pass                          4 x 512                                2,048
+idle cycles after the elements                     16 x 2                                 32
+start wait W_start                                 start pulse 1, select wait 6           7
+end wait W_end                                     last result 1, select fall 2, and 2    5
+                                                   more before ``BUSY`` falls
+total N                                                                                   12,332
+=================================================  =====================================  ===========
+
+At the two core periods this gives the times below.
+
+======================  ===========  ===========
+Mode                    Period       Test time
+======================  ===========  ===========
+``gbe``                 8.695 ns     107.23 us
+``fe``                  40.0 ns      493.28 us
+======================  ===========  ===========
+
+The testbench measures N in the run ``+test=mbist`` and prints it as
+``FIGURE mbist_cycles N``, which must be 12,332. A change of ``core_clk_sel``
+during the test pauses it with the core clock, and the time is then counted in
+the cycles of each reference.
+
+12.5 Select switching
+---------------------
+
+Each macro port takes either its functional input set or its BIST set,
+selected by its ``*_BIST_EN`` pin through a plain mux that switches the clock
+too. A ``*_BIST_EN`` may change only while neither set of that port enables
+an access (the functional ``*_MEN`` and ``*_BIST_MEN`` both low) for two
+cycles of each clock that the port has, before and after the change.
+
+A select register rises only after the memory's functional and self-test
+accesses have been idle for two core cycles while ``mbist_run`` is 1, and it
+falls once ``mbist_run`` is 0 and no access has been made for two cycles. In a
+partition the receive side counts as busy until it has taken the port's
+disable and stopped (the lock of the rule registers), so the partition's
+selects also wait for that. The selects rise two edges after ``mbist_run``
+(edge W+3 in section 12.4), and the first access reaches the command
+registers five cycles later, at W+8. At the end the last access leaves the
+command register four cycles before the selects fall at L+6, and ``BUSY``
+falls two cycles after them. On the functional side, the conditions of an
+accepted start (section 12.6) leave every bank and buffer without access, and
+the writes refused during the test keep it so until ``BUSY`` falls.
+
+The A port of a buffer also has the receive clock on ``A_CLK``. The receive
+side of a disabled port writes nothing to its buffer, whether its clock runs
+or not. After the test, a port enable crosses to the receive side through its
+handshake, and a frame must then arrive before the first buffer write, which
+takes far more than two receive cycles.
+
+One exception is allowed. A core reset in mid-test clears every select
+asynchronously and may cut short the access in progress. That word is lost
+with the rest of the memory's contents, which hold test patterns at that
+point. The testbench's switching assertion checks the rule on every macro in
+every run and leaves out the reset edge.
+
+The buffer's write port runs on the receive clock in operation, up to
+125 MHz, but is tested on the core clock, at 115 MHz in ``gbe``. A write that
+fails only between 8.0 ns and 8.695 ns is not found by the test, and that
+margin rests on sign-off timing of the receive-clock paths into the buffer.
+
+12.6 Start, locks and resets
+----------------------------
+
+The test is controlled by the registers ``MBIST_CTRL``, ``MBIST_STATUS`` and
+``MBIST_ADDRESS[u]`` (Capture buffer: interface description, sections 7.2 and
+7.5). A ``START`` write is accepted only when all of the following hold, and
+is otherwise refused with ``apb_pslverr`` and has no effect.
+
+* The capture state is ``IDLE`` or ``DONE``.
+* The read engine is idle, and the output FIFO and the stream output
+  registers are empty.
+* Every port has ``enabled`` = 0, ``live`` = 0 and ``head_valid`` = 0, so
+  it is disabled and its receive side has stopped writing its buffers.
+* No record is granted or streaming in the merge and record path.
+* No test is running.
+
+These conditions keep a readout, a record or a port's buffer write from
+meeting the test. An accepted start returns the window controller, the trigger
+and the read engine to their reset state, so the state is ``IDLE`` and the
+captured records are gone. It also clears ``DONE``, the fail flags and the
+first failing addresses, and sets ``BUSY``. ``BUSY`` stays 1 until every
+``*_BIST_EN`` is low again and the results are final, and ``DONE`` is then
+set.
+
+While ``BUSY`` is 1, writes to ``CTRL``, ``MBIST_CTRL`` and every port's
+``PORT_CTRL``, ``RULE_CTRL``, ``RULE_VALUE`` and ``RULE_MASK`` are refused
+with ``apb_pslverr``. Other writes and all reads are performed as usual.
+
+The resets act on a running test as below.
+
+======================  ==========================================================================
+Reset                   Effect on a running test
+======================  ==========================================================================
+``core_rst_n``          The test stops at once. Every ``*_BIST_EN`` falls through the asynchronous
+                        reset, the status, flags and addresses are cleared, and the access in
+                        progress may be cut short.
+``apb_presetn``         None. The test runs on, and its status is kept.
+``gmii{n}_rx_rst_n``    None, since the port is disabled and idle.
+======================  ==========================================================================
+
+12.7 Area in the partition
+--------------------------
+
+The partition's outline is locked (section 8.1), so the self-test must fit
+within the utilization limit of the partition, 52% with 0.5 points of
+tolerance, counted on the synthesized cells and SRAMs over the core. The room
+left by release 1.2 is derived below.
+
+=============================================  ==================================  ================
+Item                                           Derivation                          Value
+=============================================  ==================================  ================
+core area                                      798.72 x 1,598.94 um                1,277,105 um2
+upper limit of utilization                     52% + 0.5 points                    52.5%
+release 1.2, measured                                                              51.98%
+room to the upper limit                        0.52% of the core                   about 6,600 um2
+self-test share                                                                    5,000 um2
+utilization with the full share                51.98% + 5,000 / 1,277,105          52.37%
+left for other changes and synthesis spread    6,641 - 5,000                       about 1,600 um2
+=============================================  ==================================  ================
+
+The partition's end holds 54 flops and three clock gates, with no data or mask
+register. The flops are the command register (15), the idle flag and two
+selects (3), the read flag, code and address delayed over two stages (24), and
+the two fail flags with the first failing address and its buffer (12). At
+52.6 um2 for a flop (``sg13g2_dfrbp_1``) and 30.8 um2 for a clock gate, with
+about 450 um2 for the two 32-bit comparisons, the end comes to about
+3,400 um2 by estimate. A controller in each partition with its own data and
+mask registers would add about 20,600 um2 and take the partition to 53.6%, and
+an outline widened back to 52% would exceed the locked die areas of both
+levels.
+
+The first synthesis of release 2.0 measured the self-test's share as
+3,417 um2: the partition's cells and SRAMs less buffers came to 667,289 um2
+against 663,872 um2 for release 1.2 with the same script, which puts the
+utilization at 52.25%. Synthesized alone, the partition's test end is 199
+cells and 4,030 um2, of which 436 um2 are port buffers that only a module
+standing alone needs. The outline therefore stays as it is.
+
+
+13 Verification
 ===============
 
-12.1 Testbench
+13.1 Testbench
 --------------
 
 A reference model of the interface description takes the frames driven on the
@@ -993,6 +1400,35 @@ Run                    Content
                        checked
 =====================  ==========================================================================================
 
+The runs of the memory self-test are listed below. Each fault run injects one
+kind of fault into the SRAM simulation model of one bank and of one port
+buffer in the same run, never into the self-test, and checks ``FAIL``, the
+``FAILED`` bits and the first failing address of each failing unit against the
+fault.
+
+==================================  =================================================================================
+Run                                 Content
+==================================  =================================================================================
+``+test=mbist``                     clean self-test in ``gbe``, status of a good part, prints ``FIGURE mbist_cycles
+                                    N``, which must equal the total of section 12.4
+``+test=mbist_fe``                  clean self-test with the core on ``ref_slow`` (40 ns)
+``+test=mbist_stuck0``              a cell stuck at 0
+``+test=mbist_stuck1``              a cell stuck at 1
+``+test=mbist_transition``          a cell that fails to rise or to fall
+``+test=mbist_alias``               two addresses whose writes also land in each other
+``+test=mbist_coupling``            a cell whose rise sets the same bit of the next address
+``+test=mbist_mask``                a cell that is written although its mask bit blocks it
+``+test=mbist_refuse_frozen``       a start in ``FROZEN``, refused
+``+test=mbist_refuse_granted``      a start written just after a 256-word record is granted, refused
+``+test=mbist_refuse_port``         a start with an enabled port, refused
+``+test=mbist_refuse_running``      a start while a test runs, refused
+``+test=mbist_midtest``             a readout start, a port enable and a control write in mid-test, each refused
+``+test=mbist_reset``               a core reset in mid-test, then a normal capture and readout
+==================================  =================================================================================
+
+The switching assertion of section 12.5 is active on every macro in every
+run, with the reset edge left out.
+
 Every run also checks ``m_axis_aclk`` from the first core reset release
 outside test mode: no high or low phase shorter than the shorter reference
 phase (4.3475 ns), and from 240 ns after the last select change or reset
@@ -1003,13 +1439,13 @@ Two cases are shortened to fit the runs' time: ``gmii_rx_dv`` held high for
 receive clock stops for 20 us rather than 100 us. Both exceed the lengths at
 which the design's behaviour changes (2,047 bytes and 16 core cycles). The
 mode switch on the netlist, with ten switches each way, is a check of its own
-(section 12.3).
+(section 13.3).
 
 Each run compares the stream with the model, so a lost, duplicated, reordered
 or stale record fails it. ``STALE`` must stay 0 except in runs with clock loss,
 a ``TIME_HI`` write or a mode switch.
 
-12.2 Protocol models
+13.2 Protocol models
 --------------------
 
 Two Murphi models run before the merge RTL (``make model``, outside CI). The
@@ -1024,7 +1460,7 @@ once, that stamps are released in order, and that the design cannot deadlock.
 Each counterexample becomes a testbench case. What the models leave out, and
 what they find, is added to this section when they have run.
 
-12.3 Sign-off and project checks
+13.3 Sign-off and project checks
 --------------------------------
 
 Both levels are signed off by the installed ``signoff`` command with the
@@ -1044,11 +1480,11 @@ Check                             Limit
 ================================  ===============================================================================
 scan shift simulation             a pattern shifted through each of the 20 chains arrives intact
 capture-cycle simulation          every compared scan cell captures the RTL's next state in five patterns at
-                                  both levels (section 12.4)
+                                  both levels (section 13.4)
 four-state reset simulation       no control output is unknown after reset
 flat timing                       setup and hold met across both levels in each of the four modes and both
                                   corners
-insertion and skew                the limits of section 10, core clock from either mux input
+insertion and skew                the limits of section 10.1, core clock from either mux input
 time-bus spread                   4 ns at the synchronizers of each partition
 utilization and channels          52% in the partition within 0.5 points, channels between partitions at most 40 um
 clock-pin slew                    each clock-tree pin within Liberty's limit (the SDC sets no clock-path limit)
@@ -1062,7 +1498,7 @@ clock mux proof                   every property of section 2.2 proven on the re
                                   enables failed with a trace on release 1.1's mux
 ================================  ===============================================================================
 
-12.4 Capture-cycle simulation
+13.4 Capture-cycle simulation
 -----------------------------
 
 The capture cycle is simulated on the routed netlists of both levels with
@@ -1123,7 +1559,7 @@ receive data (``gmii_rxd``, ports 0 to 3 at the top)               8'h73        
 ``cfg_done`` open in the partition netlist, and passes only when the bench
 reports an unknown captured there.
 
-12.5 Status
+13.5 Status
 -----------
 
 The status of each check, with the run that gave its figure, is kept in the
