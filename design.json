@@ -15,6 +15,7 @@
     "rtl/port/capbuf_port_gray_to_binary.sv",
     "rtl/port/capbuf_port_head.sv",
     "rtl/port/capbuf_port_match.sv",
+    "rtl/port/capbuf_port_mbist.sv",
     "rtl/port/capbuf_port_pack.sv",
     "rtl/port/capbuf_port_queue.sv",
     "rtl/port/capbuf_port_regs.sv",
@@ -26,6 +27,8 @@
     "rtl/top/capbuf.sv",
     "rtl/top/capbuf_apb.sv",
     "rtl/top/capbuf_clock_mux.sv",
+    "rtl/top/capbuf_mbist.sv",
+    "rtl/top/capbuf_mbist_bank.sv",
     "rtl/top/capbuf_memory.sv",
     "rtl/top/capbuf_merge.sv",
     "rtl/top/capbuf_output_fifo.sv",
@@ -77,13 +80,13 @@
       "+test=fast +seed=1",
       "+test=release +seed=1",
       "+test=depth +seed=1",
-      "+test=backlog +seed=1",
       "+test=resets +seed=1",
       "+test=start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=enable +seed=1",
       "+test=trigger +seed=1",
       "+test=apb +seed=1",
-      "+test=select +seed=1"
+      "+test=select +seed=1",
+      "+test=mbist +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1190,8 +1190,8 @@ Edge            Event
 ==============  ==================================================================================
 W               ``START`` write performed, start pulse registered
 W+1             ``mbist_run`` and ``BUSY`` rise
-W+2             the memory ends take ``mbist_run`` and clear their flags and addresses
-W+3             every select rises, after two idle cycles with ``mbist_run`` at 1
+W+2             the memory ends take ``mbist_run``, clear their flags and addresses, and every
+                select rises after two cycles without access
 W+7             first access of element 1, at the macros at edge W+9
 L = W+12,324    last access, at the macros at edge L+2
 L+1, L+2        the two idle cycles of element 16
@@ -1230,8 +1230,8 @@ Mode                    Period       Test time
 ``fe``                  40.0 ns      493.28 us
 ======================  ===========  ===========
 
-The testbench measures N in the run ``+test=mbist`` and prints it as
-``FIGURE mbist_cycles N``, which must be 12,332. A change of ``core_clk_sel``
+The testbench checks N from the block's ports in the run ``+test=mbist``
+(section 13.1). A change of ``core_clk_sel``
 during the test pauses it with the core clock, and the time is then counted in
 the cycles of each reference.
 
@@ -1245,13 +1245,14 @@ an access (the functional ``*_MEN`` and ``*_BIST_MEN`` both low) for two
 cycles of each clock that the port has, before and after the change.
 
 A select register rises only after the memory's functional and self-test
-accesses have been idle for two core cycles while ``mbist_run`` is 1, and it
+accesses have been idle for two core cycles, the second with ``mbist_run``
+at 1, and it
 falls once ``mbist_run`` is 0 and no access has been made for two cycles. In a
 partition the receive side counts as busy until it has taken the port's
 disable and stopped (the lock of the rule registers), so the partition's
-selects also wait for that. The selects rise two edges after ``mbist_run``
-(edge W+3 in section 12.4), and the first access reaches the command
-registers five cycles later, at W+8. At the end the last access leaves the
+selects also wait for that. The selects rise at the edge that takes
+``mbist_run`` into the memory ends (edge W+2 in section 12.4), and the first
+access reaches the command registers six cycles later, at W+8. At the end the last access leaves the
 command register four cycles before the selects fall at L+6, and ``BUSY``
 falls two cycles after them. On the functional side, the conditions of an
 accepted start (section 12.6) leave every bank and buffer without access, and
@@ -1400,31 +1401,47 @@ Run                    Content
                        checked
 =====================  ==========================================================================================
 
-The runs of the memory self-test are listed below. Each fault run injects one
-kind of fault into the SRAM simulation model of one bank and of one port
-buffer in the same run, never into the self-test, and checks ``FAIL``, the
-``FAILED`` bits and the first failing address of each failing unit against the
-fault.
+The tests of the memory self-test are listed below. Each is a test of its
+own in a process of its own, and a bench run executes several of them in
+turn, because the sign-off command allows the bench twelve runs. Faults are
+injected into the project's own simulation models of the two SRAMs, never
+into the self-test: the bench hands each fault to the models through a
+package, and each model applies those that name its instance. Every kind of
+fault is injected into one bank and one port buffer, and each test checks
+``FAIL``, the ``FAILED`` bits and the first failing address of each failing
+unit against the reference model.
 
-==================================  =================================================================================
-Run                                 Content
-==================================  =================================================================================
-``+test=mbist``                     clean self-test in ``gbe``, status of a good part, prints ``FIGURE mbist_cycles
-                                    N``, which must equal the total of section 12.4
-``+test=mbist_fe``                  clean self-test with the core on ``ref_slow`` (40 ns)
-``+test=mbist_stuck0``              a cell stuck at 0
-``+test=mbist_stuck1``              a cell stuck at 1
-``+test=mbist_transition``          a cell that fails to rise or to fall
-``+test=mbist_alias``               two addresses whose writes also land in each other
-``+test=mbist_coupling``            a cell whose rise sets the same bit of the next address
-``+test=mbist_mask``                a cell that is written although its mask bit blocks it
-``+test=mbist_refuse_frozen``       a start in ``FROZEN``, refused
-``+test=mbist_refuse_granted``      a start written just after a 256-word record is granted, refused
-``+test=mbist_refuse_port``         a start with an enabled port, refused
-``+test=mbist_refuse_running``      a start while a test runs, refused
-``+test=mbist_midtest``             a readout start, a port enable and a control write in mid-test, each refused
-``+test=mbist_reset``               a core reset in mid-test, then a normal capture and readout
-==================================  =================================================================================
+==================================  ===========  ===========================================================
+Test                                Run          Content
+==================================  ===========  ===========================================================
+``mbist``                           ``mbist``    clean self-test in ``gbe``, status of a good part, prints
+                                                 ``FIGURE mbist_cycles N``
+``mbist_faults_stuck``              ``mbist``    cells stuck at 0 and at 1, a transition fault and two
+                                                 aliased addresses, each in one bank and one buffer
+``mbist_faults_mask``               ``mbist``    a coupling fault between neighbouring words and a bit
+                                                 written against its mask, each in one bank and one buffer,
+                                                 both buffers of one port, a tie in one read, and banks
+                                                 failing at addresses 511 and 0
+``mbist_fe``                        ``fast``     clean self-test with the core on ``ref_slow`` (40 ns)
+``mbist_refuse_frozen``             ``apb``      starts in ``ARMED``, ``TRIGGERED``, ``FROZEN`` and
+                                                 ``READOUT`` refused, then a start from ``DONE``
+``mbist_refuse_granted``            ``apb``      starts written from the moment a 256-word record is
+                                                 granted, refused until it has streamed
+``mbist_refuse_port``               ``apb``      a start with an enabled port, refused
+``mbist_refuse_running``            ``apb``      starts while a test runs, refused
+``mbist_midtest``                   ``apb``      a readout start, a port enable and a control write in
+                                                 mid-test, each refused, with APB and receive resets
+``mbist_reset``                     ``resets``   a core reset in mid-test, then a normal capture and
+                                                 readout
+==================================  ===========  ===========================================================
+
+The bench sees the self-test only at the block's ports, so ``FIGURE
+mbist_cycles`` counts core edges from the end of the ``START`` write's APB
+handshake to the end of the first status read that shows ``BUSY`` = 0. That
+count is 12,333 in the run ``mbist``, one more than the 12,332 of section
+12.4, and it moves by a few cycles with the phase of the APB clock. The
+test checks that 12,332 lies within the window that its reads bound, about
+44 cycles wide in ``gbe`` and 16 in ``fe``.
 
 The switching assertion of section 12.5 is active on every macro in every
 run, with the reset edge left out.

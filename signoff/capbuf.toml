@@ -6,6 +6,11 @@ include  = "signoff/capbuf.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The power and IR workload: the functional workload, or the memory
+# self-test with -D workload=mbist
+[vars]
+workload = "workload"
+
 [files]
 synth = "build/capbuf/synth/capbuf.v"
 def   = "build/capbuf/final/capbuf.def"
@@ -36,10 +41,12 @@ sdc  = ["constraints/capbuf_capture.sdc"]
 # =============================================================================
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/capbuf_memory_test_pkg.sv", "tb/capbuf_sram_1p_model.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/capbuf_memory_test_pkg.sv", "tb/capbuf_sram_2p_model.sv"]
 
 [[macro]]
 name = "capbuf_port"
@@ -122,7 +129,12 @@ load_ff = 10
 [[crossing]]
 scheme = "synchroniser"
 from   = ["core_clk_sel"]
-reason = "clock select pin into the enable synchronizer of each reference"
+reason = "clock select pin into the select synchronizer of each reference"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_mux.fast_token", "u_clock_mux.slow_token"]
+reason = "ownership token of each reference into the token synchronizer of the other"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -190,7 +202,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # =============================================================================
 
 [power]
-workload = "test=workload,seed=1"
+workload = "test=$workload,seed=1"
 
 # =============================================================================
 # Faults

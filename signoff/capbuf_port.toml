@@ -5,6 +5,11 @@
 include = "signoff/capbuf_port.limits.toml"
 design  = "designs/capbuf_port.json"
 
+# The power and IR workload: the functional workload, or the memory
+# self-test with -D workload=mbist
+[vars]
+workload = "workload"
+
 [files]
 synth = "build/capbuf_port/synth/capbuf_port.v"
 def   = "build/capbuf_port/final/capbuf_port.def"
@@ -35,11 +40,13 @@ sdc  = ["constraints/capbuf_port_capture.sdc"]
 # =============================================================================
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/capbuf_memory_test_pkg.sv", "tb/capbuf_sram_2p_model.sv"]
 
 # Capture banks of the top, which the testbench runs around the partition
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/capbuf_memory_test_pkg.sv", "tb/capbuf_sram_1p_model.sv"]
 
 # =============================================================================
 # Port budgets
@@ -51,12 +58,23 @@ input_pct = [0, 45]
 
 [[timing.port]]
 name       = ["head_valid", "head_done", "head_discard", "head_desc", "head_hits",
-              "rec_valid", "rec_data", "rec_last", "cfg_done", "cfg_rdata", "cfg_error", "live"]
+              "rec_valid", "rec_data", "rec_last", "cfg_done", "cfg_rdata", "cfg_error", "live",
+              "enabled"]
 output_pct = [0, 70]
 
 [[timing.port]]
 name      = ["rec_grant", "rec_pop", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "port_index"]
 input_pct = [0, 50]
+
+# The self-test's command register sits beside the buffers at the south
+# end, about 1 mm from its pins, so its pins take half the period each side
+[[timing.port]]
+name      = ["mbist_run", "mbist_access", "mbist_write", "mbist_masked", "mbist_address", "mbist_pattern"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name       = ["mbist_fail", "mbist_fail_address", "mbist_fail_buffer"]
+output_pct = [0, 50]
 
 # In the test modes the time bus is timed as a core-side input, and the
 # top delivers it at least 1.0 ns (2%) after the core clock
@@ -154,4 +172,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # =============================================================================
 
 [power]
-workload = "test=workload,seed=1"
+workload = "test=$workload,seed=1"

@@ -17,6 +17,8 @@ package capbuf_apb_driver_pkg;
     bit [31:0] data;
     longint    first_cycle;
     longint    last_cycle;
+    realtime   first_time;
+    realtime   last_time;
     int        wait_cycles;
     int        timeout_cycles = 400;
 
@@ -52,6 +54,7 @@ package capbuf_apb_driver_pkg;
 
       @(negedge apb.pclk);
       first_cycle = axis.cycles;
+      first_time  = $realtime;
       apb.paddr   = 12'(address);
       apb.pwrite  = write;
       apb.pwdata  = write ? value : 32'($urandom);
@@ -84,6 +87,7 @@ package capbuf_apb_driver_pkg;
         @(negedge apb.pclk);
       end
       last_cycle = axis.cycles;
+      last_time  = $realtime;
 
       @(negedge apb.pclk);
       idle_lines();

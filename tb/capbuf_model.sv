@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// capbuf_model.sv  Reference model of records, counters, window and clock
+// capbuf_model.sv  Reference model of records, window, clock and self-test
 // ----------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
@@ -72,6 +72,150 @@ package capbuf_model_pkg;
     // Shortest high or low phase at any time, hand-overs included
     function real shortest_phase();
       return (fast_period < slow_period ? fast_period : slow_period) / 2.0;
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------------------
+  // Memory faults
+  // ----------------------------------------------------------------------------
+  // One fault of one memory, placed into that memory's SRAM model. A buffer
+  // takes the low 32 bits of each word.
+  class capbuf_memory_fault;
+    int                                    memory;
+    capbuf_memory_test_pkg::memory_fault_t fault;
+
+    function new(capbuf_memory_test_pkg::fault_kind_e kind, int memory, int address, int bit_index,
+                 int partner = -1);
+      this.memory     = memory;
+      fault.kind      = kind;
+      fault.address   = address;
+      fault.bit_index = bit_index;
+      fault.partner   = kind == capbuf_memory_test_pkg::COUPLING ? address + 1 : partner;
+    endfunction
+
+    function int victim(int written);
+      return capbuf_memory_test_pkg::victim(fault, written);
+    endfunction
+
+    function bit [63:0] victim_word(bit [63:0] data, bit [63:0] mask, bit [63:0] previous,
+                                    bit [63:0] victim_previous);
+      return capbuf_memory_test_pkg::victim_word(fault, data, mask, previous, victim_previous);
+    endfunction
+
+    function string name();
+      string kinds[8] = '{"no fault", "stuck-at-0", "stuck-at-1", "no rise", "no fall", "alias",
+                          "coupling", "written under mask"};
+      if (fault.kind == capbuf_memory_test_pkg::ALIAS)
+        return $sformatf("memory %0d %s of addresses %0d and %0d", memory, kinds[fault.kind],
+                         fault.address, fault.partner);
+      if (fault.kind == capbuf_memory_test_pkg::COUPLING)
+        return $sformatf("memory %0d %s from address %0d bit %0d into %0d", memory, kinds[fault.kind],
+                         fault.address, fault.bit_index, fault.partner);
+      return $sformatf("memory %0d %s at address %0d bit %0d", memory, kinds[fault.kind], fault.address,
+                       fault.bit_index);
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------------------
+  // Memory self-test
+  // ----------------------------------------------------------------------------
+  // Expected status and first failing reads of one self-test run
+  class capbuf_mbist_model;
+    bit        failed[MBIST_MEMORIES];
+    int        first_read[MBIST_MEMORIES];
+    int        first_address[MBIST_MEMORIES];
+    bit [31:0] address_register[MBIST_UNITS];
+    bit [31:0] status;
+
+    function new();
+      capbuf_memory_test_pkg::build_march();
+    endfunction
+
+    static function bit [63:0] width_mask(int memory);
+      return memory < MBIST_BANKS ? '1 : 64'h0000_0000_FFFF_FFFF;
+    endfunction
+
+    // Reads are numbered in time; all memories see the same command in the
+    // same cycle, so the numbers order the reads of different memories.
+    function void run(capbuf_memory_fault faults[$]);
+      bit [63:0] words[MBIST_MEMORIES][MBIST_WORDS];
+      int        reads;
+
+      foreach (failed[m]) begin
+        failed[m]        = 0;
+        first_read[m]    = -1;
+        first_address[m] = 0;
+        for (int a = 0; a < MBIST_WORDS; a++)
+          words[m][a] = '0;
+      end
+      foreach (faults[f]) begin
+        words[faults[f].memory][faults[f].fault.address] = capbuf_memory_test_pkg::placed_word(faults[f].fault);
+        if (faults[f].fault.partner >= 0)
+          words[faults[f].memory][faults[f].fault.partner] = '0;
+      end
+
+      reads = 0;
+      foreach (capbuf_memory_test_pkg::march[c]) begin
+        capbuf_memory_test_pkg::march_step_t step;
+        bit [63:0]                           data;
+        bit [63:0]                           mask;
+        int                                  address;
+        step    = capbuf_memory_test_pkg::march[c];
+        address = int'(step.address);
+        data    = capbuf_memory_test_pkg::pattern_word(step.code, step.address);
+        if (!step.write) begin
+          foreach (words[m])
+            if (((words[m][address] ^ data) & width_mask(m)) != 0 && !failed[m]) begin
+              failed[m]        = 1;
+              first_read[m]    = reads;
+              first_address[m] = address;
+            end
+          reads++;
+          continue;
+        end
+
+        mask = capbuf_memory_test_pkg::mask_word(step.masked, step.code, step.address);
+        foreach (words[m]) begin
+          bit [63:0] previous;
+          previous = words[m][address];
+          words[m][address] = (previous & ~mask) | (data & mask);
+          foreach (faults[f]) begin
+            int victim;
+            if (faults[f].memory != m) continue;
+            victim = faults[f].victim(address);
+            if (victim >= 0)
+              words[m][victim] = faults[f].victim_word(data, mask, previous, words[m][victim]);
+          end
+        end
+      end
+      results();
+    endfunction
+
+    // A port's two buffers share one address: the earlier failing read, the
+    // low buffer when both fail in the same read
+    function void results();
+      status = MBIST_DONE;
+      foreach (failed[m])
+        if (failed[m]) begin
+          status[16 + m] = 1;
+          status        |= MBIST_FAIL;
+        end
+      for (int u = 0; u < MBIST_UNITS; u++) begin
+        int low;
+        int high;
+        address_register[u] = 0;
+        if (u < MBIST_BANKS) begin
+          if (failed[u])
+            address_register[u] = 32'h8000_0000 | 32'(first_address[u]);
+          continue;
+        end
+        low  = MBIST_BANKS + 2 * (u - MBIST_BANKS);
+        high = low + 1;
+        if (failed[low] && (!failed[high] || first_read[low] <= first_read[high]))
+          address_register[u] = 32'h8000_0000 | 32'(first_address[low]);
+        else if (failed[high])
+          address_register[u] = 32'h8000_1000 | 32'(first_address[high]);
+      end
     endfunction
   endclass
 

@@ -186,6 +186,7 @@ module capbuf_tb;
   capbuf_stream_monitor  monitor;
   capbuf_model           model;
   capbuf_core_clock      core_clock;
+  capbuf_mbist_model     mbist_model;
   capbuf_scoreboard      scoreboard;
   virtual capbuf_gmii_if gmii_vif[PORTS];
 
@@ -195,6 +196,12 @@ module capbuf_tb;
   int                    stale_allowed[PORTS] = '{0, 0, 0, 0};
   int                    tag = 0;
   string                 test_name = "traffic";
+  string                 schedule[$];
+  string                 current_test = "";
+  string                 previous_test = "";
+  bit                    test_ended = 0;
+  string                 plan_list[$];
+  bit                    test_begun = 0;
   int                    seed = 1;
 
   // Progress of PERF_WORDS during a capture
@@ -2485,7 +2492,9 @@ module capbuf_tb;
     // Reset values
     reg_expect(REG_STATUS, 0, "STATUS at reset", 32'h0000_F137);
     zero_registers = '{REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_PRE_DEPTH, REG_POST_COUNT, REG_POST_KEPT,
-                       REG_PERF_WORDS, REG_PERF_BUSY};
+                       REG_PERF_WORDS, REG_PERF_BUSY, REG_MBIST_STATUS};
+    for (int u = 0; u < MBIST_UNITS; u++)
+      zero_registers.push_back(REG_MBIST_ADDRESS + 4 * u);
     for (int k = 0; k < STAGES; k++) begin
       zero_registers.push_back(REG_TRIG_PORTS + REG_STAGE_STEP * k);
       zero_registers.push_back(REG_TRIG_RULES + REG_STAGE_STEP * k);
@@ -2508,9 +2517,10 @@ module capbuf_tb;
       reg_expect(zero_registers[i], 0, "reset value");
 
     // Unmapped addresses read 0 and ignore writes, without an error
-    unmapped = '{'h03C, 'h090, 'h0FC, 'h400, 'h7FC, port_reg(0, 'h008), port_reg(1, 'h00C),
-                 port_reg(2, 'h028), port_reg(3, 'h07C), rule_reg(0, RULES, REG_RULE_CTRL),
-                 rule_reg(1, RULES, REG_RULE_MASK), port_reg(3, 'h1FC)};
+    unmapped = '{'h03C, 'h090, 'h0C8, 'h0CC, 'h100, 'h400, 'h7FC, port_reg(0, 'h008),
+                 port_reg(1, 'h00C), port_reg(2, 'h028), port_reg(3, 'h07C),
+                 rule_reg(0, RULES, REG_RULE_CTRL), rule_reg(1, RULES, REG_RULE_MASK),
+                 port_reg(3, 'h1FC)};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_expect(unmapped[i], 0, "unmapped address");
@@ -2806,107 +2816,954 @@ module capbuf_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Memory self-test
+  // ----------------------------------------------------------------------------
+  // The SRAM models check the switching rule and the self-test accesses of
+  // every macro, apply the faults, and report through capbuf_memory_test_pkg.
+  // The rest is judged at the ports.
+  localparam int MBIST_CYCLES  = 12332;
+  localparam int MBIST_SELECTS = MBIST_BANKS + 2 * 2 * PORTS;
+
+  longint    start_first;
+  longint    start_last;
+  realtime   start_time;
+  int        selects_before;
+  int        mbist_cycles;
+  bit [31:0] status_values[$];
+  longint    status_first[$];
+  longint    status_last[$];
+  realtime   status_end[$];
+
+  function automatic capbuf_memory_fault make_fault(capbuf_memory_test_pkg::fault_kind_e kind, int memory,
+                                                    int address, int bit_index, int partner = -1);
+    make_fault = new(kind, memory, address, bit_index, partner);
+  endfunction
+
+  function automatic string memory_name(int memory);
+    if (memory < MBIST_BANKS) return $sformatf("bank %0d", memory);
+    return $sformatf("port %0d buffer %s", (memory - MBIST_BANKS) / 2, memory[0] ? "high" : "low");
+  endfunction
+
+  // The models leave out select changes while this is set
+  bit memory_reset_seen = 0;
+
+  always @(core_rst_n) begin
+    if (core_rst_n !== 1'b1) begin
+      memory_reset_seen = 1;
+      capbuf_memory_test_pkg::core_reset = 1;
+      capbuf_memory_test_pkg::core_resets++;
+    end else if (memory_reset_seen) begin
+      capbuf_memory_test_pkg::core_reset = 0;
+    end
+  end
+
+  // One fault at most in each memory; none when the list is empty. The
+  // models place them at their next clock edge.
+  task automatic place_faults(capbuf_memory_fault faults[$]);
+    foreach (capbuf_memory_test_pkg::faults[m]) begin
+      capbuf_memory_test_pkg::faults[m].kind    = capbuf_memory_test_pkg::NO_FAULT;
+      capbuf_memory_test_pkg::faults[m].address = -1;
+      capbuf_memory_test_pkg::faults[m].partner = -1;
+      capbuf_memory_test_pkg::place[m]          = 0;
+    end
+    foreach (faults[f]) begin
+      capbuf_memory_test_pkg::faults[faults[f].memory] = faults[f].fault;
+      capbuf_memory_test_pkg::place[faults[f].memory]  = 1;
+    end
+    #200;
+    foreach (capbuf_memory_test_pkg::place[m])
+      if (capbuf_memory_test_pkg::place[m])
+        capbuf_log::error($sformatf("fault of memory %0d not placed", m));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Start and status
+  // ----------------------------------------------------------------------------
+  // The models judge the accesses from the START write on
+  function automatic void mbist_prepare();
+    capbuf_memory_test_pkg::clear_report();
+    capbuf_memory_test_pkg::sequence_check = 1;
+    selects_before = capbuf_memory_test_pkg::select_changes;
+    status_values.delete();
+    status_first.delete();
+    status_last.delete();
+    status_end.delete();
+  endfunction
+
+  function automatic void mbist_started();
+    start_first = apb_driver.first_cycle;
+    start_last  = apb_driver.last_cycle;
+    start_time  = apb_driver.first_time;
+  endfunction
+
+  task automatic mbist_start();
+    mbist_prepare();
+    reg_write(REG_MBIST_CTRL, 1);
+    mbist_started();
+  endtask
+
+  // Core cycles since the START write completed
+  task automatic mbist_wait_cycles(int cycles);
+    while (axis.cycles - start_last < cycles)
+      #(core_period() * real'(cycles - (axis.cycles - start_last)));
+  endtask
+
+  // A refused start changes nothing: the self-test status, the selects and
+  // the capture state stay as they were
+  task automatic mbist_refused(string label, bit check_state = 1);
+    bit [31:0] mbist_before;
+    bit [31:0] state_before;
+    reg_read(REG_MBIST_STATUS, mbist_before);
+    reg_read(REG_STATUS, state_before);
+    reg_write(REG_MBIST_CTRL, 1, 1);
+    #300;
+    reg_expect(REG_MBIST_STATUS, mbist_before, {label, ": MBIST_STATUS after a refused start"});
+    if (check_state)
+      reg_expect(REG_STATUS, state_before, {label, ": state after a refused start"}, 32'h7);
+    if (capbuf_memory_test_pkg::any_select())
+      capbuf_log::error($sformatf("%s: a refused start raised a select", label));
+    capbuf_log::info($sformatf("%s: start refused", label));
+  endtask
+
+  // MBIST_STATUS at once, every 300 core cycles, then back to back from 120
+  // cycles before the end that the specification gives, until BUSY reads 0.
+  // Each read is kept with the core cycles that bound the edge performing it.
+  task automatic mbist_wait(real timeout_ns, string label);
+    bit [31:0] value;
+    realtime   finish;
+    longint    remaining;
+    finish = $realtime + timeout_ns;
+    do begin
+      remaining = longint'(MBIST_CYCLES - 120) - (axis.cycles - start_last);
+      if (remaining > 0 && status_values.size() > 0)
+        #(core_period() * real'(remaining < 300 ? remaining : 300));
+      reg_read(REG_MBIST_STATUS, value);
+      status_values.push_back(value);
+      status_first.push_back(apb_driver.first_cycle);
+      status_last.push_back(apb_driver.last_cycle);
+      status_end.push_back(apb_driver.last_time);
+    end while (value[0] && $realtime < finish);
+    if (value[0])
+      capbuf_log::error($sformatf("%s: BUSY still 1 after %0.0f us", label, timeout_ns / 1000.0));
+    #(10.0 * core_period());
+    capbuf_memory_test_pkg::sequence_check = 0;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Sequence and test time
+  // ----------------------------------------------------------------------------
+  // Every memory took the whole sequence, and every select rose and fell
+  // once, all together, before the first access and after the last. BUSY
+  // reads 1 until the last select has fallen, and DONE then.
+  //
+  // Test time: the edge performing an access lies within the core cycles of
+  // its APB handshake, from the setup phase to the cycle in which pready is
+  // seen, about 12 core cycles in gbe. The START edge and the edge at which
+  // BUSY falls, between the last read of BUSY 1 and the first of 0, bound
+  // the specification's count of 12,332 cycles to a window of about 40. The
+  // figure counts from the end of the START write's handshake to the end of
+  // the first read of BUSY 0.
+  task automatic check_mbist_run(string label);
+    int first_idle;
+    int lower;
+    int upper;
+    for (int m = 0; m < MBIST_MEMORIES; m++)
+      if (!capbuf_memory_test_pkg::present[m])
+        capbuf_log::error($sformatf("%s: no SRAM model found memory %0d", label, m));
+      else if (capbuf_memory_test_pkg::accesses[m] != MBIST_ACCESSES)
+        capbuf_log::error($sformatf("%s: memory %0d took %0d self-test accesses, expected %0d", label, m,
+                                    capbuf_memory_test_pkg::accesses[m], MBIST_ACCESSES));
+    if (capbuf_memory_test_pkg::select_changes - selects_before != 2 * MBIST_SELECTS ||
+        capbuf_memory_test_pkg::first_rise != capbuf_memory_test_pkg::last_rise ||
+        capbuf_memory_test_pkg::first_fall != capbuf_memory_test_pkg::last_fall ||
+        capbuf_memory_test_pkg::first_rise <= start_time ||
+        capbuf_memory_test_pkg::last_rise >= capbuf_memory_test_pkg::first_access ||
+        capbuf_memory_test_pkg::first_fall <= capbuf_memory_test_pkg::last_access)
+      capbuf_log::error($sformatf("%s: %0d select changes, up from %0.1f to %0.1f ns and down from %0.1f to %0.1f ns, accesses from %0.1f to %0.1f ns, START from %0.1f ns",
+                                  label, capbuf_memory_test_pkg::select_changes - selects_before,
+                                  capbuf_memory_test_pkg::first_rise, capbuf_memory_test_pkg::last_rise,
+                                  capbuf_memory_test_pkg::first_fall, capbuf_memory_test_pkg::last_fall,
+                                  capbuf_memory_test_pkg::first_access, capbuf_memory_test_pkg::last_access,
+                                  start_time));
+    if (capbuf_memory_test_pkg::any_select())
+      capbuf_log::error($sformatf("%s: a select still high after the test", label));
+
+    // On a steady core clock the selects fall four cycles after the last
+    // access at the macros, as the specification's end of test gives
+    if (last_switch < start_time &&
+        (capbuf_memory_test_pkg::last_fall - capbuf_memory_test_pkg::last_access < 3.99 * core_period() ||
+         capbuf_memory_test_pkg::last_fall - capbuf_memory_test_pkg::last_access > 4.01 * core_period()))
+      capbuf_log::error($sformatf("%s: the selects fell %0.3f ns after the last access", label,
+                                  capbuf_memory_test_pkg::last_fall - capbuf_memory_test_pkg::last_access));
+
+    first_idle = -1;
+    foreach (status_values[i]) begin
+      if (status_values[i][1:0] != MBIST_BUSY && status_values[i][1:0] != MBIST_DONE)
+        capbuf_log::error($sformatf("%s: MBIST_STATUS 0x%08h during the test", label, status_values[i]));
+      if (status_end[i] <= capbuf_memory_test_pkg::last_fall && status_values[i][1:0] != MBIST_BUSY)
+        capbuf_log::error($sformatf("%s: MBIST_STATUS 0x%08h read at cycles %0d to %0d, before the last select fell",
+                                    label, status_values[i], status_first[i] - start_last,
+                                    status_last[i] - start_last));
+      if (first_idle < 0 && !status_values[i][0])
+        first_idle = i;
+    end
+
+    mbist_cycles = -1;
+    if (first_idle < 1) begin
+      capbuf_log::error($sformatf("%s: BUSY not read as 1 and then 0", label));
+    end else begin
+      lower        = int'(status_first[first_idle - 1] - start_last);
+      upper        = int'(status_last[first_idle] - start_first);
+      mbist_cycles = int'(status_last[first_idle] - start_last);
+      capbuf_log::info($sformatf("%s: %0d core cycles from the START write to the first read of BUSY 0, test time %0d to %0d cycles",
+                                 label, mbist_cycles, lower, upper));
+      if (MBIST_CYCLES < lower || MBIST_CYCLES > upper)
+        capbuf_log::error($sformatf("%s: a test time of %0d cycles lies outside the handshakes' bounds",
+                                    label, MBIST_CYCLES));
+    end
+  endtask
+
+  task automatic check_mbist_results(string label);
+    reg_expect(REG_MBIST_STATUS, mbist_model.status, {label, ": MBIST_STATUS"});
+    for (int u = 0; u < MBIST_UNITS; u++)
+      reg_expect(REG_MBIST_ADDRESS + 4 * u, mbist_model.address_register[u],
+                 $sformatf("%s: MBIST_ADDRESS[%0d]", label, u));
+  endtask
+
+  // One self-test from an idle design: the faults placed, the model's
+  // outcome, then the run against it
+  task automatic mbist_round(string label, capbuf_memory_fault faults[$], real timeout_ns = 300.0e3);
+    place_faults(faults);
+    mbist_model.run(faults);
+    foreach (faults[f])
+      capbuf_log::info($sformatf("%s: %s (%s), first failing read at address %0d", label,
+                                 faults[f].name(), memory_name(faults[f].memory),
+                                 mbist_model.first_address[faults[f].memory]));
+    mbist_start();
+    mbist_wait(timeout_ns, label);
+    check_mbist_run(label);
+    check_mbist_results(label);
+    foreach (faults[f])
+      if (capbuf_memory_test_pkg::fault_writes[faults[f].memory] == 0)
+        capbuf_log::error($sformatf("%s: no write met the fault of memory %0d", label, faults[f].memory));
+    capbuf_log::info($sformatf("%s: MBIST_STATUS 0x%08h", label, mbist_model.status));
+  endtask
+
+  // A test just started runs on every memory: each select is up, each
+  // memory has taken the same accesses by the end of element 2, and no read
+  // has failed
+  task automatic mbist_running(string label);
+    mbist_wait_cycles(1600);
+    for (int m = 0; m < MBIST_MEMORIES; m++)
+      if (!capbuf_memory_test_pkg::select_a[m] || (m >= MBIST_BANKS && !capbuf_memory_test_pkg::select_b[m]) ||
+          capbuf_memory_test_pkg::accesses[m] != capbuf_memory_test_pkg::accesses[0] ||
+          capbuf_memory_test_pkg::accesses[m] < 1536)
+        capbuf_log::error($sformatf("%s: memory %0d has selects %b%b and %0d accesses", label, m,
+                                    capbuf_memory_test_pkg::select_a[m], capbuf_memory_test_pkg::select_b[m],
+                                    capbuf_memory_test_pkg::accesses[m]));
+    reg_expect(REG_MBIST_STATUS, MBIST_BUSY, {label, ": MBIST_STATUS"});
+  endtask
+
+  // A core reset of the minimum length in mid-test stops it. Every select
+  // falls at once, and the status and results are cleared.
+  task automatic mbist_stop(string label);
+    capbuf_memory_fault none[$];
+    @(posedge m_axis_aclk);
+    #($urandom_range(1, 7));
+    capbuf_memory_test_pkg::sequence_check = 0;
+    core_rst_n = 1'b0;
+    #1;
+    if (capbuf_memory_test_pkg::any_select())
+      capbuf_log::error($sformatf("%s: a select still high in core reset", label));
+    #999;
+    core_rst_n = 1'b1;
+    after_core_reset();
+    session.delete();
+    monitor.forget_hold();
+    place_faults(none);
+    #1000;
+    if (capbuf_memory_test_pkg::any_select())
+      capbuf_log::error($sformatf("%s: a select high after the core reset", label));
+    reg_expect(REG_MBIST_STATUS, 0, {label, ": MBIST_STATUS after the core reset"});
+    for (int u = 0; u < MBIST_UNITS; u++)
+      reg_expect(REG_MBIST_ADDRESS + 4 * u, 0, $sformatf("%s: MBIST_ADDRESS[%0d] after the core reset", label, u));
+  endtask
+
+  // Disabled ports that are no longer live
+  task automatic close_ports();
+    for (int p = 0; p < PORTS; p++)
+      if (model.enabled(p))
+        set_port(p, 0, int'(model.port_ctrl[p][2:1]), int'(model.port_ctrl[p][15:8]));
+    for (int p = 0; p < PORTS; p++)
+      wait_live(p, 0, 10000, "before the self-test");
+    wait_idle();
+    #2000;
+  endtask
+
+  // Frames on every port, then a readout checked against the model
+  task automatic capture_round(string label);
+    open_ports();
+    clear_counters();
+    arm();
+    for (int p = 0; p < PORTS; p++) begin
+      launch(new_frame(p, $urandom_range(40, 400)));
+      launch(new_frame(p, $urandom_range(40, 400)));
+    end
+    drain();
+    stop_capture();
+    check_traffic(label);
+    check_counters(label);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Clean self-test
+  // ----------------------------------------------------------------------------
+  task automatic test_mbist(bit slow_core);
+    capbuf_memory_fault none[$];
+    string              label;
+    label = slow_core ? "self-test on ref_slow" : "self-test on ref_fast";
+    if (slow_core) begin
+      bring_up(1, 40.0, 1);
+      fast_running = 0;
+    end else begin
+      bring_up(0, 8.0, 0);
+    end
+    reg_expect(REG_MBIST_STATUS, 0, "MBIST_STATUS at reset");
+    for (int u = 0; u < MBIST_UNITS; u++)
+      reg_expect(REG_MBIST_ADDRESS + 4 * u, 0, $sformatf("MBIST_ADDRESS[%0d] at reset", u));
+    reg_write(REG_MBIST_CTRL, 0);
+    reg_expect(REG_MBIST_STATUS, 0, "MBIST_STATUS after writing START = 0");
+
+    mbist_round(label, none, slow_core ? 800.0e3 : 300.0e3);
+    if (mbist_model.status != MBIST_DONE)
+      capbuf_log::error("model: a fault-free run fails");
+    if (!slow_core && mbist_cycles >= 0)
+      $display("FIGURE mbist_cycles %0d", mbist_cycles);
+
+    // The memories serve captures again, and the result holds
+    capture_round({label, ", capture afterwards"});
+    check_mbist_results({label, ", after the capture"});
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Faults in the SRAM models
+  // ----------------------------------------------------------------------------
+  // Each kind goes into one bank and one buffer, and each port holds one
+  // fault whose address it must report, unless the case is the order of its
+  // two buffers. FAILED must hold exactly the faulty memories, and each unit
+  // the model's first failing address.
+  task automatic fault_round(string label, capbuf_memory_fault faults[$]);
+    bit [15:0] expected;
+    expected = '0;
+    foreach (faults[f])
+      expected[faults[f].memory] = 1;
+    mbist_round(label, faults);
+    if (mbist_model.status[31:16] != expected)
+      capbuf_log::error($sformatf("model: FAILED 0x%04h, the faults are in 0x%04h", mbist_model.status[31:16],
+                                  expected));
+  endtask
+
+  // Stuck-at 0 and 1, a cell that fails to rise or to fall, and two
+  // addresses whose writes land in both
+  task automatic test_mbist_faults_stuck();
+    capbuf_memory_fault faults[$];
+    bring_up(0, 8.0, 0);
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_0, 2, 137, 41));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_0, 11, 300, 7));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_1, 5, 402, 12));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_1, 14, 77, 30));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::NO_RISE, 6, 260, 5));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::NO_FALL, 9, 481, 18));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::ALIAS, 1, 58, 0, 313));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::ALIAS, 12, 455, 0, 200));
+    fault_round("stuck-at, transition and alias faults", faults);
+  endtask
+
+  // A rising cell that sets its neighbour word and a cell written although
+  // its mask bit blocks it. Both buffers of port 0 fail, the high one first,
+  // which the port must name; both of port 2 fail in the same read, where
+  // it names the low one; and banks fail at the last address and at 0.
+  // Straight after the round before, the test goes on without a reset, so
+  // that the results of its memories that are clean now must clear at the
+  // start.
+  task automatic test_mbist_faults_mask();
+    capbuf_memory_fault faults[$];
+    if (previous_test == "mbist_faults_stuck")
+      reg_expect(REG_MBIST_STATUS, mbist_model.status, "results of the round before, held");
+    else
+      bring_up(0, 8.0, 0);
+    faults.push_back(make_fault(capbuf_memory_test_pkg::COUPLING, 7, 95, 60));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::COUPLING, 10, 366, 3));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::MASK_LEAK, 3, 222, 8));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::MASK_LEAK, 15, 411, 20));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_1, 8, 450, 2));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_0, 9, 120, 1));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_0, 12, 250, 4));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_0, 13, 250, 6));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_1, 0, 511, 63));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_0, 4, 0, 0));
+    fault_round("coupling, mask and buffer order faults", faults);
+    if (mbist_model.address_register[8][12] != 1 || mbist_model.address_register[10][12] != 0)
+      capbuf_log::error("model: the buffer cases do not name buffers 1 and 0");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Refused starts
+  // ----------------------------------------------------------------------------
+  // In each capture state but IDLE and DONE, with every port closed, and in
+  // DONE while words of the readout are still on their way. The records and
+  // the capture state survive, and a start in DONE returns the window,
+  // trigger and read engine to reset while the configuration stays.
+  task automatic test_mbist_refuse_frozen();
+    int        freeze_addr;
+    int        start_addr;
+    int        expected_words;
+    int        state;
+    bit [31:0] value;
+    realtime   finish;
+    bring_up(0, 8.0, 0);
+    set_stage(0, 4'b0010, 0, 1000);
+    reg_write(REG_POST_COUNT, 100);
+    reg_write(REG_PRE_DEPTH, 300);
+
+    arm();
+    mbist_refused("ARMED");
+    open_ports();
+    for (int i = 0; i < 2; i++)
+      launch_spaced(new_frame(1, $urandom_range(100, 300)), 350);
+    drain();
+    reg_write(REG_CTRL, CMD_FORCE);
+    for (int p = 0; p < PORTS; p++)
+      launch(new_frame(p, $urandom_range(300, 600)));
+    drain();
+    wait_state(STATE_TRIGGERED, 5000, "after FORCE");
+    close_ports();
+    mbist_refused("TRIGGERED");
+    stop_capture();
+    mbist_refused("FROZEN");
+
+    // Readout with a start in READOUT, then the stream held near its end
+    reg_read(REG_FREEZE_ADDR, value);
+    freeze_addr = int'(value[11:0]);
+    reg_read(REG_START_ADDR, value);
+    start_addr  = int'(value[11:0]);
+    expected_words = (freeze_addr - start_addr) & (MEMORY_WORDS - 1);
+    monitor.clear();
+    monitor.readout_allowed = 1;
+    reg_write(REG_CTRL, CMD_START);
+    mbist_refused("READOUT", 0);
+    while (monitor.words.size() < expected_words - 3)
+      tick();
+    monitor.stall_percent = 100;
+    #3000;
+    read_state(state);
+    mbist_refused(state == STATE_DONE ? "DONE with words not transferred" : "READOUT, stream held");
+    monitor.stall_percent = 0;
+    finish = $realtime + 5000;
+    while (monitor.words.size() < expected_words && $realtime < finish)
+      tick();
+    wait_state(STATE_DONE, 4000, "after readout");
+    #100;
+    monitor.readout_allowed = 0;
+    scoreboard.parse(monitor.words, monitor.lasts);
+    scoreboard.check_matched(session, 0, "records across refused starts");
+    capbuf_log::info($sformatf("records across refused starts: %0d records, %0d words read",
+                               scoreboard.records.size(), scoreboard.words_read));
+    if (monitor.words.size() != expected_words)
+      capbuf_log::error($sformatf("readout gave %0d words, expected %0d", monitor.words.size(), expected_words));
+
+    // Accepted in DONE: capture state back to reset, configuration kept
+    mbist_start();
+    reg_expect(REG_STATUS, 0, "STATUS in the self-test", 32'h0000_0137);
+    reg_expect(REG_POST_KEPT, 0, "POST_KEPT in the self-test");
+    reg_expect(REG_TRIG_ADDR, 0, "TRIG_ADDR in the self-test");
+    reg_expect(REG_FREEZE_ADDR, 0, "FREEZE_ADDR in the self-test");
+    reg_expect(REG_START_ADDR, 0, "START_ADDR in the self-test");
+    for (int k = 0; k < STAGES; k++)
+      reg_expect(REG_TRIG_SEEN + REG_STAGE_STEP * k, 0, $sformatf("TRIG_SEEN[%0d] in the self-test", k));
+    reg_expect(REG_TRIG_COUNT, 1000, "TRIG_COUNT[0] kept");
+    reg_expect(REG_POST_COUNT, 100, "POST_COUNT kept");
+    reg_expect(REG_PRE_DEPTH, 300, "PRE_DEPTH kept");
+    mbist_running("start in DONE");
+    mbist_stop("start in DONE");
+  endtask
+
+  // A 256-word record of port 1, granted while the capture is IDLE and the
+  // port disabled and no longer live. Starts are written back to back from
+  // then on and refused until the record has left, which takes one word per
+  // core cycle. The first refused start therefore met the stream when it
+  // came less than 256 cycles before the accepted one, and a second refused
+  // start shows that it came before the stream's end.
+  task automatic test_mbist_refuse_granted();
+    capbuf_frame frame;
+    longint      refused_first[$];
+    longint      accepted_last;
+    bring_up(0, 8.0, 0);
+    set_port(1, 1);
+    wait_live(1, 1, 5000, "port 1 enabled");
+    frame = new_frame(1, 2040);
+    launch(frame);
+    wait_sent(frame);
+    set_port(1, 0);
+    wait_live(1, 0, 2000, "port 1 disabled");
+    if (frame.words + 1 != 256)
+      capbuf_log::error($sformatf("the record has %0d words, not 256", frame.words + 1));
+
+    mbist_prepare();
+    accepted_last = -1;
+    repeat (60) begin
+      apb_driver.write(REG_MBIST_CTRL, 1);
+      check_wait(REG_MBIST_CTRL);
+      if (apb_driver.abandoned)
+        capbuf_log::error("START write abandoned");
+      if (!apb_driver.error) begin
+        accepted_last = apb_driver.last_cycle;
+        break;
+      end
+      refused_first.push_back(apb_driver.first_cycle);
+      if (capbuf_memory_test_pkg::any_select())
+        capbuf_log::error("a refused start raised a select");
+    end
+    capbuf_log::info($sformatf("%0d starts refused from cycle %0d, one accepted up to %0d",
+                               refused_first.size(), refused_first.size() > 0 ? refused_first[0] : -1,
+                               accepted_last));
+    if (accepted_last < 0 || refused_first.size() < 2 || refused_first[0] <= accepted_last - 256)
+      capbuf_log::error("the starts did not meet the record in its stream");
+    session.delete();
+    uncounted.delete();
+    if (accepted_last >= 0) begin
+      mbist_started();
+      mbist_running("start after the streamed record");
+      mbist_stop("start after the streamed record");
+    end
+  endtask
+
+  // A port enabled and live, a port enabled without a receive clock, and a
+  // port with only an entry at its head
+  task automatic test_mbist_refuse_port();
+    capbuf_frame frame;
+    bit [31:0]   value;
+    bring_up(0, 8.0, 0);
+
+    set_port(0, 1);
+    wait_live(0, 1, 5000, "port 0 enabled");
+    #100;
+    mbist_refused("port 0 enabled and live");
+    set_port(0, 0);
+    wait_live(0, 0, 5000, "port 0 disabled");
+
+    rx_running[2] = 0;
+    #500;
+    set_port(2, 1);
+    #2000;
+    reg_read(port_reg(2, REG_PORT_STATUS), value);
+    if (value[0] || !value[2])
+      capbuf_log::error($sformatf("PORT_STATUS 0x%0h of port 2 without a receive clock", value));
+    mbist_refused("port 2 enabled, receive clock stopped");
+    set_port(2, 0);
+    rx_running[2] = 1;
+    wait_live(2, 0, 5000, "port 2 disabled");
+
+    // Port 1 disabled after its receive clock stopped in mid-frame: neither
+    // enabled nor live, with the incomplete entry still at its head
+    set_port(1, 1);
+    wait_live(1, 1, 5000, "port 1 enabled");
+    frame = new_frame(1, 1500);
+    launch(frame);
+    frame.expect_lost = 1;
+    wait_started(frame);
+    #2000;
+    rx_running[1] = 0;
+    #1000;
+    set_port(1, 0);
+    reg_read(port_reg(1, REG_PORT_STATUS), value);
+    if (value[0] || !value[2])
+      capbuf_log::error($sformatf("PORT_STATUS 0x%0h of port 1 stopped in mid-frame", value));
+    mbist_refused("port 1 with an entry at its head");
+    rx_running[1] = 1;
+    wait_sent(frame);
+    wait_live(1, 0, 5000, "port 1 after its frame");
+    if (capbuf_memory_test_pkg::any_select())
+      capbuf_log::error("a select high after the refused starts");
+
+    close_ports();
+    mbist_start();
+    mbist_running("start after the refused starts");
+    mbist_stop("start after the refused starts");
+  endtask
+
+  // Starts during the test, one right behind the accepted one and one a few
+  // dozen cycles before BUSY falls
+  task automatic test_mbist_refuse_running();
+    capbuf_memory_fault none[$];
+    bring_up(0, 8.0, 0);
+    place_faults(none);
+    mbist_model.run(none);
+    mbist_start();
+    reg_write(REG_MBIST_CTRL, 1, 1);
+    mbist_wait_cycles(3000);
+    reg_write(REG_MBIST_CTRL, 1, 1);
+    reg_expect(REG_MBIST_STATUS, MBIST_BUSY, "MBIST_STATUS after a start during the test");
+    mbist_wait_cycles(MBIST_CYCLES - 60);
+    reg_write(REG_MBIST_CTRL, 1, 1);
+    mbist_wait(300.0e3, "starts during the test");
+    check_mbist_run("starts during the test");
+    check_mbist_results("starts during the test");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Requests in mid-test
+  // ----------------------------------------------------------------------------
+  // Writes to CTRL, MBIST_CTRL, PORT_CTRL and the rules are refused and leave
+  // no trace; other writes and reads go on; an APB reset, receive resets and
+  // a spell on the slow reference leave the test running.
+  task automatic test_mbist_midtest();
+    capbuf_memory_fault none[$];
+    bring_up(0, 8.0, 0);
+    reg_write(port_reg(2, REG_PORT_CTRL), {16'd0, 8'd3, 5'd0, 2'(ACTION_SLICE), 1'b0});
+    set_rule(1, 4, 0, ACTION_DROP, 0, 20, 32'h1234_5678, 32'hFFFF_0000);
+    reg_write(REG_PRE_DEPTH, 100);
+    place_faults(none);
+    mbist_model.run(none);
+    mbist_start();
+    mbist_wait_cycles(2000);
+
+    reg_write(REG_CTRL, CMD_START, 1);
+    reg_write(REG_CTRL, CMD_ARM, 1);
+    reg_write(REG_CTRL, CMD_STOP, 1);
+    reg_write(REG_CTRL, CMD_FORCE, 1);
+    reg_write(REG_MBIST_CTRL, 1, 1);
+    for (int p = 0; p < PORTS; p++)
+      reg_write(port_reg(p, REG_PORT_CTRL), 32'h0000_0401, 1);
+    reg_write(port_reg(2, REG_PORT_CTRL), 0, 1);
+    reg_write(rule_reg(1, 4, REG_RULE_CTRL), 32'h0010_0001, 1);
+    reg_write(rule_reg(1, 4, REG_RULE_VALUE), 32'hFFFF_FFFF, 1);
+    reg_write(rule_reg(1, 4, REG_RULE_MASK), 0, 1);
+    reg_write(rule_reg(3, 0, REG_RULE_VALUE), 32'h0000_00FF, 1);
+
+    check_written(REG_PRE_DEPTH, 200, 200, "PRE_DEPTH written during the test");
+    check_written(REG_IRQ_ENABLE, 5, 5, "IRQ_ENABLE written during the test");
+    reg_write(REG_IRQ_ENABLE, 0);
+    check_written(REG_TRIG_COUNT + REG_STAGE_STEP, 7, 7, "TRIG_COUNT written during the test");
+    check_written(counter_reg(0, CNT_SEEN), 9, 0, "SEEN cleared during the test");
+    reg_expect(REG_ID, ID_VALUE, "ID during the test");
+    reg_expect(REG_STATUS, STATE_IDLE, "state during the test", 32'h7);
+    reg_expect(REG_MBIST_STATUS, MBIST_BUSY, "MBIST_STATUS during the test", 32'h3);
+    reg_expect(port_reg(2, REG_PORT_STATUS), 0, "PORT_STATUS during the test", 32'h3);
+
+    // APB reset
+    apb.presetn = 1'b0;
+    #1000;
+    apb.presetn = 1'b1;
+    #200;
+    reg_expect(REG_MBIST_STATUS, MBIST_BUSY, "MBIST_STATUS after an APB reset", 32'h3);
+
+    // Receive resets
+    set_rx_resets(0);
+    #1000;
+    set_rx_resets(1);
+    #500;
+
+    // The slow reference for a while
+    switch_core_clock(1);
+    #8000;
+    switch_core_clock(0);
+    reg_expect(REG_MBIST_STATUS, MBIST_BUSY, "MBIST_STATUS after the clock switches", 32'h3);
+
+    mbist_wait(300.0e3, "requests during the test");
+    check_mbist_run("requests during the test");
+    check_mbist_results("requests during the test");
+    for (int p = 0; p < PORTS; p++)
+      reg_expect(port_reg(p, REG_PORT_CTRL), model.port_ctrl[p], "PORT_CTRL after refused writes");
+    reg_expect(rule_reg(1, 4, REG_RULE_CTRL), model.rule_ctrl[1][4], "RULE_CTRL after a refused write");
+    reg_expect(rule_reg(1, 4, REG_RULE_VALUE), model.rule_value[1][4], "RULE_VALUE after a refused write");
+    reg_expect(rule_reg(1, 4, REG_RULE_MASK), model.rule_mask[1][4], "RULE_MASK after a refused write");
+    reg_expect(rule_reg(3, 0, REG_RULE_VALUE), 0, "RULE_VALUE of port 3 after a refused write");
+    reg_expect(REG_STATUS, STATE_IDLE, "state after refused commands", 32'h7);
+    capture_round("capture after the test");
+  endtask
+
+  // A core reset of the minimum length in mid-test, with failures already
+  // flagged; everything is cleared, and a capture then runs as usual
+  task automatic test_mbist_reset();
+    capbuf_memory_fault faults[$];
+    bit [31:0]          value;
+    bring_up(0, 8.0, 0);
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_1, 0, 3, 10));
+    faults.push_back(make_fault(capbuf_memory_test_pkg::STUCK_0, 15, 6, 9));
+    place_faults(faults);
+    mbist_model.run(faults);
+    mbist_start();
+    mbist_wait_cycles(5000);
+    reg_read(REG_MBIST_STATUS, value);
+    if (value[2:0] != (MBIST_BUSY | MBIST_FAIL) || value[31:16] != mbist_model.status[31:16])
+      capbuf_log::error($sformatf("MBIST_STATUS 0x%08h before the reset", value));
+    mbist_stop("core reset in the self-test");
+    expect_reset_values("core reset in the self-test");
+    calibrate();
+    capture_round("capture after a core reset in the self-test");
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Tests
   // ----------------------------------------------------------------------------
-  // Each test runs in an initial block of its own. Verilator inlines every
-  // task into the process that calls it, and one process that called all
-  // tests became a single C++ function that took over ten minutes to compile.
-  bit test_begun = 0;
-  bit test_ended = 0;
+  // Each test runs in an initial block of its own and takes its turn in the
+  // run's list. Verilator inlines every task into the process that calls
+  // it, and one process that called all tests became a single C++ function
+  // that took over ten minutes to compile. The test call stays inside an
+  // if, because a fork at the top of such a block breaks Verilator's split
+  // of the C++ function.
+
+  // A run executes the tests below in turn, any other name the test alone
+  function automatic void plan(string run);
+    case (run)
+      "fast":   schedule = '{"fast", "mbist_fe"};
+      "depth":  schedule = '{"depth", "backlog"};
+      "resets": schedule = '{"resets", "mbist_reset"};
+      "apb":    schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
+                             "mbist_refuse_running", "mbist_midtest"};
+      "mbist":  schedule = '{"mbist", "mbist_faults_stuck", "mbist_faults_mask"};
+      default:  schedule = '{run};
+    endcase
+    plan_list = schedule;
+  endfunction
+
+  // A test that is in the run waits for its turn, looking on the APB clock,
+  // which runs in every test. A change that another test's process makes is
+  // not seen reliably by Verilator as an event, once the sign-off probes
+  // are bound in.
+  task automatic take_turn(string name);
+    bit planned;
+    wait (test_begun);
+    planned = 0;
+    foreach (plan_list[i])
+      if (plan_list[i] == name) planned = 1;
+    if (!planned)
+      wait (1'b0);
+    while (current_test != name)
+      @(posedge apb_pclk);
+  endtask
+
+  // Watchdog share of each test, about twice its own length
+  function automatic real test_budget(string name);
+    case (name)
+      "traffic":              return 600.0e3;
+      "workload":             return 300.0e3;
+      "fast":                 return 800.0e3;
+      "release":              return 600.0e3;
+      "depth":                return 700.0e3;
+      "backlog":              return 300.0e3;
+      "resets":               return 600.0e3;
+      "start":                return 250.0e3;
+      "enable":               return 400.0e3;
+      "trigger":              return 500.0e3;
+      "apb":                  return 300.0e3;
+      "select":               return 400.0e3;
+      "mbist":                return 300.0e3;
+      "mbist_fe":             return 1.2e6;
+      "mbist_faults_stuck":   return 250.0e3;
+      "mbist_faults_mask":    return 250.0e3;
+      "mbist_refuse_frozen":  return 200.0e3;
+      "mbist_refuse_granted": return 150.0e3;
+      "mbist_refuse_port":    return 150.0e3;
+      "mbist_refuse_running": return 250.0e3;
+      "mbist_midtest":        return 300.0e3;
+      "mbist_reset":          return 200.0e3;
+      default: return -1.0;
+    endcase
+  endfunction
+
+  // Bench settings that a test may leave changed go back to their defaults
+  task automatic next_test();
+    previous_test = current_test;
+    monitor.stall_percent = 0;
+    fast_running          = 1;
+    late_lines            = 0;
+    foreach (rx_duty[p]) begin
+      rx_duty[p]    = 0.5;
+      rx_running[p] = 1;
+    end
+    if (schedule.size() == 0) begin
+      test_ended = 1;
+    end else begin
+      current_test = schedule.pop_front();
+      capbuf_log::info($sformatf("test %s", current_test));
+    end
+  endtask
 
   initial begin
-    wait (test_begun);
-    if (test_name == "traffic") begin
+    take_turn("traffic");
+    if (current_test == "traffic") begin
       test_traffic();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "workload") begin
+    take_turn("workload");
+    if (current_test == "workload") begin
       test_workload();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "fast") begin
+    take_turn("fast");
+    if (current_test == "fast") begin
       test_fast();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "release") begin
+    take_turn("release");
+    if (current_test == "release") begin
       test_release();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "depth") begin
+    take_turn("depth");
+    if (current_test == "depth") begin
       test_depth();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "backlog") begin
+    take_turn("backlog");
+    if (current_test == "backlog") begin
       test_backlog();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "resets") begin
+    take_turn("resets");
+    if (current_test == "resets") begin
       test_resets();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "start") begin
+    take_turn("start");
+    if (current_test == "start") begin
       test_start();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "enable") begin
+    take_turn("enable");
+    if (current_test == "enable") begin
       test_enable();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "trigger") begin
+    take_turn("trigger");
+    if (current_test == "trigger") begin
       test_trigger();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "apb") begin
+    take_turn("apb");
+    if (current_test == "apb") begin
       test_apb();
-      test_ended = 1;
+      next_test();
     end
   end
 
   initial begin
-    wait (test_begun);
-    if (test_name == "select") begin
+    take_turn("select");
+    if (current_test == "select") begin
       test_select();
-      test_ended = 1;
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("mbist");
+    if (current_test == "mbist") begin
+      test_mbist(0);
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("mbist_fe");
+    if (current_test == "mbist_fe") begin
+      test_mbist(1);
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("mbist_faults_stuck");
+    if (current_test == "mbist_faults_stuck") begin
+      test_mbist_faults_stuck();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("mbist_faults_mask");
+    if (current_test == "mbist_faults_mask") begin
+      test_mbist_faults_mask();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("mbist_refuse_frozen");
+    if (current_test == "mbist_refuse_frozen") begin
+      test_mbist_refuse_frozen();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("mbist_refuse_granted");
+    if (current_test == "mbist_refuse_granted") begin
+      test_mbist_refuse_granted();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("mbist_refuse_port");
+    if (current_test == "mbist_refuse_port") begin
+      test_mbist_refuse_port();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("mbist_refuse_running");
+    if (current_test == "mbist_refuse_running") begin
+      test_mbist_refuse_running();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("mbist_midtest");
+    if (current_test == "mbist_midtest") begin
+      test_mbist_midtest();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("mbist_reset");
+    if (current_test == "mbist_reset") begin
+      test_mbist_reset();
+      next_test();
     end
   end
 
@@ -2931,7 +3788,8 @@ module capbuf_tb;
 
     // The start run powers up in test mode with scan_clk stopped, so the
     // first reset meets the simulator's start state unchanged
-    scan_phase = test_name == "start";
+    plan(test_name);
+    scan_phase = schedule.size() > 0 && schedule[0] == "start";
 
     gmii_vif[0] = gmii0;
     gmii_vif[1] = gmii1;
@@ -2940,6 +3798,7 @@ module capbuf_tb;
     timebase   = new();
     model      = new();
     core_clock = new(fast_period, slow_period);
+    mbist_model = new();
     scoreboard = new();
     apb_driver = new(apb, apb_reply, axis);
     monitor    = new(axis, ready);
@@ -2958,24 +3817,15 @@ module capbuf_tb;
     gmii2.rst_n = 1'b0;
     gmii3.rst_n = 1'b0;
 
-    case (test_name)
-      "traffic":  watchdog_ns = 600.0e3;
-      "workload": watchdog_ns = 300.0e3;
-      "fast":     watchdog_ns = 800.0e3;
-      "release":  watchdog_ns = 600.0e3;
-      "depth":    watchdog_ns = 700.0e3;
-      "resets":   watchdog_ns = 600.0e3;
-      "start":    watchdog_ns = 250.0e3;
-      "enable":   watchdog_ns = 400.0e3;
-      "trigger":  watchdog_ns = 500.0e3;
-      "apb":      watchdog_ns = 300.0e3;
-      "backlog":  watchdog_ns = 300.0e3;
-      "select":   watchdog_ns = 400.0e3;
-      default: begin
-        capbuf_log::error($sformatf("unknown test %s", test_name));
-        test_ended = 1;
+    watchdog_ns = 0.0;
+    foreach (schedule[i]) begin
+      if (test_budget(schedule[i]) < 0.0) begin
+        capbuf_log::error($sformatf("unknown test %s", schedule[i]));
+        schedule.delete();
+        break;
       end
-    endcase
+      watchdog_ns += test_budget(schedule[i]);
+    end
 
     fork
       gmii_driver[0].run();
@@ -2987,13 +3837,14 @@ module capbuf_tb;
     join_none
 
     capbuf_log::info($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, fast_period));
+    next_test();
     test_begun = 1;
     wait (test_ended);
 
     #1000;
     capbuf_log::info($sformatf("longest register access wait %0d APB cycles", longest_wait));
-    if (capbuf_log::errors != 0)
-      $display("BENCH FAIL %0d errors", capbuf_log::errors);
+    if (capbuf_log::errors + capbuf_memory_test_pkg::errors != 0)
+      $display("BENCH FAIL %0d errors", capbuf_log::errors + capbuf_memory_test_pkg::errors);
     else
       $display("BENCH PASS");
     $finish;

@@ -42,6 +42,11 @@ package capbuf_tb_pkg;
   localparam int REG_STAGE_STEP  = 'h010;
   localparam int REG_STALE       = 'h080;
 
+  // Memory self-test, MBIST_ADDRESS[u] at 0x0D0 + 4u
+  localparam int REG_MBIST_CTRL    = 'h0C0;
+  localparam int REG_MBIST_STATUS  = 'h0C4;
+  localparam int REG_MBIST_ADDRESS = 'h0D0;
+
   localparam int ID_VALUE        = 32'h4342_0100;
 
   // ----------------------------------------------------------------------------
@@ -90,6 +95,17 @@ package capbuf_tb_pkg;
   localparam int CNT_DROP_FULL   = 3;
   localparam int CNT_FCS_ERRORS  = 4;
   localparam int CNT_LOST        = 5;
+
+  // Memory self-test: status bits, memories 0 to 7 the banks and 8 + 2n + k
+  // the buffers of port n, units 0 to 7 the banks and 8 to 11 the ports
+  localparam int MBIST_BUSY      = 1;
+  localparam int MBIST_DONE      = 2;
+  localparam int MBIST_FAIL      = 4;
+  localparam int MBIST_MEMORIES  = 16;
+  localparam int MBIST_UNITS     = 12;
+  localparam int MBIST_BANKS     = 8;
+  localparam int MBIST_WORDS     = 512;
+  localparam int MBIST_ACCESSES  = 12288;
 
   localparam int MARGIN          = 16;
   localparam bit [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
