@@ -48,7 +48,7 @@ bench-select-case: $(SELECT_CASE_DIR)/design.json
 	arguments=$$(echo "$$query" | sed -n 2p | sed 's/+verilator[^ ]*//g'); \
 	period=$$(echo "$$query" | sed -n 3p); \
 	echo "select run on the release 1.1 mux: $$arguments +period_ns=$$period"; \
-	$(SIMULATE) --top capbuf_tb --timescale 1ns/1ps $(SIM_CELLS) $$files $$arguments \
+	$(SIMULATE) --top capbuf_tb --timescale 1ns/1ps $(BENCH_CELLS) $$files $$arguments \
 	    +period_ns=$$period > $(SELECT_CASE_LOG) 2>&1 || status=$$?; \
 	grep -E 'ERROR|BENCH|select:' $(SELECT_CASE_LOG) | head -8 || true; \
 	last=$$(grep -v '^ *$$' $(SELECT_CASE_LOG) | grep -v '^\[' | grep -v '^poppy' | tail -n 1 || true); \

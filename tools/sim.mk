@@ -245,6 +245,10 @@ sim-capture-case: $(SIM_PORT) $(PORT_STITCH_LOG)
 # The project's testbench, each run of design.json in turn, in the four-state
 # simulator beside the two-state runs of sign-off. A run passes with exit code
 # 0 and BENCH PASS as its last line.
+# The bench runs on the project's SRAM models, as sign-off takes them from
+# the top's configuration. The netlist simulations keep the kit's.
+BENCH_MODELS = $(shell python3 -c "import tomllib; d = tomllib.load(open('$(SIM_PROJECT)/signoff/capbuf.toml', 'rb')); print(' '.join(dict.fromkeys(f for m in d.get('macro', []) for f in m.get('model', []))))")
+BENCH_CELLS  = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(BENCH_MODELS)
 BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
 BENCH_RUNS  = $(shell python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print(' '.join(r.split()[0].split('=')[1] for r in d['bench']['plusargs']))")
 
@@ -254,7 +258,7 @@ bench-sim:
 	for run in $(BENCH_RUNS); do \
 	    arguments=$$(python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print([r for r in d['bench']['plusargs'] if r.split()[0] == '+test=$$run'][0])" | sed 's/+verilator[^ ]*//g'); \
 	    log=$(SIM_DIR)/bench/$$run.log; status=0; \
-	    $(SIMULATE) --top capbuf_tb --timescale 1ns/1ps $(SIM_CELLS) $(BENCH_FILES) $$arguments +period_ns=8.695 > $$log 2>&1 || status=$$?; \
+	    $(SIMULATE) --top capbuf_tb --timescale 1ns/1ps $(BENCH_CELLS) $(BENCH_FILES) $$arguments +period_ns=8.695 > $$log 2>&1 || status=$$?; \
 	    if [ $$status -eq 0 ] && grep -v '^ *$$' $$log | grep -v '^\[' | tail -n 1 | grep -q 'BENCH PASS'; then \
 	        echo "PASS bench $$run"; \
 	    else \
