@@ -57,6 +57,29 @@ set_output_delay {*}$outside -max [expr {0.40 * $apb_period}] $apb_outputs
 set_output_delay {*}$outside -min 0.0                         $apb_outputs
 
 # =============================================================================
+# Memory self-test
+# =============================================================================
+
+# The bank selects below are the self-test's only exception at this level.
+# In shift and capture their registers load with the chains and the
+# switching rule does not hold, and the pins have no timing arc to be timed
+# against, so none is set there. The partitions' own pins are timed by their
+# views.
+if {$mode in {gbe fe}} {
+    set banks   [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
+    set selects [get_pins -of_objects $banks -filter "name =~ *_BIST_EN"]
+    set select_registers [get_fanin -to $selects -flat -only_cells -startpoints_only]
+
+    # Each bank's A_BIST_EN is a static select with no timing arc. Its
+    # register changes it only after both access sets have been idle for two
+    # core cycles, which the testbench asserts on every macro, so the path is
+    # bounded to one core period.
+    set_max_delay $core_period -ignore_clock_latency -from $select_registers -to $selects
+    # For the same reason the select has no hold requirement.
+    set_false_path -hold -from $select_registers -to $selects
+}
+
+# =============================================================================
 # Time bus
 # =============================================================================
 

@@ -40,7 +40,8 @@ set outside [at_mean_arrival $core_clock]
 # 1.8 mm of wire and the merge's four-way compare before its grant register,
 # so the partition keeps 30% of the period for clock to output.
 set core_outputs [get_ports {head_valid head_done head_discard head_desc* head_hits*
-                             rec_valid rec_data* rec_last cfg_done cfg_rdata* cfg_error live}]
+                             rec_valid rec_data* rec_last cfg_done cfg_rdata* cfg_error live
+                             enabled}]
 
 set_output_delay {*}$outside -max [expr {0.70 * $core_period}] $core_outputs
 set_output_delay {*}$outside -min 0.0                          $core_outputs
@@ -53,6 +54,40 @@ set core_inputs [get_ports {rec_grant rec_pop cfg_valid cfg_write cfg_addr* cfg_
 
 set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $core_inputs
 set_input_delay {*}$outside -min 0.0                          $core_inputs
+
+# =============================================================================
+# Memory self-test
+# =============================================================================
+
+# The command register sits beside the buffers at the south end, about 1 mm
+# from the north pins, and the comparison beside the read data register, so
+# the partition takes half the period on every self-test pin. The top's
+# sequencer sits in its bank channel and reads the results into its status
+# registers.
+set test_inputs  [get_ports {mbist_run mbist_access mbist_write mbist_masked mbist_address* mbist_pattern*}]
+set test_outputs [get_ports mbist_fail*]
+
+set_input_delay  {*}$outside -max [expr {0.50 * $core_period}] $test_inputs
+set_input_delay  {*}$outside -min 0.0                          $test_inputs
+set_output_delay {*}$outside -max [expr {0.50 * $core_period}] $test_outputs
+set_output_delay {*}$outside -min 0.0                          $test_outputs
+
+# The selects below are the self-test's only exception. In shift and capture
+# their registers load with the chains and the switching rule does not hold,
+# and the pins have no timing arc to be timed against, so none is set there.
+if {$mode in {gbe fe}} {
+    set buffers [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *]
+    set selects [get_pins -of_objects $buffers -filter "name =~ *_BIST_EN"]
+    set select_registers [get_fanin -to $selects -flat -only_cells -startpoints_only]
+
+    # Each *_BIST_EN is a static select with no timing arc. Its register
+    # changes it only after both access sets of the port have been idle for
+    # two cycles of each clock, which the testbench asserts on every macro,
+    # so the path is bounded to one core period.
+    set_max_delay $core_period -ignore_clock_latency -from $select_registers -to $selects
+    # For the same reason the select has no hold requirement.
+    set_false_path -hold -from $select_registers -to $selects
+}
 
 # =============================================================================
 # Time bus

@@ -55,9 +55,13 @@ proc drives_clock {cell} {
 # the clocks that reach that pin itself
 set domain_clocks {core_clk core rx_clk0 rx0 rx_clk1 rx1 rx_clk2 rx2 rx_clk3 rx3 pclk pclk
                    ref_fast ref ref_slow ref}
+# The timer leaves the memories' BIST clock pins out of its registers' clock
+# pins, so they are added by name
+set sink_pins [all_registers -edge_triggered -clock_pins]
+set bist_pins [get_pins -hierarchical */*_BIST_CLK]
 set domains {}
 set strays {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [concat $sink_pins $bist_pins] {
     # Clock gates and dividers are part of the tree, not its sinks
     if {[drives_clock [get_cells -of_objects $pin]]} continue
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
@@ -77,6 +81,16 @@ foreach domain {core rx0 rx1 rx2 rx3 pclk} {
     set count [llength [lsearch -all [dict values $domains] $domain]]
     result [expr {$count > 0}] "domain $domain has sinks ($count)"
 }
+
+# The memories' BIST clock pins are core sinks like their functional ones: a
+# bank's A_BIST_CLK and a buffer's B_BIST_CLK share the functional clock's
+# net, and a buffer's A_BIST_CLK has a clock gate of its own
+set bist_pins [lmap pin $bist_pins {get_full_name $pin}]
+set bist_strays [lmap name $bist_pins {
+    expr {[dict exists $domains $name] && [dict get $domains $name] eq "core" ? [continue] : $name}
+}]
+result [expr {[llength $bist_pins] > 0 && [llength $bist_strays] == 0}] \
+    "every memory BIST clock pin is a core sink ([llength $bist_pins] pins, [llength $bist_strays] not[expr {[llength $bist_strays] ? ", such as [lindex $bist_strays 0]" : ""}])"
 
 # ============================================================================
 # Clock-path slew limit of the constraints
@@ -218,6 +232,14 @@ foreach mode $::env(CHECK_MODES) {
                     $mode $domain $level $insertion $skew $where]
             }
         }
+    }
+
+    # The BIST clock pins are judged with the other core sinks below
+    set bist_sinks [lsearch -all -inline -glob -index 0 $core_sinks *_BIST_CLK]
+    if {[llength $bist_sinks] > 0} {
+        lassign [extremes $bist_sinks] latest first last
+        puts [format "INFO  %-5s core BIST clock pins insertion %6.3f ns, middle %6.3f to %6.3f ns (%d pins, latest %s)" \
+            $mode [lindex $latest 1] [lindex $first 2] [lindex $last 2] [llength $bist_sinks] [lindex $latest 0]]
     }
 
     # The core clock counts from the mux input that the mode selects, so

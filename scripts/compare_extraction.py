@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import random
 import re
 import sys
 from pathlib import Path
@@ -132,7 +133,7 @@ def wiring(tokens, start, cuts, path, net):
 
 
 def read_def(path):
-    """{net: (lengths in um, vias, instances, use)} of every net."""
+    """{net: (lengths in um, vias, pins as INSTANCE/PIN, use)} of every net."""
     text = read_text(path)
     match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
     if not match:
@@ -148,14 +149,14 @@ def read_def(path):
         if tokens[0] != "-" or len(tokens) < 2:
             raise Unreadable(f"{path}: unparsed net: {' '.join(tokens)[:80]}")
         name = plain(tokens[1])
-        instances = []
+        pins = []
         index = 2
         while index < len(tokens) and tokens[index] == "(":
-            instances.append(plain(tokens[index + 1]))
+            pins.append(f"{plain(tokens[index + 1])}/{plain(tokens[index + 2])}")
             index += 4
         lengths, vias = wiring(tokens, index, cuts, path, name)
         use = re.search(r"\+ USE (\S+)", statement)
-        nets[name] = ({layer: value / units for layer, value in lengths.items()}, vias, instances,
+        nets[name] = ({layer: value / units for layer, value in lengths.items()}, vias, pins,
                       use.group(1) if use else "SIGNAL")
     return nets
 
@@ -231,11 +232,89 @@ def corner_factor(corner):
 
 
 # ============================================================================
+# Per-layer fit
+# ============================================================================
+
+def fit(rows, columns, values, label):
+    """Least-squares coefficients of each column, with the relative rms error."""
+    try:
+        import numpy
+    except ImportError:
+        raise Unreadable("the per-layer fit needs NumPy")
+    used = [column for column in range(len(columns)) if any(row[column] > 0 for row in rows)]
+    if len(rows) < 2 * len(used):
+        raise Unreadable(f"{label}: {len(rows)} nets are too few to fit {len(used)} layers")
+    matrix = numpy.array([[row[column] for column in used] for row in rows])
+    target = numpy.array(values)
+    solution, _, rank, _ = numpy.linalg.lstsq(matrix, target, rcond=None)
+    if rank < len(used):
+        raise Unreadable(f"{label}: the layers of the chosen nets cannot be told apart (rank {rank} of {len(used)})")
+    residual = matrix @ solution - target
+    rms = float(numpy.sqrt(numpy.mean(residual ** 2)) / max(numpy.mean(numpy.abs(target)), 1e-12))
+    coefficients = dict.fromkeys(columns)
+    for column, value in zip(used, solution):
+        coefficients[columns[column]] = float(value)
+    return coefficients, rms
+
+
+def per_layer(chosen, nets, layout, signoff, factor):
+    """Resistance per um and per cut, and capacitance per um, of each layer."""
+    names = sorted(chosen)
+    lengths = [[nets[name][0][layer] for layer in LAYERS] for name in names]
+    both = [row + [nets[name][1][cut] for cut in CUTS] for row, name in zip(lengths, names)]
+    columns = LAYERS + CUTS
+    fits = {}
+    for label, table, scale in (("layout", layout, factor), ("signoff", signoff, 1.0)):
+        resistance = fit(both, columns, [table[name][1] for name in names], f"{label} resistance")
+        capacitance = fit(lengths, LAYERS, [table[name][0] * scale for name in names], f"{label} capacitance")
+        fits[label] = (resistance, capacitance)
+
+    print(f"Per-layer fit over {len(names)} nets: resistance against length and cuts, capacitance "
+          "against length")
+    print(f"{'layer':9}  {'length':>9}  {'R layout':>9}  {'R signoff':>9}  {'ratio':>6}"
+          f"  {'C layout':>9}  {'C signoff':>9}  {'ratio':>6}")
+    print(f"{'':9}  {'um, cuts':>9}  {'ohm/um':>9}  {'ohm/um':>9}  {'':6}  {'fF/um':>9}  {'fF/um':>9}")
+
+    def cell(value, form):
+        return f"{value:{form}}" if value is not None else f"{'-':>{len(format(0.0, form))}}"
+
+    for layer in LAYERS:
+        total = sum(nets[name][0][layer] for name in names)
+        if total == 0:
+            continue
+        layout_r = fits["layout"][0][0][layer]
+        signoff_r = fits["signoff"][0][0][layer]
+        layout_c = fits["layout"][1][0][layer]
+        signoff_c = fits["signoff"][1][0][layer]
+        print(f"{layer:9}  {total:9.1f}  {cell(layout_r, '9.3f')}  {cell(signoff_r, '9.3f')}"
+              f"  {ratio(signoff_r, layout_r)}  {cell(layout_c, '9.4f')}  {cell(signoff_c, '9.4f')}"
+              f"  {ratio(signoff_c, layout_c)}")
+    for cut in CUTS:
+        total = sum(nets[name][1][cut] for name in names)
+        if total == 0:
+            continue
+        layout_r = fits["layout"][0][0][cut]
+        signoff_r = fits["signoff"][0][0][cut]
+        print(f"{cut:9}  {total:9d}  {cell(layout_r, '9.2f')}  {cell(signoff_r, '9.2f')}"
+              f"  {ratio(signoff_r, layout_r)}   (ohm a cut)")
+    print("rms error of the fit, relative to the mean net: "
+          f"R layout {fits['layout'][0][1]:.1%}, R signoff {fits['signoff'][0][1]:.1%}, "
+          f"C layout {fits['layout'][1][1]:.1%}, C signoff {fits['signoff'][1][1]:.1%}")
+
+
+# ============================================================================
 # Report
 # ============================================================================
 
 def ratio(signoff, layout):
+    if signoff is None or layout is None:
+        return "     -"
     return f"{signoff / layout:6.2f}" if layout > 0 else "     -"
+
+
+def routed(net):
+    lengths, vias, _, _ = net
+    return sum(lengths.values()) > 0 or sum(vias.values()) > 0
 
 
 def main():
@@ -247,6 +326,12 @@ def main():
     parser.add_argument("--nets", nargs="*", default=[])
     parser.add_argument("--net-pattern", nargs="*", default=[])
     parser.add_argument("--cell-pattern", nargs="*", default=[])
+    parser.add_argument("--pin-pattern", nargs="*", default=[], help="INSTANCE/PIN patterns")
+    parser.add_argument("--clock-nets", action="store_true", help="every net that the DEF marks as clock")
+    parser.add_argument("--sample", type=int, default=0, help="this many routed signal nets drawn at random")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--per-layer", action="store_true", help="fit R and C of each layer over the chosen nets")
+    parser.add_argument("--summary", action="store_true", help="totals and fit only, no line for each net")
     arguments = parser.parse_args()
 
     try:
@@ -254,15 +339,35 @@ def main():
         layout_header, layout = read_spef(arguments.layout_spef)
         signoff_header, signoff = read_spef(arguments.signoff_spef)
         factor = corner_factor(arguments.corner) if arguments.corner else 1.0
+        signals = {name for name, net in nets.items() if net[3] not in ("POWER", "GROUND")}
+
+        # Routed nets that the layout's extraction left without a resistor
+        unwired = sorted(name for name in signals if routed(nets[name])
+                         and (name not in layout or layout[name][1] == 0))
 
         # Net selection
         chosen = {plain(name) for name in arguments.nets}
         for pattern in arguments.net_pattern:
             chosen |= {name for name in nets if fnmatch.fnmatchcase(name, pattern)}
         for pattern in arguments.cell_pattern:
-            chosen |= {name for name, (_, _, instances, _) in nets.items()
-                       if any(fnmatch.fnmatchcase(instance, pattern) for instance in instances)}
-        chosen -= {name for name, (_, _, _, use) in nets.items() if use in ("POWER", "GROUND")}
+            chosen |= {name for name, (_, _, pins, _) in nets.items()
+                       if any(fnmatch.fnmatchcase(pin.rsplit("/", 1)[0], pattern) for pin in pins)}
+        for pattern in arguments.pin_pattern:
+            chosen |= {name for name, (_, _, pins, _) in nets.items()
+                       if any(fnmatch.fnmatchcase(pin, pattern) for pin in pins)}
+        if arguments.clock_nets:
+            clocks = {name for name in signals if nets[name][3] == "CLOCK" and routed(nets[name])}
+            if not clocks:
+                raise Unreadable(f"{arguments.def_file}: no routed net marked USE CLOCK")
+            chosen |= clocks
+        if arguments.sample:
+            pool = sorted(name for name in signals if nets[name][3] == "SIGNAL" and routed(nets[name])
+                          and name not in unwired)
+            if len(pool) < arguments.sample:
+                raise Unreadable(f"{arguments.def_file}: {len(pool)} routed signal nets, fewer than "
+                                 f"the sample of {arguments.sample}")
+            chosen |= set(random.Random(arguments.seed).sample(pool, arguments.sample))
+        chosen &= signals
         if not chosen:
             raise Unreadable("no net chosen")
         for name in sorted(chosen):
@@ -282,6 +387,8 @@ def main():
     if arguments.corner:
         print(f"layout capacitance x{factor:g} for the {arguments.corner} corner, as the flow times it; "
               "resistance as extracted in both")
+    clock_count = sum(1 for name in chosen if nets[name][3] == "CLOCK")
+    print(f"{len(chosen)} nets: {clock_count} clock, {len(chosen) - clock_count} signal")
     print()
     used = [layer for layer in LAYERS if any(nets[name][0][layer] > 0 for name in chosen)]
     width = max(len(name) for name in chosen)
@@ -298,12 +405,15 @@ def main():
         layout_c *= factor
         for position, value in enumerate((layout_r, signoff_r, layout_c, signoff_c)):
             totals[position] += value
-        print(f"{name:{width}}  {use[:3].lower():3}  " + "".join(f"{lengths[layer]:9.1f}" for layer in used)
-              + f"  {sum(vias.values()):5d}  {layout_r:9.1f}  {signoff_r:9.1f} {ratio(signoff_r, layout_r)}"
-              f"  {layout_c:9.2f}  {signoff_c:9.2f} {ratio(signoff_c, layout_c)}")
+        if not arguments.summary:
+            print(f"{name:{width}}  {use[:3].lower():3}  "
+                  + "".join(f"{lengths[layer]:9.1f}" for layer in used)
+                  + f"  {sum(vias.values()):5d}  {layout_r:9.1f}  {signoff_r:9.1f} {ratio(signoff_r, layout_r)}"
+                  f"  {layout_c:9.2f}  {signoff_c:9.2f} {ratio(signoff_c, layout_c)}")
 
     # ------------------------------------------------------------------ Totals
-    print()
+    if not arguments.summary:
+        print()
     print(f"{'all ' + str(len(chosen)) + ' nets':{width}}       "
           + "".join(f"{sum(nets[name][0][layer] for name in chosen):9.1f}" for layer in used)
           + f"  {sum(sum(nets[name][1].values()) for name in chosen):5d}"
@@ -311,8 +421,28 @@ def main():
           f"  {totals[2]:9.2f}  {totals[3]:9.2f} {ratio(totals[3], totals[2])}")
     print("vias by cut layer: " + ", ".join(
         f"{cut} {sum(nets[name][1][cut] for name in chosen)}" for cut in CUTS))
-    print("R and C are totals per net only: neither SPEF ties a resistor or capacitor to a layer, "
-          "so they are not split by layer")
+
+    # ------------------------------------------------------------------ Layers
+    # Neither SPEF ties a resistor or capacitor to a layer, so each layer's
+    # share is fitted from the lengths and cuts that the DEF gives each net
+    if arguments.per_layer:
+        print()
+        try:
+            per_layer(chosen, nets, layout, signoff, factor)
+        except Unreadable as error:
+            print(f"ERROR compare_extraction: {error}")
+            return 1
+    else:
+        print("R and C are totals per net: neither SPEF ties a resistor or capacitor to a layer, "
+              "so --per-layer fits them against the DEF's lengths and cuts")
+
+    # ------------------------------------------------------------------ Unwired nets
+    print()
+    print(f"routed nets that the layout's extraction gives no wire: {len(unwired)}")
+    for name in unwired[:20]:
+        pins = " ".join(nets[name][2][:3])
+        signoff_c = f"{signoff[name][0]:.2f} fF" if name in signoff else "missing"
+        print(f"  {name}  ({pins})  signoff {signoff_c}")
     return 0
 
 

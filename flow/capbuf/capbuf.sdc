@@ -68,12 +68,12 @@ set_input_delay {*}$outside -min 0.0 -add_delay $shift_inputs
 # Bank outputs
 # ============================================================================
 
-# Sign-off read the bank output nets of run T9 at up to 2.4 times the
-# global-route estimate (64.07 fF against 26.8 fF at A_DOUT[18] of bank 3,
-# over the pin's 64 fF limit), because their wires leave the pins round the
-# metal blocked over the banks, and the router's extraction gave that net no
-# wire at all. Layout holds these pins to 30 fF by estimate, so that the
-# first load of each stays beside its pin.
+# The layout's extraction reads every bank output net, but the routed repair
+# alone does not keep their loads: without this limit a bank output read
+# 68.99 fF at sign-off against the pin's 64 fF (A_DOUT[28] of bank 6, whose
+# first load lay 290 um of wire away), and the layout's extraction agreed
+# with sign-off's on it within 2%. Layout holds these pins to 30 fF, so that
+# the first load of each stays beside its pin.
 set_max_capacitance 0.030 [get_pins -hierarchical */A_DOUT*]
 
 # ============================================================================

@@ -71,10 +71,13 @@ utl::info FLW 995 "m_axis_aclk now leaves from tree net [$tap getName]."
 # The tree builder balances each reference net against the core tree
 # behind the mux gates, and on run T10 it put 3.4 to 3.8 ns of buffers
 # ahead of the mux's own flops. The fast enable then changed 0.15 ns after
-# the next rising edge at its gate. Each flop of the mux (enables and reset
-# synchronizers) is driven from its test mux output again, through the
-# inverter of a falling-edge flop where it has one, and the buffers that
-# are left driving nothing are removed.
+# the next rising edge at its gate. Each flop of the mux is driven from its
+# test mux output again, through the inverter of a falling-edge flop where
+# it has one, and the buffers that are left driving nothing are removed.
+# The enable sits on the output itself, beside the gate, and the token and
+# the reset, select and token synchronizers of its side share one buffer,
+# because the eight flops of a side on one output broke the fanout limit of
+# 8 and the clock slew limit.
 proc clock_sink {inst} {
     set clock [$inst findITerm CLK]
     set driver [driver_of [$clock getNet]]
@@ -87,16 +90,24 @@ proc clock_sink {inst} {
 
 set moved 0
 foreach side {fast slow} {
-    set root [[[$block findInst u_clock_mux.u_${side}_test_mux.u_cell] findITerm X] getNet]
+    set test_mux [$block findInst u_clock_mux.u_${side}_test_mux.u_cell]
+    set root [[$test_mux findITerm X] getNet]
+    set flops_clock [odb::dbNet_create $block ${side}_mux_flops_clock]
+    set flops_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${side}_mux_flops_buffer]
+    [$flops_buffer findITerm A] connect $root
+    [$flops_buffer findITerm X] connect $flops_clock
+    $flops_buffer setLocation {*}[$test_mux getLocation]
+    $flops_buffer setPlacementStatus PLACED
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match "u_clock_mux.${side}_*" $name] &&
-            ![string match "u_clock_mux.u_${side}_reset_sync.*" $name]} continue
+            ![string match "u_clock_mux.u_${side}_*_sync.*" $name]} continue
         if {[$inst findITerm CLK] eq "NULL"} continue
+        set net [expr {[string match "u_clock_mux.${side}_enable*" $name] ? $root : $flops_clock}]
         set sink [clock_sink $inst]
-        if {[$sink getNet] ne $root} {
+        if {[$sink getNet] ne $net} {
             $sink disconnect
-            $sink connect $root
+            $sink connect $net
             incr moved
         }
     }
@@ -141,23 +152,30 @@ utl::info FLW 997 "Clock mux flops on their test mux outputs: $moved clock pins 
 # the receive tree behind them, and the tree builder brings those pins that
 # much earlier. On run T14 the core_clk pins then came up to 1.50 ns after
 # them at the slow corner, against the 0.55 ns of the partition's window, so
-# those pins take three cells (about 1.8 ns slow and 0.8 ns fast).
+# those pins took three cells (about 1.8 ns slow and 0.8 ns fast). The tree
+# of the self-test's top, with the vias at the technology LEF's resistance,
+# reaches the partition pins about 1.2 ns later, and the core_clk pins came
+# up to 1.22 ns after scan_clk. Two shorter cells and a buffer follow (about
+# 0.89 ns slow and 0.43 ns fast), which with that tree leave about 0.13 ns
+# to either end of the window at the slow corner.
 set shift_delays {
-    u_pclk_test_mux.u_cell/A1               3
-    u_clock_mux.u_fast_test_mux.u_cell/A1   9
-    u_clock_mux.u_slow_test_mux.u_cell/A1   9
-    u_port*/scan_clk                        3
+    u_pclk_test_mux.u_cell/A1               sg13g2_dlygate4sd3_1 3
+    u_clock_mux.u_fast_test_mux.u_cell/A1   sg13g2_dlygate4sd3_1 9
+    u_clock_mux.u_slow_test_mux.u_cell/A1   sg13g2_dlygate4sd3_1 9
+    u_port*/scan_clk                        sg13g2_dlygate4sd3_1 3
+    u_port*/scan_clk                        sg13g2_dlygate4sd2_1 2
+    u_port*/scan_clk                        sg13g2_buf_4         1
 }
-foreach {pattern count} $shift_delays {
+foreach {pattern cell count} $shift_delays {
     foreach pin [get_pins $pattern] {
         set name [string map {. _ / _ * _} [get_full_name $pin]]
         for {set i 0} {$i < $count} {incr i} {
-            set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+            set delay [insert_buffer -buffer_cell $cell -load_pins $pin \
                 -buffer_name ${name}_shift_delay -net_name ${name}_shift_delay]
             set_dont_touch $delay
         }
     }
-    utl::info FLW 998 "Shift-mode delay of $count cells at [llength [get_pins $pattern]] pins $pattern."
+    utl::info FLW 998 "Shift-mode delay of $count cells $cell at [llength [get_pins $pattern]] pins $pattern."
 }
 
 # The partitions were signed off with a buffer of drive 4 at every pin. A

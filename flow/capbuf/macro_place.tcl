@@ -143,5 +143,44 @@ set channel_y0 [expr {$row1_y + $bank_height + $::env(MACRO_ROWS_HALO_Y)}]
 set channel_y1 [expr {$row2_y - $::env(MACRO_ROWS_HALO_Y)}]
 fence stream    [expr {$core_x1 - 90.0}] $channel_y0 $core_x1 $channel_y1 {u_output_fifo.m_axis_t*}
 
+# ------------------------------------------------------------------ Self-test
+# Each bank's command register sits in the channel beside its bank, centred
+# on the BIST pins in the middle of the pin edge. Its region starts four
+# rows clear of the edge, because one that touched the edge pushed the read
+# data registers away from their pins and the bank outputs up to 60 fF. The
+# sequencer sits in the middle of the channel where the read mux gathers the
+# banks, between the two middle bank columns, and reaches all eight banks
+# and the four partitions alike.
+proc literal {text} {
+    return [string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} $text]
+}
+
+set test_width  240.0
+set test_gap    [expr {4 * $row_height}]
+set test_height [expr {8 * $row_height}]
+foreach inst $banks {
+    set box    [$inst getBBox]
+    set select [[$inst findITerm A_BIST_EN] getBBox]
+    set x      [snap [microns [expr {([$select xMin] + [$select xMax]) / 2}]] $site_width]
+    if {[microns [$box yMin]] < $channel_y0} {
+        set y0 [expr {$channel_y0 + $test_gap}]
+        set y1 [expr {$y0 + $test_height}]
+    } else {
+        set y1 [expr {$channel_y1 - $test_gap}]
+        set y0 [expr {$y1 - $test_height}]
+    }
+    regexp {g_bank\\?\[(\d)\\?\]} [$inst getName] -> b
+    set bank_of($b) $inst
+    set test [string map {.u_bank.u_macro .u_test.} [$inst getName]]
+    fence test_$b [expr {$x - $test_width / 2}] $y0 [expr {$x + $test_width / 2}] $y1 "[literal $test]*"
+}
+
+set west_box [$bank_of(1) getBBox]
+set east_box [$bank_of(2) getBBox]
+set middle   [snap [microns [expr {([$west_box xMax] + [$east_box xMin]) / 2}]] $site_width]
+set channel_middle [expr {($channel_y0 + $channel_y1) / 2}]
+fence mbist [expr {$middle - 150.0}] [expr {$channel_middle - $test_height / 2}] \
+    $middle [expr {$channel_middle + $test_height / 2}] {u_mbist.*}
+
 utl::info FLW 966 [format "Partitions to y %.2f um, bank rows at y %.2f and %.2f um." \
     $ports_top $row1_y $row2_y]

@@ -40,6 +40,16 @@ PINS = [
     ("rec_data",      "output", 64,    "north"),
     ("rec_last",      "output", 1,     "north"),
     ("live",          "output", 1,     "north"),
+    ("enabled",       "output", 1,     "north"),
+    ("mbist_run",     "input",  1,     "north"),
+    ("mbist_access",  "input",  1,     "north"),
+    ("mbist_write",   "input",  1,     "north"),
+    ("mbist_masked",  "input",  1,     "north"),
+    ("mbist_address", "input",  9,     "north"),
+    ("mbist_pattern", "input",  2,     "north"),
+    ("mbist_fail",    "output", 2,     "north"),
+    ("mbist_fail_address", "output", 9, "north"),
+    ("mbist_fail_buffer",  "output", 1, "north"),
     ("scan_clk",      "input",  1,     "north"),
     ("scan_en",       "input",  1,     "north"),
     ("test_mode",     "input",  1,     "north"),
@@ -54,7 +64,7 @@ CLOCKS = {"gmii_rx_clk", "core_clk"}
 # ============================================================================
 
 # Inputs may take half of the core period inside the partition and outputs
-# leave 70% of it outside. The receive inputs leave the top 0.3 ns of wire
+# leave 70% of it outside, the self-test's half. The receive inputs leave the top 0.3 ns of wire
 # after its own 45% input delay. The time bus gets the partition's 1.5 ns
 # share of its bound into the receive synchronizers. Scan pins follow the
 # tree of their chain.
@@ -83,6 +93,16 @@ SYNC = {
     "rec_data":   ("core_clk",    "clock_to_out", 2.61, 1.10),
     "rec_last":   ("core_clk",    "clock_to_out", 2.61, 1.10),
     "live":       ("core_clk",    "clock_to_out", 2.61, 1.10),
+    "enabled":           ("core_clk",    "clock_to_out", 2.61, 1.10),
+    "mbist_run":         ("core_clk",    "setup", 4.35, 2.20),
+    "mbist_access":      ("core_clk",    "setup", 4.35, 2.20),
+    "mbist_write":       ("core_clk",    "setup", 4.35, 2.20),
+    "mbist_masked":      ("core_clk",    "setup", 4.35, 2.20),
+    "mbist_address":     ("core_clk",    "setup", 4.35, 2.20),
+    "mbist_pattern":     ("core_clk",    "setup", 4.35, 2.20),
+    "mbist_fail":        ("core_clk",    "clock_to_out", 4.35, 2.20),
+    "mbist_fail_address": ("core_clk",    "clock_to_out", 4.35, 2.20),
+    "mbist_fail_buffer": ("core_clk",    "clock_to_out", 4.35, 2.20),
 }
 
 # Chains 0 and 1 shift on the receive tree and chains 2 and 3 on the core

@@ -64,10 +64,13 @@ export TAPCELL_TCL         = $(FLOW_DIR)/common/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_replace.tcl
 export REMOVE_ABC_BUFFERS = 1
 
-# MAC pins go to the south edge and all others to the north edge, on Metal4
-export IO_CONSTRAINTS = $(FLOW_DIR)/capbuf_port/pins.tcl
-export IO_PLACER_V    = Metal4
-export IO_PLACER_H    = Metal3
+# MAC pins go to the south edge and all others to the north edge, on Metal4.
+# Pin placement reads the sides again, so that the self-test pins follow
+# their registers' global placement.
+export IO_CONSTRAINTS       = $(FLOW_DIR)/capbuf_port/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/capbuf_port/pins.tcl
+export IO_PLACER_V          = Metal4
+export IO_PLACER_H          = Metal3
 
 # Tracks on the cell grid, also for the pins
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl

@@ -56,3 +56,39 @@ odb::dbBlockage_create $block [$lower_box xMin] [$lower_box yMax] [$lower_box xM
 utl::info FLW 903 [format "SRAMs at x %.2f um, y %.2f and %.2f um, gap %.2f um." \
     [expr {[$lower_box xMin] / double($dbu)}] [expr {[$lower_box yMin] / double($dbu)}] \
     [expr {[$upper_box yMin] / double($dbu)}] $gap]
+
+# ------------------------------------------------------------------ Self-test
+# The self-test's command register and selects drive the BIST pins of both
+# buffers, which lie in the middle of each SRAM's pin edge, so they are held
+# beside the upper SRAM's pins, the ones facing into the logic. Left free,
+# the placer pulled them 1 mm north to the self-test pins. The comparison
+# and its results stay free beside the read data register.
+set facing  [lindex $srams 1]
+set selects [lmap pin {A_BIST_EN B_BIST_EN} {[$facing findITerm $pin] getBBox}]
+set middle  [expr {([[lindex $selects 0] xMin] + [[lindex $selects 1] xMax]) / 2.0 / $dbu}]
+set centre  [expr {round($middle / $site_width) * $site_width}]
+set test_y0 [expr {[$upper_box yMax] / double($dbu) + $::env(MACRO_ROWS_HALO_Y)}]
+set test_y1 [expr {$test_y0 + 6 * $row_height}]
+
+set region [odb::dbRegion_create $block mbist]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round(($centre - 60.0) * $dbu)}] [expr {round($test_y0 * $dbu)}] \
+    [expr {round(($centre + 60.0) * $dbu)}] [expr {round($test_y1 * $dbu)}]
+set group [odb::dbGroup_create $region mbist]
+set patterns {u_mbist.run$* u_mbist.access$* u_mbist.write$* u_mbist.masked$* u_mbist.address*
+              u_mbist.pattern* u_mbist.idle_before* u_mbist.a_bist_enable* u_mbist.b_bist_enable*}
+set count 0
+foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr count
+            break
+        }
+    }
+}
+if {$count == 0} {
+    utl::error FLW 907 "No self-test command register found for its region."
+}
+utl::info FLW 908 [format "Self-test command register, %d cells, at x %.2f to %.2f um, y %.2f to %.2f um." \
+    $count [expr {$centre - 60.0}] [expr {$centre + 60.0}] $test_y0 $test_y1]
