@@ -95,6 +95,13 @@ macros, and utilization is over the core.
    S4        capbuf_port  release      all       +0.307    0         +0.016  0         0      21,963       64%
    S4        capbuf       release      all       +0.197    0         +0.024  0         0      21,814       88%
    S4        capbuf_eco   release      all       +0.190    0         +0.024  0         0      21,828       88%
+   P12       capbuf_port  sign-off     all       +0.088    0         +0.012  0         0      22,071       64%
+   P13       capbuf_port  final        all       +0.327    0         +0.051  0         0      22,854       65%
+   P14       capbuf_port  sign-off     all       +0.546    0         +0.041  0         0      22,379       65%
+   P15       capbuf_port  sign-off     all       +0.418    0         +0.035  0         0      22,857       65%
+   T17       capbuf       sign-off     all       +0.201    0         +0.076  0         0      23,314       89%
+   T18       capbuf       sign-off     all       -0.123    -0.123    -0.000  0         0      22,911       89%
+   T19       capbuf       global rt.   all       -1.188    -19.640   +0.065  n/a       n/a    22,376       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -128,7 +135,11 @@ and signed off all three configurations in the four modes. S3 failed three
 checks of ``capbuf_eco`` because the patched top's netlist was not yet built
 when its sign-off began, and S4, after that was mended, passed. S4's
 release rows are ``signoff run --release`` on the same layouts (Capture
-buffer: release 1.2).
+buffer: release 1.2). P12 to P15 and T17 to T21 are the first layouts of
+release 2.0, the memory self-test (Capture buffer: runs P12 to P15 and T17
+to T21, memory self-test); their sign-off rows come from ``signoff run
+--only slack,electrical,clocks``. T20 and T21 were stopped in detailed
+routing and have no row.
 
 2 RTL freeze
 ============

@@ -1,0 +1,152 @@
+.. ----------------------------------------------------------------------------
+.. mbist_trials.rst  Trial layouts of the memory self-test
+.. ----------------------------------------------------------------------------
+
+===================================================================
+Capture buffer: runs P12 to P15 and T17 to T21, memory self-test
+===================================================================
+
+1 Summary
+=========
+
+These are the first layouts of release 2.0, which adds the memory self-test
+and takes the clock mux of release 1.2 into the RTL. They were made in
+scratch clones of the working tree, at 8 threads for the partition and 4 or
+8 for the top, and none of them is a sign-off run of the release. The
+partition meets sign-off's timing with the self-test. The top routes, but
+its detailed routing now starts with six to fourteen times the violations
+of release 1.2 and took 2.5 hours on T18, and T18 misses sign-off's setup,
+fanout, slew and capacitance limits. The deciding run of release 2.0 was
+not started.
+
+2 Via resistance
+================
+
+The flow's RC settings now take the via resistance from the SG13G2
+technology LEF (cut layer RESISTANCE: 20 ohm on Via1 to Via4, 4 ohm on
+TopVia1 and 2.2 ohm on TopVia2), where the platform's settings gave a tenth
+of it. ``scripts/compare_extraction.py`` compares the layout's extraction
+with sign-off's, per layer, on every clock net and 500 signal nets. The
+table below gives the fitted via resistance and the ratio of total
+resistance, before (release 1.2, P11 and T16 against run S4's sign-off) and
+after (P12 and T18 against their own sign-off extraction).
+
+=============================  ==============  ==============  ==============  ==============
+Figure                         partition P11   partition P12   top T16         top T18
+=============================  ==============  ==============  ==============  ==============
+Via1 to Via4, layout (ohm)     1.96 to 2.01    19.97 to 20.01  1.96 to 1.99    19.95 to 20.03
+Via1 to Via4, sign-off (ohm)   19.99 to 20.07  19.94 to 20.10  20.02 to 20.12  19.96 to 20.15
+TopVia1, layout / sign-off     none            none            0.29 / 4.13     3.92 / 4.06
+resistance, layout/sign-off    3.58            1.00            3.97            1.00
+capacitance, layout/sign-off   0.98            0.98            1.05            1.05
+=============================  ==============  ==============  ==============  ==============
+
+Wire resistance per um agreed before and still agrees on every layer
+(0.438 to 0.452 ohm/um on Metal2 to Metal5). The layout's capacitance on
+TopMetal1 stays 8 to 22% over sign-off's, on short lengths.
+
+In release 1.2 the router's extraction gave one bank output net no wire,
+and the layout constraints held the bank output pins to 30 fF by estimate.
+On T18 the comparison covers the 512 bank output nets, and every one of
+them has its wires in both extractions (resistance within 1% and
+capacitance within 8%), so the limit no longer stands in for a missing
+extraction, and T18 ran without it. Sign-off then read 68.99 fF at
+``A_DOUT[28]`` of bank 6, over the pin's 64 fF limit, with the first load
+290 um of wire from the pin and the two extractions within 2% of each
+other. The layout constraints therefore keep the 30 fF limit, now as a
+plain load limit that holds each bank output's first load beside its pin.
+
+The partition paid for the true via resistance: with release 1.2's RTL and
+nothing else changed, P12 signed off at +0.088 ns setup and +0.012 ns hold
+(``--only slack,electrical,clocks``), against +0.307 ns and +0.016 ns for
+P11.
+
+3 Partition
+===========
+
+P13 is the first layout of the self-test's partition. P14 holds the test
+end's command register in a region beside the upper SRAM's BIST pins,
+because the placer had pulled it 1 mm north towards the new pins, and P15
+adds the pin script that places the self-test pins over their registers.
+All three route clean. Sign-off's timing of P14 and P15 follows, from
+``signoff run --only slack,electrical,clocks``.
+
+======  ==========  ==========  =======  =======================================
+Run     setup (ns)  hold (ns)   cells    note
+======  ==========  ==========  =======  =======================================
+P13     +0.327      +0.051      22,854   flow's final report only
+P14     +0.546      +0.041      22,379   sign-off; electrical and clocks pass
+P15     +0.418      +0.035      22,857   sign-off; electrical and clocks pass
+======  ==========  ==========  =======  =======================================
+
+The synthesized self-test adds 3,417 um2 to the partition, and its
+utilization is 52.25% in the locked outline, so the outline stays. Power
+on the self-test workload (``-D workload=mbist --only power,ir`` on P15)
+is 14.1 mW, against 9.9 mW for the functional workload of release 1.2, and
+IR drop passes.
+
+4 Top
+=====
+
+T17 is the top on P14 with the self-test regions of the plan: each bank's
+test end in the channel beside its BIST pins and the sequencer between the
+two middle bank columns. Its detailed routing ended clean, its final report
+read +0.086 ns, and sign-off read +0.201 ns setup and +0.076 ns hold, but
+the clocks check failed: in the capture mode the select synchronizers of
+the clock mux took ``scan_clk`` up to 3.27 ns after the other registers of
+``core_clk_sel`` (limit 1.5 ns), because the tree builder had not brought
+the mux's new flops onto the test-mux outputs as it does the enable flops.
+
+T18 moves those flops onto the test-mux outputs, holds each bank's test
+region four rows clear of the pin edge and runs on P15. Its detailed
+routing took 2.5 hours at 4 threads, ended its own passes with 75 Metal5
+shorts along the lower edge of bank row 1, and was cleaned by the repair
+stages that follow. Sign-off failed it on these lines:
+
+.. code-block:: text
+
+   fail setup/gbe/slow_1p08V_125C: -0.12329 ns (at least 0), u_window.trigger_address[4]$_DFFE_PP0P_/Q to u_window.state[0]$_DFFE_PP0P_/D
+   fail hold/shift/fast_1p32V_m40C: -0.000461 ns (at least 0), scan_in[1] to u_port0/scan_in[1]
+   fail fanout/gbe/slow_1p08V_125C: 2 pins over; worst u_clock_mux.u_fast_test_mux.u_cell/X 10 (at most 8)
+   fail capacitance/gbe/slow_1p08V_125C: 1 pins over; worst u_memory.g_bank[6].u_bank.u_macro/A_DOUT[28] 68.99 fF (at most 64)
+   fail slew/gbe/typ_1p20V_25C: 171.87 ps (at most 150), u_clock_mux.u_fast_reset_sync.meta$_DFF_PN0_/CLK
+
+The first pass of detailed routing shows the cause. Release 1.2's top
+(run S4) started with 6,724 violations; every top with the self-test
+started with 39,000 to 93,000 (T19 to T21 and a fourth attempt with narrower regions against the pin edge, stopped), mostly Metal5 shorts and TopMetal1 spacing
+over and beside bank row 1. The self-test adds about 190 nets that cross
+bank row 1 between the channel and the logic band (the command and results
+of the four partitions, and the results of the eight banks on their way to
+the register block), and over the banks only Metal5 and TopMetal1 are
+open. Global routing shows the new demand in the middle of the logic band
+and of the channel.
+
+T19 to T21 tried three changes at global routing and the first passes of
+detailed routing, and none brought the start back to release 1.2's.
+
+======  =============================================  ===================  =================
+Run     change against T18                             global overflow      first violations
+======  =============================================  ===================  =================
+S4      release 1.2                                    21,592               6,724
+T18     none                                           37,937               not kept
+T19     no test regions beside the banks, sequencer    35,754               58,047
+        at the channel's east end
+T20     regions hold only the command registers        36,013               39,715 (188,095
+                                                                            after one pass)
+T21     T20 with release 1.2's via resistance          36,573               65,104
+======  =============================================  ===================  =================
+
+The global overflow counts tracks over the adjusted capacity, as the flow
+reports it. T21 shows that the via resistance is not the cause. The pin
+order of the partition moved on every layout (277 of 284 pins against P11)
+whichever pin script ran, so it is not the cause either.
+
+5 Next
+======
+
+The top needs the crossing of bank row 1 reduced before the deciding run:
+the results of the banks and partitions can be gathered in the bank
+channel, beside the sequencer, and read by the register block over the
+existing 32-bit read path, and the partitions' command can cross where the
+band has room. Each top layout costs up to 2.5 hours of routing until
+then, so the deciding run must start early in a session.

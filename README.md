@@ -10,39 +10,51 @@ SG13G2 at a 115 MHz core clock as two hardened levels: the port partition
 `capbuf_port`, placed four times, and the top `capbuf`, with 16 SRAMs in
 all.
 
-![Routed top level after the clock-mux ECO, layout E3 of run S4](doc/images/capbuf_route.png)
+![Routed top level of release 1.2, layout E3 of run S4](doc/images/capbuf_route.png)
+
+## Status
+
+The main branch holds release 2.0 in progress, which is not signed off.
+It adds a memory built-in self-test on the BIST ports of all sixteen SRAMs
+(specification, section 12; register map in the interface description,
+section 7.5; a tester's procedure in the integration notes, section 8) and
+takes the token clock mux of release 1.2 into the RTL. The layout's RC
+settings take the via resistance from the technology LEF.
+
+What stands on main:
+
+* RTL of the self-test: one sequencer in the top and a test end beside
+  every SRAM, 12,332 core cycles a test (107.2 us in `gbe`, 493.3 us in
+  `fe`). The partition's share is 3,417 um2 of synthesized cells, which
+  puts its utilization at 52.25% in the locked outline.
+* The bench runs every self-test case, with faults injected into the
+  project's own SRAM simulation models and the rule of every `*_BIST_EN`
+  checked in those models. The sign-off command's design, bench, coverage
+  and mutant checks pass at both levels (top 99.6% lines and 99.5%
+  branches; mutants caught 29 of 30 and 17 of 20 in control logic at the
+  top, 28 of 30 and 18 of 20 in the partition).
+* The proof of the clock mux and the runs that must fail on release 1.1's
+  mux, which now stands in `tests/cases`.
+* Trial layouts (Capture buffer: runs P12 to P15 and T17 to T21): the
+  partition meets sign-off's timing with the self-test (P15: +0.418 ns
+  setup, +0.035 ns hold), but the top's detailed routing now starts with
+  six to fourteen times the violations of release 1.2 and the routed trial
+  T18 misses sign-off's setup, fanout, slew and capacitance limits.
+
+The deciding run of release 2.0 has not been made, so the figures below
+remain those of release 1.2.
 
 ## Release 1.2
 
-Release 1.2 is built from commit be8c5a9 and is signed off. It replaces the
-core clock mux by one that passes ownership between the two references as a
-token, so that `core_clk_sel` may change at any time (release 1.1 required
-it to hold for 200 ns after each change and after `core_rst_n` rises). The change is a functional ECO on the routed top of
-release 1.1: the frozen RTL, bench and scripts are as they were, and
-`make` still rebuilds layouts P11 and T16 byte for byte. The RTL and bench
-changes are the patch [eco/clock_mux.patch](eco/clock_mux.patch), which make
-applies to a copy, and the script [eco/clock_mux.tcl](eco/clock_mux.tcl)
-copies the patched mux into T16's routed database (layout E3), with its own
-sign-off configuration [signoff/capbuf_eco.toml](signoff/capbuf_eco.toml).
-The partition is not touched.
-
-Its figures come from one run of `make signoff` on a clean checkout with an
-empty build folder (run S4, 3,238 s), which rebuilt P11, T16 and the
-ECO and gave **SIGNOFF PASS** for `capbuf_port`, `capbuf` and `capbuf_eco`
-in all four modes (`gbe`, `fe`, `shift` and `capture`). Every project check
-passed on the ECO layout, with the proof of the new mux and the runs that
-must fail on release 1.1's mux. Nothing is listed in
-[signoff/pending](signoff/pending). The ECO runs are recorded in
-[runs/eco.rst](runs/eco.rst), and run S4, the hand-off views with their
-checksums and the time of CI in [runs/release_1_2.rst](runs/release_1_2.rst).
-`signoff run --release` then passed on all three configurations. An
-earlier run of the same command, S3, failed three checks of `capbuf_eco`
-because the patched top's netlist was not yet built when its sign-off began;
-that was mended before S4.
-
-The previous release, 1.1, is built from commit baff4ee (run S2,
-[runs/release_1_1.rst](runs/release_1_1.rst)). CI takes 787 s on a clean
-clone of commit be8c5a9 on an idle machine, against 855 s for release 1.1.
+Release 1.2 is built from commit be8c5a9 and is signed off. It replaced
+the core clock mux by one that passes ownership between the two
+references as a token, as a functional ECO on the routed top of release
+1.1 (layout E3, runs/eco.rst). Its figures come from one run of `make
+signoff` on a clean checkout (run S4, 3,238 s), which gave **SIGNOFF
+PASS** for `capbuf_port`, `capbuf` and its ECO configuration in all four
+modes, with every project check passing, and `signoff run --release`
+passed on all three configurations (runs/release_1_2.rst). The previous
+release, 1.1, is built from commit baff4ee (run S2, runs/release_1_1.rst).
 
 The table gives the targets against the results of run S4 on the ECO layout
 E3. Sign-off figures are the sign-off command's (`capbuf_port` for the
@@ -109,30 +121,27 @@ shorter with its new pin order (see [runs/eco.rst](runs/eco.rst)).
 
 ## Known weaknesses
 
-These are open and were left as they are.
+These are open and were left as they are. They describe main, and the
+figures above describe release 1.2.
 
 | Item | Effect |
 |---|---|
-| Mutant 16 of the top's draw and 19, 24, 98 and 99 of the partition's survive the bench (run S4) | 16, 19, 24 and 99 change a register only in cycles in which every reader is held by a reset or a valid flag, and 98 moves the start of capture after an enable, which the interface leaves open (see Capture buffer: design review, row F5); no formal proof was run. Mutant 108 of the ECO's draw (a partition stream's busy flag without its pipeline terms) was proved to change no output in run S4, but the same proof ran past its time on a busier machine in run S3, where it counted as a survivor |
+| On main, mutants 19, 91, 95 and 102 of the top's draw and 20, 25, 98 and 99 of the partition's survive the bench | 19, 20, 25 and 99 leave a register without reset where every reader is held by a reset or a valid flag, and 98 moves the start of capture after an enable (design review, row F5). 91 and 95 (a test end's idle condition stuck at 1) and 102 (the sequencer's address register loading outside the March elements) show only on a memory whose select changes while it is busy or deselected, which the start rules never allow; no formal proof was run |
 | The core clock and `m_axis_aclk` stop while `core_rst_n` is low, and the mux enable flops and select synchronizers have no reset of their own | both references must run for two cycles with `core_rst_n` low after power-up |
 | The merge's release margin holds only while the core runs on the reference that matches the receive speed | with 25 MHz receive clocks and the core on `ref_fast` a frame can be discarded as stale; the specification, section 4.4, and the integration notes state it |
-| The layout's extraction takes the via resistance from the platform's settings, a tenth of the LEF's that sign-off reads (2 against 20 ohm a cut on Via1 to Via4, fitted on layout E3) | wire resistance agrees, but a net with many vias reads up to several times less resistance in the layout (734 against 1,787 ohm on one core-tree net of T15); hold near a tree's root shows first at sign-off, as it did for the ECO's token crossings, and the base flow keeps its extraction until the next full rebuild |
-| The ECO's bound on rerouted nets was set from run E2 (147 against 150; 112 for E3 in run S4), not from the patch | the router moves neighbours of the touched nets in numbers that the patch does not give |
 | The proof of the mux times the references at 4 and 18 solver steps, a ratio of 4.5 against 4.6 | the exact ratio did not finish in 400 s; the exclusive enables are proven at any ratio |
 | The partition's test-mode hold on the time bus rests on the top delivering the bus at least 1.0 ns after the core clock | the top's sign-off checks it against the partition view's hold arcs; a chip that places the partition elsewhere must keep to it (integration notes) |
-| The SRAM BIST pins are tied off | the memories have no test access |
+| The two-port buffers' write port is tested through its BIST set at the core clock | the self-test writes at 115 MHz (8.695 ns) in `gbe`, where the receive side writes at 125 MHz (8.0 ns) in function |
 | The fast-corner SRAM views are at -55 C, the cells at -40 C | hold into the SRAMs is judged at a colder corner than the logic, so those figures are estimates |
-| The router's extraction gave a bank output net no wire | the layout constraints hold the bank output pins to 30 fF by estimate instead; a net that the estimate misses by more is seen only at sign-off |
+| The top of main does not yet route within its limits (run T18) | the self-test's nets across bank row 1 slow detailed routing to 2.5 hours, and T18 misses setup by 0.123 ns, the fanout of the mux's test muxes (10 against 8), the slew at the fast reset synchronizer (172 against 150 ps) and the capacitance at one bank output (69 against 64 fF); the layout constraints hold the bank outputs to 30 fF again after T18, now as a load limit, since the router's extraction gives every bank output net its wires |
 | Top layout results move by tenths of a nanosecond between runs of nearly the same input; T8 did not finish detailed routing, and T13 diverged on a partition whose pins placement had moved | the same input gives the same layout to the byte (S4 rebuilt P11, T16 and E3 exactly), but each change to the top's constraints, scripts or the partition's pins needs a new sign-off run |
 | The layout's reports of each sign-off mode load both corners in one session | a generated clock's latency can mix the corners there, so those reports guide the layout and sign-off, one corner a session, decides |
 
 ## Running
 
-The test command is `make ci`. It runs the sign-off command's lock and
-design checks on the frozen top `capbuf`, and its lock, design, bench,
-mutant and coverage checks on `capbuf_eco`, whose bench is the ECO's
-patched copy, since the frozen RTL and bench no longer change. It then runs
-the partition flow through placement with its constraint, macro and supply
+The test command is `make ci`. It runs the sign-off command's lock,
+design, bench, mutant and coverage checks on both levels side by side, the
+partition flow through placement with its constraint, macro and supply
 checks, the floorplan and scan check, the equivalence proof of the placed
 partition against the RTL, and the early sign-off of both levels, the
 partition's views written from its routed layout in between. It ends with a
@@ -141,20 +150,25 @@ count of passed and failed steps.
 | Target | Content |
 |---|---|
 | `make ci` | the CI checks above |
-| `make bench` | the testbench runs, mutants and coverage through the sign-off command |
+| `make bench` | the testbench runs, mutants and coverage of both levels through the sign-off command |
 | `make bench-sim` | the testbench runs in the four-state simulator |
 | `make model` | the Murphi models of the release protocol and of the merge pipeline (needs rumur) |
 | `make place-port`, `make place-top` | synthesis and placement of each level |
 | `make final-port`, `make final-top` | clock tree, routing, GDS, DEF, netlist and the partition's views |
 | `make checks` | the project's own layout and timing checks |
 | `make sim-scan sim-capture sim-reset sim-mode-switch` | the project's own netlist simulations, the capture cycle against the RTL among them |
-| `make eco-final` | the clock-mux ECO on the routed top: the patched copy, synthesis of the patched top and of the mux, the ECO script, the final report, DEF, netlist and GDS in `build/capbuf_eco` |
-| `make equiv-eco`, `make proof-mux` | the ECO netlist proved equal to the patched RTL, and the proof of the new mux |
-| `make bench-select-case`, `proof-mux-case`, `sim-mode-switch-random-case`, `equiv-eco-case` | the select run, the proof, the random mode-switch run and the ECO's proof, each of which must fail on release 1.1's mux or RTL |
-| `make signoff` | every level from a clean build folder to GDS and the ECO, then the sign-off command on `capbuf_port`, `capbuf` and `capbuf_eco` and the project's own checks on the ECO layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | the hand-off views in `build/handoff`, the top's from the ECO layout and its sign-off run: GDS, LEF, Liberty of three corners, routed netlist, DEF, SPEF of each corner, one stand-alone SDC per mode and level, and the routed reports |
+| `make proof-mux` | the proof of the core clock mux |
+| `make bench-select-case`, `proof-mux-case`, `sim-mode-switch-random-case` | the select run, the proof and the random mode-switch run, each of which must fail on release 1.1's mux (kept in `tests/cases`) |
+| `make signoff` | every level from a clean build folder to GDS, then the sign-off command on `capbuf_port` and `capbuf` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty of three corners, routed netlist, DEF, SPEF of each corner, one stand-alone SDC per mode and level, and the routed reports |
 | `make check-handoff` | reads each hand-off SDC of the four modes with the hand-off views in a fresh timing session, and checks the scan arcs of each model; `check-handoff-case` must fail on a broken pin path and `check-handoff-scan-case` on a partition model without scan arcs |
 | `make check-clocks-pin-case`, `check-clock-mux-case`, `sim-cases` | bad inputs that the project's checks must fail on |
+
+Power and IR drop with the memory self-test as the workload run from the
+sign-off configurations, each with its own output folder:
+
+    signoff run signoff/capbuf_port.toml -D workload=mbist --only power,ir --out build/signoff/port_mbist
+    signoff run signoff/capbuf.toml -D workload=mbist --only power,ir --out build/signoff/top_mbist
 
 ## Tools
 
