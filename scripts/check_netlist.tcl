@@ -11,9 +11,10 @@ set out $::env(CHECK_OUT)
 file mkdir [file dirname $out]
 write_verilog $out.v.tmp
 
-# Routed metal is extracted. Before routing the wires are estimated from the
+# Routed metal is extracted with the layout's own RC settings, the LEF's via
+# resistance among them. Before routing the wires are estimated from the
 # placement, which for a built clock tree gives its buffered nets their length.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. flow common parasitics.tcl]
 if {[string match {[56]_*} [file tail $::env(CHECK_DB)]]} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $out.spef.tmp
