@@ -203,4 +203,6 @@ Record                           Decision
                                  cause of the core skew rise
 ``release_1_2.rst``              release 1.2: the deciding run S4, the failed run S3, hand-off
                                  views and their checksums, release bars, and CI
+``mbist_trials.rst``             P12 to P15 and T17 to T21: the memory self-test's first
+                                 layouts, the LEF's via resistance and the top's routing
 ===============================  ==========================================================

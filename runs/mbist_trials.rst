@@ -45,16 +45,18 @@ Wire resistance per um agreed before and still agrees on every layer
 (0.438 to 0.452 ohm/um on Metal2 to Metal5). The layout's capacitance on
 TopMetal1 stays 8 to 22% over sign-off's, on short lengths.
 
-In release 1.2 the router's extraction gave one bank output net no wire,
-and the layout constraints held the bank output pins to 30 fF by estimate.
-On T18 the comparison covers the 512 bank output nets, and every one of
-them has its wires in both extractions (resistance within 1% and
-capacitance within 8%), so the limit no longer stands in for a missing
-extraction, and T18 ran without it. Sign-off then read 68.99 fF at
-``A_DOUT[28]`` of bank 6, over the pin's 64 fF limit, with the first load
-290 um of wire from the pin and the two extractions within 2% of each
-other. The layout constraints therefore keep the 30 fF limit, now as a
-plain load limit that holds each bank output's first load beside its pin.
+The router's extraction once gave one bank output net no wire (bank 3
+``A_DOUT[18]`` on run T9, Capture buffer: runs P7 and T8 to T12), and the layout
+constraints have held the bank output pins to 30 fF since. That net has had
+its wires in both extractions from release 1.1 on: on T16 it is net
+``_00934_`` at 3.60 fF against sign-off's 3.54 fF, and no routed net of
+P11, T16, E3 or the new layouts lacks wire. T18 therefore ran without the
+limit, and sign-off read 68.99 fF at ``A_DOUT[28]`` of bank 6, over the
+pin's 64 fF limit, with the first load 290 um of wire from the pin and the
+two extractions within 2% of each other. The layout constraints keep the
+30 fF limit, now as a plain load limit that holds each bank output's first
+load beside its pin, since the estimate it once stood for is no longer
+needed.
 
 The partition paid for the true via resistance: with release 1.2's RTL and
 nothing else changed, P12 signed off at +0.088 ns setup and +0.012 ns hold
@@ -89,8 +91,9 @@ IR drop passes.
 =====
 
 T17 is the top on P14 with the self-test regions of the plan: each bank's
-test end in the channel beside its BIST pins and the sequencer between the
-two middle bank columns. Its detailed routing ended clean, its final report
+test end in the channel against its pin edge beside its BIST pins and the
+sequencer between the two middle bank columns. Its detailed routing ended
+clean in about 9 minutes, its final report
 read +0.086 ns, and sign-off read +0.201 ns setup and +0.076 ns hold, but
 the clocks check failed: in the capture mode the select synchronizers of
 the clock mux took ``scan_clk`` up to 3.27 ns after the other registers of
@@ -140,6 +143,15 @@ The global overflow counts tracks over the adjusted capacity, as the flow
 reports it. T21 shows that the via resistance is not the cause. The pin
 order of the partition moved on every layout (277 of 284 pins against P11)
 whichever pin script ran, so it is not the cause either.
+
+The routed top T18 and partition P15 are shown below, from the flow's
+picture step on their final DEF.
+
+.. image:: ../doc/images/capbuf_t18_route.png
+   :width: 100%
+
+.. image:: ../doc/images/capbuf_port_p15_route.png
+   :width: 40%
 
 5 Next
 ======
