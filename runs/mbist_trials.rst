@@ -153,7 +153,29 @@ picture step on their final DEF.
 .. image:: ../doc/images/capbuf_port_p15_route.png
    :width: 40%
 
-5 Next
+5 CI
+====
+
+CI ran on a clean clone of commit 6062613 with an empty home folder, on a
+machine that was idle but for its first minutes, and passed every step in
+1,113 s.
+
+.. code-block:: text
+
+   PASS  lock  (1 s)
+   PASS  bench  (849 s)
+   PASS  flow-port  (21 s)
+   PASS  check-floorplan  (3 s)
+   PASS  equiv-port  (108 s)
+   PASS  early-port  (33 s)
+   PASS  abstract-port  (47 s)
+   PASS  early-top  (51 s)
+   8 passed, 0 failed
+
+The bench step now runs lock, design, bench, mutants and coverage of both
+levels side by side; the bench runs took 44 s of simulation at the top.
+
+6 Next
 ======
 
 The top needs the crossing of bank row 1 reduced before the deciding run:

@@ -41,8 +41,11 @@ What stands on main:
   six to fourteen times the violations of release 1.2 and the routed trial
   T18 misses sign-off's setup, fanout, slew and capacitance limits.
 
-The deciding run of release 2.0 has not been made, so the figures below
-remain those of release 1.2.
+CI passed all eight steps in 1,113 s on a clean clone of commit 6062613,
+against 787 s for release 1.2, mostly because the bench, mutants and
+coverage of both levels now run side by side (849 s for that step). The deciding run of
+release 2.0 has not been made, so the figures below remain those of
+release 1.2.
 
 ## Release 1.2
 
