@@ -82,10 +82,29 @@ P15     +0.418      +0.035      22,857   sign-off; electrical and clocks pass
 ======  ==========  ==========  =======  =======================================
 
 The synthesized self-test adds 3,417 um2 to the partition, and its
-utilization is 52.25% in the locked outline, so the outline stays. Power
-on the self-test workload (``-D workload=mbist --only power,ir`` on P15)
-is 14.1 mW, against 9.9 mW for the functional workload of release 1.2, and
-IR drop passes.
+utilization is 52.25% in the locked outline, so the outline stays.
+
+Power and static IR drop were run on P15 and T18 with both workloads
+(``signoff run ... --only power,ir``, with ``-D workload=mbist`` for the
+self-test), at the typical corner. These runs sign off neither level, and
+the top's figures leave out the partitions' own power, because no passing
+partition run stood beside them, so the sign-off command counts the
+partitions only by their Liberty. The table below gives the figures, each
+drop against the limit of 1.5% per level.
+
+==========  ==========  ===========  ============  ============
+Level       workload    power (mW)   VDD drop (%)  VSS drop (%)
+==========  ==========  ===========  ============  ============
+P15         functional  10.61        0.081         0.071
+P15         self-test   14.13        0.081         0.070
+T18         functional  15.85        0.202         0.092
+T18         self-test   56.42        0.204         0.100
+==========  ==========  ===========  ============  ============
+
+The self-test runs all sixteen memories in every cycle, so the top's power
+rises 3.6 times. The drop moves little, because it is read at the same
+points in both runs (a clock buffer of the partition, the boundary diodes
+under bank row 1 at the top).
 
 4 Top
 =====

@@ -40,6 +40,11 @@ What stands on main:
   setup, +0.035 ns hold), but the top's detailed routing now starts with
   six to fourteen times the violations of release 1.2 and the routed trial
   T18 misses sign-off's setup, fanout, slew and capacitance limits.
+* Power and IR drop on the trial layouts, at the typical corner, with the
+  top's figures leaving out the partitions' own power: partition 10.61 mW
+  functional and 14.13 mW on the self-test, IR drop 0.081% on both; top
+  15.85 mW functional and 56.42 mW on the self-test, IR drop 0.202% and
+  0.204%; every drop against 1.5% per level (runs P15 and T18).
 
 CI passed all eight steps in 1,113 s on a clean clone of commit 6062613,
 against 787 s for release 1.2, mostly because the bench, mutants and
