@@ -61,7 +61,10 @@ references as a token, as a functional ECO on the routed top of release
 signoff` on a clean checkout (run S4, 3,238 s), which gave **SIGNOFF
 PASS** for `capbuf_port`, `capbuf` and its ECO configuration in all four
 modes, with every project check passing, and `signoff run --release`
-passed on all three configurations (runs/release_1_2.rst). The previous
+passed on all three configurations (runs/release_1_2.rst). That ECO
+configuration is gone from main, but its locked limits file,
+`signoff/capbuf_eco.limits.toml`, stays unchanged, because release 1.2's
+configuration at commit be8c5a9 reads it. The previous
 release, 1.1, is built from commit baff4ee (run S2, runs/release_1_1.rst).
 
 The table gives the targets against the results of run S4 on the ECO layout
