@@ -172,6 +172,14 @@ picture step on their final DEF.
 .. image:: ../doc/images/capbuf_port_p15_route.png
    :width: 40%
 
+The mode-switch netlist simulations ran in a scratch clone on the placed
+top and routed partition of commit 6062613: ten switches each way gave 76
+switches and 25 core resets with no core-root or ``m_axis_aclk`` phase
+under 4.35 ns and no record error, and the random-select run gave 3,936
+changes with both enables never high together. The random case failed, as
+it must, on a top synthesized with release 1.1's mux (both enables high)
+and on the late select (settling missed).
+
 5 CI
 ====
 
