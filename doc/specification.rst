@@ -1349,7 +1349,9 @@ levels.
 The first synthesis of release 2.0 measured the self-test's share as
 3,417 um2: the partition's cells and SRAMs less buffers came to 667,289 um2
 against 663,872 um2 for release 1.2 with the same script, which puts the
-utilization at 52.25%. Synthesized alone, the partition's test end is 199
+utilization at 52.25%. With the partition's ``enabled`` register added, the
+synthesis of CI's run on commit 6062613 gave 3,733 um2 and 52.27%.
+Synthesized alone, the partition's test end is 199
 cells and 4,030 um2, of which 436 um2 are port buffers that only a module
 standing alone needs. The outline therefore stays as it is.
 

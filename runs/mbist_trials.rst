@@ -81,8 +81,10 @@ P14     +0.546      +0.041      22,379   sign-off; electrical and clocks pass
 P15     +0.418      +0.035      22,857   sign-off; electrical and clocks pass
 ======  ==========  ==========  =======  =======================================
 
-The synthesized self-test adds 3,417 um2 to the partition, and its
-utilization is 52.25% in the locked outline, so the outline stays.
+The synthesized self-test adds 3,417 um2 to the partition in its first
+synthesis (52.25% utilization in the locked outline) and 3,733 um2 in the
+synthesis of CI's run on commit 6062613, with the ``enabled`` register
+(52.27%), so the outline stays.
 
 Power and static IR drop were run on P15 and T18 with both workloads
 (``signoff run ... --only power,ir``, with ``-D workload=mbist`` for the
@@ -202,7 +204,63 @@ machine that was idle but for its first minutes, and passed every step in
 The bench step now runs lock, design, bench, mutants and coverage of both
 levels side by side; the bench runs took 44 s of simulation at the top.
 
-6 Next
+6 Sign-off excerpts
+===================
+
+The lines below are the verdict lines of the sign-off runs quoted above,
+each ``signoff run`` with ``--only`` and its own output folder. T18's are in
+section 4.
+
+.. code-block:: text
+
+   P12, --only slack,electrical,clocks
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        75 of 75 items passed
+   PASS  clocks       32 of 32 items passed
+   figures: period_ns=8.695 setup_slack_ns=0.088301 hold_slack_ns=0.012492
+
+   P14, --only slack,electrical,clocks
+   figures: period_ns=8.695 setup_slack_ns=0.54645 hold_slack_ns=0.041066
+
+   P15, --only slack,electrical,clocks and --only sdc,constrained,exceptions
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        75 of 75 items passed
+   PASS  clocks       32 of 32 items passed
+   figures: period_ns=8.695 setup_slack_ns=0.4175 hold_slack_ns=0.034837
+   PASS  constrained  33 of 33 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          40 of 40 items passed
+
+   T17, --only slack,electrical,clocks
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        99 of 99 items passed
+   FAIL  clocks       24 of 26 items passed
+     fail port_skew/capture/slow_1p08V_125C/scan_clk: 3.2708 ns (at most 1.5),
+          u_clock_mux.u_slow_select_sync.meta$_DFF_N_/CLK at 10.36, mean 7.094
+   figures: period_ns=8.695 setup_slack_ns=0.20116 hold_slack_ns=0.075964
+
+   P15, --only power,ir (functional, then -D workload=mbist)
+   PASS  power  4 of 4 items passed   PASS  ir  2 of 2 items passed   figures: power_mw=10.61
+   PASS  power  4 of 4 items passed   PASS  ir  2 of 2 items passed   figures: power_mw=14.127
+
+   T18, --only power,ir (functional, then -D workload=mbist)
+   PASS  power  9 of 9 items passed   PASS  ir  2 of 2 items passed   figures: power_mw=15.851
+   PASS  power  9 of 9 items passed   PASS  ir  2 of 2 items passed   figures: power_mw=56.422
+
+With the misses of T18 listed in ``signoff/pending``, the same run on T18
+reads every failing item as open, so the list matches the layout:
+
+.. code-block:: text
+
+   OPEN  slack        96 of 99 items passed
+   OPEN  electrical   21 of 37 items passed
+   OPEN  clocks       22 of 26 items passed
+   figures: period_ns=8.695 setup_slack_ns=-0.12329 hold_slack_ns=-0.000461
+
+Pictures were kept of P15 and T18 only; the layouts of P12 to P14, T17 and
+the stopped runs were overwritten by the runs after them.
+
+7 Next
 ======
 
 The top needs the crossing of bank row 1 reduced before the deciding run:

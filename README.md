@@ -24,15 +24,18 @@ settings take the via resistance from the technology LEF.
 What stands on main:
 
 * RTL of the self-test: one sequencer in the top and a test end beside
-  every SRAM, 12,332 core cycles a test (107.2 us in `gbe`, 493.3 us in
-  `fe`). The partition's share is 3,417 um2 of synthesized cells, which
-  puts its utilization at 52.25% in the locked outline.
+  every SRAM, 12,332 core cycles a test by the RTL's timing (107.2 us in
+  `gbe`, 493.3 us in `fe`; specification, section 12.4). The partition's share is 3,733 um2 of synthesized cells in the
+  synthesis of CI's run on commit 6062613, which puts its utilization at
+  52.27% in the locked outline (the first synthesis, before the `enabled`
+  register was added, gave 3,417 um2 and 52.25%).
 * The bench runs every self-test case, with faults injected into the
   project's own SRAM simulation models and the rule of every `*_BIST_EN`
   checked in those models. The sign-off command's design, bench, coverage
-  and mutant checks pass at both levels (top 99.6% lines and 99.5%
-  branches; mutants caught 29 of 30 and 17 of 20 in control logic at the
-  top, 28 of 30 and 18 of 20 in the partition).
+  and mutant checks pass at both levels in CI's run on commit 6062613 (top
+  99.6% lines and 99.5% branches, partition 100% and 100%; mutants caught
+  29 of 30 and 17 of 20 in control logic at the top, 28 of 30 and 18 of 20
+  in the partition; `FIGURE mbist_cycles` 12,333 at the ports).
 * The proof of the clock mux and the runs that must fail on release 1.1's
   mux, which now stands in `tests/cases`.
 * Trial layouts (Capture buffer: runs P12 to P15 and T17 to T21): the
@@ -50,7 +53,8 @@ CI passed all eight steps in 1,113 s on a clean clone of commit 6062613,
 against 787 s for release 1.2, mostly because the bench, mutants and
 coverage of both levels now run side by side (849 s for that step). The deciding run of
 release 2.0 has not been made, so the figures below remain those of
-release 1.2.
+release 1.2. The misses of the top's trial T18 are listed in
+[signoff/pending](signoff/pending) with their figures.
 
 ## Release 1.2
 
