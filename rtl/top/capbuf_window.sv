@@ -53,6 +53,7 @@ module capbuf_window (
     logic [11:0] write_pointer;
     logic [11:0] record_length;
     logic [11:0] post_limit;
+    logic [11:0] trigger_distance;
     logic [11:0] fit_distance;
     logic        fits;
     logic        start_word;
@@ -74,10 +75,12 @@ module capbuf_window (
     assign start_word   = word_valid && word_first;
 
     // A post-trigger record must leave the pre-trigger depth plus 1,024 words
-    // untouched ahead of the trigger record
+    // untouched ahead of the trigger record. The distance from the trigger
+    // record to the write pointer is kept in a register of its own, so that
+    // the check adds only the record length in the cycle of the decision.
     assign record_length = {3'd0, word_data[53:45]} + 12'd1;
     assign post_limit    = 12'd3072 - pre_depth;
-    assign fit_distance  = write_pointer + record_length - trigger_address;
+    assign fit_distance  = trigger_distance + record_length;
     assign fits          = fit_distance <= post_limit;
 
     assign accept     = capturing && !writing && start_word && !stop_request
@@ -194,19 +197,21 @@ module capbuf_window (
 
     always_ff @(posedge window_clock or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer   <= '0;
-            wrapped         <= 1'b0;
-            trigger_address <= '0;
-            freeze_address  <= '0;
-            post_kept       <= '0;
-            post_short      <= 1'b0;
+            write_pointer    <= '0;
+            wrapped          <= 1'b0;
+            trigger_address  <= '0;
+            trigger_distance <= '0;
+            freeze_address   <= '0;
+            post_kept        <= '0;
+            post_short       <= 1'b0;
         end else if (restart) begin
-            write_pointer   <= '0;
-            wrapped         <= 1'b0;
-            trigger_address <= '0;
-            freeze_address  <= '0;
-            post_kept       <= '0;
-            post_short      <= 1'b0;
+            write_pointer    <= '0;
+            wrapped          <= 1'b0;
+            trigger_address  <= '0;
+            trigger_distance <= '0;
+            freeze_address   <= '0;
+            post_kept        <= '0;
+            post_short       <= 1'b0;
         end else begin
             if (word_write) begin
                 write_pointer <= write_pointer + 12'd1;
@@ -214,8 +219,13 @@ module capbuf_window (
             if (word_write && (write_pointer == 12'hfff)) begin
                 wrapped <= 1'b1;
             end
+            // A trigger record is always written, so the pointer has moved
+            // one word past it by the next cycle
             if (became_triggered) begin
-                trigger_address <= write_pointer;
+                trigger_address  <= write_pointer;
+                trigger_distance <= 12'd1;
+            end else if (word_write) begin
+                trigger_distance <= trigger_distance + 12'd1;
             end
             if (freeze_now) begin
                 freeze_address <= write_pointer;
