@@ -24,8 +24,10 @@ MACRO        = re.compile(r"^RM_IHPSG13_\w+$")
 CELL_OUTPUTS = {"Q", "X", "Y", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 
 # Register name, then the synthesis cell type: clock edge, reset polarity and
-# value, enable polarity ($_DFF_PN0_, $_DFFE_PN1P_, $_DFF_N_)
-REGISTER = re.compile(r"^(?P<register>.+?)\$_(?P<type>DFFE?)_(?P<clock>[PN])"
+# value, enable polarity ($_DFF_PN0_, $_DFFE_PN1P_, $_DFF_N_). A type with a
+# leading S has a synchronous reset ($_SDFF_NP0_), built from logic ahead of
+# the flop, which therefore holds the register's own value.
+REGISTER = re.compile(r"^(?P<register>.+?)\$_(?P<type>S?DFFE?|SDFFCE)_(?P<clock>[PN])"
                       r"(?:(?P<reset>[PN])(?P<value>[01]))?(?P<enable>[PN])?_$")
 BIT = re.compile(r"^(?P<variable>.+)\[(?P<index>\d+)\]$")
 
@@ -444,7 +446,8 @@ class Cell:
         self.chain = chain
         self.position = position
         match = REGISTER.match(element.path)
-        if not match or (match.group("type") == "DFF" and match.group("enable")):
+        if not match or (match.group("type") == "DFF" and match.group("enable")) \
+                or (match.group("type").startswith("S") and not match.group("reset")):
             fail(f"scan flop {element.path} has no register name with a synthesis suffix")
         register = match.group("register")
         bit = BIT.match(register)
@@ -453,7 +456,7 @@ class Cell:
         self.register = register
         # The scan flops reset to 0, so a register that resets to 1 is held
         # inverted
-        self.inverted = match.group("value") == "1"
+        self.inverted = match.group("value") == "1" and not match.group("type").startswith("S")
         self.reads_memory = any(reads_memory(design, element.stack, net, known)
                                 for pin in ("D", "CLK", "RESET_B") for net in element.pins.get(pin, []))
         clock = "fall" if match.group("clock") == "N" else "rise"
