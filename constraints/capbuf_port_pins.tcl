@@ -8,9 +8,10 @@
 # scan_clk, counted with the top's on-chip variation. The window is added to
 # the hold uncertainty between the two trees alone, so hold between them is
 # repaired and signed off across it. The top's routed layout is held to the
-# same two figures by its clock check.
+# same two figures by its clock check. Trial T18 of the top read core_clk
+# 0.57 ns late at three partitions, so both sides now take 0.70 ns.
 set scan_pin_late 0.70
-set core_pin_late 0.55
+set core_pin_late 0.70
 
 set_clock_uncertainty -hold  [expr {0.050 + $scan_pin_late}] -from [get_clocks scan_core] -to [get_clocks scan_clk]
 set_clock_uncertainty -hold  [expr {0.050 + $core_pin_late}] -from [get_clocks scan_clk]  -to [get_clocks scan_core]

@@ -8,7 +8,7 @@ ifndef capbuf_NETLIST
 $(error flow/capbuf.mk must be included after flow/flow.mk)
 endif
 
-TOP_THREADS  := 4
+TOP_THREADS  := 8
 TOP_ABSTRACT := $(TOP_DIR)/abstract
 
 # ============================================================================

@@ -14,7 +14,7 @@ export PLATFORM        = ihp-sg13g2
 export DESIGN_NAME     = capbuf
 export DESIGN_NICKNAME = capbuf
 export WORK_HOME      ?= $(PROJECT_DIR)/build/capbuf/orfs
-export NUM_CORES      ?= 4
+export NUM_CORES      ?= 8
 
 # ============================================================================
 # Synthesis

@@ -20,6 +20,18 @@ set hold_pins {
     u_memory.g_bank[7].pin_register[18]$_DFF_PP0_/SCD
 }
 
+# Each partition's scan inputs come straight from the top's pins, and the
+# partition clocks its first chain stage late in its own tree. Sign-off of
+# trial T18 read hold 0.0005 ns short from scan_in[1] to u_port0 in shift
+# and capture at the fast corner. Every partition scan input gets a delay
+# cell, since shift leaves them more than 40 ns of setup.
+foreach pin [get_pins u_port*/scan_in*] {
+    lappend hold_pins [get_full_name $pin]
+}
+if {[llength $hold_pins] != 20} {
+    error "ECO expects 16 partition scan inputs, found [expr {[llength $hold_pins] - 4}]"
+}
+
 # ------------------------------------------------------------------ Edits
 # Only the new cells may move when they are legalized
 set locked {}
