@@ -86,12 +86,6 @@ set_max_capacitance 0.030 [get_pins -hierarchical */A_DOUT*]
 # with the top passing, so layout holds the top's part to 3.2 ns.
 set_max_delay 3.2 -ignore_clock_latency -from [get_cells u_time.time_gray*] -to [get_pins u_port*/time_gray*]
 
-# The view does not show that a slow edge at a partition's time pin slows
-# its input buffer. On trial T18 a bus wire to u_port3 reached its pin with
-# 1.37 ns of slew, its input buffer took 1.28 ns, and the flat path missed
-# its 3.5 ns by 0.195 ns. Layout keeps the edge at these pins sharp.
-set_max_transition 0.300 [get_pins u_port*/time_gray*]
-
 # ============================================================================
 # Core reset into the partitions
 # ============================================================================

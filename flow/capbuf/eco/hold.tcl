@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# hold.tcl  Hold ECO on the routed top
+# hold.tcl  Hold and time-bus ECO on the routed top
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/load_routed.tcl
@@ -58,6 +58,28 @@ foreach name $hold_pins {
     lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
     incr index
 }
+
+# ------------------------------------------------------------------ Time bus
+# The timing view does not show that a slow edge at a partition's time pin
+# slows its input buffer. On trial T18 a sg13g2_buf_2 drove 453 fF of
+# routed wire to u_port3's time_gray[15], the pin saw 1.37 ns of slew, the
+# partition's input buffer took 1.28 ns and the flat path missed its 3.5 ns
+# by 0.195 ns. Every buffer that drives a time pin is made at least
+# sg13g2_buf_8.
+set resized 0
+foreach pin [get_pins u_port*/time_gray*] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [get_cells -of_objects $driver]
+    if {[regexp {^sg13g2_buf_[124]$} [get_property $inst ref_name]]} {
+        replace_cell $inst sg13g2_buf_8
+        [$block findInst [get_full_name $inst]] setPlacementStatus PLACED
+        foreach inst_pin [get_pins -of_objects $inst] {
+            lappend touched [get_full_name [get_nets -of_objects $inst_pin]]
+        }
+        incr resized
+    }
+}
+
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -75,5 +97,6 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental
 detailed_route -droute_end_iter 20 -verbose 0
-utl::info FLW 941 "Hold ECO: [llength $hold_pins] delay cells, [llength [lsort -unique $touched]] nets routed again."
+utl::info FLW 941 "Routed ECO: [llength $hold_pins] delay cells, $resized time-bus drivers resized,\
+    [llength [lsort -unique $touched]] nets routed again."
 write_db $::env(LOAD_OUTPUT)
