@@ -605,19 +605,24 @@ module capbuf (
     logic        mbist_busy;
     logic        mbist_done;
     logic [15:0] mbist_failed;
+    logic [2:0]  mbist_bank_select;
+    logic [8:0]  mbist_bank_address;
 
     capbuf_mbist u_mbist (
-        .clk           (core_clk),
-        .rst_n         (core_reset_n),
-        .start         (mbist_start),
-        .busy          (mbist_busy),
-        .done          (mbist_done),
-        .mbist_run     (mbist_run),
-        .mbist_access  (mbist_access),
-        .mbist_write   (mbist_write),
-        .mbist_masked  (mbist_masked),
-        .mbist_address (mbist_address),
-        .mbist_pattern (mbist_pattern)
+        .clk               (core_clk),
+        .rst_n             (core_reset_n),
+        .start             (mbist_start),
+        .busy              (mbist_busy),
+        .done              (mbist_done),
+        .mbist_run         (mbist_run),
+        .mbist_access      (mbist_access),
+        .mbist_write       (mbist_write),
+        .mbist_masked      (mbist_masked),
+        .mbist_address     (mbist_address),
+        .mbist_pattern     (mbist_pattern),
+        .bank_fail_address (bank_fail_address),
+        .bank_select       (mbist_bank_select),
+        .bank_address      (mbist_bank_address)
     );
 
     // Memories 0 to 7 are the banks, then both buffers of each port
@@ -719,7 +724,8 @@ module capbuf (
         .mbist_busy         (mbist_busy),
         .mbist_done         (mbist_done),
         .mbist_failed       (mbist_failed),
-        .mbist_bank_address (bank_fail_address),
+        .mbist_bank_select  (mbist_bank_select),
+        .mbist_bank_address (mbist_bank_address),
         .mbist_port_address (port_fail_address),
         .mbist_port_buffer  (port_fail_buffer)
     );

@@ -3,17 +3,20 @@
 // ----------------------------------------------------------------------------
 
 module capbuf_mbist (
-    input  logic       clk,
-    input  logic       rst_n,
-    input  logic       start,
-    output logic       busy,
-    output logic       done,
-    output logic       mbist_run,
-    output logic       mbist_access,
-    output logic       mbist_write,
-    output logic       mbist_masked,
-    output logic [8:0] mbist_address,
-    output logic [1:0] mbist_pattern
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            start,
+    output logic            busy,
+    output logic            done,
+    output logic            mbist_run,
+    output logic            mbist_access,
+    output logic            mbist_write,
+    output logic            mbist_masked,
+    output logic [8:0]      mbist_address,
+    output logic [1:0]      mbist_pattern,
+    input  logic [7:0][8:0] bank_fail_address,
+    input  logic [2:0]      bank_select,
+    output logic [8:0]      bank_address
 );
 
     localparam logic [2:0] IDLE  = 3'd0;
@@ -194,6 +197,21 @@ module capbuf_mbist (
                 mbist_address <= position;
                 mbist_pattern <= write_step ? current.write_code : current.read_code;
             end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bank result read
+    // ------------------------------------------------------------------------
+
+    // The register block reads one bank's first failing address through
+    // this register, so that only the select and one address cross bank
+    // row 1 to the logic band
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_address <= '0;
+        end else begin
+            bank_address <= bank_fail_address[bank_select];
         end
     end
 

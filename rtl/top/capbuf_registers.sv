@@ -60,7 +60,8 @@ module capbuf_registers #(
     input  logic                  mbist_busy,
     input  logic                  mbist_done,
     input  logic [15:0]           mbist_failed,
-    input  logic [7:0][8:0]       mbist_bank_address,
+    output logic [2:0]            mbist_bank_select,
+    input  logic [8:0]            mbist_bank_address,
     input  logic [3:0][8:0]       mbist_port_address,
     input  logic [3:0]            mbist_port_buffer
 );
@@ -478,7 +479,7 @@ module capbuf_registers #(
 
     always_comb begin
         for (int b = 0; b < 8; b++) begin
-            unit_rdata[b] = {mbist_failed[b], 18'd0, 1'b0, 3'd0, mbist_bank_address[b]};
+            unit_rdata[b] = {mbist_failed[b], 18'd0, 1'b0, 3'd0, mbist_bank_address};
         end
         for (int n = 0; n < 4; n++) begin
             unit_rdata[8 + n] = {mbist_failed[8 + 2 * n] || mbist_failed[9 + 2 * n], 18'd0,
@@ -577,10 +578,50 @@ module capbuf_registers #(
     // Response
     // ------------------------------------------------------------------------
 
+    // ------------------------------------------------------------------------
+    // Bank results
+    // ------------------------------------------------------------------------
+
+    // A bank's first failing address is selected in the bank channel, two
+    // cycles away, so a read of MBIST_ADDRESS[0..7] loads the select and
+    // answers two cycles later
+    logic       bank_read;
+    logic [1:0] bank_wait;
+    logic       bank_pending;
+    logic       bank_select_clock;
+
+    assign bank_read    = read && (word >= REG_MBIST_UNIT) && (word < REG_MBIST_UNIT + 6'd8);
+    assign bank_pending = bank_read && (bank_wait != 2'd2);
+
+    capbuf_clock_gate u_bank_select_gate (
+        .clk     (clk),
+        .enable  (bank_read && (bank_wait == 2'd0)),
+        .scan_en (scan_en),
+        .gclk    (bank_select_clock)
+    );
+
+    always_ff @(posedge bank_select_clock or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            mbist_bank_select <= '0;
+        end else begin
+            mbist_bank_select <= 3'(word - REG_MBIST_UNIT);
+        end
+    end
+
+    always_ff @(posedge clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            bank_wait <= '0;
+        end else if (bank_pending) begin
+            bank_wait <= bank_wait + 2'd1;
+        end else begin
+            bank_wait <= '0;
+        end
+    end
+
     logic finish;
     logic response_clock;
 
-    assign finish = top_access || port_refused || port_finish;
+    assign finish = (top_access && !bank_pending) || port_refused || port_finish;
 
     capbuf_clock_gate u_response_gate (
         .clk     (clk),
