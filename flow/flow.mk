@@ -303,6 +303,14 @@ TOP_ROUTED_REPAIR  := 1
 TOP_ROUTING_LAYERS := Metal2-TopMetal1
 TOP_SETUP_MARGIN   := 0.60
 
+# The partition is repaired the same way. With the shift window of 0.70 ns
+# its routed wires left hold 0.005 ns short at a buffer's B_ADDR pin at the
+# fast corner (trial P16), which no stage before routing had seen. Its
+# setup keeps the margin of the stages before.
+PORT_ROUTED_REPAIR  := 1
+PORT_ROUTING_LAYERS := Metal2-Metal5
+PORT_SETUP_MARGIN   := 0.05
+
 # Hold endpoints that sign-off reads short on the routed top, mended by
 # delay cells on the routed database
 TOP_ECO            := $(FLOW_DIR)/capbuf/eco/hold.tcl
