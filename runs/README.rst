@@ -10,7 +10,7 @@ Capture buffer: run table
 ======
 
 Each run below was made from the commit named in its record, at 8 threads
-for the partition and 4 for the top. Slack is at the slow corner
+for the partition and 4 for the top (4 to 8 from T22 on, 8 in the flow). Slack is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty. Before the clock tree
 the clocks are ideal, so hold is not given. Areas count standard cells and
 macros, and utilization is over the core.
@@ -102,6 +102,14 @@ macros, and utilization is over the core.
    T17       capbuf       sign-off     all       +0.201    0         +0.076  0         0      23,314       89%
    T18       capbuf       sign-off     all       -0.123    -0.123    -0.000  0         0      22,911       89%
    T19       capbuf       global rt.   all       -1.188    -19.640   +0.065  n/a       n/a    22,376       89%
+   P16       capbuf_port  final        all       +0.054    0         -0.005  0         0      22,384       65%
+   P17       capbuf_port  final        all       +0.421    0         +0.091  0         0      23,096       65%
+   T22       capbuf       global rt.   all       -2.072    n/a       -0.112  83        n/a    24,930       89%
+   T23       capbuf       global rt.   all       -0.028    n/a       +0.067  32        n/a    25,986       89%
+   T24       capbuf       global rt.   all       -0.384    n/a       -0.235  9         n/a    25,347       89%
+   T25       capbuf       global rt.   all       +0.185    0         -0.003  11        n/a    25,843       89%
+   T26       capbuf       global rt.   all       -0.200    n/a       +0.009  0         n/a    24,527       89%
+   T27       capbuf       global rt.   all       -1.065    n/a       -0.121  8         n/a    24,958       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -205,4 +213,6 @@ Record                           Decision
                                  views and their checksums, release bars, and CI
 ``mbist_trials.rst``             P12 to P15 and T17 to T21: the memory self-test's first
                                  layouts, the LEF's via resistance and the top's routing
+``mbist_routing.rst``            P16, P17 and T22 to T27: own checks on T18 and their fixes,
+                                 the partition's routed repair and the TopMetal1 tracks
 ===============================  ==========================================================

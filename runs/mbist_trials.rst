@@ -263,9 +263,6 @@ the stopped runs were overwritten by the runs after them.
 7 Next
 ======
 
-The top needs the crossing of bank row 1 reduced before the deciding run:
-the results of the banks and partitions can be gathered in the bank
-channel, beside the sequencer, and read by the register block over the
-existing 32-bit read path, and the partitions' command can cross where the
-band has room. Each top layout costs up to 2.5 hours of routing until
-then, so the deciding run must start early in a session.
+The top needed the crossing of bank row 1 reduced before the deciding run.
+What followed is recorded in Capture buffer: runs P16, P17 and T22 to T27,
+where the cause of the slow routing turned out to be the TopMetal1 tracks.
