@@ -146,6 +146,9 @@ module capbuf_registers #(
 
     logic       top_mapped;
     logic [5:0] word;
+    logic [5:0] read_word;
+    logic [1:0] read_wait;
+    logic       read_pending;
     logic       locked;
     logic       write;
     logic       read;
@@ -226,7 +229,7 @@ module capbuf_registers #(
     assign write_post_count = write && !top_error && (word == REG_POST_COUNT);
     assign write_time_low   = write && (word == REG_TIME_LO);
     assign write_time_high  = write && (word == REG_TIME_HI);
-    assign read_time_low    = read && (word == REG_TIME_LO);
+    assign read_time_low    = read && !read_pending && (read_word == REG_TIME_LO);
 
     // ------------------------------------------------------------------------
     // Commands and time load
@@ -473,6 +476,59 @@ module capbuf_registers #(
     // Read data
     // ------------------------------------------------------------------------
 
+    // A read takes its word address into a core register in the cycle that
+    // the access is seen and answers from it a cycle later, so the held APB
+    // address crosses into that register and not through the read
+    // multiplexer. A bank's first failing address is selected in the bank
+    // channel, two cycles away, so a read of MBIST_ADDRESS[0..7] also loads
+    // the bank select and answers two cycles after the access is seen.
+    logic       bank_read;
+    logic       read_word_clock;
+    logic       bank_select_clock;
+
+    assign bank_read    = read && (word >= REG_MBIST_UNIT) && (word < REG_MBIST_UNIT + 6'd8);
+    assign read_pending = read && (read_wait != (bank_read ? 2'd2 : 2'd1));
+
+    capbuf_clock_gate u_read_word_gate (
+        .clk     (clk),
+        .enable  (read && (read_wait == 2'd0)),
+        .scan_en (scan_en),
+        .gclk    (read_word_clock)
+    );
+
+    always_ff @(posedge read_word_clock or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            read_word <= '0;
+        end else begin
+            read_word <= word;
+        end
+    end
+
+    capbuf_clock_gate u_bank_select_gate (
+        .clk     (clk),
+        .enable  (bank_read && (read_wait == 2'd0)),
+        .scan_en (scan_en),
+        .gclk    (bank_select_clock)
+    );
+
+    always_ff @(posedge bank_select_clock or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            mbist_bank_select <= '0;
+        end else begin
+            mbist_bank_select <= 3'(word - REG_MBIST_UNIT);
+        end
+    end
+
+    always_ff @(posedge clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            read_wait <= '0;
+        end else if (read_pending) begin
+            read_wait <= read_wait + 2'd1;
+        end else begin
+            read_wait <= '0;
+        end
+    end
+
     // Self-test units 0 to 7 are the banks, 8 to 11 the ports
     logic [11:0][31:0] unit_rdata;
     logic [31:0]       unit_selected;
@@ -490,29 +546,34 @@ module capbuf_registers #(
     always_comb begin
         unit_selected = '0;
         for (int u = 0; u < 12; u++) begin
-            if (word == REG_MBIST_UNIT + 6'(u)) begin
+            if (read_word == REG_MBIST_UNIT + 6'(u)) begin
                 unit_selected = unit_rdata[u];
             end
         end
     end
 
     logic [31:0] top_rdata;
+    logic [1:0]  read_index;
+    logic [1:0]  read_field;
+
+    assign read_index = read_word[3:2];
+    assign read_field = read_word[1:0];
 
     always_comb begin
         top_rdata = '0;
-        if (stage_register) begin
-            case (stage_field)
-                2'd0: top_rdata = {28'd0, trig_ports[stage_index]};
-                2'd1: top_rdata = 32'(trig_rules[stage_index]);
-                2'd2: top_rdata = {16'd0, trig_count[stage_index]};
-                default: top_rdata = {16'd0, trig_seen[stage_index]};
+        if (read_word[5:4] == 2'b01) begin
+            case (read_field)
+                2'd0: top_rdata = {28'd0, trig_ports[read_index]};
+                2'd1: top_rdata = 32'(trig_rules[read_index]);
+                2'd2: top_rdata = {16'd0, trig_count[read_index]};
+                default: top_rdata = {16'd0, trig_seen[read_index]};
             endcase
-        end else if (word[5:2] == 4'b1000) begin
-            top_rdata = {16'd0, stale_count[word[1:0]]};
-        end else if (word >= REG_MBIST_UNIT) begin
+        end else if (read_word[5:2] == 4'b1000) begin
+            top_rdata = {16'd0, stale_count[read_word[1:0]]};
+        end else if (read_word >= REG_MBIST_UNIT) begin
             top_rdata = unit_selected;
         end else begin
-            case (word)
+            case (read_word)
                 REG_ID:           top_rdata = ID_VALUE;
                 REG_STATUS:       top_rdata = {16'd0, live, 3'd0, post_short, 2'd0, trigger_stage, 1'b0, state};
                 REG_IRQ_ENABLE:   top_rdata = {29'd0, irq_enable};
@@ -578,50 +639,10 @@ module capbuf_registers #(
     // Response
     // ------------------------------------------------------------------------
 
-    // ------------------------------------------------------------------------
-    // Bank results
-    // ------------------------------------------------------------------------
-
-    // A bank's first failing address is selected in the bank channel, two
-    // cycles away, so a read of MBIST_ADDRESS[0..7] loads the select and
-    // answers two cycles later
-    logic       bank_read;
-    logic [1:0] bank_wait;
-    logic       bank_pending;
-    logic       bank_select_clock;
-
-    assign bank_read    = read && (word >= REG_MBIST_UNIT) && (word < REG_MBIST_UNIT + 6'd8);
-    assign bank_pending = bank_read && (bank_wait != 2'd2);
-
-    capbuf_clock_gate u_bank_select_gate (
-        .clk     (clk),
-        .enable  (bank_read && (bank_wait == 2'd0)),
-        .scan_en (scan_en),
-        .gclk    (bank_select_clock)
-    );
-
-    always_ff @(posedge bank_select_clock or negedge link_rst_n) begin
-        if (!link_rst_n) begin
-            mbist_bank_select <= '0;
-        end else begin
-            mbist_bank_select <= 3'(word - REG_MBIST_UNIT);
-        end
-    end
-
-    always_ff @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
-            bank_wait <= '0;
-        end else if (bank_pending) begin
-            bank_wait <= bank_wait + 2'd1;
-        end else begin
-            bank_wait <= '0;
-        end
-    end
-
     logic finish;
     logic response_clock;
 
-    assign finish = (top_access && !bank_pending) || port_refused || port_finish;
+    assign finish = (top_access && !read_pending) || port_refused || port_finish;
 
     capbuf_clock_gate u_response_gate (
         .clk     (clk),
