@@ -11,6 +11,9 @@ set options [list -sink_clustering_enable -repair_clock_nets \
 if {[info exists ::env(CTS_BUF_DISTANCE)] && $::env(CTS_BUF_DISTANCE) ne ""} {
     lappend options -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 }
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)] && $::env(CTS_CLUSTER_DIAMETER) ne ""} {
+    lappend options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 set ::env(CTS_ARGS) $options
 puts "Clock tree options: $options"
 
