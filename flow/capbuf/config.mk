@@ -147,6 +147,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW     = 0.30
 export PRE_CTS_TCL      = $(PROJECT_DIR)/tools/hooks/cts_options.tcl
 
+# A leaf cluster may not span a bank row (191 um). Run S5 put a register of
+# the band, 215 um below seven bank-channel registers, on one leaf, whose
+# wire across bank row 1 gave 336 ps of clock slew at the typical corner.
+export CTS_CLUSTER_DIAMETER = 100
+
 # The port budgets follow the mean clock arrival, so timing is repaired only
 # after the SDC has been read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
