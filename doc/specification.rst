@@ -1101,9 +1101,9 @@ test starts and at the first failure.
 The register block reads a bank's first failing address through a register
 in the sequencer, which takes the address of the bank that a select names.
 The register block loads that select when a read of ``MBIST_ADDRESS[0]`` to
-``MBIST_ADDRESS[7]`` begins and answers two core cycles later, so only the
-select and one address cross bank row 1 between the bank channel and the
-logic band.
+``MBIST_ADDRESS[7]`` begins and answers two core cycles later, one cycle
+after other registers, so only the select and one address cross bank row 1
+between the bank channel and the logic band.
 
 12.2 Algorithm
 --------------
@@ -1447,7 +1447,7 @@ Test                                Run          Content
 The bench sees the self-test only at the block's ports, so ``FIGURE
 mbist_cycles`` counts core edges from the end of the ``START`` write's APB
 handshake to the end of the first status read that shows ``BUSY`` = 0. That
-count is 12,345 in the run ``mbist``, 13 more than the 12,332 of section
+count is 12,338 in the run ``mbist``, six more than the 12,332 of section
 12.4, and it moves by several cycles with the phase of the APB clock. The
 test checks that 12,332 lies within the window that its reads bound, about
 44 cycles wide in ``gbe`` and 16 in ``fe``.
