@@ -317,11 +317,17 @@ module capbuf_port_regs #(
             SELECT_STATUS:  read_data = {28'd0, in_reset, clock_lost, active, live};
             SELECT_COUNTER: read_data = counter_read;
             SELECT_RULE: begin
-                case (select_field)
-                    2'd0:    read_data = {5'd0, rule_offset[select_rule], rule_slice[select_rule], 5'd0, rule_action[select_rule], rule_enable[select_rule]};
-                    2'd1:    read_data = rule_value[select_rule];
-                    default: read_data = rule_mask[select_rule];
-                endcase
+                // Only a scan load can leave a rule number past the table
+                // here, and such a number reads 0
+                if (32'(select_rule) >= RULES) begin
+                    read_data = '0;
+                end else begin
+                    case (select_field)
+                        2'd0:    read_data = {5'd0, rule_offset[select_rule], rule_slice[select_rule], 5'd0, rule_action[select_rule], rule_enable[select_rule]};
+                        2'd1:    read_data = rule_value[select_rule];
+                        default: read_data = rule_mask[select_rule];
+                    endcase
+                end
             end
             default:        read_data = '0;
         endcase
