@@ -155,15 +155,17 @@ utl::info FLW 997 "Clock mux flops on their test mux outputs: $moved clock pins 
 # those pins took three cells (about 1.8 ns slow and 0.8 ns fast). The tree
 # of the self-test's top, with the vias at the technology LEF's resistance,
 # reaches the partition pins about 1.2 ns later, and the core_clk pins came
-# up to 1.22 ns after scan_clk. Two shorter cells and a buffer follow (about
-# 0.89 ns slow and 0.43 ns fast), which with that tree leave about 0.13 ns
-# to either end of the window at the slow corner.
+# up to 1.22 ns after scan_clk, so two shorter cells followed. Once the
+# top's TopMetal1 tracks no longer forced detours (run S5), the core tree
+# reached the partitions about 0.5 ns sooner, and scan_clk came up to
+# 1.09 ns after core_clk against the window's 0.70 ns, which also made the
+# time bus a hold path into the partitions. The two shorter cells are gone
+# again, and the partition's window lets core_clk come up to 1.10 ns late.
 set shift_delays {
     u_pclk_test_mux.u_cell/A1               sg13g2_dlygate4sd3_1 3
     u_clock_mux.u_fast_test_mux.u_cell/A1   sg13g2_dlygate4sd3_1 9
     u_clock_mux.u_slow_test_mux.u_cell/A1   sg13g2_dlygate4sd3_1 9
     u_port*/scan_clk                        sg13g2_dlygate4sd3_1 3
-    u_port*/scan_clk                        sg13g2_dlygate4sd2_1 2
     u_port*/scan_clk                        sg13g2_buf_4         1
 }
 foreach {pattern cell count} $shift_delays {
