@@ -110,6 +110,10 @@ macros, and utilization is over the core.
    T25       capbuf       global rt.   all       +0.185    0         -0.003  11        n/a    25,843       89%
    T26       capbuf       global rt.   all       -0.200    n/a       +0.009  0         n/a    24,527       89%
    T27       capbuf       global rt.   all       -1.065    n/a       -0.121  8         n/a    24,958       89%
+   S5        capbuf_port  sign-off     all       +0.418    0         +0.070  0         0      23,096       65%
+   S5        capbuf       global rt.   all       -0.885    n/a       -0.273  30        n/a    26,054       89%
+   S5        capbuf       final        all       -0.200    n/a       +0.061  0         0      26,443       89%
+   S5        capbuf       sign-off     all       -0.089    -0.110    +0.061  0         0      26,443       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -215,4 +219,6 @@ Record                           Decision
                                  layouts, the LEF's via resistance and the top's routing
 ``mbist_routing.rst``            P16, P17 and T22 to T27: own checks on T18 and their fixes,
                                  the partition's routed repair and the TopMetal1 tracks
+``release_2_0.rst``              release 2.0: the failed deciding run S5 (P17, T28), its causes
+                                 and fixes, and run S6
 ===============================  ==========================================================

@@ -1,0 +1,94 @@
+.. ----------------------------------------------------------------------------
+.. release_2_0.rst  Deciding runs of release 2.0
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Capture buffer: release 2.0, deciding runs S5 and S6
+=====================================================
+
+1 Run S5
+========
+
+Run S5 was ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+commit 18a62d1 with an empty build folder, at 8 threads for both levels.
+It started at 00:35:14 UTC on 2026-12-27, took 4,823 s and ended with exit
+code 2. A start a minute earlier from the same commit had been made with an
+emptied environment, lost the kit's paths and stopped in synthesis after
+20 s. It built nothing and is not counted.
+
+S5 built the partition (layout P17, byte-identical to the trial of that
+name) and the top (layout T28). Detailed routing of the top took 11
+minutes, against 2.5 hours for T18, and started with 13,839 violations.
+``capbuf_port`` passed, and ``capbuf`` failed its timing and clock checks.
+The verdict lines follow.
+
+.. code-block:: text
+
+   capbuf_port  SIGNOFF PASS capbuf_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   capbuf       FAIL  slack        98 of 99 items passed, 378 s
+                  fail setup/gbe/slow_1p08V_125C: -0.088837 ns (at least 0), u_apb.request_address[7]$_DFF_PP0_/Q
+                       to u_registers.response_rdata[3]$_DFF_PP0_/D; 2 of 8569 endpoints miss, by 0.1103 ns in all
+   capbuf       FAIL  clocks       22 of 26 items passed, 599 s
+                  fail slew/gbe/typ_1p20V_25C: 336.23 ps (at most 150), u_record.hits_line[28]$_DFF_PP0_/CLK; 9 of 3157 pins over
+                  (the same in fe, shift and capture)
+   capbuf       PASS  drc          3 of 3 items passed, 2703 s
+   capbuf       SIGNOFF FAIL capbuf (not signed off): 28 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, record
+
+Every other check of the top passed, among them lvs, drc, equiv, rtl,
+crossings, gatesim, mutants (29 of 30 and 17 of 20) and coverage. Of the
+project's own checks, the scan, reset, mode-switch and bench netlist runs,
+the proofs of the mux and their failing cases, the time-bus, TopMetal2 and
+utilization checks passed, and three failed.
+
+.. code-block:: text
+
+   FAIL  gbe   core across both levels skew  0.855 ns, limit 0.8 (u_port2/u_buffer_low.u_macro/A_BIST_CLK to u_record.hits_line[28]$_DFF_PP0_/CLK)
+   FAIL  shift u_port2 pin window: scan_clk up to 1.086 ns after core_clk (limit 0.70), core_clk up to -0.047 ns after scan_clk (limit 0.70)
+   FAIL  gbe    setup rx_clk0  WNS -0.297 ns  2 of 10704 endpoints failing  worst at u_port0/u_stamp.u_sync.meta[11]$_DFF_PN0_/D
+   ERROR capbuf reference pattern random2: u_port1.u_regs.cfg_rdata[12]$_DFF_PP0_ (chain 7, cell 345, register u_port1.u_regs.cfg_rdata[12]) unknown with known read data
+
+The table gives the main figures of S5.
+
+==============================  ===================  ===================
+Figure                          ``capbuf_port``      ``capbuf``
+==============================  ===================  ===================
+setup slack, slow corner        +0.418 ns            -0.089 ns
+hold slack                      +0.070 ns            +0.061 ns
+power, functional workload      10.65 mW             58.58 mW
+synthesized cells               16,437               12,918
+utilization                     52.28% (synthesis)   89.4% (routed)
+bench self-test figure          12,345 cycles        12,345 cycles
+==============================  ===================  ===================
+
+The routed top of S5 is shown below.
+
+.. image:: ../doc/images/capbuf_s5_route.png
+   :width: 100%
+
+2 Causes and fixes
+==================
+
+* Register read. The held APB address ran through the whole read
+  multiplexer inside the crossing's bound of one core period, behind a
+  ``sg13g2_buf_1`` and a ``sg13g2_dlygate4sd3_1`` (0.92 ns) that layout
+  added for hold in the scan clock. A read now loads its word address into
+  a core register when the access is seen and answers a cycle later
+  (commit f21d9b1), so the multiplexer is a core-clock path.
+* Clock slew and skew across the levels. The tree builder put
+  ``u_record.hits_line[28]`` of the logic band on one leaf with seven
+  registers of the bank channel 215 um above it. The leaf's wire over bank
+  row 1 gave 336 ps of slew at the typical corner, and the same register
+  set the 0.855 ns of core skew across both levels. A leaf cluster of the
+  top now spans at most 100 um (commit 300e544).
+* Shift window. The core tree reached the partitions about 0.5 ns sooner
+  than on the congested trials, and scan_clk came up to 1.09 ns late at
+  their pins. The two shorter delay cells at the partitions' scan_clk pins
+  are gone and the partition's window takes core_clk up to 1.10 ns late
+  (commit adfcfe5).
+* Time bus. In shift the bus is a hold path into the partitions' receive
+  trees, which came late. The top put a ``sg13g2_dlygate4sd3_1`` (0.64 ns)
+  on bit 11, and the flat path reached 3.47 ns against 3.17 ns. The earlier
+  scan_clk of the fix above takes most of that hold need away.
+* Capture reference. The random2 pattern loaded the partition's read
+  select with a rule number past the table of 12, which the RTL read as X.
+  Such a number now reads 0 (commit c4a45a7).
