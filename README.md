@@ -19,42 +19,45 @@ It adds a memory built-in self-test on the BIST ports of all sixteen SRAMs
 (specification, section 12; register map in the interface description,
 section 7.5; a tester's procedure in the integration notes, section 8) and
 takes the token clock mux of release 1.2 into the RTL. The layout's RC
-settings take the via resistance from the technology LEF.
+settings take the via resistance from the technology LEF, and its
+TopMetal1 tracks stand at the layer's width plus spacing.
 
 What stands on main:
 
 * RTL of the self-test: one sequencer in the top and a test end beside
   every SRAM, 12,332 core cycles a test by the RTL's timing (107.2 us in
-  `gbe`, 493.3 us in `fe`; specification, section 12.4). The partition's share is 3,733 um2 of synthesized cells in the
-  synthesis of CI's run on commit 6062613, which puts its utilization at
-  52.27% in the locked outline (the first synthesis, before the `enabled`
-  register was added, gave 3,417 um2 and 52.25%).
+  `gbe`, 493.3 us in `fe`; specification, section 12.4). The banks' first
+  failing addresses are read through the sequencer, and every register
+  read answers from a core copy of its address. The partition's share is
+  3,733 um2 of synthesized cells in the synthesis of CI's run on commit
+  6062613, which puts its utilization at 52.27% in the locked outline (the
+  first synthesis, before the `enabled` register was added, gave 3,417 um2
+  and 52.25%); run S5 read 52.28%.
 * The bench runs every self-test case, with faults injected into the
   project's own SRAM simulation models and the rule of every `*_BIST_EN`
-  checked in those models. The sign-off command's design, bench, coverage
-  and mutant checks pass at both levels in CI's run on commit 6062613 (top
-  99.6% lines and 99.5% branches, partition 100% and 100%; mutants caught
+  checked in those models. CI on commit 0f90abe passed the sign-off
+  command's design, bench, coverage and mutant checks at both levels (top
+  99.5% lines and 99.4% branches, partition 99.7% and 99.6%; mutants caught
   29 of 30 and 17 of 20 in control logic at the top, 28 of 30 and 18 of 20
-  in the partition; `FIGURE mbist_cycles` 12,333 at the ports).
-* The proof of the clock mux and the runs that must fail on release 1.1's
-  mux, which now stands in `tests/cases`.
-* Trial layouts (Capture buffer: runs P12 to P15 and T17 to T21): the
-  partition meets sign-off's timing with the self-test (P15: +0.418 ns
-  setup, +0.035 ns hold), but the top's detailed routing now starts with
-  six to fourteen times the violations of release 1.2 and the routed trial
-  T18 misses sign-off's setup, fanout, slew and capacitance limits.
+  in the partition; `FIGURE mbist_cycles` 12,338 at the ports).
+* The deciding run S5 (commit 18a62d1, runs/release_2_0.rst) gave **SIGNOFF
+  PASS** for `capbuf_port` and **SIGNOFF FAIL** for `capbuf`: setup missed
+  by 0.089 ns on the register read path and a clock slew of 336 ps on one
+  leaf that crossed bank row 1, and the project's clock, flat-timing and
+  capture checks failed. Each miss has a fix on main since.
 * Power and IR drop on the trial layouts, at the typical corner, with the
   top's figures leaving out the partitions' own power: partition 10.61 mW
   functional and 14.13 mW on the self-test, IR drop 0.081% on both; top
   15.85 mW functional and 56.42 mW on the self-test, IR drop 0.202% and
-  0.204%; every drop against 1.5% per level (runs P15 and T18).
+  0.204%; every drop against 1.5% per level (runs P15 and T18). Run S5 read
+  10.65 mW for the partition and 58.58 mW for the top with its partitions,
+  functional workload, and passed IR drop at both levels.
 
-CI passed all eight steps in 1,113 s on a clean clone of commit 6062613,
-against 787 s for release 1.2, mostly because the bench, mutants and
-coverage of both levels now run side by side (849 s for that step). The deciding run of
-release 2.0 has not been made, so the figures below remain those of
-release 1.2. The misses of the top's trial T18 are listed in
-[signoff/pending](signoff/pending) with their figures.
+CI passed all eight steps in 1,498 s on a clean clone of commit 0f90abe,
+with run S6 beside it on the same machine (1,113 s on an idle machine on
+commit 6062613). Release 2.0's open items are listed in
+[signoff/pending](signoff/pending) with their figures, and the figures
+below remain those of release 1.2.
 
 ## Release 1.2
 
@@ -146,9 +149,10 @@ figures above describe release 1.2.
 | The merge's release margin holds only while the core runs on the reference that matches the receive speed | with 25 MHz receive clocks and the core on `ref_fast` a frame can be discarded as stale; the specification, section 4.4, and the integration notes state it |
 | The proof of the mux times the references at 4 and 18 solver steps, a ratio of 4.5 against 4.6 | the exact ratio did not finish in 400 s; the exclusive enables are proven at any ratio |
 | The partition's test-mode hold on the time bus rests on the top delivering the bus at least 1.0 ns after the core clock | the top's sign-off checks it against the partition view's hold arcs; a chip that places the partition elsewhere must keep to it (integration notes) |
+| The partition's rule read of a number past the table (only a scan load reaches it) is not covered by the bench | it reads 0; partition line and branch coverage stay at 99.7% and 99.6% (CI on commit 0f90abe) |
 | The two-port buffers' write port is tested through its BIST set at the core clock | the self-test writes at 115 MHz (8.695 ns) in `gbe`, where the receive side writes at 125 MHz (8.0 ns) in function |
 | The fast-corner SRAM views are at -55 C, the cells at -40 C | hold into the SRAMs is judged at a colder corner than the logic, so those figures are estimates |
-| The top of main does not yet route within its limits (run T18) | the self-test's nets across bank row 1 slow detailed routing to 2.5 hours, and T18 misses setup by 0.123 ns, the fanout of the mux's test muxes (10 against 8), the slew at the fast reset synchronizer (172 against 150 ps) and the capacitance at one bank output (69 against 64 fF); the layout constraints hold the bank outputs to 30 fF again after T18, now as a load limit, since the router's extraction gives every bank output net its wires |
+| The top of main has no passing deciding run | run S5 missed setup by 0.089 ns on the register read path, a leaf across bank row 1 broke the clock slew (336 ps) and the core skew across both levels (0.855 ns), and the partitions' shift window, one time-bus bit's flat setup (-0.297 ns) and the capture reference failed; each has a fix on main, not yet through a deciding run. The top's detailed routing takes 11 minutes to over an hour between layouts of nearly the same input |
 | Top layout results move by tenths of a nanosecond between runs of nearly the same input; T8 did not finish detailed routing, and T13 diverged on a partition whose pins placement had moved | the same input gives the same layout to the byte (S4 rebuilt P11, T16 and E3 exactly), but each change to the top's constraints, scripts or the partition's pins needs a new sign-off run |
 | The layout's reports of each sign-off mode load both corners in one session | a generated clock's latency can mix the corners there, so those reports guide the layout and sign-off, one corner a session, decides |
 
