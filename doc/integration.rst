@@ -380,7 +380,7 @@ trees, so hold between them is repaired and signed off across it.
 Case                                           Largest lag
 =============================================  ===========
 ``scan_clk`` pin after the ``core_clk`` pin    0.70 ns
-``core_clk`` pin after the ``scan_clk`` pin    0.55 ns
+``core_clk`` pin after the ``scan_clk`` pin    1.10 ns
 =============================================  ===========
 
 The top's clock check holds each partition of the routed top to this window

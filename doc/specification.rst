@@ -948,7 +948,7 @@ In each partition ``scan_clk`` drives the receive tree through the receive
 test mux and ``core_clk`` the core tree, while the top feeds both pins from its
 one ``scan_clk`` root through two different trees. The partition's shift
 constraints therefore take a window of arrivals between its two pins. Its
-``scan_clk`` pin may arrive up to 0.70 ns after ``core_clk`` or up to 0.55 ns
+``scan_clk`` pin may arrive up to 0.70 ns after ``core_clk`` or up to 1.10 ns
 before it. The partition names the shift clock at its ``core_clk`` pin
 ``scan_core`` and adds the window to the hold uncertainty between
 ``scan_clk`` and ``scan_core`` alone, so that hold between the two trees is
@@ -958,7 +958,10 @@ behind each pin with the top's 5% on-chip variation, late arrival against
 early. On the top's layout of run T7 the two trees gave up to 0.53 ns and
 0.41 ns at the slow corner and up to 0.24 ns and 0.26 ns at the fast corner,
 and the window keeps about 0.15 ns beyond these for the variation between
-layouts of the top. ``make check-clocks`` holds each partition of the routed
+layouts of the top. The self-test's tops moved the core side to 0.57 ns
+(trial T18) and, once their routing no longer detoured, the scan side to
+1.09 ns (run S5). The top's scan_clk delay was shortened after S5 and the
+core side of the window widened to 1.10 ns. ``make check-clocks`` holds each partition of the routed
 top to the window in shift mode at both corners, and checks that ``scan_clk``
 carries no clock into a partition in the functional modes.
 

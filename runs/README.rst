@@ -114,6 +114,9 @@ macros, and utilization is over the core.
    S5        capbuf       global rt.   all       -0.885    n/a       -0.273  30        n/a    26,054       89%
    S5        capbuf       final        all       -0.200    n/a       +0.061  0         0      26,443       89%
    S5        capbuf       sign-off     all       -0.089    -0.110    +0.061  0         0      26,443       89%
+   S6        capbuf_port  sign-off     all       +0.233    0         +0.039  0         0      23,967       66%
+   S6        capbuf       global rt.   all       +0.011    0         -0.067  66        n/a    24,908       89%
+   T32       capbuf       global rt.   n/a       n/a       n/a       n/a     141       n/a    n/a          89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four

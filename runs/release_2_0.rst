@@ -92,3 +92,45 @@ The routed top of S5 is shown below.
 * Capture reference. The random2 pattern loaded the partition's read
   select with a rule number past the table of 12, which the RTL read as X.
   Such a number now reads 0 (commit c4a45a7).
+
+3 Run S6
+========
+
+Run S6 was ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+commit 8176c4c, which holds the fixes above, with an empty build folder, at
+8 threads for both levels. It started at 01:56:50 UTC on 2026-12-27. Its
+partition (P18) and top (T30) are byte-for-byte the trial of the same
+commit that was stopped for it. The partition passed its sign-off run.
+
+.. code-block:: text
+
+   capbuf_port  figures: setup_slack_ns=0.23326 hold_slack_ns=0.038794 power_mw=10.515 synth_cells=16416
+   capbuf_port  SIGNOFF PASS capbuf_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The top's global routing came out better than S5's (32,389 tracks over
+the adjusted capacity against 42,114, setup +0.011 ns against -0.885 ns),
+but its detailed routing started with 69,523 violations against 13,839 and
+fell slowly, mostly Metal5 shorts in the band over the east part of
+``u_port1`` (the register-bus pins) and over ``u_port2``.
+
+=========  ============  ==========
+Minutes    violations    pass
+=========  ============  ==========
+2          69,523        1
+7          39,080        2
+15         25,403        3
+29         14,616        6
+58         9,070         11
+=========  ============  ==========
+
+The partition's pin order moved with its layout. The pin script places each
+group of the north edge by the partition's own placement, and the wider
+shift window of P18 added 871 hold buffers and moved 296 of its 312 pins
+against P17, whose top S5 had routed in 11 minutes. A trial that placed the
+pins of P19 in P17's order from a fixed file (every pin at P17's place, P19
+at +0.038 ns setup and +0.050 ns hold in the flow's final report) gave a
+top (T32) whose global routing failed: 45,497 tracks over the adjusted
+capacity, and 1,857 nets across the bank channel between banks 1 and 2
+against 1,438 tracks. The pin order alone therefore does not explain the
+difference between S5 and S6, and the fixed order was not kept. The top's
+routability changes with small changes of its own netlist and tree as well.
