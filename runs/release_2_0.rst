@@ -116,12 +116,18 @@ fell slowly, mostly Metal5 shorts in the band over the east part of
 =========  ============  ==========
 Minutes    violations    pass
 =========  ============  ==========
-2          69,523        1
-7          39,080        2
-15         25,403        3
-29         14,616        6
-58         9,070         11
+0          69,523        1
+10         39,080        2
+30         14,616        6
+64         9,070         11
+94         5,026         16
 =========  ============  ==========
+
+The minutes are the router's wall time at about the end of each pass. At that
+rate the top would not have reached sign-off within the session, so S6 was
+stopped after 6,494 s, in the top's detailed routing, and has no verdict
+for ``capbuf``. None of the fixes made after S5 at the top has therefore
+been through a routed layout.
 
 The partition's pin order moved with its layout. The pin script places each
 group of the north edge by the partition's own placement, and the wider
@@ -134,3 +140,15 @@ capacity, and 1,857 nets across the bank channel between banks 1 and 2
 against 1,438 tracks. The pin order alone therefore does not explain the
 difference between S5 and S6, and the fixed order was not kept. The top's
 routability changes with small changes of its own netlist and tree as well.
+
+4 Next
+======
+
+The top's detailed routing must start near S5's level again before the
+next deciding run. The band over the partitions' register-bus pins and the
+bank channel between banks 1 and 2 carry the violations and the global
+route's overflow. The next trials are read at the first two passes of
+detailed routing: the register block and the bank channel's self-test ends
+held apart in their own regions, and the partition's register-bus pins
+spread over the east part of its north edge. The deciding run starts at the
+beginning of a session once a trial's top routes within the hour.

@@ -44,7 +44,11 @@ What stands on main:
   PASS** for `capbuf_port` and **SIGNOFF FAIL** for `capbuf`: setup missed
   by 0.089 ns on the register read path and a clock slew of 336 ps on one
   leaf that crossed bank row 1, and the project's clock, flat-timing and
-  capture checks failed. Each miss has a fix on main since.
+  capture checks failed. Each miss has a fix on main since. Run S6 on
+  commit 8176c4c, with those fixes, signed off the partition (+0.233 ns
+  setup, +0.039 ns hold) and was stopped after 94 minutes in the top's
+  detailed routing with 5,026 violations left, so the top's fixes have not
+  been through a routed layout.
 * Power and IR drop on the trial layouts, at the typical corner, with the
   top's figures leaving out the partitions' own power: partition 10.61 mW
   functional and 14.13 mW on the self-test, IR drop 0.081% on both; top
