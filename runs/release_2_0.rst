@@ -147,7 +147,10 @@ routability changes with small changes of its own netlist and tree as well.
 The top's detailed routing must start near S5's level again before the
 next deciding run. The band over the partitions' register-bus pins and the
 bank channel between banks 1 and 2 carry the violations and the global
-route's overflow. The next trials are read at the first two passes of
+route's overflow. At S6's last pass, 1,583 of the 5,026 markers lay in one
+window of 200 x 100 um (x 1,400 to 1,600 um, y 1,700 to 1,800 um), in the
+band under the east end of bank 1, 1,213 of them Metal5 shorts among nets
+of the time bus, the merge and their buffers. The next trials are read at the first two passes of
 detailed routing: the register block and the bank channel's self-test ends
 held apart in their own regions, and the partition's register-bus pins
 spread over the east part of its north edge. The deciding run starts at the
