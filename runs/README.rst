@@ -117,6 +117,7 @@ macros, and utilization is over the core.
    S6        capbuf_port  sign-off     all       +0.233    0         +0.039  0         0      23,967       66%
    S6        capbuf       global rt.   all       +0.011    0         -0.067  66        n/a    24,908       89%
    T32       capbuf       global rt.   n/a       n/a       n/a       n/a     141       n/a    n/a          89%
+   T33       capbuf       global rt.   all       +0.363    0         +0.047  7         n/a    24,312       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four

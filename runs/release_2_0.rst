@@ -141,6 +141,13 @@ against 1,438 tracks. The pin order alone therefore does not explain the
 difference between S5 and S6, and the fixed order was not kept. The top's
 routability changes with small changes of its own netlist and tree as well.
 
+A last trial (T33) took S6's partition and top without the 100 um limit on
+the leaf clusters. Its global routing read 30,984 tracks over the adjusted
+capacity and +0.363 ns of setup, and its detailed routing went 59,295,
+28,306, 18,628, 16,076 and 14,176 in its first five passes, close to S6's
+69,523, 39,080, 25,403, 20,892 and 17,767. It was stopped there. The limit
+on the leaf clusters is therefore not what slows S6's routing.
+
 4 Next
 ======
 
