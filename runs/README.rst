@@ -118,6 +118,7 @@ macros, and utilization is over the core.
    S6        capbuf       global rt.   all       +0.011    0         -0.067  66        n/a    24,908       89%
    T32       capbuf       global rt.   n/a       n/a       n/a       n/a     141       n/a    n/a          89%
    T33       capbuf       global rt.   all       +0.363    0         +0.047  7         n/a    24,312       89%
+   T34       capbuf       global rt.   all       +0.269    0         +0.050  113       n/a    25,950       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four

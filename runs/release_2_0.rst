@@ -148,6 +148,14 @@ capacity and +0.363 ns of setup, and its detailed routing went 59,295,
 69,523, 39,080, 25,403, 20,892 and 17,767. It was stopped there. The limit
 on the leaf clusters is therefore not what slows S6's routing.
 
+Trial T34 put S6's top on S5's own partition P17, views and pins
+unchanged. Its global routing read 45,268 tracks over the adjusted capacity
+(113 gcell edges short of free tracks) and its detailed routing went 68,756
+and 44,916 in its first two passes, like S6. The slow start therefore comes
+from the top's own changes since S5, of which the register read pipeline
+is the only one in the netlist, and S5's fast route is better read as one
+good draw of a layout that sits near its routing limit than as the norm.
+
 4 Next
 ======
 
@@ -158,7 +166,9 @@ route's overflow. At S6's last pass, 1,583 of the 5,026 markers lay in one
 window of 200 x 100 um (x 1,400 to 1,600 um, y 1,700 to 1,800 um), in the
 band under the east end of bank 1, 1,213 of them Metal5 shorts among nets
 of the time bus, the merge and their buffers. The next trials are read at the first two passes of
-detailed routing: the register block and the bank channel's self-test ends
-held apart in their own regions, and the partition's register-bus pins
-spread over the east part of its north edge. The deciding run starts at the
+detailed routing, with the aim of a margin that holds across draws rather
+than one good draw: the register block held in a region of its own at the
+band's east end, the time-bus and merge nets under bank 1 relieved by
+moving the band's logic east of the centre fences, and the bank channel's
+self-test ends held apart from the read multiplexer. The deciding run starts at the
 beginning of a session once a trial's top routes within the hour.
