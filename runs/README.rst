@@ -116,6 +116,8 @@ macros, and utilization is over the core.
    S5        capbuf       sign-off     all       -0.089    -0.110    +0.061  0         0      26,443       89%
    S6        capbuf_port  sign-off     all       +0.233    0         +0.039  0         0      23,967       66%
    S6        capbuf       global rt.   all       +0.011    0         -0.067  66        n/a    24,908       89%
+   S6        capbuf       route, stop  n/a       n/a       n/a       n/a     n/a       5,026  24,908       89%
+   P19       capbuf_port  final        all       +0.038    0         +0.050  0         0      23,513       65%
    T32       capbuf       global rt.   n/a       n/a       n/a       n/a     141       n/a    n/a          89%
    T33       capbuf       global rt.   all       +0.363    0         +0.047  7         n/a    24,312       89%
    T34       capbuf       global rt.   all       +0.269    0         +0.050  113       n/a    25,950       89%
@@ -156,7 +158,14 @@ buffer: release 1.2). P12 to P15 and T17 to T21 are the first layouts of
 release 2.0, the memory self-test (Capture buffer: runs P12 to P15 and T17
 to T21, memory self-test); their sign-off rows come from ``signoff run
 --only slack,electrical,clocks``. T20 and T21 were stopped in detailed
-routing and have no row.
+routing and have no row. From T22 on, the overflow of a global-route row
+counts the gcell edges with more wires than free tracks, which is no longer
+0 (Capture buffer: runs P16, P17 and T22 to T27). S5 and S6 are the deciding
+runs of release 2.0 (Capture buffer: release 2.0); S6 was stopped in the
+top's detailed routing, and its "route, stop" row gives the violations
+left. P19 and T32 to T34 are trials recorded there; T32's global routing
+failed, and T33 and T34 were stopped after their first passes of detailed
+routing.
 
 2 RTL freeze
 ============

@@ -60,10 +60,29 @@ utilization                     52.28% (synthesis)   89.4% (routed)
 bench self-test figure          12,345 cycles        12,345 cycles
 ==============================  ===================  ===================
 
-The routed top of S5 is shown below.
+Static IR drop, functional workload, against 1.5% per level: partition
+0.061% (VDD) and 0.061% (VSS), top 0.091% and 0.076%. The partition's
+sign-off report read as follows.
+
+.. code-block:: text
+
+   capbuf_port  PASS  electrical   37 of 37 items passed, 377 s
+   capbuf_port  PASS  slack        75 of 75 items passed, 382 s
+   capbuf_port  PASS  lvs          10 of 10 items passed, 390 s
+   capbuf_port  PASS  clocks       32 of 32 items passed, 725 s
+   capbuf_port  PASS  mutants      2 of 2 items passed, 1008 s
+   capbuf_port  PASS  ir           2 of 2 items passed, 1157 s
+   capbuf_port  PASS  drc          3 of 3 items passed, 1160 s
+   capbuf       PASS  ir           2 of 2 items passed, 772 s
+                  drop/VDD 0.091083 % (at most 1.5), 1.09 mV at clkbuf_leaf_91_m_axis_aclk
+
+The routed top and partition of S5 are shown below.
 
 .. image:: ../doc/images/capbuf_s5_route.png
    :width: 100%
+
+.. image:: ../doc/images/capbuf_port_s5_route.png
+   :width: 40%
 
 2 Causes and fixes
 ==================
@@ -104,8 +123,24 @@ commit that was stopped for it. The partition passed its sign-off run.
 
 .. code-block:: text
 
+   capbuf_port  PASS  electrical   37 of 37 items passed, 371 s
+   capbuf_port  PASS  slack        75 of 75 items passed, 376 s
+   capbuf_port  PASS  lvs          10 of 10 items passed, 589 s
+   capbuf_port  PASS  clocks       32 of 32 items passed, 825 s
+   capbuf_port  PASS  ir           2 of 2 items passed, 1375 s
+                  drop/VDD 0.0695 % (at most 1.5), 0.834 mV at clkbuf_3_4_0_core_clk
+   capbuf_port  PASS  drc          3 of 3 items passed, 1435 s
    capbuf_port  figures: setup_slack_ns=0.23326 hold_slack_ns=0.038794 power_mw=10.515 synth_cells=16416
    capbuf_port  SIGNOFF PASS capbuf_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The routed partition of S6 and the top of S6 after global routing, the
+last stage it finished, are shown below.
+
+.. image:: ../doc/images/capbuf_port_s6_route.png
+   :width: 40%
+
+.. image:: ../doc/images/capbuf_s6_place.png
+   :width: 100%
 
 The top's global routing came out better than S5's (32,389 tracks over
 the adjusted capacity against 42,114, setup +0.011 ns against -0.885 ns),

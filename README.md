@@ -55,7 +55,8 @@ What stands on main:
   15.85 mW functional and 56.42 mW on the self-test, IR drop 0.202% and
   0.204%; every drop against 1.5% per level (runs P15 and T18). Run S5 read
   10.65 mW for the partition and 58.58 mW for the top with its partitions,
-  functional workload, and passed IR drop at both levels.
+  functional workload, and static IR drop of 0.061% for the partition and
+  0.091% for the top (VDD, the worse rail at each level).
 
 CI passed all eight steps in 1,498 s on a clean clone of commit 0f90abe,
 with run S6 beside it on the same machine (1,113 s on an idle machine on
