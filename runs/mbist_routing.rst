@@ -81,6 +81,12 @@ P17     +0.421      +0.091      23,096   P16 with the routed repair; hold in shi
                                          capture +0.064 ns
 ======  ==========  ==========  =======  ==============================================
 
+P16 is shown below. P17 is the partition of run S5, whose picture stands
+in Capture buffer: release 2.0, deciding runs S5 and S6.
+
+.. image:: ../doc/images/capbuf_port_p16_route.png
+   :width: 40%
+
 4 Top
 =====
 
@@ -120,6 +126,13 @@ of the deciding run. The wide spread of setup at global routing (from
 path (``time_count`` through a 48-bit difference into ``last_valid``) and the
 register read path, both of which cross the band; they are read again on
 the routed layouts.
+
+T26 after global routing, the last stage it finished, is shown below. The
+first routed top with the new tracks is that of run S5 (Capture buffer:
+release 2.0, deciding runs S5 and S6).
+
+.. image:: ../doc/images/capbuf_t26_place.png
+   :width: 100%
 
 Reading the banks' first failing addresses through the sequencer cut the
 nets that cross bank row 1 at global placement from 660 (T18) to 595
