@@ -13,3 +13,5 @@ if {$loads > 16} {
     utl::error FLW 981 "scan_en drives $loads pins straight from its port."
 }
 utl::info FLW 982 "scan_en drives $loads pins from its port through a buffer tree."
+
+source [file join [file dirname [info script]] check_port_buffers.tcl]

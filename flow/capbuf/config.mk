@@ -53,7 +53,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 #   width   4 partitions and 3 plain channels. Each channel is the least
 #           over 36 um that puts the partition pitch on a 3.36 um grid, which
 #           holds both the sites and the Metal4 tracks (0.42 um) of their pins.
-#           The bank rows (4 banks and 3 gaps of 60 um, 3,317.92 um) must fit.
+#           The bank rows (4 banks and 3 gaps of BANK_GAP) must fit. The
+#           outer banks stand at the core's edges, and the middle gap
+#           takes the rest (130 um), since most nets between the band and
+#           the bank channel cross bank row 1 at the centre.
 #   height  the receive strip of 5 rows (18.90 um), the partition rows, the
 #           logic band of 40 rows (151.20 um), bank row 1 with the bank
 #           channel (120.96 um) to the next whole row, and bank row 2 to the
@@ -71,7 +74,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 export RECEIVE_STRIP = 18.90
 export BAND_HEIGHT   = 151.20
 export BANK_CHANNEL  = 120.96
-export BANK_GAP      = 60.00
+export BANK_GAP      = 40.32
 
 PORT_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PORT_VIEWS)/capbuf_port.lef 2>/dev/null)
 ifeq ($(words $(PORT_SIZE)),2)

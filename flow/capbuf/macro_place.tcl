@@ -71,9 +71,28 @@ if {[llength $banks] != 8} {
 }
 set bank_width  [microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
-set bank_pitch  [expr {$bank_width + $::env(BANK_GAP)}]
-set row_span    [expr {4 * $bank_width + 3 * $::env(BANK_GAP)}]
-set bank_x0     [expr {$core_x0 + [snap [expr {($core_x1 - $core_x0 - $row_span) / 2.0}] $site_width]}]
+
+# The outer banks stand flush with the core's edges and keep BANK_GAP to
+# their neighbours, so the middle gap takes the rest of the width. Most
+# nets between the band and the bank channel cross bank row 1 at the
+# centre, where the merge, the time count and the register block sit.
+# With three gaps of 60 um, 7,000 of the 10,000 violations left after
+# three passes of detailed routing lay over bank row 1 between x 1,000 and
+# 2,200 um, mostly on TopMetal1, the only vertical layer over a bank
+# (trial T40).
+proc site_floor {value} {
+    return [expr {floor($value / 0.48 + 1e-6) * 0.48}]
+}
+set bank_x(0) $core_x0
+set bank_x(1) [expr {$core_x0 + [snap [expr {$bank_width + $::env(BANK_GAP)}] $site_width]}]
+# place_macro puts the pins on their tracks, which can move a bank by one
+# site, so the east bank keeps a site to the core's edge
+set bank_x(3) [expr {$core_x0 + [site_floor [expr {$core_x1 - $core_x0 - $bank_width - $site_width}]]}]
+set bank_x(2) [expr {$core_x0 + [site_floor [expr {$bank_x(3) - $core_x0 - $bank_width - $::env(BANK_GAP)}]]}]
+set middle_gap [expr {$bank_x(2) - $bank_x(1) - $bank_width}]
+if {$middle_gap < $::env(BANK_GAP)} {
+    utl::error FLW 968 [format "The middle bank gap of %.2f um is narrower than the outer ones." $middle_gap]
+}
 
 set row1_y [expr {$core_y0 + ceil(($port_height + $::env(BAND_HEIGHT)) / $row_height - 1e-6) * $row_height}]
 set row2_y [expr {$core_y0 + ceil(($row1_y + $bank_height + $::env(BANK_CHANNEL) - $core_y0) / $row_height) * $row_height}]
@@ -82,7 +101,7 @@ foreach inst $banks {
     if {![regexp {g_bank\\?\[(\d)\\?\]} [$inst getName] -> b]} {
         utl::error FLW 963 "Bank [$inst getName] has no bank index in its name."
     }
-    set x [expr {$bank_x0 + [snap [expr {($b % 4) * $bank_pitch}] $site_width]}]
+    set x $bank_x([expr {$b % 4}])
     if {$b < 4} {
         place_macro -macro_name [$inst getName] -location [list $x $row1_y] -orientation MX
     } else {
@@ -98,12 +117,22 @@ foreach y [list $row1_y $row2_y] {
     set y1 [expr {round(($y + $bank_height) * $dbu)}]
     set edge [$core xMin]
     foreach b {0 1 2 3} {
-        set x [expr {round(($bank_x0 + [snap [expr {$b * $bank_pitch}] $site_width]) * $dbu)}]
-        odb::dbBlockage_create $block $edge $y0 $x $y1
+        set x [expr {round($bank_x($b) * $dbu)}]
+        if {$x > $edge} {
+            odb::dbBlockage_create $block $edge $y0 $x $y1
+        }
         set edge [expr {$x + round($bank_width * $dbu)}]
     }
-    odb::dbBlockage_create $block $edge $y0 [$core xMax] $y1
+    if {[$core xMax] > $edge} {
+        odb::dbBlockage_create $block $edge $y0 [$core xMax] $y1
+    }
 }
+
+# The rows above bank row 2 lead nowhere, since its pins face down. Left
+# open, they took 12,000 um2 of channel logic and port buffers, whose wires
+# then crossed the bank row twice (run S6).
+odb::dbBlockage_create $block [$core xMin] [expr {round(($row2_y + $bank_height) * $dbu)}] \
+    [$core xMax] [$core yMax]
 
 # ------------------------------------------------------------------ Regions
 # The time count with its Gray register and the clock mux sit at the centre
@@ -182,5 +211,5 @@ set channel_middle [expr {($channel_y0 + $channel_y1) / 2}]
 fence mbist [expr {$middle - 150.0}] [expr {$channel_middle - $test_height / 2}] \
     $middle [expr {$channel_middle + $test_height / 2}] {u_mbist.*}
 
-utl::info FLW 966 [format "Partitions to y %.2f um, bank rows at y %.2f and %.2f um." \
-    $ports_top $row1_y $row2_y]
+utl::info FLW 966 [format "Partitions to y %.2f um, bank rows at y %.2f and %.2f um, middle bank gap %.2f um." \
+    $ports_top $row1_y $row2_y $middle_gap]

@@ -17,11 +17,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the block's supply pins. No TopMetal2 line is wider than 5 um, and the
 # ring's two lines stand 5 um apart, so the wide-line spacing rule of
 # TopMetal2 holds throughout.
+#
+# TopMetal1 is the only vertical signal layer over the banks, so its straps
+# stand 151.2 um apart. With 75.6 um the top drew 0.09% of static IR drop
+# (run S5), and its detailed routing started with more violations on
+# TopMetal1 (trial T43 against T44).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.00 -spacings 5.00 \
     -core_offsets 4.50
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 151.20 -offset 13.60 \
     -spacing 5.00 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.20 -pitch 75.60 -offset 13.60 \
     -spacing 5.00 -extend_to_core_ring
