@@ -789,9 +789,15 @@ time counter, merge, trigger, window controller and APB logic, with the time
 count's Gray register and the merge at the centre and the APB logic at the east
 end. Above the band, bank row 1 (four banks, MX, pins up) and bank row 2 (four
 banks, R0, pins down) face one bank channel. It holds the bank registers, the
-read mux and the output FIFO. The readout pins and ``m_axis_aclk`` sit on the
+read mux and the output FIFO. The outer banks of each row stand at the core's
+edges, 40.32 um from their neighbours, and the middle gap takes the rest of
+the width (128.96 um). Over a bank only TopMetal1 runs north and south, and
+most nets between the band and the channel cross bank row 1 near the centre,
+so the middle gap is the widest. Nothing is placed in the rows above bank
+row 2. The readout pins and ``m_axis_aclk`` sit on the
 east edge at the height of that channel, and the APB pins on the east edge by
-the APB logic. The clocking and test pins are on the west edge.
+the APB logic. Each port buffer stands beside its pin, inside the region of
+the logic beside it. The clocking and test pins are on the west edge.
 
 The estimated outline is about 3,540 x 2,480 um. Its width is four partitions
 and three channels, 4 x 840 + 3 x 40 = 3,480 um, with about 30 um at each side

@@ -121,6 +121,11 @@ macros, and utilization is over the core.
    T32       capbuf       global rt.   n/a       n/a       n/a       n/a     141       n/a    n/a          89%
    T33       capbuf       global rt.   all       +0.363    0         +0.047  7         n/a    24,312       89%
    T34       capbuf       global rt.   all       +0.269    0         +0.050  113       n/a    25,950       89%
+   T40       capbuf       global rt.   all       +0.048    0         -0.139  11        n/a    25,223       89%
+   T41       capbuf       global rt.   all       -1.365    n/a       +0.017  115       n/a    25,694       89%
+   T42       capbuf       global rt.   n/a       n/a       n/a       n/a     340,427   n/a    n/a          89%
+   T43       capbuf       global rt.   all       -1.080    -37.188   -0.299  14        n/a    24,211       89%
+   T44       capbuf       global rt.   all       +0.241    0         -0.314  0         n/a    24,528       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -165,7 +170,8 @@ runs of release 2.0 (Capture buffer: release 2.0); S6 was stopped in the
 top's detailed routing, and its "route, stop" row gives the violations
 left. P19 and T32 to T34 are trials recorded there; T32's global routing
 failed, and T33 and T34 were stopped after their first passes of detailed
-routing.
+routing. T40 to T44 are the trials on S6's partition that led to run S7
+(Capture buffer: release 2.0). T42's global routing failed.
 
 2 RTL freeze
 ============
@@ -234,5 +240,5 @@ Record                           Decision
 ``mbist_routing.rst``            P16, P17 and T22 to T27: own checks on T18 and their fixes,
                                  the partition's routed repair and the TopMetal1 tracks
 ``release_2_0.rst``              release 2.0: the failed deciding run S5 (P17, T28), its causes
-                                 and fixes, and run S6
+                                 and fixes, run S6, the trials T40 to T44 and run S7
 ===============================  ==========================================================

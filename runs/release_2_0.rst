@@ -2,9 +2,9 @@
 .. release_2_0.rst  Deciding runs of release 2.0
 .. ----------------------------------------------------------------------------
 
-=====================================================
-Capture buffer: release 2.0, deciding runs S5 and S6
-=====================================================
+=========================================================
+Capture buffer: release 2.0, deciding runs S5, S6 and S7
+=========================================================
 
 1 Run S5
 ========
@@ -191,19 +191,71 @@ from the top's own changes since S5, of which the register read pipeline
 is the only one in the netlist, and S5's fast route is better read as one
 good draw of a layout that sits near its routing limit than as the norm.
 
-4 Next
-======
+4 Trials T40 to T44
+===================
 
-The top's detailed routing must start near S5's level again before the
-next deciding run. The band over the partitions' register-bus pins and the
-bank channel between banks 1 and 2 carry the violations and the global
-route's overflow. At S6's last pass, 1,583 of the 5,026 markers lay in one
-window of 200 x 100 um (x 1,400 to 1,600 um, y 1,700 to 1,800 um), in the
-band under the east end of bank 1, 1,213 of them Metal5 shorts among nets
-of the time bus, the merge and their buffers. The next trials are read at the first two passes of
-detailed routing, with the aim of a margin that holds across draws rather
-than one good draw: the register block held in a region of its own at the
-band's east end, the time-bus and merge nets under bank 1 relieved by
-moving the band's logic east of the centre fences, and the bank channel's
-self-test ends held apart from the read multiplexer. The deciding run starts at the
-beginning of a session once a trial's top routes within the hour.
+The trials below took S6's partition unchanged and built the top to global
+routing at 8 threads. Each was read at global routing and at the first
+passes of detailed routing with the end iteration set to 1, which writes the
+router's violation markers. The same reading on S5's and S6's global routes
+gave the scale for the table at the end of this section.
+
+S6's nets across bank row 1 were counted from its placed database: 1,132,
+of which about 150 were the APB pins' nets and about 210 ran from the
+partitions to merge registers in the bank channel. The APB and readout port
+buffers had been put at their pins but could not enter the fences there
+(APB logic and stream outputs), and the legalizer moved 150 of the 204 port
+buffers more than 100 um, up to 1.4 mm, most of them into the rows above
+bank row 2. Their nets crossed one or both bank rows twice. A new check
+(``flow/capbuf/check_port_buffers.tcl``) fails when a cell on a signal
+port's net lies over 150 um from its pin. On S6's placement it failed with
+151 of 196 cells.
+
+T40 put each port buffer into the fence beside its pin, used a buffer that
+synthesis had left on a pin as the port buffer, held the pin nets from
+repair and blocked the rows above bank row 2. All port cells then lay
+within 65.5 um of their pins, and 971 nets crossed bank row 1. The global
+route was no better than S6's, and detailed routing left 11,788 violations
+after three passes. Of its 10,172 markers, 7,009 lay over bank row 1 and
+most of the rest over the partitions' north edge, between x 1,000 and
+2,200 um, 4,188 of them TopMetal1 shorts and 4,597 on Metal5.
+
+.. code-block:: text
+
+   Violations left: 4647 Short on TopMetal1, 2782 Short on Metal5,
+   2494 Metal Spacing on Metal5, 658 Metal Spacing on TopMetal1, ...
+     243 at ( 1514.26 1655.64 ) - ( 1536.10 1669.78 ): more nets than tracks
+     151 at ( 1499.78 1782.92 ) - ( 1517.82 1823.20 ): more nets than tracks
+
+T41 raised the placement density of T40 from 0.55 to 0.62, so that the
+band's logic would spill less into the channel. Its global route was worse
+(115 gcell edges short of tracks), and it was not routed further. T42 held
+the merge's and the record builder's registers in an inclusive region over
+the band. The placer treated the region as exclusive and moved the rest of
+the band's logic out of it, so the wire length doubled and global routing
+failed. Neither change was kept.
+
+Over a bank only TopMetal1 runs north and south, and the crossings lie near
+the centre. T43 kept T40 and moved the outer banks of both rows to the
+core's edges, with 40.32 um to their neighbours, which widened the middle
+gap from 60 um to 128.96 um. T44 added TopMetal1 straps 151.2 um apart
+instead of 75.6 um, which frees a share of the only vertical layer over the
+banks. The static IR drop of the top was 0.091% with the denser straps
+(run S5).
+
+The table gives the violations after each pass of detailed routing.
+
+=========  ========  ========  ========  ========  ========
+Pass       S5        S6        T40       T43       T44
+=========  ========  ========  ========  ========  ========
+1          13,839    58,487    47,704    13,513    9,284
+2          12,144    35,293    21,573    14,771    7,366
+3          7,429     18,547    11,788    10,660    5,447
+6          1,858     n/a       n/a       2,780     1,759
+18         1,034     n/a       n/a       n/a       136
+=========  ========  ========  ========  ========  ========
+
+S6 rose again after its third pass (21,843 and then 69,143 in a new start)
+and was stopped there. T44's setup at global routing was +0.241 ns, with
+hold at -0.314 ns at the fast corner, which the routed repair mends. Its
+changes were committed as 413a745, and the deciding run S7 started from it.
