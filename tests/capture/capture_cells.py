@@ -237,16 +237,20 @@ def path_of(stack, instance):
 # Clocks and chains
 # ============================================================================
 
+# The port behind buffers and inverters, and the number of inversions
 def trace_port(design, stack, net):
+    inversions = 0
     while True:
         kind, stack, where = design.driver(stack, net)
         if kind == "port":
-            return where
+            return where, inversions
         if kind != "cell":
-            return None
+            return None, inversions
         master, pins = design.cell(stack, where)
-        if not BUFFER.match(master):
-            return None
+        if INVERTER.match(master):
+            inversions ^= 1
+        elif not BUFFER.match(master):
+            return None, inversions
         net = pins["A"][0]
 
 
@@ -276,8 +280,11 @@ def trace_clock(design, stack, net, roots, what):
             net = pins["A"][0]
         elif CLOCK_GATE.match(master):
             net = pins["CLK"][0]
-        elif CLOCK_MUX.match(master) and trace_port(design, stack, pins["S"][0]) == "test_mode":
-            net = pins["A1"][0]
+        elif CLOCK_MUX.match(master) and trace_port(design, stack, pins["S"][0])[0] == "test_mode":
+            # Repair can put inverters on the select, and an odd number of
+            # them gives test mode the other input
+            select_inverted = trace_port(design, stack, pins["S"][0])[1]
+            net = pins["A0" if select_inverted else "A1"][0]
         else:
             fail(f"clock of {what} passes {master} {path_of(stack, where)}")
 
