@@ -259,3 +259,110 @@ S6 rose again after its third pass (21,843 and then 69,143 in a new start)
 and was stopped there. T44's setup at global routing was +0.241 ns, with
 hold at -0.314 ns at the fast corner, which the routed repair mends. Its
 changes were committed as 413a745, and the deciding run S7 started from it.
+
+5 Run S7
+========
+
+Run S7 was ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+commit 413a745, with an empty build folder, at 8 threads for both levels.
+It started at 05:48:59 UTC on 2026-12-27 and took 3,566 s. Its top
+repeats trial T44, whose first two passes of detailed routing it matched.
+Detailed routing went 9,284, 7,366, 3,653, 2,008, 1,323, 32, 13, 8 and 0
+violations and took 273 s. The
+verdict lines follow.
+
+.. code-block:: text
+
+   SIGNOFF PASS capbuf_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL capbuf (not signed off): 28 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, record
+   FAIL  slack        99 of 100 items passed, 183 s
+           fail pending/setup/*: nothing fails under the pending row capbuf:slack:setup/*: remove the row
+   FAIL  clocks       26 of 27 items passed, 546 s
+           fail pending/slew/*: nothing fails under the pending row capbuf:clocks:slew/*: remove the row
+
+Both failures of ``capbuf`` are the pending rows of S5's setup and clock
+slew misses, which S7 no longer has. Every other check of the top passed,
+drc (2,029 s) and lvs among them. The project's checks passed the time bus
+(spread at most 1.537 ns), flat timing (core setup +0.330 ns and hold
++0.174 ns in gbe), the clock mux, scan, reset and mode switch on the
+netlists, and the partitions' shift window. Two failed:
+
+* check-clocks: core skew across both levels 0.940 ns in gbe and fe
+  against 0.8 ns, from u_port0's ``A_BIST_CLK`` (3.245 ns, mean of early
+  and late) to ``u_record.hits_line[11]`` (4.185 ns). Section 6 gives the
+  attempts made on it.
+* sim-capture: the capture script stopped on u_port3's receive clock test
+  mux, whose select the top's repair had reached through an inverter pair
+  from ``test_mode``. The script now follows inverters on the select
+  (commit cd98ff9) and passes on S7's netlists.
+
+The table gives the main figures of S7.
+
+==============================  ===================  ===================
+Figure                          ``capbuf_port``      ``capbuf``
+==============================  ===================  ===================
+setup, worst mode, slow corner  +0.233 ns (gbe)      +0.246 ns (gbe)
+hold, worst mode and corner     +0.039 ns (shift)    +0.084 ns (gbe)
+placed cells                    23,967               24,896
+utilization                     66.2%                89.2%
+power, functional workload      10.51 mW             57.17 mW
+static IR drop (worst rail)     0.070%               0.301%
+router violations, DRC, LVS     0, clean, clean      0, clean, clean
+==============================  ===================  ===================
+
+The top's power counts the four partitions and the banks. Its IR drop
+rose from 0.091% in S5 to 0.301% with TopMetal1 straps at twice the pitch,
+against 1.5% per level. The routed top and partition of S7 are shown below.
+
+.. image:: ../doc/images/capbuf_s7_route.png
+   :width: 600
+
+.. image:: ../doc/images/capbuf_port_s7_route.png
+   :width: 300
+
+6 Core skew across both levels
+==============================
+
+The top's tree reaches its own registers from 3.720 to 4.185 ns and the
+partitions' sinks from 3.245 to 3.649 ns (S7, gbe, slow corner, mean of
+early and late). The earliest partition sinks are the clock pins of the
+lower two-port buffer, and the latest top sinks hang on the deepest
+branches of the top's tree (seven leaves of ``u_record`` and thirteen
+behind the window's clock gate, 112 sinks over 4.045 ns). Three attempts
+were made on the 0.8 ns limit.
+
+* Leaf clusters of at most 100 um (commit 300e544, run S6 on), aimed at
+  S5's leaf across bank row 1. S5 read 0.855 ns and S7 0.940 ns.
+* Every buffer of drive 1, 2 or 4 on the clock paths of the 279 top sinks
+  over 3.98 ns made sg13g2_buf_8, in the timing of S7's netlists: 58
+  buffers, and the latest top sink came 0.05 ns earlier (skew 0.890 ns).
+* One cell ahead of each partition's ``core_clk`` and ``scan_clk`` pin on
+  S7's routed top, as a scripted ECO, which moves every partition sink
+  later. The cells were inserted and routed (0 violations) and the top was
+  extracted again, and other cells were then put in their place in the
+  flat timing of S7.
+
+The table gives the last attempt. Setup is the worst flat path from a
+partition output into the top (gbe, slow corner), which S7 had at
++0.421 ns, at the clock gate of the merge's grant.
+
+======================  ==========================  ===========  ===================
+Cell at each pin        Partition sinks (ns)        Skew (ns)    Setup via outputs
+======================  ==========================  ===========  ===================
+none (S7)               3.245 to 3.649              0.940        +0.421 ns
+sg13g2_buf_8            3.348 to 3.768              0.841        +0.291 ns
+sg13g2_buf_4            3.396 to 3.830              0.793        +0.205 ns
+sg13g2_buf_2            3.414 to 3.873              0.775        +0.134 ns
+sg13g2_buf_1            3.488 to 4.011              0.701        -0.037 ns
+sg13g2_dlygate4sd1_1    3.593 to 4.118              0.596        -0.149 ns
+======================  ==========================  ===========  ===================
+
+The setup loss is about 1.7 times the shift of the earliest partition
+sink, because a weak cell also slows the edge into the partition's tree.
+With sg13g2_buf_2 routed in, the flow's own timing of the top against the
+partition views read -0.091 ns at one endpoint, and with the delay cell
+-0.364 ns at ten. No cell gives both limits with a margin, so the ECO was
+not kept, and the skew across both levels stays in ``signoff/pending``
+with S7's figure. Meeting it needs either a shorter top tree, which the
+tree builder sets from the partition views' latency, or a merge path with
+more setup than the 0.4 ns that the skew costs it.
