@@ -72,9 +72,10 @@ all      TopMetal2  ``VDD``, ``VSS``                                         2  
 The LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline.
 Signals inside the block use Metal1 to TopMetal1 and its grid uses TopMetal2,
 so no chip signal may be routed across the block, and no chip wiring may enter
-it other than the supply joins of section 3. The 13 placement blockages of the
-DEF lie inside the core (the three channels between the partitions and the gaps
-beside the banks) and concern the block's own placement only.
+it other than the supply joins of section 3. The 12 placement blockages of the
+DEF lie inside the core (the three channels between the partitions, the gaps
+beside the banks and the rows above bank row 2) and concern the block's own
+placement only.
 
 3 Supply and IR drop
 ====================
@@ -693,5 +694,6 @@ Some mutants of both levels survive the testbench      the surviving faults are 
 
 The release, its sign-off run and the measured figures are given in the
 repository's README, and the hand-off views with their checksums in the record
-of each release (Capture buffer: release 1.2 for the previous release). The
+of each release (Capture buffer: release 2.0, and Capture buffer: release 1.2
+for the previous release). The
 runs themselves are recorded in Capture buffer: run table.

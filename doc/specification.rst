@@ -790,7 +790,8 @@ count's Gray register and the merge at the centre and the APB logic at the east
 end. Above the band, bank row 1 (four banks, MX, pins up) and bank row 2 (four
 banks, R0, pins down) face one bank channel. It holds the bank registers, the
 read mux and the output FIFO. The outer banks of each row stand at the core's
-edges, 40.32 um from their neighbours, and the middle gap takes the rest of
+edges (the east one within a site of it), about 40 um from their neighbours
+(40.16 and 40.64 um on the site grid), and the middle gap takes the rest of
 the width (128.96 um). Over a bank only TopMetal1 runs north and south, and
 most nets between the band and the channel cross bank row 1 near the centre,
 so the middle gap is the widest. Nothing is placed in the rows above bank

@@ -126,6 +126,12 @@ macros, and utilization is over the core.
    T42       capbuf       global rt.   n/a       n/a       n/a       n/a     340,427   n/a    n/a          89%
    T43       capbuf       global rt.   all       -1.080    -37.188   -0.299  14        n/a    24,211       89%
    T44       capbuf       global rt.   all       +0.241    0         -0.314  0         n/a    24,528       89%
+   S7        capbuf_port  sign-off     all       +0.233    0         +0.039  0         0      23,967       66%
+   S7        capbuf       global rt.   all       +0.241    0         -0.314  0         n/a    24,528       89%
+   S7        capbuf       final        all       +0.240    0         +0.080  0         0      24,896       89%
+   S7        capbuf       sign-off     all       +0.246    0         +0.084  0         0      24,896       89%
+   S8        capbuf_port  sign-off     all       +0.233    0         +0.039  0         0      23,967       66%
+   S8        capbuf       sign-off     all       +0.246    0         +0.084  0         0      24,896       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -171,7 +177,9 @@ top's detailed routing, and its "route, stop" row gives the violations
 left. P19 and T32 to T34 are trials recorded there; T32's global routing
 failed, and T33 and T34 were stopped after their first passes of detailed
 routing. T40 to T44 are the trials on S6's partition that led to run S7
-(Capture buffer: release 2.0). T42's global routing failed.
+(Capture buffer: release 2.0). T42's global routing failed. S7 and S8 are
+the deciding runs of release 2.0 on the same layouts; S8 signed off both
+levels.
 
 2 RTL freeze
 ============
@@ -239,6 +247,6 @@ Record                           Decision
                                  layouts, the LEF's via resistance and the top's routing
 ``mbist_routing.rst``            P16, P17 and T22 to T27: own checks on T18 and their fixes,
                                  the partition's routed repair and the TopMetal1 tracks
-``release_2_0.rst``              release 2.0: the failed deciding run S5 (P17, T28), its causes
-                                 and fixes, run S6, the trials T40 to T44 and run S7
+``release_2_0.rst``              release 2.0: the deciding runs S5 to S8, the trials T40 to T44,
+                                 the core skew across both levels, hand-off and CI
 ===============================  ==========================================================

@@ -82,7 +82,7 @@ P17     +0.421      +0.091      23,096   P16 with the routed repair; hold in shi
 ======  ==========  ==========  =======  ==============================================
 
 P16 is shown below. P17 is the partition of run S5, whose picture stands
-in Capture buffer: release 2.0, deciding runs S5, S6 and S7.
+in Capture buffer: release 2.0.
 
 .. image:: ../doc/images/capbuf_port_p16_route.png
    :width: 40%
@@ -129,7 +129,7 @@ the routed layouts.
 
 T26 after global routing, the last stage it finished, is shown below. The
 first routed top with the new tracks is that of run S5 (Capture buffer:
-release 2.0, deciding runs S5, S6 and S7).
+release 2.0).
 
 .. image:: ../doc/images/capbuf_t26_place.png
    :width: 100%

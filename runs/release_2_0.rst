@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. release_2_0.rst  Deciding runs of release 2.0
+.. release_2_0.rst  Deciding runs and hand-off of release 2.0
 .. ----------------------------------------------------------------------------
 
-=========================================================
-Capture buffer: release 2.0, deciding runs S5, S6 and S7
-=========================================================
+===========================
+Capture buffer: release 2.0
+===========================
 
 1 Run S5
 ========
@@ -366,3 +366,48 @@ not kept, and the skew across both levels stays in ``signoff/pending``
 with S7's figure. Meeting it needs either a shorter top tree, which the
 tree builder sets from the partition views' latency, or a merge path with
 more setup than the 0.4 ns that the skew costs it.
+
+7 Run S8
+========
+
+Run S8 was ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+commit cd98ff9, with an empty build folder, at 8 threads for both levels.
+It started at 06:50:44 UTC on 2026-12-27 and took 3,624 s. It rebuilt S7's
+layouts to the byte (the same DEF and netlist at both levels), and only its
+pending rows and the capture script differ from S7. Its verdict lines
+follow, with the longest checks of the top.
+
+.. code-block:: text
+
+   SIGNOFF PASS capbuf_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS capbuf: 30 passed; not applicable: lock, frozen, rebuilt, record
+   PASS  slack        99 of 99 items passed, 352 s
+   PASS  clocks       26 of 26 items passed, 579 s
+   PASS  lvs          11 of 11 items passed, 769 s
+   PASS  mutants      2 of 2 items passed, 1018 s
+   PASS  drc          3 of 3 items passed, 2240 s
+
+Both levels are signed off by the sign-off command in ``gbe``, ``fe``,
+``shift`` and ``capture``, and ``runs/signoff.csv`` holds S8's figures. The
+project's checks all passed but check-clocks, which read S7's 0.940 ns of
+core skew across both levels (section 6). The capture cycle matched the RTL
+in all five patterns at both levels, with no mismatch (partition 5,361
+compared and 64 masked per pattern, top 24,092 to 24,604 compared and 256
+to 768 masked). The exit status of ``make signoff`` was 2, from that check.
+Release 2.0 is therefore built from commit cd98ff9 and is not signed off,
+and the skew stays in ``signoff/pending``.
+
+The figures of S8 are those of S7 (section 5). Power and IR drop with the
+self-test as the workload were run on the same layouts (S7's folder, whose
+DEF files equal S8's) with ``signoff run signoff/NAME.toml -D
+workload=mbist --only power,ir`` and an output folder of their own, at the
+typical corner. The table gives both workloads, each drop against 1.5% per
+level, the top's power with its partitions and banks.
+
+=================  ==============  ==============  ==============  ==============
+Workload           Partition       Partition IR    Top power       Top IR drop
+                   power           drop
+=================  ==============  ==============  ==============  ==============
+functional         10.51 mW        0.070%          57.17 mW        0.301%
+self-test          15.22 mW        0.074%          107.87 mW       0.306%
+=================  ==============  ==============  ==============  ==============
