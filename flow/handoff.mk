@@ -171,15 +171,18 @@ check_libs = $(if $(filter capbuf,$(1)),$(STD_SLOW) $(SRAM_1P_SLOW) $(2)/capbuf_
 check_lefs = $(if $(filter capbuf,$(1)),$(TECH_LEFS) $(SRAM_1P_LEF) $(2)/capbuf_port/capbuf_port.lef,$(TECH_LEFS) $(SRAM_2P_LEF))
 
 # A session passes when the script says so and the log holds no warning
-# or error. The only message let through is the timer's note on clocks
-# without a common period, which the crossings are built for.
+# or error. Two messages are let through: the timer's note on clocks
+# without a common period, which the crossings are built for, and its note
+# that a memory's BIST select is no valid endpoint. The Liberty gives the
+# select no timing check, and its one-period bound and hold false path are
+# the self-test's written exception, which sign-off times.
 # $(call check_sdc,LEVEL,SDC,LOG,HANDOFF)
 check_sdc = status=0; CHECK_LEVEL=$(1) CHECK_SDC=$(2) CHECK_WORK=$(dir $(3)) \
     CHECK_LEFS="$(call check_lefs,$(1),$(4))" CHECK_LIBS="$(call check_libs,$(1),$(4))" \
     CHECK_NETLIST=$(4)/$(1)/$(1).v CHECK_MODELS="$(foreach corner,slow typ fast,$(4)/$(1)/$(1)_$(corner).lib)" \
     $(STA_SESSION) $(PROJECT_DIR)/scripts/check_handoff.tcl > $(3) 2>&1 || status=1; \
     grep -E "^(PASS|FAIL)" $(3) || echo "FAIL  $(1) $(notdir $(2)): the session ended without a verdict, see $(3)"; \
-    if grep -E "WARNING|ERROR|Warning|Error" $(3) | grep -v "STA-1010"; then status=1; fi; \
+    if grep -E "WARNING|ERROR|Warning|Error" $(3) | grep -v -E "STA-1010|STA-1551.*/[AB]_BIST_EN' is not a valid endpoint"; then status=1; fi; \
     test $$status -eq 0
 
 check-handoff:

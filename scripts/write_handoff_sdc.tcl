@@ -319,7 +319,30 @@ proc handoff::annotate {frame} {
 
 # Each query returns its objects and remembers the text that finds them again
 set handoff::queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells
-                      all_inputs all_outputs all_clocks all_registers current_design}
+                      all_inputs all_outputs all_clocks all_registers current_design
+                      get_fanin}
+
+# A query that starts from other objects, or traces the netlist, is written
+# as the names that it found, since its own text would hold the session's
+# object handles
+set handoff::kinds {Pin get_pins Instance get_cells Net get_nets Port get_ports}
+
+proc handoff::names_query {result} {
+    variable kinds
+    set kind ""
+    set names {}
+    foreach object $result {
+        if {![regexp {_p_([A-Za-z]+)$} $object -> class] || ![dict exists $kinds $class]} {
+            error "no query writes an object of $object"
+        }
+        if {$kind ne "" && $kind ne [dict get $kinds $class]} {
+            error "a query returned objects of more than one kind"
+        }
+        set kind [dict get $kinds $class]
+        lappend names [string map {[ \[ ] \] * \* ? \?} [get_full_name $object]]
+    }
+    return "\[$kind [list $names]\]"
+}
 
 foreach query $handoff::queries {
     rename ::$query ::handoff::real::$query
@@ -331,10 +354,18 @@ foreach query $handoff::queries {
             error "QUERY $args matches nothing on the routed $::level"
         }
         set words [list QUERY]
+        set handles 0
         foreach word $args {
+            if {[regexp {_p_[A-Za-z]+} $word]} {
+                set handles 1
+            }
             lappend words [join $word " "]
         }
-        dict set handoff::objects $result "\[$words\]"
+        if {$handles || "QUERY" eq "get_fanin"} {
+            dict set handoff::objects $result [handoff::names_query $result]
+        } else {
+            dict set handoff::objects $result "\[$words\]"
+        }
         return $result
     }]
 }
