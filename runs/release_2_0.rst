@@ -411,3 +411,79 @@ Workload           Partition       Partition IR    Top power       Top IR drop
 functional         10.51 mW        0.070%          57.17 mW        0.301%
 self-test          15.22 mW        0.074%          107.87 mW       0.306%
 =================  ==============  ==============  ==============  ==============
+
+8 Release bars and hand-off
+===========================
+
+``signoff run --release`` was run on both configurations in the clone of
+run S8, each with its own output folder, after S8 had renewed
+``runs/signoff.csv``, so the record check compares each run's figures with
+S8's. Both passed.
+
+.. code-block:: text
+
+   capbuf_port  PASS  record       17 of 17 items passed, 0 s
+   capbuf_port  SIGNOFF PASS capbuf_port: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   capbuf       PASS  faults       1 of 1 items passed, 219 s
+   capbuf       PASS  record       17 of 17 items passed, 0 s
+   capbuf       SIGNOFF PASS capbuf: 31 passed; not applicable: lock, frozen, rebuilt
+
+``make handoff`` in the same clone first stopped in the hand-off
+constraints. The writer did not know ``get_fanin``, with which the bank
+selects' bound finds its registers, and it wrote a query that starts from
+other objects with the session's handles in it. Such a query is now
+written as the names that it found (commit 2eb1818). ``make handoff`` then
+wrote the views of S8's layouts into ``build/handoff`` without another
+layout run, with one SDC per mode and level for the four modes: 106 files
+(384 MB). The checksums are the first 16 hex digits of SHA-256. The DEF and
+netlist of both levels are those of S7 and S8.
+
+.. code-block:: text
+
+   b57696709737fa2e  ./capbuf/capbuf.def
+   2953f9eac43d3dfe  ./capbuf/capbuf.gds
+   855d1dbe0cbb82d0  ./capbuf/capbuf.lef
+   5502d6ec76e802cb  ./capbuf/capbuf.v
+   b21ee1e961bdf3b8  ./capbuf/capbuf_capture.sdc
+   8d51097a4d2c7d8f  ./capbuf/capbuf_fast.lib
+   ae34f9141f0a8570  ./capbuf/capbuf_fast.spef
+   34900bab4d6b8422  ./capbuf/capbuf_fe.sdc
+   78c005caaa9d859d  ./capbuf/capbuf_gbe.sdc
+   120e11fae922e699  ./capbuf/capbuf_shift.sdc
+   a241163f92b4f646  ./capbuf/capbuf_slow.lib
+   0e1078292b35e55a  ./capbuf/capbuf_slow.spef
+   96a57d5c978976ce  ./capbuf/capbuf_typ.lib
+   45a9963a0dabd2dd  ./capbuf/capbuf_typ.spef
+   27d9600f2681d9e6  ./capbuf_port/capbuf_port.def
+   a2f16e4b10b617b8  ./capbuf_port/capbuf_port.gds
+   27ece7abe5aad683  ./capbuf_port/capbuf_port.lef
+   76dc77f163d36033  ./capbuf_port/capbuf_port.v
+   a80d4910c2fce83e  ./capbuf_port/capbuf_port_capture.sdc
+   1dde8e63d871b590  ./capbuf_port/capbuf_port_fast.lib
+   96af3c8ae4b1842f  ./capbuf_port/capbuf_port_fast.spef
+   2f70dc48ec6eb9c9  ./capbuf_port/capbuf_port_fe.sdc
+   b6116356d844d342  ./capbuf_port/capbuf_port_gbe.sdc
+   b8940f78ad2bafbc  ./capbuf_port/capbuf_port_shift.sdc
+   4b182b0d11c651f1  ./capbuf_port/capbuf_port_slow.lib
+   813b7cb1ebc2b98d  ./capbuf_port/capbuf_port_slow.spef
+   1723bab156d709c6  ./capbuf_port/capbuf_port_typ.lib
+   c6ee819856c19872  ./capbuf_port/capbuf_port_typ.spef
+
+``make check-handoff`` read each of the eight SDCs with the hand-off LEF,
+Liberty and netlists in a fresh timing session. It first failed on the
+timer's warning that each memory's BIST select is no valid endpoint, from
+the select's one-period bound and its hold false path, because the Liberty
+gives the select no timing check. That warning alone is now let through
+(commit 2eb1818), and every session passed. ``check-handoff-case`` and
+``check-handoff-scan-case`` failed on their bad inputs as they must.
+
+.. code-block:: text
+
+   PASS  capbuf_port capbuf_port_gbe.sdc: 2 clocks, 310 ports, 262 budgets, 1 idle in this mode
+   PASS  capbuf_port capbuf_port_fe.sdc: 2 clocks, 310 ports, 262 budgets, 1 idle in this mode
+   PASS  capbuf_port capbuf_port_shift.sdc: 2 clocks, 310 ports, 302 budgets, 1 idle in this mode
+   PASS  capbuf_port capbuf_port_capture.sdc: 2 clocks, 310 ports, 302 budgets, 1 idle in this mode
+   PASS  capbuf capbuf_gbe.sdc: 9 clocks, 247 ports, 189 budgets, 3 idle in this mode
+   PASS  capbuf capbuf_fe.sdc: 9 clocks, 247 ports, 189 budgets, 3 idle in this mode
+   PASS  capbuf capbuf_shift.sdc: 2 clocks, 247 ports, 229 budgets, 6 idle in this mode
+   PASS  capbuf capbuf_capture.sdc: 2 clocks, 247 ports, 230 budgets, 6 idle in this mode

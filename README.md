@@ -20,7 +20,9 @@ of `make signoff` on a clean checkout (run S8, runs/release_2_0.rst) gave
 project check passed except one: the core clock skew across both levels is
 0.940 ns against 0.8 ns (`check-clocks`). Three attempts on it are
 recorded, and it stays in [signoff/pending](signoff/pending) with that
-figure. The release adds a memory built-in self-test on the BIST ports of
+figure. `signoff run --release` passed on both levels, and the hand-off
+views of S8's layouts passed `make check-handoff`; their checksums are in
+the record. The release adds a memory built-in self-test on the BIST ports of
 all sixteen SRAMs (specification, section 12; register map in the
 interface description, section 7.5; a tester's procedure in the
 integration notes, section 8), takes the token clock mux of release 1.2
