@@ -487,3 +487,21 @@ gives the select no timing check. That warning alone is now let through
    PASS  capbuf capbuf_fe.sdc: 9 clocks, 247 ports, 189 budgets, 3 idle in this mode
    PASS  capbuf capbuf_shift.sdc: 2 clocks, 247 ports, 229 budgets, 6 idle in this mode
    PASS  capbuf capbuf_capture.sdc: 2 clocks, 247 ports, 230 budgets, 6 idle in this mode
+
+9 Continuous integration
+========================
+
+``.ci/run`` ran on a clean clone of commit 44b05c5 with an empty home
+folder on an idle machine, after the hand-off. It took 1,053 s, and every
+step passed.
+
+.. code-block:: text
+
+   PASS  lock  (1 s)
+   PASS  bench  (865 s)
+   PASS  flow-port  (18 s)
+   PASS  check-floorplan  (3 s)
+   PASS  equiv-port  (5 s)
+   PASS  early-port  (35 s)
+   PASS  abstract-port  (78 s)
+   PASS  early-top  (48 s)

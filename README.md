@@ -43,6 +43,9 @@ LEF.
 | functional (`workload`) | 10.51 mW | 0.070% | 57.17 mW | 0.301% |
 | memory self-test (`mbist`) | 15.22 mW | 0.074% | 107.87 mW | 0.306% |
 
+CI passed all eight steps in 1,053 s on a clean clone of commit 44b05c5
+on an idle machine (runs/release_2_0.rst, section 9).
+
 Previous releases, each buildable from its own commit: release 1.2 from
 be8c5a9 (signed off, run S4, runs/release_1_2.rst), and release 1.1 from
 baff4ee (signed off, run S2, runs/release_1_1.rst). Release 1.2's
