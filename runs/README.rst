@@ -132,6 +132,8 @@ macros, and utilization is over the core.
    S7        capbuf       sign-off     all       +0.246    0         +0.084  0         0      24,896       89%
    S8        capbuf_port  sign-off     all       +0.233    0         +0.039  0         0      23,967       66%
    S8        capbuf       sign-off     all       +0.246    0         +0.084  0         0      24,896       89%
+   T45       capbuf       final        all       -0.364    -1.485    +0.080  0         0      24,904       89%
+   T46       capbuf       final        all       -0.091    -0.091    +0.080  0         0      24,905       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -179,7 +181,10 @@ failed, and T33 and T34 were stopped after their first passes of detailed
 routing. T40 to T44 are the trials on S6's partition that led to run S7
 (Capture buffer: release 2.0). T42's global routing failed. S7 and S8 are
 the deciding runs of release 2.0 on the same layouts; S8 signed off both
-levels.
+levels. T45 and T46 are S7's routed top with a delay cell (T45) or a
+sg13g2_buf_2 (T46) routed in ahead of each partition clock pin, an attempt
+on the core skew across both levels that was not kept; their rows are the
+flow's final report.
 
 2 RTL freeze
 ============

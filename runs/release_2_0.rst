@@ -339,8 +339,10 @@ were made on the 0.8 ns limit.
 * One cell ahead of each partition's ``core_clk`` and ``scan_clk`` pin on
   S7's routed top, as a scripted ECO, which moves every partition sink
   later. The cells were inserted and routed (0 violations) and the top was
-  extracted again, and other cells were then put in their place in the
-  flat timing of S7.
+  extracted again, with sg13g2_dlygate4sd1_1 (trial T45) and sg13g2_buf_2
+  (trial T46), and other cells were then put in their place in the flat
+  timing of T45. The routed layouts differ from S7's by the eight cells
+  alone, so S7's picture shows them.
 
 The table gives the last attempt. Setup is the worst flat path from a
 partition output into the top (gbe, slow corner), which S7 had at
@@ -359,9 +361,10 @@ sg13g2_dlygate4sd1_1    3.593 to 4.118              0.596        -0.149 ns
 
 The setup loss is about 1.7 times the shift of the earliest partition
 sink, because a weak cell also slows the edge into the partition's tree.
-With sg13g2_buf_2 routed in, the flow's own timing of the top against the
-partition views read -0.091 ns at one endpoint, and with the delay cell
--0.364 ns at ten. No cell gives both limits with a margin, so the ECO was
+With sg13g2_buf_2 routed in (T46), the flow's own timing of the top
+against the partition views read -0.091 ns at one endpoint, and with the
+delay cell (T45) -0.364 ns at ten. T45's own checks read the skew at
+0.596 ns and its flat setup at -0.149 ns at the merge's grant gate. No cell gives both limits with a margin, so the ECO was
 not kept, and the skew across both levels stays in ``signoff/pending``
 with S7's figure. Meeting it needs either a shorter top tree, which the
 tree builder sets from the partition views' latency, or a merge path with

@@ -70,7 +70,7 @@ own checks on the routed layouts.
 | core clock skew across both levels | <= 0.8 ns | **0.940 ns, missed** (u_port0's `A_BIST_CLK` to a top register) | check-clocks, S8 |
 | partition clock pins in shift and capture | 0.70 ns and 1.10 ns (window) | scan_clk up to 0.311 ns after core_clk, core_clk up to 0.855 ns after scan_clk | check-clocks, S8 |
 | clock-tree slew | Liberty's limit | worst 0.128 ns against 0.595 ns | check-clocks, S8 |
-| clock-mux gating, both functional modes | >= 0 ns | setup +3.550 ns, hold +0.406 ns (slow corner) | check-clock-mux, S8 |
+| clock-mux gating, both functional modes | >= 0 ns | setup +3.550 ns (slow corner), hold +0.137 ns (fast corner) | check-clock-mux, S8 |
 | time bus arrival spread | <= 4 ns | 1.54 ns | check-timebus, S8 |
 | partition utilization | 52% | 52.28% | check-utilization, S8 |
 | channels between partitions | <= 40 um | 38.4 um | check-utilization, S8 |
