@@ -128,6 +128,12 @@ Pin                   Source                 ``gbe``     ``fe``      ``shift``  
 ``scan_clk``          tester                 not used    not used    20 MHz      20 MHz       used only with ``test_mode`` at 1
 ====================  =====================  ==========  ==========  ==========  ===========  ============================================
 
+The time count reaches the ports with a lag of at most 6 core cycles only
+while each receive clock runs at the speed of the selected reference
+(125 MHz with ``ref_fast_clk``, 25 MHz with ``ref_slow_clk``). A 25 MHz
+receive clock with the core on ``ref_fast_clk`` gives a lag of up to 15 core
+cycles, and frames of that port can then be removed as stale.
+
 The block derives the two clocks below from these pins.
 
 ====================  ======================  ======================  ======================  ======================

@@ -192,8 +192,14 @@ cycle without a byte, so the receiver counts valid bytes, never cycles.
 -------------------------
 
 The frame is stamped with the 32 low bits of the time count as the port sees
-it when byte 0 arrives. The time count counts core cycles, and it reaches the
-ports with a lag of at most 6 core cycles.
+it when byte 0 arrives. A frame of 0 bytes is stamped with the time count at
+the end of its burst. The time count counts core cycles, and it reaches the
+ports with a lag of at most 6 core cycles. The lag holds while each receive
+clock runs at the speed of the selected reference (125 MHz with
+``ref_fast_clk``, 25 MHz with ``ref_slow_clk``). A 25 MHz receive clock with
+the core on ``ref_fast_clk`` gives a lag of up to 15 core cycles, and frames
+of that port can then be removed as stale. A pause of the receive clock
+within a burst, before byte 0, can make the stamp older by up to its length.
 
 The FCS is checked over all bytes of the frame, with the CRC-32 of IEEE 802.3.
 A frame passes when the CRC over all its bytes, the FCS included, leaves the
@@ -304,8 +310,9 @@ buffer: specification, section 4.4).
 A complete entry (a record or a discard marker) whose stamp is older than
 the stamp of the last released record is removed without a record and
 counted in ``STALE`` of its port. This
-happens only after clock loss, a time count write or a mode switch with a
-port out of step, and the counter stays 0 in normal operation. The last
+happens only after clock loss, a time count write, a mode switch with a
+port out of step, or with 25 MHz receive clocks while the core runs on
+``ref_fast_clk``, and the counter stays 0 in normal operation. The last
 released stamp is forgotten 2^30 core cycles after its release, so that a
 long quiet time cannot make new frames look old.
 
@@ -352,8 +359,10 @@ matches stage k when its port's bit is set in ``TRIG_PORTS[k]`` and either
 ``TRIG_RULES[k]`` is 0 or its hit vector shares a bit with it. Stage k is
 passed after ``TRIG_COUNT[k]`` matching records. A stage with a count of 0 is
 passed at once, except stage 3, whose count of 0 is taken as 1. The record
-that passes stage 3 is the trigger record. ``CTRL.FORCE`` makes the next
-released record the trigger record.
+that passes stage 3 is the trigger record. A released record counts only
+toward the stage in force when it is released. ``CTRL.FORCE`` makes the next
+released record the trigger record. The forced trigger record also counts
+toward the stage in force.
 
 6.3 Window
 ----------
@@ -388,7 +397,7 @@ on the last word of each record. A word is transferred on a rising edge of
 ``m_axis_aclk`` with ``m_axis_tvalid`` and ``m_axis_tready`` both 1. While
 ``m_axis_tready`` is 0, ``m_axis_tdata``, ``m_axis_tlast`` and
 ``m_axis_tvalid`` hold. ``m_axis_tvalid`` never falls before its word is
-transferred. After the last word, the state is ``DONE``.
+transferred. Once the last word has been transferred, the state is ``DONE``.
 
 7 Registers
 ===========
@@ -426,10 +435,12 @@ Offset   Name                  Type  Fields
 0x000    ``ID``                RO    0x4342_0100
 0x004    ``CTRL``              WO    [0] ``ARM`` (in IDLE, FROZEN, DONE), [1] ``START`` (in FROZEN),
                                      [2] ``STOP`` (in ARMED, TRIGGERED), [3] ``FORCE`` (in ARMED)
-0x008    ``STATUS``            RO    [2:0] ``STATE``, [5:4] trigger stage, [8] ``POST_SHORT``,
+0x008    ``STATUS``            RO    [2:0] ``STATE``, [5:4] trigger stage in force, held after the
+                                     trigger until the next ``ARM``, [8] ``POST_SHORT``,
                                      [15:12] ``live`` of ports 3 to 0
 0x00C    ``IRQ_ENABLE``        RW    [0] trigger, [1] freeze, [2] readout done
-0x010    ``IRQ_STATUS``        W1C   [0] trigger, [1] freeze, [2] readout done
+0x010    ``IRQ_STATUS``        W1C   [0] trigger, [1] freeze, [2] readout done; ``ARM`` leaves it
+                                     unchanged
 0x014    ``PRE_DEPTH``         RW    [11:0] words, values above 2,560 act and read as 2,560
 0x018    ``POST_COUNT``        RW    [15:0] records
 0x01C    ``POST_KEPT``         RO    [15:0] post-trigger records written
@@ -462,20 +473,23 @@ jumps may get wrong stamps.
 7.3 Port registers
 ------------------
 
-Port n's registers are at 0x800 + 0x200n. Counters are 32 bits, wrap at
-2^32, and are cleared by any write.
+Port n's registers are at 0x800 + 0x200n. Counters are 32 bits and wrap at
+2^32. RC: read-only, cleared by any write; a read does not clear it.
 
 =======  ==================  ====  ====================================================================
 Offset   Name                Type  Fields
 =======  ==================  ====  ====================================================================
 0x000    ``PORT_CTRL``       RW    [0] ``ENABLE``, [2:1] default action, [15:8] default ``SLICE``
 0x004    ``PORT_STATUS``     RO    [0] ``live``, [1] ``ACTIVE`` (receive side capturing),
-                                   [2] receive clock lost, [3] in reset
+                                   [2] receive clock lost (no receive edge for 16 core cycles,
+                                   whether the port is enabled or not), [3] in reset
 0x010    ``SEEN``            RC    frames started while enabled
 0x014    ``KEPT``            RC    records completed
 0x018    ``DROP_RULE``       RC    frames dropped by the action
 0x01C    ``DROP_FULL``       RC    frames dropped for a full queue or buffer
-0x020    ``FCS_ERRORS``      RC    frames with ``fcs_error``
+0x020    ``FCS_ERRORS``      RC    frames that failed the FCS check, those dropped by the action or
+                                   for a full buffer included; frames dropped at the SFD or counted
+                                   in ``LOST`` are not checked
 0x024    ``LOST``            RC    entries discarded on disable, clock loss or reset
 0x080    ``RULE_CTRL[r]``    RW    [0] enable, [2:1] action, [15:8] ``SLICE``, [26:16] ``OFFSET``;
                                    at 0x080 + 0x10r for rule r
@@ -487,8 +501,8 @@ Offset   Name                Type  Fields
 ------------------------
 
 Writing ``PORT_CTRL.ENABLE`` = 1 lets the receive side capture from the next
-burst. Writing 0 stops it at a frame boundary: a frame in progress completes
-as a discard marker and is counted in ``LOST``. ``live`` is 1 while the port
+burst. Writing 0 ends a frame in progress at once as a discard marker,
+counted in ``LOST``, and the rest of its burst is ignored. ``live`` is 1 while the port
 is enabled, both halves of its crossings are out of reset and its receive
 clock runs. It falls when the disable has taken effect behind the port's
 last queue entry, or when no receive clock edge has been seen for 16 core
@@ -571,8 +585,6 @@ a record of one port and a discard marker of another       released in stamp ord
 ``TIME_HI`` write while frames arrive                      stamps of frames in progress are undefined
 ``MBIST_CTRL.START`` in ``ARMED``, ``TRIGGERED``,          rejected with ``apb_pslverr``; the capture or readout goes on
 ``FROZEN`` or ``READOUT``
-``MBIST_CTRL.START`` in ``DONE`` before the last word is   rejected with ``apb_pslverr``; the stream goes on
-transferred
 ``MBIST_CTRL.START`` while a port is enabled or live, or   rejected with ``apb_pslverr``; the port goes on
 has a queued entry
 ``MBIST_CTRL.START`` while a record is granted or          rejected with ``apb_pslverr``; the record goes on to its end

@@ -239,8 +239,7 @@ not state. The RTL must keep them.
   the next frame boundary after the enable falls.
 * A new loss is declared only after the flush handshake of the previous one
   has returned to idle.
-* A stale discard marker is popped without counting ``STALE``, because its
-  frame is already counted in ``LOST`` or ``DROP_RULE``.
+* A stale discard marker is counted in ``STALE`` like a stale record.
 * Two entries of one port never carry the same stamp in hardware. The model
   releases them in queue order.
 * The next register is refilled from the flop queue at the edge at which the
