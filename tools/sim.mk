@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sim.mk  Netlist simulations: scan shift and capture, reset, mode switch
+# sim.mk  Netlist simulations, reset races and the four-state testbench
 # ----------------------------------------------------------------------------
 
 SIM_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -237,6 +237,20 @@ sim-capture-case: $(SIM_PORT) $(PORT_STITCH_LOG)
 	    --scope capture_port_tb.dut --output $(CAPTURE_CUT)
 	$(call simulate,capture_port_tb,$(CAPTURE_CUT)/reference.log,$(call capture_reference,$(CAPTURE_CUT),capture_port_tb))
 	$(call expect_failure,capture_port_tb,$(CAPTURE_CUT)/netlist.log,$(call capture_netlist,$(CAPTURE_CUT),capture_port_tb,$(CAPTURE_CUT)/capbuf_port_capture_cut.v),capbuf_port pattern [a-z0-9]+: u_regs.cfg_done.* captured x)
+
+# ============================================================================
+# Reset races
+# ============================================================================
+
+# On the RTL, with single nets of the design delayed by the bench, so that the
+# two clears of one reset fall on either side of a clock edge
+RACES_FILES = --timescale 1ns/1ps $(CAPTURE_RTL) -f tests/races/races.f
+
+.PHONY: sim-races
+
+sim-races:
+	mkdir -p $(SIM_DIR)/races
+	$(call simulate,races_tb,$(SIM_DIR)/races/races.log,$(RACES_FILES))
 
 # ============================================================================
 # Testbench in four states
