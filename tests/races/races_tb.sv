@@ -219,6 +219,7 @@ module races_tb;
     int      failures = 0;
     bit      case_failed;
     realtime reset_time;
+    logic    request_at_reset;
 
     function automatic void check(input bit ok, input string what);
         if (!ok) begin
@@ -360,7 +361,8 @@ module races_tb;
         end
         #(PCLK_PERIOD - PROBE - LEAD);
         check(apb_pready === 1'b0, "the access ended before the reset");
-        reset_time = $realtime;
+        request_at_reset = dut.u_apb.request;
+        reset_time       = $realtime;
         core_rst_n = 1'b0;
         @(posedge apb_pclk);
         check($realtime - reset_time < LEAD + 0.01, "no pclk edge right after the reset");
@@ -501,15 +503,20 @@ module races_tb;
         end_case();
     endtask
 
-    // A PORT_CTRL write of port 2 that still waits for its acknowledge, as the
-    // first access after reset or as the second
-    task automatic waiting_write(input string case_name, input bit alive_late, input bit second);
+    // A PORT_CTRL write of port 2 that still waits for its acknowledge, with
+    // the request toggle at 1 or at 0. The accesses before it answer OKAY, so
+    // that a response left from them cannot pass for the error.
+    task automatic waiting_write(input string case_name, input bit alive_late, input bit request_high);
         logic [31:0] data;
         logic        error;
         begin_case(case_name);
-        if (second)
-            write_register(WAIT_CTRL, CTRL_FIRST);
+        write_register(WAIT_CTRL, CTRL_FIRST);
+        if (request_high) begin
+            read_register(WAIT_CTRL, data);
+            check(data === CTRL_FIRST, $sformatf("PORT_CTRL read 0x%08h before the case", data));
+        end
         core_reset_access(alive_late, 0, 1, WAIT_CTRL, CTRL_NEXT, data, error);
+        check(request_at_reset === request_high, "the request toggle has the wrong value");
         check(error === 1'b1 && data === 32'd0,
               $sformatf("write in core reset answered with pslverr %b and 0x%08h", error, data));
         end_case();
@@ -535,9 +542,9 @@ module races_tb;
         answered_access("refused_response_first", 1, 1);
 
         // Core reset while a PORT_CTRL write waits, with either toggle value
-        waiting_write("wait_link_first",          1, 0);
-        waiting_write("wait_alive_first",         0, 0);
-        waiting_write("wait_link_first_second",   1, 1);
+        waiting_write("wait_link_first_request_1", 1, 1);
+        waiting_write("wait_link_first_request_0", 1, 0);
+        waiting_write("wait_alive_first",          0, 1);
 
         $display("RESULT %0d cases, %0d failed", cases, failures);
         $display("RESULT end of run");
