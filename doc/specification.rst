@@ -328,6 +328,15 @@ cycles after the later of the two releases, so both halves are in their reset
 state before either leaves it.
 The receive reset alone follows the sequence of section 3.2.
 
+The APB handshake holds the access (write flag, address and write data) in
+``pclk`` registers, and the register block passes it on to the partitions on
+the port bus (``cfg_write``, ``cfg_addr``, ``cfg_wdata``). The response
+(``response_rdata``, ``response_error``) comes back the same way. These
+registers have no reset. Each is read only while its handshake marks it valid,
+and a reset that cleared it could reach a register that the other side loads
+from it in that cycle and that the same reset does not clear. A write that
+the core performs as a reset arrives therefore takes the written data.
+
 Resets may be asserted in any order and may overlap. A core reset alone empties
 the queues and buffers of all four ports, because it holds both halves of
 their crossings. An APB reset alone returns the APB side of the handshake to

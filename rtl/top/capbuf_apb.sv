@@ -110,7 +110,10 @@ module capbuf_apb (
     end
 
     // Address and data hold from the setup phase until the acknowledge and
-    // cross without synchronizers
+    // cross without synchronizers. They have no reset, because the core reads
+    // them only while its synchronized request differs from the acknowledge,
+    // and an APB reset clearing them could reach a core register that the
+    // access loads in that cycle.
     capbuf_clock_gate u_access_gate (
         .clk     (pclk),
         .enable  ((phase == IDLE) && apb_psel),
@@ -118,16 +121,10 @@ module capbuf_apb (
         .gclk    (access_clock)
     );
 
-    always_ff @(posedge access_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            request_write   <= 1'b0;
-            request_address <= '0;
-            request_wdata   <= '0;
-        end else begin
-            request_write   <= apb_pwrite;
-            request_address <= apb_paddr[11:2];
-            request_wdata   <= apb_pwdata;
-        end
+    always_ff @(posedge access_clock) begin
+        request_write   <= apb_pwrite;
+        request_address <= apb_paddr[11:2];
+        request_wdata   <= apb_pwdata;
     end
 
     always_ff @(posedge pclk or negedge link_rst_n) begin

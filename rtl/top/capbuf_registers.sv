@@ -607,16 +607,19 @@ module capbuf_registers #(
         .gclk    (cfg_clock)
     );
 
+    // The bus data have no reset. A port takes them only behind cfg_valid,
+    // and a link reset clearing them could reach the port's request
+    // registers, which only the core reset clears.
+    always_ff @(posedge cfg_clock) begin
+        cfg_write <= request_write;
+        cfg_addr  <= request_address[8:2];
+        cfg_wdata <= request_wdata;
+    end
+
     always_ff @(posedge cfg_clock or negedge link_rst_n) begin
         if (!link_rst_n) begin
-            cfg_write   <= 1'b0;
-            cfg_addr    <= '0;
-            cfg_wdata   <= '0;
             port_select <= '0;
         end else begin
-            cfg_write   <= request_write;
-            cfg_addr    <= request_address[8:2];
-            cfg_wdata   <= request_wdata;
             port_select <= request_address[10:9];
         end
     end
@@ -653,15 +656,19 @@ module capbuf_registers #(
 
     always_ff @(posedge response_clock or negedge link_rst_n) begin
         if (!link_rst_n) begin
-            acknowledge    <= 1'b0;
-            response_rdata <= '0;
-            response_error <= 1'b0;
-        end else if (port_finish) begin
-            acknowledge    <= !acknowledge;
+            acknowledge <= 1'b0;
+        end else begin
+            acknowledge <= !acknowledge;
+        end
+    end
+
+    // The response has no reset. The APB side reads it only behind the
+    // acknowledge, into registers that the link reset does not clear.
+    always_ff @(posedge response_clock) begin
+        if (port_finish) begin
             response_rdata <= cfg_rdata[port_select];
             response_error <= cfg_error[port_select];
         end else begin
-            acknowledge    <= !acknowledge;
             response_rdata <= read ? top_rdata : '0;
             response_error <= top_error || port_refused;
         end
