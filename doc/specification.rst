@@ -337,6 +337,15 @@ and a reset that cleared it could reach a register that the other side loads
 from it in that cycle and that the same reset does not clear. A write that
 the core performs as a reset arrives therefore takes the written data.
 
+The APB side ends an access when the synchronized acknowledge equals its own
+copy of the request toggle. A core reset clears the request toggle at once,
+through a different synchronizer from the one that signals the core reset to
+the APB side, so the two clears come in no fixed order. The copy is cleared
+only at a ``pclk`` edge at which the core reset is seen, and the acknowledge
+synchronizer takes the core side's cleared acknowledge through its two
+stages. Neither changes before the access has ended with an error, so no
+access in core reset ends with OKAY.
+
 Resets may be asserted in any order and may overlap. A core reset alone empties
 the queues and buffers of all four ports, because it holds both halves of
 their crossings. An APB reset alone returns the APB side of the handshake to

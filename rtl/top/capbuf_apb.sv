@@ -40,7 +40,7 @@ module capbuf_apb (
 
     capbuf_sync u_acknowledge_sync (
         .clk   (pclk),
-        .rst_n (link_rst_n),
+        .rst_n (rst_n),
         .d     (acknowledge),
         .q     (acknowledge_sync)
     );
@@ -58,6 +58,7 @@ module capbuf_apb (
 
     logic [1:0] phase;
     logic       link_ready;
+    logic       issued;
     logic       access_clock;
     logic       finish;
     logic       finish_error;
@@ -70,7 +71,7 @@ module capbuf_apb (
         if (((phase == ISSUE) || (phase == WAIT)) && !core_alive) begin
             finish       = 1'b1;
             finish_error = 1'b1;
-        end else if ((phase == WAIT) && (acknowledge_sync == request)) begin
+        end else if ((phase == WAIT) && (acknowledge_sync == issued)) begin
             finish       = 1'b1;
             finish_error = response_error;
         end
@@ -136,6 +137,23 @@ module capbuf_apb (
             if ((phase == ISSUE) && core_alive && link_ready) begin
                 request <= !request;
             end
+        end
+    end
+
+    // The access ends on the acknowledge of issued, a copy of the request
+    // toggle. A core reset clears request through another synchronizer than
+    // core_alive, in no fixed order, so it must not decide the end. issued is
+    // cleared at a pclk edge that sees core_alive low, and the acknowledge
+    // synchronizer follows the core side's cleared acknowledge through its
+    // two stages, so neither can change before core_alive has ended the
+    // access with an error.
+    always_ff @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            issued <= 1'b0;
+        end else if (!core_alive) begin
+            issued <= 1'b0;
+        end else if ((phase == ISSUE) && link_ready) begin
+            issued <= !issued;
         end
     end
 
