@@ -1536,6 +1536,9 @@ scan shift simulation             a pattern shifted through each of the 20 chain
 capture-cycle simulation          every compared scan cell captures the RTL's next state in five patterns at
                                   both levels (section 13.4)
 four-state reset simulation       no control output is unknown after reset
+reset race simulation             on the RTL, with one reset's two clears on either side of a clock edge in
+                                  both orders, a write is performed with its data or not at all, and an access
+                                  in core reset ends with an error unless its answer had already come back
 flat timing                       setup and hold met across both levels in each of the four modes and both
                                   corners
 insertion and skew                the limits of section 10.1, core clock from either mux input

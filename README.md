@@ -128,6 +128,7 @@ count of passed and failed steps.
 | `make final-port`, `make final-top` | clock tree, routing, GDS, DEF, netlist and the partition's views |
 | `make checks` | the project's own layout and timing checks |
 | `make sim-scan sim-capture sim-reset sim-mode-switch` | the project's own netlist simulations, the capture cycle against the RTL among them |
+| `make sim-races` | the reset race bench on the RTL (`tests/races`), with the two clears of one reset on either side of a clock edge at the APB crossing |
 | `make proof-mux` | the proof of the core clock mux |
 | `make bench-select-case`, `proof-mux-case`, `sim-mode-switch-random-case` | the select run, the proof and the random mode-switch run, each of which must fail on release 1.1's mux (kept in `tests/cases`) |
 | `make signoff` | every level from a clean build folder to GDS, then the sign-off command on `capbuf_port` and `capbuf` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
