@@ -663,7 +663,7 @@ module capbuf_registers #(
     end
 
     // The response has no reset. The APB side reads it only behind the
-    // acknowledge, into registers that the link reset does not clear.
+    // acknowledge, into registers that a core reset does not clear.
     always_ff @(posedge response_clock) begin
         if (port_finish) begin
             response_rdata <= cfg_rdata[port_select];
