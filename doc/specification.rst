@@ -344,7 +344,9 @@ the APB side, so the two clears come in no fixed order. The copy is cleared
 only at a ``pclk`` edge at which the core reset is seen, and the acknowledge
 synchronizer takes the core side's cleared acknowledge through its two
 stages. Neither changes before the access has ended with an error, so no
-access in core reset ends with OKAY.
+access in core reset ends with OKAY. The core reset reaches the access logic
+through one ``pclk`` flop after its synchronizer, so that the end of the
+access, ``apb_pslverr`` and ``apb_prdata`` are decided from one value.
 
 Resets may be asserted in any order and may overlap. A core reset alone empties
 the queues and buffers of all four ports, because it holds both halves of

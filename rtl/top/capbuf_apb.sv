@@ -57,18 +57,30 @@ module capbuf_apb (
     // ------------------------------------------------------------------------
 
     logic [1:0] phase;
+    logic       alive;
     logic       link_ready;
     logic       issued;
     logic       access_clock;
     logic       finish;
     logic       finish_error;
 
+    // core_alive falls at any time in a core reset. It is taken into one flop
+    // first, so that the end of an access, its error and its read data are
+    // decided from the same value at a pclk edge.
+    always_ff @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            alive <= 1'b0;
+        end else begin
+            alive <= core_alive;
+        end
+    end
+
     // An access in core reset ends at once with an error. After an APB reset
     // alone the access waits until the link has left reset.
     always_comb begin
         finish       = 1'b0;
         finish_error = 1'b0;
-        if (((phase == ISSUE) || (phase == WAIT)) && !core_alive) begin
+        if (((phase == ISSUE) || (phase == WAIT)) && !alive) begin
             finish       = 1'b1;
             finish_error = 1'b1;
         end else if ((phase == WAIT) && (acknowledge_sync == issued)) begin
@@ -98,7 +110,7 @@ module capbuf_apb (
                         phase       <= RESPOND;
                         apb_pready  <= 1'b1;
                         apb_pslverr <= finish_error;
-                        apb_prdata  <= (core_alive && !request_write) ? response_rdata : '0;
+                        apb_prdata  <= (alive && !request_write) ? response_rdata : '0;
                     end else if ((phase == ISSUE) && link_ready) begin
                         phase <= WAIT;
                     end
@@ -134,7 +146,7 @@ module capbuf_apb (
             request    <= 1'b0;
         end else begin
             link_ready <= 1'b1;
-            if ((phase == ISSUE) && core_alive && link_ready) begin
+            if ((phase == ISSUE) && alive && link_ready) begin
                 request <= !request;
             end
         end
@@ -143,14 +155,14 @@ module capbuf_apb (
     // The access ends on the acknowledge of issued, a copy of the request
     // toggle. A core reset clears request through another synchronizer than
     // core_alive, in no fixed order, so it must not decide the end. issued is
-    // cleared at a pclk edge that sees core_alive low, and the acknowledge
+    // cleared at a pclk edge that sees alive low, and the acknowledge
     // synchronizer follows the core side's cleared acknowledge through its
-    // two stages, so neither can change before core_alive has ended the
-    // access with an error.
+    // two stages, so neither can change before alive has ended the access
+    // with an error.
     always_ff @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
             issued <= 1'b0;
-        end else if (!core_alive) begin
+        end else if (!alive) begin
             issued <= 1'b0;
         end else if ((phase == ISSUE) && link_ready) begin
             issued <= !issued;
