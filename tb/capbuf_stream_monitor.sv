@@ -22,6 +22,7 @@ package capbuf_stream_monitor_pkg;
 
     bit [63:0]   words[$];
     bit          lasts[$];
+    longint      word_cycles[$];
     longint      last_stalls;
 
     bit          held_valid;
@@ -36,6 +37,7 @@ package capbuf_stream_monitor_pkg;
     function void clear();
       words.delete();
       lasts.delete();
+      word_cycles.delete();
     endfunction
 
     function void forget_hold();
@@ -89,6 +91,7 @@ package capbuf_stream_monitor_pkg;
         if (axis.tvalid === 1'b1 && ready) begin
           words.push_back(axis.tdata);
           lasts.push_back(axis.tlast);
+          word_cycles.push_back(axis.cycles);
           held_valid = 0;
         end else begin
           held_valid = axis.tvalid === 1'b1;

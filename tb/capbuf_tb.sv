@@ -2441,6 +2441,67 @@ module capbuf_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Readout rate
+  // ----------------------------------------------------------------------------
+  // With m_axis_tready at 1 every word must follow the one before in the
+  // next core cycle, on either core reference. The second readout stalls
+  // long enough to fill the output FIFO, and must then go on without a gap.
+  localparam int RATE_WORDS = 300;
+  localparam int RATE_STALL = 20;
+
+  task automatic check_stream_rate(string label, int stall);
+    int     words;
+    longint span;
+    words = monitor.word_cycles.size();
+    if (words < RATE_WORDS) begin
+      capbuf_log::error($sformatf("%s: %0d words read, the check needs %0d", label, words, RATE_WORDS));
+      return;
+    end
+    span = monitor.word_cycles[words - 1] - monitor.word_cycles[0] + 1;
+    capbuf_log::info($sformatf("%s: %0d words in %0d cycles, %0d of them stalled", label, words, span, stall));
+    if (span != longint'(words + stall))
+      capbuf_log::error($sformatf("%s: %0d words took %0d cycles from the first to the last, with %0d stalled",
+                                  label, words, span, stall));
+  endtask
+
+  task automatic test_stream_rate();
+    bring_up(0, 8.0, 0);
+    open_ports();
+    monitor.stall_percent      = 0;
+    monitor.last_stall_percent = 0;
+    for (int slow = 0; slow < 2; slow++) begin
+      string label;
+      int    stall;
+      label = slow ? "readout rate in fe" : "readout rate in gbe";
+      stall = slow ? RATE_STALL : 0;
+      arm();
+      fork
+        line_rate_traffic(0, 20000, 200);
+        line_rate_traffic(1, 20000, 200);
+        line_rate_traffic(2, 20000, 200);
+        line_rate_traffic(3, 20000, 200);
+      join
+      drain();
+      stop_capture();
+
+      // The capture is frozen, so the switch meets idle ports
+      if (slow) begin
+        switch_core_clock(1);
+        #3000;
+      end
+      fork
+        check_traffic(label);
+        if (stall > 0) begin
+          while (!monitor.readout_allowed || monitor.words.size() < RATE_WORDS)
+            tick();
+          monitor.stall_left = stall;
+        end
+      join
+      check_stream_rate(label, stall);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Registers
   // ----------------------------------------------------------------------------
   task automatic check_written(int address, bit [31:0] value, bit [31:0] expected, string label);
@@ -3517,13 +3578,14 @@ module capbuf_tb;
   // A run executes the tests below in turn, any other name the test alone
   function automatic void plan(string run);
     case (run)
-      "fast":   schedule = '{"fast", "mbist_fe"};
-      "depth":  schedule = '{"depth", "backlog"};
-      "resets": schedule = '{"resets", "mbist_reset"};
-      "apb":    schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
-                             "mbist_refuse_running", "mbist_midtest"};
-      "mbist":  schedule = '{"mbist", "mbist_faults_stuck", "mbist_faults_mask"};
-      default:  schedule = '{run};
+      "fast":    schedule = '{"fast", "mbist_fe"};
+      "depth":   schedule = '{"depth", "backlog"};
+      "resets":  schedule = '{"resets", "mbist_reset"};
+      "trigger": schedule = '{"trigger", "stream_rate"};
+      "apb":     schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
+                              "mbist_refuse_running", "mbist_midtest"};
+      "mbist":   schedule = '{"mbist", "mbist_faults_stuck", "mbist_faults_mask"};
+      default:   schedule = '{run};
     endcase
     plan_list = schedule;
   endfunction
@@ -3557,6 +3619,7 @@ module capbuf_tb;
       "start":                return 250.0e3;
       "enable":               return 400.0e3;
       "trigger":              return 500.0e3;
+      "stream_rate":          return 200.0e3;
       "apb":                  return 300.0e3;
       "select":               return 400.0e3;
       "mbist":                return 300.0e3;
@@ -3667,6 +3730,14 @@ module capbuf_tb;
     take_turn("trigger");
     if (current_test == "trigger") begin
       test_trigger();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("stream_rate");
+    if (current_test == "stream_rate") begin
+      test_stream_rate();
       next_test();
     end
   end
