@@ -50,7 +50,8 @@ module capbuf (
     output logic [19:0] scan_out
 );
 
-    localparam int RULES = 12;
+    localparam int RULES        = 12;
+    localparam int READ_CREDITS = 9;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -547,7 +548,9 @@ module capbuf (
         .mbist_fail_address (bank_fail_address)
     );
 
-    capbuf_read_engine u_read_engine (
+    capbuf_read_engine #(
+        .CREDITS (READ_CREDITS)
+    ) u_read_engine (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
         .scan_en        (scan_en),
@@ -563,7 +566,9 @@ module capbuf (
         .idle           (engine_idle)
     );
 
-    capbuf_output_fifo u_output_fifo (
+    capbuf_output_fifo #(
+        .DEPTH (READ_CREDITS)
+    ) u_output_fifo (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
         .scan_en       (scan_en),

@@ -2,7 +2,9 @@
 // capbuf_output_fifo.sv  Readout FIFO and stream output registers
 // ----------------------------------------------------------------------------
 
-module capbuf_output_fifo (
+module capbuf_output_fifo #(
+    parameter int DEPTH = 9
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -45,25 +47,37 @@ module capbuf_output_fifo (
     // Entries
     // ------------------------------------------------------------------------
 
-    logic [7:0][64:0] entry;
-    logic [3:0]       write_pointer;
-    logic [3:0]       read_pointer;
+    localparam int INDEX = $clog2(DEPTH);
+
+    // Each pointer is an index and a lap bit, so that a full FIFO is told
+    // from an empty one at any depth
+    logic [DEPTH-1:0][64:0] entry;
+    logic [INDEX-1:0]       write_index;
+    logic [INDEX-1:0]       read_index;
+    logic                   write_lap;
+    logic                   read_lap;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= '0;
+            write_index <= '0;
+            write_lap   <= 1'b0;
         end else if (read_valid) begin
-            write_pointer <= write_pointer + 4'd1;
+            if (write_index == INDEX'(DEPTH - 1)) begin
+                write_index <= '0;
+                write_lap   <= !write_lap;
+            end else begin
+                write_index <= write_index + 1'b1;
+            end
         end
     end
 
-    for (genvar i = 0; i < 8; i++) begin : g_entry
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic        entry_clock;
         logic [64:0] entry_register;
 
         capbuf_clock_gate u_entry_gate (
             .clk     (clk),
-            .enable  (read_valid && (write_pointer[2:0] == 3'(i))),
+            .enable  (read_valid && (write_index == INDEX'(i))),
             .scan_en (scan_en),
             .gclk    (entry_clock)
         );
@@ -89,13 +103,14 @@ module capbuf_output_fifo (
     logic load;
     logic take;
 
-    assign fifo_empty = write_pointer == read_pointer;
+    assign fifo_empty = (write_index == read_index) && (write_lap == read_lap);
     assign load       = !m_axis_tvalid || m_axis_tready;
     assign take       = load && !fifo_empty;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pointer  <= '0;
+            read_index    <= '0;
+            read_lap      <= 1'b0;
             m_axis_tvalid <= 1'b0;
             m_axis_tdata  <= '0;
             m_axis_tlast  <= 1'b0;
@@ -106,9 +121,14 @@ module capbuf_output_fifo (
                 m_axis_tvalid <= !fifo_empty;
             end
             if (take) begin
-                read_pointer <= read_pointer + 4'd1;
-                m_axis_tdata <= entry[read_pointer[2:0]][63:0];
-                m_axis_tlast <= entry[read_pointer[2:0]][64];
+                if (read_index == INDEX'(DEPTH - 1)) begin
+                    read_index <= '0;
+                    read_lap   <= !read_lap;
+                end else begin
+                    read_index <= read_index + 1'b1;
+                end
+                m_axis_tdata <= entry[read_index][63:0];
+                m_axis_tlast <= entry[read_index][64];
             end
         end
     end

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module capbuf_read_engine #(
-    parameter int CREDITS = 8
+    parameter int CREDITS = 9
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -29,7 +29,8 @@ module capbuf_read_engine #(
     logic        address_clock;
 
     // Every credit is an output FIFO entry, taken at the read and given back
-    // one cycle after the entry leaves the FIFO
+    // one cycle after the entry leaves the FIFO. A credit is away for nine
+    // cycles, so fewer than nine credits leave gaps in the stream.
     assign issue    = active && (remaining != '0) && (credits != '0);
     assign finished = active && (remaining == '0) && (credits == 4'(CREDITS)) && stream_idle;
 
