@@ -397,7 +397,8 @@ on the last word of each record. A word is transferred on a rising edge of
 ``m_axis_aclk`` with ``m_axis_tvalid`` and ``m_axis_tready`` both 1. While
 ``m_axis_tready`` is 0, ``m_axis_tdata``, ``m_axis_tlast`` and
 ``m_axis_tvalid`` hold. ``m_axis_tvalid`` never falls before its word is
-transferred. Once the last word has been transferred, the state is ``DONE``.
+transferred. While ``m_axis_tready`` is 1, the readout sends a word in every
+cycle. Once the last word has been transferred, the state is ``DONE``.
 
 7 Registers
 ===========

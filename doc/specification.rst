@@ -697,11 +697,36 @@ at a time. Write data is registered once in the logic band and once beside the
 banks. For the readout, the read engine issues reads from S to F - 1 against
 credits counted from registered state. Each bank's read data is registered at
 its pins, and an 8-to-1 mux in two registered stages along the bank channel
-feeds an 8-entry output FIFO at the east edge. The credit count starts at 8, so
-reads in flight cannot overrun the FIFO, and the read pipeline is shallower
-than 8, so the stream can carry a word in every cycle. A counter at the FIFO
-input loads the ``words`` field of each descriptor and marks the last word of
-each record for ``m_axis_tlast``.
+feeds a 9-entry output FIFO at the east edge. A counter at the FIFO input
+loads the ``words`` field of each descriptor and marks the last word of each
+record for ``m_axis_tlast``.
+
+A credit is taken when a read is issued and is returned one cycle after its
+word leaves the FIFO for the output register. While ``m_axis_tready`` is 0,
+every credit can stand for a word held in the FIFO, so the FIFO has as many
+entries as there are credits and reads in flight cannot overrun it. The loop
+that a credit travels is counted in the table below, in core cycles from the
+cycle in which its read is issued.
+
+=====  ====================================================
+Cycle  Register loaded at the end of the cycle
+=====  ====================================================
+0      read request register, as the credit is taken
+1      bank access register
+2      bank macro (read access)
+3      pin register of the bank
+4      first mux stage
+5      second mux stage
+6      FIFO entry
+7      output register and pop flag
+8      credit count
+=====  ====================================================
+
+The credit can be used again in cycle 9. With fewer than nine credits the
+read engine runs out of credits before the first one returns, and the stream
+idles for a cycle in every loop. The read engine therefore starts with 9
+credits, the fewest with which the stream carries a word in every cycle while
+``m_axis_tready`` is 1.
 
 ``m_axis_tready`` drives only the read side of the FIFO and the output
 registers, which are placed within 100 um of the pins.
@@ -1432,6 +1457,8 @@ Run                    Content
                        its receive clock stopped for 20 us mid-frame
 ``+test=trigger``      trigger stages, ``FORCE``, ``STOP``, ``PRE_DEPTH``, ``POST_SHORT``, ``POST_KEPT``, the start
                        rule after wraps, readout with ``m_axis_tready`` stalls and a stall on the last word
+``+test=stream_rate``  a capture of about 850 words read out with ``m_axis_tready`` at 1 on each core reference,
+                       a word in every cycle, and in the second readout a 20-cycle stall that fills the output FIFO
 ``+test=apb``          each register, its reset value, the ``apb_pslverr`` cases, counter clearing, ``irq``, and
                        the last released stamp forgotten after a ``TIME_HI`` write
 ``+test=select``       300 changes of ``core_clk_sel`` at 1 to 600 ns, a third of them back within 150 ns inside a
