@@ -191,6 +191,9 @@ package capbuf_memory_test_pkg;
   realtime first_access;
   realtime last_access;
 
+  // A_CLK edge that closed the last cycle with a functional write registered
+  realtime write_cycle_end[MEMORIES];
+
   function automatic void clear_report();
     foreach (accesses[m]) begin
       accesses[m]     = 0;

@@ -139,6 +139,87 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   end
 
   // ----------------------------------------------------------------------------
+  // Setup and hold of the functional A inputs
+  // ----------------------------------------------------------------------------
+  // A register changes in the time step of its clock edge, which passes. A
+  // change of A_MEN or A_WEN inside a window of an A_CLK edge is reported,
+  // and so is a change of the address, data or mask around an edge with
+  // A_MEN at 1. The windows stay below the largest figures of the fast-corner
+  // Liberty file (setup 0.50 ns on A_MEN, 0.11 ns on A_ADDR and 0.02 ns on
+  // A_DIN, hold 0.46 ns or more), so only a change that no corner tolerates
+  // is judged. Times are whole picoseconds, to compare them exactly. A
+  // write cycle is one whose opening edge left A_MEN and A_WEN at 1, and the
+  // edge that closes it is reported to the testbench.
+  localparam longint SETUP_PS      = 100;
+  localparam longint DATA_SETUP_PS = 20;
+  localparam longint HOLD_PS       = 100;
+
+  longint a_edge_ps         = -1;
+  bit     a_edge_access     = 0;
+  bit     a_write_cycle     = 0;
+  longint enable_change_ps  = -1;
+  longint address_change_ps = -1;
+  longint data_change_ps    = -1;
+
+  // The time is copied first, because Verilator rounds $realtime to whole
+  // nanoseconds where it stands in a product
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic bit in_window(longint early_ps, longint late_ps, longint window_ps);
+    return early_ps >= 0 && late_ps > early_ps && late_ps - early_ps < window_ps;
+  endfunction
+
+  function automatic bit write_registered();
+    return A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_WEN === 1'b1;
+  endfunction
+
+  function automatic void a_edge();
+    longint edge_ps;
+    edge_ps = now_ps();
+    if (A_BIST_EN === 1'b0) begin
+      if (in_window(enable_change_ps, edge_ps, SETUP_PS))
+        violation($sformatf("A_MEN or A_WEN changed %0d ps before an A_CLK edge",
+                            edge_ps - enable_change_ps));
+      if (A_MEN === 1'b1 && in_window(address_change_ps, edge_ps, SETUP_PS))
+        violation($sformatf("A_ADDR changed %0d ps before an A_CLK edge with A_MEN at 1",
+                            edge_ps - address_change_ps));
+      if (A_MEN === 1'b1 && in_window(data_change_ps, edge_ps, DATA_SETUP_PS))
+        violation($sformatf("A_DIN or A_BM changed %0d ps before an A_CLK edge with A_MEN at 1",
+                            edge_ps - data_change_ps));
+    end
+    if (number >= 0 && a_write_cycle)
+      write_cycle_end[number] = $realtime;
+    a_edge_ps     = edge_ps;
+    a_edge_access = A_MEN === 1'b1;
+    a_write_cycle = write_registered();
+  endfunction
+
+  function automatic void a_change(int group);
+    longint change_ps;
+    change_ps = now_ps();
+    if (A_BIST_EN === 1'b0 && in_window(a_edge_ps, change_ps, HOLD_PS) && (group == 0 || a_edge_access))
+      violation($sformatf("%s changed %0d ps after an A_CLK edge%s",
+                          group == 0 ? "A_MEN or A_WEN" : group == 1 ? "A_ADDR" : "A_DIN or A_BM",
+                          change_ps - a_edge_ps, group == 0 ? "" : " with A_MEN at 1"));
+    if (group == 0 && change_ps == a_edge_ps)
+      a_write_cycle = write_registered();
+    case (group)
+      0:       enable_change_ps  = change_ps;
+      1:       address_change_ps = change_ps;
+      default: data_change_ps    = change_ps;
+    endcase
+  endfunction
+
+  always @(posedge A_CLK)    a_edge();
+  always @(A_MEN or A_WEN)   a_change(0);
+  always @(A_ADDR)           a_change(1);
+  always @(A_DIN or A_BM)    a_change(2);
+
+  // ----------------------------------------------------------------------------
   // Switching rule of A_BIST_EN and B_BIST_EN
   // ----------------------------------------------------------------------------
   // A select may change only where neither input set of its port asks for an
