@@ -1720,6 +1720,65 @@ module capbuf_tb;
       launch(new_frame(port, $urandom_range(64, 300)));
   endtask
 
+  // A receive reset 50 ps before and 50 ps after a buffer write of port 1,
+  // while the record of the frame before streams out. The low buffer's model
+  // reports its write cycles, and the next one is aimed at eight receive
+  // cycles after a reported one, since a word takes eight bytes.
+  task automatic test_reset_during_write();
+    real offsets[2] = '{-0.05, 0.05};
+    int  buffer;
+    int  hits;
+    bring_up(0, 8.0, 0);
+    open_ports();
+    arm();
+    buffer = capbuf_memory_test_pkg::BANKS + 2;
+    if (!capbuf_memory_test_pkg::present[buffer])
+      capbuf_log::error("no model reports the writes of the low buffer of port 1");
+
+    hits = 0;
+    foreach (offsets[i]) begin
+      capbuf_frame granted;
+      capbuf_frame cut;
+      realtime     seen_end;
+      realtime     deadline;
+      realtime     reset_start;
+      granted = new_frame(1, 800);
+      launch(granted);
+      cut = new_frame(1, 100);
+      launch(cut);
+      cut.expect_lost = 1;
+      while (cut.sfd_time == 0)
+        @(negedge rx_clk[1]);
+      wait_until(cut.sfd_time + 100);
+
+      seen_end = capbuf_memory_test_pkg::write_cycle_end[buffer];
+      deadline = $realtime + 20 * rx_period[1];
+      while (capbuf_memory_test_pkg::write_cycle_end[buffer] == seen_end && $realtime < deadline)
+        @(negedge rx_clk[1]);
+      if (capbuf_memory_test_pkg::write_cycle_end[buffer] == seen_end)
+        capbuf_log::error("no buffer write of port 1 seen in its frame");
+
+      wait_until(capbuf_memory_test_pkg::write_cycle_end[buffer] + 8 * rx_period[1] + offsets[i]);
+      reset_start = $realtime;
+      gmii1.rst_n = 1'b0;
+      #1;
+      if (capbuf_memory_test_pkg::write_cycle_end[buffer] > reset_start - 0.1 &&
+          capbuf_memory_test_pkg::write_cycle_end[buffer] < reset_start + 0.1)
+        hits++;
+      #1000;
+      gmii1.rst_n = 1'b1;
+      wait_live(1, 1, 10000, "after a receive reset at a buffer write");
+    end
+
+    drain();
+    stop_capture();
+    check_traffic("receive reset at a buffer write");
+    capbuf_log::info($sformatf("%0d of %0d receive resets fell within 0.1 ns of a buffer write edge",
+                               hits, $size(offsets)));
+    if (hits == 0)
+      capbuf_log::error("no receive reset fell at a buffer write");
+  endtask
+
   // Release with an access already set up, so that the first rising edge
   // after the release samples its setup phase.
   task automatic release_apb_with_access(output bit [31:0] value, output bit error);
@@ -3580,7 +3639,7 @@ module capbuf_tb;
     case (run)
       "fast":    schedule = '{"fast", "mbist_fe"};
       "depth":   schedule = '{"depth", "backlog"};
-      "resets":  schedule = '{"resets", "mbist_reset"};
+      "resets":  schedule = '{"resets", "mbist_reset", "reset_during_write"};
       "trigger": schedule = '{"trigger", "stream_rate"};
       "apb":     schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
                               "mbist_refuse_running", "mbist_midtest"};
@@ -3632,6 +3691,7 @@ module capbuf_tb;
       "mbist_refuse_running": return 250.0e3;
       "mbist_midtest":        return 300.0e3;
       "mbist_reset":          return 200.0e3;
+      "reset_during_write":   return 60.0e3;
       default: return -1.0;
     endcase
   endfunction
@@ -3834,6 +3894,14 @@ module capbuf_tb;
     take_turn("mbist_reset");
     if (current_test == "mbist_reset") begin
       test_mbist_reset();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("reset_during_write");
+    if (current_test == "reset_during_write") begin
+      test_reset_during_write();
       next_test();
     end
   end
