@@ -116,9 +116,6 @@ module capbuf_port_pack (
             start_pointer <= '0;
             written_words <= '0;
             overflow      <= 1'b0;
-            sram_write    <= 1'b0;
-            sram_address  <= '0;
-            sram_data     <= '0;
         end else begin
             // A new frame may start in the cycle of the previous rewind
             if (frame_start) begin
@@ -130,12 +127,19 @@ module capbuf_port_pack (
             end else if (need_write) begin
                 overflow <= 1'b1;
             end
-            sram_write <= need_write && room && !overflow;
-            if (need_write) begin
-                sram_address <= write_pointer[8:0];
-                sram_data    <= write_data;
-            end
         end
+    end
+
+    // The macros sample these at every receive edge, so they take no reset.
+    // An asynchronous clear could change them inside the setup or hold
+    // window and write a word of another frame. The enable falls at the
+    // first edge in reset, where the framer holds need_write low. Address
+    // and data load without an enable, which a receive reset could disturb,
+    // and only the write enable decides whether they are used.
+    always_ff @(posedge clk) begin
+        sram_write   <= need_write && room && !overflow;
+        sram_address <= write_pointer[8:0];
+        sram_data    <= write_data;
     end
 
 endmodule
