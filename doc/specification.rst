@@ -361,7 +361,11 @@ A receive reset alone must not cut a record that the merge has already
 granted, and it must empty the port completely. It runs as follows.
 
 #. ``gmii{n}_rx_rst_n`` resets the receive pipeline of port n at once. The
-   frame in progress is ended and no new frame starts.
+   frame in progress is ended and no new frame starts. The packer registers
+   that drive the buffers' write ports have no reset, so that no buffer input
+   changes between two receive edges. Their write enable falls at the first
+   receive edge in reset, and a write at that edge lands in the frame being
+   ended.
 #. The core half sees the reset through its synchronizer. A record of the port
    that the merge has already granted is streamed to its end. This takes at
    most 2 + 257 = 259 core cycles (2.3 us in gigabit operation, 10.4 us in
@@ -1450,7 +1454,8 @@ Run                    Content
                        each of the 40 queue slots through the next register of the head
 ``+test=resets``       each reset alone and all together at 1 us, in mid-traffic with queued entries and an APB
                        write in flight, swept over the cycles of a transfer, with an access in the first cycle
-                       after each reset ends
+                       after each reset ends, and a receive reset 50 ps before and 50 ps after a buffer write
+                       while the port's previous record streams
 ``+test=start``        a random start state before the resets, a power-up in test mode with ``scan_clk`` stopped
                        through the reset release, and a full capture on ``scan_clk`` with ``scan_en`` at 0
 ``+test=enable``       port 2 disabled in each cycle from 8 before to 8 after a frame end and once mid-frame, and
@@ -1510,7 +1515,13 @@ test checks that 12,332 lies within the window that its reads bound, about
 44 cycles wide in ``gbe`` and 16 in ``fe``.
 
 The switching assertion of section 12.5 is active on every macro in every
-run, with the reset edge left out.
+run, with the reset edge left out. The two-port SRAM model also checks its
+functional A inputs in every run. A change of ``A_MEN`` or ``A_WEN`` within
+100 ps of an ``A_CLK`` edge fails, and so does a change of ``A_ADDR`` within
+100 ps, or of ``A_DIN`` and ``A_BM`` within 20 ps before and 100 ps after, of
+an edge with ``A_MEN`` at 1. A change in the time step of the edge is the
+zero-delay update of a register and passes. The windows are below the
+macro's largest setup and hold figures at the fast corner.
 
 Every run also checks ``m_axis_aclk`` from the first core reset release
 outside test mode: no high or low phase shorter than the shorter reference
