@@ -657,7 +657,7 @@ Pin                        Direction  Width         Description
 ``head_desc``              out        64            descriptor of the head entry (stamp and port when not done)
 ``head_hits``              out        RULES         hit vector of the head entry
 ``rec_grant``              in         1             stream the head record and advance, one cycle
-``rec_pop``                in         1             remove the head discard marker and advance, one cycle
+``rec_pop``                in         1             remove the head entry without a record and advance, one cycle
 ``rec_valid``              out        1             record word valid
 ``rec_data``               out        64            record word
 ``rec_last``               out        1             last word of the record
@@ -694,7 +694,11 @@ follows edge k.
   carries the descriptor and each later cycle one data word. ``rec_last`` is
   1 in cycle g+2+w.
 * ``rec_pop`` is sampled in the same way and advances the head without a
-  record.
+  record. The head may be a discard marker or a complete record that the
+  merge removes as stale. The words that the entry holds in the buffer (the
+  descriptor's ``words``, which is 0 for a frame that the receive side
+  dropped) are passed over after any record of the port that is still being
+  streamed, so the next record of the port starts with its own data.
 * The top issues at most one ``rec_grant`` or ``rec_pop`` to all four ports
   together in any two consecutive cycles, and grants a record only when its
   stream starts after the end of the stream before it. Records of two words

@@ -467,7 +467,8 @@ descriptor queue       ``rx_clk`` write,    40 entries, allocate and complete po
                        ``core_clk`` read
 head registers         ``core_clk``         head and next entry, ``head_*`` outputs
 record reader          ``core_clk``         on ``rec_grant``, reads SRAM port B and streams the record on
-                                            ``rec_*``
+                                            ``rec_*``; on ``rec_pop``, passes over the entry's words; free
+                                            pointer to the packer in Gray code
 port registers         ``core_clk``         ``PORT_CTRL``, rules, counters fed by toggle synchronizers,
                                             ``cfg_*`` bus
 port state             ``core_clk``         ``live``, clock-loss detector, enable and flush handshake,
@@ -484,6 +485,15 @@ side ends the entry in progress at a frame boundary as a discard marker and
 acknowledges, and the port is live again after that acknowledge. A disable
 takes effect at a frame boundary in the same way, and ``live`` falls only when
 the acknowledge has crossed behind the last queue entry of the port.
+
+Records lie back to back in the buffer, because the packer rewinds over every
+word that it does not keep. The record reader keeps the start of the head
+entry's words and moves it on by the descriptor's ``words`` at each
+``rec_grant`` and ``rec_pop``. A discard marker of the receive side holds no
+words. A stale record still holds its words, and a pop passes over them after
+the record being streamed. The free pointer walks to that start one word per
+core cycle, so that its Gray code changes in one bit per step, and it keeps
+pace with the reads behind a grant.
 
 4.3 Descriptor queue
 --------------------

@@ -1377,6 +1377,53 @@ module capbuf_tb;
     pops_before_progress(150);
   endtask
 
+  // A record removed as stale while the record ahead of it on the same port
+  // is still being read. The port 0 record holds the merge until the time
+  // count has been set back behind the port 2 record, so the next frame of
+  // port 2 is older than the last released stamp.
+  task automatic test_stale_words();
+    capbuf_frame holder;
+    capbuf_frame streamed;
+    capbuf_frame stale;
+    bit [31:0]   stale_before;
+    bit [31:0]   stale_after;
+    bring_up(0, 8.0, 0);
+    open_ports();
+    clear_counters();
+    arm();
+    reg_read(REG_STALE + 8, stale_before);
+    stale_allowed[2] = int'(stale_before) + 1;
+
+    holder = new_frame(0, 2000);
+    launch(holder);
+    wait_started(holder);
+    #100;
+    streamed = new_frame(2, 2000);
+    streamed.gap_bytes = 80;
+    launch(streamed);
+    stale = new_frame(2, 24);
+    launch(stale);
+    stale.has_record = 0;
+    wait_sent(streamed);
+    load_time({16'd0, streamed.stamp_low - 32'd300});
+    if (stale.start_time != 0)
+      capbuf_log::error("stale record: the time count was loaded after its byte 0");
+    wait_sent(stale);
+
+    // Newer than the port 2 record again
+    #5000;
+    launch(new_frame(2, 64));
+    launch(new_frame(2, 150));
+    drain();
+    stop_capture();
+    check_traffic("stale record behind a record in progress");
+    check_counters("stale record behind a record in progress");
+    reg_read(REG_STALE + 8, stale_after);
+    if (stale_after != stale_before + 1)
+      capbuf_log::error($sformatf("stale record: STALE[2] rose by %0d, expected 1",
+                                  stale_after - stale_before));
+  endtask
+
   // ----------------------------------------------------------------------------
   // Queue depth and buffer room
   // ----------------------------------------------------------------------------
@@ -3641,6 +3688,7 @@ module capbuf_tb;
       "depth":   schedule = '{"depth", "backlog"};
       "resets":  schedule = '{"resets", "mbist_reset", "reset_during_write"};
       "trigger": schedule = '{"trigger", "stream_rate"};
+      "release": schedule = '{"release", "stale_words"};
       "apb":     schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
                               "mbist_refuse_running", "mbist_midtest"};
       "mbist":   schedule = '{"mbist", "mbist_faults_stuck", "mbist_faults_mask"};
@@ -3692,6 +3740,7 @@ module capbuf_tb;
       "mbist_midtest":        return 300.0e3;
       "mbist_reset":          return 200.0e3;
       "reset_during_write":   return 60.0e3;
+      "stale_words":          return 100.0e3;
       default: return -1.0;
     endcase
   endfunction
@@ -3902,6 +3951,14 @@ module capbuf_tb;
     take_turn("reset_during_write");
     if (current_test == "reset_during_write") begin
       test_reset_during_write();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("stale_words");
+    if (current_test == "stale_words") begin
+      test_stale_words();
       next_test();
     end
   end

@@ -267,7 +267,8 @@ module capbuf_port_frame #(
     assign zero_pending   = finish_pending && !allocated && !finish_lost;
 
     // Entry layout, lowest bit first: stamp, length, words, fcs_error,
-    // rx_error, truncated, sliced, rule_hit, rule, hits, discard
+    // rx_error, truncated, sliced, rule_hit, rule, hits, discard. The words
+    // are those left in the buffer, none for a discard marker.
     always_comb begin
         if (finish) begin
             entry = {discard,
@@ -278,7 +279,7 @@ module capbuf_port_frame #(
                      finish_truncated,
                      error_seen,
                      fcs_error,
-                     stored_words,
+                     keep_words,
                      byte_index,
                      entry_stamp};
         end else begin
