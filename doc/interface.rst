@@ -286,9 +286,11 @@ as serial numbers modulo 2^32 (a stamp a is older than b when
 port first. Discard markers take their place in that order and are removed
 without a record.
 
-A frame is known to the merge from its SFD onwards, as an entry with a valid
-stamp that is not complete yet. The oldest entry at the head of any port
-queue is released when all of the following hold:
+Each frame takes its queue entry at the SFD, so the merge knows it from then
+on as an entry that is not complete yet, stamped with the time count at the
+SFD. When the frame completes, the entry takes the stamp of byte 0, which is
+never older. The oldest entry at the head of any port queue is released when
+all of the following hold:
 
 * it is complete (a record or a discard marker);
 * every live port whose queue is empty has been empty since before its
@@ -707,7 +709,7 @@ follows edge k.
   ``cfg_rdata`` and ``cfg_error``. The top issues no further ``cfg_valid`` to
   the port before then.
 * A frame's entry is shown as ``head_valid`` within 6 core cycles of the
-  receive register that takes byte 0, when the queue ahead of it is empty.
+  receive register that takes its SFD, when the queue ahead of it is empty.
 * A self-test command on ``mbist_access``, ``mbist_write``, ``mbist_masked``,
   ``mbist_address`` and ``mbist_pattern`` sampled at edge c is performed on
   the buffers at edge c+1. A read sampled at edge c sets ``mbist_fail`` and,

@@ -498,9 +498,15 @@ pace with the reads behind a grant.
 4.3 Descriptor queue
 --------------------
 
-An entry is allocated at the SFD and holds the stamp from then on. It is
-completed at the end of the frame as a descriptor or as a discard marker. Two
-Gray pointers cross to the core side, one for allocated and one for completed
+An entry is allocated at the SFD, stamped with the time count of that cycle.
+It is completed at the end of the frame as a descriptor, stamped at byte 0 (at
+the end of the burst for a frame of no bytes), or as a discard marker. A
+completed stamp is never older than the one it replaces, so the merge's order
+holds across the completion. Every frame that starts therefore has an entry
+until it completes, and a receive reset counts it in ``LOST`` with the other
+queued entries. The queue writes one entry per receive cycle, and an SFD in the
+cycle that completes the previous frame is allocated one cycle later. Two Gray
+pointers cross to the core side, one for allocated and one for completed
 entries, so the merge sees a frame in progress as an incomplete head with a
 valid stamp. The entry flops are written on ``rx_clk`` and read on
 ``core_clk``.

@@ -397,7 +397,8 @@ package capbuf_model_pkg;
     endfunction
 
     // A frame lost to a reset may have completed first, so KEPT and
-    // FCS_ERRORS may or may not have counted it.
+    // FCS_ERRORS may or may not have counted it. One reset before it
+    // completed is counted in LOST alone.
     function void tally(capbuf_frame frame);
       int port;
       port = frame.port;
@@ -405,6 +406,8 @@ package capbuf_model_pkg;
       add_count(port, CNT_SEEN, 1, 1);
       if (frame.expect_lost) begin
         add_count(port, CNT_LOST, 1, 1);
+        if (frame.lost_only)
+          return;
         if (frame.action == ACTION_DROP)
           add_count(port, CNT_DROP_RULE, 0, 1);
         else begin

@@ -2094,6 +2094,36 @@ module capbuf_tb;
     all_resets_together();
   endtask
 
+  // A receive reset after the SFD, before byte 0 of a frame and before the
+  // end of a frame of no bytes. Each frame is seen and counted in LOST.
+  task automatic test_reset_sfd();
+    int          lengths[2] = '{64, 0};
+    capbuf_frame frame;
+    bring_up(0, 8.0, 0);
+    open_ports();
+    clear_counters();
+    arm();
+    foreach (lengths[i]) begin
+      frame = new_frame(1, lengths[i]);
+      frame.preamble = 2;
+      launch(frame);
+      frame.expect_lost = 1;
+      frame.lost_only   = 1;
+      while (frame.sfd_time == 0)
+        #1;
+      wait_until(frame.sfd_time + 1.5 * rx_period[1] + 2);
+      gmii1.rst_n = 1'b0;
+      #1000;
+      gmii1.rst_n = 1'b1;
+      wait_live(1, 1, 10000, "after a receive reset behind the SFD");
+    end
+    launch(new_frame(1, 100));
+    drain();
+    stop_capture();
+    check_traffic("receive reset behind the SFD");
+    check_counters("receive reset behind the SFD");
+  endtask
+
   // Capture with test_mode at 1, where the reset pins act directly and
   // scan_clk runs at 20 MHz as the only clock. The resets are released
   // while scan_clk is stopped, so that no flop sees an edge in between.
@@ -3686,7 +3716,7 @@ module capbuf_tb;
     case (run)
       "fast":    schedule = '{"fast", "mbist_fe"};
       "depth":   schedule = '{"depth", "backlog"};
-      "resets":  schedule = '{"resets", "mbist_reset", "reset_during_write"};
+      "resets":  schedule = '{"resets", "mbist_reset", "reset_during_write", "reset_sfd"};
       "trigger": schedule = '{"trigger", "stream_rate"};
       "release": schedule = '{"release", "stale_words"};
       "apb":     schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
@@ -3741,6 +3771,7 @@ module capbuf_tb;
       "mbist_reset":          return 200.0e3;
       "reset_during_write":   return 60.0e3;
       "stale_words":          return 100.0e3;
+      "reset_sfd":            return 60.0e3;
       default: return -1.0;
     endcase
   endfunction
@@ -3959,6 +3990,14 @@ module capbuf_tb;
     take_turn("stale_words");
     if (current_test == "stale_words") begin
       test_stale_words();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("reset_sfd");
+    if (current_test == "reset_sfd") begin
+      test_reset_sfd();
       next_test();
     end
   end

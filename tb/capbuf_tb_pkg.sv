@@ -231,10 +231,12 @@ package capbuf_tb_pkg;
     bit [63:0]        data_words[$];
 
     // Outcome: a frame may be optional where the bench cannot know whether
-    // a disable reached it first, or whether its queue had room.
+    // a disable reached it first, or whether its queue had room. A lost
+    // frame that never completes as a record is counted in LOST only.
     bit               optional;
     bit               maybe_full;
     bit               expect_lost;
+    bit               lost_only;
     bit               observed;
     bit [31:0]        observed_stamp;
 

@@ -165,7 +165,6 @@ module capbuf_port #(
     logic                   queue_ready;
     logic                   queue_alloc;
     logic                   queue_complete;
-    logic                   zero_pending;
     logic [ENTRY_BITS-1:0]  entry;
     logic                   frame_start;
     logic                   byte_valid;
@@ -216,7 +215,6 @@ module capbuf_port #(
         .queue_ready    (queue_ready),
         .queue_alloc    (queue_alloc),
         .queue_complete (queue_complete),
-        .zero_pending   (zero_pending),
         .entry          (entry),
         .frame_start    (frame_start),
         .byte_valid     (byte_valid),
@@ -370,7 +368,6 @@ module capbuf_port #(
         .scan_en       (scan_en),
         .alloc         (queue_alloc),
         .complete      (queue_complete),
-        .zero_pending  (zero_pending),
         .write_data    (entry),
         .read_code     (read_code),
         .ready         (queue_ready),

@@ -25,7 +25,6 @@ module capbuf_port_frame #(
     input  logic                  queue_ready,
     output logic                  queue_alloc,
     output logic                  queue_complete,
-    output logic                  zero_pending,
     output logic [ENTRY_BITS-1:0] entry,
 
     output logic                  frame_start,
@@ -121,7 +120,7 @@ module capbuf_port_frame #(
     logic        start_now;
     logic        full_now;
     logic        ignore_now;
-    logic        alloc_now;
+    logic        first_byte;
 
     assign quiet       = !rx_valid && !valid_before;
     assign is_sfd      = rx_valid && rx_data == SFD;
@@ -133,7 +132,7 @@ module capbuf_port_frame #(
     assign start_now   = mode == HUNT && is_sfd && permit && queue_ready;
     assign full_now    = mode == HUNT && is_sfd && permit && !queue_ready;
     assign ignore_now  = mode == HUNT && rx_valid && !permit;
-    assign alloc_now   = byte_valid && byte_index == 11'd0;
+    assign first_byte  = byte_valid && byte_index == 11'd0;
     assign frame_start = start_now;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -172,7 +171,7 @@ module capbuf_port_frame #(
 
     logic [31:0] stamp;
     logic        error_seen;
-    logic        allocated;
+    logic        stamped;
     logic [1:0]  frame_action;
     logic [7:0]  frame_slice;
 
@@ -181,21 +180,21 @@ module capbuf_port_frame #(
             byte_index   <= '0;
             stamp        <= '0;
             error_seen   <= 1'b0;
-            allocated    <= 1'b0;
+            stamped      <= 1'b0;
             frame_action <= '0;
             frame_slice  <= '0;
         end else if (start_now) begin
             byte_index   <= '0;
             error_seen   <= 1'b0;
-            allocated    <= 1'b0;
+            stamped      <= 1'b0;
             frame_action <= default_action;
             frame_slice  <= default_slice;
         end else if (byte_valid) begin
             byte_index <= byte_index + 11'd1;
             error_seen <= error_seen || rx_error;
-            if (alloc_now) begin
-                allocated <= 1'b1;
-                stamp     <= time_count;
+            if (first_byte) begin
+                stamped <= 1'b1;
+                stamp   <= time_count;
             end
         end
     end
@@ -258,13 +257,27 @@ module capbuf_port_frame #(
     assign discard      = finish_lost || rule_drop || full_drop;
     assign fcs_error    = !finish_truncated && (byte_index < 11'd4 || !crc_good);
     assign keep_words   = discard ? 9'd0 : stored_words;
-    assign entry_stamp  = allocated ? stamp : time_count;
+    assign entry_stamp  = stamped ? stamp : time_count;
 
-    // A frame of no bytes takes and completes its entry in one cycle. A frame
-    // lost before its first byte leaves no entry.
-    assign queue_alloc    = alloc_now || (finish && !allocated && !finish_lost);
-    assign queue_complete = finish && (allocated || !finish_lost);
-    assign zero_pending   = finish_pending && !allocated && !finish_lost;
+    // ------------------------------------------------------------------------
+    // Queue entry
+    // ------------------------------------------------------------------------
+
+    // Every frame takes its entry at the SFD, stamped with the time then until
+    // it completes. The queue writes one entry per cycle, so an SFD in the
+    // cycle that completes the previous frame allocates one cycle later.
+    logic alloc_late;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alloc_late <= 1'b0;
+        end else begin
+            alloc_late <= start_now && finish;
+        end
+    end
+
+    assign queue_alloc    = (start_now && !finish) || alloc_late;
+    assign queue_complete = finish;
 
     // Entry layout, lowest bit first: stamp, length, words, fcs_error,
     // rx_error, truncated, sliced, rule_hit, rule, hits, discard. The words
@@ -291,7 +304,7 @@ module capbuf_port_frame #(
     // Events and activity
     // ------------------------------------------------------------------------
 
-    assign events[0] = start_now || full_now;
+    assign events[0] = queue_alloc || full_now;
     assign events[1] = finish && !discard;
     assign events[2] = finish && rule_drop;
     assign events[3] = full_now;

@@ -10,7 +10,6 @@ module capbuf_port_queue #(
     input  logic                  scan_en,
     input  logic                  alloc,
     input  logic                  complete,
-    input  logic                  zero_pending,
     input  logic [ENTRY_BITS-1:0] write_data,
     input  logic [6:0]            read_code,
     output logic                  ready,
@@ -114,8 +113,7 @@ module capbuf_port_queue #(
     assign difference = {1'b0, alloc_value} - {1'b0, read_value};
     assign count      = difference[7] ? difference[6:0] + 7'd80 : difference[6:0];
 
-    // A frame of no bytes takes its entry one cycle after the end of the burst
-    assign ready = count < (zero_pending ? 7'd39 : 7'd40);
+    assign ready = count < 7'd40;
 
     // ------------------------------------------------------------------------
     // Entries
