@@ -508,10 +508,13 @@ burst. Writing 0 ends a frame in progress at once as a discard marker,
 counted in ``LOST``, and the rest of its burst is ignored. ``live`` is 1 while the port
 is enabled, both halves of its crossings are out of reset and its receive
 clock runs. It falls when the disable has taken effect behind the port's
-last queue entry, or when no receive clock edge has been seen for 16 core
-cycles. After a clock loss the entry in progress is discarded and counted,
-completed entries stay, and the port is live again once its receive side has
-stopped at a frame boundary.
+last queue entry, or when the receive clock is taken as lost. That happens
+once no receive clock edge has been seen for 16 core cycles and no complete
+entry waits at the head of the port's queue, and ``PORT_STATUS`` then shows
+the clock lost. After a clock loss the entry in progress leaves as a discard
+marker, however its burst ends, and is counted in ``LOST`` alone. Completed
+entries stay, and the port is live again once its receive side has stopped
+at a frame boundary.
 
 7.5 Memory self-test
 --------------------

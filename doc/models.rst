@@ -265,6 +265,11 @@ following.
   the tick of its stamp and the margin is one tick.
 * Time count writes, mode switches, and forgetting the last released stamp
   after 2^30 cycles.
+* The wait of a clock loss for a complete head to leave (Capture buffer:
+  interface description, section 7.4). The model declares the loss whatever
+  the head holds and turns each entry that completes while the port is taken
+  as lost into a discard marker, where the RTL marks the head at the loss,
+  which is then the entry in progress.
 
 The merge model leaves out ports that are not live, stale entries, resets,
 more than two frames per port and ports 2 and 3. Every port is live in it.

@@ -479,21 +479,29 @@ memory test end        ``core_clk``         self-test command register, BIST sel
 
 The port is live while it is enabled, both halves of its crossings are out of
 reset and its receive clock runs. The clock is taken as lost when no edge of a
-receive-domain toggle has been seen for 16 core cycles. ``live`` then falls,
-the completed entries stay, and the core side requests a flush. The receive
-side ends the entry in progress at a frame boundary as a discard marker and
-acknowledges, and the port is live again after that acknowledge. A disable
-takes effect at a frame boundary in the same way, and ``live`` falls only when
-the acknowledge has crossed behind the last queue entry of the port.
+receive-domain toggle has been seen for 16 core cycles and no complete entry
+waits at the head. The merge looks at ``live`` only for an incomplete or empty
+head, so the loss can wait for a complete head to leave, and an entry in
+progress is then the head. ``live`` then falls, the completed entries stay,
+and the core side requests a flush. The receive side ends the entry in
+progress at a frame boundary, as a discard marker once the flush has reached
+it, and acknowledges, and the port is live again after that acknowledge. The
+flush crosses in two receive cycles after the clock returns, so the burst may
+end normally first, while records of other ports have passed the entry. The
+core side therefore marks the head lost at the loss, and it leaves as a
+discard marker counted in ``LOST`` alone, however it ends. A disable takes
+effect at a frame boundary in the same way, and ``live`` falls only when the
+acknowledge has crossed behind the last queue entry of the port.
 
 Records lie back to back in the buffer, because the packer rewinds over every
 word that it does not keep. The record reader keeps the start of the head
 entry's words and moves it on by the descriptor's ``words`` at each
 ``rec_grant`` and ``rec_pop``. A discard marker of the receive side holds no
-words. A stale record still holds its words, and a pop passes over them after
-the record being streamed. The free pointer walks to that start one word per
-core cycle, so that its Gray code changes in one bit per step, and it keeps
-pace with the reads behind a grant.
+words. A stale record, or an entry that the core side marked lost, still holds
+its words, and a pop passes over them after the record being streamed. The
+free pointer walks to that start one word per core cycle, so that its Gray
+code changes in one bit per step, and it keeps pace with the reads behind a
+grant.
 
 4.3 Descriptor queue
 --------------------

@@ -397,8 +397,8 @@ package capbuf_model_pkg;
     endfunction
 
     // A frame lost to a reset may have completed first, so KEPT and
-    // FCS_ERRORS may or may not have counted it. One reset before it
-    // completed is counted in LOST alone.
+    // FCS_ERRORS may or may not have counted it. One cut by a clock loss,
+    // or reset before it completed, is counted in LOST alone.
     function void tally(capbuf_frame frame);
       int port;
       port = frame.port;

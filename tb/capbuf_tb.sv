@@ -2373,6 +2373,135 @@ module capbuf_tb;
     check_counters("two settings in a row");
   endtask
 
+  // The receive clock of port 2 stops after the edge that samples the first
+  // cycle with rx_dv low behind a frame, so its burst has not ended
+  task automatic stop_behind(capbuf_frame frame);
+    while (!frame.sent)
+      @(posedge rx_clk[2]);
+    rx_running[2] = 0;
+  endtask
+
+  // A frame cut after its last byte while the other ports release newer
+  // records. It leaves no record, and the records of port 2 after it carry
+  // their own words.
+  task automatic test_loss_record();
+    capbuf_frame cut;
+    capbuf_frame others[$];
+    bit [31:0]   words;
+    bring_up(0, 8.0, 0);
+    open_ports();
+    clear_counters();
+    arm();
+    stale_allowed[2] = 1;
+
+    cut = new_frame(2, 96);
+    launch(cut);
+    cut.expect_lost = 1;
+    cut.lost_only   = 1;
+    stop_behind(cut);
+    wait_live(2, 0, 2000, "after the receive clock stopped");
+    for (int p = 0; p < PORTS; p++)
+      if (p != 2) begin
+        others.push_back(new_frame(p, 30));
+        launch(others[$]);
+      end
+    foreach (others[i])
+      wait_sent(others[i]);
+    #1000;
+    reg_read(REG_PERF_WORDS, words);
+    if (words != 15)
+      capbuf_log::error($sformatf("clock loss after a frame: %0d words written before the clock returned, expected 15",
+                                  words));
+
+    #3000;
+    rx_running[2] = 1;
+    wait_live(2, 1, 10000, "after the receive clock returned");
+    launch(new_frame(2, 112));
+    launch(new_frame(2, 64));
+    launch(new_frame(2, 200));
+    drain();
+    stop_capture();
+    check_traffic("clock loss after a frame");
+    check_counters("clock loss after a frame");
+  endtask
+
+  // The entry in progress at a clock loss becomes a discard marker even when
+  // its burst ends normally once the clock returns. While a complete entry
+  // of the port waits at its head, the loss is declared only when that entry
+  // has left, and a frame whose clock returns before then is kept.
+  task automatic test_loss_marker();
+    capbuf_frame cut;
+    capbuf_frame holder;
+    capbuf_frame kept;
+    realtime     stop_time;
+    bit [31:0]   value;
+    bring_up(0, 8.0, 0);
+    open_ports();
+    clear_counters();
+    arm();
+
+    // Clock back 60 core cycles after it stopped
+    cut = new_frame(2, $urandom_range(24, 64));
+    cut.preamble = 1;
+    launch(cut);
+    cut.expect_lost = 1;
+    cut.lost_only   = 1;
+    stop_behind(cut);
+    stop_time = $realtime;
+    #(20 * core_period());
+    reg_read(port_reg(2, REG_PORT_STATUS), value);
+    if (value[0] || !value[2])
+      capbuf_log::error($sformatf("clock loss after the last byte: PORT_STATUS 0x%0h", value));
+    wait_until(stop_time + 60 * core_period());
+    rx_running[2] = 1;
+    wait_live(2, 1, 5000, "after the clock loss");
+    launch(new_frame(2, 100));
+    drain();
+    stop_capture();
+    check_traffic("clock loss after the last byte");
+    check_counters("clock loss after the last byte");
+
+    // Stops behind a record that waits for an older frame of port 0
+    clear_counters();
+    arm();
+    holder = new_frame(0, 1500);
+    launch(holder);
+    wait_started(holder);
+    #200;
+    launch(new_frame(2, 64));
+    kept = new_frame(2, 40);
+    kept.preamble = 1;
+    launch(kept);
+    stop_behind(kept);
+    stop_time = $realtime;
+    #(20 * core_period());
+    reg_read(port_reg(2, REG_PORT_STATUS), value);
+    if (!value[0] || value[2])
+      capbuf_log::error($sformatf("clock stop behind a waiting record: PORT_STATUS 0x%0h", value));
+    wait_until(stop_time + 60 * core_period());
+    rx_running[2] = 1;
+    cut = new_frame(2, 40);
+    cut.preamble = 1;
+    launch(cut);
+    cut.expect_lost = 1;
+    cut.lost_only   = 1;
+    stop_behind(cut);
+    if (holder.sent)
+      capbuf_log::error("clock stop behind a waiting record: the port 0 frame ended too early");
+    wait_sent(holder);
+    #3000;
+    reg_read(port_reg(2, REG_PORT_STATUS), value);
+    if (value[0] || !value[2])
+      capbuf_log::error($sformatf("clock loss once the waiting records left: PORT_STATUS 0x%0h", value));
+    rx_running[2] = 1;
+    wait_live(2, 1, 5000, "after the clock loss behind waiting records");
+    launch(new_frame(2, 64));
+    drain();
+    stop_capture();
+    check_traffic("clock loss behind waiting records");
+    check_counters("clock loss behind waiting records");
+  endtask
+
   // ----------------------------------------------------------------------------
   // Trigger, window and readout
   // ----------------------------------------------------------------------------
@@ -3719,6 +3848,7 @@ module capbuf_tb;
       "resets":  schedule = '{"resets", "mbist_reset", "reset_during_write", "reset_sfd"};
       "trigger": schedule = '{"trigger", "stream_rate"};
       "release": schedule = '{"release", "stale_words"};
+      "enable":  schedule = '{"enable", "loss_record", "loss_marker"};
       "apb":     schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
                               "mbist_refuse_running", "mbist_midtest"};
       "mbist":   schedule = '{"mbist", "mbist_faults_stuck", "mbist_faults_mask"};
@@ -3771,6 +3901,8 @@ module capbuf_tb;
       "mbist_reset":          return 200.0e3;
       "reset_during_write":   return 60.0e3;
       "stale_words":          return 100.0e3;
+      "loss_record":          return 100.0e3;
+      "loss_marker":          return 120.0e3;
       "reset_sfd":            return 60.0e3;
       default: return -1.0;
     endcase
@@ -3990,6 +4122,22 @@ module capbuf_tb;
     take_turn("stale_words");
     if (current_test == "stale_words") begin
       test_stale_words();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("loss_record");
+    if (current_test == "loss_record") begin
+      test_loss_record();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("loss_marker");
+    if (current_test == "loss_marker") begin
+      test_loss_marker();
       next_test();
     end
   end

@@ -359,6 +359,8 @@ module capbuf_port #(
     logic [ENTRY_BITS-1:0] next_entry;
     logic [5:0]            pending;
     logic                  hold;
+    logic                  loss_start;
+    logic                  mark_lost;
 
     capbuf_port_queue #(
         .ENTRY_BITS (ENTRY_BITS)
@@ -394,6 +396,7 @@ module capbuf_port #(
         .next_entry    (next_entry),
         .advance       (rec_grant || rec_pop),
         .hold          (hold),
+        .loss_start    (loss_start),
         .head_index    (head_index),
         .next_index    (next_index),
         .read_code     (read_code),
@@ -401,6 +404,7 @@ module capbuf_port #(
         .head_valid    (head_valid),
         .head_done     (head_done),
         .head_discard  (head_discard),
+        .mark_lost     (mark_lost),
         .head_desc     (head_desc),
         .head_hits     (head_hits)
     );
@@ -464,12 +468,14 @@ module capbuf_port #(
         .flush_ack      (flush_ack),
         .stream_busy    (stream_busy),
         .pending        (pending),
+        .head_done      (head_done),
         .crossing_rst_n (crossing_rst_n),
         .hold           (hold),
         .lost_entries   (lost_entries),
         .flush_toggle   (flush_toggle),
         .active_synced  (active_synced),
         .clock_lost     (clock_lost),
+        .loss_start     (loss_start),
         .in_reset       (in_reset),
         .live           (live)
     );
@@ -498,6 +504,7 @@ module capbuf_port #(
         .in_reset       (in_reset),
         .events         (core_pulses[6:0]),
         .lost_entries   (lost_entries),
+        .mark_lost      (mark_lost),
         .port_enable    (port_enable),
         .default_action (default_action),
         .default_slice  (default_slice),

@@ -17,6 +17,7 @@ module capbuf_port_head #(
     input  logic [ENTRY_BITS-1:0] next_entry,
     input  logic                  advance,
     input  logic                  hold,
+    input  logic                  loss_start,
     output logic [5:0]            head_index,
     output logic [5:0]            next_index,
     output logic [6:0]            read_code,
@@ -24,6 +25,7 @@ module capbuf_port_head #(
     output logic                  head_valid,
     output logic                  head_done,
     output logic                  head_discard,
+    output logic                  mark_lost,
     output logic [63:0]           head_desc,
     output logic [RULES-1:0]      head_hits
 );
@@ -167,6 +169,28 @@ module capbuf_port_head #(
     end
 
     // ------------------------------------------------------------------------
+    // Entry in progress at a clock loss
+    // ------------------------------------------------------------------------
+
+    // A loss is declared while the head is incomplete or empty. An incomplete
+    // head is then the frame in progress, and it leaves as a discard marker
+    // however it ends, because records of other ports may have passed it
+    // while the port was not live.
+    logic head_lost;
+
+    assign mark_lost = loss_start && head_valid && !head_done;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_lost <= 1'b0;
+        end else if (advance) begin
+            head_lost <= 1'b0;
+        end else if (mark_lost) begin
+            head_lost <= 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Head register
     // ------------------------------------------------------------------------
 
@@ -176,11 +200,13 @@ module capbuf_port_head #(
     logic                  head_clk;
     logic                  source_valid;
     logic                  source_done;
+    logic                  source_discard;
 
-    assign head_load    = advance || !head_done || hold;
-    assign head_source  = advance ? next_held : head_entry;
-    assign source_valid = advance ? next_valid : head_present;
-    assign source_done  = advance ? next_done : head_complete;
+    assign head_load      = advance || !head_done || hold;
+    assign head_source    = advance ? next_held : head_entry;
+    assign source_valid   = advance ? next_valid : head_present;
+    assign source_done    = advance ? next_done : head_complete;
+    assign source_discard = head_source[ENTRY_BITS-1] || (!advance && (head_lost || mark_lost));
 
     capbuf_clock_gate u_head_gate (
         .clk     (clk),
@@ -201,7 +227,7 @@ module capbuf_port_head #(
             head_held    <= head_source[ENTRY_BITS-2:0];
             head_valid   <= !hold && source_valid;
             head_done    <= !hold && source_done;
-            head_discard <= !hold && source_done && head_source[ENTRY_BITS-1];
+            head_discard <= !hold && source_done && source_discard;
         end
     end
 

@@ -25,6 +25,7 @@ module capbuf_port_regs #(
     input  logic                   in_reset,
     input  logic [6:0]             events,
     input  logic [5:0]             lost_entries,
+    input  logic                   mark_lost,
 
     output logic                   port_enable,
     output logic [1:0]             default_action,
@@ -220,17 +221,34 @@ module capbuf_port_regs #(
     // Counters
     // ------------------------------------------------------------------------
 
+    // The frame marked lost at a clock loss is the next to complete on the
+    // receive side, which counts it as it ended. It is counted in LOST alone.
+    // A completion that crosses in the cycle of the mark itself, which takes
+    // a restart within that cycle, stays counted as it ended.
+    logic lost_next;
+    logic completed;
+
+    assign completed = events[1] || events[2] || events[4] || events[6];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_next <= 1'b0;
+        end else begin
+            lost_next <= (lost_next || mark_lost) && !completed && !in_reset;
+        end
+    end
+
     // Order: SEEN, KEPT, DROP_RULE, DROP_FULL, FCS_ERRORS, LOST
     logic [COUNTERS-1:0][5:0]  increment;
     logic [COUNTERS-1:0][31:0] counter_value;
     logic [31:0]               counter_read;
 
     assign increment[0] = {5'd0, events[0]};
-    assign increment[1] = {5'd0, events[1]};
-    assign increment[2] = {5'd0, events[2]};
-    assign increment[3] = 6'(events[3]) + 6'(events[4]);
-    assign increment[4] = {5'd0, events[5]};
-    assign increment[5] = lost_entries + 6'(events[6]);
+    assign increment[1] = {5'd0, events[1] && !lost_next};
+    assign increment[2] = {5'd0, events[2] && !lost_next};
+    assign increment[3] = 6'(events[3]) + 6'(events[4] && !lost_next);
+    assign increment[4] = {5'd0, events[5] && !lost_next};
+    assign increment[5] = lost_entries + 6'(events[6]) + 6'(lost_next && (events[1] || events[2] || events[4]));
 
     for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
         logic        counter_clk;

@@ -12,12 +12,14 @@ module capbuf_port_state (
     input  logic       flush_ack,
     input  logic       stream_busy,
     input  logic [5:0] pending,
+    input  logic       head_done,
     output logic       crossing_rst_n,
     output logic       hold,
     output logic [5:0] lost_entries,
     output logic       flush_toggle,
     output logic       active_synced,
     output logic       clock_lost,
+    output logic       loss_start,
     output logic       in_reset,
     output logic       live
 );
@@ -92,12 +94,15 @@ module capbuf_port_state (
         end
     end
 
+    // A loss is declared only while no complete entry waits at the head, so
+    // that an entry in progress is then the head, where it is marked lost.
+    // The merge does not look at live for a complete head.
     always_ff @(posedge clk or negedge cross_rst_n) begin
         if (!cross_rst_n) begin
             quiet_count <= '0;
         end else if (heartbeat) begin
             quiet_count <= '0;
-        end else if (!clock_lost) begin
+        end else if (!clock_lost && !(head_done && quiet_count[3:0] == 4'hF)) begin
             quiet_count <= quiet_count + 5'd1;
         end
     end
@@ -117,11 +122,13 @@ module capbuf_port_state (
     );
 
     // One flush per clock loss, acknowledged once the receive clock runs
+    assign loss_start = clock_lost && !flush_pending;
+
     always_ff @(posedge clk or negedge cross_rst_n) begin
         if (!cross_rst_n) begin
             flush_toggle  <= 1'b0;
             flush_pending <= 1'b0;
-        end else if (clock_lost && !flush_pending) begin
+        end else if (loss_start) begin
             flush_toggle  <= !flush_toggle;
             flush_pending <= 1'b1;
         end else if (flush_pending && ack_synced == flush_toggle && !clock_lost) begin
