@@ -2095,7 +2095,9 @@ module capbuf_tb;
   endtask
 
   // A receive reset after the SFD, before byte 0 of a frame and before the
-  // end of a frame of no bytes. Each frame is seen and counted in LOST.
+  // end of a frame of no bytes. Each frame is seen and counted in LOST. A
+  // reset of port 3 while its frame cut by a clock loss waits to complete
+  // leaves the next frame of the port counted in KEPT.
   task automatic test_reset_sfd();
     int          lengths[2] = '{64, 0};
     capbuf_frame frame;
@@ -2118,6 +2120,22 @@ module capbuf_tb;
       wait_live(1, 1, 10000, "after a receive reset behind the SFD");
     end
     launch(new_frame(1, 100));
+
+    frame = new_frame(3, 400);
+    launch(frame);
+    frame.expect_lost = 1;
+    frame.lost_only   = 1;
+    wait_started(frame);
+    #500;
+    rx_running[3] = 0;
+    #(60 * core_period());
+    gmii3.rst_n = 1'b0;
+    #500;
+    rx_running[3] = 1;
+    #500;
+    gmii3.rst_n = 1'b1;
+    wait_live(3, 1, 10000, "after a receive reset behind a clock loss");
+    launch(new_frame(3, 100));
     drain();
     stop_capture();
     check_traffic("receive reset behind the SFD");
@@ -2428,13 +2446,16 @@ module capbuf_tb;
   // The entry in progress at a clock loss becomes a discard marker even when
   // its burst ends normally once the clock returns. While a complete entry
   // of the port waits at its head, the loss is declared only when that entry
-  // has left, and a frame whose clock returns before then is kept.
+  // has left, and a frame whose clock returns before then is kept. A frame
+  // cut in mid-burst ends when the clock returns and holds no record back.
   task automatic test_loss_marker();
     capbuf_frame cut;
     capbuf_frame holder;
     capbuf_frame kept;
+    capbuf_frame newer;
     realtime     stop_time;
     bit [31:0]   value;
+    bit [31:0]   words_before;
     bring_up(0, 8.0, 0);
     open_ports();
     clear_counters();
@@ -2500,6 +2521,36 @@ module capbuf_tb;
     stop_capture();
     check_traffic("clock loss behind waiting records");
     check_counters("clock loss behind waiting records");
+
+    // Cut in mid-burst, with a newer record of port 0 after the clock returns
+    clear_counters();
+    arm();
+    cut = new_frame(2, 1500);
+    launch(cut);
+    cut.expect_lost = 1;
+    cut.lost_only   = 1;
+    wait_started(cut);
+    #1000;
+    rx_running[2] = 0;
+    #(60 * core_period());
+    rx_running[2] = 1;
+    #500;
+    reg_read(REG_PERF_WORDS, words_before);
+    newer = new_frame(0, 64);
+    launch(newer);
+    wait_sent(newer);
+    #1000;
+    reg_read(REG_PERF_WORDS, value);
+    if (cut.sent)
+      capbuf_log::error("clock loss in mid-burst: the cut burst ended too early");
+    else if (value == words_before)
+      capbuf_log::error("clock loss in mid-burst: the port 0 record waited for the cut burst");
+    wait_sent(cut);
+    launch(new_frame(2, 64));
+    drain();
+    stop_capture();
+    check_traffic("clock loss in mid-burst");
+    check_counters("clock loss in mid-burst");
   endtask
 
   // ----------------------------------------------------------------------------
