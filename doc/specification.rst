@@ -1470,7 +1470,8 @@ Run                    Content
                        on four ports, rules at offsets 12 and 1,500, and core clock switches, then a record held
                        while its age stays within the release margin and the other ports are live and empty
 ``+test=release``      a drop-all rule on port 1 against traffic on port 0, staggered 1,522-byte frames on three
-                       ports, a 9,018-byte frame, each head released within the longest wait of section 4.3
+                       ports, a 9,018-byte frame, each head released within the longest wait of section 4.3,
+                       and a record removed as stale while the record ahead of it on its port is streamed
 ``+test=depth``        three ports with 2,047-byte frames while the fourth receives minimum frames with no
                        ``DROP_FULL``, and a queue filled past 40 entries
 ``+test=backlog``      39 minimum frames of port 0 queued behind a fast-Ethernet frame on port 1 and then granted
@@ -1478,16 +1479,18 @@ Run                    Content
                        each of the 40 queue slots through the next register of the head
 ``+test=resets``       each reset alone and all together at 1 us, in mid-traffic with queued entries and an APB
                        write in flight, swept over the cycles of a transfer, with an access in the first cycle
-                       after each reset ends, and a receive reset 50 ps before and 50 ps after a buffer write
-                       while the port's previous record streams
+                       after each reset ends, receive resets between an SFD and byte 0, before the end of a
+                       frame of no bytes and while a frame cut by a clock loss waits to complete, and a receive
+                       reset 50 ps before and 50 ps after a buffer write while the port's previous record streams
 ``+test=start``        a random start state before the resets, a power-up in test mode with ``scan_clk`` stopped
                        through the reset release, and a full capture on ``scan_clk`` with ``scan_en`` at 0
 ``+test=enable``       port 2 disabled in each cycle from 8 before to 8 after a frame end and once mid-frame, and
-                       its receive clock stopped for 20 us mid-frame
+                       its receive clock stopped for 20 us mid-frame, after the last byte of a frame while other
+                       ports release newer records, behind a record that waits at the head, and in mid-burst
 ``+test=trigger``      trigger stages, ``FORCE``, ``STOP``, ``PRE_DEPTH``, ``POST_SHORT``, ``POST_KEPT``, the start
-                       rule after wraps, readout with ``m_axis_tready`` stalls and a stall on the last word
-``+test=stream_rate``  a capture of about 850 words read out with ``m_axis_tready`` at 1 on each core reference,
-                       a word in every cycle, and in the second readout a 20-cycle stall that fills the output FIFO
+                       rule after wraps, readout with ``m_axis_tready`` stalls and a stall on the last word, and a
+                       capture of about 850 words read out with ``m_axis_tready`` at 1 on each core reference, a
+                       word in every cycle, with a 20-cycle stall in the second readout that fills the output FIFO
 ``+test=apb``          each register, its reset value, the ``apb_pslverr`` cases, counter clearing, ``irq``, and
                        the last released stamp forgotten after a ``TIME_HI`` write
 ``+test=select``       300 changes of ``core_clk_sel`` at 1 to 600 ns, a third of them back within 150 ns inside a
