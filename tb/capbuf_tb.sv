@@ -3895,11 +3895,11 @@ module capbuf_tb;
   function automatic void plan(string run);
     case (run)
       "fast":    schedule = '{"fast", "mbist_fe"};
+      "release": schedule = '{"release", "stale_words"};
       "depth":   schedule = '{"depth", "backlog"};
       "resets":  schedule = '{"resets", "mbist_reset", "reset_during_write", "reset_sfd"};
-      "trigger": schedule = '{"trigger", "stream_rate"};
-      "release": schedule = '{"release", "stale_words"};
       "enable":  schedule = '{"enable", "loss_record", "loss_marker"};
+      "trigger": schedule = '{"trigger", "stream_rate"};
       "apb":     schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
                               "mbist_refuse_running", "mbist_midtest"};
       "mbist":   schedule = '{"mbist", "mbist_faults_stuck", "mbist_faults_mask"};
