@@ -64,19 +64,49 @@ foreach name $hold_pins {
 # slows its input buffer. On trial T18 a sg13g2_buf_2 drove 453 fF of
 # routed wire to u_port3's time_gray[15], the pin saw 1.37 ns of slew, the
 # partition's input buffer took 1.28 ns and the flat path missed its 3.5 ns
-# by 0.195 ns. Every buffer that drives a time pin is made at least
-# sg13g2_buf_8.
-set resized 0
+# by 0.195 ns. Every buffer or inverter that drives a time pin is made at
+# least of drive 8.
+#
+# Repair also strings weak inverters along the bus. On run S9 the chain to
+# u_port3's time_gray[20] held two sg13g2_inv_1 at 0.37 and 0.62 ns of
+# slew, the top's part of the path took 3.56 ns and the flat path missed
+# by 0.583 ns. Every other buffer or inverter on a chain from a Gray
+# register to a time pin is made at least of drive 4, except the hold
+# buffers of repair, which keep the test modes' hold at the partitions.
+proc stronger {inst drive} {
+    set master [get_property $inst ref_name]
+    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size]} {
+        return 0
+    }
+    if {$size >= $drive} {
+        return 0
+    }
+    replace_cell $inst sg13g2_${kind}_$drive
+    [[ord::get_db_block] findInst [get_full_name $inst]] setPlacementStatus PLACED
+    return 1
+}
+
+set resized {}
 foreach pin [get_pins u_port*/time_gray*] {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set inst [get_cells -of_objects $driver]
-    if {[regexp {^sg13g2_buf_[124]$} [get_property $inst ref_name]]} {
-        replace_cell $inst sg13g2_buf_8
-        [$block findInst [get_full_name $inst]] setPlacementStatus PLACED
-        foreach inst_pin [get_pins -of_objects $inst] {
-            lappend touched [get_full_name [get_nets -of_objects $inst_pin]]
+    set drive 8
+    set net [get_nets -of_objects $pin]
+    while {1} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set inst [get_cells -of_objects $driver]
+        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [get_property $inst ref_name]]} {
+            break
         }
-        incr resized
+        if {![string match hold* [get_full_name $inst]] && [stronger $inst $drive]} {
+            lappend resized [get_full_name $inst]
+        }
+        set drive [expr {min($drive, 4)}]
+        set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    }
+}
+set resized [lsort -unique $resized]
+foreach name $resized {
+    foreach inst_pin [get_pins -of_objects [get_cells $name]] {
+        lappend touched [get_full_name [get_nets -of_objects $inst_pin]]
     }
 }
 
@@ -97,6 +127,6 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental
 detailed_route -droute_end_iter 20 -verbose 0
-utl::info FLW 941 "Routed ECO: [llength $hold_pins] delay cells, $resized time-bus drivers resized,\
+utl::info FLW 941 "Routed ECO: [llength $hold_pins] delay cells, [llength $resized] time-bus cells resized,\
     [llength [lsort -unique $touched]] nets routed again."
 write_db $::env(LOAD_OUTPUT)
