@@ -134,6 +134,13 @@ macros, and utilization is over the core.
    S8        capbuf       sign-off     all       +0.246    0         +0.084  0         0      24,896       89%
    T45       capbuf       final        all       -0.364    -1.485    +0.080  0         0      24,904       89%
    T46       capbuf       final        all       -0.091    -0.091    +0.080  0         0      24,905       89%
+   S9        capbuf_port  sign-off     all       +0.162    0         +0.054  0         0      24,691       66%
+   S9        capbuf       global rt.   all       -0.587    n/a       -0.003  58        n/a    24,300       89%
+   S9        capbuf       final        all       +0.289    0         +0.069  0         0      24,478       89%
+   S9        capbuf       sign-off     all       +0.473    0         +0.061  0         0      24,478       89%
+   T47       capbuf       final        all       +0.285    0         +0.069  0         0      24,478       89%
+   S10       capbuf_port  sign-off     all       +0.162    0         +0.054  0         0      24,691       66%
+   S10       capbuf       sign-off     all       +0.395    0         +0.061  0         0      24,478       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -184,7 +191,11 @@ the deciding runs of release 2.0 on the same layouts; S8 signed off both
 levels. T45 and T46 are S7's routed top with a delay cell (T45) or a
 sg13g2_buf_2 (T46) routed in ahead of each partition clock pin, an attempt
 on the core skew across both levels that was not kept; their rows are the
-flow's final report.
+flow's final report. S9 and S10 are the deciding runs of release 2.1 (Capture
+buffer: release 2.1). S9 signed off both levels and missed flat setup on the
+time bus into ``u_port3``; T47 is S9's top with the routed ECO that mended it,
+and S10 rebuilt S9's partition and T47's top byte for byte and signed both
+off.
 
 2 RTL freeze
 ============
@@ -198,6 +209,11 @@ core of 798.72 x 1,598.94 um and a die of 808.32 x 1,606.50 um
 channels of 38.4 um, a logic band and two bank rows facing one bank
 channel: 3,408.96 x 2,324.70 um (7.925 mm2). Later RTL changes need a reason
 from a report, a review or a failing test, and are recorded here.
+
+Release 2.1 changes the RTL of both levels, each change for a test that
+failed before it (Capture buffer: release 2.1, section 1). The partition's
+synthesized cells grow by 2,825 um2, and its utilization from 52.28% to
+52.40%, within the outline's tolerance, so the outline stays.
 
 The following changes were made after the freeze.
 
@@ -254,4 +270,6 @@ Record                           Decision
                                  the partition's routed repair and the TopMetal1 tracks
 ``release_2_0.rst``              release 2.0: the deciding runs S5 to S8, the trials T40 to T44,
                                  the core skew across both levels, hand-off and CI
+``release_2_1.rst``              release 2.1: the deciding runs S9 and S10, the time bus ECO of
+                                 trial T47, the self-test workload and CI
 ===============================  ==========================================================
