@@ -505,9 +505,9 @@ Offset   Name                Type  Fields
 
 Writing ``PORT_CTRL.ENABLE`` = 1 lets the receive side capture from the next
 burst. Writing 0 ends a frame in progress at once as a discard marker,
-counted in ``LOST``, and the rest of its burst is ignored. ``live`` is 1 while the port
-is enabled, both halves of its crossings are out of reset and its receive
-clock runs. It falls when the disable has taken effect behind the port's
+counted in ``LOST``, and the rest of its burst is ignored. ``live`` is 1 while
+the port is enabled, both halves of its crossings are out of reset and its
+receive clock runs. It falls when the disable has taken effect behind the port's
 last queue entry, or when the receive clock is taken as lost. That happens
 once no receive clock edge has been seen for 16 core cycles and no complete
 entry waits at the head of the port's queue, and ``PORT_STATUS`` then shows
