@@ -163,3 +163,22 @@ checksums. The pictures ``doc/images/capbuf_s10_route.png`` and
 .. image:: ../doc/images/capbuf_s10_route.png
 
 .. image:: ../doc/images/capbuf_port_s10_route.png
+
+7 Continuous integration
+========================
+
+``.ci/run`` ran on a clean clone of commit 355bf27 with an empty home
+folder, after S10, with nothing else running. It took 664 s, the install of
+the Debian packages included, and every step passed.
+
+.. code-block:: text
+
+   PASS  lock  (1 s)
+   PASS  bench  (559 s)
+   PASS  flow-port  (11 s)
+   PASS  check-floorplan  (2 s)
+   PASS  equiv-port  (2 s)
+   PASS  early-port  (21 s)
+   PASS  abstract-port  (32 s)
+   PASS  early-top  (32 s)
+   8 passed, 0 failed

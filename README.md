@@ -53,6 +53,9 @@ on S10's layouts; the top's power counts its partitions and banks).
 | functional (`workload`) | 10.54 mW | 0.059% | 57.12 mW | 0.159% |
 | memory self-test (`mbist`) | 15.12 mW | 0.063% | 107.93 mW | 0.213% |
 
+CI passed all eight steps in 664 s on a clean clone of commit 355bf27 with
+an empty home folder (runs/release_2_1.rst, section 7).
+
 Previous releases, each buildable from its own commit: release 2.0 from
 cd98ff9 (not signed off, run S8, runs/release_2_0.rst), release 1.2 from
 be8c5a9 (signed off, run S4, runs/release_1_2.rst), and release 1.1 from
