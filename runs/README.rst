@@ -140,6 +140,8 @@ macros, and utilization is over the core.
    S9        capbuf       sign-off     all       +0.473    0         +0.061  0         0      24,478       89%
    T47       capbuf       final        all       +0.285    0         +0.069  0         0      24,478       89%
    S10       capbuf_port  sign-off     all       +0.162    0         +0.054  0         0      24,691       66%
+   S10       capbuf       global rt.   all       -0.587    n/a       -0.003  58        n/a    24,300       89%
+   S10       capbuf       final        all       +0.285    0         +0.069  0         0      24,478       89%
    S10       capbuf       sign-off     all       +0.395    0         +0.061  0         0      24,478       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 

@@ -104,6 +104,23 @@ none.
    FAIL  gbe   core across both levels skew       0.908 ns, limit 0.8 (u_port2/u_buffer_low.u_macro/B_BIST_CLK to u_window.post_kept[4]$_DFFE_PP0P_/CLK)
    PASS  gbe    setup rx_clk3      WNS    0.313 ns  TNS      0.000 ns      0 of  10633 endpoints failing  worst at u_port3/u_stamp.time_count[1]$_DFF_PN0_/D
 
+The sign-off report's main checks read as follows, the partition first.
+
+.. code-block:: text
+
+   capbuf_port  PASS  slack        75 of 75 items passed, 144 s
+   capbuf_port  PASS  clocks       32 of 32 items passed, 290 s
+   capbuf_port  PASS  ir           2 of 2 items passed, 437 s
+   capbuf_port  PASS  drc          3 of 3 items passed, 610 s
+   capbuf_port  PASS  lvs          10 of 10 items passed, 210 s
+   capbuf_port  figures: ... power_mw=10.538 period_ns=8.695 setup_slack_ns=0.16181 hold_slack_ns=0.053922
+   capbuf       PASS  slack        99 of 99 items passed, 108 s
+   capbuf       PASS  clocks       26 of 26 items passed, 225 s
+   capbuf       PASS  ir           2 of 2 items passed, 356 s
+   capbuf       PASS  drc          3 of 3 items passed, 1361 s
+   capbuf       PASS  lvs          11 of 11 items passed, 451 s
+   capbuf       figures: ... power_mw=57.121 period_ns=8.695 setup_slack_ns=0.39513 hold_slack_ns=0.061055
+
 Every other project check passed, among them flat timing, the time bus,
 the clock mux's gating, utilization and channels, TopMetal2 spacing, the
 scan shift, reset, capture and mode-switch netlist simulations, the reset
@@ -142,7 +159,19 @@ receive reset is about to count as lost are queued entries for that start.
 ====================
 
 Power and IR drop with the memory self-test as the workload ran on S10's
-layouts with ``-D workload=mbist --only power,ir``.
+layouts with ``-D workload=mbist --only power,ir``, each level with its own
+output folder.
+
+.. code-block:: text
+
+   capbuf_port  PASS  power        4 of 4 items passed, 277 s
+   capbuf_port  PASS  ir           2 of 2 items passed, 328 s
+   capbuf_port  figures: power_mw=15.115
+   capbuf       PASS  power        9 of 9 items passed, 146 s
+   capbuf       PASS  ir           2 of 2 items passed, 179 s
+   capbuf       figures: power_mw=107.93
+
+The IR drop figures, 0.0628% and 0.2129%, come from each run's report.
 
 ==========  =============  ===========
 Level       Power          IR drop
