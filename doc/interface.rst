@@ -484,8 +484,8 @@ Offset   Name                Type  Fields
 =======  ==================  ====  ====================================================================
 0x000    ``PORT_CTRL``       RW    [0] ``ENABLE``, [2:1] default action, [15:8] default ``SLICE``
 0x004    ``PORT_STATUS``     RO    [0] ``live``, [1] ``ACTIVE`` (receive side capturing),
-                                   [2] receive clock lost (no receive edge for 16 core cycles,
-                                   whether the port is enabled or not), [3] in reset
+                                   [2] receive clock taken as lost (section 7.4), whether the port
+                                   is enabled or not, [3] in reset
 0x010    ``SEEN``            RC    frames started while enabled
 0x014    ``KEPT``            RC    records completed
 0x018    ``DROP_RULE``       RC    frames dropped by the action
@@ -582,7 +582,8 @@ APB write during readout                                   performed; trigger an
 ``ARM`` during readout                                     rejected with ``apb_pslverr``; the readout goes on
 ``STOP`` while a record is being written                   the record completes, then the capture freezes
 rule write while the port is enabled                       rejected with ``apb_pslverr``, the rule is unchanged
-``PORT_CTRL`` write while a frame arrives                  the frame completes under the old setting
+``PORT_CTRL`` write while a frame arrives                  the frame completes under the old action and slice; a disable
+                                                           ends it at once (section 7.4)
 counter write in the cycle its event arrives               the counter reads 0 or 1 afterwards, the order is free
 two ports' entries complete in one cycle                   released in stamp order, ties to the lower port
 a record of one port and a discard marker of another       released in stamp order; the merge takes one per pick

@@ -446,7 +446,8 @@ matcher reads them without synchronizers. This is safe because writes to them
 are rejected while the port is enabled or still active, so they are static
 whenever the matcher uses them. ``PORT_CTRL`` crosses through a request and
 acknowledge handshake, and the receive side takes the new setting at the next
-frame start, so a frame completes under the setting it started with.
+frame start, so a frame completes under the action and slice it started with,
+while a disable ends it at once.
 
 4.2 Units
 ---------
