@@ -282,3 +282,39 @@ bench-sim:
 	exit $$failed
 
 .PHONY: bench-sim
+
+# ============================================================================
+# Stamp loads
+# ============================================================================
+
+# Testbench runs at gigabit and fast-Ethernet speed with a checker bound into
+# each partition, which fails when the head or next register loads stamp
+# bits of an incomplete entry that the receive side changed in that core
+# cycle. A run passes with exit code 0, BENCH PASS and the checker's count
+# line from each of the four partitions with no changed stamp.
+STAMPS_RUNS  := workload fast
+STAMPS_FILES  = --timescale 1ns/1ps $(BENCH_CELLS) $(BENCH_FILES) -f tests/stamps/stamps.f
+
+.PHONY: sim-stamps
+
+sim-stamps:
+	@mkdir -p $(SIM_DIR)/stamps
+	@cd $(SIM_PROJECT) && failed=0; \
+	for run in $(STAMPS_RUNS); do \
+	    arguments=$$(python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print([r for r in d['bench']['plusargs'] if r.split()[0] == '+test=$$run'][0])" | sed 's/+verilator[^ ]*//g'); \
+	    log=$(SIM_DIR)/stamps/$$run.log; status=0; \
+	    $(SIMULATE) --top capbuf_tb $(STAMPS_FILES) $$arguments +period_ns=8.695 > $$log 2>&1 || status=$$?; \
+	    grep '^STAMPS' $$log || true; \
+	    grep -m 5 '^ERROR' $$log || true; \
+	    counted=$$(grep -cE '^STAMPS .*: [0-9]+ head and [0-9]+ next loads of incomplete entries, 0 with a changed stamp$$' $$log || true); \
+	    if [ $$status -ne 0 ]; then \
+	        echo "FAIL stamps $$run, see $$log"; failed=1; \
+	    elif ! grep -qx 'BENCH PASS' $$log; then \
+	        echo "FAIL stamps $$run ended without BENCH PASS, see $$log"; failed=1; \
+	    elif [ "$$counted" -ne 4 ]; then \
+	        echo "FAIL stamps $$run: $$counted of 4 partitions reported, see $$log"; failed=1; \
+	    else \
+	        echo "PASS stamps $$run"; \
+	    fi; \
+	done; \
+	exit $$failed
