@@ -55,9 +55,9 @@ bench:
 # ============================================================================
 
 # What the sign-off command does not measure, on the routed levels, with
-# the reset races on the RTL, the proof of the clock mux and the runs that
-# must fail on release 1.1's mux
-own-checks: checks sim-scan sim-reset sim-mode-switch sim-capture sim-races bench-sim \
+# the reset races and stamp loads on the RTL, the proof of the clock mux and
+# the runs that must fail on release 1.1's mux
+own-checks: checks sim-scan sim-reset sim-mode-switch sim-capture sim-races sim-stamps bench-sim \
             proof-mux proof-mux-case bench-select-case sim-mode-switch-random-case
 
 .PHONY: own-checks

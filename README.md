@@ -143,6 +143,7 @@ count of passed and failed steps.
 | `make checks` | the project's own layout and timing checks |
 | `make sim-scan sim-capture sim-reset sim-mode-switch` | the project's own netlist simulations, the capture cycle against the RTL among them |
 | `make sim-races` | the reset race bench on the RTL (`tests/races`), with the two clears of one reset on either side of a clock edge at the APB crossing |
+| `make sim-stamps` | the workload and fast testbench runs on the RTL with the stamp load checker (`tests/stamps`) in each partition, which fails when the head or next register loads stamp bits of an incomplete entry that the receive side changed in that core cycle |
 | `make proof-mux` | the proof of the core clock mux |
 | `make bench-select-case`, `proof-mux-case`, `sim-mode-switch-random-case` | the select run, the proof and the random mode-switch run, each of which must fail on release 1.1's mux (kept in `tests/cases`) |
 | `make signoff` | every level from a clean build folder to GDS, then the sign-off command on `capbuf_port` and `capbuf` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
