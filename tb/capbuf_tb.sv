@@ -1103,7 +1103,9 @@ module capbuf_tb;
   // and 3 are live and empty. No word may be written until the reloads stop.
   // Each attempt starts the frame one core cycle later. An attempt is judged
   // only when its stamp and the cycles of its loads bound the age to the
-  // margin throughout.
+  // margin throughout. The port may have seen the SFD of an early frame
+  // before the first load, and such a frame can keep a stamp from before the
+  // load.
   task automatic margin_hold();
     capbuf_frame frames[$];
     longint      highest[$];
@@ -1117,6 +1119,7 @@ module capbuf_tb;
       bit [31:0]   words;
       capbuf_frame frame;
       longint      load_first;
+      realtime     load_end;
       longint      previous_first;
       longint      gap;
       limit = 32'(attempt + 1) << 23;
@@ -1129,6 +1132,7 @@ module capbuf_tb;
       #(100 + 40 * attempt);
       reg_write(REG_TIME_HI, 0);
       load_first = apb_driver.first_cycle;
+      load_end   = $realtime;
       reg_write(REG_TIME_LO, limit + 2);
 
       // Highest count reached, from the first cycle of each load to the last
@@ -1150,11 +1154,13 @@ module capbuf_tb;
       if (longint'(limit) + 2 + gap > highest[attempt])
         highest[attempt] = longint'(limit) + 2 + gap;
 
-      // The stamp lies between the first load and the last one
+      // The stamp lies between the first load and the last one. The port
+      // sees the count up to 6 core cycles late.
       wait_sent(frame);
-      frame.stamp_known = 1;
-      frame.stamp_low   = limit - 8;
-      frame.stamp_width = 16;
+      frame.stamp_known         = 1;
+      frame.stamp_low           = limit - 8;
+      frame.stamp_width         = 16;
+      frame.in_progress_at_load = frame.sfd_time < load_end + 6 * core_period();
       frames.push_back(frame);
       #2000;
     end
@@ -1168,8 +1174,9 @@ module capbuf_tb;
     foreach (frames[i]) begin
       longint stamp;
       stamp = longint'(frames[i].observed_stamp);
-      capbuf_log::info($sformatf("release margin attempt %0d: stamp 0x%08h, count up to 0x%08h, words %0d then %0d",
-                                 i, frames[i].observed_stamp, highest[i], words_ahead[i], words_held[i]));
+      capbuf_log::info($sformatf("release margin attempt %0d: stamp 0x%08h%s, count up to 0x%08h, words %0d then %0d",
+                                 i, frames[i].observed_stamp, frames[i].in_progress_at_load ? " (SFD near the load)" : "",
+                                 highest[i], words_ahead[i], words_held[i]));
       if (frames[i].observed && stamp <= (longint'(i + 1) << 23) + 2 && highest[i] - stamp <= MARGIN) begin
         judged++;
         if (words_held[i] != words_ahead[i])

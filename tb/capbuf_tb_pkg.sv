@@ -214,6 +214,7 @@ package capbuf_tb_pkg;
     bit [31:0]        stamp_low;
     int               stamp_width;
     bit               stamp_known;
+    bit               in_progress_at_load;
 
     // Filled by the model
     bit               seen;
@@ -294,10 +295,12 @@ package capbuf_tb_pkg;
       return word;
     endfunction
 
+    // A frame in progress while the time count was loaded can keep a stamp
+    // from before the load, older than the window
     function bit stamp_fits(bit [31:0] stamp);
       bit [31:0] distance;
       distance = stamp - stamp_low;
-      return stamp_known && distance <= 32'(stamp_width);
+      return stamp_known && (distance <= 32'(stamp_width) || (in_progress_at_load && distance[31]));
     endfunction
 
     function string name();
