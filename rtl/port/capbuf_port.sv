@@ -177,7 +177,6 @@ module capbuf_port #(
     logic                   crc_good;
     logic [RULES-1:0]       hits;
     logic                   decided_hit;
-    logic [RULE_BITS-1:0]   decided_rule;
     logic [1:0]             decided_action;
     logic [7:0]             decided_slice;
     logic                   rx_active;
@@ -227,7 +226,6 @@ module capbuf_port #(
         .crc_good       (crc_good),
         .hits           (hits),
         .decided_hit    (decided_hit),
-        .decided_rule   (decided_rule),
         .decided_action (decided_action),
         .decided_slice  (decided_slice),
         .active         (rx_active),
@@ -260,7 +258,6 @@ module capbuf_port #(
         .rule_mask      (rule_mask),
         .hits           (hits),
         .decided_hit    (decided_hit),
-        .decided_rule   (decided_rule),
         .decided_action (decided_action),
         .decided_slice  (decided_slice)
     );

@@ -39,7 +39,6 @@ module capbuf_port_frame #(
 
     input  logic [RULES-1:0]      hits,
     input  logic                  decided_hit,
-    input  logic [RULE_BITS-1:0]  decided_rule,
     input  logic [1:0]            decided_action,
     input  logic [7:0]            decided_slice,
 
@@ -54,6 +53,7 @@ module capbuf_port_frame #(
     localparam logic [10:0] LAST_BYTE   = 11'd2046;
     localparam logic [1:0]  ACTION_DROP = 2'd1;
     localparam logic [1:0]  ACTION_CUT  = 2'd2;
+    localparam int          LOW_BITS    = RULE_BITS + 1;
 
     // ------------------------------------------------------------------------
     // Flush request from the core clock
@@ -169,22 +169,26 @@ module capbuf_port_frame #(
     // Frame state
     // ------------------------------------------------------------------------
 
-    logic [31:0] stamp;
-    logic        error_seen;
-    logic        stamped;
-    logic [1:0]  frame_action;
-    logic [7:0]  frame_slice;
+    logic [31:0]         stamp;
+    logic [LOW_BITS-1:0] stamp_low;
+    logic                error_seen;
+    logic                stamped;
+    logic [1:0]          frame_action;
+    logic [7:0]          frame_slice;
 
+    // The time count at the SFD, and the low bits of the one at byte 0
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             byte_index   <= '0;
             stamp        <= '0;
+            stamp_low    <= '0;
             error_seen   <= 1'b0;
             stamped      <= 1'b0;
             frame_action <= '0;
             frame_slice  <= '0;
         end else if (start_now) begin
             byte_index   <= '0;
+            stamp        <= time_count;
             error_seen   <= 1'b0;
             stamped      <= 1'b0;
             frame_action <= default_action;
@@ -193,8 +197,8 @@ module capbuf_port_frame #(
             byte_index <= byte_index + 11'd1;
             error_seen <= error_seen || rx_error;
             if (first_byte) begin
-                stamped <= 1'b1;
-                stamp   <= time_count;
+                stamped   <= 1'b1;
+                stamp_low <= time_count[LOW_BITS-1:0];
             end
         end
     end
@@ -234,17 +238,17 @@ module capbuf_port_frame #(
     // Action and descriptor
     // ------------------------------------------------------------------------
 
-    logic [8:0]  total_words;
-    logic [1:0]  action;
-    logic [7:0]  slice;
-    logic [8:0]  slice_words;
-    logic        sliced;
-    logic [8:0]  stored_words;
-    logic        rule_drop;
-    logic        full_drop;
-    logic        discard;
-    logic        fcs_error;
-    logic [31:0] entry_stamp;
+    logic [8:0]          total_words;
+    logic [1:0]          action;
+    logic [7:0]          slice;
+    logic [8:0]          slice_words;
+    logic                sliced;
+    logic [8:0]          stored_words;
+    logic                rule_drop;
+    logic                full_drop;
+    logic                discard;
+    logic                fcs_error;
+    logic [LOW_BITS-1:0] entry_low;
 
     assign total_words  = {1'b0, byte_index[10:3]} + 9'(byte_index[2:0] != 3'd0);
     assign action       = decided_hit ? decided_action : frame_action;
@@ -257,16 +261,17 @@ module capbuf_port_frame #(
     assign discard      = finish_lost || rule_drop || full_drop;
     assign fcs_error    = !finish_truncated && (byte_index < 11'd4 || !crc_good);
     assign keep_words   = discard ? 9'd0 : stored_words;
-    assign entry_stamp  = stamped ? stamp : time_count;
+    assign entry_low    = stamped ? stamp_low : time_count[LOW_BITS-1:0];
 
     // ------------------------------------------------------------------------
     // Queue entry
     // ------------------------------------------------------------------------
 
-    // Every frame takes its entry at the SFD, stamped with the time then until
-    // it completes. The queue writes one entry per cycle, so an SFD in the
-    // cycle that completes the previous frame allocates one cycle later.
-    logic alloc_late;
+    // Every frame takes its entry at the SFD. The queue writes one entry per
+    // cycle, so an SFD in the cycle that completes the previous frame
+    // allocates one cycle later, from the stamp register.
+    logic        alloc_late;
+    logic [31:0] alloc_stamp;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -278,25 +283,28 @@ module capbuf_port_frame #(
 
     assign queue_alloc    = (start_now && !finish) || alloc_late;
     assign queue_complete = finish;
+    assign alloc_stamp    = alloc_late ? stamp : time_count;
 
     // Entry layout, lowest bit first: stamp, length, words, fcs_error,
-    // rx_error, truncated, sliced, rule_hit, rule, hits, discard. The words
-    // are those left in the buffer, none for a discard marker.
+    // rx_error, truncated, sliced, stamp_low, hits, discard. The words are
+    // those left in the buffer, none for a discard marker. The completion
+    // writes the SFD's stamp again and byte 0's low bits in stamp_low,
+    // because the core side reads the stamp bits of an incomplete entry
+    // without waiting for the complete pointer.
     always_comb begin
         if (finish) begin
             entry = {discard,
                      hits,
-                     decided_rule,
-                     decided_hit,
+                     entry_low,
                      sliced,
                      finish_truncated,
                      error_seen,
                      fcs_error,
                      keep_words,
                      byte_index,
-                     entry_stamp};
+                     stamp};
         end else begin
-            entry = {{(ENTRY_BITS-32){1'b0}}, time_count};
+            entry = {{(ENTRY_BITS-32){1'b0}}, alloc_stamp};
         end
     end
 

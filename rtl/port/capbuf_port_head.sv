@@ -34,6 +34,8 @@ module capbuf_port_head #(
     localparam logic [6:0] FIRST       = 7'd24;
     localparam logic [6:0] LAST        = 7'd103;
     localparam logic [6:0] CODE_OFFSET = 7'h14;
+    localparam int         LOW_BITS    = RULE_BITS + 1;
+    localparam int         LOW_FIRST   = 56;
 
     function automatic logic [6:0] encode(input logic [6:0] value);
         return (value ^ (value >> 1)) ^ CODE_OFFSET;
@@ -45,6 +47,31 @@ module capbuf_port_head #(
 
     function automatic logic [5:0] step_index(input logic [5:0] index);
         return (index == 6'(DEPTH - 1)) ? 6'd0 : index + 6'd1;
+    endfunction
+
+    // A queue entry as the head shows it. A complete entry takes byte 0's
+    // stamp from the SFD's stamp and the low bits of byte 0's, which is exact
+    // while byte 0 comes less than 32 core cycles after the SFD, and the
+    // deciding rule in place of those bits. An incomplete entry shows the
+    // SFD's stamp, because only its stamp bits hold still until it completes.
+    function automatic logic [ENTRY_BITS-2:0] shown(input logic [ENTRY_BITS-2:0] entry, input logic complete);
+        logic [31:0]          sfd_stamp;
+        logic [LOW_BITS-1:0]  elapsed;
+        logic [RULES-1:0]     hits;
+        logic [RULE_BITS-1:0] rule;
+        sfd_stamp = entry[31:0];
+        elapsed   = entry[LOW_FIRST +: LOW_BITS] - sfd_stamp[LOW_BITS-1:0];
+        hits      = entry[ENTRY_BITS-2 -: RULES];
+
+        // Lowest hit decides
+        rule = '0;
+        for (int index = RULES - 1; index >= 0; index--) begin
+            if (hits[index]) begin
+                rule = RULE_BITS'(index);
+            end
+        end
+
+        return {hits, rule, |hits, entry[LOW_FIRST-1:32], complete ? sfd_stamp + 32'(elapsed) : sfd_stamp};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -224,7 +251,7 @@ module capbuf_port_head #(
             head_done    <= 1'b0;
             head_discard <= 1'b0;
         end else begin
-            head_held    <= head_source[ENTRY_BITS-2:0];
+            head_held    <= shown(head_source[ENTRY_BITS-2:0], source_done);
             head_valid   <= !hold && source_valid;
             head_done    <= !hold && source_done;
             head_discard <= !hold && source_done && source_discard;

@@ -3,8 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module capbuf_port_match #(
-    parameter  int RULES     = 12,
-    localparam int RULE_BITS = (RULES > 1) ? $clog2(RULES) : 1
+    parameter int RULES = 12
 ) (
     input  logic                        clk,
     input  logic                        rst_n,
@@ -20,7 +19,6 @@ module capbuf_port_match #(
     input  logic [RULES-1:0][31:0]      rule_mask,
     output logic [RULES-1:0]            hits,
     output logic                        decided_hit,
-    output logic [RULE_BITS-1:0]        decided_rule,
     output logic [1:0]                  decided_action,
     output logic [7:0]                  decided_slice
 );
@@ -78,19 +76,16 @@ module capbuf_port_match #(
     // Lowest hit decides
     // ------------------------------------------------------------------------
 
-    logic [RULES-1:0]     lowest;
-    logic [RULE_BITS-1:0] lowest_rule;
-    logic [1:0]           lowest_action;
-    logic [7:0]           lowest_slice;
+    logic [RULES-1:0] lowest;
+    logic [1:0]       lowest_action;
+    logic [7:0]       lowest_slice;
 
     assign lowest = hits & (~hits + 1'b1);
 
     always_comb begin
-        lowest_rule   = '0;
         lowest_action = '0;
         lowest_slice  = '0;
         for (int rule = 0; rule < RULES; rule++) begin
-            lowest_rule   = lowest_rule   | (lowest[rule] ? RULE_BITS'(rule) : '0);
             lowest_action = lowest_action | (lowest[rule] ? rule_action[rule] : 2'd0);
             lowest_slice  = lowest_slice  | (lowest[rule] ? rule_slice[rule] : 8'd0);
         end
@@ -99,12 +94,10 @@ module capbuf_port_match #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             decided_hit    <= 1'b0;
-            decided_rule   <= '0;
             decided_action <= '0;
             decided_slice  <= '0;
         end else begin
             decided_hit    <= |hits;
-            decided_rule   <= lowest_rule;
             decided_action <= lowest_action;
             decided_slice  <= lowest_slice;
         end
