@@ -200,6 +200,10 @@ clock runs at the speed of the selected reference (125 MHz with
 the core on ``ref_fast_clk`` gives a lag of up to 15 core cycles, and frames
 of that port can then be removed as stale. A pause of the receive clock
 within a burst, before byte 0, can make the stamp older by up to its length.
+Without such a pause, byte 0 (or the end of the burst of a frame of 0 bytes)
+comes less than 32 core cycles after the SFD at every clock ratio, and the
+stamp is exactly the time count at byte 0. After a pause that stretches this
+gap, the stamp lies between the time counts at the SFD and at byte 0.
 
 The FCS is checked over all bytes of the frame, with the CRC-32 of IEEE 802.3.
 A frame passes when the CRC over all its bytes, the FCS included, leaves the

@@ -459,14 +459,16 @@ Unit                   Clock                Function
 =====================  ===================  ================================================================
 input registers        ``rx_clk``           GMII inputs at the south edge
 framer                 ``rx_clk``           bursts, SFD, valid-byte count, truncation at 2,047 bytes
-time capture           ``rx_clk``           ``time_gray`` synchronizer, Gray to binary, stamp at byte 0
+time capture           ``rx_clk``           ``time_gray`` synchronizer, Gray to binary, stamp at the SFD,
+                                            low stamp bits at byte 0
 CRC checker            ``rx_clk``           CRC-32 per valid byte, residue check at the frame end
 matcher                ``rx_clk``           ``RULES`` four-byte compares, hit vector, action at the frame end
 packer                 ``rx_clk``           64-bit words into the two SRAMs, write pointer rewind on drop
                                             and slice
 descriptor queue       ``rx_clk`` write,    40 entries, allocate and complete pointers in Gray code
                        ``core_clk`` read
-head registers         ``core_clk``         head and next entry, ``head_*`` outputs
+head registers         ``core_clk``         head and next entry, byte 0's stamp and the deciding rule of
+                                            the head, ``head_*`` outputs
 record reader          ``core_clk``         on ``rec_grant``, reads SRAM port B and streams the record on
                                             ``rec_*``; on ``rec_pop``, passes over the entry's words; free
                                             pointer to the packer in Gray code
@@ -508,17 +510,52 @@ grant.
 --------------------
 
 An entry is allocated at the SFD, stamped with the time count of that cycle.
-It is completed at the end of the frame as a descriptor, stamped at byte 0 (at
-the end of the burst for a frame of no bytes), or as a discard marker. A
-completed stamp is never older than the one it replaces, so the merge's order
-holds across the completion. Every frame that starts therefore has an entry
-until it completes, and a receive reset counts it in ``LOST`` with the other
-queued entries. The queue writes one entry per receive cycle, and an SFD in the
-cycle that completes the previous frame is allocated one cycle later. Two Gray
+It is completed at the end of the frame as a descriptor or as a discard
+marker. Every frame that starts therefore has an entry until it completes, and
+a receive reset counts it in ``LOST`` with the other queued entries. The queue
+writes one entry per receive cycle, and an SFD in the cycle that completes the
+previous frame is allocated one cycle later, with the SFD's stamp. Two Gray
 pointers cross to the core side, one for allocated and one for completed
 entries, so the merge sees a frame in progress as an incomplete head with a
 valid stamp. The entry flops are written on ``rx_clk`` and read on
 ``core_clk``.
+
+The head and next registers load an incomplete entry at every core edge,
+without the protection of the complete pointer. The stamp bits of an entry
+therefore hold the SFD's time count from the allocation until the entry is
+reused, and the completion writes the same value again. Byte 0's stamp reaches
+the core side as its low bits, in a field that is read only once the entry is
+complete. The entry layout is given below for 12 rules.
+
+=========  ==============  ==========================================================================
+Bits       Field           Content
+=========  ==============  ==========================================================================
+[31:0]     ``stamp``       time count at the SFD
+[42:32]    ``length``      bytes in the frame
+[51:43]    ``words``       data words kept in the buffer, none for a discard marker
+[52]       ``fcs_error``   as in the descriptor word
+[53]       ``rx_error``    as in the descriptor word
+[54]       ``truncated``   as in the descriptor word
+[55]       ``sliced``      as in the descriptor word
+[60:56]    ``stamp_low``   time count at byte 0 (at the end of the burst for a frame of no bytes),
+                           bits [4:0]
+[72:61]    ``hits``        hit vector
+[73]       ``discard``     the entry is a discard marker
+=========  ==============  ==========================================================================
+
+``stamp_low`` is one bit wider than the rule index and takes the place of the
+descriptor's ``rule_hit`` and ``rule``, which follow from the hit vector
+because the lowest-numbered rule that hits decides. When the head register
+loads a complete entry, it adds (``stamp_low`` - ``stamp``\[4:0]) mod 32 to
+``stamp`` and derives ``rule_hit`` and ``rule`` from ``hits``. The sum is byte
+0's stamp whenever byte 0 comes less than 32 core cycles after the SFD. Byte 0
+follows the SFD by at most 2 receive cycles, and a frame of no bytes completes
+3 receive cycles after it. With 40 ns receive cycles and the core on
+``ref_fast`` that is 120 ns, or at most 14 core cycles, so the sum is exact at
+every clock ratio unless the receive clock pauses (Capture buffer: interface
+description, section 4.2). An incomplete head shows ``stamp``, which is never
+newer than the completed stamp, so the merge's order holds across the
+completion.
 
 A head waits longest when each of the other three ports started a 2,047-byte
 frame just before its stamp. The head must wait for those frames to end and
@@ -1607,6 +1644,9 @@ four-state reset simulation       no control output is unknown after reset
 reset race simulation             on the RTL, with one reset's two clears on either side of a clock edge in
                                   both orders, a write is performed with its data or not at all, and an access
                                   in core reset ends with an error unless its answer had already come back
+stamp load simulation             on the RTL in a gigabit and a fast-Ethernet run, no load of an incomplete
+                                  entry into a head or next register takes stamp bits that the receive side
+                                  changed in that core cycle, with loads checked in every partition
 flat timing                       setup and hold met across both levels in each of the four modes and both
                                   corners
 insertion and skew                the limits of section 10.1, core clock from either mux input
