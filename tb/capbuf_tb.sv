@@ -20,6 +20,7 @@ module capbuf_tb;
   real  rx_period [PORTS] = '{8.0, 8.0, 8.0, 8.0};
   real  rx_duty   [PORTS] = '{0.5, 0.5, 0.5, 0.5};
   bit   rx_running[PORTS] = '{1, 1, 1, 1};
+  real  rx_resume [PORTS] = '{0.0, 0.0, 0.0, 0.0};
 
   logic ref_fast_clk = 1'b0;
   logic ref_slow_clk = 1'b0;
@@ -59,14 +60,22 @@ module capbuf_tb;
   end
 
   // A stopped receive clock halts low. The receive clocks share one phase,
-  // so their edges cost the simulator a single evaluation.
+  // so their edges cost the simulator a single evaluation. A stopped clock
+  // with a resume time set rises at exactly that time and runs on from
+  // there, off the shared phase.
   for (genvar n = 0; n < PORTS; n++) begin : g_rx_clock
     initial begin
       #1.1;
       forever begin
         #(rx_clk[n] ? rx_period[n] * rx_duty[n] : rx_period[n] * (1.0 - rx_duty[n]));
-        if (rx_running[n] || rx_clk[n])
+        if (rx_running[n] || rx_clk[n]) begin
           rx_clk[n] = ~rx_clk[n];
+        end else if (rx_resume[n] > $realtime) begin
+          #(rx_resume[n] - $realtime);
+          rx_resume[n]  = 0.0;
+          rx_running[n] = 1;
+          rx_clk[n]     = 1'b1;
+        end
       end
     end
   end
@@ -2560,6 +2569,67 @@ module capbuf_tb;
     check_counters("clock loss in mid-burst");
   endtask
 
+  // The receive clock of port 2 returns so that its first two edges fall
+  // into the core cycle in which the quiet count reaches 16. Their toggles
+  // cancel, so the core sees no edge until the one that completes the frame,
+  // and the loss is declared while that completion crosses. The return is
+  // swept over that window in steps of 1/32 of a core cycle, and at every
+  // point the frame leaves as a discard marker counted in LOST alone.
+  task automatic test_loss_return();
+    capbuf_frame cut;
+    realtime     stop_time;
+    realtime     quiet_start;
+    real         return_cycles;
+    bit [31:0]   seen;
+    bit [31:0]   kept;
+    bit [31:0]   lost;
+    bit [31:0]   words;
+    bring_up(0, 8.0, 0);
+    open_ports();
+    clear_counters();
+    arm();
+
+    for (int step = 0; step < 3; step++) begin
+      cut = new_frame(2, $urandom_range(24, 64));
+      cut.preamble = 1;
+      launch(cut);
+      cut.expect_lost = 1;
+      cut.lost_only   = 1;
+      stop_behind(cut);
+      stop_time = $realtime;
+
+      // The quiet count starts from the core edge that samples the last
+      // edge, or from one cycle earlier when the edge before it shares that
+      // core cycle and its toggle cancels
+      @(posedge m_axis_aclk);
+      quiet_start = $realtime;
+      if (quiet_start - stop_time < core_period() - rx_period[2])
+        quiet_start -= core_period();
+      return_cycles = 15.0 + (step + 0.25) / 32.0;
+      rx_resume[2]  = quiet_start + return_cycles * core_period();
+
+      wait_until(rx_resume[2] + 20 * core_period());
+      wait_live(2, 1, 5000, "after a clock return in the cycle of the loss");
+      reg_read(counter_reg(2, CNT_SEEN), seen);
+      reg_read(counter_reg(2, CNT_KEPT), kept);
+      reg_read(counter_reg(2, CNT_LOST), lost);
+      reg_read(REG_PERF_WORDS, words);
+      if (seen != step + 1 || kept != 0 || lost != step + 1 || words != 0)
+        capbuf_log::error($sformatf("clock return %0.3f core cycles into the quiet count: SEEN %0d, KEPT %0d, LOST %0d, %0d words written, expected %0d, 0, %0d and none",
+                                    return_cycles, seen, kept, lost, words, step + 1, step + 1));
+    end
+
+    // Back to the shared phase
+    rx_running[2] = 0;
+    @(posedge rx_clk[0]);
+    rx_resume[2] = $realtime + 2 * rx_period[0];
+    wait_until(rx_resume[2] + 1);
+
+    stop_capture();
+    check_traffic("clock return in the cycle of the loss");
+    check_counters("clock return in the cycle of the loss");
+  endtask
+
   // ----------------------------------------------------------------------------
   // Trigger, window and readout
   // ----------------------------------------------------------------------------
@@ -3905,7 +3975,7 @@ module capbuf_tb;
       "release": schedule = '{"release", "stale_words"};
       "depth":   schedule = '{"depth", "backlog"};
       "resets":  schedule = '{"resets", "mbist_reset", "reset_during_write", "reset_sfd"};
-      "enable":  schedule = '{"enable", "loss_record", "loss_marker"};
+      "enable":  schedule = '{"enable", "loss_record", "loss_marker", "loss_return"};
       "trigger": schedule = '{"trigger", "stream_rate"};
       "apb":     schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
                               "mbist_refuse_running", "mbist_midtest"};
@@ -3962,6 +4032,7 @@ module capbuf_tb;
       "loss_record":          return 100.0e3;
       "loss_marker":          return 120.0e3;
       "reset_sfd":            return 60.0e3;
+      "loss_return":          return 40.0e3;
       default: return -1.0;
     endcase
   endfunction
@@ -4196,6 +4267,14 @@ module capbuf_tb;
     take_turn("loss_marker");
     if (current_test == "loss_marker") begin
       test_loss_marker();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("loss_return");
+    if (current_test == "loss_return") begin
+      test_loss_return();
       next_test();
     end
   end
