@@ -223,18 +223,45 @@ module capbuf_port_regs #(
 
     // The frame marked lost at a clock loss is the next to complete on the
     // receive side, which counts it as it ended. It is counted in LOST alone.
-    // A completion that crosses in the cycle of the mark itself, which takes
-    // a restart within that cycle, stays counted as it ended.
+    // Its completion event crosses apart from the complete pointer that the
+    // head sees, so it can arrive a cycle before the mark, with it or later.
+    // Completions are therefore counted a cycle after they cross, and the
+    // first one counted in or after the cycle of the mark is the marked
+    // frame's. The entries ahead of an incomplete head completed and left
+    // well before that cycle.
+    logic kept_late;
+    logic rule_drop_late;
+    logic full_drop_late;
+    logic fcs_error_late;
+    logic aborted_late;
+    logic completed_late;
+    logic lost_now;
     logic lost_next;
-    logic completed;
 
-    assign completed = events[1] || events[2] || events[4] || events[6];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            kept_late      <= 1'b0;
+            rule_drop_late <= 1'b0;
+            full_drop_late <= 1'b0;
+            fcs_error_late <= 1'b0;
+            aborted_late   <= 1'b0;
+        end else begin
+            kept_late      <= events[1];
+            rule_drop_late <= events[2];
+            full_drop_late <= events[4];
+            fcs_error_late <= events[5];
+            aborted_late   <= events[6];
+        end
+    end
+
+    assign completed_late = kept_late || rule_drop_late || full_drop_late || aborted_late;
+    assign lost_now       = lost_next || mark_lost;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lost_next <= 1'b0;
         end else begin
-            lost_next <= (lost_next || mark_lost) && !completed && !in_reset;
+            lost_next <= lost_now && !completed_late && !in_reset;
         end
     end
 
@@ -244,11 +271,11 @@ module capbuf_port_regs #(
     logic [31:0]               counter_read;
 
     assign increment[0] = {5'd0, events[0]};
-    assign increment[1] = {5'd0, events[1] && !lost_next};
-    assign increment[2] = {5'd0, events[2] && !lost_next};
-    assign increment[3] = 6'(events[3]) + 6'(events[4] && !lost_next);
-    assign increment[4] = {5'd0, events[5] && !lost_next};
-    assign increment[5] = lost_entries + 6'(events[6]) + 6'(lost_next && (events[1] || events[2] || events[4]));
+    assign increment[1] = {5'd0, kept_late && !lost_now};
+    assign increment[2] = {5'd0, rule_drop_late && !lost_now};
+    assign increment[3] = 6'(events[3]) + 6'(full_drop_late && !lost_now);
+    assign increment[4] = {5'd0, fcs_error_late && !lost_now};
+    assign increment[5] = lost_entries + 6'(aborted_late) + 6'(lost_now && (kept_late || rule_drop_late || full_drop_late));
 
     for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
         logic        counter_clk;
