@@ -1524,7 +1524,9 @@ Run                    Content
                        through the reset release, and a full capture on ``scan_clk`` with ``scan_en`` at 0
 ``+test=enable``       port 2 disabled in each cycle from 8 before to 8 after a frame end and once mid-frame, and
                        its receive clock stopped for 20 us mid-frame, after the last byte of a frame while other
-                       ports release newer records, behind a record that waits at the head, and in mid-burst
+                       ports release newer records, behind a record that waits at the head, in mid-burst, and
+                       after the last byte with its return swept in steps of 1/32 of a core cycle through the
+                       cycle in which the loss is declared
 ``+test=trigger``      trigger stages, ``FORCE``, ``STOP``, ``PRE_DEPTH``, ``POST_SHORT``, ``POST_KEPT``, the start
                        rule after wraps, readout with ``m_axis_tready`` stalls and a stall on the last word, and a
                        capture of about 850 words read out with ``m_axis_tready`` at 1 on each core reference, a
