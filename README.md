@@ -117,7 +117,6 @@ These are open and were left as they are. They describe release 2.1.
 | The two-port buffers' write port is tested through its BIST set at the core clock | the self-test writes at 115 MHz (8.695 ns) in `gbe`, where the receive side writes at 125 MHz (8.0 ns) in function |
 | The fast-corner SRAM views are at -55 C, the cells at -40 C | hold into the SRAMs is judged at a colder corner than the logic, so those figures are estimates |
 | The core clock skew across both levels is 0.908 ns against 0.8 ns (run S10) | the top's latest register is clocked 3.754 ns after the mux input and the earliest partition sink, a two-port buffer's clock pin, 0.908 ns before it. A delay at the partitions' clock pins closes the gap only by as much setup as the merge's paths from the partitions have, so the skew stays over the limit (release 2.0's attempts, runs/release_2_0.rst, section 6) |
-| A receive clock that returns in the very core cycle in which its loss is declared | the frame then leaves as a discard marker but can be counted in `KEPT` rather than `LOST`; `SEEN` still equals the sum of the other counters |
 | The core half of the APB handshake still takes its link reset asynchronously | a link reset that falls within a flop's setup window of the core edge that performs a write can let one of the write's registers take the write and another not (for `TIME_HI`, the count's load and its value). The reset race bench shows no such split, because it moves a clear to either side of the edge, never into the window |
 | Top layout results move by tenths of a nanosecond between runs of nearly the same input; T8 did not finish detailed routing, and T13 diverged on a partition whose pins placement had moved | the same input gives the same layout to the byte (S4 rebuilt P11, T16 and E3 exactly), but each change to the top's constraints, scripts or the partition's pins needs a new sign-off run |
 | The layout's reports of each sign-off mode load both corners in one session | a generated clock's latency can mix the corners there, so those reports guide the layout and sign-off, one corner a session, decides |
