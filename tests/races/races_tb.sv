@@ -18,21 +18,30 @@ module races_tb;
     localparam realtime LEAD = 0.2;
     localparam realtime SKEW = 0.5;
 
-    localparam logic [11:0] REG_CTRL      = 12'h004;
-    localparam logic [11:0] REG_PRE_DEPTH = 12'h014;
-    localparam logic [11:0] REG_TIME_LO   = 12'h020;
-    localparam logic [11:0] REG_TIME_HI   = 12'h024;
-    localparam logic [11:0] RULE_CTRL     = 12'ha00;
-    localparam logic [11:0] RULE_VALUE    = 12'haa4;
-    localparam logic [11:0] WAIT_CTRL     = 12'hc00;
+    localparam logic [11:0] REG_CTRL       = 12'h004;
+    localparam logic [11:0] REG_IRQ_STATUS = 12'h010;
+    localparam logic [11:0] REG_PRE_DEPTH  = 12'h014;
+    localparam logic [11:0] REG_TIME_LO    = 12'h020;
+    localparam logic [11:0] REG_TIME_HI    = 12'h024;
+    localparam logic [11:0] REG_MBIST_CTRL = 12'h0c0;
+    localparam logic [11:0] RULE_CTRL      = 12'ha00;
+    localparam logic [11:0] RULE_VALUE     = 12'haa4;
+    localparam logic [11:0] WAIT_CTRL      = 12'hc00;
 
-    localparam logic [31:0] TIME_LOW   = 32'h8000_0000;
-    localparam logic [31:0] TIME_HIGH  = 32'h0000_00ab;
-    localparam logic [31:0] RULE_OLD   = 32'h1111_1111;
-    localparam logic [31:0] RULE_NEW   = 32'ha5c3_5a3d;
-    localparam logic [31:0] DEPTH      = 32'h0000_0123;
-    localparam logic [31:0] CTRL_FIRST = 32'h0000_1502;
-    localparam logic [31:0] CTRL_NEXT  = 32'h0000_2a04;
+    localparam logic [31:0] TIME_LOW    = 32'h8000_0000;
+    localparam logic [31:0] TIME_HIGH   = 32'h0000_00ab;
+    localparam logic [31:0] TIME_LOW_0  = 32'h4000_0000;
+    localparam logic [31:0] TIME_HIGH_0 = 32'h0000_0012;
+    localparam logic [31:0] RULE_OLD    = 32'h1111_1111;
+    localparam logic [31:0] RULE_NEW    = 32'ha5c3_5a3d;
+    localparam logic [31:0] DEPTH       = 32'h0000_0123;
+    localparam logic [31:0] CTRL_FIRST  = 32'h0000_1502;
+    localparam logic [31:0] CTRL_NEXT   = 32'h0000_2a04;
+
+    // Commands
+    localparam logic [31:0] ARM   = 32'd1;
+    localparam logic [31:0] START = 32'd2;
+    localparam logic [31:0] STOP  = 32'd4;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -152,13 +161,53 @@ module races_tb;
     always @(dut.cfg_addr)          late_cfg_addr  <= #SKEW dut.cfg_addr;
     always @(dut.cfg_wdata)         late_cfg_wdata <= #SKEW dut.cfg_wdata;
 
+    // Qualifiers of single registers, taken from the decode ahead of them
+    logic       time_high_now;
+    logic       late_time_high;
+    logic [2:0] irq_clear_now;
+    logic [2:0] late_irq_clear;
+    logic [1:0] command_now;
+    logic [1:0] late_command;
+
+    assign time_high_now = dut.u_registers.write && (dut.u_registers.word == REG_TIME_HI[7:2]);
+    assign irq_clear_now = dut.u_registers.write_irq_status ? dut.u_registers.request_wdata[2:0] : 3'd0;
+    assign command_now   = {dut.u_registers.write_mbist_ctrl && dut.u_registers.request_wdata[0],
+                            dut.u_registers.write_ctrl && dut.u_registers.command[0]};
+
+    always @(time_high_now) late_time_high <= #SKEW time_high_now;
+    always @(irq_clear_now) late_irq_clear <= #SKEW irq_clear_now;
+    always @(command_now)   late_command   <= #SKEW command_now;
+
+    // Copies of the ARM and self-test start registers whose inputs arrive
+    // SKEW late, as a second register of the same write would see them
+    logic [1:0] command_copy;
+
+    always @(posedge dut.core_clk or negedge dut.core_reset_n) begin
+        if (!dut.core_reset_n)
+            command_copy <= '0;
+        else
+            command_copy <= late_command;
+    end
+
+    // Port 1's request_valid as the bench takes it, from cfg_valid SKEW late
+    logic port_valid_copy;
+
+    always @(posedge dut.core_clk or negedge dut.u_port1.core_rst_n_synced) begin
+        if (!dut.u_port1.core_rst_n_synced)
+            port_valid_copy <= 1'b0;
+        else
+            port_valid_copy <= late_valid;
+    end
+
     // Each copy must equal its source when the force takes it over
     task automatic check_copies();
         check(late_write === dut.request_write && late_address === dut.request_address
               && late_wdata === dut.request_wdata && late_core_link === dut.link_core_reset_n
               && late_apb_link === dut.link_apb_reset_n && late_alive === dut.core_alive
               && late_valid === dut.cfg_valid[1] && late_cfg_write === dut.cfg_write
-              && late_cfg_addr === dut.cfg_addr && late_cfg_wdata === dut.cfg_wdata,
+              && late_cfg_addr === dut.cfg_addr && late_cfg_wdata === dut.cfg_wdata
+              && late_time_high === time_high_now && late_irq_clear === irq_clear_now
+              && late_command === command_now && port_valid_copy === dut.u_port1.u_regs.request_valid,
               "a skewed copy differs from its source");
     endtask
 
@@ -187,6 +236,28 @@ module races_tb;
         if (data)    force dut.u_port1.cfg_wdata = late_cfg_wdata;
     endtask
 
+    // One of two registers of a write sees its qualifier late: the count's
+    // load flop against the value's clock gate, bit 2 of IRQ_STATUS against
+    // bits 1 and 0, and port 1's request_valid against the request
+    // registers' clock gate. The port's bus inputs and the gate's enable are
+    // one net in the simulator, so request_valid itself is forced to the
+    // bench's copy.
+    task automatic skew_time_load();
+        check_copies();
+        force dut.u_registers.write_time_high         = late_time_high;
+        force dut.u_registers.u_time_high_gate.enable = time_high_now;
+    endtask
+
+    task automatic skew_irq_clear();
+        check_copies();
+        force dut.u_registers.irq_clear = {late_irq_clear[2], irq_clear_now[1:0]};
+    endtask
+
+    task automatic skew_request_valid();
+        check_copies();
+        force dut.u_port1.u_regs.request_valid = port_valid_copy;
+    endtask
+
     task automatic skew_alive();
         check_copies();
         force dut.u_apb.core_alive = late_alive;
@@ -202,6 +273,10 @@ module races_tb;
         release dut.u_registers.request_address;
         release dut.u_registers.request_wdata;
         release dut.u_registers.link_rst_n;
+        release dut.u_registers.write_time_high;
+        release dut.u_registers.u_time_high_gate.enable;
+        release dut.u_registers.irq_clear;
+        release dut.u_port1.u_regs.request_valid;
         release dut.u_port1.cfg_valid;
         release dut.u_port1.cfg_write;
         release dut.u_port1.cfg_addr;
@@ -450,6 +525,138 @@ module races_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Cases of one write's registers at an APB reset
+    // ------------------------------------------------------------------------
+
+    // A TIME_HI write after an earlier one. The count is loaded with the
+    // written value or not at all, never with the earlier value.
+    task automatic time_load_split(input string case_name);
+        logic [31:0] data;
+        logic        error;
+        bit          abandoned;
+        logic [31:0] low;
+        logic [31:0] high;
+        begin_case(case_name);
+        write_register(REG_TIME_LO, TIME_LOW_0);
+        write_register(REG_TIME_HI, TIME_HIGH_0);
+        write_register(REG_TIME_LO, TIME_LOW);
+        skew_time_load();
+        fork
+            access(1, REG_TIME_HI, TIME_HIGH, data, error, abandoned);
+            begin
+                apb_reset_at_core_edge(0);
+                #(PROBE);
+                check(dut.u_registers.u_time_high_gate.enable === 1'b0
+                      && dut.u_registers.write_time_high === 1'b1, "the count's load is not late");
+                $display("RESULT %-26s load %b, value 0x%012h", case_name, dut.time_load, dut.time_load_value);
+                check(dut.time_load !== 1'b1 || dut.time_load_value === {TIME_HIGH[15:0], TIME_LOW},
+                      $sformatf("count loaded with 0x%012h", dut.time_load_value));
+            end
+        join
+        #(RESET_LENGTH);
+        apb_presetn = 1'b1;
+        #(SETTLE);
+        unskew();
+        read_register(REG_TIME_LO, low);
+        read_register(REG_TIME_HI, high);
+        $display("RESULT %-26s TIME_HI 0x%08h, TIME_LO 0x%08h", case_name, high, low);
+        check(high === TIME_HIGH || high === TIME_HIGH_0, $sformatf("TIME_HI 0x%08h", high));
+        end_case();
+    endtask
+
+    // An IRQ_STATUS write of 1 to the freeze and readout-done bits clears
+    // both or neither
+    task automatic irq_clear_split(input string case_name);
+        logic [31:0] data;
+        logic        error;
+        bit          abandoned;
+        logic [31:0] status;
+        begin_case(case_name);
+        write_register(REG_CTRL, ARM);
+        write_register(REG_CTRL, STOP);
+        write_register(REG_CTRL, START);
+        #(SETTLE);
+        read_register(REG_IRQ_STATUS, status);
+        check(status === 32'h6, $sformatf("IRQ_STATUS 0x%08h before the case", status));
+        skew_irq_clear();
+        fork
+            access(1, REG_IRQ_STATUS, 32'h6, data, error, abandoned);
+            begin
+                apb_reset_at_core_edge(0);
+                #(PROBE);
+                check(irq_clear_now === 3'd0 && dut.u_registers.irq_clear === 3'b100,
+                      "bit 2 of the clear is not late");
+            end
+        join
+        #(RESET_LENGTH);
+        apb_presetn = 1'b1;
+        #(SETTLE);
+        unskew();
+        read_register(REG_IRQ_STATUS, status);
+        $display("RESULT %-26s IRQ_STATUS 0x%08h", case_name, status);
+        check(status === 32'h6 || status === 32'h0, $sformatf("IRQ_STATUS 0x%08h after a write of 0x6", status));
+        end_case();
+    endtask
+
+    // An ARM or MBIST_CTRL.START write. Its register and the bench's copy
+    // take the write together or not at all.
+    task automatic command_split(input string case_name, input bit mbist);
+        logic [31:0] data;
+        logic        error;
+        bit          abandoned;
+        logic [1:0]  taken;
+        begin_case(case_name);
+        fork
+            access(1, mbist ? REG_MBIST_CTRL : REG_CTRL, mbist ? 32'd1 : ARM, data, error, abandoned);
+            begin
+                apb_reset_at_core_edge(0);
+                #(PROBE);
+                check(command_now[mbist] === 1'b0 && late_command[mbist] === 1'b1,
+                      "the copy's input is not late");
+                taken = {dut.mbist_start, dut.cmd_arm};
+                $display("RESULT %-26s register %b, copy %b", case_name, taken[mbist], command_copy[mbist]);
+                check(taken[mbist] === command_copy[mbist], "the register and its copy differ");
+            end
+        join
+        #(RESET_LENGTH);
+        apb_presetn = 1'b1;
+        #(SETTLE);
+        end_case();
+    endtask
+
+    // A rule write that reaches port 1 at the edge under test. The port
+    // performs it with its data or not at all, and never repeats the access
+    // before it.
+    task automatic request_split(input string case_name);
+        logic [31:0] data;
+        logic        error;
+        bit          abandoned;
+        logic [31:0] rule;
+        begin_case(case_name);
+        write_register(RULE_VALUE, RULE_OLD);
+        skew_request_valid();
+        fork
+            access(1, RULE_VALUE, RULE_NEW, data, error, abandoned);
+            begin
+                apb_reset_at_core_edge(1);
+                #(PROBE);
+                check(dut.cfg_valid[1] === 1'b0 && late_valid === 1'b1, "port 1's request_valid is not late");
+                $display("RESULT %-26s request_valid %b, data 0x%08h", case_name,
+                         dut.u_port1.u_regs.request_valid, dut.u_port1.u_regs.request_data);
+                check(dut.u_port1.u_regs.request_valid !== 1'b1 || dut.u_port1.u_regs.request_data === RULE_NEW,
+                      "port 1 performs an access with the data of the one before");
+            end
+        join
+        #(RESET_LENGTH);
+        apb_presetn = 1'b1;
+        #(SETTLE);
+        unskew();
+        read_register(RULE_VALUE, rule);
+        check(rule === RULE_OLD || rule === RULE_NEW, $sformatf("rule value 0x%08h is neither value", rule));
+        end_case();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Cases at a core reset
     // ------------------------------------------------------------------------
 
@@ -535,6 +742,13 @@ module races_tb;
         rule_write("rule_data_first",    1, 1, 1, 0);
         rule_write("rule_address_first", 1, 1, 0, 1);
         rule_write("rule_valid_first",   0, 1, 1, 1);
+
+        // APB reset between the sampling points of two registers of a write
+        time_load_split("time_hi_load_late");
+        irq_clear_split("irq_status_bit_late");
+        command_split("arm_copy_late",         0);
+        command_split("mbist_start_copy_late", 1);
+        request_split("rule_request_late");
 
         // Core reset at the pclk edge that completes an answered access
         answered_access("read_response_first",    1, 0);
