@@ -90,7 +90,7 @@ module capbuf (
     logic core_reset_n;
     logic apb_reset_n;
     logic link_pin_n;
-    logic link_core_reset_n;
+    logic link_core_ready;
     logic link_apb_reset_n;
     logic core_alive;
 
@@ -112,11 +112,17 @@ module capbuf (
         .rst_out_n (apb_reset_n)
     );
 
-    capbuf_reset_sync u_link_core_reset_sync (
-        .clk       (core_clk),
-        .rst_in_n  (link_pin_n),
-        .test_mode (test_mode),
-        .rst_out_n (link_core_reset_n)
+    // The core half takes the link reset as data, so that its registers clear
+    // only at core edges and all registers of one write see one qualifier.
+    // The request toggle, which the APB half clears at once, crosses in three
+    // stages against these two, so the core sees the link reset first while
+    // the pin reaches this synchronizer within one core period, less setup,
+    // of the toggle's clear. The 8.0 ns bound on the reset pins keeps that.
+    capbuf_sync u_link_core_ready_sync (
+        .clk   (core_clk),
+        .rst_n (core_reset_n),
+        .d     (link_pin_n),
+        .q     (link_core_ready)
     );
 
     capbuf_reset_sync u_link_apb_reset_sync (
@@ -676,7 +682,7 @@ module capbuf (
     ) u_registers (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
-        .link_rst_n         (link_core_reset_n),
+        .link_ready         (link_core_ready),
         .scan_en            (scan_en),
         .request            (request),
         .request_write      (request_write),

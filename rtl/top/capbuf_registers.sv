@@ -7,7 +7,7 @@ module capbuf_registers #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
-    input  logic                  link_rst_n,
+    input  logic                  link_ready,
     input  logic                  scan_en,
     input  logic                  request,
     input  logic                  request_write,
@@ -101,6 +101,7 @@ module capbuf_registers #(
     // Request handshake, core side
     // ------------------------------------------------------------------------
 
+    logic [2:0] request_stages;
     logic       request_sync;
     logic       port_busy;
     logic [1:0] port_select;
@@ -110,14 +111,21 @@ module capbuf_registers #(
     logic       top_access;
     logic       port_finish;
 
-    capbuf_sync u_request_sync (
-        .clk   (clk),
-        .rst_n (link_rst_n),
-        .d     (request),
-        .q     (request_sync)
-    );
+    // Three stages, one more than link_ready has, so that a link reset is
+    // seen before the APB side's cleared request toggle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_stages <= '0;
+        end else if (!link_ready) begin
+            request_stages <= '0;
+        end else begin
+            request_stages <= {request_stages[1:0], request};
+        end
+    end
 
-    assign pending     = (request_sync != acknowledge) && !port_busy;
+    assign request_sync = request_stages[2];
+
+    assign pending     = (request_sync != acknowledge) && !port_busy && link_ready;
     assign port_access = pending && request_address[11] && !port_refused;
     assign top_access  = pending && !request_address[11];
     assign port_finish = port_busy && cfg_done[port_select];
@@ -491,13 +499,15 @@ module capbuf_registers #(
 
     capbuf_clock_gate u_read_word_gate (
         .clk     (clk),
-        .enable  (read && (read_wait == 2'd0)),
+        .enable  ((read && (read_wait == 2'd0)) || !link_ready),
         .scan_en (scan_en),
         .gclk    (read_word_clock)
     );
 
-    always_ff @(posedge read_word_clock or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always_ff @(posedge read_word_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            read_word <= '0;
+        end else if (!link_ready) begin
             read_word <= '0;
         end else begin
             read_word <= word;
@@ -506,21 +516,25 @@ module capbuf_registers #(
 
     capbuf_clock_gate u_bank_select_gate (
         .clk     (clk),
-        .enable  (bank_read && (read_wait == 2'd0)),
+        .enable  ((bank_read && (read_wait == 2'd0)) || !link_ready),
         .scan_en (scan_en),
         .gclk    (bank_select_clock)
     );
 
-    always_ff @(posedge bank_select_clock or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always_ff @(posedge bank_select_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            mbist_bank_select <= '0;
+        end else if (!link_ready) begin
             mbist_bank_select <= '0;
         end else begin
             mbist_bank_select <= 3'(word - REG_MBIST_UNIT);
         end
     end
 
-    always_ff @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_wait <= '0;
+        end else if (!link_ready) begin
             read_wait <= '0;
         end else if (read_pending) begin
             read_wait <= read_wait + 2'd1;
@@ -616,22 +630,20 @@ module capbuf_registers #(
         cfg_wdata <= request_wdata;
     end
 
-    always_ff @(posedge cfg_clock or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_valid   <= '0;
+            port_busy   <= 1'b0;
             port_select <= '0;
-        end else begin
-            port_select <= request_address[10:9];
-        end
-    end
-
-    always_ff @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
-            cfg_valid <= '0;
-            port_busy <= 1'b0;
+        end else if (!link_ready) begin
+            cfg_valid   <= '0;
+            port_busy   <= 1'b0;
+            port_select <= '0;
         end else begin
             cfg_valid <= port_access ? (4'd1 << request_address[10:9]) : '0;
             if (port_access) begin
-                port_busy <= 1'b1;
+                port_busy   <= 1'b1;
+                port_select <= request_address[10:9];
             end else if (port_finish) begin
                 port_busy <= 1'b0;
             end
@@ -654,10 +666,14 @@ module capbuf_registers #(
         .gclk    (response_clock)
     );
 
-    always_ff @(posedge response_clock or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    // The acknowledge sits outside the response gate, so that its link
+    // clear never loads the response while the APB side reads it
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             acknowledge <= 1'b0;
-        end else begin
+        end else if (!link_ready) begin
+            acknowledge <= 1'b0;
+        end else if (finish) begin
             acknowledge <= !acknowledge;
         end
     end

@@ -153,7 +153,7 @@ module races_tb;
     always @(dut.request_write)     late_write     <= #SKEW dut.request_write;
     always @(dut.request_address)   late_address   <= #SKEW dut.request_address;
     always @(dut.request_wdata)     late_wdata     <= #SKEW dut.request_wdata;
-    always @(dut.link_core_reset_n) late_core_link <= #SKEW dut.link_core_reset_n;
+    always @(dut.link_core_ready)   late_core_link <= #SKEW dut.link_core_ready;
     always @(dut.link_apb_reset_n)  late_apb_link  <= #SKEW dut.link_apb_reset_n;
     always @(dut.core_alive)        late_alive     <= #SKEW dut.core_alive;
     always @(dut.cfg_valid[1])      late_valid     <= #SKEW dut.cfg_valid[1];
@@ -202,7 +202,7 @@ module races_tb;
     // Each copy must equal its source when the force takes it over
     task automatic check_copies();
         check(late_write === dut.request_write && late_address === dut.request_address
-              && late_wdata === dut.request_wdata && late_core_link === dut.link_core_reset_n
+              && late_wdata === dut.request_wdata && late_core_link === dut.link_core_ready
               && late_apb_link === dut.link_apb_reset_n && late_alive === dut.core_alive
               && late_valid === dut.cfg_valid[1] && late_cfg_write === dut.cfg_write
               && late_cfg_addr === dut.cfg_addr && late_cfg_wdata === dut.cfg_wdata
@@ -217,7 +217,7 @@ module races_tb;
         check_copies();
         force dut.u_registers.request_write   = late_write;
         force dut.u_registers.request_address = late_address;
-        force dut.u_registers.link_rst_n      = late_core_link;
+        force dut.u_registers.link_ready      = late_core_link;
     endtask
 
     task automatic skew_access();
@@ -272,7 +272,7 @@ module races_tb;
         release dut.u_registers.request_write;
         release dut.u_registers.request_address;
         release dut.u_registers.request_wdata;
-        release dut.u_registers.link_rst_n;
+        release dut.u_registers.link_ready;
         release dut.u_registers.write_time_high;
         release dut.u_registers.u_time_high_gate.enable;
         release dut.u_registers.irq_clear;
@@ -467,11 +467,10 @@ module races_tb;
                 apb_reset_at_core_edge(0);
                 #(PROBE);
                 if (decode_late)
-                    check(dut.link_core_reset_n === 1'b0 && dut.u_registers.link_rst_n === 1'b1,
-                          "the register block's link reset is not late");
+                    check(dut.link_pin_n === 1'b0 && dut.u_registers.link_ready === 1'b1,
+                          "the register block's link signal is not late");
                 else
-                    check(dut.u_registers.link_rst_n === 1'b0
-                          && dut.u_registers.request_wdata === TIME_HIGH,
+                    check(dut.link_pin_n === 1'b0 && dut.u_registers.request_wdata === TIME_HIGH,
                           "the link reset is not ahead of the access");
             end
         join
