@@ -43,6 +43,8 @@ module races_tb;
     localparam logic [31:0] START = 32'd2;
     localparam logic [31:0] STOP  = 32'd4;
 
+    localparam logic [1:0] ISSUE = 2'd1;
+
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
@@ -199,6 +201,21 @@ module races_tb;
             port_valid_copy <= late_valid;
     end
 
+    // issued as the bench takes it, from the APB side's link_ready SKEW late
+    logic late_link_ready;
+    logic issued_copy;
+
+    always @(dut.u_apb.link_ready) late_link_ready <= #SKEW dut.u_apb.link_ready;
+
+    always @(posedge dut.pclk or negedge dut.apb_reset_n) begin
+        if (!dut.apb_reset_n)
+            issued_copy <= 1'b0;
+        else if (!dut.u_apb.alive)
+            issued_copy <= 1'b0;
+        else if ((dut.u_apb.phase == ISSUE) && late_link_ready)
+            issued_copy <= !issued_copy;
+    end
+
     // Each copy must equal its source when the force takes it over
     task automatic check_copies();
         check(late_write === dut.request_write && late_address === dut.request_address
@@ -207,7 +224,8 @@ module races_tb;
               && late_valid === dut.cfg_valid[1] && late_cfg_write === dut.cfg_write
               && late_cfg_addr === dut.cfg_addr && late_cfg_wdata === dut.cfg_wdata
               && late_time_high === time_high_now && late_irq_clear === irq_clear_now
-              && late_command === command_now && port_valid_copy === dut.u_port1.u_regs.request_valid,
+              && late_command === command_now && port_valid_copy === dut.u_port1.u_regs.request_valid
+              && late_link_ready === dut.u_apb.link_ready && issued_copy === dut.u_apb.issued,
               "a skewed copy differs from its source");
     endtask
 
@@ -728,6 +746,54 @@ module races_tb;
         end_case();
     endtask
 
+    // A read that the APB side issues at the pclk edge under test, with the
+    // core reset LEAD before that edge. The access sequence and the bench's
+    // copy of issued take the link reset at the same edge, and the access
+    // ends with an error.
+    task automatic issue_at_core_reset(input string case_name);
+        logic [31:0] data;
+        logic        error;
+        bit          abandoned;
+        int          edges;
+        begin_case(case_name);
+        check_copies();
+        fork
+            access(0, REG_PRE_DEPTH, '0, data, error, abandoned);
+            begin
+                edges = 0;
+                forever begin
+                    @(posedge dut.pclk);
+                    #(PROBE);
+                    if (dut.u_apb.phase === ISSUE)
+                        break;
+                    if (++edges > 100) begin
+                        check(0, "the access never left IDLE");
+                        break;
+                    end
+                end
+                #(PCLK_PERIOD - PROBE - LEAD);
+                check(dut.u_apb.link_ready === 1'b1 && dut.u_apb.alive === 1'b1, "the access cannot issue");
+                reset_time = $realtime;
+                core_rst_n = 1'b0;
+                @(posedge dut.pclk);
+                check($realtime - reset_time < LEAD + 0.01, "no pclk edge right after the reset");
+                #(PROBE);
+                check(dut.u_apb.link_ready === 1'b0 && late_link_ready === 1'b1,
+                      "issued's copy does not see the link reset late");
+                $display("RESULT %-26s phase %0d, issued %b, copy %b", case_name, dut.u_apb.phase,
+                         dut.u_apb.issued, issued_copy);
+                check(dut.u_apb.issued === issued_copy, "issued and its copy differ");
+            end
+        join
+        $display("RESULT %-26s pslverr %b, prdata 0x%08h", case_name, error, data);
+        check(!abandoned && error === 1'b1 && data === 32'd0,
+              $sformatf("read in core reset answered with pslverr %b and 0x%08h", error, data));
+        #(RESET_LENGTH);
+        core_rst_n = 1'b1;
+        #(SETTLE);
+        end_case();
+    endtask
+
     // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
@@ -758,6 +824,9 @@ module races_tb;
         waiting_write("wait_link_first_request_1", 1, 1);
         waiting_write("wait_link_first_request_0", 1, 0);
         waiting_write("wait_alive_first",          0, 1);
+
+        // Core reset at the pclk edge that issues an access
+        issue_at_core_reset("issue_copy_late");
 
         $display("RESULT %0d cases, %0d failed", cases, failures);
         $display("RESULT end of run");
