@@ -64,14 +64,16 @@ module capbuf_apb (
     logic       finish;
     logic       finish_error;
 
-    // core_alive falls at any time in a core reset. It is taken into one flop
-    // first, so that the end of an access, its error and its read data are
-    // decided from the same value at a pclk edge.
+    // core_alive and the link reset fall at any time in a core reset. Each is
+    // taken into one flop first, so that the end of an access, its error, its
+    // read data and issued are decided from the same values at a pclk edge.
     always_ff @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
-            alive <= 1'b0;
+            alive      <= 1'b0;
+            link_ready <= 1'b0;
         end else begin
-            alive <= core_alive;
+            alive      <= core_alive;
+            link_ready <= link_rst_n;
         end
     end
 
@@ -142,13 +144,9 @@ module capbuf_apb (
 
     always_ff @(posedge pclk or negedge link_rst_n) begin
         if (!link_rst_n) begin
-            link_ready <= 1'b0;
-            request    <= 1'b0;
-        end else begin
-            link_ready <= 1'b1;
-            if ((phase == ISSUE) && alive && link_ready) begin
-                request <= !request;
-            end
+            request <= 1'b0;
+        end else if ((phase == ISSUE) && alive && link_ready) begin
+            request <= !request;
         end
     end
 
