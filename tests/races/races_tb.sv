@@ -18,6 +18,11 @@ module races_tb;
     localparam realtime LEAD = 0.2;
     localparam realtime SKEW = 0.5;
 
+    // The reset pins' bound, taken as the delay from the pins to the core's
+    // link synchronizer
+    localparam realtime LINK_DELAY = 8.0;
+
+    localparam logic [11:0] REG_ID         = 12'h000;
     localparam logic [11:0] REG_CTRL       = 12'h004;
     localparam logic [11:0] REG_IRQ_STATUS = 12'h010;
     localparam logic [11:0] REG_PRE_DEPTH  = 12'h014;
@@ -191,6 +196,10 @@ module races_tb;
             command_copy <= late_command;
     end
 
+    logic late_link_pin;
+
+    always @(apb_presetn or core_rst_n) late_link_pin <= #LINK_DELAY apb_presetn & core_rst_n;
+
     // Port 1's request_valid as the bench takes it, from cfg_valid SKEW late
     logic port_valid_copy;
 
@@ -225,7 +234,8 @@ module races_tb;
               && late_cfg_addr === dut.cfg_addr && late_cfg_wdata === dut.cfg_wdata
               && late_time_high === time_high_now && late_irq_clear === irq_clear_now
               && late_command === command_now && port_valid_copy === dut.u_port1.u_regs.request_valid
-              && late_link_ready === dut.u_apb.link_ready && issued_copy === dut.u_apb.issued,
+              && late_link_ready === dut.u_apb.link_ready && issued_copy === dut.u_apb.issued
+              && late_link_pin === dut.link_pin_n,
               "a skewed copy differs from its source");
     endtask
 
@@ -276,6 +286,11 @@ module races_tb;
         force dut.u_port1.u_regs.request_valid = port_valid_copy;
     endtask
 
+    task automatic skew_link_pin();
+        check_copies();
+        force dut.u_link_core_ready_sync.d = late_link_pin;
+    endtask
+
     task automatic skew_alive();
         check_copies();
         force dut.u_apb.core_alive = late_alive;
@@ -295,6 +310,7 @@ module races_tb;
         release dut.u_registers.u_time_high_gate.enable;
         release dut.u_registers.irq_clear;
         release dut.u_port1.u_regs.request_valid;
+        release dut.u_link_core_ready_sync.d;
         release dut.u_port1.cfg_valid;
         release dut.u_port1.cfg_write;
         release dut.u_port1.cfg_addr;
@@ -673,6 +689,43 @@ module races_tb;
         end_case();
     endtask
 
+    // An APB reset after an answered TIME_HI write, with the request toggle
+    // at 1 and the link signal reaching the core LINK_DELAY after the pin.
+    // The core sees the link reset no later than the cleared toggle, so it
+    // never loads the count a second time.
+    int time_loads;
+
+    always @(posedge dut.core_clk) begin
+        if (dut.time_load === 1'b1)
+            time_loads++;
+    end
+
+    task automatic held_write(input string case_name);
+        logic [31:0] data;
+        int          loads;
+        begin_case(case_name);
+        read_register(REG_ID, data);
+        write_register(REG_TIME_LO, TIME_LOW);
+        write_register(REG_TIME_HI, TIME_HIGH);
+        check(dut.u_apb.request === 1'b1, "the request toggle is not at 1");
+        skew_link_pin();
+        loads = time_loads;
+        @(posedge dut.core_clk);
+        #(CORE_PERIOD - LEAD);
+        apb_presetn = 1'b0;
+        @(posedge dut.core_clk);
+        #(PROBE);
+        check(dut.u_apb.request === 1'b0 && dut.u_link_core_ready_sync.d === 1'b1,
+              "the link signal is not late at the core");
+        #(RESET_LENGTH);
+        apb_presetn = 1'b1;
+        #(SETTLE);
+        unskew();
+        $display("RESULT %-26s count loads after the write %0d", case_name, time_loads - loads);
+        check(time_loads == loads, "the write was performed again");
+        end_case();
+    endtask
+
     // ------------------------------------------------------------------------
     // Cases at a core reset
     // ------------------------------------------------------------------------
@@ -814,6 +867,9 @@ module races_tb;
         command_split("arm_copy_late",         0);
         command_split("mbist_start_copy_late", 1);
         request_split("rule_request_late");
+
+        // APB reset after an answered write, with the link signal late
+        held_write("held_write_link_late");
 
         // Core reset at the pclk edge that completes an answered access
         answered_access("read_response_first",    1, 0);
