@@ -138,8 +138,14 @@ reason = "ownership token of each reference into the token synchronizer of the o
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request", "u_registers.acknowledge", "u_registers.irq_level"]
-reason = "APB request and acknowledge toggles and the interrupt level"
+from   = ["u_apb.request"]
+stages = 3
+reason = "APB request toggle, one stage more than the core's link signal, so that a link reset is seen before the toggle's clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.acknowledge", "u_registers.irq_level"]
+reason = "APB acknowledge toggle and the interrupt level"
 
 [[crossing]]
 scheme = "qualified"
@@ -175,7 +181,7 @@ reason = "scan chain inputs, ignored while scan_en is low"
 scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["gbe", "fe"]
-reason = "raw pin resets, released through two-stage reset synchronizers"
+reason = "raw pin resets, released through two-stage reset synchronizers, and both pins as data into the core's link synchronizer"
 
 # =============================================================================
 # Structure and scan
