@@ -6,9 +6,9 @@
 # APB and core
 # =============================================================================
 
-# Requests and acknowledges cross through two-flop synchronizers, and the
-# held address, data and read data are sampled only after them. The shorter
-# period bounds both directions.
+# The request toggle crosses through three flops and the acknowledge through
+# two, and the held address, data and read data are sampled only after them.
+# The shorter period bounds both directions.
 set apb_bound [expr {min($apb_period, $core_period)}]
 
 # APB request toggle and held address and write data into core_clk.
