@@ -146,9 +146,12 @@ Reset                   Effect
                         ``MBIST_STATUS`` and every ``MBIST_ADDRESS[u]`` read 0. The access in
                         progress may be cut short, and the memories hold test patterns.
 ``apb_presetn``         The APB interface returns to idle and ``irq`` is 0. Core registers are
-                        kept. An access that was in flight is abandoned: a write that had already
-                        reached the core is kept and never repeated, and one that had not is
-                        lost. A memory self-test in progress runs on, and its status is kept.
+                        kept. An access that was in flight is abandoned. The reset reaches the
+                        core two or three core cycles after ``apb_presetn`` falls. A write that
+                        the core performs before then is kept and never repeated, and a later
+                        one is lost. A write is performed with its data in every register that
+                        it loads, or not at all. A memory self-test in progress runs on, and its
+                        status is kept.
 ======================  ==========================================================================
 
 A receive reset has no effect on a memory self-test in progress, since every

@@ -323,9 +323,10 @@ Every crossing (descriptor queue, buffer pointers, event counters, the port
 enable handshake and the APB handshake) is reset as one unit. Each half is held
 in reset while either domain's reset is asserted, with the other domain's
 reset brought in through a reset synchronizer of the half's clock. Assertion
-reaches both halves at once, and each half leaves reset two of its clock
-cycles after the later of the two releases, so both halves are in their reset
-state before either leaves it.
+reaches both halves at once, except at the core half of the APB handshake
+described below, and each half leaves reset two of its clock cycles after the
+later of the two releases, so both halves are in their reset state before
+either leaves it.
 The receive reset alone follows the sequence of section 3.2.
 
 The APB handshake holds the access (write flag, address and write data) in
@@ -337,6 +338,24 @@ and a reset that cleared it could reach a register that the other side loads
 from it in that cycle and that the same reset does not clear. A write that
 the core performs as a reset arrives therefore takes the written data.
 
+The core half of the APB handshake takes the link reset (``apb_presetn`` and
+``core_rst_n`` combined) as data, through a two-flop synchronizer that only
+the core reset clears. Its flops (request synchronizer, acknowledge, port bus
+valid and busy flags, read word and bank select) take the core reset alone and
+clear synchronously while the synchronized link signal is low, and no access
+is pending then. An APB reset alone therefore reaches the core half at the
+second or third core edge after the pin and never between edges, so every
+register of a write sees the same request. The core half leaves reset two
+core cycles after the later release, or four after a core reset, since the
+synchronizer waits for the core reset's own. A write that the core performs
+before that edge is kept. The APB side clears its request toggle at once, and
+the core takes the toggle through three stages, one more than the link
+signal, so that it sees the link reset no later than the cleared toggle and
+never performs an answered access again. This holds while the reset reaches
+the link synchronizer within one core period, less setup, of reaching the
+toggle's synchronizer. The period is 8.695 ns in ``gbe`` and 40 ns in
+``fe``, and the constraints bound every reset pin to 8.0 ns.
+
 The APB side ends an access when the synchronized acknowledge equals its own
 copy of the request toggle. A core reset clears the request toggle at once,
 through a different synchronizer from the one that signals the core reset to
@@ -344,9 +363,10 @@ the APB side, so the two clears come in no fixed order. The copy is cleared
 only at a ``pclk`` edge at which the core reset is seen, and the acknowledge
 synchronizer takes the core side's cleared acknowledge through its two
 stages. Neither changes before the access has ended with an error, so no
-access in core reset ends with OKAY. The core reset reaches the access logic
-through one ``pclk`` flop after its synchronizer, so that the end of the
-access, ``apb_pslverr`` and ``apb_prdata`` are decided from one value.
+access in core reset ends with OKAY. The core reset and the link reset each
+reach the access logic through one ``pclk`` flop after their synchronizers,
+so that the end of the access, ``apb_pslverr``, ``apb_prdata`` and the copy of
+the toggle are decided from one value of each.
 
 Resets may be asserted in any order and may overlap. A core reset alone empties
 the queues and buffers of all four ports, because it holds both halves of
@@ -398,10 +418,10 @@ core clock pause if ``core_clk_sel`` changes meanwhile   5.5 x 40 ns            
 total                                                                                  460 ns
 =======================================================  ============================  ========
 
-The APB handshake round trip is shorter, 3 x 20 + 3 x 40 = 180 ns. The 1 us
-minimum is more than twice the total. The record drain of section 3.2 is not
-part of the pin length, because the receive half holds itself in reset until
-the core half acknowledges.
+The APB handshake round trip is shorter, 3 x 20 + 4 x 40 = 220 ns, since the
+request crosses in three stages. The 1 us minimum is more than twice the
+total. The record drain of section 3.2 is not part of the pin length, because
+the receive half holds itself in reset until the core half acknowledges.
 
 The clock mux needs far less. The fast side owns after a reset, so the slow
 enable must have fallen before the fast side can raise its own. The slow
@@ -1644,8 +1664,11 @@ capture-cycle simulation          every compared scan cell captures the RTL's ne
                                   both levels (section 13.4)
 four-state reset simulation       no control output is unknown after reset
 reset race simulation             on the RTL, with one reset's two clears on either side of a clock edge in
-                                  both orders, a write is performed with its data or not at all, and an access
-                                  in core reset ends with an error unless its answer had already come back
+                                  both orders, or with one of two registers of a write taking its qualifier
+                                  0.5 ns late, a write is performed with its data in all its registers or not
+                                  at all. An answered write is not performed again when the core's link
+                                  synchronizer sees the reset 8.0 ns late, and an access in core reset ends
+                                  with an error unless its answer had already come back
 stamp load simulation             on the RTL in a gigabit and a fast-Ethernet run, no load of an incomplete
                                   entry into a head or next register takes stamp bits that the receive side
                                   changed in that core cycle, with loads checked in every partition

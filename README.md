@@ -117,7 +117,6 @@ These are open and were left as they are. They describe release 2.1.
 | The two-port buffers' write port is tested through its BIST set at the core clock | the self-test writes at 115 MHz (8.695 ns) in `gbe`, where the receive side writes at 125 MHz (8.0 ns) in function |
 | The fast-corner SRAM views are at -55 C, the cells at -40 C | hold into the SRAMs is judged at a colder corner than the logic, so those figures are estimates |
 | The core clock skew across both levels is 0.908 ns against 0.8 ns (run S10) | the top's latest register is clocked 3.754 ns after the mux input and the earliest partition sink, a two-port buffer's clock pin, 0.908 ns before it. A delay at the partitions' clock pins closes the gap only by as much setup as the merge's paths from the partitions have, so the skew stays over the limit (release 2.0's attempts, runs/release_2_0.rst, section 6) |
-| The core half of the APB handshake still takes its link reset asynchronously | a link reset that falls within a flop's setup window of the core edge that performs a write can let one of the write's registers take the write and another not (for `TIME_HI`, the count's load and its value). The reset race bench shows no such split, because it moves a clear to either side of the edge, never into the window |
 | Top layout results move by tenths of a nanosecond between runs of nearly the same input; T8 did not finish detailed routing, and T13 diverged on a partition whose pins placement had moved | the same input gives the same layout to the byte (S4 rebuilt P11, T16 and E3 exactly), but each change to the top's constraints, scripts or the partition's pins needs a new sign-off run |
 | The layout's reports of each sign-off mode load both corners in one session | a generated clock's latency can mix the corners there, so those reports guide the layout and sign-off, one corner a session, decides |
 
@@ -141,7 +140,7 @@ count of passed and failed steps.
 | `make final-port`, `make final-top` | clock tree, routing, GDS, DEF, netlist and the partition's views |
 | `make checks` | the project's own layout and timing checks |
 | `make sim-scan sim-capture sim-reset sim-mode-switch` | the project's own netlist simulations, the capture cycle against the RTL among them |
-| `make sim-races` | the reset race bench on the RTL (`tests/races`), with the two clears of one reset on either side of a clock edge at the APB crossing |
+| `make sim-races` | the reset race bench on the RTL (`tests/races`), with the two clears of one reset on either side of a clock edge at the APB crossing, or one register of a write taking its qualifier late |
 | `make sim-stamps` | the workload and fast testbench runs on the RTL with the stamp load checker (`tests/stamps`) in each partition, which fails when the head or next register loads stamp bits of an incomplete entry that the receive side changed in that core cycle |
 | `make proof-mux` | the proof of the core clock mux |
 | `make bench-select-case`, `proof-mux-case`, `sim-mode-switch-random-case` | the select run, the proof and the random mode-switch run, each of which must fail on release 1.1's mux (kept in `tests/cases`) |
