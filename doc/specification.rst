@@ -1596,7 +1596,7 @@ Test                                Run          Content
 The bench sees the self-test only at the block's ports, so ``FIGURE
 mbist_cycles`` counts core edges from the end of the ``START`` write's APB
 handshake to the end of the first status read that shows ``BUSY`` = 0. That
-count is 12,338 in the run ``mbist``, six more than the 12,332 of section
+count is 12,347 in the run ``mbist``, 15 more than the 12,332 of section
 12.4, and it moves by several cycles with the phase of the APB clock. The
 test checks that 12,332 lies within the window that its reads bound, about
 44 cycles wide in ``gbe`` and 16 in ``fe``.
