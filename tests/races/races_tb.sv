@@ -196,6 +196,7 @@ module races_tb;
             command_copy <= late_command;
     end
 
+    // Link signal as the core's synchronizer sees it
     logic late_link_pin;
 
     always @(apb_presetn or core_rst_n) late_link_pin <= #LINK_DELAY apb_presetn & core_rst_n;
@@ -689,10 +690,7 @@ module races_tb;
         end_case();
     endtask
 
-    // An APB reset after an answered TIME_HI write, with the request toggle
-    // at 1 and the link signal reaching the core LINK_DELAY after the pin.
-    // The core sees the link reset no later than the cleared toggle, so it
-    // never loads the count a second time.
+    // Loads of the time count
     int time_loads;
 
     always @(posedge dut.core_clk) begin
@@ -700,6 +698,10 @@ module races_tb;
             time_loads++;
     end
 
+    // An APB reset after an answered TIME_HI write, with the request toggle
+    // at 1 and the link signal reaching the core LINK_DELAY after the pin.
+    // The core sees the link reset no later than the cleared toggle, so it
+    // never loads the count a second time.
     task automatic held_write(input string case_name);
         logic [31:0] data;
         int          loads;
