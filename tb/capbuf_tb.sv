@@ -1138,7 +1138,7 @@ module capbuf_tb;
       reg_write(REG_TIME_LO, limit - 8);
       frame = new_frame(1, 0);
       launch(frame);
-      #(100 + 40 * attempt);
+      #(20 + 40 * attempt);
       reg_write(REG_TIME_HI, 0);
       load_first = apb_driver.first_cycle;
       load_end   = $realtime;
