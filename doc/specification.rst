@@ -552,22 +552,24 @@ Bits       Field           Content
 =========  ==============  ==========================================================================
 [31:0]     ``stamp``       time count at the SFD
 [42:32]    ``length``      bytes in the frame
-[51:43]    ``words``       data words kept in the buffer, none for a discard marker
-[52]       ``fcs_error``   as in the descriptor word
-[53]       ``rx_error``    as in the descriptor word
-[54]       ``truncated``   as in the descriptor word
-[55]       ``sliced``      as in the descriptor word
-[60:56]    ``stamp_low``   time count at byte 0 (at the end of the burst for a frame of no bytes),
+[50:43]    ``slice``       slice size in words (1 to 255), read only when ``sliced`` is 1
+[51]       ``fcs_error``   as in the descriptor word
+[52]       ``rx_error``    as in the descriptor word
+[53]       ``truncated``   as in the descriptor word
+[54]       ``sliced``      as in the descriptor word
+[59:55]    ``stamp_low``   time count at byte 0 (at the end of the burst for a frame of no bytes),
                            bits [4:0]
-[72:61]    ``hits``        hit vector
-[73]       ``discard``     the entry is a discard marker
+[71:60]    ``hits``        hit vector
+[72]       ``discard``     the entry is a discard marker
 =========  ==============  ==========================================================================
 
 ``stamp_low`` is one bit wider than the rule index and takes the place of the
 descriptor's ``rule_hit`` and ``rule``, which follow from the hit vector
-because the lowest-numbered rule that hits decides. When the head register
+because the lowest-numbered rule that hits decides. The descriptor's
+``words`` follows from the other fields: none for a discard marker, ``slice``
+for a sliced frame and ceil(``length``/8) otherwise. When the head register
 loads a complete entry, it adds (``stamp_low`` - ``stamp``\[4:0]) mod 32 to
-``stamp`` and derives ``rule_hit`` and ``rule`` from ``hits``. The sum is byte
+``stamp`` and derives ``rule_hit``, ``rule`` and ``words``. The sum is byte
 0's stamp whenever byte 0 comes less than 32 core cycles after the SFD. Byte 0
 follows the SFD by at most 2 receive cycles, and a frame of no bytes completes
 3 receive cycles after it. With 40 ns receive cycles and the core on

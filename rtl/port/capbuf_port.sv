@@ -57,7 +57,7 @@ module capbuf_port #(
 );
 
     localparam int RULE_BITS  = (RULES > 1) ? $clog2(RULES) : 1;
-    localparam int ENTRY_BITS = 58 + RULE_BITS + RULES;
+    localparam int ENTRY_BITS = 57 + RULE_BITS + RULES;
 
     // Chains are stitched after placement
     assign scan_out = '0;

@@ -5,7 +5,7 @@
 module capbuf_port_frame #(
     parameter  int RULES      = 12,
     localparam int RULE_BITS  = (RULES > 1) ? $clog2(RULES) : 1,
-    localparam int ENTRY_BITS = 58 + RULE_BITS + RULES
+    localparam int ENTRY_BITS = 57 + RULE_BITS + RULES
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -285,9 +285,9 @@ module capbuf_port_frame #(
     assign queue_complete = finish;
     assign alloc_stamp    = alloc_late ? stamp : time_count;
 
-    // Entry layout, lowest bit first: stamp, length, words, fcs_error,
-    // rx_error, truncated, sliced, stamp_low, hits, discard. The words are
-    // those left in the buffer, none for a discard marker. The completion
+    // Entry layout, lowest bit first: stamp, length, slice, fcs_error,
+    // rx_error, truncated, sliced, stamp_low, hits, discard. The word count
+    // follows from length, sliced, slice and discard. The completion
     // writes the SFD's stamp again and byte 0's low bits in stamp_low,
     // because the core side reads the stamp bits of an incomplete entry
     // without waiting for the complete pointer.
@@ -300,7 +300,7 @@ module capbuf_port_frame #(
                      finish_truncated,
                      error_seen,
                      fcs_error,
-                     keep_words,
+                     slice_words[7:0],
                      byte_index,
                      stamp};
         end else begin

@@ -5,7 +5,7 @@
 module capbuf_port_head #(
     parameter  int RULES      = 12,
     localparam int RULE_BITS  = (RULES > 1) ? $clog2(RULES) : 1,
-    localparam int ENTRY_BITS = 58 + RULE_BITS + RULES
+    localparam int ENTRY_BITS = 57 + RULE_BITS + RULES
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -35,7 +35,8 @@ module capbuf_port_head #(
     localparam logic [6:0] LAST        = 7'd103;
     localparam logic [6:0] CODE_OFFSET = 7'h14;
     localparam int         LOW_BITS    = RULE_BITS + 1;
-    localparam int         LOW_FIRST   = 56;
+    localparam int         LOW_FIRST   = 55;
+    localparam int         HELD_BITS   = ENTRY_BITS;
 
     function automatic logic [6:0] encode(input logic [6:0] value);
         return (value ^ (value >> 1)) ^ CODE_OFFSET;
@@ -51,17 +52,34 @@ module capbuf_port_head #(
 
     // A queue entry as the head shows it. A complete entry takes byte 0's
     // stamp from the SFD's stamp and the low bits of byte 0's, which is exact
-    // while byte 0 comes less than 32 core cycles after the SFD, and the
-    // deciding rule in place of those bits. An incomplete entry shows the
-    // SFD's stamp, because only its stamp bits hold still until it completes.
-    function automatic logic [ENTRY_BITS-2:0] shown(input logic [ENTRY_BITS-2:0] entry, input logic complete);
+    // while byte 0 comes less than 32 core cycles after the SFD, the deciding
+    // rule from the hits and the word count from length and slice. An
+    // incomplete entry shows the SFD's stamp, because only its stamp bits hold
+    // still until it completes.
+    function automatic logic [HELD_BITS-1:0] shown(input logic [ENTRY_BITS-1:0] entry, input logic complete);
         logic [31:0]          sfd_stamp;
         logic [LOW_BITS-1:0]  elapsed;
+        logic [10:0]          length;
+        logic [7:0]           slice;
+        logic [3:0]           flags;
+        logic [8:0]           words;
         logic [RULES-1:0]     hits;
         logic [RULE_BITS-1:0] rule;
         sfd_stamp = entry[31:0];
+        length    = entry[42:32];
+        slice     = entry[50:43];
+        flags     = entry[54:51];
         elapsed   = entry[LOW_FIRST +: LOW_BITS] - sfd_stamp[LOW_BITS-1:0];
         hits      = entry[ENTRY_BITS-2 -: RULES];
+
+        // Words left in the buffer, none for a discard marker
+        if (entry[ENTRY_BITS-1]) begin
+            words = '0;
+        end else if (flags[3]) begin
+            words = {1'b0, slice};
+        end else begin
+            words = {1'b0, length[10:3]} + 9'(length[2:0] != 3'd0);
+        end
 
         // Lowest hit decides
         rule = '0;
@@ -71,7 +89,7 @@ module capbuf_port_head #(
             end
         end
 
-        return {hits, rule, |hits, entry[LOW_FIRST-1:32], complete ? sfd_stamp + 32'(elapsed) : sfd_stamp};
+        return {hits, rule, |hits, flags, words, length, complete ? sfd_stamp + 32'(elapsed) : sfd_stamp};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -221,7 +239,7 @@ module capbuf_port_head #(
     // Head register
     // ------------------------------------------------------------------------
 
-    logic [ENTRY_BITS-2:0] head_held;
+    logic [HELD_BITS-1:0]  head_held;
     logic [ENTRY_BITS-1:0] head_source;
     logic                  head_load;
     logic                  head_clk;
@@ -251,7 +269,7 @@ module capbuf_port_head #(
             head_done    <= 1'b0;
             head_discard <= 1'b0;
         end else begin
-            head_held    <= shown(head_source[ENTRY_BITS-2:0], source_done);
+            head_held    <= shown(head_source, source_done);
             head_valid   <= !hold && source_valid;
             head_done    <= !hold && source_done;
             head_discard <= !hold && source_done && source_discard;
@@ -269,6 +287,6 @@ module capbuf_port_head #(
     end
 
     assign head_desc = {{(5-RULE_BITS){1'b0}}, head_held[57+RULE_BITS-1:32], port, head_held[31:0]};
-    assign head_hits = head_held[ENTRY_BITS-2 -: RULES];
+    assign head_hits = head_held[HELD_BITS-1 -: RULES];
 
 endmodule
