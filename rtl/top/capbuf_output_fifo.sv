@@ -99,9 +99,19 @@ module capbuf_output_fifo #(
 
     // m_axis_tready arrives late in the cycle. It reaches only the load below
     // and the read pointer, and the output registers use a plain enable.
-    logic fifo_empty;
-    logic load;
-    logic take;
+    logic        fifo_empty;
+    logic        load;
+    logic        take;
+    logic [64:0] head_word;
+
+    // AND-OR select, defined for every index value, so that a scan load of
+    // an index past the last entry reads 0 in the RTL as in the netlist
+    always_comb begin
+        head_word = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            head_word = head_word | (read_index == INDEX'(i) ? entry[i] : '0);
+        end
+    end
 
     assign fifo_empty = (write_index == read_index) && (write_lap == read_lap);
     assign load       = !m_axis_tvalid || m_axis_tready;
@@ -127,8 +137,8 @@ module capbuf_output_fifo #(
                 end else begin
                     read_index <= read_index + 1'b1;
                 end
-                m_axis_tdata <= entry[read_index][63:0];
-                m_axis_tlast <= entry[read_index][64];
+                m_axis_tdata <= head_word[63:0];
+                m_axis_tlast <= head_word[64];
             end
         end
     end
