@@ -1106,95 +1106,124 @@ module capbuf_tb;
   // ----------------------------------------------------------------------------
   // Release margin across a stamp boundary
   // ----------------------------------------------------------------------------
-  // A port 1 record of no bytes is stamped just below a multiple of 2^23, and
-  // the time count is then reloaded again and again with that multiple plus
-  // two, so that the record's age stays within the margin while ports 0, 2
-  // and 3 are live and empty. No word may be written until the reloads stop.
-  // Each attempt starts the frame one core cycle later. An attempt is judged
-  // only when its stamp and the cycles of its loads bound the age to the
-  // margin throughout. The port may have seen the SFD of an early frame
-  // before the first load, and such a frame can keep a stamp from before the
-  // load.
-  task automatic margin_hold();
+  // A record of no bytes is stamped near a multiple of 2^23, and the time
+  // count is then reloaded again and again with a value close to that
+  // multiple, so that the record's age stays within the margin while the
+  // other ports are live and empty. No word may be written until the reloads
+  // stop. Each attempt on a port starts the frame one core cycle later. An
+  // attempt is judged only when its stamp and the cycles of its loads bound
+  // the age to the margin throughout. The port may have seen the SFD of an
+  // early frame before the first load, and such a frame can keep a stamp
+  // from before the load.
+  task automatic margin_hold(string label, bit [PORTS-1:0] ports, int attempts, int first_offset,
+                             int reload_offset);
     capbuf_frame frames[$];
     longint      highest[$];
+    longint      reloads[$];
     bit [31:0]   words_ahead[$];
     bit [31:0]   words_held[$];
-    int          judged;
+    int          judged[PORTS];
     clear_counters();
     arm();
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      bit [31:0]   limit;
-      bit [31:0]   words;
-      capbuf_frame frame;
-      longint      load_first;
-      realtime     load_end;
-      longint      previous_first;
-      longint      gap;
-      limit = 32'(attempt + 1) << 23;
-      wait_idle();
-      reg_read(REG_PERF_WORDS, words);
-      words_ahead.push_back(words);
-      reg_write(REG_TIME_LO, limit - 8);
-      frame = new_frame(1, 0);
-      launch(frame);
-      #(20 + 40 * attempt);
-      reg_write(REG_TIME_HI, 0);
-      load_first = apb_driver.first_cycle;
-      load_end   = $realtime;
-      reg_write(REG_TIME_LO, limit + 2);
-
-      // Highest count reached, from the first cycle of each load to the last
-      // cycle of the next one
-      previous_first = -1;
-      gap = 0;
-      repeat (6) begin
+    for (int port = 0; port < PORTS; port++) begin
+      judged[port] = 0;
+      if (!ports[port]) continue;
+      for (int attempt = 0; attempt < attempts; attempt++) begin
+        int          index;
+        bit [31:0]   limit;
+        bit [31:0]   first;
+        bit [31:0]   reload;
+        bit [31:0]   words;
+        capbuf_frame frame;
+        longint      load_first;
+        realtime     load_end;
+        longint      previous_first;
+        longint      gap;
+        index  = frames.size();
+        limit  = 32'(index + 1) << 23;
+        first  = limit + 32'(first_offset);
+        reload = limit + 32'(reload_offset);
+        wait_idle();
+        reg_read(REG_PERF_WORDS, words);
+        words_ahead.push_back(words);
+        reg_write(REG_TIME_LO, first);
+        frame = new_frame(port, 0);
+        launch(frame);
+        #(20 + 40 * attempt);
         reg_write(REG_TIME_HI, 0);
-        if (previous_first < 0)
-          highest.push_back(longint'(limit) - 8 + apb_driver.last_cycle - load_first);
-        else if (apb_driver.last_cycle - previous_first > gap)
-          gap = apb_driver.last_cycle - previous_first;
-        previous_first = apb_driver.first_cycle;
-      end
-      apb_driver.read(REG_PERF_WORDS, words);
-      if (apb_driver.last_cycle - previous_first > gap)
-        gap = apb_driver.last_cycle - previous_first;
-      words_held.push_back(words);
-      if (longint'(limit) + 2 + gap > highest[attempt])
-        highest[attempt] = longint'(limit) + 2 + gap;
+        load_first = apb_driver.first_cycle;
+        load_end   = $realtime;
+        reg_write(REG_TIME_LO, reload);
 
-      // The stamp lies between the first load and the last one. The port
-      // sees the count up to 6 core cycles late.
-      wait_sent(frame);
-      frame.stamp_known         = 1;
-      frame.stamp_low           = limit - 8;
-      frame.stamp_width         = 16;
-      frame.in_progress_at_load = frame.sfd_time < load_end + 6 * core_period();
-      frames.push_back(frame);
-      #2000;
+        // Highest count reached, from the first cycle of each load to the last
+        // cycle of the next one
+        previous_first = -1;
+        gap = 0;
+        repeat (6) begin
+          reg_write(REG_TIME_HI, 0);
+          if (previous_first < 0)
+            highest.push_back(longint'(first) + apb_driver.last_cycle - load_first);
+          else if (apb_driver.last_cycle - previous_first > gap)
+            gap = apb_driver.last_cycle - previous_first;
+          previous_first = apb_driver.first_cycle;
+        end
+        apb_driver.read(REG_PERF_WORDS, words);
+        if (apb_driver.last_cycle - previous_first > gap)
+          gap = apb_driver.last_cycle - previous_first;
+        words_held.push_back(words);
+        if (longint'(reload) + gap > highest[index])
+          highest[index] = longint'(reload) + gap;
+        reloads.push_back(longint'(reload));
+
+        // The stamp lies between the first load and the last one. The port
+        // sees the count up to 6 core cycles late.
+        wait_sent(frame);
+        frame.stamp_known         = 1;
+        frame.stamp_low           = first;
+        frame.stamp_width         = 16;
+        frame.in_progress_at_load = frame.sfd_time < load_end + 6 * core_period();
+        frames.push_back(frame);
+        #2000;
+      end
     end
     calibrate();
     drain();
     stop_capture();
-    check_traffic("release margin");
-    check_counters("release margin");
+    check_traffic(label);
+    check_counters(label);
 
-    judged = 0;
     foreach (frames[i]) begin
       longint stamp;
+      int     port;
       stamp = longint'(frames[i].observed_stamp);
-      capbuf_log::info($sformatf("release margin attempt %0d: stamp 0x%08h%s, count up to 0x%08h, words %0d then %0d",
-                                 i, frames[i].observed_stamp, frames[i].in_progress_at_load ? " (SFD near the load)" : "",
+      port  = frames[i].port;
+      capbuf_log::info($sformatf("%s attempt %0d on port %0d: stamp 0x%08h%s, count up to 0x%08h, words %0d then %0d",
+                                 label, i, port, frames[i].observed_stamp,
+                                 frames[i].in_progress_at_load ? " (SFD near the load)" : "",
                                  highest[i], words_ahead[i], words_held[i]));
-      if (frames[i].observed && stamp <= (longint'(i + 1) << 23) + 2 && highest[i] - stamp <= MARGIN) begin
-        judged++;
+      if (frames[i].observed && stamp <= reloads[i] && highest[i] - stamp <= MARGIN) begin
+        judged[port]++;
         if (words_held[i] != words_ahead[i])
-          capbuf_log::error($sformatf("release margin: %s written while its age was at most %0d",
-                                      frames[i].name(), highest[i] - stamp));
+          capbuf_log::error($sformatf("%s: %s written while its age was at most %0d",
+                                      label, frames[i].name(), highest[i] - stamp));
       end
     end
-    if (judged == 0)
-      capbuf_log::error("release margin: no attempt held the age within the margin");
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port] && judged[port] == 0)
+        capbuf_log::error($sformatf("%s: no attempt on port %0d held the age within the margin",
+                                    label, port));
+  endtask
+
+  // Each port holds a young record while the count passes a multiple of
+  // 2^23. The reloads stay one count below the multiple, so that the age is
+  // computed across a borrow out of the low 23 bits.
+  task automatic test_margin_ports();
+    bring_up(1, 40.0, 1);
+    fast_running = 0;
+    open_ports();
+    for (int port = 0; port < PORTS; port++)
+      wait_live(port, 1, 5000, "margin on every port");
+    margin_hold("margin on every port", '1, 2, -10, -1);
   endtask
 
   task automatic test_fast();
@@ -1218,7 +1247,7 @@ module capbuf_tb;
     stop_capture();
     check_traffic("fast Ethernet");
     check_counters("fast Ethernet");
-    margin_hold();
+    margin_hold("release margin", 4'b0010, 8, -8, 2);
 
     // Switch to the fast reference and back while frames arrive
     fast_running = 1;
@@ -3971,16 +4000,17 @@ module capbuf_tb;
   // A run executes the tests below in turn, any other name the test alone
   function automatic void plan(string run);
     case (run)
-      "fast":    schedule = '{"fast", "mbist_fe"};
-      "release": schedule = '{"release", "stale_words"};
-      "depth":   schedule = '{"depth", "backlog"};
-      "resets":  schedule = '{"resets", "mbist_reset", "reset_during_write", "reset_sfd"};
-      "enable":  schedule = '{"enable", "loss_record", "loss_marker", "loss_return"};
-      "trigger": schedule = '{"trigger", "stream_rate"};
-      "apb":     schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
-                              "mbist_refuse_running", "mbist_midtest"};
-      "mbist":   schedule = '{"mbist", "mbist_faults_stuck", "mbist_faults_mask"};
-      default:   schedule = '{run};
+      "workload": schedule = '{"workload", "margin_ports"};
+      "fast":     schedule = '{"fast", "mbist_fe"};
+      "release":  schedule = '{"release", "stale_words"};
+      "depth":    schedule = '{"depth", "backlog"};
+      "resets":   schedule = '{"resets", "mbist_reset", "reset_during_write", "reset_sfd"};
+      "enable":   schedule = '{"enable", "loss_record", "loss_marker", "loss_return"};
+      "trigger":  schedule = '{"trigger", "stream_rate"};
+      "apb":      schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
+                               "mbist_refuse_running", "mbist_midtest"};
+      "mbist":    schedule = '{"mbist", "mbist_faults_stuck", "mbist_faults_mask"};
+      default:    schedule = '{run};
     endcase
     plan_list = schedule;
   endfunction
@@ -4033,6 +4063,7 @@ module capbuf_tb;
       "loss_marker":          return 120.0e3;
       "reset_sfd":            return 60.0e3;
       "loss_return":          return 40.0e3;
+      "margin_ports":         return 250.0e3;
       default: return -1.0;
     endcase
   endfunction
@@ -4283,6 +4314,14 @@ module capbuf_tb;
     take_turn("reset_sfd");
     if (current_test == "reset_sfd") begin
       test_reset_sfd();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("margin_ports");
+    if (current_test == "margin_ports") begin
+      test_margin_ports();
       next_test();
     end
   end
