@@ -2659,6 +2659,34 @@ module capbuf_tb;
     check_counters("clock return in the cycle of the loss");
   endtask
 
+  // Every port is disabled in mid-frame, each a different number of bytes
+  // into its frame. The frame ends as a discard marker and counts in SEEN and
+  // LOST alone.
+  task automatic test_disable_lost();
+    capbuf_frame frames[PORTS];
+    bring_up(0, 8.0, 0);
+    open_ports();
+    clear_counters();
+    arm();
+    for (int port = 0; port < PORTS; port++) begin
+      frames[port] = new_frame(port, 300);
+      launch(frames[port]);
+      frames[port].expect_lost = 1;
+      frames[port].lost_only   = 1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      wait_started(frames[port]);
+      wait_until(frames[port].start_time + (60 + 40 * port) * rx_period[port]);
+      set_port(port, 0);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      wait_sent(frames[port]);
+      wait_live(port, 0, 5000, "disable in mid-frame");
+    end
+    reg_expect(REG_PERF_WORDS, 0, "disable in mid-frame: PERF_WORDS");
+    check_counters("disable in mid-frame");
+  endtask
+
   // ----------------------------------------------------------------------------
   // Trigger, window and readout
   // ----------------------------------------------------------------------------
@@ -4009,6 +4037,7 @@ module capbuf_tb;
       "trigger":  schedule = '{"trigger", "stream_rate"};
       "apb":      schedule = '{"apb", "mbist_refuse_frozen", "mbist_refuse_granted", "mbist_refuse_port",
                                "mbist_refuse_running", "mbist_midtest"};
+      "select":   schedule = '{"select", "disable_lost"};
       "mbist":    schedule = '{"mbist", "mbist_faults_stuck", "mbist_faults_mask"};
       default:    schedule = '{run};
     endcase
@@ -4064,6 +4093,7 @@ module capbuf_tb;
       "reset_sfd":            return 60.0e3;
       "loss_return":          return 40.0e3;
       "margin_ports":         return 250.0e3;
+      "disable_lost":         return 40.0e3;
       default: return -1.0;
     endcase
   endfunction
@@ -4322,6 +4352,14 @@ module capbuf_tb;
     take_turn("margin_ports");
     if (current_test == "margin_ports") begin
       test_margin_ports();
+      next_test();
+    end
+  end
+
+  initial begin
+    take_turn("disable_lost");
+    if (current_test == "disable_lost") begin
+      test_disable_lost();
       next_test();
     end
   end
