@@ -1525,7 +1525,9 @@ Run                    Content
                        FCS errors, ``rx_er`` and truncated frames, records and counters against the model, and a
                        last round with receive clocks at 40% duty and lines settling up to 3.5 ns after the edge
 ``+test=workload``     sustained line-rate traffic of records of two words or more on four ports, prints
-                       ``merge_words_per_cycle``, then a directed backlog of two-word records that must give 1.0
+                       ``merge_words_per_cycle``, then a directed backlog of two-word records that must give 1.0,
+                       and a record on each port held within the release margin while the time count passes a
+                       multiple of 2^23
 ``+test=fast``         fast Ethernet with ``gmii_rx_dv`` on alternate cycles, frames of 64, 512 and 1,518 bytes
                        on four ports, rules at offsets 12 and 1,500, and core clock switches, then a record held
                        while its age stays within the release margin and the other ports are live and empty
@@ -1558,7 +1560,7 @@ Run                    Content
 ``+test=select``       300 changes of ``core_clk_sel`` at 1 to 600 ns, a third of them back within 150 ns inside a
                        hand-over, and core resets of 1 us at random instants with the select changed at their
                        start and end, under light gigabit traffic on four ports, every record read out and
-                       checked
+                       checked, then each port disabled in mid-frame, counted in ``SEEN`` and ``LOST`` alone
 =====================  ==========================================================================================
 
 The tests of the memory self-test are listed below. Each is a test of its
