@@ -1525,12 +1525,12 @@ Run                    Content
                        FCS errors, ``rx_er`` and truncated frames, records and counters against the model, and a
                        last round with receive clocks at 40% duty and lines settling up to 3.5 ns after the edge
 ``+test=workload``     sustained line-rate traffic of records of two words or more on four ports, prints
-                       ``merge_words_per_cycle``, then a directed backlog of two-word records that must give 1.0,
-                       and a record on each port held within the release margin while the time count passes a
-                       multiple of 2^23
+                       ``merge_words_per_cycle``, then a directed backlog of two-word records that must give 1.0
 ``+test=fast``         fast Ethernet with ``gmii_rx_dv`` on alternate cycles, frames of 64, 512 and 1,518 bytes
                        on four ports, rules at offsets 12 and 1,500, and core clock switches, then a record held
-                       while its age stays within the release margin and the other ports are live and empty
+                       while its age stays within the release margin and the other ports are live and empty, and
+                       after the self-test a record on each port held within the release margin while the time
+                       count passes a multiple of 2^23
 ``+test=release``      a drop-all rule on port 1 against traffic on port 0, staggered 1,522-byte frames on three
                        ports, a 9,018-byte frame, each head released within the longest wait of section 4.3,
                        and a record removed as stale while the record ahead of it on its port is streamed

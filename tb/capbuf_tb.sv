@@ -4028,8 +4028,8 @@ module capbuf_tb;
   // A run executes the tests below in turn, any other name the test alone
   function automatic void plan(string run);
     case (run)
-      "workload": schedule = '{"workload", "margin_ports"};
-      "fast":     schedule = '{"fast", "mbist_fe"};
+      "workload": schedule = '{"workload"};
+      "fast":     schedule = '{"fast", "mbist_fe", "margin_ports"};
       "release":  schedule = '{"release", "stale_words"};
       "depth":    schedule = '{"depth", "backlog"};
       "resets":   schedule = '{"resets", "mbist_reset", "reset_during_write", "reset_sfd"};
