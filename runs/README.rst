@@ -143,6 +143,14 @@ macros, and utilization is over the core.
    S10       capbuf       global rt.   all       -0.587    n/a       -0.003  58        n/a    24,300       89%
    S10       capbuf       final        all       +0.285    0         +0.069  0         0      24,478       89%
    S10       capbuf       sign-off     all       +0.395    0         +0.061  0         0      24,478       89%
+   S11       capbuf_port  sign-off     all       +0.118    0         +0.063  0         0      24,117       66%
+   S11       capbuf       global rt.   all       -0.418    n/a       -0.055  5         n/a    25,042       89%
+   S11       capbuf       final        all       +0.057    0         +0.071  0         0      25,215       89%
+   S11       capbuf       sign-off     all       +0.138    0         +0.067  0         0      25,215       89%
+   S12       capbuf_port  sign-off     all       +0.118    0         +0.063  0         0      24,117       66%
+   S12       capbuf       global rt.   all       -0.566    n/a       -0.028  3         n/a    24,592       89%
+   S12       capbuf       final        all       +0.093    0         +0.083  0         0      24,742       89%
+   S12       capbuf       sign-off     all       +0.123    0         +0.089  0         0      24,742       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -197,7 +205,10 @@ flow's final report. S9 and S10 are the deciding runs of release 2.1 (Capture
 buffer: release 2.1). S9 signed off both levels and missed flat setup on the
 time bus into ``u_port3``; T47 is S9's top with the routed ECO that mended it,
 and S10 rebuilt S9's partition and T47's top byte for byte and signed both
-off.
+off. S11 and S12 are the deciding runs of release 2.2 (Capture buffer:
+release 2.2). Both signed off both levels; S11 failed the capture-cycle
+simulation of the top, and S12, after the mend, missed only the core skew
+across both levels.
 
 2 RTL freeze
 ============
@@ -215,7 +226,10 @@ from a report, a review or a failing test, and are recorded here.
 Release 2.1 changes the RTL of both levels, each change for a test that
 failed before it (Capture buffer: release 2.1, section 1). The partition's
 synthesized cells grow by 2,825 um2, and its utilization from 52.28% to
-52.40%, within the outline's tolerance, so the outline stays.
+52.40%, within the outline's tolerance, so the outline stays. Release 2.2
+changes the RTL of both levels again for tests that failed before the
+changes (Capture buffer: release 2.2, section 1), and the partition stands
+at 52.38%.
 
 The following changes were made after the freeze.
 
@@ -274,4 +288,7 @@ Record                           Decision
                                  the core skew across both levels, hand-off and CI
 ``release_2_1.rst``              release 2.1: the deciding runs S9 and S10, the time bus ECO of
                                  trial T47, the self-test workload and CI
+``release_2_2.rst``              release 2.2: the deciding runs S11 and S12, the FIFO select,
+                                 the bench run again on S12, the self-test workload, hand-off
+                                 views and their checksums, and CI
 ===============================  ==========================================================

@@ -1,19 +1,19 @@
 name,figure,value
-capbuf,bench_mbist_cycles,12338
+capbuf,bench_mbist_cycles,12347
 capbuf,bench_merge_words_per_cycle,1
-capbuf,cell_area_um2,412388
+capbuf,cell_area_um2,439894
 capbuf,core_area_um2,7.64498e+06
 capbuf,die_area_um2,7.98924e+06
-capbuf,excepted_endpoints,8899
+capbuf,excepted_endpoints,8908
 capbuf,exceptions,37
-capbuf,hold_slack_ns,0.061055
+capbuf,hold_slack_ns,0.08853
 capbuf,max_delays_ns,80.195
 capbuf,period_ns,8.695
-capbuf,power_mw,57.1212
-capbuf,setup_slack_ns,0.395126
-capbuf,synth_cells,12994
-capbuf,timed_endpoints,44610
-capbuf,wire_length_um,3.52515e+06
+capbuf,power_mw,58.1846
+capbuf,setup_slack_ns,0.123441
+capbuf,synth_cells,12969
+capbuf,timed_endpoints,44629
+capbuf,wire_length_um,3.87525e+06
 capbuf_eco,bench_merge_words_per_cycle,1
 capbuf_eco,cell_area_um2,361900
 capbuf_eco,core_area_um2,7.64498e+06
@@ -28,18 +28,18 @@ capbuf_eco,setup_slack_ns,0.190115
 capbuf_eco,synth_cells,10569
 capbuf_eco,timed_endpoints,34105
 capbuf_eco,wire_length_um,3.14581e+06
-capbuf_port,bench_mbist_cycles,12338
+capbuf_port,bench_mbist_cycles,12347
 capbuf_port,bench_merge_words_per_cycle,1
-capbuf_port,cell_area_um2,544229
+capbuf_port,cell_area_um2,542956
 capbuf_port,core_area_um2,1.27711e+06
 capbuf_port,die_area_um2,1.29857e+06
-capbuf_port,excepted_endpoints,11844
+capbuf_port,excepted_endpoints,11774
 capbuf_port,exceptions,22
-capbuf_port,hold_slack_ns,0.053922
+capbuf_port,hold_slack_ns,0.063435
 capbuf_port,max_delays_ns,82.195
 capbuf_port,period_ns,8.695
-capbuf_port,power_mw,10.5377
-capbuf_port,setup_slack_ns,0.161807
-capbuf_port,synth_cells,16520
-capbuf_port,timed_endpoints,61864
-capbuf_port,wire_length_um,1.90616e+06
+capbuf_port,power_mw,10.7405
+capbuf_port,setup_slack_ns,0.117829
+capbuf_port,synth_cells,16474
+capbuf_port,timed_endpoints,61483
+capbuf_port,wire_length_um,1.84923e+06
