@@ -117,7 +117,7 @@ These are open and were left as they are. They describe release 2.2.
 | The core clock skew across both levels is 1.054 ns against 0.8 ns (run S12) | the top's latest register, a bank's pin register, is clocked 4.607 ns after the mux input and the earliest partition sink, a two-port buffer's clock pin, 1.054 ns before it. Run S11 of the same flow met the limit at 0.481 ns, so the tree builder's choices decide it from run to run. A delay at the partitions' clock pins closes the gap only by as much setup as the merge's paths from the partitions have (release 2.0's attempts, runs/release_2_0.rst, section 6) |
 | A receive clock pause of 32 core cycles or more between a frame's SFD and its byte 0 | the queue entry carries byte 0's stamp as its 5 low bits beside the SFD's full stamp, so the record's stamp then lies between the SFD's and byte 0's time counts rather than at byte 0's (interface description, section 4.2) |
 | `apb_psel` held high while `apb_presetn` is low | the APB side returns to its idle phase at once, and its access registers, which have no reset, can load the bus again in the two or three core cycles before the core sees the link reset, while the core may still perform the held access; APB3 keeps `apb_psel` low in reset, and no test drives it high there |
-| The twelve bench runs take 39 to 49 s together in Verilator, depending on the machine's load | the sign-off command asks for less than 40 s, since gate simulation and mutants repeat the runs, and notes the excess; no check failed on it |
+| The twelve bench runs take 39 to 53 s together in Verilator, depending on the machine's load | the sign-off command asks for less than 40 s, since gate simulation and mutants repeat the runs, and notes the excess; no check failed on it |
 | Top layout results move by tenths of a nanosecond between runs of nearly the same input; T8 did not finish detailed routing, and T13 diverged on a partition whose pins placement had moved | the same input gives the same layout to the byte (S4 rebuilt P11, T16 and E3 exactly), but each change to the top's constraints, scripts or the partition's pins needs a new sign-off run |
 | The layout's reports of each sign-off mode load both corners in one session | a generated clock's latency can mix the corners there, so those reports guide the layout and sign-off, one corner a session, decides |
 
