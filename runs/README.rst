@@ -151,6 +151,8 @@ macros, and utilization is over the core.
    S12       capbuf       global rt.   all       -0.566    n/a       -0.028  3         n/a    24,592       89%
    S12       capbuf       final        all       +0.093    0         +0.083  0         0      24,742       89%
    S12       capbuf       sign-off     all       +0.123    0         +0.089  0         0      24,742       89%
+   S12R      capbuf_port  sign-off     all       +0.118    0         +0.063  0         0      24,117       66%
+   S12R      capbuf       sign-off     all       +0.123    0         +0.089  0         0      24,742       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -208,7 +210,9 @@ and S10 rebuilt S9's partition and T47's top byte for byte and signed both
 off. S11 and S12 are the deciding runs of release 2.2 (Capture buffer:
 release 2.2). Both signed off both levels; S11 failed the capture-cycle
 simulation of the top, and S12, after the mend, missed only the core skew
-across both levels.
+across both levels. S12R is the sign-off command run again on S12's layouts
+with the bench of commit a1d9603, which moves one test out of the workload
+run; it signed off both levels and gives the release's sign-off figures.
 
 2 RTL freeze
 ============
@@ -288,7 +292,7 @@ Record                           Decision
                                  the core skew across both levels, hand-off and CI
 ``release_2_1.rst``              release 2.1: the deciding runs S9 and S10, the time bus ECO of
                                  trial T47, the self-test workload and CI
-``release_2_2.rst``              release 2.2: the deciding runs S11 and S12, the FIFO select,
-                                 the bench run again on S12, the self-test workload, hand-off
+``release_2_2.rst``              release 2.2: the deciding runs S11, S12 and S12R, the FIFO
+                                 select, the self-test workload, hand-off
                                  views and their checksums, and CI
 ===============================  ==========================================================

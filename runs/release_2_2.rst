@@ -18,7 +18,10 @@ levels from RTL to GDS.
   complete pointer, and the head register rebuilds the full stamp. The
   entry's rule fields, which follow from the hit vector, and its word count,
   which follows from the length and the slice size, make room for those bits,
-  so the entry is one bit narrower than before.
+  so the entry is one bit narrower than before. The first form of this mend
+  kept the word count in the entry, and synthesis at 8 threads put the
+  partition at 52.60% of the locked outline, over the 52.5% that the target
+  allows. Taking the word count out of the entry brought it to 52.38%.
 * A completion that crosses in the cycle in which the head is marked lost, or
   a cycle before, is counted in ``LOST`` alone.
 * The core half of the APB handshake takes the link reset at core clock
@@ -47,6 +50,17 @@ Both levels passed sign-off in all four modes.
 
    SIGNOFF PASS capbuf_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    SIGNOFF PASS capbuf: 30 passed; not applicable: lock, frozen, rebuilt, record
+   capbuf_port  PASS  slack        75 of 75 items passed, 216 s
+   capbuf_port  PASS  drc          3 of 3 items passed, 820 s
+   capbuf_port  figures: setup_slack_ns=0.117829 hold_slack_ns=0.063435 power_mw=10.74
+   capbuf       PASS  slack        99 of 99 items passed, 276 s
+   capbuf       PASS  drc          3 of 3 items passed, 1884 s
+   capbuf       figures: setup_slack_ns=0.138164 hold_slack_ns=0.067265 power_mw=58.19
+
+S11's routed top is drawn below. Its partition's DEF is byte-identical to
+S12's, drawn in section 7.
+
+.. image:: ../doc/images/capbuf_s11_route.png
 
 Every project check passed but one, the capture-cycle simulation of the
 top. The core skew across both levels, open since release 2.0, came to
@@ -85,7 +99,8 @@ tests.
 Run S12 was ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
 commit f0fc93c with an empty build folder, at 8 threads for both levels. It
 started at 23:50:03 UTC on 2026-12-27, took 2,660 s and ended with exit
-code 2. The partition's RTL is that of S11, and its layout came out the same
+code 2. A first start from commit 2a3b355, a minute earlier, was stopped
+before synthesis ended, so that the run would hold the two new tests. The partition's RTL is that of S11, and its layout came out the same
 (24,117 placed cells, the same slacks). The top's global route left 3 gcell
 edges short of tracks, detailed routing started with 10,108 violations and
 ended with none, and the routed ECO added 20 delay cells and resized 143
@@ -153,8 +168,8 @@ mutants caught, partition             93.3%, 90%           93.3%, 90%           
 capture-cycle simulation, top         pass                 fail                 pass
 ====================================  ===================  ===================  ===================
 
-4 Sign-off again with the final bench
-=====================================
+4 Run S12R, sign-off again with the final bench
+===============================================
 
 S12's sign-off read 38.93 mW for the top and 7.36 mW for each partition,
 against 58.19 and 10.74 mW in S11. The margin test on every port, added to
@@ -164,7 +179,10 @@ traffic that power and IR drop are judged with. Commit a1d9603 moves that
 test to the end of the fast run. It changes no file that the layouts are
 built from, so the sign-off command ran again on S12's layouts in the same
 clone, checked out at a1d9603: the partition first and then the top, each a
-whole run with ``--record``, as ``make signoff`` runs them.
+whole run with ``--record``, as ``make signoff`` runs them. This is run
+S12R. The project's own checks were not run again, since none of them reads
+the workload run or depends on the moved test, and the bench in the
+four-state simulator passed its fast and workload runs on commit a1d9603.
 
 .. code-block:: text
 
@@ -173,7 +191,7 @@ whole run with ``--record``, as ``make signoff`` runs them.
    capbuf_port  figures: power_mw=10.74 ir_drop_pct=0.0778 setup_slack_ns=0.11783 hold_slack_ns=0.063435
    capbuf       figures: power_mw=58.185 ir_drop_pct=0.1495 setup_slack_ns=0.12344 hold_slack_ns=0.08853
 
-These runs give the release's sign-off figures, its ``runs/signoff.csv``
+S12R gives the release's sign-off figures, its ``runs/signoff.csv``
 and the reports of the hand-off views. The mutant draws are those of S12,
 and the survivors are the nine that the README lists.
 
@@ -181,7 +199,7 @@ and the survivors are the nine that the README lists.
 ====================
 
 Power and IR drop with the memory self-test as the workload ran on S12's
-layouts with ``-D workload=mbist --only power,ir``, each level with its own
+layouts after S12R, in the clone at commit a1d9603, with ``-D workload=mbist --only power,ir``, each level with its own
 output folder.
 
 .. code-block:: text
@@ -198,7 +216,7 @@ top's run counts each partition with the 10.74 mW of the partition's own
 functional run.
 
 ==========  =============  ===========  ===========================
-Level       Power          IR drop      Functional (section 4)
+Level       Power          IR drop      Functional (S12R)
 ==========  =============  ===========  ===========================
 partition   15.31 mW       0.080%       10.74 mW, 0.078%
 top         108.65 mW      0.180%       58.18 mW, 0.149%
@@ -207,12 +225,12 @@ top         108.65 mW      0.180%       58.18 mW, 0.149%
 6 Hand-off views
 ================
 
-``make handoff PORT_RUN=S12 TOP_RUN=S12`` in the clone of S12, after the
-runs of section 4, wrote the views below into ``build/handoff``: the GDS, LEF,
+``make handoff PORT_RUN=S12 TOP_RUN=S12`` in the clone of S12, after run
+S12R, wrote the views below into ``build/handoff``: the GDS, LEF,
 Liberty of three corners, netlist and DEF of each level, the sign-off SPEF of
 each corner, and one SDC per mode and level for the four modes. An earlier
 ``make handoff`` from S12's own sign-off gave the same checksums for every
-file but the SPEF files, which the runs of section 4 extracted again. The
+file but the SPEF files, which S12R extracted again. The
 folder holds 107 files (385 MB), the excerpt among them. The checksums are
 the first 16 hex digits of SHA-256.
 

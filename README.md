@@ -23,7 +23,7 @@ project check passed except one: the core clock skew across both levels is
 flow before the last RTL change, met it at 0.481 ns. Commit a1d9603 moves
 one test from the workload run to the fast run, which changes no layout
 input, and the sign-off command then ran again on S12's layouts at both
-levels and passed. The hand-off views are built from S12 and checked.
+levels and passed (run S12R). The hand-off views are built from S12 and checked.
 
 Release 2.2 mends three defects of release 2.1 and rebuilds both levels.
 
@@ -42,8 +42,9 @@ The memory built-in self-test of release 2.0 is unchanged. It runs 12,332
 core cycles by the RTL's timing (specification, section 12.4), and the bench
 counts 12,347 at the ports (`FIGURE mbist_cycles`), which includes the APB
 accesses that start and poll it. Power at the typical corner and static IR
-drop, against 1.5% per level, are given below (sign-off on S12's layouts; the
-top's power counts its partitions and banks).
+drop, against 1.5% per level, are given below (run S12R for the functional
+workload and the self-test runs on S12's layouts, runs/release_2_2.rst,
+sections 4 and 5; the top's power counts its partitions and banks).
 
 | Workload | Partition power | Partition IR drop | Top power | Top IR drop |
 |---|---|---|---|---|
@@ -63,14 +64,16 @@ configuration reads `signoff/capbuf_eco.limits.toml`, which stays in
 
 ## Release 2.2
 
-The table gives the targets against the results of run S12. Sign-off
-figures are the sign-off command's, and the others come from the project's
-own checks on the routed layouts.
+The table gives the targets against the results of run S12 and of S12R,
+the sign-off command run again on S12's layouts with the final bench.
+Sign-off figures are the sign-off command's, and the others come from the
+project's own checks on S12's routed layouts. Timing, DRC and LVS read the
+same in S12 and S12R.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, every mode, slow corner with OCV | >= 0 ns | partition +0.118 ns; top +0.123 ns | sign-off, S12 |
-| hold, slow and fast corners, every mode | >= 0 ns | partition +0.063 ns; top +0.089 ns | sign-off, S12 |
+| setup, every mode, slow corner with OCV | >= 0 ns | partition +0.118 ns; top +0.123 ns | sign-off, S12 and S12R |
+| hold, slow and fast corners, every mode | >= 0 ns | partition +0.063 ns; top +0.089 ns | sign-off, S12 and S12R |
 | flat setup across both levels, every mode | >= 0 ns | core_clk +0.331 ns, receive clocks +0.435 ns | check-flat, S12 |
 | flat hold across both levels, slow and fast | >= 0 ns | +0.004 ns (scan_clk, shift and capture) | check-flat, S12 |
 | receive and APB clock insertion | <= 2.7 ns | 2.15 ns and 1.04 ns | check-clocks, S12 |
@@ -82,14 +85,14 @@ own checks on the routed layouts.
 | time bus arrival spread | <= 4 ns | 0.94 ns | check-timebus, S12 |
 | partition utilization | 52% | 52.38% | check-utilization, S12 |
 | channels between partitions | <= 40 um | 38.4 um | check-utilization, S12 |
-| static IR drop per rail | <= 1.5% each level | partition 0.08%, top 0.15% (functional), 0.08% and 0.18% (self-test) | sign-off, S12 |
+| static IR drop per rail | <= 1.5% each level | partition 0.08%, top 0.15% (functional), 0.08% and 0.18% (self-test) | sign-off, S12R and self-test runs |
 | mode switch, shortest core-root and m_axis_aclk phase | >= 4.35 ns | 4.350 ns over 76 switches and 25 core resets, and over 4,004 random select changes with 8 core resets; no record lost or reordered | sim-mode-switch, S12 |
 | mode switch, enables and settling | never both high; settled within 240 ns | never both high; no settling error in 1,600 windows | sim-mode-switch random run, S12 |
 | core clock mux | enables exclusive; switch counts as specified | proven at any reference ratio, counts proven and tight | proof-mux, S12 |
-| merge throughput | >= 1.0 word per cycle | 1.0 | sign-off bench, S12 |
-| coverage, lines and branches | >= 90% each | partition 99.7% and 99.6%; top 99.5% and 99.4% | sign-off, S12 |
-| mutants caught, all and control | >= 85% and >= 70% | partition 93.3% and 90%; top 96.7% and 80% | sign-off, S12 |
-| DRC and LVS | clean | clean at both levels | sign-off, S12 |
+| merge throughput | >= 1.0 word per cycle | 1.0 | sign-off bench, S12R |
+| coverage, lines and branches | >= 90% each | partition 99.7% and 99.6%; top 99.5% and 99.4% | sign-off, S12R |
+| mutants caught, all and control | >= 85% and >= 70% | partition 93.3% and 90%; top 96.7% and 80% | sign-off, S12R |
+| DRC and LVS | clean | clean at both levels | sign-off, S12 and S12R |
 | scan shift through all 20 chains, no unknown control output after reset | pass | pass on the routed netlists | sim-scan, sim-reset, S12 |
 | capture cycle against the RTL, five patterns | no mismatch, no unknown outside the memory read-data cones | no mismatch; partition 5,338 compared and 64 masked per pattern; top 24,070 to 24,582 compared and 256 to 768 masked | sim-capture, S12 |
 | reset races at the APB crossing, 18 cases | write with its data in every register or not at all; no OKAY in core reset | pass | sim-races, S12 |
@@ -106,7 +109,7 @@ These are open and were left as they are. They describe release 2.2.
 
 | Item | Effect |
 |---|---|
-| Mutants 21, 91, 95, 102 and 103 of the top's draw and 20, 24, 99 and 100 of the partition's survive the bench (run S12) | 21, 20, 24 and 100 leave a register without reset where every reader is held by a reset or a valid flag, and 99 moves the start of capture after an enable (design review, row F5). 91 and 95 (a test end's idle condition stuck at 1) and 102 (the sequencer's address register loading outside the March elements) show only on a memory whose select changes while it is busy or deselected, which the start rules never allow; no formal proof was run. 103 keeps a partition's `head_valid` up during a receive reset's drain, which shows only in a self-test start in those few cycles, and the interface description does not say whether entries that the reset is about to count as lost are queued entries for that start |
+| Mutants 21, 91, 95, 102 and 103 of the top's draw and 20, 24, 99 and 100 of the partition's survive the bench (runs S12 and S12R) | 21, 20, 24 and 100 leave a register without reset where every reader is held by a reset or a valid flag, and 99 moves the start of capture after an enable (design review, row F5). 91 and 95 (a test end's idle condition stuck at 1) and 102 (the sequencer's address register loading outside the March elements) show only on a memory whose select changes while it is busy or deselected, which the start rules never allow; no formal proof was run. 103 keeps a partition's `head_valid` up during a receive reset's drain, which shows only in a self-test start in those few cycles, and the interface description does not say whether entries that the reset is about to count as lost are queued entries for that start |
 | The core clock and `m_axis_aclk` stop while `core_rst_n` is low, and the mux enable flops and select synchronizers have no reset of their own | both references must run for two cycles with `core_rst_n` low after power-up |
 | The merge's release margin holds only while the core runs on the reference that matches the receive speed | with 25 MHz receive clocks and the core on `ref_fast` a frame can be discarded as stale; the specification, section 4.4, and the integration notes state it |
 | The proof of the mux times the references at 4 and 18 solver steps, a ratio of 4.5 against 4.6 | the exact ratio did not finish in 400 s; the exclusive enables are proven at any ratio |
