@@ -5,7 +5,7 @@
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Placement and repair give the same layout again only at the same thread
 # count, so the count is fixed here and not taken from the environment:
-# 8 for the partition, and 4 for the top (flow/capbuf.mk)
+# 8 for both levels (the top's own in flow/capbuf.mk)
 THREADS   := 8
 
 # ============================================================================
