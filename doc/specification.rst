@@ -963,6 +963,10 @@ Level            Signals                       Power grid                       
                                                TopMetal1 pins
 ===============  ============================  ==========================================  ==================
 
+In the top, the clock nets between tree cells (the trunks) are routed on
+Metal5 and TopMetal1 alone, and the nets into register clock pins on the
+signal layers. Section 10.1 gives the reason.
+
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's rule TM2.bR). This holds for straps and
 rings as well as for signals.
@@ -1017,6 +1021,20 @@ so that a sample of the Gray count sees at most one changing bit.
 
 Both functional modes share each tree through the clock mux, so hold must close
 for both references on the same routing, including at the two-clock macros.
+
+The top's core tree is balanced against the partitions' core sinks, which lie
+1.16 to 1.45 ns behind the partition's ``core_clk`` pin at the slow corner (its
+timing view). Only the top's share of each sink's latency depends on the top's
+wires, and that share is larger at the top's own registers than at the
+partition pins. A wire delay that the tree builder misjudges therefore becomes
+skew across both levels. The trunks are routed on the layers on which the tree
+builder prices them (section 8.3), the tree is built from a fixed list of
+buffers and inverters, and only its root nets have the wider routing rule. The
+flow estimates the skew across both levels again on the global routes, from
+the partition pins with the view's spread and the top's own sinks, and stops
+before detailed routing unless that estimate is 0.5 ns or less. The 0.3 ns
+kept below the 0.8 ns limit covers the trunks' extracted capacitance, which is
+about a third above the global routes' estimate.
 
 10.2 Memory select pins
 -----------------------

@@ -177,6 +177,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(GRT_HOOKS) $$($(3)_G
 	$$(call stage_report,$(1),$(3),5_1_grt.odb,5_1_grt.sdc,global_routing,,$$($(3)_DIR)/reports/5_1_grt.rpt)
 	$$(call mode_reports,$(1),$(3),5_1_grt.odb,global_routing,,5_1_grt)
 	grep -h "GRT-0096\|Total\b.*Overflow\|^Total " $$($(1)_LOG)/5_1_grt.log | tail -3
+	$$(if $$($(3)_BALANCE_CHECK),$$(call tree_balance,$(1),$(3)))
 
 grt-$(2): $$($(1)_RESULTS)/5_1_grt.odb
 
@@ -258,8 +259,9 @@ endef
 FLOOR_HOOKS := $(addprefix $(FLOW_DIR)/common/,parasitics.tcl scan_replace.tcl check_macros.tcl \
                tapcell.tcl check_supply.tcl)
 PLACE_HOOKS := $(addprefix $(FLOW_DIR)/common/,scan_stitch.tcl check_place.tcl)
-CTS_HOOKS   := $(FLOW_DIR)/common/cts_repair.tcl $(TOOLS_DIR)/hooks/cts_options.tcl
-GRT_HOOKS   := $(FLOW_DIR)/common/route_layers.tcl
+CTS_HOOKS   := $(FLOW_DIR)/common/cts_repair.tcl $(FLOW_DIR)/common/clock_layers.tcl \
+               $(TOOLS_DIR)/hooks/cts_options.tcl
+GRT_HOOKS   := $(FLOW_DIR)/common/route_layers.tcl $(FLOW_DIR)/common/clock_layers.tcl
 
 REPAIR_HOOKS := $(FLOW_DIR)/common/load_routed.tcl $(TOOLS_DIR)/hooks/routed_repair.tcl \
                 $(FLOW_DIR)/common/remove_dangling.tcl
@@ -271,7 +273,7 @@ routed_repair = cp $($(1)_RESULTS)/5_2_route.odb $($(1)_RESULTS)/5_2_route_unrep
     LOAD_SLOW_LIBS="$($(2)_LIBS)" LOAD_FAST_LIBS="$($(2)_FAST_LIBS)" \
     LOAD_DB=$($(1)_RESULTS)/5_2_route_unrepaired.odb LOAD_SDC=$($(1)_RESULTS)/5_1_grt.sdc \
     LOAD_OUTPUT=$($(1)_RESULTS)/5_2_route.odb LOAD_DONT_USE="$(LAYOUT_DONT_USE)" \
-    LOAD_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) REPAIR_SETUP_MARGIN=$($(2)_SETUP_MARGIN) \
+    LOAD_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) LOAD_CLOCK_LAYERS=$($(2)_CLOCK_LAYERS) REPAIR_SETUP_MARGIN=$($(2)_SETUP_MARGIN) \
     $(ROUTER) $(TOOLS_DIR)/hooks/routed_repair.tcl > $($(1)_LOG)/5_repair.log 2>&1 \
     || (tail -20 $($(1)_LOG)/5_repair.log; exit 1) && \
     CLEAN_DB=$($(1)_RESULTS)/5_2_route.odb CLEAN_OUTPUT=$($(1)_RESULTS)/5_2_route.odb \
@@ -286,7 +288,7 @@ routed_eco = cp $($(1)_RESULTS)/5_2_route.odb $($(1)_RESULTS)/5_2_route_pre_eco.
     LOAD_SLOW_LIBS="$($(2)_LIBS)" LOAD_FAST_LIBS="$($(2)_FAST_LIBS)" \
     LOAD_DB=$($(1)_RESULTS)/5_2_route_pre_eco.odb LOAD_SDC=$($(1)_RESULTS)/5_1_grt.sdc \
     LOAD_OUTPUT=$($(1)_RESULTS)/5_2_route.odb LOAD_DONT_USE="$(LAYOUT_DONT_USE)" \
-    LOAD_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) \
+    LOAD_ROUTING_LAYERS=$($(2)_ROUTING_LAYERS) LOAD_CLOCK_LAYERS=$($(2)_CLOCK_LAYERS) \
     $(ROUTER) $($(2)_ECO) > $($(1)_LOG)/5_eco.log 2>&1 || (tail -20 $($(1)_LOG)/5_eco.log; exit 1)
 
 # Cells that the platform bars from layout
@@ -298,9 +300,11 @@ LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 # extracts with. On run T7 sign-off read setup up to 0.60 ns below the
 # repair's own extraction at single endpoints (the merge and register paths
 # from the partition pins), up to 0.47 ns of it from that capacitance, so
-# the repair keeps 0.60 ns in hand.
+# the repair keeps 0.60 ns in hand. Clock nets that the repair or the ECO
+# routes again keep the trunk layers of the level's settings.
 TOP_ROUTED_REPAIR  := 1
 TOP_ROUTING_LAYERS := Metal2-TopMetal1
+TOP_CLOCK_LAYERS   := Metal5-TopMetal1
 TOP_SETUP_MARGIN   := 0.60
 
 # The partition is repaired the same way. With the shift window of 0.70 ns
@@ -345,9 +349,20 @@ mode_reports = mkdir -p $($(2)_DIR)/reports && status=0 && pids="" && \
     done && \
     test $$status -eq 0
 
+# $(call tree_balance,LEVEL,PREFIX) estimates the core skew across both
+# levels on the global routes. A database that fails it is kept as
+# 5_1_grt_unbalanced.odb, so that detailed routing does not start from it.
+tree_balance = BALANCE_LIBS="$($(2)_LIBS)" BALANCE_DB=$($(1)_RESULTS)/5_1_grt.odb \
+    BALANCE_SDC=$($(1)_RESULTS)/5_1_grt.sdc \
+    $(ROUTER) $(FLOW_DIR)/$(1)/check_tree_balance.tcl > $($(2)_DIR)/reports/5_1_grt_balance.log 2>&1 \
+    && grep -E '^(INFO|PASS) ' $($(2)_DIR)/reports/5_1_grt_balance.log \
+    || { tail -8 $($(2)_DIR)/reports/5_1_grt_balance.log; \
+         mv $($(1)_RESULTS)/5_1_grt.odb $($(1)_RESULTS)/5_1_grt_unbalanced.odb; exit 1; }
+
 # The top places antenna diodes after the repairs of global routing, and
 # merges the routed partition into its GDS
 TOP_GRT_HOOKS  := $(FLOW_DIR)/capbuf/boundary_antennas.tcl
+TOP_BALANCE_CHECK := 1
 TOP_GDS_INPUTS := $(PORT_DIR)/final/capbuf_port.gds
 
 # Only the partition is read by a level above, so only it gets views

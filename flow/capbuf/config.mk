@@ -148,7 +148,24 @@ export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 # partition pins.
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW     = 0.30
-export PRE_CTS_TCL      = $(PROJECT_DIR)/tools/hooks/cts_options.tcl
+export PRE_CTS_TCL      = $(FLOW_DIR)/capbuf/cts_setup.tcl
+
+# The tree builder balances the top's registers against the partitions'
+# sinks, whose insertion behind the pin is fixed by the views, so any wire
+# delay that it misjudges on the top's deeper branches becomes skew across
+# both levels. The trunks are routed on Metal5 and TopMetal1, on which they
+# are priced: with every layer open, the global routes put them lower with
+# twice the capacitance, and the estimate of 0.34 ns after the tree read
+# 1.01 ns on the global routes (trial X1). The cell list is fixed, since the
+# builder otherwise chooses it on its own and may keep to buffers alone.
+# Only the root nets keep the wider rule. With it on half the levels, the
+# trunks took the band's Metal5 (160% of its tracks at the worst gcells on
+# trial X9), and a reset net that the repairs then led through the bank
+# channel missed its shift-mode bound by 0.17 ns.
+export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+                      sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_APPLY_NDR = root_only
 
 # A leaf cluster may not span a bank row (191 um). Run S5 put a register of
 # the band, 215 um below seven bank-channel registers, on one leaf, whose

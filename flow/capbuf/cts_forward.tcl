@@ -150,22 +150,17 @@ utl::info FLW 997 "Clock mux flops on their test mux outputs: $moved clock pins 
 # because their flops no longer sit behind the tree builder's balancing
 # buffers. The partitions' views give their scan_clk pins the insertion of
 # the receive tree behind them, and the tree builder brings those pins that
-# much earlier. On run T14 the core_clk pins then came up to 1.50 ns after
-# them at the slow corner, against the 0.55 ns of the partition's window, so
-# those pins took three cells (about 1.8 ns slow and 0.8 ns fast). The tree
-# of the self-test's top, with the vias at the technology LEF's resistance,
-# reaches the partition pins about 1.2 ns later, and the core_clk pins came
-# up to 1.22 ns after scan_clk, so two shorter cells followed. Once the
-# top's TopMetal1 tracks no longer forced detours (run S5), the core tree
-# reached the partitions about 0.5 ns sooner, and scan_clk came up to
-# 1.09 ns after core_clk against the window's 0.70 ns, which also made the
-# time bus a hold path into the partitions. The two shorter cells are gone
-# again, and the partition's window lets core_clk come up to 1.10 ns late.
+# much earlier. The cells at those pins keep both partition clock pins
+# within the window that the partition was signed off with (scan_clk up to
+# 0.70 ns after core_clk, core_clk up to 1.10 ns after scan_clk), and they
+# follow the top's core tree to the pins: with its trunks on Metal5 and
+# TopMetal1, two cells put scan_clk 0.04 to 0.15 ns after core_clk at the
+# slow corner (trial X11), and three up to 0.77 ns after (trial X9).
 set shift_delays {
     u_pclk_test_mux.u_cell/A1               sg13g2_dlygate4sd3_1 3
     u_clock_mux.u_fast_test_mux.u_cell/A1   sg13g2_dlygate4sd3_1 9
     u_clock_mux.u_slow_test_mux.u_cell/A1   sg13g2_dlygate4sd3_1 9
-    u_port*/scan_clk                        sg13g2_dlygate4sd3_1 3
+    u_port*/scan_clk                        sg13g2_dlygate4sd3_1 2
     u_port*/scan_clk                        sg13g2_buf_4         1
 }
 foreach {pattern cell count} $shift_delays {

@@ -16,4 +16,8 @@ source $::env(FLOW_DIR)/common/parasitics.tcl
 
 # The platform's own exclusions, which the flow applies at every stage
 set_dont_use $::env(LOAD_DONT_USE)
-set_routing_layers -signal $::env(LOAD_ROUTING_LAYERS)
+set layers [list -signal $::env(LOAD_ROUTING_LAYERS)]
+if {[info exists ::env(LOAD_CLOCK_LAYERS)] && $::env(LOAD_CLOCK_LAYERS) ne ""} {
+    lappend layers -clock $::env(LOAD_CLOCK_LAYERS)
+}
+set_routing_layers {*}$layers
