@@ -163,6 +163,7 @@ export PRE_CTS_TCL      = $(FLOW_DIR)/capbuf/cts_setup.tcl
 # trial X9), and a reset net that the repairs then led through the bank
 # channel missed its shift-mode bound by 0.17 ns.
 export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
+export SIGNAL_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                       sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export CTS_APPLY_NDR = root_only
