@@ -9,7 +9,7 @@
 # fails when the estimate leaves less than the reserve below the limit.
 # With the trunks on Metal5 and TopMetal1, their extracted capacitance is
 # about a third above the global routes' estimate, which makes the top's
-# registers later once routed: trial X11 read 0.391 ns here and 0.655 ns on
+# registers later once routed: trial T58 read 0.391 ns here and 0.655 ns on
 # its flat layout, so the reserve is 0.30 ns.
 set core_skew_limit 0.8
 set routing_reserve 0.30

@@ -156,11 +156,11 @@ export PRE_CTS_TCL      = $(FLOW_DIR)/capbuf/cts_setup.tcl
 # both levels. The trunks are routed on Metal5 and TopMetal1, on which they
 # are priced: with every layer open, the global routes put them lower with
 # twice the capacitance, and the estimate of 0.34 ns after the tree read
-# 1.01 ns on the global routes (trial X1). The cell list is fixed, since the
+# 1.01 ns on the global routes (trial T48). The cell list is fixed, since the
 # builder otherwise chooses it on its own and may keep to buffers alone.
 # Only the root nets keep the wider rule. With it on half the levels, the
 # trunks took the band's Metal5 (160% of its tracks at the worst gcells on
-# trial X9), and a reset net that the repairs then led through the bank
+# trial T56), and a reset net that the repairs then led through the bank
 # channel missed its shift-mode bound by 0.17 ns.
 export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
 export SIGNAL_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)

@@ -155,7 +155,7 @@ utl::info FLW 997 "Clock mux flops on their test mux outputs: $moved clock pins 
 # 0.70 ns after core_clk, core_clk up to 1.10 ns after scan_clk), and they
 # follow the top's core tree to the pins: with its trunks on Metal5 and
 # TopMetal1, two cells put scan_clk 0.04 to 0.15 ns after core_clk at the
-# slow corner (trial X11), and three up to 0.77 ns after (trial X9).
+# slow corner (trial T58), and three up to 0.77 ns after (trial T56).
 set shift_delays {
     u_pclk_test_mux.u_cell/A1               sg13g2_dlygate4sd3_1 3
     u_clock_mux.u_fast_test_mux.u_cell/A1   sg13g2_dlygate4sd3_1 9
