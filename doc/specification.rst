@@ -1024,7 +1024,7 @@ for both references on the same routing, including at the two-clock macros.
 
 The top's core tree is balanced against the partitions' core sinks, which lie
 1.16 to 1.45 ns behind the partition's ``core_clk`` pin at the slow corner (its
-timing view). Only the top's share of each sink's latency depends on the top's
+timing view from run S13). Only the top's share of each sink's latency depends on the top's
 wires, and that share is larger at the top's own registers than at the
 partition pins. A wire delay that the tree builder misjudges therefore becomes
 skew across both levels. The trunks are routed on the layers on which the tree
@@ -1116,21 +1116,21 @@ behind each pin with the top's 5% on-chip variation, late arrival against
 early. On the top's layout of run T7 the two trees gave up to 0.53 ns and
 0.41 ns at the slow corner and up to 0.24 ns and 0.26 ns at the fast corner,
 and the window keeps about 0.15 ns beyond these for the variation between
-layouts of the top. The self-test's tops moved the core side to 0.57 ns
-(trial T18) and, once their routing no longer detoured, the scan side to
-1.09 ns (run S5). The top's scan_clk delay was shortened after S5 and the
-core side of the window widened to 1.10 ns. ``make check-clocks`` holds each partition of the routed
-top to the window in shift mode at both corners, and checks that ``scan_clk``
-carries no clock into a partition in the functional modes.
+layouts of the top. The core side was later widened to 1.10 ns. On the top of
+run S13, ``scan_clk`` arrives up to 0.15 ns after ``core_clk`` and
+``core_clk`` up to 0.84 ns after ``scan_clk`` at the slow corner. ``make
+check-clocks`` holds each partition of the routed top to the window in shift
+mode at both corners, and checks that ``scan_clk`` carries no clock into a
+partition in the functional modes.
 
 The tree builder balances ``scan_clk`` only up to the test mux inputs, and in
 shift mode the core tree below its mux reaches the top's registers about 2 ns
 after the APB and reference trees and up to 1 ns after the partitions' receive
 trees. Delay cells on the ``scan_clk`` inputs of the early trees (three at the
-APB and at each reference mux, one at each partition's ``scan_clk`` pin) bring
-every tree within about 1.2 ns of the others in shift mode (run T5), which
-keeps the shift-mode port skew within its limit and removes most shift-mode
-hold paths between trees. They act in shift mode alone, because the functional
+APB mux, nine at each reference mux, and two cells and two buffers at each
+partition's ``scan_clk`` pin) bring the trees close to each other in shift
+mode, which keeps the shift-mode port skew within its limit and removes most
+shift-mode hold paths between trees. They act in shift mode alone, because the functional
 clocks enter the muxes on their other input.
 
 11.2 Capture

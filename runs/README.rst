@@ -153,6 +153,24 @@ macros, and utilization is over the core.
    S12       capbuf       sign-off     all       +0.123    0         +0.089  0         0      24,742       89%
    S12R      capbuf_port  sign-off     all       +0.118    0         +0.063  0         0      24,117       66%
    S12R      capbuf       sign-off     all       +0.123    0         +0.089  0         0      24,742       89%
+   T48       capbuf       global rt.   all       -0.322    n/a       -0.075  5         n/a    25,167       89%
+   T49       capbuf       global rt.   all       -0.438    n/a       -0.064  4         n/a    24,581       89%
+   T50       capbuf       global rt.   all       -0.834    n/a       -0.145  1         n/a    26,848       90%
+   T51       capbuf       global rt.   all       -0.322    n/a       -0.075  5         n/a    25,167       89%
+   T52       capbuf       global rt.   all       +0.283    n/a       -0.060  2         n/a    25,051       89%
+   T53       capbuf       global rt.   all       -0.239    n/a       -0.068  14        n/a    25,402       89%
+   T54       capbuf       global rt.   all       -0.642    n/a       -0.028  9         n/a    25,427       89%
+   T55       capbuf       global rt.   all       +0.054    n/a       -0.012  7         n/a    25,553       89%
+   T56       capbuf       global rt.   all       -0.150    n/a       +0.034  10        n/a    25,192       89%
+   T56       capbuf       final        all       -0.220    n/a       +0.075  0         0      25,383       89%
+   T56       capbuf       sign-off*    all       -0.171    -2.288    +0.061  0         0      25,383       89%
+   T57       capbuf       global rt.   all       +0.155    n/a       +0.030  11        n/a    24,744       89%
+   T58       capbuf       global rt.   all       -0.015    n/a       +0.068  3         n/a    25,260       89%
+   T58       capbuf       final        all       +0.041    0         +0.077  0         0      25,377       89%
+   T58       capbuf       sign-off*    all       +0.124    0         +0.076  0         0      25,377       89%
+   T60       capbuf       global rt.   all       -0.076    n/a       +0.079  10        n/a    24,869       89%
+   T60       capbuf       final        all       -0.057    n/a       +0.063  0         0      25,001       89%
+   T60       capbuf       sign-off*    all       -0.005    -0.005    +0.042  0         0      25,001       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -213,6 +231,13 @@ simulation of the top, and S12, after the mend, missed only the core skew
 across both levels. S12R is the sign-off command run again on S12's layouts
 with the bench of commit a1d9603, which moves one test out of the workload
 run; it signed off both levels and gives the release's sign-off figures.
+T48 to T60 are trials of the top's clock tree on S12's placement and
+partition views (Capture buffer: core clock skew across both levels); T59
+is not listed, because it rebuilt the partition by mistake. Their sign-off
+rows, marked with an asterisk, come from ``signoff run --only
+slack,electrical,clocks``. S13 is the run of ``make signoff`` from a clean
+checkout with T58's settings, which rebuilt S12's partition and T58's top
+byte for byte.
 
 2 RTL freeze
 ============
@@ -295,4 +320,7 @@ Record                           Decision
 ``release_2_2.rst``              release 2.2: the deciding runs S11, S12 and S12R, the FIFO
                                  select, the self-test workload, hand-off
                                  views and their checksums, and CI
+``core_skew.rst``                T48 to T60 and S13: the top's clock tree cells and trunk
+                                 layers, the balance check at global routing, the deciding
+                                 run S13, hand-off and CI
 ===============================  ==========================================================

@@ -1,19 +1,19 @@
 name,figure,value
 capbuf,bench_mbist_cycles,12347
 capbuf,bench_merge_words_per_cycle,1
-capbuf,cell_area_um2,439894
+capbuf,cell_area_um2,432393
 capbuf,core_area_um2,7.64498e+06
 capbuf,die_area_um2,7.98924e+06
 capbuf,excepted_endpoints,8908
 capbuf,exceptions,37
-capbuf,hold_slack_ns,0.08853
+capbuf,hold_slack_ns,0.07604
 capbuf,max_delays_ns,80.195
 capbuf,period_ns,8.695
-capbuf,power_mw,58.1846
-capbuf,setup_slack_ns,0.123441
+capbuf,power_mw,58.4003
+capbuf,setup_slack_ns,0.123695
 capbuf,synth_cells,12969
 capbuf,timed_endpoints,44629
-capbuf,wire_length_um,3.87525e+06
+capbuf,wire_length_um,3.75372e+06
 capbuf_eco,bench_merge_words_per_cycle,1
 capbuf_eco,cell_area_um2,361900
 capbuf_eco,core_area_um2,7.64498e+06
