@@ -171,6 +171,10 @@ macros, and utilization is over the core.
    T60       capbuf       global rt.   all       -0.076    n/a       +0.079  10        n/a    24,869       89%
    T60       capbuf       final        all       -0.057    n/a       +0.063  0         0      25,001       89%
    T60       capbuf       sign-off*    all       -0.005    -0.005    +0.042  0         0      25,001       89%
+   S13       capbuf_port  sign-off     all       +0.118    0         +0.063  0         0      24,117       66%
+   S13       capbuf       global rt.   all       -0.015    n/a       +0.068  3         n/a    25,260       89%
+   S13       capbuf       final        all       +0.041    0         +0.077  0         0      25,377       89%
+   S13       capbuf       sign-off     all       +0.124    0         +0.076  0         0      25,377       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four

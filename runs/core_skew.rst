@@ -49,7 +49,9 @@ list alone would not hold the skew from run to run.
 
 Each trial below starts from S12's placed top and S12's partition views, and
 runs the tree and global routing (T56, T58 and T60 also detailed routing and
-the routed repair and ECO). Every trial keeps the cell list of T48.
+the routed repair and ECO). The trials ran in scratch clones of commit
+f0aaf26 with the settings changed by hand, and T58's settings are those of
+commit 23d67c8. Every trial keeps the cell list of T48.
 
 ======  ==========================================================  ==========  ============  ===========
 Trial   Change                                                      After tree  Global route  Flat
