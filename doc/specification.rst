@@ -1118,7 +1118,7 @@ early. On the top's layout of run T7 the two trees gave up to 0.53 ns and
 and the window keeps about 0.15 ns beyond these for the variation between
 layouts of the top. The core side was later widened to 1.10 ns. On the top of
 run S13, ``scan_clk`` arrives up to 0.15 ns after ``core_clk`` and
-``core_clk`` up to 0.84 ns after ``scan_clk`` at the slow corner. ``make
+``core_clk`` up to 0.83 ns after ``scan_clk`` at the slow corner. ``make
 check-clocks`` holds each partition of the routed top to the window in shift
 mode at both corners, and checks that ``scan_clk`` carries no clock into a
 partition in the functional modes.

@@ -221,3 +221,135 @@ Level       Power          IR drop      Functional (S13)
 partition   15.31 mW       0.080%       10.74 mW, 0.078%
 top         108.78 mW      0.249%       58.40 mW, 0.195%
 ==========  =============  ===========  ===========================
+
+5 Hand-off views
+================
+
+``make handoff PORT_RUN=S13 TOP_RUN=S13`` in the clone of S13, after its
+sign-off and the self-test run, wrote the views below into ``build/handoff``:
+the GDS, LEF, Liberty of three corners, netlist and DEF of each level, the
+sign-off SPEF of each corner, and one SDC per mode and level for the four
+modes. With the excerpt, the folder holds 107 files (379 MB). The
+partition's DEF, LEF, netlist and Liberty views have the checksums of S12's
+views, and its GDS, SPEF and SDC files were written again. The checksums are
+the first 16 hex digits of SHA-256.
+
+.. code-block:: text
+
+   676418670e45cf6e  ./capbuf/capbuf.def
+   d34992fc7f9bda3a  ./capbuf/capbuf.gds
+   134cc856336010cc  ./capbuf/capbuf.lef
+   467c7a3c43dcce11  ./capbuf/capbuf.v
+   6833d41f73e6a0e4  ./capbuf/capbuf_capture.sdc
+   30d8d067aa03732c  ./capbuf/capbuf_fast.lib
+   d9fdfb66e65989d9  ./capbuf/capbuf_fast.spef
+   d8d2821704174b4f  ./capbuf/capbuf_fe.sdc
+   ca0189c3b32dabde  ./capbuf/capbuf_gbe.sdc
+   ab5c8de98b4a29c6  ./capbuf/capbuf_shift.sdc
+   2df42a357ccd45a1  ./capbuf/capbuf_slow.lib
+   c63ada10bb8c0e53  ./capbuf/capbuf_slow.spef
+   fd44fbd3511be0ae  ./capbuf/capbuf_typ.lib
+   9cd07ae69e135f23  ./capbuf/capbuf_typ.spef
+   da2bcbbf8b22781e  ./capbuf_port/capbuf_port.def
+   14c5aa4aeae88e14  ./capbuf_port/capbuf_port.gds
+   61663e8875443861  ./capbuf_port/capbuf_port.lef
+   e8a2c4708afb78ba  ./capbuf_port/capbuf_port.v
+   f47e1f709a6dfab5  ./capbuf_port/capbuf_port_capture.sdc
+   d8d5ed6ed1f03012  ./capbuf_port/capbuf_port_fast.lib
+   269aa2860a4ec3b4  ./capbuf_port/capbuf_port_fast.spef
+   06380f57439e11bf  ./capbuf_port/capbuf_port_fe.sdc
+   c3b4e96b248b5c28  ./capbuf_port/capbuf_port_gbe.sdc
+   fefe6e274d091393  ./capbuf_port/capbuf_port_shift.sdc
+   17a38ee1a2283e9b  ./capbuf_port/capbuf_port_slow.lib
+   5b1d7e5df554bdaa  ./capbuf_port/capbuf_port_slow.spef
+   9782778101147a55  ./capbuf_port/capbuf_port_typ.lib
+   576e25c5d94ff143  ./capbuf_port/capbuf_port_typ.spef
+
+``make check-handoff`` read each of the eight SDCs with the hand-off LEF,
+Liberty and netlists in a fresh timing session, and checked the scan arcs of
+each level's models at the three corners. ``check-handoff-case`` and
+``check-handoff-scan-case`` failed on their bad inputs as they must.
+
+.. code-block:: text
+
+   PASS  capbuf_port capbuf_port_gbe.sdc: 2 clocks, 310 ports, 262 budgets, 1 idle in this mode
+   PASS  capbuf_port capbuf_port_fe.sdc: 2 clocks, 310 ports, 262 budgets, 1 idle in this mode
+   PASS  capbuf_port capbuf_port_shift.sdc: 2 clocks, 310 ports, 302 budgets, 1 idle in this mode
+   PASS  capbuf_port capbuf_port_capture.sdc: 2 clocks, 310 ports, 302 budgets, 1 idle in this mode
+   PASS  capbuf capbuf_gbe.sdc: 9 clocks, 247 ports, 189 budgets, 3 idle in this mode
+   PASS  capbuf capbuf_fe.sdc: 9 clocks, 247 ports, 189 budgets, 3 idle in this mode
+   PASS  capbuf capbuf_shift.sdc: 2 clocks, 247 ports, 229 budgets, 6 idle in this mode
+   PASS  capbuf capbuf_capture.sdc: 2 clocks, 247 ports, 230 budgets, 6 idle in this mode
+   PASS  check-handoff fails on a broken pin path
+   PASS  check-handoff fails capbuf_port in shift on a partition model without scan arcs
+   PASS  check-handoff fails capbuf in shift on a partition model without scan arcs
+
+``make handoff-excerpt`` gives the top's sign-off figures from the hand-off
+reports (the typical corner's rows are left out here).
+
+.. code-block:: text
+
+   capbuf  sign-off verdict PASS
+
+   mode    corner              setup ns   hold ns
+   gbe     slow_1p08V_125C        0.124     0.257
+   gbe     fast_1p32V_m40C        1.801     0.076
+   fe      slow_1p08V_125C        1.274     0.257
+   fe      fast_1p32V_m40C        2.960     0.076
+   shift   slow_1p08V_125C        1.333     0.257
+   shift   fast_1p32V_m40C        2.952     0.076
+   capture slow_1p08V_125C        1.533     0.257
+   capture fast_1p32V_m40C        2.852     0.076
+
+6 Release bars
+==============
+
+``signoff run --release`` ran on each level in the clone of S13, each with
+its own output folder, once the clone held commit 03ffffe, with the empty
+pending list and S13's ``runs/signoff.csv``. The record check compares each run's
+figures with S13's. The verdict lines follow.
+
+.. code-block:: text
+
+   capbuf_port  PASS  lvs          10 of 10 items passed, 334 s
+   capbuf_port  PASS  slack        75 of 75 items passed, 338 s
+   capbuf_port  PASS  drc          3 of 3 items passed, 448 s
+   capbuf_port  PASS  mutants      2 of 2 items passed, 884 s
+   capbuf_port  PASS  record       17 of 17 items passed, 0 s
+   capbuf_port  SIGNOFF PASS capbuf_port: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   capbuf       PASS  slack        99 of 99 items passed, 576 s
+   capbuf       PASS  lvs          11 of 11 items passed, 850 s
+   capbuf       PASS  drc          3 of 3 items passed, 904 s
+   capbuf       PASS  mutants      2 of 2 items passed, 1209 s
+   capbuf       PASS  faults       1 of 1 items passed, 170 s
+   capbuf       PASS  record       17 of 17 items passed, 0 s
+   capbuf       SIGNOFF PASS capbuf: 31 passed; not applicable: lock, frozen, rebuilt
+
+7 Not run
+=========
+
+The partition's self-test power and IR drop were not run again, since its
+layout is S12's to the byte. No trial after T58 was routed with the
+estimate's Metal5 and TopMetal1 capacitance raised to the extracted values
+(T59 did not count), so the gap of about 0.26 ns between the global routes
+and the flat layout stays as T58 and S13 measured it.
+
+8 CI
+====
+
+CI ran ``.ci/run`` on a clean clone of commit 03ffffe with an empty home
+folder, beside the two release runs, and passed all eight steps in 1,201 s.
+The bench step took 1,043 s of it, against 706 s in
+release 2.2's CI run. The later commits change only documents and run
+records.
+
+.. code-block:: text
+
+   PASS  lock  (2 s)
+   PASS  bench  (1043 s)
+   PASS  flow-port  (18 s)
+   PASS  check-floorplan  (3 s)
+   PASS  equiv-port  (6 s)
+   PASS  early-port  (36 s)
+   PASS  abstract-port  (47 s)
+   PASS  early-top  (45 s)

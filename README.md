@@ -22,7 +22,9 @@ TopMetal1, is built from a fixed list of buffers and inverters, and the flow
 checks its balance across both levels on the global routes before detailed
 routing, which brought the core clock skew across both levels from 1.054 ns
 (run S12) to 0.655 ns. The later commits change only comments, documents
-and run records. The hand-off views are built from S13 and checked.
+and run records. The release bars (`signoff run --release`) passed at both
+levels on S13's layouts, and the hand-off views are built from S13 and
+checked.
 
 Release 2.2 mends three defects of release 2.1 and rebuilds both levels.
 
@@ -52,8 +54,9 @@ its partitions and banks).
 | functional (`workload`) | 10.74 mW | 0.078% | 58.40 mW | 0.195% |
 | memory self-test (`mbist`) | 15.31 mW | 0.080% | 108.78 mW | 0.249% |
 
-CI passed all eight steps in 846 s on a clean clone of commit a1d9603 with
-an empty home folder (runs/release_2_2.rst, section 8).
+CI passed all eight steps in 1,201 s on a clean clone of commit 03ffffe with
+an empty home folder, beside the release runs (runs/core_skew.rst, section
+8).
 
 Previous releases, each buildable from its own commit: release 2.1 from
 32506b7 (not signed off, run S10, runs/release_2_1.rst), release 2.0 from
@@ -120,7 +123,7 @@ These are open and were left as they are. They describe release 2.2 as run S13 b
 | A receive clock pause of 32 core cycles or more between a frame's SFD and its byte 0 | the queue entry carries byte 0's stamp as its 5 low bits beside the SFD's full stamp, so the record's stamp then lies between the SFD's and byte 0's time counts rather than at byte 0's (interface description, section 4.2) |
 | `apb_psel` held high while `apb_presetn` is low | the APB side returns to its idle phase at once, and its access registers, which have no reset, can load the bus again in the two or three core cycles before the core sees the link reset, while the core may still perform the held access; APB3 keeps `apb_psel` low in reset, and no test drives it high there |
 | The twelve bench runs take 39 to 60 s together in Verilator, depending on the machine's load (60 s in run S13, beside the partition's sign-off and the top's layout) | the sign-off command asks for less than 40 s, since gate simulation and mutants repeat the runs, and notes the excess; no check failed on it |
-| Top layout results move by tenths of a nanosecond between runs of nearly the same input; T8 did not finish detailed routing, and T13 diverged on a partition whose pins placement had moved | the same input gives the same layout to the byte (S4 rebuilt P11, T16 and E3 exactly), but each change to the top's constraints, scripts or the partition's pins needs a new sign-off run |
+| Top layout results move by tenths of a nanosecond between runs of nearly the same input; T8 did not finish detailed routing, and T13 diverged on a partition whose pins placement had moved | the same input gives the same layout to the byte (S4 rebuilt P11, T16 and E3 exactly, and S13 rebuilt S12's partition and T58's top), but each change to the top's constraints, scripts or the partition's pins needs a new sign-off run |
 | The layout's reports of each sign-off mode load both corners in one session | a generated clock's latency can mix the corners there, so those reports guide the layout and sign-off, one corner a session, decides |
 
 ## Running
