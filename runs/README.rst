@@ -175,6 +175,8 @@ macros, and utilization is over the core.
    S13       capbuf       global rt.   all       -0.015    n/a       +0.068  3         n/a    25,260       89%
    S13       capbuf       final        all       +0.041    0         +0.077  0         0      25,377       89%
    S13       capbuf       sign-off     all       +0.124    0         +0.076  0         0      25,377       89%
+   S13       capbuf_port  release      all       +0.118    0         +0.063  0         0      24,117       66%
+   S13       capbuf       release      all       +0.124    0         +0.076  0         0      25,377       89%
    ========  ===========  ===========  ========  ========  ========  ======  ========  =====  ===========  ======
 
 The top's cell count is its own cells. Its utilization counts the four
@@ -241,7 +243,8 @@ is not listed, because it rebuilt the partition by mistake. Their sign-off
 rows, marked with an asterisk, come from ``signoff run --only
 slack,electrical,clocks``. S13 is the run of ``make signoff`` from a clean
 checkout with T58's settings, which rebuilt S12's partition and T58's top
-byte for byte.
+byte for byte; its release rows are ``signoff run --release`` on the same
+layouts.
 
 2 RTL freeze
 ============

@@ -91,6 +91,17 @@ tracks over 115%. The faster core tree also put the partitions' ``scan_clk``
 pins up to 0.769 ns after their ``core_clk`` pins at the slow corner, past
 the 0.70 ns of the window that the partition was signed off with.
 
+.. code-block:: text
+
+   FAIL  slack        98 of 99 items passed, 50 s
+           fail recovery/shift/slow_1p08V_125C: -0.17113 ns (at least 0), core_rst_n to u_registers.post_count[3]$_DFF_PP0_/RESET_B; 18 of 3108 endpoints miss, by 2.288 ns in all
+   PASS  clocks       26 of 26 items passed, 103 s
+   FAIL  shift u_port3 pin window: scan_clk up to 0.769 ns after core_clk (limit 0.70), core_clk up to 0.148 ns after scan_clk (limit 1.10)
+
+T56's routed top is drawn below.
+
+.. image:: ../doc/images/capbuf_t56_route.png
+
 T58 keeps the wider rule on the root nets alone, which left 3,960 tracks over
 115% and a worst gcell at 146%, and takes two delay cells at the partitions'
 ``scan_clk`` pins in place of three. Its global routes read 0.391 ns, and its
@@ -115,6 +126,10 @@ when the top is clocked later than the partitions.
 .. code-block:: text
 
    fail setup/gbe/slow_1p08V_125C: -0.004898 ns (at least 0), u_port1/head_desc[2] to u_merge.u_grant_gate.u_cell/GATE; 1 of 8726 endpoints miss, by 0.004898 ns in all
+
+T60's routed top is drawn below.
+
+.. image:: ../doc/images/capbuf_t60_route.png
 
 The flow takes T58's settings. The balance check at global routing keeps
 0.30 ns below the limit for the gap that T58 showed between its global routes
@@ -191,6 +206,13 @@ top placed cells                      25,215               24,742               
 top power, functional workload        58.19 mW             58.18 mW (S12R)      58.40 mW
 top IR drop, functional workload      0.184%               0.149% (S12R)        0.195%
 ====================================  ===================  ===================  ===================
+
+S13's routed top, the same as T58's, is drawn below. Its partition is S12's,
+drawn in release 2.2's record (Capture buffer: release 2.2, section 7).
+
+.. image:: ../doc/images/capbuf_s13_route.png
+
+.. image:: ../doc/images/capbuf_port_s12_route.png
 
 The power and IR figures of S13 come from its own sign-off, whose bench is
 that of commit a1d9603 (run S12R). The top's static drop reads 0.195% at an

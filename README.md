@@ -41,7 +41,7 @@ Release 2.2 mends three defects of release 2.1 and rebuilds both levels.
 
 The memory built-in self-test of release 2.0 is unchanged. It runs 12,332
 core cycles by the RTL's timing (specification, section 12.4), and the bench
-counts 12,347 at the ports (`FIGURE mbist_cycles`), which includes the APB
+counts 12,347 at the ports (`FIGURE mbist_cycles`, run S13), which includes the APB
 accesses that start and poll it. Power at the typical corner and static IR
 drop, against 1.5% per level, are given below (run S13 for the functional
 workload and the top's self-test run on S13's layout, runs/core_skew.rst,
